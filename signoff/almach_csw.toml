@@ -1,0 +1,61 @@
+# ==============================================================================
+# almach_csw.toml
+# Sign-off configuration of the flat block
+# ==============================================================================
+
+include = "signoff/almach_csw.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/almach_csw.v"
+def   = "build/place/almach_csw.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/almach_csw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/almach_csw_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through the two stages of csw_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "Held inactive by the tester while the chains shift; the synchronizers are not on a chain and have no bypass"
+
+# ------------------------------------------------------------------------------
+# Inserted test logic
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The chains are stitched by location after the first global placement"
