@@ -39,6 +39,16 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge"]
+reason = "Four-phase ring handshake, each direction through a two-stage csw_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.packet", "u_ring.answer_data", "u_ring.answer_not_done"]
+reason = "Address, write flag and data held while the request is high, read data and not done held while the acknowledge is high"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
