@@ -297,10 +297,26 @@ def check_outline(report, design, masters, config):
                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}),"
                 f" target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
 
-    setting = config.get("CORE_UTILIZATION")
-    if setting is not None:
-        report.line("utilization_set", abs(float(setting) - UTILIZATION_PCT) < 0.5,
-                    f"CORE_UTILIZATION {setting}")
+    settings = []
+    if "CORE_UTILIZATION" in config:
+        settings.append(("CORE_UTILIZATION", config["CORE_UTILIZATION"], 1.0))
+    if "CORE_TARGET_UTIL" in config:
+        settings.append(("CORE_TARGET_UTIL", config["CORE_TARGET_UTIL"], 100.0))
+    if not settings:
+        report.line("utilization_set", False, "neither CORE_UTILIZATION nor CORE_TARGET_UTIL is set")
+    for name, value, scale in settings:
+        try:
+            ok = abs(float(value) * scale - UTILIZATION_PCT) < 0.5
+        except ValueError:
+            ok = False
+        report.line("utilization_set", ok, f"{name} {value}")
+    if "CORE_ASPECT" in config or "CORE_ASPECT_RATIO" in config:
+        name = "CORE_ASPECT" if "CORE_ASPECT" in config else "CORE_ASPECT_RATIO"
+        try:
+            ok = abs(float(config[name]) - ASPECT) < 1e-3
+        except ValueError:
+            ok = False
+        report.line("aspect_set", ok, f"{name} {config[name]}")
 
 
 def check_macros(report, design, masters):
