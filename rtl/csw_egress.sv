@@ -54,6 +54,7 @@ module csw_egress (
   logic              serial_clk;
   logic [7:1][31:0]  serial_word;
   logic [2:0]        next_beat;
+  logic [31:0]       serial_beat;
 
   assign launch    = (phase == 3'd4) && pending;
   assign next_beat = phase + 3'd4;
@@ -67,6 +68,15 @@ module csw_egress (
 
   always_ff @(posedge serial_clk) begin
     serial_word <= hold_word[255:32];
+  end
+
+  always_comb begin
+    serial_beat = '0;
+    for (int beat = 1; beat < 8; beat++) begin
+      if (next_beat == 3'(beat)) begin
+        serial_beat = serial_word[beat];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -92,7 +102,7 @@ module csw_egress (
         out_data  <= pending ? hold_word[31:0] : '0;
       end else begin
         out_soc  <= 1'b0;
-        out_data <= out_valid ? serial_word[next_beat] : '0;
+        out_data <= out_valid ? serial_beat : '0;
       end
     end
   end

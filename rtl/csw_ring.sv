@@ -61,6 +61,17 @@ module csw_ring #(
   logic       flag_done;
   logic       flag_not_done;
 
+  logic [7:0] send_byte;
+
+  always_comb begin
+    send_byte = packet[0];
+    for (int index = 1; index < 6; index++) begin
+      if (ring_count[2:0] == 3'(index)) begin
+        send_byte = packet[index];
+      end
+    end
+  end
+
   assign hop           = packet[0][3:0];
   assign flag_write    = packet[0][7];
   assign flag_done     = packet[0][6];
@@ -164,7 +175,7 @@ module csw_ring #(
         end
 
         RING_SEND: begin
-          ring_out       <= packet[ring_count[2:0]];
+          ring_out       <= send_byte;
           ring_out_valid <= 1'b1;
           ring_out_sop   <= (ring_count == 6'd0);
           if (ring_count == 6'd5) begin
