@@ -332,19 +332,52 @@ module csw_ring #(
     end
   end
 
+  // The 32-bit counters are split into halves. The carry into the upper
+  // half comes from a flag kept beside the lower half (all ones for a
+  // count, 0xFFF in bits 15 to 4 for DROPS), so no path holds more than one
+  // 16-bit carry chain at the slow corner.
+  logic [7:0]  in_low_full;
+  logic [7:0]  out_low_full;
+  logic        drop_low_top;
+  logic [15:0] drop_low_next;
+  logic        drop_carry;
+
+  assign drop_low_next   = drops[15:0] + 16'(drop_count);
+  assign drop_carry      = drop_low_top && ((5'(drops[3:0]) + 5'(drop_count)) > 5'd15);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_cells  <= '0;
-      out_cells <= '0;
-      faults    <= '0;
-      drops     <= '0;
+      in_cells     <= '0;
+      out_cells    <= '0;
+      faults       <= '0;
+      drops        <= '0;
+      in_low_full  <= '0;
+      out_low_full <= '0;
+      drop_low_top <= 1'b0;
     end else begin
       for (int index = 0; index < 8; index++) begin
-        in_cells[index]  <= in_cells[index] + 32'(ev_link[index]);
-        out_cells[index] <= out_cells[index] + 32'(ev_take[index]);
-        faults[index]    <= faults[index] + 16'(ev_fault[index]);
+        if (ev_link[index]) begin
+          in_cells[index][15:0] <= in_cells[index][15:0] + 16'd1;
+          in_low_full[index]    <= (in_cells[index][15:0] == 16'hFFFE);
+          if (in_low_full[index]) begin
+            in_cells[index][31:16] <= in_cells[index][31:16] + 16'd1;
+          end
+        end
+        if (ev_take[index]) begin
+          out_cells[index][15:0] <= out_cells[index][15:0] + 16'd1;
+          out_low_full[index]    <= (out_cells[index][15:0] == 16'hFFFE);
+          if (out_low_full[index]) begin
+            out_cells[index][31:16] <= out_cells[index][31:16] + 16'd1;
+          end
+        end
+        faults[index] <= faults[index] + 16'(ev_fault[index]);
       end
-      drops <= drops + 32'(drop_count);
+
+      drops[15:0]  <= drop_low_next;
+      drop_low_top <= (&drop_low_next[15:4]);
+      if (drop_carry) begin
+        drops[31:16] <= drops[31:16] + 16'd1;
+      end
     end
   end
 
