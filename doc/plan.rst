@@ -358,10 +358,11 @@ A node stores a whole packet before it sends it on.
 * Hop count 0 with done or not done high: the packet passes unchanged.
 
 The packet then leaves on ``ring_out``, ``ring_out_valid`` and
-``ring_out_sop`` in six consecutive cycles. A node holds one packet at a time.
-Bytes that arrive while it holds one are discarded, and so is a packet whose
-bytes are not consecutive or that lacks its start. The ring master sends the
-next packet only after the last one has come back.
+``ring_out_sop`` in six consecutive cycles. Between packets ``ring_out`` is
+zero. A node holds one packet at a time. Bytes that arrive while it holds one
+are discarded, and so is a packet whose bytes are not consecutive or that
+lacks its start. A start byte inside a packet begins a new packet. The ring
+master sends the next packet only after the last one has come back.
 
 8.2 Crossing
 ------------
@@ -371,8 +372,11 @@ each through a two-stage ``csw_sync``. Address, write flag and data are held
 while the request is high, and the read data and the not-done flag while the
 acknowledge is high. After its own reset the clk side answers not done to a
 request until it has seen the request low, so that an access issued before a
-reset is never made after it. The ring side gives up on an access after 64
-ring_clk cycles without an acknowledge and returns it not done.
+reset is never made after it. The clk side's request synchronizer is not
+reset with the clk domain, because a synchronizer cleared by the reset would
+read low and arm the clk side falsely. The ring side gives up on an access 64
+ring_clk cycles after raising the request without an acknowledge and returns
+it not done.
 
 9 Registers
 ===========
@@ -388,7 +392,8 @@ Addr  Name              Kind Content                                          Re
 ===== ================= ==== ================================================ =========
 0x00  ``ID``            RO   0x4353_0100 + 16 x ``CLASSES``                  --
 0x01  ``ERROR``         W1C  bits 7-0 ``FRAMING`` per lane, 15-8 ``DROP``     0
-                             per input, 16 ``PARITY``, 17 ``SYNC``; others 0
+                             per input, 16 ``PARITY``, 17 ``SYNC``, 18
+                             reserved for the B stepping; others 0
 0x10+o ``THRESHOLD``    RW   shadow threshold of output o, bits 8-0           32
 0x18+o ``OCCUPANCY``    RO   count of output o, bits 8-0                      0
 0x20+8o+c ``WEIGHT``    RW   shadow weight of output o, class c (1 to         1
@@ -402,8 +407,9 @@ Addr  Name              Kind Content                                          Re
 ===== ================= ==== ================================================ =========
 
 Other addresses read 0 and ignore writes. Counters wrap. A read returns the
-register as it was at the start of the clk cycle of the access, so a count of
-that cycle shows in the next read. In ``ERROR`` an event in the cycle of a
+register as it was at the start of the clk cycle of the access. The events
+reach the counters and error bits one cycle after they occur, so a count
+shows in a read from the second cycle after its event. In ``ERROR`` an event in the cycle of a
 write of 1 to its bit leaves the bit set.
 
 10 Clocks, Resets and Modes
@@ -531,8 +537,8 @@ cycle, a ``frame_sync`` off phase 0 while running).
 13.2 Ingress lane
 -----------------
 
-``csw_ingress #(ODD)``: inputs ``clk``, ``rst_n``, ``phase``, ``run``,
-``in_valid``, ``in_soc``, ``in_data[31:0]``; outputs ``start`` (one cycle, in
+``csw_ingress #(ODD, CLASSES)``: inputs ``clk``, ``rst_n``, ``phase``,
+``run``, ``test_enable``, ``in_valid``, ``in_soc``, ``in_data[31:0]``; outputs ``start`` (one cycle, in
 phase 1 for an even lane or 3 for an odd one, when a cell was started),
 ``dest[2:0]`` and ``cls[2:0]`` (clamped; valid with ``start`` and held until
 the next ``start``), ``word[255:0]`` (the beat registers, beat b in bits
@@ -553,7 +559,8 @@ register.
 13.4 Cell column
 ----------------
 
-``csw_column``: inputs ``clk``, ``phase``, ``wr_data[3:0][255:0]``,
+``csw_column``: inputs ``clk``, ``phase``, ``test_enable``,
+``wr_data[3:0][255:0]``,
 ``wr_addr[3:0][5:0]``, ``wr_en[3:0]`` (this column's enable from each row),
 ``rd_valid``, ``rd_row[1:0]``, ``rd_addr[5:0]`` (held through the read
 cycle); output ``rd_word[255:0]``, the column read register, which holds the
@@ -564,14 +571,17 @@ word read in cycle t from cycle t+2.
 
 ``csw_queue #(CLASSES)``: inputs ``clk``, ``rst_n``, ``phase``, ``run``,
 ``start[7:0]``, ``dest[7:0][2:0]``, ``cls[7:0][2:0]``, ``take[7:0]`` and
-``take_cls[7:0][2:0]`` from the arbiters; outputs ``visible[7:0][CLASSES-1:0]``
+``take_cls[7:0][2:0]`` from the arbiters, ``threshold[7:0][8:0]`` (active)
+from the ring node; outputs ``visible[7:0][CLASSES-1:0]``
 (list has a visible cell), ``wr_ok[7:0]`` and ``wr_slot[7:0][4:0]`` (set at
 allocation and held until the lane's next allocation cycle),
 ``rd_valid[1:0]``, ``rd_row[1:0][1:0]``, ``rd_addr[1:0][5:0]`` (registered
 at the end of the decision cycle), ``eg_load[7:0]`` (the column read register
 holds output o's cell in this cycle), ``grant[7:0]``, ``mem_full[7:0]``,
 ``occupancy[7:0][8:0]``, and one-cycle events ``ev_link[7:0]`` (by input),
-``ev_take[7:0]`` (by output), ``ev_drop[7:0]`` (by input), ``ev_parity``.
+``ev_take[7:0]`` (by output), ``ev_drop[7:0]`` (by input), ``ev_parity``,
+registered, so each is high in the cycle after its event. ``test_enable`` is
+``scan_en`` at the top, the clock gates' test enable.
 
 13.6 Output arbiter
 -------------------
@@ -585,7 +595,8 @@ term for each class.
 13.7 Egress lane
 ----------------
 
-``csw_egress``: inputs ``clk``, ``rst_n``, ``phase``, ``load`` (take
+``csw_egress``: inputs ``clk``, ``rst_n``, ``phase``, ``test_enable``,
+``load`` (take
 ``col_word`` into the holding register at the end of this cycle),
 ``col_word[255:0]``, ``stop`` (port); outputs ``stop_q`` (the port value
 registered every cycle), ``out_valid``, ``out_soc``, ``out_data[31:0]``.
