@@ -243,7 +243,9 @@ never written is never checked.
 
 At the end of every phase 7 cycle the block registers, for each output o,
 ``grant[o]`` = (count[o] < threshold[o]), and for each input i,
-``mem_full[i]`` = (free count[i] < 2). They hold through the next frame.
+``mem_full[i]`` = (free count[i] < 2). The count and free count are those
+held in the phase 7 cycle, before its own link, dequeue and free. They hold
+through the next frame.
 
 An adapter starts a cell in frame f+1 only if, during frame f, ``mem_full`` of
 its input was low and ``grant`` of the cell's output was high. Memory-full
@@ -325,8 +327,8 @@ slices keep the same lists.
 
 A cell taken in round r is sent in frame r+1 from phase 5 to phase 4 of frame
 r+2, beat b in phase 5+b. ``out_valid[o]`` is high for the eight beats and
-``out_soc[o]`` for beat 0. ``out_data`` is zero in every cycle with
-``out_valid`` low.
+``out_soc[o]`` for beat 0. ``out_soc`` and ``out_data`` are zero in every
+cycle with ``out_valid`` low.
 
 8 Register Ring
 ===============
@@ -356,6 +358,9 @@ A node stores a whole packet before it sends it on.
   If the clk domain is in reset or has not started, the access is not made
   and not done is set instead.
 * Hop count 0 with done or not done high: the packet passes unchanged.
+
+Only the fields named above change. A packet answered not done, or passed on,
+keeps its address and data bytes as received.
 
 The packet then leaves on ``ring_out``, ``ring_out_valid`` and
 ``ring_out_sop`` in six consecutive cycles. Between packets ``ring_out`` is
@@ -397,7 +402,9 @@ Addr  Name              Kind Content                                          Re
 0x10+o ``THRESHOLD``    RW   shadow threshold of output o, bits 8-0           32
 0x18+o ``OCCUPANCY``    RO   count of output o, bits 8-0                      0
 0x20+8o+c ``WEIGHT``    RW   shadow weight of output o, class c (1 to         1
-                             ``CLASSES``-1), bits 3-0; class 0 reads 0
+                             ``CLASSES``-1), bits 3-0; class 0 and
+                             classes ``CLASSES`` to 7 read 0, writes
+                             ignored
 0x60+i ``IN_CELLS``     RO   cells linked from input i                        0
 0x68+o ``OUT_CELLS``    RO   cells taken for output o                         0
 0x70+i ``FAULTS``       RO   frames with a framing fault on lane i, bits 15-0 0
@@ -434,8 +441,11 @@ because the kit has no scan flop with a reset pin.
   lists are empty, every location is free, counts, counters, errors,
   thresholds and weights take their reset values, ``grant`` is low,
   ``mem_full`` is high and ``out_valid`` is low. A cell being sent is cut
-  off. The block starts to run at the first ``frame_sync`` sampled after the
-  synchronized release; cells are started from the next frame, and ``grant``
+  off. Let E0 be the first clk edge that samples ``rst_n`` high. The logic
+  leaves reset at the second edge after E0, and the block starts to run at
+  the first edge from then on that samples ``frame_sync`` high. Cells are
+  started from the next frame, the frame of that ``frame_sync`` is not
+  checked for framing faults, and ``grant``
   and ``mem_full`` take computed values at the end of that ``frame_sync``'s
   frame. The ring interface carries on and answers not done meanwhile.
 * Reset of the ring interface: the packet held is lost, ``ring_out_valid`` is
