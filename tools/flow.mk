@@ -1,0 +1,163 @@
+# ==============================================================================
+# flow.mk
+# Synthesis and layout steps through placement
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+CLASSES   ?= 4
+THREADS   ?= 8
+
+SYNTH_DIR := build/synth
+ORFS_DIR  := build/orfs
+PLACE_DIR := build/place
+RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/base
+LOGS      := $(ORFS_DIR)/logs/asap7/almach_csw/base
+STAMPS    := $(ORFS_DIR)/stamps
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  := constraints/almach_csw_func.sdc
+
+GATESYN   := gatesyn
+
+# Warnings of the timer for an object that a constraint names and the design
+# lacks
+UNMATCHED := STA-03(4[0-9]|5[0-9]|6[0-9])
+LAYPNR    := $(shell command -v laypnr)
+
+# The stock flow runs every step under the place-and-route tool. Each step
+# is called by its do- target, so that the stamps below decide what reruns.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+       WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES,WORDS) makes $(STAMPS)/NAME.sha, rewritten only when
+# the hash of the files and words changes. Each step depends on its stamp,
+# and each stamp hashes the stamp of the step before, so a step reruns when
+# the content of anything upstream changes, whatever the file dates.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,CLASSES=$(CLASSES)))
+$(eval $(call stamp,1_synth,$(STAMPS)/synth.sha flow/config.mk))
+$(eval $(call stamp,2_1_floorplan,$(STAMPS)/1_synth.sha flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
+$(eval $(call stamp,2_2_floorplan_macro,$(STAMPS)/2_1_floorplan.sha flow/macro_place.tcl))
+$(eval $(call stamp,2_3_floorplan_tapcell,$(STAMPS)/2_2_floorplan_macro.sha))
+$(eval $(call stamp,2_4_floorplan_pdn,$(STAMPS)/2_3_floorplan_tapcell.sha flow/pdn.tcl))
+$(eval $(call stamp,3_1_place_gp_skip_io,$(STAMPS)/2_4_floorplan_pdn.sha flow/spares.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,3_2_place_iop,$(STAMPS)/3_1_place_gp_skip_io.sha))
+$(eval $(call stamp,3_3_place_gp,$(STAMPS)/3_2_place_iop.sha))
+$(eval $(call stamp,3_4_place_resized,$(STAMPS)/3_3_place_gp.sha))
+$(eval $(call stamp,3_5_place_dp,$(STAMPS)/3_4_place_resized.sha))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(SYNTH_DIR)/almach_csw.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(CLASSES) $(SYNTH_DIR)/files.f $(FUNC_SDC) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_DIR)/results.rpt
+
+# ------------------------------------------------------------------------------
+# Layout steps
+# ------------------------------------------------------------------------------
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha $(SYNTH_DIR)/almach_csw.v
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/almach_csw.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha $(RESULTS)/1_synth.odb
+	$(ORFS) do-2_1_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.sha $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/2_3_floorplan_tapcell.sha $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/2_4_floorplan_pdn.sha $(RESULTS)/2_3_floorplan_tapcell.odb
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/3_1_place_gp_skip_io.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+	@mkdir -p $(PLACE_DIR)
+	cp $(RESULTS)/spares.txt $(PLACE_DIR)/almach_csw_spares.txt
+	cp $(RESULTS)/scan_chains.txt $(PLACE_DIR)/almach_csw_chains.txt
+
+$(RESULTS)/3_2_place_iop.odb: $(STAMPS)/3_2_place_iop.sha $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/3_3_place_gp.sha $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(STAMPS)/3_4_place_resized.sha $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.sha $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Reports, checks and views
+# ------------------------------------------------------------------------------
+
+$(PLACE_DIR)/place.done: $(RESULTS)/3_place.odb flow/place_report.tcl
+	@mkdir -p $(PLACE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report \
+	    PLACE_OUT_DIR=$(CURDIR)/$(PLACE_DIR) > /dev/null
+	@sed -n '1,/== Worst paths/p' $(PLACE_DIR)/almach_csw_place.rpt
+	touch $@
+
+# Checks of the globally placed design, which CI runs. A constraint that
+# matches nothing is only a warning of the timer, so the log is read too.
+$(PLACE_DIR)/ci_checks.rpt: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl FORCE
+	@mkdir -p $(PLACE_DIR)
+	@status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_checks \
+	    PLACE_CHECK_FILE=$(CURDIR)/$@.new > /dev/null || status=1; \
+	if grep -E '$(UNMATCHED)' $(LOGS)/3_3_place_checks.log > /dev/null; then \
+	    grep -E '$(UNMATCHED)' $(LOGS)/3_3_place_checks.log | head -5; \
+	    echo "FAIL sdc_matches            a constraint matches nothing" >> $@.new; \
+	else \
+	    echo "PASS sdc_matches            every constraint matches an object" >> $@.new; \
+	fi; \
+	test -s $@.new || echo "FAIL checks                 the check script stopped" >> $@.new; \
+	mv $@.new $@; cat $@; \
+	test $$status -eq 0 && ! grep -q '^FAIL' $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-flow synth-sizes
+
+synth: $(SYNTH_DIR)/almach_csw.v
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(PLACE_DIR)/place.done
+
+# The legal placement is cheap once global placement is done, and its DEF
+# serves the early sign-off and floorplan checks.
+ci-flow: $(PLACE_DIR)/ci_checks.rpt $(PLACE_DIR)/place.done
+
+# Trial synthesis at each CLASSES value, for the size table
+synth-sizes:
+	for classes in 2 4 8; do \
+	    $(MAKE) --no-print-directory synth CLASSES=$$classes SYNTH_DIR=build/synth/classes_$$classes \
+	        STAMPS=build/synth/classes_$$classes/stamps || exit 1; \
+	done

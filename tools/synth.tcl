@@ -1,0 +1,87 @@
+# ==============================================================================
+# synth.tcl
+# Synthesis of almach_csw at the slow corner
+# ==============================================================================
+
+lassign $argv out_dir classes file_list sdc_file
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# RVT first, since the first library sets the units and the flops come from it
+foreach vt {RVT LVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Macros last
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# ------------------------------------------------------------------------------
+# Cell choice
+# ------------------------------------------------------------------------------
+
+# Every flop must have a scan twin of the same polarity. DFFHQNx1-3 swap to
+# SDFHx1-3, while DFFHQx4 (Q) would swap to SDFHx4 (QN), and the falling-edge
+# flops, latches and multi-bit flops have no twin at all. The asynchronous
+# DFFASRHQNx1 stays usable for the two reset synchronizers only.
+set_dont_use {
+    DFFHQx4_* DFFLQ* DHLx* DLLx* DFFHQN*V2X* DFFHQNH2V2X*
+    SDF* *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+# Registers stay as written, so that equivalence and the RTL checks can pair
+# them by name, and none stores its complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set sources {}
+set list_channel [open $file_list r]
+foreach line [split [read $list_channel] "\n"] {
+    if {[string trim $line] ne ""} {
+        lappend sources [string trim $line]
+    }
+}
+close $list_channel
+
+read_rtl -top almach_csw -parameter CLASSES=$classes {*}$sources
+link_design almach_csw
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+file mkdir $out_dir
+synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+
+write_netlist -flat $out_dir/almach_csw.v
+write_register_record -flat $out_dir/registers.tsv
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_wns > $out_dir/timing.rpt
+report_tns >> $out_dir/timing.rpt
+report_checks -path_count 20 -format end >> $out_dir/timing.rpt
+report_checks -path_count 5 >> $out_dir/timing.rpt
