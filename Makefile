@@ -1,0 +1,38 @@
+# ==============================================================================
+# Makefile
+# Build of the ALMACH-CSW slice
+# ==============================================================================
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk
+-include tools/verify.mk
+
+# ------------------------------------------------------------------------------
+# Models
+# ------------------------------------------------------------------------------
+
+.PHONY: model
+
+model:
+	$(MAKE) -C model/murphi
+
+# ------------------------------------------------------------------------------
+# Picture of the placed layout
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+IMAGE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: image
+
+image: doc/images/almach_csw_placed.png
+
+doc/images/almach_csw_placed.png: $(PLACE_DIR)/place.done scripts/layout_image.py
+	@mkdir -p $(@D)
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(PLACE_DIR)/almach_csw.def IMAGE_PNG=$@ \
+	    klayout -zz -r scripts/layout_image.py > $(PLACE_DIR)/image.log 2>&1 \
+	    || { grep -v "No mapping" $(PLACE_DIR)/image.log | tail -20; exit 1; }
