@@ -3,8 +3,14 @@
 # Constraint, macro and supply checks after global placement
 # ==============================================================================
 
+# The constraints as written, not the flow's rewritten copy, which drops
+# what matched nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,9 +32,6 @@ proc result {name ok detail} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The file as written, not the flow's rewritten copy, which drops what
-# matched nothing.
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 set setup_file [file join $::env(REPORTS_DIR) 3_3_check_setup.rpt]

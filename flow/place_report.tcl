@@ -3,15 +3,18 @@
 # Timing, area and congestion of the placed design
 # ==============================================================================
 
+# Mode func at the slow corner, derates as in the constraints
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out   $::env(PLACE_OUT_DIR)
 
-# Mode func at the slow corner, derates as in the constraints
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 set report [open $out/almach_csw_place.rpt w]
