@@ -98,7 +98,9 @@ set_output_delay {*}$ring_ports -min 0    [get_ports ring_out*]
 # Scan chains, north in and south out
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 10 hold the clk flops and chain 11 the ring_clk flops.
+# Chains 0 to 10 hold the clk flops and chain 11 the ring_clk flops. The
+# chains carry nothing in this mode, so the clk chains take the ingress and
+# egress budgets and the ring_clk chain the ring's.
 set clk_scan_in  {}
 set clk_scan_out {}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10} {
@@ -106,25 +108,15 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10} {
     lappend clk_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$clk_ports  -max 4000 [get_ports $clk_scan_in]
+set_input_delay  {*}$clk_ports  -max 500  [get_ports $clk_scan_in]
 set_input_delay  {*}$clk_ports  -min 0    [get_ports $clk_scan_in]
-set_output_delay {*}$clk_ports  -max 4000 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_ports  -max 450  [get_ports $clk_scan_out]
 set_output_delay {*}$clk_ports  -min 0    [get_ports $clk_scan_out]
 
 set_input_delay  {*}$ring_ports -max 4000 [get_ports {scan_in[11]}]
 set_input_delay  {*}$ring_ports -min 0    [get_ports {scan_in[11]}]
 set_output_delay {*}$ring_ports -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring_ports -min 0    [get_ports {scan_out[11]}]
-
-# The chains carry data only in mode shift, where clk runs at eight times this
-# period, so their ports keep the shift budget here.
-set_multicycle_path 8 -setup -from [get_ports $clk_scan_in]
-# Same reason as above: hold stays at the launch edge.
-set_multicycle_path 7 -hold  -from [get_ports $clk_scan_in]
-# Same reason as above, for the chain ends.
-set_multicycle_path 8 -setup -to   [get_ports $clk_scan_out]
-# Same reason as above: hold stays at the launch edge.
-set_multicycle_path 7 -hold  -to   [get_ports $clk_scan_out]
 
 # ------------------------------------------------------------------------------
 # Crossings between clk and ring_clk
