@@ -23,6 +23,88 @@ name = "shift"
 sdc  = ["constraints/almach_csw_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked limits
+# ------------------------------------------------------------------------------
+
+# Frame sync and configuration apply, north edge
+[[timing.port]]
+name     = "frame_sync"
+modes    = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "cfg_apply"
+modes    = ["func"]
+input_ns = [0.0, 0.500]
+
+# Scan ports in func take the ingress and egress budgets, or the ring's
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+
+# Mode shift keeps the functional budgets and gives the chains 4 ns
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "stop*"
+modes    = ["shift"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "frame_sync"
+modes    = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "cfg_apply"
+modes    = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "ring_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "grant*"
+modes     = ["shift"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "mem_full*"
+modes     = ["shift"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
