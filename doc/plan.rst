@@ -24,7 +24,9 @@ Locations are private to an input, as in the per-input partitioned memory of
 computed from per-output totals.
 
 The design is implemented in the ASAP7 kit and closed at the slow corner
-(SS, 0.63 V, 100 C) with 1.25 ns clock period.
+(SS, 0.63 V, 100 C) with 1.25 ns clock period. What is seen at the ports and
+registers is specified in *ALMACH-CSW Cell Switch Slice Interface*, called the
+interface below.
 
 1.1 Parameter
 -------------
@@ -125,12 +127,10 @@ Both clocks of the pointer SRAM are ``clk``. Contents start unknown.
 4.1 Frame timer
 ---------------
 
-The frame phase runs from 0 to 7. ``frame_sync`` is high in the phase 0 cycle
-of a frame at every slice and adapter, and the chip drives it in every frame.
-The timer's phase register holds the phase of the current cycle. It loads 1
-after a cycle in which ``frame_sync`` is high and counts modulo 8 otherwise. A
-``frame_sync`` that arrives when the timer is not at phase 0 realigns the timer
-and sets the ``SYNC`` error bit, once the block runs.
+The frame phase runs from 0 to 7 and follows ``frame_sync`` as the interface
+specifies in Section 3.1. The timer's phase register holds the phase of the
+current cycle. It loads 1 after a cycle in which ``frame_sync`` is high and
+counts modulo 8 otherwise.
 
 4.2 One cell through the block
 ------------------------------
@@ -173,8 +173,8 @@ phase 3 of frame n+1, after both writes.
 
 The eight decisions from phase 2 of frame r to phase 0 of frame r+1 form round
 r. All decisions of a round see the same visible cells: those linked up to
-phase 1 of frame r, less those taken. The cells of round r leave the block in
-frame r+1, beat 0 in phase 5, on every output at once.
+phase 1 of frame r, less those taken. The cells of round r leave the block on
+every output at once, with the timing of the interface, Section 3.4.
 
 4.4 Cycle table
 ---------------
@@ -201,11 +201,12 @@ Phase Allocation       Link (lane)      Decision (outputs)    Pointer read, free
 5.1 Allocation
 --------------
 
-Each input has a free bitmap of 32 slots and a free count. A started cell (see
-7.2) takes the lowest-numbered free slot of its input in its allocation
-cycle. A slot freed in cycle t can be allocated from cycle t+1. A started cell
-that finds no free slot is dropped: it is not linked or written, the input's
-``DROP`` error bit is set and the ``DROPS`` counter counts it.
+Each input has a free bitmap of 32 slots and a free count. A started cell
+(interface, Section 3.3) takes the lowest-numbered free slot of its input in
+its allocation cycle. A slot freed in cycle t can be allocated from cycle t+1.
+A started cell that finds no free slot is dropped. It is not linked or
+written, the input's ``DROP`` error bit is set and the ``DROPS`` counter
+counts it.
 
 5.2 Lists
 ---------
@@ -241,18 +242,13 @@ never written is never checked.
 5.3 Grants and memory-full
 --------------------------
 
-At the end of every phase 7 cycle the block registers, for each output o,
-``grant[o]`` = (count[o] < threshold[o]), and for each input i,
-``mem_full[i]`` = (free count[i] < 2). The count and free count are those
-held in the phase 7 cycle, before its own link, dequeue and free. They hold
-through the next frame.
-
-An adapter starts a cell in frame f+1 only if, during frame f, ``mem_full`` of
-its input was low and ``grant`` of the cell's output was high. Memory-full
-then guarantees a location: when the value is registered, one more cell can
+``grant`` and ``mem_full`` are registered once a frame from the counts and
+free counts, and the adapters start cells on the registered values, both as
+the interface specifies in Section 3.5. The free count limit of that section
+follows from the adapters' rule. When a value is registered, one more cell can
 still arrive that was sent on the previous value, and the next one is sent on
-this value. Grants limit how far a count can pass its threshold and do not
-affect correctness.
+this value, so an adapter that keeps the rule always finds a location. Grants
+limit how far a count can pass its threshold and do not affect correctness.
 
 6 Arbitration
 =============
@@ -286,49 +282,28 @@ unchanged.
 6.3 Stop
 --------
 
-The egress registers ``stop[o]`` in every cycle. The value sampled at the end
-of phase 0 of frame r masks every class of output o in round r, so a cell
-begins on ``out_data`` of output o in frame r+1 only if ``stop[o]`` was low at
-that edge. A cell already begun is always sent whole. Each class has its own
-mask term, so that a later stepping can let class 0 pass.
+The egress registers ``stop[o]`` in every cycle, and the top level holds the
+value sampled for a round at the point given in the interface, Section 3.6.
+That value masks every class of output o for the whole round. Each class has
+its own mask term, so that a later stepping can let class 0 pass.
 
 7 Ports and Lanes
 =================
 
-7.1 Ingress
------------
+The ports, the cell format and the timing at the ports are specified in the
+interface, Sections 2 and 3. Behind the ports the lanes are built as below.
 
-Lane i of ``in_data`` is bits 32i+31 to 32i. A cell is eight beats in phases 0
-to 7. Beat 0 is the header: bits 2 to 0 give the destination output and bits 6
-to 4 the class. A class of ``CLASSES`` or more is read as ``CLASSES``-1. The
-other header bits are carried as data.
+An ingress lane holds eight beat registers, each behind its own clock gate,
+since each beat loads once a frame. An odd lane sees the port through the
+two-stage delay line of Section 4.2 and judges each frame from its own delayed
+phase 0, with the run state delayed alongside. The destination and the clamped
+class are registered at the header beat and change only at a start. A framing
+fault is reported once a frame, after the lane's last beat.
 
-7.2 Start and framing faults
-----------------------------
-
-A cell is started when ``in_valid[i]`` and ``in_soc[i]`` are high in phase 0
-of a frame in which the block runs. The cell is accepted on its header alone.
-Later beats are stored as received, whatever ``in_valid``, and a beat with
-``in_valid`` low has undefined content.
-
-A lane has a framing fault in a frame when any of these holds:
-
-* phase 0 has exactly one of ``in_valid`` and ``in_soc`` high;
-* ``in_soc`` is high in phase 1 to 7;
-* a cell was started and ``in_valid`` is low in some phase 1 to 7;
-* no cell was started and ``in_valid`` is high in some phase 1 to 7.
-
-A frame with a fault sets the lane's ``FRAMING`` error bit and adds 1 to its
-``FAULTS`` counter, once. A fault never removes a started cell, so that the
-slices keep the same lists.
-
-7.3 Egress
-----------
-
-A cell taken in round r is sent in frame r+1 from phase 5 to phase 4 of frame
-r+2, beat b in phase 5+b. ``out_valid[o]`` is high for the eight beats and
-``out_soc[o]`` for beat 0. ``out_soc`` and ``out_data`` are zero in every
-cycle with ``out_valid`` low.
+An egress lane takes the column read register into its holding register. Beat
+0 passes from the holding register to the port register at the end of phase
+4, and a serializer holds beats 1 to 7. The port registers are cleared by the
+clk-domain reset.
 
 8 Register Ring
 ===============
@@ -336,38 +311,10 @@ cycle with ``out_valid`` low.
 8.1 Packets
 -----------
 
-The ring is an 8-bit path clocked by ``ring_clk``, which runs north to south
-through the four slices and back to the chip's ring master. A packet is six
-bytes on consecutive cycles with ``ring_in_valid`` high, the first with
-``ring_in_sop`` high.
-
-===== ==========================================================================
-Byte  Content
-===== ==========================================================================
-0     command: bit 7 write, bit 6 done, bit 5 not done, bit 4 reserved,
-      bits 3 to 0 hop count
-1     register address
-2-5   data, bits 31 to 24 first
-===== ==========================================================================
-
-A node stores a whole packet before it sends it on.
-
-* Hop count above 0: the hop count is decreased by 1 and nothing is accessed.
-* Hop count 0 with done and not done low: the node accesses its register. It
-  sets done, and for a read it replaces the data with the register's value.
-  If the clk domain is in reset or has not started, the access is not made
-  and not done is set instead.
-* Hop count 0 with done or not done high: the packet passes unchanged.
-
-Only the fields named above change. A packet answered not done, or passed on,
-keeps its address and data bytes as received.
-
-The packet then leaves on ``ring_out``, ``ring_out_valid`` and
-``ring_out_sop`` in six consecutive cycles. Between packets ``ring_out`` is
-zero. A node holds one packet at a time. Bytes that arrive while it holds one
-are discarded, and so is a packet whose bytes are not consecutive or that
-lacks its start. A start byte inside a packet begins a new packet. The ring
-master sends the next packet only after the last one has come back.
+The packet format and the behaviour of a node at the ring ports are specified
+in the interface, Section 4. The node stores a whole packet in ring_clk
+registers, decodes its command byte, makes an access through the crossing
+below when the packet addresses it, and then sends the packet on.
 
 8.2 Crossing
 ------------
@@ -379,45 +326,21 @@ acknowledge is high. After its own reset the clk side answers not done to a
 request until it has seen the request low, so that an access issued before a
 reset is never made after it. The clk side's request synchronizer is not
 reset with the clk domain, because a synchronizer cleared by the reset would
-read low and arm the clk side falsely. The ring side gives up on an access 64
-ring_clk cycles after raising the request without an acknowledge and returns
-it not done.
+read low and arm the clk side falsely. The ring side gives up on an access
+after the time-out of the interface, Section 4.3, and returns it not done.
 
 9 Registers
 ===========
 
-Registers are 32 bits wide. Thresholds and weights are written into shadow
-registers, which reach the four slices at different times. They are copied
-into the active registers at the end of a phase 0 cycle in which ``cfg_apply``
-is high, so all four slices change in the same frame. A shadow write in that
-same cycle is copied at the next apply.
-
-===== ================= ==== ================================================ =========
-Addr  Name              Kind Content                                          Reset
-===== ================= ==== ================================================ =========
-0x00  ``ID``            RO   0x4353_0100 + 16 x ``CLASSES``                  --
-0x01  ``ERROR``         W1C  bits 7-0 ``FRAMING`` per lane, 15-8 ``DROP``     0
-                             per input, 16 ``PARITY``, 17 ``SYNC``, 18
-                             reserved for the B stepping; others 0
-0x10+o ``THRESHOLD``    RW   shadow threshold of output o, bits 8-0           32
-0x18+o ``OCCUPANCY``    RO   count of output o, bits 8-0                      0
-0x20+8o+c ``WEIGHT``    RW   shadow weight of output o, class c (1 to         1
-                             ``CLASSES``-1), bits 3-0; class 0 and
-                             classes ``CLASSES`` to 7 read 0, writes
-                             ignored
-0x60+i ``IN_CELLS``     RO   cells linked from input i                        0
-0x68+o ``OUT_CELLS``    RO   cells taken for output o                         0
-0x70+i ``FAULTS``       RO   frames with a framing fault on lane i, bits 15-0 0
-0x78  ``DROPS``         RO   cells dropped, all inputs                        0
-0x90+o ``THRESHOLD_ACT`` RO  active threshold of output o                     32
-0xA0+8o+c ``WEIGHT_ACT`` RO  active weight of output o, class c               1
-===== ================= ==== ================================================ =========
-
-Other addresses read 0 and ignore writes. Counters wrap. A read returns the
-register as it was at the start of the clk cycle of the access. The events
-reach the counters and error bits one cycle after they occur, so a count
-shows in a read from the second cycle after its event. In ``ERROR`` an event in the cycle of a
-write of 1 to its bit leaves the bit set.
+The register map, the access kinds, the reset values and the timing of reads,
+writes and events are specified in the interface, Section 5. The register file
+sits in the ring node on the clk side of the crossing, so an access is made in
+one clk cycle. Thresholds and weights are kept twice, as shadow registers
+written over the ring and as active registers that the queue manager and the
+arbiters use. The active registers load from the shadow registers at the end
+of the cycle in which the frame timer raises ``apply`` (Section 13.1). The
+events reach the register file as registered one-cycle strobes from the queue
+manager, the ingress lanes and the frame timer (Section 13).
 
 10 Clocks, Resets and Modes
 ===========================
@@ -433,68 +356,25 @@ Clock        Mode func Mode shift Uncertainty   Domain
 ============ ========= ========== ============= ==================================
 
 ``rst_n`` resets the clk domain, register file included, and ``ring_rst_n``
-the ring interface. Each is asserted asynchronously and released through a
-two-stage ``csw_reset_sync``; the logic uses the released reset synchronously,
-because the kit has no scan flop with a reset pin.
+the ring interface. Each is released through a two-stage ``csw_reset_sync``,
+and the logic uses the released reset synchronously, because the kit has no
+scan flop with a reset pin. What each reset alone does at the ports, and the
+exact start after the clk-domain reset, are specified in the interface,
+Section 6.
 
-* Reset of the clk domain: from the first clk edge after ``rst_n`` falls, all
-  lists are empty, every location is free, counts, counters, errors,
-  thresholds and weights take their reset values, ``grant`` is low,
-  ``mem_full`` is high and ``out_valid`` is low. A cell being sent is cut
-  off. Let E0 be the first clk edge that samples ``rst_n`` high. The logic
-  leaves reset at the second edge after E0, and the block starts to run at
-  the first edge from then on that samples ``frame_sync`` high. Cells are
-  started from the next frame, the frame of that ``frame_sync`` is not
-  checked for framing faults, and ``grant``
-  and ``mem_full`` take computed values at the end of that ``frame_sync``'s
-  frame. The ring interface carries on and answers not done meanwhile.
-* Reset of the ring interface: the packet held is lost, ``ring_out_valid`` is
-  low and ``ring_in`` is ignored. A packet whose first byte is sampled at or
-  after the third ring_clk edge after ``ring_rst_n`` rises is taken. A write
-  whose request was already raised may or may not take effect. The clk domain
-  is unaffected.
-
-The chip releases ``rst_n`` in phase 2 at all four slices, so the synchronized
-release falls at phase 4 or 5 in each, and every slice starts at the next
-``frame_sync``.
-
-Mode func holds ``scan_en`` at 0. Mode shift holds it at 1 and shifts twelve
-chains at 100 MHz. Eleven chains of about equal length hold the clk flops,
-spares included, and the twelfth holds the ring_clk flops, so no chain
-crosses domains. Clock gates are ``ICGx*`` cells behind ``csw_clock_gate``,
-with the test enable on ``scan_en``.
+The modes are set by ``scan_en`` as the interface specifies in Section 7.
+Eleven chains of about equal length hold the clk flops, spares included, and
+the twelfth holds the ring_clk flops, so no chain crosses domains. Clock gates
+are ``ICGx*`` cells behind ``csw_clock_gate``, with the test enable on
+``scan_en``.
 
 11 Ports
 ========
 
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. Budgets
-are external delays in mode func, counted from the mean clock arrival at the
-registers.
-
-================================ ===== ====== ========== =============
-Port                             Width Edge   Clock      Budget (ns)
-================================ ===== ====== ========== =============
-``in_valid``, ``in_soc``         8     west   clk        input 0.50
-``in_data``                      256   west   clk        input 0.50
-``grant``, ``mem_full``          8     west   clk        output 0.65
-``out_valid``, ``out_soc``       8     east   clk        output 0.45
-``out_data``                     256   east   clk        output 0.45
-``stop``                         8     east   clk        input 0.60
-``frame_sync``, ``cfg_apply``    1     north  clk        input 0.50
-``ring_in``                      8     north  ring_clk   input 4.0
-``ring_in_valid``, ``ring_in_sop`` 1   north  ring_clk   input 4.0
-``ring_out``                     8     south  ring_clk   output 4.0
-``ring_out_valid``,              1     south  ring_clk   output 4.0
-``ring_out_sop``
-``clk``, ``ring_clk``            1     north  --         --
-``rst_n``, ``ring_rst_n``        1     north  --         asynchronous
-``scan_en``                      1     north  --         static in func
-``scan_in``                      12    north  clk, ring  shift mode
-``scan_out``                     12    south  clk, ring  shift mode
-================================ ===== ====== ========== =============
-
-Lanes are ordered north to south on both edges, so that inputs 2r and 2r+1
-sit beside SRAM row r.
+The port list, with widths, directions, edges, clocks, budgets, drive and
+load, is given in the interface, Section 2. The pins of each edge follow the
+lane order given there, so that inputs 2r and 2r+1 sit beside SRAM row r
+(Section 12).
 
 12 Floorplan
 ============

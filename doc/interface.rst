@@ -1,0 +1,443 @@
+.. ============================================================================
+.. interface.rst  --  ALMACH-CSW ports, registers and port timing
+.. ============================================================================
+
+======================================
+ALMACH-CSW Cell Switch Slice Interface
+======================================
+
+1 Design
+========
+
+ALMACH-CSW is one slice of an 8-port shared-memory cell switch. Four slices
+work side by side, each on one 32-bit lane of every 128-byte cell. At its
+ports a slice takes one cell per 8-cycle frame on each of its eight inputs and
+sends one cell per frame on each of its eight outputs, at 800 MHz. Once a
+frame it tells the adapters which outputs are granted and which inputs have
+nearly run out of memory. Its registers are reached over a byte-wide register
+ring on a clock of its own.
+
+This document specifies what is seen at the ports and registers of one slice.
+The units inside, the frame schedule that decides when a cell is linked and
+taken, and the arbitration between classes are given in *ALMACH-CSW Cell
+Switch Slice Specification*, called the specification below. The number of
+classes per output is the parameter ``CLASSES`` of the specification, Section
+1.1.
+
+A port value in phase p is the value held in the cycle of that phase. An
+input is sampled at the rising edge of its clock that ends the cycle, and an
+output changes just after the rising edge that begins it.
+
+2 Ports
+=======
+
+The ports of ``almach_csw`` are listed below. Budgets are external delays in
+mode func, counted from the mean clock arrival at the registers.
+
+==================================== ===== ========= ====== ========== ==============
+Port                                 Width Direction Edge   Clock      Budget (ns)
+==================================== ===== ========= ====== ========== ==============
+``in_valid``, ``in_soc``             8     in        west   clk        0.50
+``in_data``                          256   in        west   clk        0.50
+``grant``, ``mem_full``              8     out       west   clk        0.65
+``out_valid``, ``out_soc``           8     out       east   clk        0.45
+``out_data``                         256   out       east   clk        0.45
+``stop``                             8     in        east   clk        0.60
+``frame_sync``, ``cfg_apply``        1     in        north  clk        0.50
+``ring_in``                          8     in        north  ring_clk   4.0
+``ring_in_valid``, ``ring_in_sop``   1     in        north  ring_clk   4.0
+``ring_out``                         8     out       south  ring_clk   4.0
+``ring_out_valid``, ``ring_out_sop`` 1     out       south  ring_clk   4.0
+``clk``, ``ring_clk``                1     in        north  --         --
+``rst_n``, ``ring_rst_n``            1     in        north  --         asynchronous
+``scan_en``                          1     in        north  --         static in func
+``scan_in``                          12    in        north  clk, ring  shift mode
+``scan_out``                         12    out       south  clk, ring  shift mode
+==================================== ===== ========= ====== ========== ==============
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
+4 fF.
+
+Lane i is bit i of an 8-bit port and bits 32i+31 to 32i of ``in_data`` and
+``out_data``. On the west edge lane i is input i, and on the east edge it is
+output i. Lanes are ordered north to south on both edges.
+
+3 Cells and Port Timing
+=======================
+
+3.1 Frame
+---------
+
+A frame is eight clk cycles, phases 0 to 7. The chip drives ``frame_sync``
+high in the phase 0 cycle of every frame, at all four slices and at the
+adapters. The cycle in which ``frame_sync`` is high is phase 0 and the next
+cycle is phase 1, whatever the phase was before. A ``frame_sync`` that comes
+when the slice is not at phase 0 therefore realigns the frame, and while the
+block runs (Section 6.1) it sets the ``SYNC`` error bit.
+
+Rounds of decisions are numbered by the frame in which they begin
+(specification, Section 4.3).
+
+3.2 Cell format
+---------------
+
+A cell is eight beats on one lane, beat b in phase b of one frame. Beat 0 is
+the header, whose fields are listed below.
+
+===== ============ ===========================================================
+Bits  Field        Use
+===== ============ ===========================================================
+2-0   destination  output 0 to 7
+6-4   class        class of the cell, a value of ``CLASSES`` or more is read
+                   as ``CLASSES``-1
+other --           carried as data
+===== ============ ===========================================================
+
+Every beat leaves the block as it was received, the header included.
+
+3.3 Start and framing faults
+----------------------------
+
+A cell is started when ``in_valid[i]`` and ``in_soc[i]`` are high in phase 0
+of a frame in which the block runs (Section 6.1). The cell is accepted on its
+header alone. Later beats are stored as received, whatever ``in_valid``, and a
+beat with ``in_valid`` low has undefined content.
+
+A lane has a framing fault in a frame when any of these holds:
+
+* phase 0 has exactly one of ``in_valid`` and ``in_soc`` high,
+* ``in_soc`` is high in phase 1 to 7,
+* a cell was started and ``in_valid`` is low in some phase 1 to 7,
+* no cell was started and ``in_valid`` is high in some phase 1 to 7.
+
+A frame with a fault sets the lane's ``FRAMING`` error bit and adds 1 to its
+``FAULTS`` counter, once. A fault never removes a started cell, so the slices
+keep the same lists.
+
+3.4 Egress
+----------
+
+Which cell an output takes in each round follows the arbitration of the
+specification, Section 6, among the cells visible in that round. A cell
+started in frame n, and not dropped, is visible from round n+1.
+
+A cell taken by output o in round r is sent on lane o in frame r+1 from phase
+5 to phase 4 of frame r+2, beat b in phase 5+b. ``out_valid[o]`` is high for
+the eight beats and ``out_soc[o]`` for beat 0. ``out_soc`` and ``out_data``
+are zero in every cycle with ``out_valid`` low. Cells taken in consecutive
+rounds therefore leave back to back.
+
+3.5 Grants and memory-full
+--------------------------
+
+At the end of every phase 7 cycle the block registers, for each output o,
+``grant[o]`` = (count[o] < threshold[o]), and for each input i,
+``mem_full[i]`` = (free count[i] < 2). Count[o] is the number of cells of
+output o linked and not yet taken (``OCCUPANCY``), threshold[o] is the active
+threshold (``THRESHOLD_ACT``), and free count[i] is the number of input i's 32
+locations that are free. The count and free count are those held in the phase
+7 cycle, after the link, dequeue and free of phase 6 and before those of phase
+7 itself. The registered values hold through the next frame.
+
+An adapter starts a cell in frame f+1 only if, during frame f, ``mem_full`` of
+its input was low and ``grant`` of the cell's output was high. These are the
+values registered at the end of phase 7 of frame f-1. An adapter that keeps
+this rule never has a cell dropped (specification, Section 5.3). Grants only
+limit how far a count can pass its threshold.
+
+3.6 Stop
+--------
+
+The value of ``stop[o]`` sampled at the end of phase 0 of frame r masks every
+class of output o in round r, so a cell begins on ``out_data`` of output o in
+frame r+1 only if ``stop[o]`` was low at that edge. The value at other edges
+has no effect. A cell already begun is always sent whole.
+
+4 Register Ring
+===============
+
+4.1 Packets
+-----------
+
+The ring is an 8-bit path clocked by ``ring_clk``. It runs north to south
+through the four slices and back to the chip's ring master. A packet is six
+bytes on consecutive cycles with ``ring_in_valid`` high, the first with
+``ring_in_sop`` high. The bytes of a packet are listed below.
+
+===== ========================================================================
+Byte  Content
+===== ========================================================================
+0     command, bit 7 write, bit 6 done, bit 5 not done, bit 4 reserved, bits 3
+      to 0 hop count
+1     register address
+2-5   data, bits 31 to 24 first
+===== ========================================================================
+
+4.2 Node behaviour
+------------------
+
+A node stores a whole packet before it sends it on, and then acts on the hop
+count and flags as below.
+
+* Hop count above 0: the hop count is decreased by 1 and nothing is accessed.
+* Hop count 0 with done and not done low: the node accesses its register. It
+  sets done, and for a read it replaces the data with the register's value.
+  If the clk domain is in reset or the block has not started (Section 6.1),
+  the access is not made and not done is set instead.
+* Hop count 0 with done or not done high: the packet passes unchanged.
+
+Only the fields named above change. A packet answered not done, or passed on,
+keeps its address and data bytes as received.
+
+The packet then leaves on ``ring_out``, ``ring_out_valid`` and
+``ring_out_sop`` in six consecutive cycles. Between packets ``ring_out`` is
+zero. A node holds one packet at a time. Bytes that arrive while it holds one
+are discarded, and so is a packet whose bytes are not consecutive or that
+lacks its start. A start byte inside a packet begins a new packet. The ring
+master sends the next packet only after the last one has come back.
+
+4.3 Access timing
+-----------------
+
+An access is made in the clk domain, through the crossing of the
+specification, Section 8.2. The ring side gives up on an access 64 ring_clk
+cycles after raising the request without an acknowledge, and returns it not
+done. An access to a clk domain in reset is answered this way. After a reset
+of the clk domain, an access whose request was raised before the reset is
+answered not done and is never made after it.
+
+5 Registers
+===========
+
+Registers are 32 bits wide and are addressed by byte 1 of a packet. The map is
+given below, with o an output, i an input or lane and c a class.
+
+========== ================= ==== ============================================ ========
+Address    Name              Kind Content                                      Reset
+========== ================= ==== ============================================ ========
+0x00       ``ID``            RO   0x4353_0100 + 16 x ``CLASSES``               constant
+0x01       ``ERROR``         W1C  error status, bits 18 to 0                   0
+0x10+o     ``THRESHOLD``     RW   shadow threshold of output o, bits 8-0       32
+0x18+o     ``OCCUPANCY``     RO   count of output o, bits 8-0                  0
+0x20+8o+c  ``WEIGHT``        RW   shadow weight of output o, class c, bits 3-0 1
+0x60+i     ``IN_CELLS``      RO   cells linked from input i                    0
+0x68+o     ``OUT_CELLS``     RO   cells taken for output o                     0
+0x70+i     ``FAULTS``        RO   frames with a framing fault on lane i,       0
+                                  bits 15-0
+0x78       ``DROPS``         RO   cells dropped, all inputs                    0
+0x90+o     ``THRESHOLD_ACT`` RO   active threshold of output o, bits 8-0       32
+0xA0+8o+c  ``WEIGHT_ACT``    RO   active weight of output o, class c, bits 3-0 1
+========== ================= ==== ============================================ ========
+
+The bits of ``ERROR`` are listed below. A bit is set by its event and cleared
+by a write of 1.
+
+====== ============ ==========================================================
+Bits   Name         Set when
+====== ============ ==========================================================
+7-0    ``FRAMING``  lane i has a framing fault in a frame (Section 3.3)
+15-8   ``DROP``     a cell of input i is dropped (specification, Section 5.1)
+16     ``PARITY``   a next pointer fails its parity check (specification,
+                    Section 5.2)
+17     ``SYNC``     ``frame_sync`` realigns the frame (Section 3.1)
+18     --           reserved for the B stepping, reads 0
+====== ============ ==========================================================
+
+``WEIGHT`` and ``WEIGHT_ACT`` exist for classes 1 to ``CLASSES``-1. Those of
+class 0 and of classes ``CLASSES`` to 7 read 0 and ignore writes. Bits outside
+the fields listed, and addresses not listed, read 0 and ignore writes.
+Counters wrap.
+
+A read returns the register as it was at the start of the clk cycle of the
+access, and a write takes effect at the end of that cycle. The events reach
+the counters and error bits one cycle after they occur, so a count shows in a
+read from the second cycle after its event. In ``ERROR`` an event in the cycle
+of a write of 1 to its bit leaves the bit set.
+
+Thresholds and weights are written into shadow registers, which reach the four
+slices at different times. They are copied into the active registers at the
+end of a phase 0 cycle in which ``cfg_apply`` is high while the block runs, so
+all four slices change in the same frame. ``cfg_apply`` in any other cycle is
+ignored. A shadow write in the cycle of the apply is copied at the next apply.
+The values applied in phase 0 of frame r are used from the decisions of round
+r and the grants registered at the end of frame r.
+
+6 Resets
+========
+
+``rst_n`` resets the clk domain, registers included, and ``ring_rst_n`` the
+ring interface. Each is asserted asynchronously, and its release is timed as
+below. No port accepts a transfer while the logic behind it is in reset.
+
+6.1 Reset of the clk domain
+---------------------------
+
+From the first clk edge after ``rst_n`` falls, all lists are empty, every
+location is free, counts, counters, errors, thresholds and weights take their
+reset values, ``grant`` is low, ``mem_full`` is high and ``out_valid`` is low.
+A cell being sent is cut off. The ring interface carries on and answers not
+done meanwhile.
+
+Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
+reset at the second edge after E0, and the block starts to run at the first
+edge from then on that samples ``frame_sync`` high. Cells are started from the
+next frame, and the frame of that ``frame_sync`` is not checked for framing
+faults. ``grant`` and ``mem_full`` take computed values at the end of that
+``frame_sync``'s frame.
+
+The chip releases ``rst_n`` in phase 2 at all four slices, so the synchronized
+release falls at phase 4 or 5 in each, and every slice starts at the next
+``frame_sync``.
+
+6.2 Reset of the ring interface
+-------------------------------
+
+While ``ring_rst_n`` is low the packet held is lost, ``ring_out_valid`` is low
+and ``ring_in`` is ignored. A packet whose first byte is sampled at or after
+the third ring_clk edge after ``ring_rst_n`` rises is taken. A write whose
+request was already raised may or may not take effect. The clk domain is
+unaffected.
+
+7 Modes
+=======
+
+The block has two modes, set by ``scan_en`` as below. The clock periods of
+each mode are given in the specification, Section 10.
+
+====== =========== ===========================================================
+Mode   ``scan_en`` Operation
+====== =========== ===========================================================
+func   0           switching and register access as specified above
+shift  1           twelve scan chains shift from ``scan_in[k]`` to
+                   ``scan_out[k]``
+====== =========== ===========================================================
+
+Chains 0 to 10 are clocked by ``clk`` and chain 11 by ``ring_clk``.
+
+8 Meeting Points
+================
+
+The tables below list every place where requests can meet on one address or
+resource, with the outcome, or a statement that the order is free. Where the
+rule stands elsewhere, the last column names its section.
+
+8.1 Lists and memories
+----------------------
+
+The lists, counts, locations and memories meet as follows.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+Link and dequeue on one list   Both take effect. The dequeue takes the head   specification,
+in one cycle                   and the link appends behind the tail, so no    5.2
+                               cell is lost and the list keeps its order.
+Link to a list whose last cell The dequeue reads the next pointer that the    specification,
+is dequeued in the same cycle  link writes, and the linked cell becomes the   5.2
+                               head in the next cycle.
+Link in the cycle after the    The list is empty in the link's cycle, so the  specification,
+dequeue of a list's last cell  link sets the head and the dequeue's head      5.2
+                               update is not made.
+Dequeue of a list's last cell  The dequeue reads the next pointer written in  specification,
+in the cycle after a link to   the cycle before, and the linked cell becomes  3.1, 5.2
+that list                      the head.
+Read and write of one pointer  The write is forwarded to the read.            specification,
+entry in one cycle                                                            5.2
+Link and dequeue of one        The count is written once, as count + link -   specification,
+output's count in one cycle    dequeue, so both are counted.                  5.2
+Free and allocation of one     A location freed in cycle t can be allocated   specification,
+location                       from cycle t+1. The allocation of cycle t      5.1
+                               takes another free slot or, with none, drops
+                               the cell.
+Cells of several inputs to     They are linked in the lane order 0, 2, 4, 6,  specification,
+one list in one frame          1, 3, 5, 7 and leave in that order.            4.4
+Two lanes of one row writing   Never in one cycle. The even lane writes in    specification,
+one cell SRAM                  phase 0 and the odd lane in phase 2.           4.2
+Four rows of a column writing  All four are written, each at its own row's    specification,
+at once                        address.                                       3
+Read and write of one cell     Never in one cycle. Writes are in even cycles  specification,
+SRAM                           and reads in odd cycles.                       3
+Read of a location and the     The read is never earlier. A frame's links     specification,
+write of its cell              are visible from phase 2 of the next frame,    4.2
+                               after both writes.
+============================== ============================================== ===============
+
+8.2 Registers and ring
+----------------------
+
+Register accesses, events and ring packets meet as follows. The clk cycle in
+which a ring access is made is not seen at the ports.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+Ring write of a shadow         The active register takes the shadow value     Section 5
+register and ``cfg_apply`` in  from before the write, and the write is copied
+one cycle                      at the next apply.
+Ring write of a shadow         A write made before the apply cycle is copied  Section 5
+register and ``cfg_apply`` in  at that apply. For a write still in flight
+one frame                      when ``cfg_apply`` is high the order is free,
+                               and it is copied at that apply or the next. A
+                               write answered done before the apply cycle is
+                               copied at that apply.
+W1C write and a new error in   The bit stays set.                             Section 5
+one cycle
+Counter read while it counts   The value at the start of the access cycle,    Section 5
+                               which holds the events up to two cycles
+                               before it.
+Several drops in one cycle     ``DROPS`` counts each of them.                 Section 5
+Ring access while the clk      Not made, and answered not done after the      Sections 4.3,
+domain is in reset             time-out.                                      6.1
+Ring access before the block   Not made, and answered not done.               Section 4.2
+starts
+Ring access in flight when     Answered done or not done, the order is free.  Sections 4.3,
+``rst_n`` falls                A write made before the reset is replaced by   6.1
+                               the reset value, and the access is never made
+                               after the reset.
+Packet arriving while a node   Its bytes are discarded.                       Section 4.2
+holds one
+Start byte inside a packet     A new packet begins at that byte, and the      Section 4.2
+                               bytes before it are discarded.
+============================== ============================================== ===============
+
+8.3 Resets
+----------
+
+Each reset alone, and a transfer in the first cycle after it ends, meet the
+logic as follows.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+``rst_n`` falls while cells    Every cell being sent is cut off, and every    Section 6.1
+are sent and linked            list and location is cleared. The ring
+                               interface carries on.
+Cell, ``cfg_apply`` or ring    Nothing is started, applied or accessed until  Section 6.1
+access in the first cycle      the block starts. The first cell that can
+after ``rst_n`` rises          start has its header in phase 0 of the frame
+                               after the starting ``frame_sync``.
+``ring_rst_n`` falls while a   The packet is lost, and a write whose request  Section 6.2
+packet is held                 was raised may or may not take effect. Cells
+                               and registers are unaffected.
+Packet in the first cycle      A packet whose first byte comes before the     Section 6.2
+after ``ring_rst_n`` rises     third ring_clk edge after the rise is
+                               discarded, and one from that edge on is taken.
+============================== ============================================== ===============
+
+8.4 Flow control
+----------------
+
+Cells sent against the flow control are handled as follows.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+Cell sent while its input's    Accepted if the input has a free location in   specification,
+``mem_full`` is high           the cell's allocation cycle. Otherwise it is   5.1
+                               dropped, is never sent, sets the input's
+                               ``DROP`` bit and counts in ``DROPS``.
+Cell sent while its output's   Handled like any other cell, and the count     Section 3.5
+``grant`` is low               may pass the threshold.
+``stop`` changed within a      Only the value at the end of phase 0 counts.   Section 3.6
+round                          A cell already begun is sent whole.
+============================== ============================================== ===============
