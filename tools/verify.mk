@@ -60,13 +60,24 @@ eqcheck:
 	grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
 	exit $$status
 
-# The first XNOR2 of the netlist copy becomes an XOR2, and the job must then
-# end with exit 1.
+# The first AND2 of the logic (or else XNOR2 or NAND2) in the netlist copy
+# becomes an OR2 (XOR2, NOR2), and the job must then end with exit 1.
+EQ_SWAPS := AND2x2:OR2x2 XNOR2xp5:XOR2xp5 NAND2x1:NOR2x1
+
 eqcheck-selftest: eqcheck
 	@set -e; \
 	run=$$(cd $(EQ_RUN) && pwd -P); \
-	grep -qE "^ *XNOR2xp5_ASAP7_75t_[A-Z]+ " $$run/in/netlist.v || { echo "eqcheck-selftest: no XNOR2xp5 to swap"; exit 1; }; \
-	sed -i -E '0,/^( *)XNOR2xp5_(ASAP7_75t_[A-Z]+) /s//\1XOR2xp5_\2 /' $$run/in/netlist.v; \
+	swapped=""; \
+	for pair in $(EQ_SWAPS); do \
+	    from=$${pair%%:*}; to=$${pair##*:}; \
+	    line=$$(awk -v cell="^$$from""_ASAP7_75t_" '$$1 ~ cell && $$2 !~ /^spare/ { print NR; exit }' $$run/in/netlist.v); \
+	    if [ -n "$$line" ]; then \
+	        sed -i "$${line}s/$${from}_/$${to}_/" $$run/in/netlist.v; \
+	        swapped="$$from at line $$line to $$to"; break; \
+	    fi; \
+	done; \
+	[ -n "$$swapped" ] || { echo "eqcheck-selftest: no cell to swap"; exit 1; }; \
+	echo "eqcheck-selftest: $$swapped"; \
 	status=0; \
 	cd $$run && eqcheck --config job.yaml > selftest.out 2>&1 || status=$$?; \
 	grep -h "Verdict" selftest.out || tail -5 selftest.out; \
