@@ -422,16 +422,17 @@ of the phase where wires are long.
 outputs ``phase[2:0]``, ``run`` (high from the cycle after the first
 ``frame_sync`` after reset), ``apply`` (high in a phase 0 cycle with ``run``
 and ``cfg_apply``; the active registers load at its end), ``sync_error`` (one
-cycle, a ``frame_sync`` off phase 0 while running).
+cycle, the cycle after a ``frame_sync`` off phase 0 while running).
 
 13.2 Ingress lane
 -----------------
 
 ``csw_ingress #(ODD, CLASSES)``: inputs ``clk``, ``rst_n``, ``phase``,
-``run``, ``test_enable``, ``in_valid``, ``in_soc``, ``in_data[31:0]``; outputs ``start`` (one cycle, in
-phase 1 for an even lane or 3 for an odd one, when a cell was started),
-``dest[2:0]`` and ``cls[2:0]`` (clamped; valid with ``start`` and held until
-the next ``start``), ``word[255:0]`` (the beat registers, beat b in bits
+``run``, ``test_enable``, ``in_valid``, ``in_soc``, ``in_data[31:0]``;
+outputs ``start`` (one cycle, in phase 1 for an even lane or 3 for an odd one,
+when a cell was started), ``dest[2:0]`` and ``cls[2:0]`` (clamped, registered
+at the header beat, valid with ``start`` and held until the next ``start``,
+reset to 0), ``word[255:0]`` (the beat registers, beat b in bits
 32b+31 to 32b; complete in phase 0, or 2 for an odd lane, of the next frame),
 ``fault`` (one cycle, at most once a frame).
 
@@ -454,7 +455,9 @@ register.
 ``wr_addr[3:0][5:0]``, ``wr_en[3:0]`` (this column's enable from each row),
 ``rd_valid``, ``rd_row[1:0]``, ``rd_addr[5:0]`` (held through the read
 cycle); output ``rd_word[255:0]``, the column read register, which holds the
-word read in cycle t from cycle t+2.
+word read in cycle t from cycle t+2. The column has no reset. Its read
+pipeline clears at the first clk edge at which ``rd_valid`` is low, so the
+queue manager holds ``rd_valid`` low in reset.
 
 13.5 Queue manager
 ------------------
