@@ -285,7 +285,8 @@ unchanged.
 The egress registers ``stop[o]`` in every cycle, and the top level holds the
 value sampled for a round at the point given in the interface, Section 3.6.
 That value masks every class of output o for the whole round. Each class has
-its own mask term, so that a later stepping can let class 0 pass.
+its own mask term, one gate that synthesis keeps, so that a later stepping can
+let class 0 pass.
 
 7 Ports and Lanes
 =================
@@ -364,7 +365,9 @@ Section 6.
 
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
-the twelfth holds the ring_clk flops, so no chain crosses domains. Clock gates
+the twelfth holds the ring_clk flops, so no chain crosses domains. The flops
+of the two reset synchronizers have no scan twin in the kit and are on no
+chain. Clock gates
 are ``ICGx*`` cells behind ``csw_clock_gate``, with the test enable on
 ``scan_en``.
 
