@@ -13,7 +13,7 @@ CFLAGS  ?= -O2 -mcx16
 # Checks: name, model, constant overrides, expected verdict
 # ----------------------------------------------------------------------------
 
-# The queue manager pipeline at two placements of its inputs and outputs.
+# Queue manager pipeline at two placements of its inputs and outputs.
 pipeline_low.model            := queue_pipeline
 pipeline_low.set              :=
 pipeline_low.expect           := pass
@@ -35,7 +35,30 @@ pipeline_split_count.model    := queue_pipeline
 pipeline_split_count.set      := MERGED_COUNT=false
 pipeline_split_count.expect   := output count equals
 
-CHECKS := pipeline_low pipeline_high \
+# Cells, grants, memory-full and stop at two placements.
+messages_low.model            := list_messages
+messages_low.set              :=
+messages_low.expect           := pass
+
+messages_high.model           := list_messages
+messages_high.set             := LANE_A=6 LANE_B=5 PORT_A=1 PORT_B=6
+messages_high.expect          := pass
+
+messages_no_visibility.model  := list_messages
+messages_no_visibility.set    := VISIBILITY=false
+messages_no_visibility.expect := TAKE of a location that is not WRITTEN
+
+messages_full_at_one.model    := list_messages
+messages_full_at_one.set      := FULL_LIMIT=1
+messages_full_at_one.expect   := allocation failed
+
+messages_late_stop.model      := list_messages
+messages_late_stop.set        := STOP_PHASE=1
+messages_late_stop.expect     := stop was high for its round
+
+CHECKS := messages_low messages_high \
+          messages_no_visibility messages_full_at_one messages_late_stop \
+          pipeline_low pipeline_high \
           pipeline_no_visibility pipeline_no_forwarding pipeline_split_count
 
 # ----------------------------------------------------------------------------
