@@ -192,8 +192,8 @@ class Scenario:
         self.groups.append(group)
         return group.end
 
-    def ring_reset(self, cycle, ring_cycles, junk=True):
-        self.ring_resets.append((cycle, ring_cycles, junk))
+    def ring_reset(self, cycle, ring_cycles, junk=True, early=False):
+        self.ring_resets.append((cycle, ring_cycles, int(junk) | int(early) << 1))
         return cycle + RING_CYCLE * (ring_cycles + 1)
 
     def at(self, cycle, hook):
@@ -236,7 +236,7 @@ class Scenario:
                     ring_out.append(op)
             else:
                 c, n, j = item
-                ring_out.append(record(OP_RING_RESET, c, (int(j) << 32) | n))
+                ring_out.append(record(OP_RING_RESET, c, (j << 32) | n))
 
         active = []
         pending_groups = deque(groups)
@@ -879,9 +879,9 @@ def run_reset():
 
     # mid-traffic reset held long enough for the ring to answer not done
     cut = done + 37
-    release = (cut + 700) // 8 * 8 + 2
+    release = (cut + 20 + 2 * SLOW_PACKET_BUDGET) // 8 * 8 + 2
     sc.reset(cut, release - cut)
-    sc.ring(cut + 10, [read(THRESHOLD(3)), write(THRESHOLD(4), 7)], budget=600)
+    sc.ring(cut + 10, [read(THRESHOLD(3)), write(THRESHOLD(4), 7)], budget=2 * SLOW_PACKET_BUDGET)
 
     # the first frame that may carry a cell after the release
     first = release // 8 + 2
@@ -906,10 +906,10 @@ def run_ring_reset():
         adapter.choice = "random"
     done = sc.ring(frame(FIRST), [write(THRESHOLD(1), 20), read(THRESHOLD(1))])
 
-    # a read in flight is lost with the reset
+    # a read in flight is lost with the reset, and so is a packet at the second edge after it
     lost = done + 16
     sc.ring(lost, [read(THRESHOLD(1), check="none")], budget=8)
-    after = sc.ring_reset(lost + 56, 12)
+    after = sc.ring_reset(lost + 56, 12, early=True)
     done = sc.ring(after, [read(THRESHOLD(1)), read(OCCUPANCY(2), "range")])
 
     # a write at the third edge after a second reset
@@ -968,6 +968,84 @@ def run_stream():
     return sc
 
 
+def run_model_check():
+    sc = Scenario("model_check", 112, frame(400),
+                  "directed cases from the counterexamples of the list protocol model checks")
+    for adapter in sc.adapters:
+        adapter.active = False
+
+    def active(lane, flag):
+        def hook(sc, model, t):
+            sc.adapters[lane].active = flag
+        return hook
+
+    # read before write: input 1 alone to output 7, then to output 3
+    f = FIRST
+    sc.cell(frame(f), 1, 7, 1)
+    sc.cell(frame(f + 4), 1, 3, 0)
+
+    # link into the pointer read of a dequeue of the same list
+    f += 8
+    sc.cell(frame(f), 1, 0, 2)
+    sc.cell(frame(f + 1), 0, 0, 2)
+    sc.cell(frame(f + 2), 0, 0, 2)
+
+    # a freed slot taken again by the next cell of the same input
+    f += 8
+    sc.cell(frame(f), 1, 0, 1)
+    sc.cell(frame(f + 1), 1, 0, 1)
+    f += 6
+    done = sc.ring(frame(f), reads([OCCUPANCY(0), ERROR]))
+
+    # link and dequeue of one count in one cycle
+    f = done // 8 + 1
+    for k in range(64):
+        sc.cell(frame(f + k), 0, 0, k % 4)
+    done = sc.ring(frame(f + 70), reads([OCCUPANCY(0), IN_CELLS(0), OUT_CELLS(0)]))
+
+    # memory-full at its limit: exactly 32 cells accepted while the output is held
+    f = done // 8 + 1
+    sc.stop(frame(f), 1 << 6)
+    sc.adapters[3].add(6, 1, 40)
+    sc.at(frame(f), active(3, True))
+    done = sc.ring(frame(f + 40), reads([IN_CELLS(3), OCCUPANCY(6), ERROR, DROPS]))
+    f = done // 8 + 1
+    sc.stop(frame(f), 0)
+
+    # held again, and one cell sent against memory-full is dropped
+    f += 30
+    sc.stop(frame(f), 1 << 6)
+    sc.adapters[3].add(6, 2, 40)
+    sc.cell(frame(f + 45), 3, 6, 3)
+    done = sc.ring(frame(f + 48), reads([IN_CELLS(3), ERROR, DROPS]))
+    f = done // 8 + 1
+    sc.stop(frame(f), 0)
+    sc.at(frame(f + 10), active(3, False))
+
+    # stop high only at the phase 0 edge, then low only there
+    f += 50
+    for o in (5, 3):
+        sc.cell(frame(f), 2, o, 1)
+        sc.stop(frame(f + 1), 1 << o)
+        sc.stop(frame(f + 1, 1), 0)
+        f += 6
+        sc.cell(frame(f), 4, o, 2)
+        sc.stop(frame(f + 1, 1), 1 << o)
+        sc.stop(frame(f + 2), 0)
+        sc.stop(frame(f + 2, 1), 1 << o)
+        sc.stop(frame(f + 3), 0)
+        f += 6
+
+    # a free and an allocation of one input in one cycle at the memory-full limit
+    sc.stop(frame(f), 1 << 7)
+    sc.adapters[0].add(7, 3, 60)
+    sc.at(frame(f), active(0, True))
+    sc.stop(frame(f + 40), 0)
+    sc.end = frame(f + 110)
+    sc.ring(sc.end, reads([IN_CELLS(0), OUT_CELLS(7), ERROR, DROPS]))
+    return sc
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -980,6 +1058,7 @@ RUNS = {
     "ring_reset": run_ring_reset,
     "column": run_column,
     "stream": run_stream,
+    "model_check": run_model_check,
 }
 
 
