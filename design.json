@@ -23,9 +23,30 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "almach_csw_tb",
+    "files": ["tb/almach_csw_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=weights",
+      "+test=stop",
+      "+test=memfull",
+      "+test=framing",
+      "+test=ring",
+      "+test=reset",
+      "+test=ring_reset",
+      "+test=column",
+      "+test=stream",
+      "+test=model_check"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/csw_model.py",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/almach_csw_func.sdc"]},
