@@ -1,0 +1,506 @@
+// ============================================================================
+// csw_queue.sv
+// Queue manager: locations, lists, counts, grants
+// ============================================================================
+
+module csw_queue #(
+  parameter int CLASSES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [2:0]              phase,
+  input  logic                    run,
+  input  logic [7:0]              start,
+  input  logic [7:0][2:0]         dest,
+  input  logic [7:0][2:0]         cls,
+  input  logic [7:0]              take,
+  input  logic [7:0][2:0]         take_cls,
+  input  logic [7:0][8:0]         threshold,
+  output logic [7:0][CLASSES-1:0] visible,
+  output logic [7:0]              wr_ok,
+  output logic [7:0][4:0]         wr_slot,
+  output logic [1:0]              rd_valid,
+  output logic [1:0][1:0]         rd_row,
+  output logic [1:0][5:0]         rd_addr,
+  output logic [7:0]              eg_load,
+  output logic [7:0]              grant,
+  output logic [7:0]              mem_full,
+  output logic [7:0][8:0]         occupancy,
+  output logic [7:0]              ev_link,
+  output logic [7:0]              ev_take,
+  output logic [7:0]              ev_drop,
+  output logic                    ev_parity
+);
+
+  localparam int LISTS = 8 * CLASSES;
+  localparam int HALF  = 4 * CLASSES;
+
+  // List state, list x = output * CLASSES + class
+  logic [LISTS-1:0][8:0] length;
+  logic [LISTS-1:0][3:0] uncommitted;
+  logic [LISTS-1:0][7:0] head;
+  logic [LISTS-1:0][7:0] tail;
+  logic [LISTS-1:0]      list_empty;
+  logic [7:0][8:0]       count;
+  logic [7:0][31:0]      free;
+
+  for (genvar x = 0; x < LISTS; x++) begin : g_empty
+    assign list_empty[x] = (length[x] == 9'd0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation
+  // --------------------------------------------------------------------------
+
+  // Even lanes allocate in phase 1 and odd lanes in phase 3, each from its
+  // own input's 32 slots, lowest free slot first.
+  logic [7:0]       alloc_cycle;
+  logic [7:0]       alloc_found;
+  logic [7:0][4:0]  alloc_slot;
+  logic [7:0]       alloc_made;
+  logic [7:0][31:0] alloc_mask;
+  logic [7:0]       drop;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      alloc_cycle[i] = (phase == ((i % 2 == 1) ? 3'd3 : 3'd1));
+      alloc_found[i] = |free[i];
+      alloc_slot[i]  = 5'd0;
+      for (int s = 31; s >= 0; s--) begin
+        if (free[i][s]) begin
+          alloc_slot[i] = 5'(s);
+        end
+      end
+      alloc_made[i] = alloc_cycle[i] && start[i] && alloc_found[i];
+      alloc_mask[i] = alloc_made[i] ? (32'd1 << alloc_slot[i]) : 32'd0;
+      drop[i]       = alloc_cycle[i] && start[i] && !alloc_found[i];
+    end
+  end
+
+  // Slot of each lane, held for the row write of the next frame
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!rst_n) begin
+        wr_ok[i]   <= 1'b0;
+        wr_slot[i] <= 5'd0;
+      end else if (alloc_cycle[i]) begin
+        wr_ok[i] <= alloc_made[i];
+        if (alloc_made[i]) begin
+          wr_slot[i] <= alloc_slot[i];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link selection
+  // --------------------------------------------------------------------------
+
+  // A lane's link waits in link_pending until its turn in the cycle table.
+  // The turn is loaded one cycle ahead into the link stage registers, from
+  // the allocation result itself for lane 0, which links in the next cycle.
+  logic [7:0]       link_pending;
+  logic [7:0]       pending_next;
+  logic [2:0]       select_phase;
+  logic [2:0]       select_lane;
+  logic             select_valid;
+  logic [4:0]       select_slot;
+
+  assign select_phase = phase + 3'd1;
+
+  always_comb begin
+    if (select_phase >= 3'd2 && select_phase <= 3'd5) begin
+      select_lane = 3'((select_phase - 3'd2) << 1);
+    end else begin
+      select_lane = 3'(((select_phase - 3'd6) << 1) + 3'd1);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pending_next[i] = alloc_cycle[i] ? alloc_made[i] : link_pending[i];
+    end
+    select_valid = pending_next[select_lane];
+    select_slot  = alloc_made[select_lane] ? alloc_slot[select_lane] : wr_slot[select_lane];
+    pending_next[select_lane] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pending <= 8'd0;
+    end else begin
+      link_pending <= pending_next;
+    end
+  end
+
+  logic [LISTS-1:0] select_list;
+  logic [7:0]       select_output;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      select_output[o] = select_valid && (dest[select_lane] == 3'(o));
+      for (int c = 0; c < CLASSES; c++) begin
+        select_list[o * CLASSES + c] = select_output[o] && (cls[select_lane] == 3'(c));
+      end
+    end
+  end
+
+  // Link stage registers
+  logic             link_valid;
+  logic [7:0]       link_loc;
+  logic [LISTS-1:0] link_list;
+  logic [7:0]       link_output;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid  <= 1'b0;
+      link_list   <= '0;
+      link_output <= 8'd0;
+    end else begin
+      link_valid  <= select_valid;
+      link_list   <= select_list;
+      link_output <= select_output;
+    end
+    link_loc <= {select_lane, select_slot};
+  end
+
+  // --------------------------------------------------------------------------
+  // Link stage
+  // --------------------------------------------------------------------------
+
+  // The tail table is read and written in this one cycle, so a link in the
+  // next cycle to the same list sees the new tail without forwarding.
+  logic       link_to_empty;
+  logic [7:0] link_tail;
+  logic [8:0] link_count;
+  logic [8:0] link_sum;
+
+  always_comb begin
+    link_to_empty = 1'b0;
+    link_tail     = 8'd0;
+    for (int x = 0; x < LISTS; x++) begin
+      if (link_list[x]) begin
+        link_to_empty = list_empty[x];
+        link_tail     = tail[x];
+      end
+    end
+  end
+
+  // Shared count path of the link stage
+  always_comb begin
+    link_count = 9'd0;
+    for (int o = 0; o < 8; o++) begin
+      if (link_output[o]) begin
+        link_count = count[o];
+      end
+    end
+  end
+
+  assign link_sum = link_count + 9'd1;
+
+  // Next-pointer write behind the old tail
+  logic        pointer_wen;
+  logic [5:0]  pointer_waddr;
+  logic [63:0] pointer_wmask;
+  logic [63:0] pointer_wdata;
+
+  assign pointer_wen   = link_valid && !link_to_empty;
+  assign pointer_waddr = link_tail[7:2];
+  assign pointer_wmask = 64'hFFFF << {link_tail[1:0], 4'd0};
+  assign pointer_wdata = {4{7'd0, ^link_loc, link_loc}};
+
+  // --------------------------------------------------------------------------
+  // Decisions
+  // --------------------------------------------------------------------------
+
+  // Column 0's outputs read their next pointer in the decision cycle, and
+  // column 1's in the cycle after, through take_late.
+  logic [LISTS-1:0] take_list;
+  logic [7:0]       take_late;
+  logic [HALF-1:0]  late_list;
+  logic [1:0][7:0]  take_loc;
+  logic [1:0][7:0]  read_loc;
+
+  always_comb begin
+    take_list = '0;
+    for (int o = 0; o < 8; o++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        take_list[o * CLASSES + c] = take[o] && (take_cls[o] == 3'(c));
+      end
+    end
+  end
+
+  always_comb begin
+    take_loc = '0;
+    for (int x = 0; x < LISTS; x++) begin
+      if (take_list[x]) begin
+        take_loc[x / HALF] = head[x];
+      end
+    end
+  end
+
+  // Column read address, registered at the end of the decision cycle
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (|take[4 * c +: 4]) begin
+        read_loc[c] <= take_loc[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_late <= 8'd0;
+      late_list <= '0;
+    end else begin
+      take_late <= take;
+      late_list <= take_list[LISTS-1:HALF];
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_read
+    assign rd_valid[c] = |take_late[4 * c +: 4];
+    assign rd_row[c]   = read_loc[c][7:6];
+    assign rd_addr[c]  = read_loc[c][5:0];
+  end
+
+  // Egress load when the column read register holds the cell
+  logic [7:0] take_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_second <= 8'd0;
+      eg_load     <= 8'd0;
+    end else begin
+      take_second <= take_late;
+      eg_load     <= take_second;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dequeue stage
+  // --------------------------------------------------------------------------
+
+  logic             dequeue_early;
+  logic             dequeue_late;
+  logic             dequeue_valid;
+  logic [7:0]       dequeue_loc;
+  logic [LISTS-1:0] dequeue_list;
+  logic [7:0]       dequeue_output;
+  logic [7:0][31:0] release_mask;
+
+  assign dequeue_early  = |take[3:0];
+  assign dequeue_late   = |take_late[7:4];
+  assign dequeue_valid  = dequeue_early || dequeue_late;
+  assign dequeue_loc    = dequeue_early ? take_loc[0] : read_loc[1];
+  assign dequeue_list   = {late_list, take_list[HALF-1:0]};
+  assign dequeue_output = {take_late[7:4], take[3:0]};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      release_mask[i] = '0;
+      if (dequeue_valid && (dequeue_loc[7:5] == 3'(i))) begin
+        release_mask[i] = 32'd1 << dequeue_loc[4:0];
+      end
+    end
+  end
+
+  // Pointer read, entry selected and forwarded in the next cycle
+  logic [63:0]      pointer_rdata;
+  logic             fetch_valid;
+  logic [LISTS-1:0] fetch_list;
+  logic [7:0]       fetch_loc;
+  logic             forward_valid;
+  logic [7:0]       forward_entry;
+  logic [7:0]       forward_loc;
+
+  csw_sram_pointer u_pointer (
+    .clk   (clk),
+    .wen   (pointer_wen),
+    .waddr (pointer_waddr),
+    .wmask (pointer_wmask),
+    .wdata (pointer_wdata),
+    .ren   (dequeue_valid),
+    .raddr (dequeue_loc[7:2]),
+    .rdata (pointer_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid   <= 1'b0;
+      fetch_list    <= '0;
+      forward_valid <= 1'b0;
+    end else begin
+      fetch_valid   <= dequeue_valid;
+      fetch_list    <= dequeue_list;
+      forward_valid <= pointer_wen;
+    end
+    fetch_loc     <= dequeue_loc;
+    forward_entry <= link_tail;
+    forward_loc   <= link_loc;
+  end
+
+  logic [8:0]  fetch_entry;
+  logic        fetch_forward;
+  logic [7:0]  fetch_next;
+  logic        fetch_to_head;
+  logic        parity_error;
+
+  assign fetch_entry   = pointer_rdata[{fetch_loc[1:0], 4'd0} +: 9];
+  assign fetch_forward = forward_valid && (forward_entry == fetch_loc);
+  assign fetch_next    = fetch_forward ? forward_loc : fetch_entry[7:0];
+  assign fetch_to_head = fetch_valid && |(fetch_list & ~list_empty);
+  assign parity_error  = fetch_to_head && !fetch_forward && (^fetch_entry[8:0]);
+
+  // --------------------------------------------------------------------------
+  // List tables
+  // --------------------------------------------------------------------------
+
+  logic commit;
+
+  assign commit = (phase == 3'd1);
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < LISTS; x++) begin
+      if (!rst_n) begin
+        length[x]      <= 9'd0;
+        uncommitted[x] <= 4'd0;
+      end else begin
+        case ({link_list[x], dequeue_list[x]})
+          2'b10:   length[x] <= length[x] + 9'd1;
+          2'b01:   length[x] <= length[x] - 9'd1;
+          default: length[x] <= length[x];
+        endcase
+        if (commit) begin
+          uncommitted[x] <= 4'd0;
+        end else if (link_list[x]) begin
+          uncommitted[x] <= uncommitted[x] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // A list that is empty in the cycle after its dequeue keeps its head for
+  // a link to set, so the two head writes never meet.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < LISTS; x++) begin
+      if (link_list[x]) begin
+        tail[x] <= link_loc;
+      end
+      if (link_list[x] && list_empty[x]) begin
+        head[x] <= link_loc;
+      end else if (fetch_list[x] && !list_empty[x]) begin
+        head[x] <= fetch_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        visible[o][c] = (length[o * CLASSES + c] != {5'd0, uncommitted[o * CLASSES + c]});
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counts and free bitmaps
+  // --------------------------------------------------------------------------
+
+  // Each count is written here only, as count + link - dequeue
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!rst_n) begin
+        count[o] <= 9'd0;
+      end else begin
+        case ({link_output[o], dequeue_output[o]})
+          2'b10:   count[o] <= link_sum;
+          2'b01:   count[o] <= count[o] - 9'd1;
+          default: count[o] <= count[o];
+        endcase
+      end
+    end
+  end
+
+  assign occupancy = count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!rst_n) begin
+        free[i] <= '1;
+      end else begin
+        free[i] <= (free[i] & ~alloc_mask[i]) | release_mask[i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grants and memory-full
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (!rst_n) begin
+        grant[n]    <= 1'b0;
+        mem_full[n] <= 1'b1;
+      end else if (run && (phase == 3'd7)) begin
+        grant[n]    <= (count[n] < threshold[n]);
+        mem_full[n] <= ((free[n] & (free[n] - 32'd1)) == 32'd0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_link   <= 8'd0;
+      ev_take   <= 8'd0;
+      ev_drop   <= 8'd0;
+      ev_parity <= 1'b0;
+    end else begin
+      ev_link   <= link_valid ? (8'd1 << link_loc[7:5]) : 8'd0;
+      ev_take   <= dequeue_output;
+      ev_drop   <= drop;
+      ev_parity <= parity_error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  function automatic logic [8:0] list_total(input logic [LISTS-1:0][8:0] lengths, input int o);
+    logic [8:0] total;
+    total = 9'd0;
+    for (int c = 0; c < CLASSES; c++) begin
+      total = total + lengths[o * CLASSES + c];
+    end
+    return total;
+  endfunction
+
+  for (genvar o = 0; o < 8; o++) begin : g_check_output
+    count_is_list_total : assert property (@(posedge clk) disable iff (!rst_n)
+      count[o] == list_total(length, o));
+
+    take_is_visible : assert property (@(posedge clk) disable iff (!rst_n)
+      take[o] |-> ((take_list[o * CLASSES +: CLASSES] & visible[o]) != '0));
+  end
+
+  for (genvar x = 0; x < LISTS; x++) begin : g_check_list
+    uncommitted_within_length : assert property (@(posedge clk) disable iff (!rst_n)
+      {5'd0, uncommitted[x]} <= length[x]);
+  end
+
+  one_early_take : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(take[3:0]) && $onehot0(take[7:4]));
+
+  one_dequeue : assert property (@(posedge clk) disable iff (!rst_n)
+    !(dequeue_early && dequeue_late));
+
+  released_was_held : assert property (@(posedge clk) disable iff (!rst_n)
+    dequeue_valid |-> !free[dequeue_loc[7:5]][dequeue_loc[4:0]]);
+
+endmodule
