@@ -210,8 +210,9 @@ counts it.
 
 Each input's free count is written in one place, as the count plus its free
 less its allocation in that cycle, as the output count is in Section 5.2. A
-free and an allocation of one input in one cycle (lane 0 in phase 1 with
-output 7, the odd lanes in phase 3 with output 4) are therefore both counted.
+free and an allocation of one input in one cycle (an even lane in phase 1
+with output 7, an odd lane in phase 3 with output 4) are therefore both
+counted.
 A location freed and allocated again keeps its old word until that word is
 read, because the new word is written in the next frame at the earliest.
 
