@@ -251,8 +251,10 @@ Counters wrap.
 A read returns the register as it was at the start of the clk cycle of the
 access, and a write takes effect at the end of that cycle. The events reach
 the counters and error bits one cycle after they occur, so a count shows in a
-read from the second cycle after its event. In ``ERROR`` an event in the cycle
-of a write of 1 to its bit leaves the bit set.
+read from the second cycle after its event. ``OCCUPANCY`` is the count
+itself, without that lag, so a link or dequeue shows in a read from the next
+cycle. In ``ERROR`` an event in the cycle of a write of 1 to its bit leaves the
+bit set.
 
 Thresholds and weights are written into shadow registers, which reach the four
 slices at different times. They are copied into the active registers at the
@@ -349,6 +351,11 @@ Free and allocation of one     A location freed in cycle t can be allocated   sp
 location                       from cycle t+1. The allocation of cycle t      5.1
                                takes another free slot or, with none, drops
                                the cell.
+Free and allocation of one     The free count is written once, as count +     specification,
+input in one cycle             free - allocation, so both are counted.        5.1
+Reallocation of a location     The old word is read before the new one is     specification,
+whose old word is still to be  written, and both cells leave with their own   5.1
+read                           payloads.
 Cells of several inputs to     They are linked in the lane order 0, 2, 4, 6,  specification,
 one list in one frame          1, 3, 5, 7 and leave in that order.            4.4
 Two lanes of one row writing   Never in one cycle. The even lane writes in    specification,
