@@ -101,7 +101,7 @@ class Adapter:
 
 class RingOp:
     def __init__(self, kind, address, data=0, hop=0, flags=0, send="normal",
-                 check="exact"):
+                 check="exact", refused=False):
         self.kind = kind
         self.address = address
         self.data = data & m.MASK32
@@ -109,6 +109,7 @@ class RingOp:
         self.flags = flags
         self.send = send
         self.check = check
+        self.refused = refused
         self.expect_command = 0
         self.expect_mode = 0
         self.low = 0
@@ -157,7 +158,7 @@ class Scenario:
         self.stops = {}
         self.applies = set()
         self.resets = {0: 10}
-        self.syncs = set()
+        self.syncs = {}
         self.groups = []
         self.ring_resets = []
         self.adapters = [Adapter(i, self.rng) for i in range(PORTS)]
@@ -182,8 +183,8 @@ class Scenario:
     def reset(self, cycle, length):
         self.resets[cycle] = length
 
-    def sync(self, cycle):
-        self.syncs.add(cycle)
+    def sync(self, cycle, off=False):
+        self.syncs[cycle] = off
 
     def ring(self, cycle, ops, budget=None):
         if budget is None:
@@ -210,6 +211,7 @@ class Scenario:
         ring_out = []
         programs = [None] * PORTS
         origin = 0
+        sync_off = False
         stop = 0
         reset_until = 0
         grant_seen = deque(maxlen=8)
@@ -248,8 +250,9 @@ class Scenario:
 
             if t in self.syncs:
                 origin = t
-                out.append(record(OP_SYNC, t))
-            frame_sync = (t - origin) % 8 == 0
+                sync_off = self.syncs[t]
+                out.append(record(OP_SYNC, t, int(sync_off)))
+            frame_sync = not sync_off and (t - origin) % 8 == 0
             if t in self.resets:
                 reset_until = t + self.resets[t]
                 out.append(record(OP_RESET, t, self.resets[t]))
@@ -364,7 +367,7 @@ class Scenario:
     def open_group(self, group, model, rst_n):
         group.events = []
         group.access = any(op.send in ("normal", "restart") and op.check != "none" and op.hop == 0
-                           and not op.flags & 0x60 for op in group.ops)
+                           and not op.flags & 0x60 and not op.refused for op in group.ops)
         ready = model.ready(rst_n)
         group.ready_start = ready
         group.watch = {}
@@ -382,7 +385,7 @@ class Scenario:
             if op.flags & 0x60:
                 op.expect_command = command
                 continue
-            if not ready:
+            if not ready or op.refused:
                 op.expect_command = command | 0x20
                 continue
             op.expect_command = command | 0x40
@@ -712,8 +715,28 @@ def run_memfull():
         for adapter in sc.adapters:
             adapter.active = True
     sc.at(release + 8, resume)
-    sc.end = release + frame(80)
-    sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY) + every(OUT_CELLS)))
+    done = sc.ring(release + frame(80), reads([ERROR, DROPS] + every(OCCUPANCY) + every(OUT_CELLS)))
+
+    # every input fills its memory behind a held output, then loses one cell
+    f = done // 8 + 1
+    sc.stop(frame(f), 0xFF)
+
+    def fill(sc, model, t):
+        for i, adapter in enumerate(sc.adapters):
+            adapter.ignore_full = False
+            adapter.ignore_grant = True
+            adapter.add((i + 3) % PORTS, i % 4, 33)
+            adapter.active = True
+    sc.at(frame(f), fill)
+    sc.at(frame(f + 40), hold)
+    for i in range(PORTS):
+        sc.cell(frame(f + 41 + i % 2), i, (i + 3) % PORTS, 1)
+    done = sc.ring(frame(f + 44), reads([ERROR, DROPS] + every(IN_CELLS))
+                   + [write(ERROR, 0x5A00), read(ERROR), write(ERROR, 0xA500), read(ERROR)])
+    release = (done + 8) // 8 * 8
+    sc.stop(release, 0)
+    sc.end = release + frame(50)
+    sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY)))
     return sc
 
 
@@ -879,22 +902,36 @@ def run_reset():
 
     # mid-traffic reset held long enough for the ring to answer not done
     cut = done + 37
-    release = (cut + 20 + 2 * SLOW_PACKET_BUDGET) // 8 * 8 + 2
+    release = (cut + 20 + 3 * SLOW_PACKET_BUDGET) // 8 * 8 + 2
     sc.reset(cut, release - cut)
     sc.ring(cut + 10, [read(THRESHOLD(3)), write(THRESHOLD(4), 7)], budget=2 * SLOW_PACKET_BUDGET)
+
+    # a request raised in reset and still high after it is refused by the clk side
+    sc.ring(release - 120, [read(THRESHOLD(3), refused=True)], budget=SLOW_PACKET_BUDGET)
 
     # the first frame that may carry a cell after the release
     first = release // 8 + 2
     sc.cell(frame(first), 6, 3, 2)
     sc.cell(frame(first), 1, 4, 0)
-    sc.end = frame(first + 40)
 
     def quiet(sc, model, t):
         for adapter in sc.adapters:
             adapter.active = False
     sc.at(frame(first + 20), quiet)
-    sc.ring(frame(first + 40), reads([ERROR, THRESHOLD(3), THRESHOLD(4), THRESHOLD_ACT(3),
-                                      WEIGHT(2, 1), WEIGHT_ACT(2, 1), FAULTS(2)]))
+    done = sc.ring(frame(first + 40), reads([ERROR, THRESHOLD(3), THRESHOLD(4), THRESHOLD_ACT(3),
+                                             WEIGHT(2, 1), WEIGHT_ACT(2, 1), FAULTS(2)]))
+
+    # out of reset but not started while frame_sync is withheld
+    cut = (done + 8) // 8 * 8 + 5
+    sc.reset(cut, 16)
+    sc.sync(cut, off=True)
+    done = sc.ring(cut + 40, [read(ID_ADDRESS), write(THRESHOLD(5), 3), read(THRESHOLD(5))])
+    resume = done + 3
+    sc.sync(resume)
+    sc.cell(resume + 8, 0, 5, 1)
+    sc.cell(resume + 8, 7, 2, 3)
+    sc.end = resume + frame(6)
+    sc.ring(sc.end, reads([ERROR, THRESHOLD(5)]))
     return sc
 
 

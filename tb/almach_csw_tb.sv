@@ -121,6 +121,7 @@ module almach_csw_tb;
   logic [7:0]   program_soc    [8];
   logic [7:0]   program_header [8];
   int           origin;
+  bit           sync_off;
   int           reset_until;
   logic [7:0]   stop_value;
   bit           apply_now;
@@ -276,7 +277,10 @@ module almach_csw_tb;
         OP_STOP: stop_value = payload[7:0];
         OP_APPLY: apply_now = 1;
         OP_RESET: reset_until = cycle + int'(payload[31:0]);
-        OP_SYNC: origin = cycle;
+        OP_SYNC: begin
+          origin = cycle;
+          sync_off = payload[0];
+        end
         OP_GRANT: begin
           expect_grant = payload[7:0];
           expect_full = payload[15:8];
@@ -311,7 +315,7 @@ module almach_csw_tb;
     logic [31:0] word;
     logic        valid;
     logic        soc;
-    frame_sync = ((cycle - origin) % 8) == 0;
+    frame_sync = !sync_off && ((cycle - origin) % 8) == 0;
     cfg_apply = apply_now;
     apply_now = 0;
     rst_n = (cycle < reset_until) ? 1'b0 : 1'b1;
@@ -404,6 +408,7 @@ module almach_csw_tb;
     seed = '0;
     clock_pointer = 0;
     origin = 0;
+    sync_off = 0;
     reset_until = 0;
     stop_value = '0;
     apply_now = 0;
