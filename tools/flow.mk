@@ -4,7 +4,7 @@
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-CLASSES   ?= 4
+CLASSES   ?=
 THREADS   ?= 8
 
 SYNTH_DIR := build/synth
@@ -67,7 +67,7 @@ $(SYNTH_DIR)/almach_csw.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(CLASSES) $(SYNTH_DIR)/files.f $(FUNC_SDC) \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) '$(CLASSES)' $(SYNTH_DIR)/files.f $(FUNC_SDC) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_DIR)/results.rpt
 
@@ -155,7 +155,8 @@ place: $(PLACE_DIR)/place.done
 # serves the early sign-off and floorplan checks.
 ci-flow: $(PLACE_DIR)/ci_checks.rpt $(PLACE_DIR)/place.done
 
-# Trial synthesis at each CLASSES value, for the size table
+# Trial synthesis at each CLASSES value, for the size table. Without a value
+# the RTL's own CLASSES is built.
 synth-sizes:
 	for classes in 2 4 8; do \
 	    $(MAKE) --no-print-directory synth CLASSES=$$classes SYNTH_DIR=build/synth/classes_$$classes \

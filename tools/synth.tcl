@@ -59,7 +59,12 @@ foreach line [split [read $list_channel] "\n"] {
 }
 close $list_channel
 
-read_rtl -top almach_csw -parameter CLASSES=$classes {*}$sources
+# CLASSES comes from the RTL unless a trial names it.
+if {$classes ne ""} {
+    read_rtl -top almach_csw -parameter CLASSES=$classes {*}$sources
+} else {
+    read_rtl -top almach_csw {*}$sources
+}
 link_design almach_csw
 
 read_sdc -read_dir /opt/signoff $sdc_file
