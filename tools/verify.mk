@@ -127,7 +127,7 @@ ci:
 	    if "$$@"; then passed=$$((passed + 1)); echo "==== $$name passed"; \
 	    else failed=$$((failed + 1)); echo "==== $$name FAILED"; fi; \
 	}; \
-	step bench signoff run $(VERIFY_CONFIG) --only lock,design,bench --out $(VERIFY_DIR)/ci/bench; \
+	step bench signoff run $(VERIFY_CONFIG) --only lock,design,bench,mutants --out $(VERIFY_DIR)/ci/bench; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step eqcheck $(MAKE) --no-print-directory eqcheck; \
 	step early signoff run $(VERIFY_CONFIG) --early $(VERIFY_DEF) --out $(VERIFY_DIR)/ci/early; \
