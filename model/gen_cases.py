@@ -1000,8 +1000,27 @@ def run_stream():
     f = (done + 8) // 8 + 1
     for k in range(64):
         sc.cell(frame(f + k), 2, 0, 1)
-    sc.end = frame(f + 70)
-    sc.ring(sc.end, reads(every(OCCUPANCY) + [IN_CELLS(2), OUT_CELLS(0)]))
+    done = sc.ring(frame(f + 70), reads(every(OCCUPANCY) + [IN_CELLS(2), OUT_CELLS(0)])
+                   + [write(THRESHOLD(0), 0x1FF), write(THRESHOLD(7), 256)])
+    f = done // 8 + 1
+    sc.apply(frame(f))
+
+    # every location on output 0, 64 cells in each class, then all in one list of output 7
+    for o, classes in ((0, (0, 1, 2, 3)), (7, (2,))):
+        f += 2
+        sc.stop(frame(f), 1 << o)
+
+        def fill(sc, model, t, o=o, classes=classes):
+            for adapter in sc.adapters:
+                for c in classes:
+                    adapter.add(o, c, 32 // len(classes))
+        sc.at(frame(f), fill)
+        done = sc.ring(frame(f + 36), reads([OCCUPANCY(o)]))
+        f = done // 8 + 1
+        sc.stop(frame(f), 0)
+        f += 262
+    sc.end = frame(f)
+    sc.ring(sc.end, reads(every(OCCUPANCY) + [ERROR]))
     return sc
 
 
