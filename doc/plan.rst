@@ -36,12 +36,13 @@ The block has one parameter, set once for all slices.
 ============ ======= =====================================================
 Parameter    Value   Meaning
 ============ ======= =====================================================
-``CLASSES``  4       classes per output (2 to 8); 8 x ``CLASSES`` lists
+``CLASSES``  8       classes per output (2 to 8), with 8 x ``CLASSES`` lists
 ============ ======= =====================================================
 
-``CLASSES`` was to be chosen after the first synthesis so that the placed cell
-count comes nearest 47,000. The trial synthesis in the runs table records the
-count for each value tried.
+``CLASSES`` is chosen after the first synthesis so that the placed cell count
+comes nearest 47,000. Of the values 2, 4 and 8 tried in that synthesis, 8
+comes nearest, and even 8 stays under 47,000, so the planned size is
+corrected rather than padded. The runs table records the count for each value.
 
 2 Units
 =======
