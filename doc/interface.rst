@@ -216,7 +216,7 @@ given below, with o an output, i an input or lane and c a class.
 Address    Name              Kind Content                                      Reset
 ========== ================= ==== ============================================ ========
 0x00       ``ID``            RO   0x4353_0100 + 16 x ``CLASSES``               constant
-0x01       ``ERROR``         W1C  error status, bits 18 to 0                   0
+0x01       ``ERROR``         W1C  error status, bits as listed below           0
 0x10+o     ``THRESHOLD``     RW   shadow threshold of output o, bits 8-0       32
 0x18+o     ``OCCUPANCY``     RO   count of output o, bits 8-0                  0
 0x20+8o+c  ``WEIGHT``        RW   shadow weight of output o, class c, bits 3-0 1
