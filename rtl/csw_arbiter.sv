@@ -16,8 +16,7 @@ module csw_arbiter #(
   output logic [2:0]              take_cls
 );
 
-  localparam int         WEIGHTED = CLASSES - 1;
-  localparam logic [2:0] LAST     = 3'(CLASSES - 1);
+  localparam logic [2:0] LAST = 3'(CLASSES - 1);
 
   // --------------------------------------------------------------------------
   // Eligible classes
@@ -37,42 +36,54 @@ module csw_arbiter #(
   // Weighted round robin
   // --------------------------------------------------------------------------
 
-  // Padded to eight classes so that a 3-bit class number indexes them
-  logic [7:0]      eligible_all;
-  logic [7:0][3:0] weight_all;
+  logic [2:0]          cur;
+  logic [3:0]          left;
+  logic [CLASSES-1:0]  weighted;
+  logic [CLASSES-1:0]  after_cur;
+  logic [CLASSES-1:0]  upper;
+  logic [CLASSES-1:0]  pick;
+  logic                weighted_any;
+  logic                keep;
+  logic [2:0]          next_cls;
+  logic [3:0]          next_weight;
 
-  assign eligible_all = 8'(eligible);
-  assign weight_all   = 32'(weight);
+  assign weighted     = eligible & ~CLASSES'(1);
+  assign weighted_any = |weighted;
 
-  logic [2:0] cur;
-  logic [3:0] left;
-  logic       weighted_any;
-  logic       keep;
-  logic       found;
-  logic [2:0] next_cls;
-  logic [3:0] next_weight;
-
-  assign weighted_any = |eligible[CLASSES-1:1];
-  assign keep         = eligible_all[cur] && (left != 4'd0);
-
-  // Search order cur+1 up to the last class, then 1 up to cur
+  // Search order cur+1 up to the last class, then 1 up to cur. The first
+  // eligible class above cur wins, and failing that the lowest one.
   always_comb begin
-    found    = 1'b0;
-    next_cls = cur;
-    for (int step = WEIGHTED; step >= 1; step--) begin
-      logic [3:0] candidate;
-      candidate = 4'(cur) + 4'(step);
-      if (candidate > 4'(LAST)) begin
-        candidate = candidate - 4'(WEIGHTED);
-      end
-      if (eligible_all[candidate[2:0]]) begin
-        found    = 1'b1;
-        next_cls = candidate[2:0];
+    for (int c = 0; c < CLASSES; c++) begin
+      after_cur[c] = (3'(c) > cur);
+    end
+  end
+
+  assign upper = weighted & after_cur;
+
+  always_comb begin
+    pick = '0;
+    for (int c = CLASSES - 1; c >= 1; c--) begin
+      if ((|upper) ? upper[c] : weighted[c]) begin
+        pick    = '0;
+        pick[c] = 1'b1;
       end
     end
   end
 
-  assign next_weight = weight_all[next_cls];
+  always_comb begin
+    keep        = 1'b0;
+    next_cls    = 3'd0;
+    next_weight = 4'd0;
+    for (int c = 1; c < CLASSES; c++) begin
+      if (cur == 3'(c)) begin
+        keep = weighted[c] && (left != 4'd0);
+      end
+      if (pick[c]) begin
+        next_cls    = next_cls | 3'(c);
+        next_weight = next_weight | weight[c];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Decision
@@ -113,6 +124,6 @@ module csw_arbiter #(
     (cur >= 3'd1) && (cur <= LAST));
 
   search_finds_weighted : assert property (@(posedge clk) disable iff (!rst_n)
-    weighted_any |-> found);
+    weighted_any |-> $onehot(pick));
 
 endmodule
