@@ -43,8 +43,19 @@ module csw_frame (
     end
   end
 
+  // Phase 0 of a running frame, known a cycle ahead
+  logic frame_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= run && !frame_sync && (phase == 3'd7);
+    end
+  end
+
   // The active registers load at the end of this cycle, so the strobe is
   // left combinational from the port to keep the apply in phase 0.
-  assign apply = run && (phase == 3'd0) && cfg_apply;
+  assign apply = frame_start && cfg_apply;
 
 endmodule
