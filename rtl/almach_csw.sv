@@ -71,6 +71,35 @@ module almach_csw #(
     .sync_error (sync_error)
   );
 
+  // Copies of the phase for each region, each loaded exactly as the timer's
+  // own register, so that no one flop drives the whole block.
+  logic [2:0] phase_west;
+  logic [2:0] phase_column;
+  logic [2:0] phase_queue;
+  logic [2:0] phase_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      phase_west   <= 3'd0;
+      phase_column <= 3'd0;
+      phase_queue  <= 3'd0;
+      phase_east   <= 3'd0;
+    end else if (frame_sync) begin
+      phase_west   <= 3'd1;
+      phase_column <= 3'd1;
+      phase_queue  <= 3'd1;
+      phase_east   <= 3'd1;
+    end else begin
+      phase_west   <= phase_west + 3'd1;
+      phase_column <= phase_column + 3'd1;
+      phase_queue  <= phase_queue + 3'd1;
+      phase_east   <= phase_east + 3'd1;
+    end
+  end
+
+  phase_copies_agree : assert property (@(posedge clk)
+    (phase_west == phase) && (phase_column == phase) && (phase_queue == phase) && (phase_east == phase));
+
   // --------------------------------------------------------------------------
   // Ingress lanes
   // --------------------------------------------------------------------------
@@ -88,7 +117,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[0]),
     .in_soc      (in_soc[0]),
@@ -107,7 +136,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[1]),
     .in_soc      (in_soc[1]),
@@ -126,7 +155,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[2]),
     .in_soc      (in_soc[2]),
@@ -145,7 +174,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[3]),
     .in_soc      (in_soc[3]),
@@ -164,7 +193,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[4]),
     .in_soc      (in_soc[4]),
@@ -183,7 +212,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[5]),
     .in_soc      (in_soc[5]),
@@ -202,7 +231,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[6]),
     .in_soc      (in_soc[6]),
@@ -221,7 +250,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_west),
     .run         (run),
     .in_valid    (in_valid[7]),
     .in_soc      (in_soc[7]),
@@ -244,7 +273,7 @@ module almach_csw #(
   logic [3:0][1:0]     row_en;
 
   csw_row_write u_row_write_0 (
-    .phase     (phase),
+    .phase     (phase_west),
     .even_word (word[0]),
     .odd_word  (word[1]),
     .even_ok   (wr_ok[0]),
@@ -259,7 +288,7 @@ module almach_csw #(
   );
 
   csw_row_write u_row_write_1 (
-    .phase     (phase),
+    .phase     (phase_west),
     .even_word (word[2]),
     .odd_word  (word[3]),
     .even_ok   (wr_ok[2]),
@@ -274,7 +303,7 @@ module almach_csw #(
   );
 
   csw_row_write u_row_write_2 (
-    .phase     (phase),
+    .phase     (phase_west),
     .even_word (word[4]),
     .odd_word  (word[5]),
     .even_ok   (wr_ok[4]),
@@ -289,7 +318,7 @@ module almach_csw #(
   );
 
   csw_row_write u_row_write_3 (
-    .phase     (phase),
+    .phase     (phase_west),
     .even_word (word[6]),
     .odd_word  (word[7]),
     .even_ok   (wr_ok[6]),
@@ -315,7 +344,7 @@ module almach_csw #(
   csw_column u_column_0 (
     .clk         (clk),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_column),
     .wr_data     (row_data),
     .wr_addr     (row_addr),
     .wr_en       ({row_en[3][0], row_en[2][0], row_en[1][0], row_en[0][0]}),
@@ -328,7 +357,7 @@ module almach_csw #(
   csw_column u_column_1 (
     .clk         (clk),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_column),
     .wr_data     (row_data),
     .wr_addr     (row_addr),
     .wr_en       ({row_en[3][1], row_en[2][1], row_en[1][1], row_en[0][1]}),
@@ -359,7 +388,7 @@ module almach_csw #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_core_n),
-    .phase     (phase),
+    .phase     (phase_queue),
     .run       (run),
     .start     (start),
     .dest      (dest),
@@ -388,14 +417,23 @@ module almach_csw #(
   // --------------------------------------------------------------------------
 
   // Output o decides in phase 2 + 2 * (o mod 4), both columns together, and
-  // the outputs of phase 0 close the round of the previous frame.
+  // the outputs of phase 0 close the round of the previous frame. The
+  // strobes are registered from the timer's next phase, frame_sync
+  // included, so that the arbiters start from flops.
   logic [7:0] decide;
   logic [7:0] stop_q;
   logic [7:0] stop_round;
+  logic [2:0] next_phase;
 
-  always_comb begin
+  assign next_phase = frame_sync ? 3'd1 : phase_queue + 3'd1;
+
+  always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
-      decide[o] = run && (phase == 3'(2 + 2 * (o % 4)));
+      if (!rst_core_n) begin
+        decide[o] <= 1'b0;
+      end else begin
+        decide[o] <= (run || frame_sync) && (next_phase == 3'(2 + 2 * (o % 4)));
+      end
     end
   end
 
@@ -404,7 +442,7 @@ module almach_csw #(
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       stop_round <= 8'd0;
-    end else if (phase == 3'd1) begin
+    end else if (phase_queue == 3'd1) begin
       stop_round <= stop_q;
     end
   end
@@ -525,7 +563,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[0]),
     .col_word    (col_word[0]),
     .stop        (stop[0]),
@@ -539,7 +577,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[1]),
     .col_word    (col_word[0]),
     .stop        (stop[1]),
@@ -553,7 +591,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[2]),
     .col_word    (col_word[0]),
     .stop        (stop[2]),
@@ -567,7 +605,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[3]),
     .col_word    (col_word[0]),
     .stop        (stop[3]),
@@ -581,7 +619,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[4]),
     .col_word    (col_word[1]),
     .stop        (stop[4]),
@@ -595,7 +633,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[5]),
     .col_word    (col_word[1]),
     .stop        (stop[5]),
@@ -609,7 +647,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[6]),
     .col_word    (col_word[1]),
     .stop        (stop[6]),
@@ -623,7 +661,7 @@ module almach_csw #(
     .clk         (clk),
     .rst_n       (rst_core_n),
     .test_enable (scan_en),
-    .phase       (phase),
+    .phase       (phase_east),
     .load        (eg_load[7]),
     .col_word    (col_word[1]),
     .stop        (stop[7]),
