@@ -43,6 +43,10 @@ module csw_queue #(
   logic [LISTS-1:0]      list_empty;
   logic [7:0][8:0]       count;
   logic [7:0][31:0]      free;
+  logic [7:0][31:0]      available;
+  logic                  fetch_valid;
+  logic [7:0]            fetch_loc;
+  logic [7:0]            fetch_input;
 
   for (genvar x = 0; x < LISTS; x++) begin : g_empty
     assign list_empty[x] = (length[x] == 9'd0);
@@ -59,21 +63,48 @@ module csw_queue #(
   logic [7:0][4:0]  alloc_slot;
   logic [7:0]       alloc_made;
   logic [7:0][31:0] alloc_mask;
+  logic [7:0]       alloc_freed;
   logic [7:0]       drop;
+
+  // Bit s is set when any bit below s is set, by a tree of shifts
+  function automatic logic [31:0] any_below(input logic [31:0] bits);
+    logic [31:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return below;
+  endfunction
+
+  // The bitmap's lowest free slot is taken first. The location released by
+  // the previous cycle's dequeue is taken only when the bitmap is empty, so
+  // the release never enters the priority tree. Which slot is taken is not
+  // seen at the ports.
+  logic [7:0][31:0] free_lowest;
+  logic [7:0][4:0]  free_slot;
+  logic [7:0]       free_any;
+  logic [7:0]       release_here;
+  logic [7:0]       release_first;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      alloc_cycle[i] = (phase == ((i % 2 == 1) ? 3'd3 : 3'd1));
-      alloc_found[i] = |free[i];
-      alloc_slot[i]  = 5'd0;
-      for (int s = 31; s >= 0; s--) begin
-        if (free[i][s]) begin
-          alloc_slot[i] = 5'(s);
+      free_lowest[i] = free[i] & ~any_below(free[i]);
+      free_slot[i]   = 5'd0;
+      for (int s = 0; s < 32; s++) begin
+        if (free_lowest[i][s]) begin
+          free_slot[i] = free_slot[i] | 5'(s);
         end
       end
-      alloc_made[i] = alloc_cycle[i] && start[i] && alloc_found[i];
-      alloc_mask[i] = alloc_made[i] ? (32'd1 << alloc_slot[i]) : 32'd0;
-      drop[i]       = alloc_cycle[i] && start[i] && !alloc_found[i];
+      release_here[i]  = fetch_input[i];
+      release_first[i] = release_here[i] && !free_any[i];
+
+      alloc_cycle[i] = (phase == ((i % 2 == 1) ? 3'd3 : 3'd1));
+      alloc_found[i] = free_any[i] || release_here[i];
+      alloc_slot[i]  = release_first[i] ? fetch_loc[4:0] : free_slot[i];
+      alloc_made[i]  = alloc_cycle[i] && start[i] && alloc_found[i];
+      alloc_mask[i]  = (alloc_made[i] && !release_first[i]) ? free_lowest[i] : 32'd0;
+      alloc_freed[i] = alloc_made[i] && release_first[i];
+      drop[i]        = alloc_cycle[i] && start[i] && !alloc_found[i];
     end
   end
 
@@ -97,32 +128,55 @@ module csw_queue #(
   // --------------------------------------------------------------------------
 
   // A lane's link waits in link_pending until its turn in the cycle table.
-  // The turn is loaded one cycle ahead into the link stage registers, from
-  // the allocation result itself for lane 0, which links in the next cycle.
+  // The turn is selected one cycle ahead of the link, from the allocation
+  // result itself for lane 0, which links in the cycle after it allocates.
   logic [7:0]       link_pending;
   logic [7:0]       pending_next;
-  logic [2:0]       select_phase;
+  logic [2:0]       ahead_phase;
+  logic [2:0]       ahead_lane;
+  logic [7:0]       select_onehot;
   logic [2:0]       select_lane;
   logic             select_valid;
   logic [4:0]       select_slot;
+  logic [2:0]       select_dest;
+  logic [2:0]       select_cls;
 
-  assign select_phase = phase + 3'd1;
+  // Lane order 0, 2, 4, 6 in phases 2 to 5, then 1, 3, 5, 7
+  assign ahead_phase = phase + 3'd2;
 
   always_comb begin
-    if (select_phase >= 3'd2 && select_phase <= 3'd5) begin
-      select_lane = 3'((select_phase - 3'd2) << 1);
+    if (ahead_phase >= 3'd2 && ahead_phase <= 3'd5) begin
+      ahead_lane = 3'((ahead_phase - 3'd2) << 1);
     end else begin
-      select_lane = 3'(((select_phase - 3'd6) << 1) + 3'd1);
+      ahead_lane = 3'(((ahead_phase - 3'd6) << 1) + 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_onehot <= 8'd0;
+      select_lane   <= 3'd0;
+    end else begin
+      select_onehot <= 8'd1 << ahead_lane;
+      select_lane   <= ahead_lane;
     end
   end
 
   always_comb begin
+    select_valid = 1'b0;
+    select_slot  = 5'd0;
+    select_dest  = 3'd0;
+    select_cls   = 3'd0;
     for (int i = 0; i < 8; i++) begin
       pending_next[i] = alloc_cycle[i] ? alloc_made[i] : link_pending[i];
+      if (select_onehot[i]) begin
+        select_valid    = pending_next[i];
+        select_slot     = alloc_made[i] ? alloc_slot[i] : wr_slot[i];
+        select_dest     = dest[i];
+        select_cls      = cls[i];
+        pending_next[i] = 1'b0;
+      end
     end
-    select_valid = pending_next[select_lane];
-    select_slot  = alloc_made[select_lane] ? alloc_slot[select_lane] : wr_slot[select_lane];
-    pending_next[select_lane] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -133,23 +187,51 @@ module csw_queue #(
     end
   end
 
+  // The tail lookup takes the decoded list before the valid gate, to keep
+  // it off the allocation path of lane 0.
+  logic [LISTS-1:0] select_target;
   logic [LISTS-1:0] select_list;
   logic [7:0]       select_output;
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      select_output[o] = select_valid && (dest[select_lane] == 3'(o));
       for (int c = 0; c < CLASSES; c++) begin
-        select_list[o * CLASSES + c] = select_output[o] && (cls[select_lane] == 3'(c));
+        select_target[o * CLASSES + c] = (select_dest == 3'(o)) && (select_cls == 3'(c));
       end
+      select_output[o] = select_valid && (select_dest == 3'(o));
     end
+    select_list = select_valid ? select_target : '0;
   end
 
-  // Link stage registers
+  // --------------------------------------------------------------------------
+  // Link stage
+  // --------------------------------------------------------------------------
+
   logic             link_valid;
   logic [7:0]       link_loc;
   logic [LISTS-1:0] link_list;
   logic [7:0]       link_output;
+  logic [7:0]       link_tail;
+  logic [7:0]       select_tail;
+
+  // The pointer entry has its own copy of the location, so that the wide
+  // fan-out of link_loc stays off the pointer SRAM pins.
+  logic [7:0]       link_entry;
+
+  // The tail is read in the select cycle. A link to the same list in that
+  // cycle writes the tail at its end, so its location is forwarded instead,
+  // which keeps back-to-back links to one list to a single-cycle loop.
+  always_comb begin
+    select_tail = 8'd0;
+    for (int x = 0; x < LISTS; x++) begin
+      if (select_target[x]) begin
+        select_tail = tail[x];
+      end
+    end
+    if (|(select_target & link_list)) begin
+      select_tail = link_loc;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,32 +243,19 @@ module csw_queue #(
       link_list   <= select_list;
       link_output <= select_output;
     end
-    link_loc <= {select_lane, select_slot};
+    link_loc   <= {select_lane, select_slot};
+    link_entry <= {select_lane, select_slot};
+    link_tail  <= select_tail;
   end
 
-  // --------------------------------------------------------------------------
-  // Link stage
-  // --------------------------------------------------------------------------
+  logic link_to_empty;
 
-  // The tail table is read and written in this one cycle, so a link in the
-  // next cycle to the same list sees the new tail without forwarding.
-  logic       link_to_empty;
-  logic [7:0] link_tail;
+  assign link_to_empty = |(link_list & list_empty);
+
+  // Shared count path of the link stage
   logic [8:0] link_count;
   logic [8:0] link_sum;
 
-  always_comb begin
-    link_to_empty = 1'b0;
-    link_tail     = 8'd0;
-    for (int x = 0; x < LISTS; x++) begin
-      if (link_list[x]) begin
-        link_to_empty = list_empty[x];
-        link_tail     = tail[x];
-      end
-    end
-  end
-
-  // Shared count path of the link stage
   always_comb begin
     link_count = 9'd0;
     for (int o = 0; o < 8; o++) begin
@@ -207,7 +276,7 @@ module csw_queue #(
   assign pointer_wen   = link_valid && !link_to_empty;
   assign pointer_waddr = link_tail[7:2];
   assign pointer_wmask = 64'hFFFF << {link_tail[1:0], 4'd0};
-  assign pointer_wdata = {4{7'd0, ^link_loc, link_loc}};
+  assign pointer_wdata = {4{7'd0, ^link_entry, link_entry}};
 
   // --------------------------------------------------------------------------
   // Decisions
@@ -287,7 +356,6 @@ module csw_queue #(
   logic [7:0]       dequeue_loc;
   logic [LISTS-1:0] dequeue_list;
   logic [7:0]       dequeue_output;
-  logic [7:0][31:0] release_mask;
 
   assign dequeue_early  = |take[3:0];
   assign dequeue_late   = |take_late[7:4];
@@ -296,20 +364,9 @@ module csw_queue #(
   assign dequeue_list   = {late_list, take_list[HALF-1:0]};
   assign dequeue_output = {take_late[7:4], take[3:0]};
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      release_mask[i] = '0;
-      if (dequeue_valid && (dequeue_loc[7:5] == 3'(i))) begin
-        release_mask[i] = 32'd1 << dequeue_loc[4:0];
-      end
-    end
-  end
-
   // Pointer read, entry selected and forwarded in the next cycle
   logic [63:0]      pointer_rdata;
-  logic             fetch_valid;
   logic [LISTS-1:0] fetch_list;
-  logic [7:0]       fetch_loc;
   logic             forward_valid;
   logic [7:0]       forward_entry;
   logic [7:0]       forward_loc;
@@ -325,13 +382,16 @@ module csw_queue #(
     .rdata (pointer_rdata)
   );
 
+  // The input of the location taken is decoded here, for the release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid   <= 1'b0;
+      fetch_input   <= 8'd0;
       fetch_list    <= '0;
       forward_valid <= 1'b0;
     end else begin
       fetch_valid   <= dequeue_valid;
+      fetch_input   <= dequeue_valid ? (8'd1 << dequeue_loc[7:5]) : 8'd0;
       fetch_list    <= dequeue_list;
       forward_valid <= pointer_wen;
     end
@@ -360,6 +420,17 @@ module csw_queue #(
 
   assign commit = (phase == 3'd1);
 
+  // The link and the take select among lengths formed ahead
+  logic [LISTS-1:0][8:0] length_more;
+  logic [LISTS-1:0][8:0] length_less;
+
+  always_comb begin
+    for (int x = 0; x < LISTS; x++) begin
+      length_more[x] = length[x] + 9'd1;
+      length_less[x] = length[x] - 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int x = 0; x < LISTS; x++) begin
       if (!rst_n) begin
@@ -367,8 +438,8 @@ module csw_queue #(
         uncommitted[x] <= 4'd0;
       end else begin
         case ({link_list[x], dequeue_list[x]})
-          2'b10:   length[x] <= length[x] + 9'd1;
-          2'b01:   length[x] <= length[x] - 9'd1;
+          2'b10:   length[x] <= length_more[x];
+          2'b01:   length[x] <= length_less[x];
           default: length[x] <= length[x];
         endcase
         if (commit) begin
@@ -395,11 +466,36 @@ module csw_queue #(
     end
   end
 
+  // A list is visible while its length exceeds its uncommitted count. The
+  // flag is kept as a register so that the arbiters start from flops. Links
+  // leave it alone, a take of the last visible cell clears it, and the
+  // commit sets it for every list that is not empty afterwards.
+  logic [LISTS-1:0] visible_list;
+  logic [LISTS-1:0] last_visible;
+  logic [LISTS-1:0] length_one;
+
+  always_comb begin
+    for (int x = 0; x < LISTS; x++) begin
+      last_visible[x] = (length[x] == ({5'd0, uncommitted[x]} + 9'd1));
+      length_one[x]   = (length[x] == 9'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < LISTS; x++) begin
+      if (!rst_n) begin
+        visible_list[x] <= 1'b0;
+      end else if (commit) begin
+        visible_list[x] <= link_list[x] || (!list_empty[x] && !(length_one[x] && dequeue_list[x]));
+      end else begin
+        visible_list[x] <= visible_list[x] && !(last_visible[x] && dequeue_list[x]);
+      end
+    end
+  end
+
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      for (int c = 0; c < CLASSES; c++) begin
-        visible[o][c] = (length[o * CLASSES + c] != {5'd0, uncommitted[o * CLASSES + c]});
-      end
+      visible[o] = visible_list[o * CLASSES +: CLASSES];
     end
   end
 
@@ -407,7 +503,16 @@ module csw_queue #(
   // Counts and free bitmaps
   // --------------------------------------------------------------------------
 
-  // Each count is written here only, as count + link - dequeue
+  // Each count is written here only, as count + link - dequeue. The take
+  // selects among sums formed ahead, so it never enters a carry chain.
+  logic [7:0][8:0] count_less;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      count_less[o] = count[o] - 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n) begin
@@ -415,7 +520,7 @@ module csw_queue #(
       end else begin
         case ({link_output[o], dequeue_output[o]})
           2'b10:   count[o] <= link_sum;
-          2'b01:   count[o] <= count[o] - 9'd1;
+          2'b01:   count[o] <= count_less[o];
           default: count[o] <= count[o];
         endcase
       end
@@ -424,12 +529,37 @@ module csw_queue #(
 
   assign occupancy = count;
 
+  // A location freed in its dequeue cycle reaches the bitmap a cycle later,
+  // from the fetch registers, to keep the decode off the arbiter path. It
+  // counts as free in that cycle already, for allocation and memory-full
+  // alike.
+  logic [7:0][31:0] release_mask;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      release_mask[i] = fetch_input[i] ? (32'd1 << fetch_loc[4:0]) : 32'd0;
+      available[i] = free[i] | release_mask[i];
+    end
+  end
+
+  // Whether the bitmap holds any slot is kept beside it, to keep the wide
+  // OR off the allocation and link paths.
+  logic [7:0][31:0] free_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      free_next[i] = (free[i] & ~alloc_mask[i]) | (alloc_freed[i] ? 32'd0 : release_mask[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!rst_n) begin
-        free[i] <= '1;
+        free[i]     <= '1;
+        free_any[i] <= 1'b1;
       end else begin
-        free[i] <= (free[i] & ~alloc_mask[i]) | release_mask[i];
+        free[i]     <= free_next[i];
+        free_any[i] <= |free_next[i];
       end
     end
   end
@@ -438,6 +568,21 @@ module csw_queue #(
   // Grants and memory-full
   // --------------------------------------------------------------------------
 
+  // Two or more bits set, by a tree of pairs
+  function automatic logic several(input logic [31:0] bits);
+    logic [31:0] any_set;
+    logic [31:0] two_set;
+    any_set = bits;
+    two_set = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        two_set[k] = two_set[2 * k] || two_set[2 * k + 1] || (any_set[2 * k] && any_set[2 * k + 1]);
+        any_set[k] = any_set[2 * k] || any_set[2 * k + 1];
+      end
+    end
+    return two_set[0];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
       if (!rst_n) begin
@@ -445,7 +590,7 @@ module csw_queue #(
         mem_full[n] <= 1'b1;
       end else if (run && (phase == 3'd7)) begin
         grant[n]    <= (count[n] < threshold[n]);
-        mem_full[n] <= ((free[n] & (free[n] - 32'd1)) == 32'd0);
+        mem_full[n] <= !several(available[n]);
       end
     end
   end
@@ -492,6 +637,9 @@ module csw_queue #(
   for (genvar x = 0; x < LISTS; x++) begin : g_check_list
     uncommitted_within_length : assert property (@(posedge clk) disable iff (!rst_n)
       {5'd0, uncommitted[x]} <= length[x]);
+
+    visible_flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+      visible_list[x] == (length[x] != {5'd0, uncommitted[x]}));
   end
 
   one_early_take : assert property (@(posedge clk) disable iff (!rst_n)
@@ -500,7 +648,12 @@ module csw_queue #(
   one_dequeue : assert property (@(posedge clk) disable iff (!rst_n)
     !(dequeue_early && dequeue_late));
 
+  for (genvar i = 0; i < 8; i++) begin : g_check_input
+    free_flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+      free_any[i] == (free[i] != 32'd0));
+  end
+
   released_was_held : assert property (@(posedge clk) disable iff (!rst_n)
-    dequeue_valid |-> !free[dequeue_loc[7:5]][dequeue_loc[4:0]]);
+    dequeue_valid |-> !available[dequeue_loc[7:5]][dequeue_loc[4:0]]);
 
 endmodule
