@@ -76,11 +76,14 @@ proc unit_of {pin} {
 }
 
 puts $report "\n== Setup, mode func, slow corner"
-puts $report [format "WNS             %.1f ps" [worst_slack -max]]
+puts $report [format "worst slack     %.1f ps" [worst_slack -max]]
 puts $report [format "TNS             %.1f ps" [total_negative_slack -max]]
 
+# Endpoints within 150 ps of the worst, by the units at both ends
+set window [expr {[worst_slack -max] + 150.0}]
+
 set pairs [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $window] {
     set slack [get_property $path_end slack]
     set key "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
     if {![dict exists $pairs $key]} {
@@ -101,8 +104,8 @@ foreach row [lsort -real -index 2 $rows] {
 
 puts $report "\n== Worst paths"
 close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
-    -digits 1 >> $out/almach_csw_place.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 >> $out/almach_csw_place.rpt
 
 # ------------------------------------------------------------------------------
 # Congestion

@@ -258,9 +258,10 @@ set coverage_clusters [llength $::spare_boxes]
 
 # The rest of the area share goes where the B stepping's changes fall: the
 # queue manager, the arbiters and the ring node, half, three tenths and one
-# fifth of it.
+# fifth of it. Where coverage alone uses up the share, these units still get
+# ten clusters between them.
 set total_clusters [expr {int(round($area_share * $cell_area / $cluster_area))}]
-set extra [expr {max(0, $total_clusters - $coverage_clusters)}]
+set extra [expr {max(10, $total_clusters - $coverage_clusters)}]
 
 foreach {pattern share} {{u_queue.*} 0.5 {u_arbiter_*} 0.3 {u_ring.*} 0.2} {
     set sum_x 0.0
