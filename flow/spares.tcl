@@ -105,16 +105,15 @@ proc find_place {x y width} {
         foreach range [concat $taken [list [list $row_urx $row_urx]]] {
             lassign $range taken_llx taken_urx
             set stop [expr {min($taken_llx, $row_urx)}]
-            if {$stop - $start >= $width} {
-                set left [expr {$x - $width / 2.0}]
-                set left [expr {max($start, min($left, $stop - $width))}]
-                set left [expr {$row_llx + ceil(($left - $row_llx) / double($site)) * $site}]
-                if {$left + $width <= $stop} {
-                    set cost [expr {abs($left + $width / 2.0 - $x) + $dy}]
-                    if {$cost < $best_cost} {
-                        set best_cost $cost
-                        set best [list [expr {int($left)}] $row_lly $orient]
-                    }
+            set lowest  [expr {$row_llx + int(ceil(($start - $row_llx) / double($site))) * $site}]
+            set highest [expr {$row_llx + int(floor(($stop - $width - $row_llx) / double($site))) * $site}]
+            if {$highest >= $lowest} {
+                set left [expr {$row_llx + round(($x - $width / 2.0 - $row_llx) / double($site)) * $site}]
+                set left [expr {max($lowest, min($left, $highest))}]
+                set cost [expr {abs($left + $width / 2.0 - $x) + $dy}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list [expr {int($left)}] $row_lly $orient]
                 }
             }
             set start [expr {max($start, $taken_urx)}]
