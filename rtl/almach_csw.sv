@@ -4,7 +4,7 @@
 // ============================================================================
 
 module almach_csw #(
-  parameter int CLASSES = 4
+  parameter int CLASSES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -97,7 +97,7 @@ module almach_csw #(
     end
   end
 
-  phase_copies_agree : assert property (@(posedge clk)
+  phase_copies_agree : assert property (@(posedge clk) disable iff (!rst_core_n)
     (phase_west == phase) && (phase_column == phase) && (phase_queue == phase) && (phase_east == phase));
 
   // --------------------------------------------------------------------------
@@ -373,7 +373,7 @@ module almach_csw #(
 
   logic [7:0][CLASSES-1:0]      visible;
   logic [7:0]                   take;
-  logic [7:0][2:0]              take_cls;
+  logic [7:0][CLASSES-1:0]      take_onehot;
   logic [7:0]                   eg_load;
   logic [7:0][8:0]              occupancy;
   logic [7:0][8:0]              threshold;
@@ -386,30 +386,30 @@ module almach_csw #(
   csw_queue #(
     .CLASSES (CLASSES)
   ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .phase     (phase_queue),
-    .run       (run),
-    .start     (start),
-    .dest      (dest),
-    .cls       (cls),
-    .take      (take),
-    .take_cls  (take_cls),
-    .threshold (threshold),
-    .visible   (visible),
-    .wr_ok     (wr_ok),
-    .wr_slot   (wr_slot),
-    .rd_valid  (rd_valid),
-    .rd_row    (rd_row),
-    .rd_addr   (rd_addr),
-    .eg_load   (eg_load),
-    .grant     (grant),
-    .mem_full  (mem_full),
-    .occupancy (occupancy),
-    .ev_link   (ev_link),
-    .ev_take   (ev_take),
-    .ev_drop   (ev_drop),
-    .ev_parity (ev_parity)
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .phase       (phase_queue),
+    .run         (run),
+    .start       (start),
+    .dest        (dest),
+    .cls         (cls),
+    .take        (take),
+    .take_onehot (take_onehot),
+    .threshold   (threshold),
+    .visible     (visible),
+    .wr_ok       (wr_ok),
+    .wr_slot     (wr_slot),
+    .rd_valid    (rd_valid),
+    .rd_row      (rd_row),
+    .rd_addr     (rd_addr),
+    .eg_load     (eg_load),
+    .grant       (grant),
+    .mem_full    (mem_full),
+    .occupancy   (occupancy),
+    .ev_link     (ev_link),
+    .ev_take     (ev_take),
+    .ev_drop     (ev_drop),
+    .ev_parity   (ev_parity)
   );
 
   // --------------------------------------------------------------------------
@@ -417,33 +417,32 @@ module almach_csw #(
   // --------------------------------------------------------------------------
 
   // Output o decides in phase 2 + 2 * (o mod 4), both columns together, and
-  // the outputs of phase 0 close the round of the previous frame. The
-  // strobes are registered from the timer's next phase, frame_sync
-  // included, so that the arbiters start from flops.
+  // the outputs of phase 0 close the round of the previous frame. Each
+  // arbiter works in the cycle before and registers its take, so its strobe
+  // and stop are those of the next cycle, frame_sync included.
   logic [7:0] decide;
   logic [7:0] stop_q;
   logic [7:0] stop_round;
+  logic [7:0] stop_next;
   logic [2:0] next_phase;
 
   assign next_phase = frame_sync ? 3'd1 : phase_queue + 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int o = 0; o < 8; o++) begin
-      if (!rst_core_n) begin
-        decide[o] <= 1'b0;
-      end else begin
-        decide[o] <= (run || frame_sync) && (next_phase == 3'(2 + 2 * (o % 4)));
-      end
+      decide[o] = (run || frame_sync) && (next_phase == 3'(2 + 2 * (o % 4)));
     end
   end
 
   // The egress registers the port every cycle, so its value at the end of
   // phase 1 is the port value at the end of phase 0, which masks the round.
+  assign stop_next = (phase_queue == 3'd1) ? stop_q : stop_round;
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       stop_round <= 8'd0;
-    end else if (phase_queue == 3'd1) begin
-      stop_round <= stop_q;
+    end else begin
+      stop_round <= stop_next;
     end
   end
 
@@ -454,105 +453,105 @@ module almach_csw #(
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_0 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[0]),
-    .visible  (visible[0]),
-    .stop     (stop_round[0]),
-    .weight   (weight[0]),
-    .take     (take[0]),
-    .take_cls (take_cls[0])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[0]),
+    .visible     (visible[0]),
+    .stop        (stop_next[0]),
+    .weight      (weight[0]),
+    .take        (take[0]),
+    .take_onehot (take_onehot[0])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_1 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[1]),
-    .visible  (visible[1]),
-    .stop     (stop_round[1]),
-    .weight   (weight[1]),
-    .take     (take[1]),
-    .take_cls (take_cls[1])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[1]),
+    .visible     (visible[1]),
+    .stop        (stop_next[1]),
+    .weight      (weight[1]),
+    .take        (take[1]),
+    .take_onehot (take_onehot[1])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_2 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[2]),
-    .visible  (visible[2]),
-    .stop     (stop_round[2]),
-    .weight   (weight[2]),
-    .take     (take[2]),
-    .take_cls (take_cls[2])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[2]),
+    .visible     (visible[2]),
+    .stop        (stop_next[2]),
+    .weight      (weight[2]),
+    .take        (take[2]),
+    .take_onehot (take_onehot[2])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_3 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[3]),
-    .visible  (visible[3]),
-    .stop     (stop_round[3]),
-    .weight   (weight[3]),
-    .take     (take[3]),
-    .take_cls (take_cls[3])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[3]),
+    .visible     (visible[3]),
+    .stop        (stop_next[3]),
+    .weight      (weight[3]),
+    .take        (take[3]),
+    .take_onehot (take_onehot[3])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_4 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[4]),
-    .visible  (visible[4]),
-    .stop     (stop_round[4]),
-    .weight   (weight[4]),
-    .take     (take[4]),
-    .take_cls (take_cls[4])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[4]),
+    .visible     (visible[4]),
+    .stop        (stop_next[4]),
+    .weight      (weight[4]),
+    .take        (take[4]),
+    .take_onehot (take_onehot[4])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_5 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[5]),
-    .visible  (visible[5]),
-    .stop     (stop_round[5]),
-    .weight   (weight[5]),
-    .take     (take[5]),
-    .take_cls (take_cls[5])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[5]),
+    .visible     (visible[5]),
+    .stop        (stop_next[5]),
+    .weight      (weight[5]),
+    .take        (take[5]),
+    .take_onehot (take_onehot[5])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_6 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[6]),
-    .visible  (visible[6]),
-    .stop     (stop_round[6]),
-    .weight   (weight[6]),
-    .take     (take[6]),
-    .take_cls (take_cls[6])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[6]),
+    .visible     (visible[6]),
+    .stop        (stop_next[6]),
+    .weight      (weight[6]),
+    .take        (take[6]),
+    .take_onehot (take_onehot[6])
   );
 
   csw_arbiter #(
     .CLASSES (CLASSES)
   ) u_arbiter_7 (
-    .clk      (clk),
-    .rst_n    (rst_core_n),
-    .decide   (decide[7]),
-    .visible  (visible[7]),
-    .stop     (stop_round[7]),
-    .weight   (weight[7]),
-    .take     (take[7]),
-    .take_cls (take_cls[7])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .decide      (decide[7]),
+    .visible     (visible[7]),
+    .stop        (stop_next[7]),
+    .weight      (weight[7]),
+    .take        (take[7]),
+    .take_onehot (take_onehot[7])
   );
 
   // --------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module csw_queue #(
-  parameter int CLASSES = 4
+  parameter int CLASSES = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,7 +14,7 @@ module csw_queue #(
   input  logic [7:0][2:0]         dest,
   input  logic [7:0][2:0]         cls,
   input  logic [7:0]              take,
-  input  logic [7:0][2:0]         take_cls,
+  input  logic [7:0][CLASSES-1:0] take_onehot,
   input  logic [7:0][8:0]         threshold,
   output logic [7:0][CLASSES-1:0] visible,
   output logic [7:0]              wr_ok,
@@ -35,6 +35,21 @@ module csw_queue #(
   localparam int LISTS = 8 * CLASSES;
   localparam int HALF  = 4 * CLASSES;
 
+  // Two or more bits set, by a tree of pairs
+  function automatic logic several(input logic [31:0] bits);
+    logic [31:0] any_set;
+    logic [31:0] two_set;
+    any_set = bits;
+    two_set = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        two_set[k] = two_set[2 * k] || two_set[2 * k + 1] || (any_set[2 * k] && any_set[2 * k + 1]);
+        any_set[k] = any_set[2 * k] || any_set[2 * k + 1];
+      end
+    end
+    return two_set[0];
+  endfunction
+
   // List state, list x = output * CLASSES + class
   logic [LISTS-1:0][8:0] length;
   logic [LISTS-1:0][3:0] uncommitted;
@@ -46,7 +61,6 @@ module csw_queue #(
   logic [7:0][31:0]      available;
   logic                  fetch_valid;
   logic [7:0]            fetch_loc;
-  logic [7:0]            fetch_input;
 
   for (genvar x = 0; x < LISTS; x++) begin : g_empty
     assign list_empty[x] = (length[x] == 9'd0);
@@ -95,7 +109,7 @@ module csw_queue #(
           free_slot[i] = free_slot[i] | 5'(s);
         end
       end
-      release_here[i]  = fetch_input[i];
+      release_here[i]  = fetch_valid && (fetch_loc[7:5] == 3'(i));
       release_first[i] = release_here[i] && !free_any[i];
 
       alloc_cycle[i] = (phase == ((i % 2 == 1) ? 3'd3 : 3'd1));
@@ -187,10 +201,9 @@ module csw_queue #(
     end
   end
 
-  // The tail lookup takes the decoded list before the valid gate, to keep
-  // it off the allocation path of lane 0.
+  // The list and output are decoded without the valid, which joins them in
+  // the link stage, to keep lane 0's allocation off their wide fan-out.
   logic [LISTS-1:0] select_target;
-  logic [LISTS-1:0] select_list;
   logic [7:0]       select_output;
 
   always_comb begin
@@ -198,9 +211,8 @@ module csw_queue #(
       for (int c = 0; c < CLASSES; c++) begin
         select_target[o * CLASSES + c] = (select_dest == 3'(o)) && (select_cls == 3'(c));
       end
-      select_output[o] = select_valid && (select_dest == 3'(o));
+      select_output[o] = (select_dest == 3'(o));
     end
-    select_list = select_valid ? select_target : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -209,6 +221,8 @@ module csw_queue #(
 
   logic             link_valid;
   logic [7:0]       link_loc;
+  logic [LISTS-1:0] link_target;
+  logic [7:0]       link_dest;
   logic [LISTS-1:0] link_list;
   logic [7:0]       link_output;
   logic [7:0]       link_tail;
@@ -228,29 +242,29 @@ module csw_queue #(
         select_tail = tail[x];
       end
     end
-    if (|(select_target & link_list)) begin
+    if (link_valid && |(select_target & link_target)) begin
       select_tail = link_loc;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid  <= 1'b0;
-      link_list   <= '0;
-      link_output <= 8'd0;
+      link_valid <= 1'b0;
     end else begin
-      link_valid  <= select_valid;
-      link_list   <= select_list;
-      link_output <= select_output;
+      link_valid <= select_valid;
     end
-    link_loc   <= {select_lane, select_slot};
-    link_entry <= {select_lane, select_slot};
-    link_tail  <= select_tail;
+    link_target <= select_target;
+    link_dest   <= select_output;
+    link_loc    <= {select_lane, select_slot};
+    link_entry  <= {select_lane, select_slot};
+    link_tail   <= select_tail;
   end
 
   logic link_to_empty;
 
-  assign link_to_empty = |(link_list & list_empty);
+  assign link_list     = link_valid ? link_target : '0;
+  assign link_output   = link_valid ? link_dest : 8'd0;
+  assign link_to_empty = |(link_target & list_empty);
 
   // Shared count path of the link stage
   logic [8:0] link_count;
@@ -259,7 +273,7 @@ module csw_queue #(
   always_comb begin
     link_count = 9'd0;
     for (int o = 0; o < 8; o++) begin
-      if (link_output[o]) begin
+      if (link_dest[o]) begin
         link_count = count[o];
       end
     end
@@ -290,14 +304,7 @@ module csw_queue #(
   logic [1:0][7:0]  take_loc;
   logic [1:0][7:0]  read_loc;
 
-  always_comb begin
-    take_list = '0;
-    for (int o = 0; o < 8; o++) begin
-      for (int c = 0; c < CLASSES; c++) begin
-        take_list[o * CLASSES + c] = take[o] && (take_cls[o] == 3'(c));
-      end
-    end
-  end
+  assign take_list = take_onehot;
 
   always_comb begin
     take_loc = '0;
@@ -382,16 +389,13 @@ module csw_queue #(
     .rdata (pointer_rdata)
   );
 
-  // The input of the location taken is decoded here, for the release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid   <= 1'b0;
-      fetch_input   <= 8'd0;
       fetch_list    <= '0;
       forward_valid <= 1'b0;
     end else begin
       fetch_valid   <= dequeue_valid;
-      fetch_input   <= dequeue_valid ? (8'd1 << dequeue_loc[7:5]) : 8'd0;
       fetch_list    <= dequeue_list;
       forward_valid <= pointer_wen;
     end
@@ -481,21 +485,30 @@ module csw_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [LISTS-1:0] visible_next;
+
+  always_comb begin
     for (int x = 0; x < LISTS; x++) begin
-      if (!rst_n) begin
-        visible_list[x] <= 1'b0;
-      end else if (commit) begin
-        visible_list[x] <= link_list[x] || (!list_empty[x] && !(length_one[x] && dequeue_list[x]));
+      if (commit) begin
+        visible_next[x] = link_list[x] || (!list_empty[x] && !(length_one[x] && dequeue_list[x]));
       end else begin
-        visible_list[x] <= visible_list[x] && !(last_visible[x] && dequeue_list[x]);
+        visible_next[x] = visible_list[x] && !(last_visible[x] && dequeue_list[x]);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visible_list <= '0;
+    end else begin
+      visible_list <= visible_next;
+    end
+  end
+
+  // The arbiters decide a cycle ahead, on the flags of the next cycle
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      visible[o] = visible_list[o * CLASSES +: CLASSES];
+      visible[o] = visible_next[o * CLASSES +: CLASSES];
     end
   end
 
@@ -537,18 +550,19 @@ module csw_queue #(
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      release_mask[i] = fetch_input[i] ? (32'd1 << fetch_loc[4:0]) : 32'd0;
+      release_mask[i] = release_here[i] ? (32'd1 << fetch_loc[4:0]) : 32'd0;
       available[i] = free[i] | release_mask[i];
     end
   end
 
   // Whether the bitmap holds any slot is kept beside it, to keep the wide
-  // OR off the allocation and link paths.
-  logic [7:0][31:0] free_next;
+  // OR off the allocation and link paths. The bitmap empties only when it
+  // gives its one slot away, and fills when a release is kept.
+  logic [7:0] free_several;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      free_next[i] = (free[i] & ~alloc_mask[i]) | (alloc_freed[i] ? 32'd0 : release_mask[i]);
+      free_several[i] = several(free[i]);
     end
   end
 
@@ -558,8 +572,9 @@ module csw_queue #(
         free[i]     <= '1;
         free_any[i] <= 1'b1;
       end else begin
-        free[i]     <= free_next[i];
-        free_any[i] <= |free_next[i];
+        free[i]     <= (free[i] & ~alloc_mask[i]) | (alloc_freed[i] ? 32'd0 : release_mask[i]);
+        free_any[i] <= (free_any[i] && !(alloc_made[i] && !release_first[i] && !free_several[i]))
+                       || (release_here[i] && !alloc_freed[i]);
       end
     end
   end
@@ -568,20 +583,6 @@ module csw_queue #(
   // Grants and memory-full
   // --------------------------------------------------------------------------
 
-  // Two or more bits set, by a tree of pairs
-  function automatic logic several(input logic [31:0] bits);
-    logic [31:0] any_set;
-    logic [31:0] two_set;
-    any_set = bits;
-    two_set = '0;
-    for (int width = 16; width >= 1; width = width / 2) begin
-      for (int k = 0; k < width; k++) begin
-        two_set[k] = two_set[2 * k] || two_set[2 * k + 1] || (any_set[2 * k] && any_set[2 * k + 1]);
-        any_set[k] = any_set[2 * k] || any_set[2 * k + 1];
-      end
-    end
-    return two_set[0];
-  endfunction
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
@@ -631,7 +632,7 @@ module csw_queue #(
       count[o] == list_total(length, o));
 
     take_is_visible : assert property (@(posedge clk) disable iff (!rst_n)
-      take[o] |-> ((take_list[o * CLASSES +: CLASSES] & visible[o]) != '0));
+      take[o] |-> ((take_list[o * CLASSES +: CLASSES] & visible_list[o * CLASSES +: CLASSES]) != '0));
   end
 
   for (genvar x = 0; x < LISTS; x++) begin : g_check_list
