@@ -471,9 +471,10 @@ module csw_queue #(
   end
 
   // A list is visible while its length exceeds its uncommitted count. The
-  // flag is kept as a register so that the arbiters start from flops. Links
-  // leave it alone, a take of the last visible cell clears it, and the
-  // commit sets it for every list that is not empty afterwards.
+  // flag is kept as a register, and its next value goes to the arbiters,
+  // which decide a cycle ahead. Links leave it alone, a take of the last
+  // visible cell clears it, and the commit sets it for every list that is
+  // not empty afterwards.
   logic [LISTS-1:0] visible_list;
   logic [LISTS-1:0] last_visible;
   logic [LISTS-1:0] length_one;
@@ -505,7 +506,6 @@ module csw_queue #(
     end
   end
 
-  // The arbiters decide a cycle ahead, on the flags of the next cycle
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       visible[o] = visible_next[o * CLASSES +: CLASSES];
@@ -582,7 +582,6 @@ module csw_queue #(
   // --------------------------------------------------------------------------
   // Grants and memory-full
   // --------------------------------------------------------------------------
-
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
