@@ -50,24 +50,24 @@ foreach inst [$block getInsts] {
 # Every row keeps a list of occupied x ranges in database units: fixed cells
 # (taps), macros with their row halo, hard placement blockages and the spares
 # placed so far. Movable logic is ignored, since placement starts again.
-set row_list {}
+set ::spare_rows {}
+set ::row_bands [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend row_list [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+    lappend ::spare_rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+    dict set ::row_bands [$box yMin] [$box yMax]
 }
 
 set ::occupied [dict create]
 
 proc occupy {llx lly urx ury} {
-    foreach row $::spare_rows {
-        lassign $row row_lly row_ury
+    dict for {row_lly row_ury} $::row_bands {
         if {$row_lly < $ury && $row_ury > $lly} {
             dict lappend ::occupied $row_lly [list $llx $urx]
         }
     }
 }
 
-set ::spare_rows $row_list
 set halo [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
