@@ -31,10 +31,10 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # Every flop must have a scan twin of the same polarity. DFFHQNx1-3 swap to
 # SDFHx1-3, while DFFHQx4 (Q) would swap to SDFHx4 (QN), and the falling-edge
-# flops, latches and multi-bit flops have no twin at all. The asynchronous
-# DFFASRHQNx1 stays usable for the two reset synchronizers only.
+# flops and latches have no twin at all; the multi-bit flops are not read.
+# The asynchronous DFFASRHQNx1 stays usable for the two reset synchronizers.
 set_dont_use {
-    DFFHQx4_* DFFLQ* DHLx* DLLx* DFFHQN*V2X* DFFHQNH2V2X*
+    DFFHQx4_* DFFLQ* DHLx* DLLx*
     SDF* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
