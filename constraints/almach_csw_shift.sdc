@@ -28,7 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 
 # Shift is on in this mode: every scan flop takes SI and every clock gate is
-# held open by its test enable.
+# held open by its test enable. OpenROAD's own timer passes no clock through
+# an ICG whose SE is held at 1, so its check_setup lists the gated registers
+# as unconstrained here; sign-off times them.
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
