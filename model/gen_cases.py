@@ -252,7 +252,8 @@ class Scenario:
                 origin = t
                 sync_off = self.syncs[t]
                 out.append(record(OP_SYNC, t, int(sync_off)))
-            frame_sync = not sync_off and (t - origin) % 8 == 0
+            frame_start = (t - origin) % 8 == 0
+            frame_sync = frame_start and not sync_off
             if t in self.resets:
                 reset_until = t + self.resets[t]
                 out.append(record(OP_RESET, t, self.resets[t]))
@@ -265,7 +266,7 @@ class Scenario:
                 out.append(record(OP_APPLY, t))
 
             # adapters choose at each frame start
-            if frame_sync and t < self.end:
+            if frame_start and t < self.end:
                 grant_ok = 0xFF
                 for g in grant_seen:
                     grant_ok &= g
@@ -655,7 +656,11 @@ def run_stop():
         for adapter in sc.adapters:
             adapter.active = False
     sc.at(frame(104), quiet)
-    sc.ring(frame(150), reads(every(OUT_CELLS) + every(OCCUPANCY)))
+
+    # frame_sync missing for five frames in traffic changes nothing
+    sc.sync(frame(60), off=True)
+    sc.sync(frame(65))
+    sc.ring(frame(150), reads(every(OUT_CELLS) + every(OCCUPANCY) + [ERROR]))
     return sc
 
 
