@@ -141,7 +141,9 @@ proc add_cluster {x y} {
     global block db cluster_cells clock_net enable_net dbu
     set id [llength $::spare_boxes]
     set prefix [format "spare_%03d" $id]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    # The tie net must not share the tie cell's name, which a netlist reader
+    # refuses.
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
 
     # The cluster goes into one free stretch of a row, cells side by side.
     set width 0
