@@ -4,7 +4,7 @@
 
 from collections import deque
 
-CLASSES = 4
+CLASSES = 8
 PORTS = 8
 SLOTS = 32
 THRESHOLD_RESET = 32

@@ -572,7 +572,7 @@ def run_weights():
     sc = Scenario("weights", 103, frame(330),
                   "contention, strict class 0 and weighted round robin, weights applied in traffic")
     for adapter in sc.adapters:
-        adapter.saturate = [4, 30, 30, 30, 2, 2, 1, 1]
+        adapter.saturate = [4, 14, 14, 14, 14, 14, 14, 14]
         adapter.choice = "random"
 
     def active(flag):
@@ -583,12 +583,14 @@ def run_weights():
 
     # every output held while the lists fill and the new weights are written
     sc.stop(frame(FIRST), 0xFF)
-    weights = [[0, 3, 0, 5], [0, 1, 2, 3], [0, 15, 1, 1], [0, 2, 7, 4],
-               [0, 4, 4, 1], [0, 1, 9, 2], [0, 6, 1, 12], [0, 8, 3, 0]]
+    weighted = range(1, m.CLASSES)
+    weights = [[(3 * o + 5 * c + o * c) % 16 for c in range(m.CLASSES)] for o in range(PORTS)]
+    weights[2][1] = 15
+    weights[6][5] = 0
     thresholds = [20, 40, 12, 32, 25, 9, 64, 17]
-    ops = [write(WEIGHT(o, c), weights[o][c]) for o in range(PORTS) for c in (1, 2, 3)]
+    ops = [write(WEIGHT(o, c), weights[o][c]) for o in range(PORTS) for c in weighted]
     ops += [write(THRESHOLD(o), thresholds[o]) for o in range(PORTS)]
-    ops += reads([WEIGHT(3, 2), WEIGHT(7, 3), THRESHOLD(5), THRESHOLD_ACT(5), WEIGHT_ACT(3, 2)])
+    ops += reads([WEIGHT(3, 2), WEIGHT(7, 6), THRESHOLD(5), THRESHOLD_ACT(5), WEIGHT_ACT(3, 2)])
     done = sc.ring(frame(FIRST + 4), ops)
 
     # an apply off phase 0 changes nothing, one at phase 0 in traffic copies every shadow value
@@ -604,7 +606,7 @@ def run_weights():
                 sc.cell(frame(f + 20 + 3 * k), i, (i * 3 + k) % PORTS, 0)
 
     # a second set written in traffic and applied at once
-    second = [write(WEIGHT(2, c), 4 - c) for c in (1, 2, 3)] + [write(THRESHOLD(3), 26)]
+    second = [write(WEIGHT(2, c), (9 - c) % 16) for c in weighted] + [write(THRESHOLD(3), 26)]
     done = sc.ring(frame(f + 40), second)
     f = done // 8 + 1
     sc.apply(frame(f))
@@ -612,8 +614,8 @@ def run_weights():
     # active values read back once the lists have drained
     sc.at(frame(f + 40), active(False))
     sc.end = sc.ring(frame(f + 80), reads(every(THRESHOLD_ACT)
-                                           + [WEIGHT_ACT(o, c) for o in range(PORTS)
-                                              for c in (1, 2, 3)]))
+                                           + [WEIGHT_ACT(o, c) for o in (2, 6) for c in weighted]
+                                           + [WEIGHT_ACT(o, 7 - o % 7) for o in range(PORTS)]))
     return sc
 
 
@@ -822,7 +824,7 @@ def run_ring():
             for o in range(PORTS)]
     ops += reads(every(THRESHOLD))
     ops += reads([THRESHOLD_ACT(1), THRESHOLD_ACT(6)])
-    weights = [(o, c) for o in range(PORTS) for c in (range(8) if o in (0, 5) else (1, 2, 3))]
+    weights = [(o, c) for o in range(PORTS) for c in (range(8) if o in (0, 5) else (1, 4, 7))]
     ops += [write(WEIGHT(o, c), (5 * o + 3 * c + 1) & 0xF) for o, c in weights]
     ops += reads([WEIGHT(o, c) for o, c in weights])
     ops += reads([WEIGHT_ACT(o, c) for o in (0, 5) for c in range(8)])
