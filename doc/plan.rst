@@ -476,9 +476,9 @@ queue manager holds ``rd_valid`` low in reset.
 
 ``csw_queue #(CLASSES)``: inputs ``clk``, ``rst_n``, ``phase``, ``run``,
 ``start[7:0]``, ``dest[7:0][2:0]``, ``cls[7:0][2:0]``, ``take[7:0]`` and
-``take_cls[7:0][2:0]`` from the arbiters, ``threshold[7:0][8:0]`` (active)
-from the ring node; outputs ``visible[7:0][CLASSES-1:0]``
-(list has a visible cell), ``wr_ok[7:0]`` and ``wr_slot[7:0][4:0]`` (set at
+``take_onehot[7:0][CLASSES-1:0]`` from the arbiters, ``threshold[7:0][8:0]``
+(active) from the ring node; outputs ``visible[7:0][CLASSES-1:0]`` (the value
+that each list's visible flag will hold in the next cycle), ``wr_ok[7:0]`` and ``wr_slot[7:0][4:0]`` (set at
 allocation and held until the lane's next allocation cycle),
 ``rd_valid[1:0]``, ``rd_row[1:0][1:0]``, ``rd_addr[1:0][5:0]`` (registered
 at the end of the decision cycle), ``eg_load[7:0]`` (the column read register
@@ -491,11 +491,14 @@ registered, so each is high in the cycle after its event. ``test_enable`` is
 13.6 Output arbiter
 -------------------
 
-``csw_arbiter #(CLASSES)``: inputs ``clk``, ``rst_n``, ``decide`` (the
-output's decision cycle), ``visible[CLASSES-1:0]``, ``stop`` (the stop value
-sampled for the round), ``weight[CLASSES-1:0][3:0]``; outputs ``take`` and
-``take_cls[2:0]``, combinational in the decision cycle. The stop mask is one
-term for each class.
+``csw_arbiter #(CLASSES)``: inputs ``clk``, ``rst_n``, ``decide`` (high in
+the cycle before the output's decision cycle), ``visible[CLASSES-1:0]`` and
+``stop`` (the values that the visible flags and the round's stop will hold in
+the decision cycle), ``weight[CLASSES-1:0][3:0]``; outputs ``take`` and
+``take_onehot[CLASSES-1:0]`` (the class taken, one-hot), registers that are
+high in the decision cycle only. The arbiter decides a cycle ahead so that
+the arbitration is out of the decision cycle, and every event of the cycle
+table stays in its cycle. The stop mask is one term for each class.
 
 13.7 Egress lane
 ----------------
