@@ -611,9 +611,19 @@ def run_weights():
     f = done // 8 + 1
     sc.apply(frame(f))
 
-    # active values read back once the lists have drained
+    # lists deeper than any weight in every weighted class, drained two outputs at a time
     sc.at(frame(f + 40), active(False))
-    sc.end = sc.ring(frame(f + 80), reads(every(THRESHOLD_ACT)
+    f += 120
+    for pair in range(4):
+        sc.stop(frame(f), 0xFF)
+        for n in range(32):
+            for i in range(PORTS):
+                sc.cell(frame(f + n), i, pair + 4 * (n % 2), 1 + (n // 2 + i) % 7)
+        sc.stop(frame(f + 34), 0x00)
+        f += 34 + 134
+
+    # active values read back once the lists have drained
+    sc.end = sc.ring(frame(f), reads(every(THRESHOLD_ACT)
                                            + [WEIGHT_ACT(o, c) for o in (2, 6) for c in weighted]
                                            + [WEIGHT_ACT(o, 7 - o % 7) for o in range(PORTS)]))
     return sc
@@ -742,8 +752,29 @@ def run_memfull():
                    + [write(ERROR, 0x5A00), read(ERROR), write(ERROR, 0xA500), read(ERROR)])
     release = (done + 8) // 8 * 8
     sc.stop(release, 0)
-    sc.end = release + frame(50)
-    sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY)))
+
+    # two free locations in each half of every group of the free bitmap
+    pairs = []
+    for width in (16, 8, 4, 2, 1):
+        size = 32 // width
+        pairs += [(k * size + size // 2 - 1, k * size + size // 2) for k in range(width)]
+    pairs.append((0, 31))
+    f = release // 8 + 50
+    for first in range(0, len(pairs), PORTS):
+        sc.stop(frame(f), 0xFF)
+        for n in range(32):
+            for i in range(PORTS):
+                held = (n + i) % 7
+                sc.cell(frame(f + n), i, 7 if n in pairs[first + i] else held, n % 8)
+        sc.stop(frame(f + 34), 0x7F)
+        sc.stop(frame(f + 56), 0xFF)
+        for n in range(3):
+            for i in range(PORTS):
+                sc.cell(frame(f + 60 + n), i, (i + n) % 7, 1)
+        sc.stop(frame(f + 66), 0x00)
+        f += 110
+    sc.end = frame(f)
+    sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY) + every(IN_CELLS)))
     return sc
 
 
