@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst  --  table of implementation runs
+.. ============================================================================
+
+==================
+ALMACH-CSW Runs
+==================
+
+1 Runs Table
+============
+
+Each row is one run that decided something. Slack is setup at the slow corner
+in mode func with 5% derates, hold the worst of the corners timed, overflow
+the global route's gcell edges over capacity, and DRC the router's violations.
+A dash marks a figure that the stage does not give.
+
+========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
+Run        Stage reached                 Commit   WNS (ps)   TNS (ps)   Hold     Overflow DRC   Cells        Area (um2)
+========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
+R-001      synthesis, CLASSES 2, 4, 8    2d0d7bc  -169/-101/ --         --       --       --    26,054 /     4,193 /
+                                                  -105                                          29,296 /     4,632 /
+                                                                                                36,203       5,573
+R-002      detailed placement            9a1277e  +43.7      0          --       52       --    40,914       6,954
+========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
+
+2 Records
+=========
+
+.. toctree::
+
+   r001_trial_synthesis
+   r002_first_placement
