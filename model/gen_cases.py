@@ -753,26 +753,24 @@ def run_memfull():
     release = (done + 8) // 8 * 8
     sc.stop(release, 0)
 
-    # two free locations in each half of every group of the free bitmap
-    pairs = []
-    for width in (16, 8, 4, 2, 1):
-        size = 32 // width
-        pairs += [(k * size + size // 2 - 1, k * size + size // 2) for k in range(width)]
-    pairs.append((0, 31))
+    # every input fills its own output with class 0 cells, which leave oldest first while
+    # stop is low for exactly two rounds, so its two free locations walk over every
+    # pair of neighbouring slots, aligned and then shifted by one
     f = release // 8 + 50
-    for first in range(0, len(pairs), PORTS):
-        sc.stop(frame(f), 0xFF)
-        for n in range(32):
+    sc.stop(frame(f), 0xFF)
+    for n in range(32):
+        for i in range(PORTS):
+            sc.cell(frame(f + n), i, i, 0)
+    f += 34
+    for rounds in [2] * 16 + [1] + [2] * 16:
+        sc.stop(frame(f), 0x00)
+        sc.stop(frame(f + rounds - 1, 1), 0xFF)
+        for n in range(rounds):
             for i in range(PORTS):
-                held = (n + i) % 7
-                sc.cell(frame(f + n), i, 7 if n in pairs[first + i] else held, n % 8)
-        sc.stop(frame(f + 34), 0x7F)
-        sc.stop(frame(f + 56), 0xFF)
-        for n in range(3):
-            for i in range(PORTS):
-                sc.cell(frame(f + 60 + n), i, (i + n) % 7, 1)
-        sc.stop(frame(f + 66), 0x00)
-        f += 110
+                sc.cell(frame(f + 3 + n), i, i, 0)
+        f += 6
+    sc.stop(frame(f), 0x00)
+    f += 40
     sc.end = frame(f)
     sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY) + every(IN_CELLS)))
     return sc
