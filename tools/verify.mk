@@ -12,6 +12,8 @@ VERIFY_FLOW    := flow/config.mk
 VERIFY_THREADS ?= 4
 
 .PHONY: eqcheck eqcheck-selftest check-floorplan check-floorplan-selftest ci
+.PHONY: cell-models scan-flush scan-flush-selftest xcheck xcheck-selftest check-targets check-targets-selftest
+.PHONY: selftests signoff
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
@@ -114,6 +116,174 @@ check-floorplan-selftest:
 	echo "check-floorplan-selftest: $(words $(FLOORPLAN_PLANTS)) planted faults found, missing input refused"
 
 # ------------------------------------------------------------------------------
+# Simulation of the own checks
+# ------------------------------------------------------------------------------
+
+SIM          := poppy sim
+SIM_FLAGS    := --timescale 1ns/1ps -nospecify --threads $(VERIFY_THREADS)
+CELL_MODELS  := $(VERIFY_DIR)/cells/asap7_ss.v
+MACRO_MODELS := rtl/macro/fakeram7_64x256.sv rtl/macro/fakeregfile_64x64.sv
+FINAL_DIR    := build/final
+
+# Kit cells are read from the slow Liberty with the clock gates written out,
+# since the kit's own Verilog has the RVT cells alone.
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(VERIFY_PYTHON) scripts/cell_models.py --out $@
+
+# $(call simulate,LOG,FILES,TOP,PASS WORD,EXTRA) runs one simulation and
+# passes only on exit 0 with the pass word in the log.
+define simulate
+status=0; \
+$(SIM) $(SIM_FLAGS) $(2) --top $(3) $(5) > $(1) 2>&1 || status=$$?; \
+grep -E '^(scan chain|xcheck|FIGURE|SCAN FLUSH|XCHECK)' $(1) || tail -20 $(1); \
+if [ $$status -ne 0 ] || ! grep -q '^$(4)' $(1); then \
+    echo "simulation $(3) failed (exit $$status), log $(1)"; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Scan flush through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/almach_csw.v) build/place/almach_csw.v)
+SCAN_CHAINS  ?= build/place/almach_csw_chains.txt
+SCAN_DIR     := $(VERIFY_DIR)/scan_flush
+SCAN_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_flush_tb.sv
+
+scan-flush: $(CELL_MODELS)
+	@test -f $(SCAN_NETLIST) || { echo "scan flush: no netlist at $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan flush: $(SCAN_NETLIST)"
+	@$(VERIFY_PYTHON) scripts/scan_flush.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --cells $(CELL_MODELS) --plusargs $(SCAN_DIR)/plusargs.f
+	@$(call simulate,$(SCAN_DIR)/flush.log,$(call SCAN_FILES,$(SCAN_NETLIST)),scan_flush_tb,SCAN FLUSH PASS,-f $(SCAN_DIR)/plusargs.f)
+
+# A copy of the netlist with one flop of chain 4 cut off its chain must fail.
+scan-flush-selftest: scan-flush
+	@$(VERIFY_PYTHON) scripts/scan_flush.py break --netlist $(SCAN_NETLIST) --cells $(CELL_MODELS) \
+	    --chain 4 --out $(SCAN_DIR)/broken.v
+	@if ( $(call simulate,$(SCAN_DIR)/broken.log,$(call SCAN_FILES,$(SCAN_DIR)/broken.v),scan_flush_tb,SCAN FLUSH PASS,-f $(SCAN_DIR)/plusargs.f) ); then \
+	    echo "scan-flush-selftest: the broken chain passed"; exit 1; fi
+	@grep -q '^scan chain  4: FAIL' $(SCAN_DIR)/broken.log || { echo "scan-flush-selftest: chain 4 not named"; exit 1; }
+	@echo "scan-flush-selftest: broken chain 4 found"
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset
+# ------------------------------------------------------------------------------
+
+XCHECK_NETLIST ?= build/synth/almach_csw.v
+XCHECK_DIR     := $(VERIFY_DIR)/xcheck
+XCHECK_CASE    := tests/cases/xcheck/csw_egress.sed
+XCHECK_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/xcheck_tb.sv
+
+xcheck: $(CELL_MODELS)
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: RTL"
+	@$(call simulate,$(XCHECK_DIR)/rtl.log,$(call XCHECK_FILES,$(EQ_RTL)),xcheck_tb,XCHECK PASS)
+	@echo "xcheck: $(XCHECK_NETLIST)"
+	@$(call simulate,$(XCHECK_DIR)/netlist.log,$(call XCHECK_FILES,$(XCHECK_NETLIST)),xcheck_tb,XCHECK PASS)
+
+# The RTL with the reset of out_valid taken out must fail.
+xcheck-selftest: $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)/bad
+	@sed -f $(XCHECK_CASE) rtl/csw_egress.sv > $(XCHECK_DIR)/bad/csw_egress.sv
+	@! cmp -s rtl/csw_egress.sv $(XCHECK_DIR)/bad/csw_egress.sv || { echo "xcheck-selftest: $(XCHECK_CASE) changed nothing"; exit 1; }
+	@if ( $(call simulate,$(XCHECK_DIR)/bad.log,$(call XCHECK_FILES,$(subst rtl/csw_egress.sv,$(XCHECK_DIR)/bad/csw_egress.sv,$(EQ_RTL))),xcheck_tb,XCHECK PASS) ); then \
+	    echo "xcheck-selftest: the RTL without the out_valid reset passed"; exit 1; fi
+	@grep -q '^XCHECK FAIL: .* first out_valid' $(XCHECK_DIR)/bad.log || { echo "xcheck-selftest: out_valid not named"; exit 1; }
+	@echo "xcheck-selftest: unknown out_valid found"
+
+# ------------------------------------------------------------------------------
+# Cell, spare and scan targets of the routed design
+# ------------------------------------------------------------------------------
+
+TARGETS_DEF  ?= $(FINAL_DIR)/almach_csw.def
+TARGETS_CASE := tests/cases/targets_check/bad.sed
+TARGETS_DIR  := $(VERIFY_DIR)/targets
+
+check-targets:
+	$(VERIFY_PYTHON) scripts/check_targets.py --def $(TARGETS_DEF)
+
+# The placed design must pass, and a copy in SLVT with half of the spare
+# clusters gone must fail on both.
+check-targets-selftest:
+	@mkdir -p $(TARGETS_DIR)
+	@$(VERIFY_PYTHON) scripts/check_targets.py --def $(VERIFY_DEF) > $(TARGETS_DIR)/good.txt || true
+	@sed -f $(TARGETS_CASE) $(VERIFY_DEF) > $(TARGETS_DIR)/bad.def
+	@if $(VERIFY_PYTHON) scripts/check_targets.py --def $(TARGETS_DIR)/bad.def > $(TARGETS_DIR)/bad.txt; then \
+	    echo "check-targets-selftest: bad case passed"; exit 1; fi
+	@cat $(TARGETS_DIR)/bad.txt
+	@for check in slvt_share spare_coverage spare_area; do \
+	    grep -q "^PASS $$check " $(TARGETS_DIR)/good.txt || { echo "check-targets-selftest: $$check fails on $(VERIFY_DEF)"; exit 1; }; \
+	    grep -q "^FAIL $$check " $(TARGETS_DIR)/bad.txt || { echo "check-targets-selftest: $$check passes the bad case"; exit 1; }; \
+	done
+	@if $(VERIFY_PYTHON) scripts/check_targets.py --def $(TARGETS_DIR)/missing.def > $(TARGETS_DIR)/missing.txt; then \
+	    echo "check-targets-selftest: a missing DEF passed"; exit 1; fi
+	@echo "check-targets-selftest: SLVT share and spares found short, missing input refused"
+
+# Each own check must fail on its bad input
+selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest
+
+# ------------------------------------------------------------------------------
+# Sign-off from the sources to GDS
+# ------------------------------------------------------------------------------
+
+SIGNOFF_DIR     := $(VERIFY_DIR)/signoff
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+PENDING         := signoff/pending
+
+# Every level is built, each configuration is run whole and every own check
+# follows on the final files. A failing own check is open when signoff/pending
+# lists its key, and a listed key that passes fails, so that the list stays
+# true. The build goes on to the ECO where the flow has one.
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); \
+	failed=""; open=""; ran=""; \
+	listed() { grep -q "^$$1[[:space:]]" $(PENDING) 2>/dev/null; }; \
+	own() { \
+	    key=$$1; shift; start=$$(date +%s); ran="$$ran $$key"; \
+	    echo "==== $$key: $$*"; \
+	    if "$$@"; then \
+	        if listed $$key; then failed="$$failed $$key"; echo "==== $$key passed, but $(PENDING) lists it"; \
+	        else echo "==== $$key passed"; fi; \
+	    elif listed $$key; then open="$$open $$key"; echo "==== $$key open, listed in $(PENDING)"; \
+	    else failed="$$failed $$key"; echo "==== $$key FAILED"; fi; \
+	    echo "==== $$key took $$(( $$(date +%s) - start )) s"; \
+	}; \
+	command() { \
+	    config=$$1; name=$$(basename $$config .toml); start=$$(date +%s); \
+	    echo "==== signoff $$config"; \
+	    signoff run $$config -j $(VERIFY_THREADS) --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/$$name.log | tail -1 | awk '{print $$2}'); \
+	    case "$$verdict" in \
+	        PASS) ;; \
+	        OPEN) open="$$open $$name" ;; \
+	        *) failed="$$failed $$name" ;; \
+	    esac; \
+	    echo "==== signoff $$config: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s"; \
+	}; \
+	own build $(MAKE) --no-print-directory final THREADS=$(VERIFY_THREADS); \
+	if $(MAKE) --no-print-directory -n eco > /dev/null 2>&1; then \
+	    own eco $(MAKE) --no-print-directory eco THREADS=$(VERIFY_THREADS); fi; \
+	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
+	own floorplan $(MAKE) --no-print-directory check-floorplan; \
+	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
+	own scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own xcheck $(MAKE) --no-print-directory xcheck; \
+	own eqcheck $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own clock_report $(MAKE) --no-print-directory clock-report; \
+	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
+	    case " $$ran " in *" $$key "*) ;; \
+	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "SIGNOFF OPEN:$$open"; exit 0; fi; \
+	echo "SIGNOFF PASS"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -127,10 +297,15 @@ ci:
 	    if "$$@"; then passed=$$((passed + 1)); echo "==== $$name passed"; \
 	    else failed=$$((failed + 1)); echo "==== $$name FAILED"; fi; \
 	}; \
-	step bench signoff run $(VERIFY_CONFIG) --only lock,design,bench,mutants --out $(VERIFY_DIR)/ci/bench; \
+	step bench signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(VERIFY_DIR)/ci/bench; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step eqcheck $(MAKE) --no-print-directory eqcheck; \
-	step early signoff run $(VERIFY_CONFIG) --early $(VERIFY_DEF) --out $(VERIFY_DIR)/ci/early; \
+	step early signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --early $(VERIFY_DEF) --out $(VERIFY_DIR)/ci/early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(VERIFY_DEF); \
+	step scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/place/almach_csw.v; \
+	step xcheck $(MAKE) --no-print-directory xcheck; \
+	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
