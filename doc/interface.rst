@@ -51,12 +51,18 @@ Port                                 Width Direction Edge   Clock      Budget (n
 ``clk``, ``ring_clk``                1     in        north  --         --
 ``rst_n``, ``ring_rst_n``            1     in        north  --         asynchronous
 ``scan_en``                          1     in        north  --         static in func
-``scan_in``                          12    in        north  clk, ring  shift mode
-``scan_out``                         12    out       south  clk, ring  shift mode
+``scan_in``                          12    in        north  clk, ring  see below
+``scan_out``                         12    out       south  clk, ring  see below
 ==================================== ===== ========= ====== ========== ==============
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
 4 fF.
+
+Scan chains 0 to 10 are clocked by ``clk`` and chain 11 by ``ring_clk``. In
+mode shift every scan port has a budget of 4.0 ns. In mode func the clk
+chains' ports take the ingress and egress budgets (0.50 ns in, 0.45 ns out)
+and chain 11 the ring's (4.0 ns), and every other port keeps its func budget
+in mode shift.
 
 Lane i is bit i of an 8-bit port and bits 32i+31 to 32i of ``in_data`` and
 ``out_data``. On the west edge lane i is input i, and on the east edge it is
@@ -73,7 +79,10 @@ high in the phase 0 cycle of every frame, at all four slices and at the
 adapters. The cycle in which ``frame_sync`` is high is phase 0 and the next
 cycle is phase 1, whatever the phase was before. A ``frame_sync`` that comes
 when the slice is not at phase 0 therefore realigns the frame, and while the
-block runs (Section 6.1) it sets the ``SYNC`` error bit.
+block runs (Section 6.1) it sets the ``SYNC`` error bit. Cells in flight at a
+realignment may be lost or sent with other cells' beats, because the frame
+schedule no longer holds for them. The chip must keep ``frame_sync`` in phase
+while traffic flows.
 
 Rounds of decisions are numbered by the frame in which they begin
 (specification, Section 4.3).
@@ -200,7 +209,7 @@ master sends the next packet only after the last one has come back.
 -----------------
 
 An access is made in the clk domain, through the crossing of the
-specification, Section 8.2. The ring side gives up on an access 64 ring_clk
+specification, Section 8.2. The ring side gives up on an access 63 ring_clk
 cycles after raising the request without an acknowledge, and returns it not
 done. An access to a clk domain in reset is answered this way. After a reset
 of the clk domain, an access whose request was raised before the reset is

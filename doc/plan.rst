@@ -204,7 +204,10 @@ Phase Allocation       Link (lane)      Decision (outputs)    Pointer read, free
 
 Each input has a free bitmap of 32 slots and a free count. A started cell
 (interface, Section 3.3) takes the lowest-numbered free slot of its input in
-its allocation cycle. A slot freed in cycle t can be allocated from cycle t+1.
+its allocation cycle. A slot freed in cycle t can be allocated from cycle t+1,
+and a slot freed in the cycle just before the allocation is taken only when no
+other slot is free, because the release reaches the bitmap a cycle late. The
+slot chosen is not seen at the ports.
 A started cell that finds no free slot is dropped. It is not linked or
 written, the input's ``DROP`` error bit is set and the ``DROPS`` counter
 counts it.
@@ -534,3 +537,41 @@ Wrapper                 Ports
 ``csw_sync``            ``clk``, ``rst_n``, ``d``, ``q`` (two stages)
 ``csw_reset_sync``      ``clk``, ``rst_n_in``, ``rst_n_out`` (asynchronous assertion)
 ======================= ================================================================
+
+14 B Stepping
+=============
+
+The B stepping is a metal-only change of A's routed database. It uses spare
+clusters alone, with at most 30 gates for each change, and nothing below M1
+changes. A ships unchanged, and both are delivered.
+
+The two changes and the provision that A makes for each are listed below.
+
+=================================== =================================================
+Change                              Provision in A
+=================================== =================================================
+Stop holds classes 1 to 7 only,     each arbiter applies stop as one mask term for
+and class 0 still goes              each class (``stop_mask``, ``eligible``), kept
+                                    through synthesis, so B changes the class 0 term
+                                    with about 3 gates an output
+Sticky ``ERROR`` bit 18, set when   the link stage reads the destination's count
+an enqueue finds its output         through one shared path (``link_count``), so the
+holding 48 or more cells, write     flag needs a compare, a spare flop and its
+one to clear                        clear, about 10 gates
+=================================== =================================================
+
+The change is a script on A's routed database, proved equivalent to the
+patched RTL and signed off again with the same limits.
+
+15 Verification
+===============
+
+The list protocol was model-checked in Murphi before the queue manager's RTL
+was written. *ALMACH-CSW List Protocol Model Checks* gives both models, their
+size, what they leave out and their results. The top-level testbench compares
+every output port in every cycle against the reference model of the
+interface, and *ALMACH-CSW Top-Level Testbench* lists its runs and the review
+finding that each covers. Sign-off is the ``signoff`` command, configured in
+``signoff/``. The project's own scripts cover the scan flush through every
+chain, a four-state check that no control output is unknown after reset, and
+the targets that the command does not measure.
