@@ -58,6 +58,9 @@ $(eval $(call stamp,3_2_place_iop,$(STAMPS)/3_1_place_gp_skip_io.sha))
 $(eval $(call stamp,3_3_place_gp,$(STAMPS)/3_2_place_iop.sha))
 $(eval $(call stamp,3_4_place_resized,$(STAMPS)/3_3_place_gp.sha))
 $(eval $(call stamp,3_5_place_dp,$(STAMPS)/3_4_place_resized.sha))
+$(eval $(call stamp,4_1_cts,$(STAMPS)/3_5_place_dp.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FUNC_SDC)))
+$(eval $(call stamp,5_1_grt,$(STAMPS)/4_1_cts.sha flow/global_route_pre.tcl))
+$(eval $(call stamp,5_2_route,$(STAMPS)/5_1_grt.sha))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -111,6 +114,15 @@ $(RESULTS)/3_4_place_resized.odb: $(STAMPS)/3_4_place_resized.sha $(RESULTS)/3_3
 $(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.sha $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_1_cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_2_route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 # ------------------------------------------------------------------------------
 # Reports, checks and views
 # ------------------------------------------------------------------------------
@@ -143,13 +155,19 @@ $(PLACE_DIR)/ci_checks.rpt: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl FO
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow synth-sizes
+.PHONY: synth floorplan place ci-flow synth-sizes cts grt route
 
 synth: $(SYNTH_DIR)/almach_csw.v
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(PLACE_DIR)/place.done
+
+cts: $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
 
 # The legal placement is cheap once global placement is done, and its DEF
 # serves the early sign-off and floorplan checks.
