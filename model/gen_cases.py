@@ -1041,8 +1041,15 @@ def run_stream():
     f = done // 8 + 1
     sc.apply(frame(f))
 
-    # every location on output 0, 64 cells in each class, then all in one list of output 7
-    for o, classes in ((0, (0, 1, 2, 3)), (7, (2,))):
+    # output 7 dequeues in the commit cycle: one cell alone in each of its lists
+    f += 2
+    for c in range(m.CLASSES):
+        sc.cell(frame(f + 4 * c), c, 7, c)
+    f += 4 * m.CLASSES + 4
+
+    # every location on output 0, 64 cells in each class, then on output 7 in every class,
+    # then all in one list of output 7
+    for o, classes in ((0, (0, 1, 2, 3)), (7, range(m.CLASSES)), (7, (2,))):
         f += 2
         sc.stop(frame(f), 1 << o)
 
