@@ -18,7 +18,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # ------------------------------------------------------------------------------
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 # ------------------------------------------------------------------------------
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -27,12 +27,20 @@ IMAGE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: image
+.PHONY: image image-routed
 
 image: doc/images/almach_csw_placed.png
+
+image-routed: doc/images/almach_csw_routed.png
 
 doc/images/almach_csw_placed.png: $(PLACE_DIR)/place.done scripts/layout_image.py
 	@mkdir -p $(@D)
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(PLACE_DIR)/almach_csw.def IMAGE_PNG=$@ \
 	    klayout -zz -r scripts/layout_image.py > $(PLACE_DIR)/image.log 2>&1 \
 	    || { grep -v "No mapping" $(PLACE_DIR)/image.log | tail -20; exit 1; }
+
+doc/images/almach_csw_routed.png: $(FINAL_DIR)/final.done scripts/layout_image.py
+	@mkdir -p $(@D)
+	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FINAL_DIR)/almach_csw.def IMAGE_PNG=$@ \
+	    klayout -zz -r scripts/layout_image.py > $(FINAL_DIR)/image.log 2>&1 \
+	    || { grep -v "No mapping" $(FINAL_DIR)/image.log | tail -20; exit 1; }

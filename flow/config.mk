@@ -109,3 +109,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route_pre.tcl
 # left to the ECO stage.
 export SETUP_SLACK_MARGIN   = 0
 export HOLD_SLACK_MARGIN    = -0.5
+
+# ECO and final report settings, which the steps up to routing never read
+include $(FLOW_ROOT)/flow/finish.mk

@@ -1,12 +1,89 @@
 # ==============================================================================
 # layout_image.py
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 # ==============================================================================
 
 import os
 import re
 
 import pya
+
+# ------------------------------------------------------------------------------
+# Routed design
+# ------------------------------------------------------------------------------
+
+# With IMAGE_ROUTED set, the signal wires on M4 to M7 are drawn over the
+# SRAM outlines, and cells and the lower layers are left out, since at this
+# scale they fill the whole core.
+def routed_picture():
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = os.environ["IMAGE_LEFS"].split()
+    config.produce_routing = True
+    config.produce_special_routing = False
+    config.produce_via_geometry = False
+    config.produce_obstructions = False
+    config.produce_lef_pins = False
+    config.produce_pins = False
+    config.produce_labels = False
+    config.produce_cell_outlines = False
+    config.produce_placement_blockages = False
+
+    layout = pya.Layout()
+    layout.read(os.environ["IMAGE_DEF"], options)
+    top = layout.top_cell()
+    die = top.bbox()
+
+    # Macro outlines come from the LEF sizes, since the cells carry no shapes.
+    sizes = {}
+    for path in config.lef_files:
+        with open(path) as lef:
+            for name, size_x, size_y in re.findall(r"^MACRO (fake\S+).*?SIZE ([\d.]+) BY ([\d.]+)",
+                                                   lef.read(), re.M | re.S):
+                sizes[name] = pya.Box(0, 0, round(float(size_x) / layout.dbu), round(float(size_y) / layout.dbu))
+
+    outline_layer = layout.layer(pya.LayerInfo(200, 0, "OUTLINE"))
+    top.shapes(outline_layer).insert(die)
+    for instance in list(top.each_inst()):
+        if instance.cell.name in sizes:
+            top.shapes(outline_layer).insert(sizes[instance.cell.name].transformed(instance.trans))
+        instance.delete()
+
+    view = pya.LayoutView()
+    view.set_config("cell-box-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("grid-visible", "false")
+    view.set_config("background-color", "#ffffff")
+    cellview = view.show_layout(layout, False)
+    view.clear_layers()
+
+    colours = {
+        "M4": 0xffe0a000,
+        "M5": 0xffd03030,
+        "M6": 0xff8040c0,
+        "M7": 0xff20a0a0,
+        "OUTLINE": 0xff1b5e20,
+    }
+    for name, colour in colours.items():
+        for index in layout.layer_indexes():
+            if layout.get_info(index).name == name:
+                node = pya.LayerPropertiesNode()
+                node.source_layer_index = index
+                node.source_cellview = cellview
+                node.fill_color = colour
+                node.frame_color = colour
+                node.dither_pattern = 1 if name == "OUTLINE" else 0
+                node.width = 2 if name == "OUTLINE" else 0
+                view.insert_layer(view.end_layers(), node)
+
+    view.max_hier()
+    view.zoom_box(pya.DBox.new(die.enlarged(1000, 1000)) * layout.dbu)
+    view.save_image(os.environ["IMAGE_PNG"], 640, 760)
+
+
+if os.environ.get("IMAGE_ROUTED"):
+    routed_picture()
+    raise SystemExit(0)
 
 # ------------------------------------------------------------------------------
 # Placed design
