@@ -10,12 +10,17 @@ THREADS   ?= 8
 SYNTH_DIR := build/synth
 ORFS_DIR  := build/orfs
 PLACE_DIR := build/place
+CTS_DIR   := build/cts
+ROUTE_DIR := build/route
+FINAL_DIR := build/final
 RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/base
 LOGS      := $(ORFS_DIR)/logs/asap7/almach_csw/base
 STAMPS    := $(ORFS_DIR)/stamps
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/almach_csw_func.sdc
+SHIFT_SDC := constraints/almach_csw_shift.sdc
+REPORTS   := $(ORFS_DIR)/reports/asap7/almach_csw/base
 
 GATESYN   := gatesyn
 
@@ -61,6 +66,8 @@ $(eval $(call stamp,3_5_place_dp,$(STAMPS)/3_4_place_resized.sha))
 $(eval $(call stamp,4_1_cts,$(STAMPS)/3_5_place_dp.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FUNC_SDC)))
 $(eval $(call stamp,5_1_grt,$(STAMPS)/4_1_cts.sha flow/global_route_pre.tcl))
 $(eval $(call stamp,5_2_route,$(STAMPS)/5_1_grt.sha))
+$(eval $(call stamp,5_4_eco,$(STAMPS)/5_2_route.sha flow/eco.tcl flow/finish.mk))
+$(eval $(call stamp,6_final,$(STAMPS)/5_4_eco.sha flow/final_pre.tcl))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -120,8 +127,21 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/4_1_cts.sha $(RESULTS)/3_place.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(STAMPS)/5_2_route.sha $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_2_route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The ECO script takes the routed and filled database and writes the one that
+# the final steps read, repaired where the extracted routes miss.
+$(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.sha $(RESULTS)/5_3_fillcell.odb
+	@mkdir -p $(ROUTE_DIR)/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    CLOCK_TREE_SDC=$(CURDIR)/$(FUNC_SDC) ECO_DIR=$(CURDIR)/$(ROUTE_DIR)/eco \
+	    > $(ROUTE_DIR)/eco/eco.log 2>&1 || { tail -20 $(ROUTE_DIR)/eco/eco.log; exit 1; }
+	@cat $(ROUTE_DIR)/eco/eco.rpt
+
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Reports, checks and views
@@ -151,11 +171,61 @@ $(PLACE_DIR)/ci_checks.rpt: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl FO
 	mv $@.new $@; cat $@; \
 	test $$status -eq 0 && ! grep -q '^FAIL' $@
 
+# $(call stage_report,STAGE,MODE,SDC,PARASITICS,FILE) times a stage's
+# database in one mode at both corners and counts its cells.
+define stage_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$(2) \
+	    REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=$(CURDIR)/$(3) REPORT_PARASITICS=$(4) \
+	    REPORT_FILE=$(CURDIR)/$(5) > $(5:.rpt=.log) 2>&1 || { tail -20 $(5:.rpt=.log); exit 1; }
+	@grep -E '^$(1) $(2):' $(5:.rpt=.log)
+endef
+
+# $(call clock_report,STAGE,FILE[,SPEF]) measures insertion and skew.
+define clock_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_report \
+	    CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_REPORT_FILE=$(CURDIR)/$(2) \
+	    CLOCK_REPORT_SPEF_SLOW=$(3) CLOCK_REPORT_SPEF_FAST=$(3) \
+	    > $(2:.rpt=.log) 2>&1 || { tail -20 $(2:.rpt=.log); exit 1; }
+endef
+
+$(CTS_DIR)/cts.done: $(RESULTS)/4_cts.odb flow/stage_report.tcl scripts/clock_report.tcl
+	@mkdir -p $(CTS_DIR)
+	$(call stage_report,4_cts,func,$(FUNC_SDC),placement,$(CTS_DIR)/almach_csw_cts_func.rpt)
+	$(call stage_report,4_cts,shift,$(SHIFT_SDC),placement,$(CTS_DIR)/almach_csw_cts_shift.rpt)
+	$(call clock_report,4_cts,$(CTS_DIR)/almach_csw_cts_clock.rpt)
+	touch $@
+
+$(ROUTE_DIR)/grt.done: $(RESULTS)/5_1_grt.odb flow/stage_report.tcl
+	@mkdir -p $(ROUTE_DIR)
+	@grep -E 'GRT-90(38|10)' $(LOGS)/5_1_grt.log | tail -2
+	$(call stage_report,5_1_grt,func,$(FUNC_SDC),global_routing,$(ROUTE_DIR)/almach_csw_grt_func.rpt)
+	touch $@
+
+$(ROUTE_DIR)/route.done: $(RESULTS)/5_3_fillcell.odb flow/stage_report.tcl
+	@mkdir -p $(ROUTE_DIR)
+	@echo "router violations: $$(grep -c 'violation type' $(REPORTS)/5_route_drc.rpt)"
+	$(call stage_report,5_3_fillcell,func,$(FUNC_SDC),extracted,$(ROUTE_DIR)/almach_csw_route_func.rpt)
+	$(call stage_report,5_3_fillcell,shift,$(SHIFT_SDC),extracted,$(ROUTE_DIR)/almach_csw_route_shift.rpt)
+	touch $@
+
+# Hand-off files of the routed block: DEF, GDS, netlist and the func SDC as
+# read on the final tree
+$(FINAL_DIR)/final.done: $(RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/almach_csw.def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/almach_csw.gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/almach_csw.v
+	$(call stage_report,6_final,func,$(FUNC_SDC),extracted,$(FINAL_DIR)/almach_csw_final_func.rpt)
+	$(call stage_report,6_final,shift,$(SHIFT_SDC),extracted,$(FINAL_DIR)/almach_csw_final_shift.rpt)
+	cp $(FINAL_DIR)/almach_csw_final_func.sdc $(FINAL_DIR)/almach_csw.sdc
+	$(call clock_report,6_final,$(FINAL_DIR)/almach_csw_final_clock.rpt,$(CURDIR)/$(FINAL_DIR)/almach_csw_final_func.spef)
+	touch $@
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow synth-sizes cts grt route
+.PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final
 
 synth: $(SYNTH_DIR)/almach_csw.v
 
@@ -163,11 +233,15 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(PLACE_DIR)/place.done
 
-cts: $(RESULTS)/4_cts.odb
+cts: $(CTS_DIR)/cts.done
 
-grt: $(RESULTS)/5_1_grt.odb
+grt: $(ROUTE_DIR)/grt.done
 
-route: $(RESULTS)/5_route.odb
+route: $(ROUTE_DIR)/route.done
+
+eco: $(RESULTS)/5_route.odb
+
+final: $(FINAL_DIR)/final.done
 
 # The legal placement is cheap once global placement is done, and its DEF
 # serves the early sign-off and floorplan checks.
