@@ -170,6 +170,9 @@ if {[misses]} {
 
     global_route -end_incremental
     detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "the ECO route left nets unrouted"
+    }
 
     filler_placement $::env(FILL_CELLS)
     global_connect
