@@ -221,11 +221,33 @@ $(FINAL_DIR)/final.done: $(RESULTS)/6_final.gds flow/stage_report.tcl scripts/cl
 	$(call clock_report,6_final,$(FINAL_DIR)/almach_csw_final_clock.rpt,$(CURDIR)/$(FINAL_DIR)/almach_csw_final_func.spef)
 	touch $@
 
+# Clock insertion and skew of the final database, an own check of the
+# sign-off run
+clock-report: $(FINAL_DIR)/final.done
+	$(call clock_report,6_final,$(FINAL_DIR)/almach_csw_final_clock.rpt,$(CURDIR)/$(FINAL_DIR)/almach_csw_final_func.spef)
+	@cat $(FINAL_DIR)/almach_csw_final_clock.rpt
+
+# The report must refuse a database with one SRAM clock pin left open.
+CLOCK_CASE_DIR := $(FINAL_DIR)/clock_case
+
+clock-report-selftest: $(FINAL_DIR)/final.done
+	@mkdir -p $(CLOCK_CASE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_report/open_sram_clock.tcl \
+	    RUN_LOG_NAME_STEM=6_clock_case CLOCK_CASE_DIR=$(CURDIR)/$(CLOCK_CASE_DIR) > $(CLOCK_CASE_DIR)/case.log 2>&1
+	cp $(RESULTS)/6_final.sdc $(CLOCK_CASE_DIR)/6_final.sdc
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_case_report \
+	    RESULTS_DIR=$(CURDIR)/$(CLOCK_CASE_DIR) CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CLOCK_REPORT_FILE=$(CURDIR)/$(CLOCK_CASE_DIR)/clock.rpt > $(CLOCK_CASE_DIR)/report.log 2>&1; then \
+	    echo "clock-report-selftest: an open SRAM clock pin passed"; exit 1; fi
+	@grep -q 'found 9 SRAM clock pins, expected 10' $(CLOCK_CASE_DIR)/report.log \
+	    || { echo "clock-report-selftest: the open pin was not named"; tail -5 $(CLOCK_CASE_DIR)/report.log; exit 1; }
+	@echo "clock-report-selftest: the open SRAM clock pin was refused"
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final
+.PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final clock-report clock-report-selftest
 
 synth: $(SYNTH_DIR)/almach_csw.v
 
