@@ -104,7 +104,7 @@ module almach_csw_tb;
   logic [191:0] vectors [MAX_RECORDS];
   string        test_name;
   real          period_ns;
-  bit           loaded;
+  bit           loaded = 1'b0;
   int           errors;
   int           reports;
   int           max_reports;
@@ -112,7 +112,7 @@ module almach_csw_tb;
   int           end_min;
   int           end_max;
   int           first_ring;
-  bit           ring_done;
+  bit           ring_done = 1'b0;
   logic [31:0]  seed;
 
   // lane programs
