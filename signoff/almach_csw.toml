@@ -8,7 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/almach_csw.v"
-def   = "build/place/almach_csw.def"
+def   = "build/final/almach_csw.def"
+gds   = "build/final/almach_csw.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -103,6 +104,16 @@ input_ns = [0.0, 4.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The block's supply pins are the chip grid's M9 straps over it, so the drop
+# is fed over those straps, as the chip's own analysis hands it down, and no
+# source points are given.
+[power]
+mode = "func"
 
 # ------------------------------------------------------------------------------
 # Macros
