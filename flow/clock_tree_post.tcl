@@ -120,6 +120,11 @@ set feed_sizes  {
     {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 }
+# A far tap feeds through a buffer placed beside it, so that the long wire
+# hangs on that buffer and not on the tree, whose other branches it would
+# slow.
+set direct_reach 50.0
+
 set index 0
 dict for {inst_name pin_names} $by_inst {
     set inst [$block findInst $inst_name]
@@ -146,22 +151,45 @@ dict for {inst_name pin_names} $by_inst {
     $feed_buffer setPlacementStatus PLACED
     [$feed_buffer findITerm Y] connect $feed_net
 
-    set ranked {}
+    set candidates {}
     foreach tap $taps {
         lassign $tap net arrival x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         foreach stages {1 2} {
+            if {$stages == 1 && $distance > $direct_reach} {
+                continue
+            }
             foreach sizes [expr {$stages == 1 ? $pin_sizes : $feed_sizes}] {
                 set predicted [expr {$arrival + 35.0 * $stages + 0.1 * $distance}]
-                lappend ranked [list [expr {abs($predicted - $target) + 0.05 * $distance}] \
-                                    $net $stages $sizes $x $y $distance]
+                lappend candidates [list $predicted $net $stages $sizes $x $y $distance]
             }
         }
     }
 
+    # What each try misses the prediction by corrects the predictions of the
+    # untried feeds with as many buffers, so the search closes in quickly.
+    set error_sum(1) 0.0
+    set error_sum(2) 0.0
+    set error_count(1) 0
+    set error_count(2) 0
     set chosen ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 59] {
-        lassign $candidate cost net stages sizes x y distance
+    set best ""
+    for {set attempt 0} {$attempt < 80 && [llength $candidates] > 0} {incr attempt} {
+        set ranked {}
+        set position 0
+        foreach candidate $candidates {
+            lassign $candidate predicted net stages
+            if {$error_count($stages) > 0} {
+                set predicted [expr {$predicted + $error_sum($stages) / $error_count($stages)}]
+            }
+            lappend ranked [list [expr {abs($predicted - $target) + 0.05 * [lindex $candidate 6]}] $position]
+            incr position
+        }
+        set position [lindex [lsort -real -index 0 $ranked] 0 1]
+        set candidate [lindex $candidates $position]
+        set candidates [lreplace $candidates $position $position]
+
+        lassign $candidate predicted net stages sizes x y distance
         lassign $sizes feed_size pin_size
         $pin_buffer swapMaster [$db findMaster $pin_size]
         if {$stages == 1} {
@@ -175,6 +203,11 @@ dict for {inst_name pin_names} $by_inst {
         estimate_parasitics -placement
         set arrival [clock_arrival [get_pins $inst_name/[lindex $pin_names 0]] slow]
         set lead [expr {$register_mean - $arrival}]
+        set error_sum($stages) [expr {$error_sum($stages) + $arrival - $predicted}]
+        incr error_count($stages)
+        if {$best eq "" || abs($lead - $lead_target) < abs([lindex $best 0] - $lead_target)} {
+            set best [list $lead $candidate]
+        }
         if {$lead >= $lead_low && $lead <= $lead_high} {
             set chosen $candidate
             break
@@ -182,8 +215,26 @@ dict for {inst_name pin_names} $by_inst {
         [$pin_buffer findITerm A] disconnect
         [$feed_buffer findITerm A] disconnect
     }
+
+    # Without a feed in the window, the nearest try is rebuilt if it lands
+    # within 10 ps of it.
     if {$chosen eq ""} {
-        error "no tap puts $inst_name $lead_low to $lead_high ps ahead of the registers"
+        lassign $best lead candidate
+        if {$best eq "" || $lead < $lead_low - 10.0 || $lead > $lead_high + 10.0} {
+            error "no tap puts $inst_name $lead_low to $lead_high ps ahead of the registers"
+        }
+        lassign $candidate predicted net stages sizes x y distance
+        lassign $sizes feed_size pin_size
+        $pin_buffer swapMaster [$db findMaster $pin_size]
+        if {$stages == 1} {
+            [$pin_buffer findITerm A] connect $net
+        } else {
+            $feed_buffer swapMaster [$db findMaster $feed_size]
+            $feed_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            [$feed_buffer findITerm A] connect $net
+            [$pin_buffer findITerm A] connect $feed_net
+        }
+        puts "clock tree: no feed of $inst_name lands in the window, the nearest is kept"
     }
     if {$stages == 1} {
         [$feed_buffer findITerm Y] disconnect
