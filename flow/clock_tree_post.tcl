@@ -24,13 +24,11 @@ proc clock_arrival {pin scene} {
 # Register arrival
 # ------------------------------------------------------------------------------
 
+# The SRAM clock pins are still off the tree here, and with the ring_clk
+# registers they have no clk arrival.
 set sum 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
-        continue
-    }
     set arrival [clock_arrival $pin slow]
     if {$arrival ne ""} {
         set sum [expr {$sum + $arrival}]
