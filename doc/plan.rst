@@ -410,8 +410,13 @@ East strip  about 35    egress lanes 0 to 7 north to south, stop capture
 =========== =========== =========================================================
 
 Both columns face the channel. The cell SRAMs obstruct M1 to M4. The four row
-write buses (1,024 wires) cross column 0 on M5 to M7 and in the gaps between
-rows, and the two column read words (512 wires) cross column 1 the same way.
+write buses (1,024 wires) cross column 0 from west to east, and the two column
+read words (512 wires) cross column 1 the same way. Over an SRAM the only
+free horizontal layer is M6 (M5 and M7 run north to south), so the crossings
+take M6 there and M4 and M6 in the gaps between rows. At a 64 nm pitch, M6
+has about 3,500 tracks over a 223.8 um column, against 1,024 and 512 wires. The router's
+reserve is therefore moved from M6 to M2 and M3, where the channel logic
+needs it.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps. M8 and M9
 carry the chip grid, and its straps over the block are the block's supply
@@ -420,7 +425,44 @@ pins. Signals use M1 to M7.
 Spare clusters (INVx1, NAND2x1, NOR2x1, AOI22x1, XOR2x1, AO22x1 and two
 scan flops) are placed after global placement so that every core point lies
 within 20 um of one. The kit has no MUX2, so the AO22 with the cluster's
-inverter on the select serves as the mux.
+inverter on the select serves as the mux. A point over the middle of a
+33.25 um SRAM column is 16.6 um from its nearest row of cells, so clusters
+must stand on both edges of each column, and coverage takes about 108
+clusters rather than a plain grid's 60. Ten more stand beside the queue
+manager, the arbiters and the ring node, where the B changes fall. The 118
+clusters take about 2.6% of the cell area.
+
+12.1 Outline
+------------
+
+The outline follows from the synthesized netlist at 46% starting utilization,
+counted as cells and macros over the core, and a core 1.2 times as tall as it
+is wide. Flops are counted as the scan flops that replace them.
+
+=============================== ===========================================
+Quantity                        Value
+=============================== ===========================================
+Standard cells, scan flops      6,516.8 um2
+Macros (8 cell SRAMs, pointer)  12,682.9 um2
+Core area                       (6,516.8 + 12,682.9) / 0.46 = 41,738 um2
+Core width                      sqrt(41,738 / 1.2) = 186.50, to whole sites
+                                186.516 um
+Core height                     1.2 x 186.516 to whole rows = 223.83 um
+Margins                         24 sites (1.296 um) each side, 4 rows
+                                (1.08 um) top and bottom
+Die                             189.108 x 225.99 um = 42,737 um2
+=============================== ===========================================
+
+The margins keep the core origin on the site, row and M4 track grids. The
+outline was fixed with the RTL at its freeze (Section 12.2).
+
+12.2 RTL Freeze
+---------------
+
+The RTL is frozen at the tag ``rtl-freeze`` with ``CLASSES`` = 8 and the
+outline of Section 12.1 (die 189.108 x 225.99 um, 42,737 um2). From then on an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 13 Unit Interfaces
 ==================
