@@ -21,6 +21,9 @@ R-001      synthesis, CLASSES 2, 4, 8    2d0d7bc  -169/-101/ --         --      
                                                   -105                                          29,296 /     4,632 /
                                                                                                 36,203       5,573
 R-002      detailed placement            9a1277e  +43.7      0          --       52       --    40,914       6,954
+R-003      clock tree, 5 ps hold margin  ed63462  +135.9     0          +2.4     --       --    42,441       --
+R-004      global route, reserve moved   ed63462  +233.5     0          +2.3     3        --    42,834       --
+R-005      detailed route and ECO        9fdc48e  +256       0          +4.3     3        0     42,837       7,176
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -30,3 +33,6 @@ R-002      detailed placement            9a1277e  +43.7      0          --      
 
    r001_trial_synthesis
    r002_first_placement
+   r003_clock_tree
+   r004_global_route
+   r005_route_eco
