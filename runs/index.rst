@@ -29,10 +29,14 @@ R-005      detailed route and ECO        9fdc48e  +256       0          +4.3    
 2 Records
 =========
 
-.. toctree::
+Each record is a file beside this table, named after its run.
 
-   r001_trial_synthesis
-   r002_first_placement
-   r003_clock_tree
-   r004_global_route
-   r005_route_eco
+=========== ==========================================
+Run         Record
+=========== ==========================================
+R-001       ``r001_trial_synthesis.rst``
+R-002       ``r002_first_placement.rst``
+R-003       ``r003_clock_tree.rst``
+R-004       ``r004_global_route.rst``
+R-005       ``r005_route_eco.rst``
+=========== ==========================================
