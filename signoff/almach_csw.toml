@@ -111,9 +111,16 @@ output_ns = [0.0, 4.0]
 
 # The block's supply pins are the chip grid's M9 straps over it, so the drop
 # is fed over those straps, as the chip's own analysis hands it down, and no
-# source points are given.
+# source points are given. The slow corner gives the larger share of the
+# supply, because the macros' fixed power draws the most current at 0.63 V
+# (2.07% against 1.69% at the typical corner). Power is taken over the
+# workload's window in which every output sends a cell every frame.
 [power]
-mode = "func"
+mode     = "func"
+corner   = "SS"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 
 # ------------------------------------------------------------------------------
 # Macros
