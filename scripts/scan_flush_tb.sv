@@ -99,8 +99,9 @@ module scan_flush_tb;
     end
     cycles = 5 * longest;
 
-    // Input applied on the falling edge; the output after rising edge
-    // number edge is read on the next falling edge.
+    // Inputs change on the falling edge. The output read there was clocked
+    // out by the rising edge before it, so after edge n it holds the bit
+    // applied before edge n - length + 1.
     for (int edge_count = 0; edge_count <= cycles; edge_count++) begin
       #(PERIOD_NS / 2);
       clock = 1'b0;
