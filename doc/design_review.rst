@@ -53,3 +53,28 @@ R7   The plan's registers reach about       medium   ``CLASSES`` is set after th
 R8   The spare cluster names a MUX2, which  low      The cluster holds an AO22, used as a     Floorplan check of the spare masters;
      the kit lacks.                                  mux with the cluster's inverter.         dry run of both B changes
 ==== ====================================== ======== ======================================== ==========================================
+
+3 Changes after the Review
+==========================
+
+The plan changed in the places listed below after the review. None of them
+moves an event of the frame schedule or changes a port, so the findings and
+their cover above still hold. Each change was checked by the whole testbench,
+and the list protocol models were run against the rules as they now stand.
+
+======================================= =============================================================
+Change                                  Reason and check
+======================================= =============================================================
+``CLASSES`` is 8, not 4                 finding R7: nearest 47,000 placed cells (trial synthesis
+                                        R-001); testbench vectors regenerated for 8 classes
+Arbiters decide a cycle ahead and       the class pick into the head select was the longest path at
+register a one-hot take                 synthesis (-105 ps); the cycle table is unchanged and every
+                                        run passes
+Each input's free count is written      the pipeline model found two writers of the free count in
+once a cycle as count + free -          phase 1 and 3; the model passes with one
+allocation
+118 spare clusters (2.6% of cell        a point over an SRAM column is 16.6 um from the nearest cells,
+area), not 60 to 80                     so clusters stand on both column edges (R-002)
+Column crossings on M6                  M5 and M7 run north to south, so M6 is the only free
+                                        horizontal layer over an SRAM (R-004)
+======================================= =============================================================
