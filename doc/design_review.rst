@@ -20,39 +20,41 @@ protocol model or a flow run, named in the last column.
 
 The findings are listed in order of severity.
 
-==== ====================================== ======== ======================================== ==========================================
-ID   Failing case                           Severity Fix                                      Covered by
-==== ====================================== ======== ======================================== ==========================================
-R1   An empty list and an idle output: a    high     A frame's links become visible to the    Testbench run ``latency`` (every input
-     cell linked at phase 2 is picked at             arbiters at phase 2 of the next frame,   and output pair, fresh payloads, data
-     phase 4 and read at phase 5, before             after both writes. Latency stays 21      and latency) and ``model_check``;
-     its word is written at phase 0 of the           cycles.                                  read-before-write assertion in
-     next frame.                                                                              ``csw_sram_cell``; both protocol models
-R2   Four even lanes write one column in    high     Each cell SRAM muxes its own address:    Testbench run ``column`` (four even and
-     one even cycle at different slots,              its row's write address in even cycles,  four odd lanes to one column at
-     but one address bus serves the                  the column read address in odd cycles.   different slots, set up by a held cell);
-     column.                                                                                  the full-load workload's scoreboard
-R3   Slices leave reset one cycle apart, or high     ``frame_sync`` loads the phase in every  Testbench run ``reset`` (release at each
-     take a ring-written weight in different         slice; the block starts at the first     phase, mid-traffic clk reset); run
-     frames, and their lists diverge.                ``frame_sync`` after reset; weights and  ``weights`` (ring writes in traffic,
-                                                     thresholds apply at a common             then ``cfg_apply``); constrained
-                                                     ``cfg_apply``.                           ``frame_sync`` and ``cfg_apply`` inputs
-R4   The first dequeue after reset reads a  medium   Parity is checked only when a pointer    Testbench run ``latency`` (``ERROR``
-     pointer entry never written; its parity         read becomes a list's head.              reads 0 after single cells with the
-     flags an error at random.                                                                pointer SRAM started unknown)
-R5   ``in_valid`` falls at beat 5 after the medium   A cell is accepted on its header alone;  Testbench run ``framing`` (each beat
-     cell was linked at phase 2; a linked            later faults are flagged and counted.    dropped, early and late ``in_soc``, on
-     cell cannot be removed.                                                                  every lane)
-R6   A link and a dequeue of one output in  medium   Each count is written once a cycle as    Testbench run ``stream`` (one input to
-     one cycle lose an update, and the grant         count + link - dequeue.                  one output for 64 frames, then every
-     stays low for good.                                                                      ``OCCUPANCY`` reads 0); count assertion
-                                                                                              in ``csw_queue``; pipeline protocol model
-R7   The plan's registers reach about       medium   ``CLASSES`` is set after the first       Trial synthesis at ``CLASSES`` 2, 4 and
-     23,000 to 30,000 placed cells, not              synthesis; the planned size is           8, recorded in the runs table
-     47,000, at any ``CLASSES``.                     corrected rather than padded.
-R8   The spare cluster names a MUX2, which  low      The cluster holds an AO22, used as a     Floorplan check of the spare masters;
-     the kit lacks.                                  mux with the cluster's inverter.         dry run of both B changes
-==== ====================================== ======== ======================================== ==========================================
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R1   An empty list and an idle output: a cell high     A frame's links become visible to the    Testbench runs ``latency`` (every input and
+     linked at phase 2 is picked at phase 4            arbiters at phase 2 of the next frame,   output pair, fresh payloads, data and
+     and read at phase 5, before its word is           after both writes. Latency stays 21      latency) and ``model_check``; read-before-
+     written at phase 0 of the next frame.             cycles.                                  write assertion in ``csw_sram_cell``; both
+                                                                                                protocol models
+R2   Four even lanes write one column in one  high     Each cell SRAM muxes its own address:    Testbench run ``column`` (four even and four
+     even cycle at different slots, but one            its row's write address in even cycles,  odd lanes to one column at different slots,
+     address bus serves the column.                    the column read address in odd cycles.   set up by held cells); the full-load
+                                                                                                workload's scoreboard
+R3   Slices leave reset one cycle apart, or   high     ``frame_sync`` loads the phase in every  Testbench runs ``reset`` (release at each
+     take a ring-written weight in different           slice, the block starts at the first     phase, mid-traffic clk reset), ``weights``
+     frames, and their lists diverge.                  ``frame_sync`` after reset, and weights  (ring writes in traffic, then ``cfg_apply``)
+                                                       and thresholds apply at a common         and ``ring_reset``; ``frame_sync`` and
+                                                       ``cfg_apply``.                           ``cfg_apply`` constrained as inputs
+R4   The first dequeue after reset reads a    medium   Parity is checked only when a pointer    Testbench runs ``latency`` and ``reset``
+     pointer entry never written, and its              read becomes a list's head.              (``ERROR`` reads 0 after single cells with
+     parity flags an error at random.                                                           the pointer SRAM started unknown)
+R5   ``in_valid`` falls at beat 5 after the   medium   A cell is accepted on its header alone.  Testbench run ``framing`` (each beat
+     cell was linked at phase 2, and a linked          Later faults are flagged and counted.    dropped, early and late ``in_soc``, on every
+     cell cannot be removed.                                                                    lane)
+R6   A link and a dequeue of one output in    medium   Each count is written once a cycle as    Testbench runs ``stream`` and
+     one cycle lose an update, and the grant           count + link - dequeue.                  ``model_check`` (one input to one output for
+     stays low for good.                                                                        64 frames, then every ``OCCUPANCY`` reads
+                                                                                                0); count assertion in ``csw_queue``;
+                                                                                                pipeline protocol model
+R7   The plan's registers reach about 23,000  medium   ``CLASSES`` is set after the first       Trial synthesis at ``CLASSES`` 2, 4 and 8
+     to 30,000 placed cells, not 47,000, at            synthesis, and the planned size is       (R-001) and the placed count (R-002)
+     any ``CLASSES``.                                  corrected rather than padded.
+R8   The spare cluster names a MUX2, which    low      The cluster holds an AO22, used as a mux Floorplan check of the spare masters; the
+     the kit lacks.                                    with the cluster's inverter.             dry run of both B changes comes with the B
+                                                                                                stepping and has not been run
+==== ======================================== ======== ======================================== ============================================
 
 3 Changes after the Review
 ==========================
