@@ -7,6 +7,7 @@
 
 include tools/flow.mk
 -include tools/verify.mk
+-include tools/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Models
