@@ -1,0 +1,292 @@
+.. ============================================================================
+.. integration.rst  --  ALMACH-CSW slice integration notes
+.. ============================================================================
+
+==============================================
+ALMACH-CSW Cell Switch Slice Integration Notes
+==============================================
+
+1 Design
+========
+
+ALMACH-CSW is one slice of an 8-port shared-memory cell switch. A chip holds
+four slices stacked north to south, and each slice switches one 32-bit lane of
+every port's 128-byte cells. Every slice decides from the header copy in its
+own lane and holds no slice-dependent state, so the four slices stay in
+lockstep as long as they see the same clock edges, the same frame phase, the
+same reset release and the same configuration. The function is given in
+*ALMACH-CSW Cell Switch Slice Specification*, called the specification below,
+and the ports and registers in *ALMACH-CSW Cell Switch Slice Interface*,
+called the interface below.
+
+The routed block is a hard macro of 189.108 x 225.990 um. Its signals use M1
+to M7, and its supply pins are straps on M8 and M9, which belong to the chip
+grid. Timing closes at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+2 Placement and Pins
+====================
+
+The four slices are placed unrotated, at the same x, one above the other.
+Their west edges then face the ingress adapters and their east edges the
+egress adapters. The pins of each edge are listed below, with widths, clocks
+and budgets in the interface, Section 2. The exact pin shapes are in the
+abstract (Section 9).
+
+====== ===== ================================================================
+Edge   Layer Ports
+====== ===== ================================================================
+West   M4    ``in_valid``, ``in_soc``, ``in_data``, ``grant``, ``mem_full``,
+             by lane from north to south
+East   M4    ``out_valid``, ``out_soc``, ``out_data``, ``stop``, by lane from
+             north to south
+North  M5    ``clk``, ``rst_n``, ``frame_sync``, ``cfg_apply``, ``scan_en``,
+             ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_in_valid``,
+             ``ring_in_sop``, ``scan_in``
+South  M5    ``ring_out``, ``ring_out_valid``, ``ring_out_sop``, ``scan_out``
+====== ===== ================================================================
+
+Neighbouring slices are not abutted. The clock, reset and control inputs of
+a slice stand on its north edge between x = 93.85 and 96.92 um, just below the
+ring outputs of the slice above (x = 95.20 to 98.65 um), and the abstract
+closes every layer over the die. The chip therefore leaves a horizontal
+routing channel between slices, which carries these inputs in from the side
+of the stack and also carries the ring and scan hops between slices. The
+scan pins of chains 0 to 10 stand at the same x on the north and south edges,
+so those hops are straight. Each ring output stands 1.344 um west of the
+matching ring input.
+
+3 Common Signals
+================
+
+3.1 Frame and configuration
+---------------------------
+
+``frame_sync`` and ``cfg_apply`` are each one chip net, driven from a register
+on ``clk`` and taken to all four slices and to every adapter in the same
+cycle. ``frame_sync`` is high in phase 0 of every frame (interface, Section
+3.1). It fixes the phase that every slice and every adapter counts from, so a
+slice that sees it a cycle late falls out of lockstep for good. At each slice
+the net is timed against the input budget of the interface, Section 2.
+
+Thresholds and weights written over the ring reach the four slices at
+different times and wait in shadow registers. They take effect together at
+the end of a phase 0 cycle with ``cfg_apply`` high (interface, Section 5).
+The ring master raises ``cfg_apply`` only after all four writes have come back
+done, because a write still in flight at the apply may be copied at that apply
+or the next one (interface, Section 8.2).
+
+3.2 Resets and scan enable
+--------------------------
+
+``rst_n`` is asserted asynchronously. Its release comes from a chip register
+on ``clk`` in phase 2 of a frame and reaches all four slices in that cycle.
+Each slice synchronizes it, leaves reset at phase 4 or 5 and starts at the
+next ``frame_sync``, so a spread of one cycle between the slices'
+synchronizers is absorbed (interface, Section 6.1). The views carry a setup
+arc for ``rst_n`` and no hold arc.
+
+``ring_rst_n`` resets the ring interface alone and may be released at any
+time, with no phase rule. ``scan_en`` is one chip net to all four slices. It
+is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
+with its own tree.
+
+4 Register Ring
+===============
+
+The ring is chained from the ring master into the ``ring_in`` of the
+northernmost slice, from each slice's ``ring_out`` into the ``ring_in`` of the
+slice below, and from the ``ring_out`` of the southernmost slice back to the
+master. ``ring_in_valid``, ``ring_in_sop``, ``ring_out_valid`` and
+``ring_out_sop`` follow the same path. A node passes on a packet whose hop
+count is above 0 and decreases that count by 1 (interface, Section 4.2). A
+packet sent with hop count k therefore accesses the k-th slice from the
+master, the northernmost slice being slice 0.
+
+The ring runs on ``ring_clk`` at 100 MHz, asynchronous to ``clk``. One chip
+net feeds ``ring_clk`` to the four slices and the master, balanced as ``clk``
+is in Section 5. Each hop between slices is a chip path from one slice's
+``ring_out`` to the next slice's ``ring_in``, timed with the views against the
+10 ns period. At the slow corner a hop takes 312 ps from the ``ring_clk`` pin
+to ``ring_out`` and needs 497 ps of setup at the next ``ring_in``, so the wire
+between them has most of the period.
+
+5 Clocks
+========
+
+``clk`` reaches the four slices from one chip tree, balanced so that the
+registers of every slice see the same mean clock arrival. The views give the
+block's own insertion from its ``clk`` pin, as listed below at zero input
+slew. The early figure is set by the SRAM clock pins, which are fed 56 to
+68 ps ahead of the registers at the slow corner, and the late one includes
+the block's 5% derate. The minimum period rests on the SRAMs' typical-only
+views, so it is an estimate.
+
+========= ================= ================= ==============
+Corner    ``clk`` insertion ``ring_clk``      ``clk`` minimum
+          early, late (ps)  insertion (ps)    period (ps)
+========= ================= ================= ==============
+slow      176.6, 273.6      83.3, 88.5        1,003.4
+typical   132.2, 205.4      64.7, 69.1        704.1
+fast      107.6, 169.8      53.9, 57.9        566.6
+========= ================= ================= ==============
+
+The port budgets of the interface count from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. In the block's final clock
+report that mean lies 260 ps after the pin at the slow corner and 162 ps at
+the fast corner, with a register spread of 37 ps and 22 ps. For ``ring_clk``
+it lies 96 ps and 60 ps after the pin. An adapter register is clocked at that
+mean arrival and then has the port's budget for its clock-to-output and wire.
+The views give the same timing against the
+pin, so a chip timed with the views and propagated clocks needs no further
+port budget. Any skew that the chip tree leaves between slices, or between a
+slice and its adapters, comes straight out of these budgets.
+
+6 Supply
+========
+
+The chip grid's straps on M8 and M9 over the block are the block's supply
+pins, listed below. Inside the block they are joined by vias to the M7, M6
+and M5 straps and the M1 and M2 rails, and the SRAMs' M4 pins are joined from
+M5.
+
+===== ========== =========== =========== ==================== ====================
+Layer Direction  Width (um)  Pitch (um)  VDD at (um)          VSS at (um)
+===== ========== =========== =========== ==================== ====================
+M9    vertical   1.6         21.6        x = 7.096 + 21.6 n,  x = 4.496 + 21.6 n,
+                                         9 straps             9 straps
+M8    horizontal 1.6         21.6        y = 6.880 + 21.6 n,  y = 4.280 + 21.6 n,
+                                         11 straps            11 straps
+===== ========== =========== =========== ==================== ====================
+
+The M9 straps of the four slices line up, so the chip's M9 straps run
+straight through the stack and over the channels. The block height is no
+multiple of 21.6 um, so the M8 straps do not line up from slice to slice, and
+the chip lays no M8 over a slice.
+
+Static drop inside the block and in the chip grid add, so the chip grid gets
+what the block leaves of the 3% limit per rail. The block's own drop from its
+M9 pins to its cells is listed below. It comes from the sign-off power and
+IR-drop analysis at the slow corner, over the full-load window of the
+workload test, on the routed block of commit f1fa97b. The worst point on VDD
+is at the pointer SRAM. The SRAMs' power comes from their typical-only views,
+so these figures are estimates.
+
+====== =================== =====================
+Rail   Block drop          Left to the chip grid
+====== =================== =====================
+VDD    2.07% (13.0 mV)     0.93% (5.9 mV)
+VSS    1.96% (12.4 mV)     1.04% (6.5 mV)
+====== =================== =====================
+
+7 Scan Chains
+=============
+
+The block has twelve scan chains, from ``scan_in[k]`` on the north edge to
+``scan_out[k]`` on the south edge, listed below. Chains 0 to 10 hold the clk
+flops, the spare flops included, and chain 11 the ring_clk flops, so no chain
+crosses domains. The two reset synchronizers are on no chain. Mode shift runs
+both clocks at 100 MHz, with the scan port budgets of the interface, Section
+2.
+
+==================== ============ ======
+Chains               Clock        Flops
+==================== ============ ======
+0, 2, 4, 6, 8        ``clk``      1,049
+1, 3, 5, 7, 9, 10    ``clk``      1,048
+11                   ``ring_clk`` 69
+==================== ============ ======
+
+The kit's scan flop has an inverting output only, so data inverts at every
+flop and at every inverter on a chain. A chain's output is the inverse of its
+input when its flops and inverters add up to an odd number. The scan flush
+traces this for every chain from the final netlist. The list of chains, with
+each chain's first and last flop, is delivered with the views. Chains of the
+four slices can be joined through the channels, each ``scan_out[k]`` into the
+``scan_in[k]`` of the slice below, as long as chain 11 is joined only to
+ring_clk chains.
+
+8 Spares and the B Stepping
+===========================
+
+The block holds 118 spare clusters, each of a TIELOx1, INVx1, NAND2x1,
+NOR2x1, AOI22x1, XOR2x1, AO22x1 and two SDFHx1, placed so that every core
+point lies within 20 um of one (the farthest lies 18.4 um away). The spare
+flops are clocked by ``clk`` and are on the scan chains. The spare map lists
+each cluster's outline and each cell with its master and place.
+
+The B stepping is a metal-only change of this block, made from these spares
+(specification, Section 14). Nothing below M1 changes, so B keeps the
+outline, pins and supply pins of A, and a chip floorplan and grid serve both.
+B's netlist, parasitics and timing views differ and are delivered with it,
+along with the behaviour of Section 14 at the ``stop`` ports and in ``ERROR``.
+
+9 Hand-off Views
+================
+
+``make handoff`` builds the views below from the final routed database into
+``build/handoff``. It depends on ``make final`` and runs again only when the
+content of its inputs changes. Each timing view is written in a session of its
+own with one corner's libraries loaded, from the functional constraints
+without the port drivers (``constraints/almach_csw_views.sdc``), on the
+block's own extracted parasitics.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+``almach_csw.gds``               layout, a copy of the final GDS
+``almach_csw.lef``               abstract: pins on their layers, every layer
+                                 closed over the die, VDD and VSS on M8 and M9
+``almach_csw_slow.lib``          timing view, SS, 0.63 V, 100 C
+``almach_csw_typical.lib``       timing view, TT, 0.70 V, 25 C
+``almach_csw_fast.lib``          timing view, FF, 0.77 V, 0 C
+``almach_csw.v``                 final netlist, scan chains stitched, without
+                                 tap, end cap and filler cells
+``almach_csw_<corner>.spef``     parasitics of each corner
+``almach_csw_func.sdc``          constraints of mode func
+``almach_csw_shift.sdc``         constraints of mode shift
+``almach_csw_spares.txt``        spare map
+``almach_csw_chains.txt``        scan chains, length, first and last flop
+================================ ==============================================
+
+The views are written with the derates of the block's own sign-off (5%, and
+10% on the SRAMs), and each clock-to-output arc comes as a late and an early
+table, so the chip sets no further derate on the ``almach_csw`` cell. The
+SRAMs have typical views only, which stand in at every corner, and no layout
+in the kit, so the GDS holds ``fakeram7_64x256`` and ``fakeregfile_64x64`` as
+empty cells. The kit has one set of extraction rules, so the three SPEF files
+hold the same values. The constraints of each mode are those of
+``constraints/`` as read on the final tree, with each port budget referred to
+a register clock pin of the block. The bounds on the crossings between ``clk``
+and ``ring_clk`` are inside the block and do not appear in the views.
+``scan_en`` has no arc in the views, because it is held at 0 in mode func, so
+the chip times mode shift flat, with the netlist and its parasitics.
+
+The worst arcs of the views at the block's pins are listed below, for a 4 fF
+load and a clock with propagated insertion. Setup and hold are the worst over
+the group, and clock to output gives the latest and the earliest output.
+None of these paths passes through an SRAM.
+
+=============== ================ ============= ============= ============= =============
+Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
+=============== ================ ============= ============= ============= =============
+``in_data``     setup, hold      147.8         202.0         29.2          130.9
+``in_valid``    setup, hold      144.5         177.3         31.9          132.1
+``stop``        setup, hold      -21.6         199.0         -48.5         133.8
+``frame_sync``  setup, hold      174.2         185.9         67.6          125.0
+``ring_in``     setup, hold      496.8         28.1          219.7         24.4
+``out_data``    clock to output  649.2         367.1         340.7         212.0
+``out_valid``   clock to output  611.2         400.2         320.4         229.3
+``grant``       clock to output  507.3         388.7         278.6         224.0
+``mem_full``    clock to output  487.3         390.1         269.4         225.3
+``ring_out``    clock to output  312.3         249.4         160.9         136.1
+=============== ================ ============= ============= ============= =============
+
+The target checks the views before it ends. The abstract is read into
+OpenROAD over the kit's technology LEF, and each timing view into OpenSTA,
+and each must hold every port of the final netlist's top module with its
+direction. The abstract must also hold VDD and VSS on M8 and M9, and each view
+a clock-to-output arc at every output and setup and hold arcs at every data
+input. The results are written to ``build/handoff/check/check.rpt``. ``make
+handoff-selftest`` shows that the check fails on bad views: it cuts the
+abstract and the slow view to half their length, and removes ``scan_out[11]``
+from a copy of the abstract, and each of the three must be refused.
