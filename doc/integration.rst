@@ -165,17 +165,16 @@ the chip lays no M8 over a slice.
 
 Static drop inside the block and in the chip grid add, so the chip grid gets
 what the block leaves of the 3% limit per rail. The block's own drop from its
-M9 pins to its cells is listed below. It comes from the sign-off power and
-IR-drop analysis at the slow corner, over the full-load window of the
-workload test, on the routed block of commit f1fa97b. The worst point on VDD
-is at the pointer SRAM. The SRAMs' power comes from their typical-only views,
-so these figures are estimates.
+M9 pins to its cells is listed below. It comes from the whole sign-off run of
+commit 57c054c, with power at the slow corner over the full-load window of
+the workload test. The worst point on VDD is at the pointer SRAM. The SRAMs'
+power comes from their typical-only views, so these figures are estimates.
 
 ====== =================== =====================
 Rail   Block drop          Left to the chip grid
 ====== =================== =====================
-VDD    2.07% (13.0 mV)     0.93% (5.9 mV)
-VSS    1.96% (12.4 mV)     1.04% (6.5 mV)
+VDD    2.08% (13.1 mV)     0.92% (5.8 mV)
+VSS    1.98% (12.5 mV)     1.02% (6.4 mV)
 ====== =================== =====================
 
 7 Scan Chains
