@@ -265,7 +265,7 @@ signoff:
 	    esac; \
 	    echo "==== signoff $$config: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s"; \
 	}; \
-	own build $(MAKE) --no-print-directory final THREADS=$(VERIFY_THREADS); \
+	own build $(MAKE) --no-print-directory place final THREADS=$(VERIFY_THREADS); \
 	if $(MAKE) --no-print-directory -n eco > /dev/null 2>&1; then \
 	    own eco $(MAKE) --no-print-directory eco THREADS=$(VERIFY_THREADS); fi; \
 	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
