@@ -25,6 +25,7 @@ R-003      clock tree, 5 ps hold margin  ed63462  +135.9     0          +2.4    
 R-004      global route, reserve moved   ed63462  +233.5     0          +2.3     3        --    42,834       --
 R-005      detailed route and ECO        9fdc48e  +256       0          +4.3     3        0     42,837       7,176
 R-006      whole sign-off, GDS           57c054c  +256.4     0          +4.3     --       0     42,837       7,176
+R-007      make signoff, SIGNOFF PASS    69faea9  +256.4     0          +4.3     --       0     42,837       7,176
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -41,4 +42,5 @@ R-003       ``r003_clock_tree.rst``
 R-004       ``r004_global_route.rst``
 R-005       ``r005_route_eco.rst``
 R-006       ``r006_signoff.rst``
+R-007       ``r007_signoff_pass.rst``
 =========== ==========================================
