@@ -38,7 +38,18 @@ name     = "cfg_apply"
 modes    = ["func"]
 input_ns = [0.0, 0.500]
 
-# Scan ports in func take the ingress and egress budgets, or the ring's
+# Scan ports in func take the ingress and egress budgets, and chain 11 the
+# ring's
+[[timing.port]]
+name     = "scan_in[11]"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out[11]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
