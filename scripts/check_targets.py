@@ -19,7 +19,7 @@ import check_floorplan as floorplan
 SLVT_SHARE_PCT = 28.0
 SPARE_SHARE_PCT = (1.5, 3.0)
 
-PHYSICAL = ("TAPCELL", "FILLER", "FILLERxp", "DECAP")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def standard_cells(design, masters):

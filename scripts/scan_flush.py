@@ -10,7 +10,7 @@ import sys
 
 CHAINS = 12
 
-FLOP = re.compile(r"^S?DFF|^SDF")
+FLOP = re.compile(r"^(DFF|SDF)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
