@@ -303,8 +303,9 @@ release falls at phase 4 or 5 in each, and every slice starts at the next
 6.2 Reset of the ring interface
 -------------------------------
 
-While ``ring_rst_n`` is low the packet held is lost, ``ring_out_valid`` is low
-and ``ring_in`` is ignored. A packet whose first byte is sampled at or after
+While ``ring_rst_n`` is low the packet held is lost and ``ring_in`` is
+ignored. ``ring_out_valid`` is low from the first ring_clk edge after
+``ring_rst_n`` falls. A packet whose first byte is sampled at or after
 the third ring_clk edge after ``ring_rst_n`` rises is taken. A write whose
 request was already raised may or may not take effect. The clk domain is
 unaffected.
