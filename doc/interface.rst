@@ -120,8 +120,24 @@ A lane has a framing fault in a frame when any of these holds:
 * no cell was started and ``in_valid`` is high in some phase 1 to 7.
 
 A frame with a fault sets the lane's ``FRAMING`` error bit and adds 1 to its
-``FAULTS`` counter, once. A fault never removes a started cell, so the slices
-keep the same lists.
+``FAULTS`` counter, once. A fault never removes a started cell.
+
+Each slice decides from its own lane, so the slices keep the same lists only
+while every slice makes the same start decision in phase 0. A fault after a
+started header (a missing beat, or ``in_soc`` high in phase 1 to 7 of a
+started cell) corrupts only that lane's beats, and the slices stay in step.
+A header fault is one that can mean another slice decided otherwise in phase
+0, which is a framing fault in a frame in which
+
+* phase 0 has exactly one of ``in_valid`` and ``in_soc`` high, or
+* no cell was started and ``in_valid`` or ``in_soc`` is high in some phase 1
+  to 7.
+
+A header fault also sets the lane's ``HEADER`` error bit. The slices may then
+hold different lists, counts and round-robin states, and cells may leave with
+lanes of different cells. Nothing in the block restores agreement: after a
+``HEADER`` bit is set in any slice, the chip must apply ``rst_n`` to all four
+slices (Section 6.1).
 
 3.4 Egress
 ----------
@@ -250,6 +266,9 @@ Bits   Name         Set when
                     Section 5.2)
 17     ``SYNC``     ``frame_sync`` realigns the frame (Section 3.1)
 18     --           reserved for the B stepping, reads 0
+23-19  --           reserved, reads 0
+31-24  ``HEADER``   lane i has a header fault in a frame (Section 3.3), at bit
+                    24+i
 ====== ============ ==========================================================
 
 ``WEIGHT`` and ``WEIGHT_ACT`` exist for classes 1 to ``CLASSES``-1. Those of
@@ -277,17 +296,21 @@ r and the grants registered at the end of frame r.
 ========
 
 ``rst_n`` resets the clk domain, registers included, and ``ring_rst_n`` the
-ring interface. Each is asserted asynchronously, and its release is timed as
-below. No port accepts a transfer while the logic behind it is in reset.
+ring interface. Each is sampled by two flops of its own clock, both as it
+falls and as it rises, so the logic enters and leaves reset at a clock edge.
+Its clock must run while it is low, and it must be held low for at least four
+cycles of that clock (5 ns for ``rst_n``, 40 ns for ``ring_rst_n``). No port
+accepts a transfer while the logic behind it is in reset.
 
 6.1 Reset of the clk domain
 ---------------------------
 
-From the first clk edge after ``rst_n`` falls, all lists are empty, every
-location is free, counts, counters, errors, thresholds and weights take their
-reset values, ``grant`` is low, ``mem_full`` is high and ``out_valid`` is low.
-A cell being sent is cut off. The ring interface carries on and answers not
-done meanwhile.
+Let F0 be the first clk edge that samples ``rst_n`` low. The logic enters
+reset at the second edge after F0. From that edge on, all lists are empty,
+every location is free, counts, counters, errors, thresholds and weights take
+their reset values, ``grant`` is low, ``mem_full`` is high and ``out_valid``
+is low. A cell being sent is cut off. The ring interface carries on and
+answers not done meanwhile. Up to that edge the block runs as before.
 
 Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
 reset at the second edge after E0, and the block starts to run at the first
@@ -303,12 +326,18 @@ release falls at phase 4 or 5 in each, and every slice starts at the next
 6.2 Reset of the ring interface
 -------------------------------
 
-While ``ring_rst_n`` is low the packet held is lost and ``ring_in`` is
-ignored. ``ring_out_valid`` is low from the first ring_clk edge after
-``ring_rst_n`` falls. A packet whose first byte is sampled at or after
-the third ring_clk edge after ``ring_rst_n`` rises is taken. A write whose
-request was already raised may or may not take effect. The clk domain is
-unaffected.
+Let F0 be the first ring_clk edge that samples ``ring_rst_n`` low. The ring
+interface enters reset at the second edge after F0. From that edge the packet
+held is lost, ``ring_in`` is ignored and ``ring_out_valid`` is low. A packet
+whose first byte is sampled at or after the third ring_clk edge after
+``ring_rst_n`` rises is taken.
+
+An access is made whole or not at all. The request, address, write flag and
+data of an access change at the same ring_clk edge, and the clk side makes the
+access within four clk cycles of seeing the request, well inside one ring_clk
+cycle. An access whose request was raised before the ring interface enters
+reset is therefore made while the clk domain runs, and none is made after
+that edge. The clk domain is otherwise unaffected.
 
 7 Modes
 =======
@@ -433,9 +462,17 @@ Cell, ``cfg_apply`` or ring    Nothing is started, applied or accessed until  Se
 access in the first cycle      the block starts. The first cell that can
 after ``rst_n`` rises          start has its header in phase 0 of the frame
                                after the starting ``frame_sync``.
-``ring_rst_n`` falls while a   The packet is lost, and a write whose request  Section 6.2
-packet is held                 was raised may or may not take effect. Cells
-                               and registers are unaffected.
+``ring_rst_n`` falls while a   The packet is lost. A write whose request      Section 6.2
+packet is held                 rose before the ring interface entered reset
+                               is made whole, and no other is made. Cells and
+                               other registers are unaffected.
+``ring_rst_n`` falls just      The ring flops enter reset together two edges  Section 6.2
+before the ring_clk edge that  later, so the request and the data it
+raises a write's request       qualifies change at one edge and the write is
+                               made whole.
+A ``HEADER`` bit is set in     The slices may disagree from that frame on.    Section 3.3
+one slice                      The chip applies ``rst_n`` to all four slices,
+                               and they agree again from the start after it.
 Packet in the first cycle      A packet whose first byte comes before the     Section 6.2
 after ``ring_rst_n`` rises     third ring_clk edge after the rise is
                                discarded, and one from that edge on is taken.

@@ -66,11 +66,12 @@ Output arbiter    ``csw_arbiter``       8      strict class 0, weighted round ro
                                                per-class stop mask
 Egress lane       ``csw_egress``        8      holding register, serializer, stop capture
 Ring node         ``csw_ring``          1      ring interface, handshake, register file
-Wrappers          ``csw_sram_cell``,           macros, clock gate, synchronizers
-                  ``csw_sram_pointer``,
+Wrappers          ``csw_sram_cell``,           macros, clock gate, synchronizers,
+                  ``csw_sram_pointer``,        class 0 stop gate
                   ``csw_clock_gate``,
                   ``csw_sync``,
-                  ``csw_reset_sync``
+                  ``csw_reset_sync``,
+                  ``csw_stop_gate``
 ================= ===================== ====== ==========================================
 
 3 Memories
@@ -296,9 +297,16 @@ unchanged.
 
 The egress registers ``stop[o]`` in every cycle, and the top level holds the
 value sampled for a round at the point given in the interface, Section 3.6.
-That value masks every class of output o for the whole round. Each class has
-its own mask term, one gate that synthesis keeps, so that a later stepping can
-let class 0 pass.
+That value masks every class of output o for the whole round.
+
+The mask of class 0 is one kit gate (``NOR2x1``) behind the wrapper
+``csw_stop_gate``, with the round's stop and the class 0 list's empty flag as
+inputs and class 0's eligibility as output. It is kept through synthesis and
+layout, and every use of class 0's eligibility in the arbiter is taken from
+its output, so stop reaches class 0 through this gate alone. A later stepping
+lets class 0 pass by moving the gate's stop input to a spare cluster's tie-low
+net, without a new cell. The masks of classes 1 to ``CLASSES``-1 are plain
+logic.
 
 7 Ports and Lanes
 =================
@@ -369,19 +377,31 @@ Clock        Mode func Mode shift Uncertainty   Domain
 ============ ========= ========== ============= ==================================
 
 ``rst_n`` resets the clk domain, register file included, and ``ring_rst_n``
-the ring interface. Each is released through a two-stage ``csw_reset_sync``,
-and the logic uses the released reset synchronously, because the kit has no
-scan flop with a reset pin. What each reset alone does at the ports, and the
-exact start after the clk-domain reset, are specified in the interface,
-Section 6.
+the ring interface. Each enters its domain through a two-stage
+``csw_reset_sync`` of plain flops, without an asynchronous clear, so both its
+assertion and its release reach the logic at a clock edge of that domain. The
+logic uses the synchronized reset as a synchronous reset, because the kit has
+no scan flop with a reset pin.
+
+A reset that cleared the synchronizer asynchronously would reach the D inputs
+of the domain's flops at different times within one cycle. Near a ring_clk
+edge, the ring side's request flop could then load 1 while the address and
+data flops it qualifies load 0, and the clk side would make a torn write.
+With both edges synchronized, every flop of a domain enters reset at the same
+edge, and the reset's paths are timed like any other register path. The cost
+is that a clock must run while its reset is low, and each reset must be held
+low for at least four cycles of its clock.
+
+What each reset alone does at the ports, and the exact entry and start, are
+specified in the interface, Section 6.
 
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
-the twelfth holds the ring_clk flops, so no chain crosses domains. The flops
-of the two reset synchronizers have no scan twin in the kit and are on no
-chain. Clock gates
-are ``ICGx*`` cells behind ``csw_clock_gate``, with the test enable on
-``scan_en``.
+the twelfth holds the ring_clk flops, so no chain crosses domains. The four flops
+of the two reset synchronizers are left off the chains and keep their plain
+masters, so that the logic reset of each domain follows its reset pin in every
+mode. Clock gates are ``ICGx*`` cells behind ``csw_clock_gate``, with the test
+enable on ``scan_en``.
 
 11 Ports
 ========
@@ -543,7 +563,8 @@ the decision cycle), ``weight[CLASSES-1:0][3:0]``; outputs ``take`` and
 ``take_onehot[CLASSES-1:0]`` (the class taken, one-hot), registers that are
 high in the decision cycle only. The arbiter decides a cycle ahead so that
 the arbitration is out of the decision cycle, and every event of the cycle
-table stays in its cycle. The stop mask is one term for each class.
+table stays in its cycle. Class 0's stop mask is the ``csw_stop_gate`` of
+Section 6.3, and its output is the only class 0 eligibility in the arbiter.
 
 13.7 Egress lane
 ----------------
@@ -577,7 +598,9 @@ Wrapper                 Ports
                         ``wdata[63:0]``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]``
 ``csw_clock_gate``      ``clk``, ``enable``, ``test_enable``, ``gclk``
 ``csw_sync``            ``clk``, ``rst_n``, ``d``, ``q`` (two stages)
-``csw_reset_sync``      ``clk``, ``rst_n_in``, ``rst_n_out`` (asynchronous assertion)
+``csw_reset_sync``      ``clk``, ``rst_n_in``, ``rst_n_out`` (two stages, both edges
+                        synchronized)
+``csw_stop_gate``       ``stop``, ``empty``, ``eligible`` (one kept ``NOR2x1``)
 ======================= ================================================================
 
 14 B Stepping
@@ -592,10 +615,10 @@ The two changes and the provision that A makes for each are listed below.
 =================================== =================================================
 Change                              Provision in A
 =================================== =================================================
-Stop holds classes 1 to 7 only,     each arbiter applies stop as one mask term for
-and class 0 still goes              each class (``stop_mask``, ``eligible``), kept
-                                    through synthesis, so B changes the class 0 term
-                                    with about 3 gates an output
+Stop holds classes 1 to 7 only,     each arbiter takes class 0's eligibility from
+and class 0 still goes              one kept gate (``csw_stop_gate``, Section 6.3),
+                                    so B moves that gate's stop input to a tie-low
+                                    net: eight reconnections and no gate
 Sticky ``ERROR`` bit 18, set when   the link stage reads the destination's count
 an enqueue finds its output         through one shared path (``link_count``), so the
 holding 48 or more cells, write     flag needs a compare, a spare flop and its
@@ -604,6 +627,14 @@ one to clear                        clear, about 10 gates
 
 The change is a script on A's routed database, proved equivalent to the
 patched RTL and signed off again with the same limits.
+
+The first provision is checked on A's own netlists. Each of the eight
+arbiters must hold exactly one kept stop gate whose stop input is on the
+round's stop of its output, and a trial copy of the final netlist with the
+eight stop inputs moved to a low constant must be equivalent to the RTL with
+class 0 unmasked. Without the kept gate, synthesis may fold stop separately
+into the read enable, the dequeue and the round-robin update, and B would
+then need about six gates an output, 48 in all.
 
 15 Verification
 ===============
