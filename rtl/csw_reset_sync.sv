@@ -1,6 +1,6 @@
 // ============================================================================
 // csw_reset_sync.sv
-// Reset synchronizer, asynchronous assertion, synchronous release
+// Reset synchronizer, both edges on the clock
 // ============================================================================
 
 module csw_reset_sync (
@@ -11,15 +11,12 @@ module csw_reset_sync (
 
   logic stage;
 
-  // The only asynchronous flops of the block
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage     <= 1'b0;
-      rst_n_out <= 1'b0;
-    end else begin
-      stage     <= 1'b1;
-      rst_n_out <= stage;
-    end
+  // Plain flops without a clear, so that the reset enters the domain at a
+  // clock edge as well as leaving it. An asynchronous clear would reach the
+  // domain's flops at different times within one cycle.
+  always_ff @(posedge clk) begin
+    stage     <= rst_n_in;
+    rst_n_out <= stage;
   end
 
 endmodule
