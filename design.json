@@ -11,6 +11,7 @@
     "rtl/csw_row_write.sv",
     "rtl/csw_column.sv",
     "rtl/csw_queue.sv",
+    "rtl/csw_stop_gate.sv",
     "rtl/csw_arbiter.sv",
     "rtl/csw_egress.sv",
     "rtl/csw_ring.sv",

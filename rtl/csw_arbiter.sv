@@ -20,15 +20,17 @@ module csw_arbiter #(
   // Eligible classes
   // --------------------------------------------------------------------------
 
-  // Each class has its own stop term and gate. A metal change that lets one
-  // class pass a stop rewires only that class's term.
-  logic [CLASSES-1:0] stop_mask;
   logic [CLASSES-1:0] eligible;
 
-  for (genvar c = 0; c < CLASSES; c++) begin : g_class
-    assign stop_mask[c] = stop;
-    assign eligible[c]  = visible[c] && !stop_mask[c];
-  end
+  // Class 0's eligibility comes from one kept gate alone, so a metal change
+  // that ties the gate's stop input low lets class 0 pass a stop.
+  csw_stop_gate u_stop_gate (
+    .stop     (stop),
+    .empty    (!visible[0]),
+    .eligible (eligible[0])
+  );
+
+  assign eligible[CLASSES-1:1] = visible[CLASSES-1:1] & {(CLASSES-1){!stop}};
 
   // --------------------------------------------------------------------------
   // Weighted round robin
