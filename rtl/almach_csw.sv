@@ -109,157 +109,166 @@ module almach_csw #(
   logic [7:0][2:0]     cls;
   logic [7:0][255:0]   word;
   logic [7:0]          fault;
+  logic [7:0]          header_fault;
 
   csw_ingress #(
     .ODD     (1'b0),
     .CLASSES (CLASSES)
   ) u_ingress_0 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[0]),
-    .in_soc      (in_soc[0]),
-    .in_data     (in_data[31:0]),
-    .start       (start[0]),
-    .dest        (dest[0]),
-    .cls         (cls[0]),
-    .word        (word[0]),
-    .fault       (fault[0])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[0]),
+    .in_soc       (in_soc[0]),
+    .in_data      (in_data[31:0]),
+    .start        (start[0]),
+    .dest         (dest[0]),
+    .cls          (cls[0]),
+    .word         (word[0]),
+    .fault        (fault[0]),
+    .header_fault (header_fault[0])
   );
 
   csw_ingress #(
     .ODD     (1'b1),
     .CLASSES (CLASSES)
   ) u_ingress_1 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[1]),
-    .in_soc      (in_soc[1]),
-    .in_data     (in_data[63:32]),
-    .start       (start[1]),
-    .dest        (dest[1]),
-    .cls         (cls[1]),
-    .word        (word[1]),
-    .fault       (fault[1])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[1]),
+    .in_soc       (in_soc[1]),
+    .in_data      (in_data[63:32]),
+    .start        (start[1]),
+    .dest         (dest[1]),
+    .cls          (cls[1]),
+    .word         (word[1]),
+    .fault        (fault[1]),
+    .header_fault (header_fault[1])
   );
 
   csw_ingress #(
     .ODD     (1'b0),
     .CLASSES (CLASSES)
   ) u_ingress_2 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[2]),
-    .in_soc      (in_soc[2]),
-    .in_data     (in_data[95:64]),
-    .start       (start[2]),
-    .dest        (dest[2]),
-    .cls         (cls[2]),
-    .word        (word[2]),
-    .fault       (fault[2])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[2]),
+    .in_soc       (in_soc[2]),
+    .in_data      (in_data[95:64]),
+    .start        (start[2]),
+    .dest         (dest[2]),
+    .cls          (cls[2]),
+    .word         (word[2]),
+    .fault        (fault[2]),
+    .header_fault (header_fault[2])
   );
 
   csw_ingress #(
     .ODD     (1'b1),
     .CLASSES (CLASSES)
   ) u_ingress_3 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[3]),
-    .in_soc      (in_soc[3]),
-    .in_data     (in_data[127:96]),
-    .start       (start[3]),
-    .dest        (dest[3]),
-    .cls         (cls[3]),
-    .word        (word[3]),
-    .fault       (fault[3])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[3]),
+    .in_soc       (in_soc[3]),
+    .in_data      (in_data[127:96]),
+    .start        (start[3]),
+    .dest         (dest[3]),
+    .cls          (cls[3]),
+    .word         (word[3]),
+    .fault        (fault[3]),
+    .header_fault (header_fault[3])
   );
 
   csw_ingress #(
     .ODD     (1'b0),
     .CLASSES (CLASSES)
   ) u_ingress_4 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[4]),
-    .in_soc      (in_soc[4]),
-    .in_data     (in_data[159:128]),
-    .start       (start[4]),
-    .dest        (dest[4]),
-    .cls         (cls[4]),
-    .word        (word[4]),
-    .fault       (fault[4])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[4]),
+    .in_soc       (in_soc[4]),
+    .in_data      (in_data[159:128]),
+    .start        (start[4]),
+    .dest         (dest[4]),
+    .cls          (cls[4]),
+    .word         (word[4]),
+    .fault        (fault[4]),
+    .header_fault (header_fault[4])
   );
 
   csw_ingress #(
     .ODD     (1'b1),
     .CLASSES (CLASSES)
   ) u_ingress_5 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[5]),
-    .in_soc      (in_soc[5]),
-    .in_data     (in_data[191:160]),
-    .start       (start[5]),
-    .dest        (dest[5]),
-    .cls         (cls[5]),
-    .word        (word[5]),
-    .fault       (fault[5])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[5]),
+    .in_soc       (in_soc[5]),
+    .in_data      (in_data[191:160]),
+    .start        (start[5]),
+    .dest         (dest[5]),
+    .cls          (cls[5]),
+    .word         (word[5]),
+    .fault        (fault[5]),
+    .header_fault (header_fault[5])
   );
 
   csw_ingress #(
     .ODD     (1'b0),
     .CLASSES (CLASSES)
   ) u_ingress_6 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[6]),
-    .in_soc      (in_soc[6]),
-    .in_data     (in_data[223:192]),
-    .start       (start[6]),
-    .dest        (dest[6]),
-    .cls         (cls[6]),
-    .word        (word[6]),
-    .fault       (fault[6])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[6]),
+    .in_soc       (in_soc[6]),
+    .in_data      (in_data[223:192]),
+    .start        (start[6]),
+    .dest         (dest[6]),
+    .cls          (cls[6]),
+    .word         (word[6]),
+    .fault        (fault[6]),
+    .header_fault (header_fault[6])
   );
 
   csw_ingress #(
     .ODD     (1'b1),
     .CLASSES (CLASSES)
   ) u_ingress_7 (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .test_enable (scan_en),
-    .phase       (phase_west),
-    .run         (run),
-    .in_valid    (in_valid[7]),
-    .in_soc      (in_soc[7]),
-    .in_data     (in_data[255:224]),
-    .start       (start[7]),
-    .dest        (dest[7]),
-    .cls         (cls[7]),
-    .word        (word[7]),
-    .fault       (fault[7])
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .test_enable  (scan_en),
+    .phase        (phase_west),
+    .run          (run),
+    .in_valid     (in_valid[7]),
+    .in_soc       (in_soc[7]),
+    .in_data      (in_data[255:224]),
+    .start        (start[7]),
+    .dest         (dest[7]),
+    .cls          (cls[7]),
+    .word         (word[7]),
+    .fault        (fault[7]),
+    .header_fault (header_fault[7])
   );
 
   // --------------------------------------------------------------------------
@@ -693,6 +702,7 @@ module almach_csw #(
     .ev_take        (ev_take),
     .ev_drop        (ev_drop),
     .ev_fault       (fault),
+    .ev_header      (header_fault),
     .ev_parity      (ev_parity),
     .ev_sync        (sync_error),
     .occupancy      (occupancy),

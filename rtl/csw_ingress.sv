@@ -19,7 +19,8 @@ module csw_ingress #(
   output logic [2:0]   dest,
   output logic [2:0]   cls,
   output logic [255:0] word,
-  output logic         fault
+  output logic         fault,
+  output logic         header_fault
 );
 
   localparam logic [2:0] LAST_CLASS = 3'(CLASSES - 1);
@@ -148,18 +149,31 @@ module csw_ingress #(
   assign beat_bad = header_beat ? (lane_valid ^ lane_soc)
                                 : (lane_soc || (lane_valid ^ started));
 
+  // A header fault is the part that another slice may have started
+  // differently: a half header, or any activity in a frame without a start.
+  logic frame_header_bad;
+  logic beat_header_bad;
+
+  assign beat_header_bad = header_beat ? (lane_valid ^ lane_soc)
+                                       : (!started && (lane_valid || lane_soc));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      checking  <= 1'b0;
-      frame_bad <= 1'b0;
-      fault     <= 1'b0;
+      checking         <= 1'b0;
+      frame_bad        <= 1'b0;
+      frame_header_bad <= 1'b0;
+      fault            <= 1'b0;
+      header_fault     <= 1'b0;
     end else begin
-      fault <= checking && (frame_bad || beat_bad) && (lane_phase == 3'd7);
+      fault        <= checking && (frame_bad || beat_bad) && (lane_phase == 3'd7);
+      header_fault <= checking && (frame_header_bad || beat_header_bad) && (lane_phase == 3'd7);
       if (header_beat) begin
-        checking  <= lane_run;
-        frame_bad <= beat_bad;
+        checking         <= lane_run;
+        frame_bad        <= beat_bad;
+        frame_header_bad <= beat_header_bad;
       end else begin
-        frame_bad <= frame_bad || beat_bad;
+        frame_bad        <= frame_bad || beat_bad;
+        frame_header_bad <= frame_header_bad || beat_header_bad;
       end
     end
   end

@@ -22,6 +22,7 @@ module csw_ring #(
   input  logic [7:0]                    ev_take,
   input  logic [7:0]                    ev_drop,
   input  logic [7:0]                    ev_fault,
+  input  logic [7:0]                    ev_header,
   input  logic                          ev_parity,
   input  logic                          ev_sync,
   input  logic [7:0][8:0]               occupancy,
@@ -215,6 +216,7 @@ module csw_ring #(
   logic [7:0]  access_addr;
   logic        access_write;
   logic [17:0] access_data;
+  logic [7:0]  access_data_high;
   logic        access_made;
   logic        write_made;
   logic [31:0] read_value;
@@ -245,9 +247,10 @@ module csw_ring #(
   // Address and data are stable while the request is high.
   always_ff @(posedge clk) begin
     if (request_synced && !acknowledge && !accessing) begin
-      access_addr  <= packet[1];
-      access_write <= flag_write;
-      access_data  <= {packet[3][1:0], packet[4], packet[5]};
+      access_addr      <= packet[1];
+      access_write     <= flag_write;
+      access_data      <= {packet[3][1:0], packet[4], packet[5]};
+      access_data_high <= packet[2];
     end
     if (access_made) begin
       answer_data <= read_value;
@@ -258,16 +261,24 @@ module csw_ring #(
   // Error status
   // --------------------------------------------------------------------------
 
+  // Header bits 31 to 24 kept apart, bits 23 to 18 read 0
   logic [17:0] error;
   logic [17:0] error_clear;
+  logic [7:0]  error_header;
+  logic [7:0]  error_header_clear;
+  logic        error_write;
 
-  assign error_clear = (write_made && access_addr == 8'h01) ? access_data : '0;
+  assign error_write        = write_made && (access_addr == 8'h01);
+  assign error_clear        = error_write ? access_data : '0;
+  assign error_header_clear = error_write ? access_data_high : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error <= '0;
+      error        <= '0;
+      error_header <= '0;
     end else begin
-      error <= (error & ~error_clear) | {ev_sync, ev_parity, ev_drop, ev_fault};
+      error        <= (error & ~error_clear) | {ev_sync, ev_parity, ev_drop, ev_fault};
+      error_header <= (error_header & ~error_header_clear) | ev_header;
     end
   end
 
@@ -397,7 +408,7 @@ module csw_ring #(
     read_value = '0;
     case (access_addr) inside
       8'h00:          read_value = ID_VALUE;
-      8'h01:          read_value = 32'(error);
+      8'h01:          read_value = {error_header, 6'd0, error};
       [8'h10:8'h17]:  read_value = 32'(threshold_shadow[index_low]);
       [8'h18:8'h1F]:  read_value = 32'(occupancy[index_low]);
       [8'h20:8'h5F]:  if (32'(index_low) < CLASSES) read_value = 32'(weight_shadow[index_high][index_low]);
