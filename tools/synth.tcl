@@ -6,7 +6,7 @@
 lassign $argv out_dir classes file_list sdc_file
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-set_thread_count 8
+set_thread_count 4
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -32,9 +32,10 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 # Every flop must have a scan twin of the same polarity. DFFHQNx1-3 swap to
 # SDFHx1-3, while DFFHQx4 (Q) would swap to SDFHx4 (QN), and the falling-edge
 # flops and latches have no twin at all; the multi-bit flops are not read.
-# The asynchronous DFFASRHQNx1 stays usable for the two reset synchronizers.
+# No flop has an asynchronous set or clear, the reset synchronizers included,
+# so those flops are barred too.
 set_dont_use {
-    DFFHQx4_* DFFLQ* DHLx* DLLx*
+    DFFHQx4_* DFFLQ* DHLx* DLLx* DFFASRHQNx1_*
     SDF* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
@@ -68,6 +69,13 @@ if {$classes ne ""} {
 link_design almach_csw
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# The class 0 stop gate of each arbiter stays as written, for the B stepping
+set stop_gates [get_cells u_arbiter_*.u_stop_gate.u_nor]
+if {[llength $stop_gates] != 8} {
+    error "found [llength $stop_gates] class 0 stop gates, expected 8"
+}
+set_dont_touch $stop_gates
 
 # ------------------------------------------------------------------------------
 # Build
