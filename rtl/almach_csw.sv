@@ -97,7 +97,7 @@ module almach_csw #(
     end
   end
 
-  phase_copies_agree : assert property (@(posedge clk) disable iff (!rst_core_n)
+  phase_copies_agree : assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
     (phase_west == phase) && (phase_column == phase) && (phase_queue == phase) && (phase_east == phase));
 
   // --------------------------------------------------------------------------

@@ -146,13 +146,13 @@ module csw_arbiter #(
   // Checks
   // --------------------------------------------------------------------------
 
-  rotation_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  rotation_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot(cur) && !cur[0]);
 
-  credit_flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_flag_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     left_any == (left != 4'd0));
 
-  search_finds_weighted : assert property (@(posedge clk) disable iff (!rst_n)
+  search_finds_weighted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     weighted_any |-> $onehot(pick));
 
 endmodule

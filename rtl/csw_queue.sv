@@ -627,33 +627,33 @@ module csw_queue #(
   endfunction
 
   for (genvar o = 0; o < 8; o++) begin : g_check_output
-    count_is_list_total : assert property (@(posedge clk) disable iff (!rst_n)
+    count_is_list_total : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       count[o] == list_total(length, o));
 
-    take_is_visible : assert property (@(posedge clk) disable iff (!rst_n)
+    take_is_visible : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       take[o] |-> ((take_list[o * CLASSES +: CLASSES] & visible_list[o * CLASSES +: CLASSES]) != '0));
   end
 
   for (genvar x = 0; x < LISTS; x++) begin : g_check_list
-    uncommitted_within_length : assert property (@(posedge clk) disable iff (!rst_n)
+    uncommitted_within_length : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       {5'd0, uncommitted[x]} <= length[x]);
 
-    visible_flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    visible_flag_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       visible_list[x] == (length[x] != {5'd0, uncommitted[x]}));
   end
 
-  one_early_take : assert property (@(posedge clk) disable iff (!rst_n)
+  one_early_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(take[3:0]) && $onehot0(take[7:4]));
 
-  one_dequeue : assert property (@(posedge clk) disable iff (!rst_n)
+  one_dequeue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(dequeue_early && dequeue_late));
 
   for (genvar i = 0; i < 8; i++) begin : g_check_input
-    free_flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+    free_flag_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       free_any[i] == (free[i] != 32'd0));
   end
 
-  released_was_held : assert property (@(posedge clk) disable iff (!rst_n)
+  released_was_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dequeue_valid |-> !available[dequeue_loc[7:5]][dequeue_loc[4:0]]);
 
 endmodule
