@@ -56,7 +56,44 @@ R8   The spare cluster names a MUX2, which    low      The cluster holds an AO22
                                                                                                 stepping and has not been run
 ==== ======================================== ======== ======================================== ============================================
 
-3 Changes after the Review
+3 Second Review
+===============
+
+A second review of the plan, made by reading it against the requirements
+after the first layout, found the three cases below. Each held for the plan
+and the design as they stood. Each was first shown by the test in the last
+column failing on that design, and then the design or the specification was
+changed.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R9   ``ring_rst_n`` falls just before the     high     Both edges of each reset pass a two-     Testbench run ``reset_edge`` (resets
+     ring_clk edge at which a weight write's           stage synchronizer of plain flops, so    between clock edges, ``ring_rst_n`` swept
+     request rises. The synchronizer clears            the logic enters reset at a clock edge;  around a write's request edge, minimum
+     at once and reaches the ring flops' D             a reset must be held for four cycles     widths in traffic); assertion bound to
+     inputs at different times, so the                 of its clock. The reset paths are then   ``csw_reset_sync`` that its output changes
+     request loads 1 while address or data             timed like other register paths.         only at a clock edge; reset paths in the
+     bits load 0, and the clk side makes a                                                      timing sign-off
+     torn write. The slices then pick
+     different classes after the next
+     ``cfg_apply``.
+R10  Stop masks every class alike in A, so    medium   Class 0's mask is one kit gate per       Netlist check of the eight gates on the
+     synthesis may fold it separately into             arbiter (``csw_stop_gate``), kept        synthesized, placed and final netlists;
+     the read enable, the dequeue and the              through synthesis and repair, and the    a trial copy of the final netlist with the
+     round-robin update. B would then need             only source of class 0's eligibility.    gates' stop inputs tied low, proved
+     about 48 gates against the limit of 30,           B moves its stop input to a tie-low      equivalent to the RTL with class 0
+     and only a frozen database shows it.              net, with no new cell.                   unmasked
+R11  In slice 2 alone, ``in_soc`` of a cell   medium   The claim is limited to faults after a   Four-slice testbench (header fault in
+     comes in phase 1 instead of 0. The                started header. Header faults set        one slice: ``HEADER`` set, slices
+     other slices link the cell and slice 2            their own ``HEADER`` bits of ``ERROR``,  disagree, agree again after ``rst_n``;
+     does not, so from then on its lane of             and the chip must then apply ``rst_n``   later-beat faults: slices stay in step);
+     every output cell comes from another              to all four slices.                      testbench run ``framing`` (which faults
+     cell. The plan claimed that no framing                                                     set ``HEADER``, per lane)
+     fault makes the slices disagree.
+==== ======================================== ======== ======================================== ============================================
+
+4 Changes after the Review
 ==========================
 
 The plan changed in the places listed below after the review. None of them

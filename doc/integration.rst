@@ -78,15 +78,26 @@ or the next one (interface, Section 8.2).
 3.2 Resets and scan enable
 --------------------------
 
-``rst_n`` is asserted asynchronously. Its release comes from a chip register
-on ``clk`` in phase 2 of a frame and reaches all four slices in that cycle.
-Each slice synchronizes it, leaves reset at phase 4 or 5 and starts at the
-next ``frame_sync``, so a spread of one cycle between the slices'
-synchronizers is absorbed (interface, Section 6.1). The views carry a setup
-arc for ``rst_n`` and no hold arc.
+``rst_n`` is driven from a chip register on ``clk`` and reaches all four
+slices in the same cycle. Each slice synchronizes both of its edges, so the
+clock must run while it is low, and it must stay low for at least four clk
+cycles (interface, Section 6). Its release comes in phase 2 of a frame. Each
+slice leaves reset at phase 4 or 5 and starts at the next ``frame_sync``, so a
+spread of one cycle between the slices' synchronizers is absorbed (interface,
+Section 6.1). The views carry a setup arc for ``rst_n`` and no hold arc.
+
+Each slice judges a cell's start from the header copy in its own lane. A
+header fault in one lane (interface, Section 3.3) can leave one slice with a
+cell that the others linked, or the reverse, and the slices then send lanes of
+different cells for good. Such a fault sets a ``HEADER`` bit of ``ERROR`` in
+the slice that saw it. The chip's ring master must watch those bits in all
+four slices and, on any, apply ``rst_n`` to all four, released in phase 2 as
+above. Faults after a started header set only ``FRAMING`` and leave the slices
+in step.
 
 ``ring_rst_n`` resets the ring interface alone and may be released at any
-time, with no phase rule. ``scan_en`` is one chip net to all four slices. It
+time, with no phase rule. It too must stay low for at least four ring_clk
+cycles with ring_clk running. ``scan_en`` is one chip net to all four slices. It
 is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
 with its own tree.
 
@@ -214,7 +225,9 @@ flops are clocked by ``clk`` and are on the scan chains. The spare map lists
 each cluster's outline and each cell with its master and place.
 
 The B stepping is a metal-only change of this block, made from these spares
-(specification, Section 14). Nothing below M1 changes, so B keeps the
+(specification, Section 14). Its stop change needs no spare cell: each
+arbiter's class 0 stop gate is a kept cell of A, and B moves its stop input to
+the tie-low net of the nearest cluster. Nothing below M1 changes, so B keeps the
 outline, pins and supply pins of A, and a chip floorplan and grid serve both.
 B's netlist, parasitics and timing views differ and are delivered with it,
 along with the behaviour of Section 14 at the ``stop`` ports and in ``ERROR``.

@@ -482,7 +482,10 @@ outline was fixed with the RTL at its freeze (Section 12.2).
 The RTL is frozen at the tag ``rtl-freeze`` with ``CLASSES`` = 8 and the
 outline of Section 12.1 (die 189.108 x 225.99 um, 42,737 um2). From then on an
 RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. The changes since the freeze are the synchronized reset
+assertion, the kept class 0 stop gates and the ``HEADER`` bits, for the
+findings R9 to R11 of *ALMACH-CSW Design Review*, Section 3. None of them
+moves a port, a macro or the outline.
 
 13 Unit Interfaces
 ==================
