@@ -514,7 +514,8 @@ when a cell was started), ``dest[2:0]`` and ``cls[2:0]`` (clamped, registered
 at the header beat, valid with ``start`` and held until the next ``start``,
 reset to 0), ``word[255:0]`` (the beat registers, beat b in bits
 32b+31 to 32b; complete in phase 0, or 2 for an odd lane, of the next frame),
-``fault`` (one cycle, at most once a frame).
+``fault`` (one cycle, at most once a frame), ``header_fault`` (a header fault
+of the interface, Section 3.3, high in the same cycle as ``fault``).
 
 13.3 Row write port
 -------------------
@@ -585,7 +586,7 @@ registered every cycle), ``out_valid``, ``out_soc``, ``out_data[31:0]``.
 ``ring_in[7:0]``, ``ring_in_valid``, ``ring_in_sop``, ``ring_out[7:0]``,
 ``ring_out_valid``, ``ring_out_sop``; clk side ``clk``, ``rst_n``, ``run``,
 ``apply``, events ``ev_link``, ``ev_take``, ``ev_drop``, ``ev_fault[7:0]``,
-``ev_parity``, ``ev_sync``, ``occupancy[7:0][8:0]``; outputs
+``ev_header[7:0]``, ``ev_parity``, ``ev_sync``, ``occupancy[7:0][8:0]``; outputs
 ``threshold[7:0][8:0]`` and ``weight[7:0][CLASSES-1:0][3:0]`` (active values;
 class 0 weights read 0).
 
