@@ -134,12 +134,14 @@ set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
-# Asynchronous resets
+# Asynchronous reset inputs
 # ------------------------------------------------------------------------------
 
-# rst_n and ring_rst_n are asserted asynchronously and released through
-# csw_reset_sync, so their delay to the synchronizer is bounded to one core
-# period and hold is left out.
+# rst_n and ring_rst_n are asynchronous to both clocks and reach only the D
+# pin of the first flop of csw_reset_sync, which samples both edges. Their
+# delay to it is bounded to one core period, well inside the four cycles that
+# each reset is held, so every edge is seen within one cycle of arriving.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Same reason as above: the release is synchronized, so hold has no meaning.
+# Hold has no meaning for an asynchronous input. The two stages take the
+# metastability, and the second stage's output is timed as a register path.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -37,10 +37,27 @@ estimate_parasitics -placement
 set setup_file [file join $::env(REPORTS_DIR) 3_3_check_setup.rpt]
 check_setup -verbose -unconstrained_endpoints > $setup_file
 set channel [open $setup_file r]
-set unconstrained [string trim [read $channel]]
+set listed [lrange [split [string trim [read $channel]] "\n"] 1 end]
 close $channel
-result unconstrained_ends [expr {$unconstrained eq ""}] \
-    [expr {$unconstrained eq "" ? "every endpoint is timed" : [lindex [split $unconstrained "\n"] 0]}]
+
+# The timer lists an endpoint whose only path starts at an unclocked port,
+# such as the reset synchronizers' D pins, even where a set_max_delay times
+# it. Such an endpoint counts as timed.
+set unconstrained {}
+set bounded {}
+foreach pin $listed {
+    set pin [string trim $pin]
+    set ends [find_timing_paths -to [get_pins $pin] -path_delay max]
+    if {[llength $ends] > 0 && [llength [lsearch -all -not [lmap end $ends {$end is_path_delay}] 1]] == 0} {
+        lappend bounded $pin
+    } else {
+        lappend unconstrained $pin
+    }
+}
+result unconstrained_ends [expr {[llength $unconstrained] == 0}] \
+    [expr {[llength $unconstrained] == 0
+           ? "every endpoint is timed, [llength $bounded] by set_max_delay alone"
+           : "[llength $unconstrained] unconstrained, first [lindex $unconstrained 0]"}]
 
 # ------------------------------------------------------------------------------
 # Macros

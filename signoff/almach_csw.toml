@@ -163,7 +163,7 @@ reason = "Address, write flag and data held while the request is high, read data
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "Asynchronous assertion, release through the two stages of csw_reset_sync"
+reason = "Both edges sampled by the two plain flops of csw_reset_sync, so each domain enters and leaves reset at an edge of its own clock"
 
 [[crossing]]
 scheme = "reset"
