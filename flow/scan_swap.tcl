@@ -11,11 +11,24 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # DFFHQNxN and SDFHxN both store D and drive QN, so the swap keeps the
 # function. The twin has two more pins, so it is a new instance under the
 # old name rather than a new master on the old one.
+#
+# The four flops of the reset synchronizers keep their plain masters and stay
+# off the chains, so that the logic reset of each domain follows its reset
+# pin in mode shift too.
+set reset_flops {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+    if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^u_reset_(core|ring)\.} [$inst getName]]} {
+        lappend reset_flops $inst
+    } else {
         lappend flops $inst
     }
+}
+if {[llength $reset_flops] != 4} {
+    error "found [llength $reset_flops] reset synchronizer flops, expected 4"
 }
 
 foreach inst $flops {
@@ -43,19 +56,18 @@ foreach inst $flops {
 # Check
 # ------------------------------------------------------------------------------
 
-# The reset synchronizers keep their asynchronous flops, which have no twin.
 set unswapped {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && ![string match SDFH* [$master getName]]
-        && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-        if {![regexp {^u_reset_(core|ring)\.} [$inst getName]]} {
-            lappend unswapped "[$inst getName] ([$master getName])"
-        }
+        && ![string match ICG* [$master getName]] && ![$master isBlock]
+        && ![regexp {^u_reset_(core|ring)\.} [$inst getName]]} {
+        lappend unswapped "[$inst getName] ([$master getName])"
     }
 }
 if {[llength $unswapped] > 0} {
     error "flops without a scan twin: [lrange $unswapped 0 9]"
 }
 
-puts "scan swap: [llength $flops] flops replaced by scan twins"
+puts "scan swap: [llength $flops] flops replaced by scan twins,\
+      [llength $reset_flops] reset synchronizer flops left plain"

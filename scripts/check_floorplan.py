@@ -26,6 +26,7 @@ CLUSTER_GAP_UM = 5.0
 CHAIN_SPREAD = 0.10
 CLK_CHAINS = 11
 CHAINS = 12
+RESET_FLOP = re.compile(r"^u_reset_(core|ring)\.")
 
 CELL_SRAM = "fakeram7_64x256"
 POINTER_SRAM = "fakeregfile_64x64"
@@ -606,10 +607,14 @@ def check_chains(report, design, masters):
         if others:
             domain_misses.append(f"chain {index}: {len(others)} flops not on {want}, first {others[0]}")
 
-    scan_flops = [n for n, c in components.items() if c["master"].startswith("SDF")]
+    # The reset synchronizers' flops stay plain and off the chains.
+    reset_flops = [n for n, c in components.items() if RESET_FLOP.match(n) and is_flop(c["master"])]
+    reset_scan = [n for n in reset_flops if not components[n]["master"].startswith("DFF") or n in on_chain]
+    if reset_scan:
+        problems.append(f"{len(reset_scan)} reset synchronizer flops on a scan master or chain, first {reset_scan[0]}")
+    scan_flops = [n for n, c in components.items() if c["master"].startswith("SDF") and n not in reset_flops]
     off_chain = [n for n in scan_flops if n not in on_chain]
-    plain = [n for n, c in components.items()
-             if c["master"].startswith("DFF") and not c["master"].startswith("DFFASR")]
+    plain = [n for n, c in components.items() if c["master"].startswith("DFF") and n not in reset_flops]
 
     lengths = [len(chains[i]) for i in range(CLK_CHAINS) if i in chains]
     spread = (max(lengths) - min(lengths)) / min(lengths) if lengths and min(lengths) else float("inf")
@@ -618,7 +623,8 @@ def check_chains(report, design, masters):
     detail = (f"{len(chains)} of {CHAINS} traced, clk lengths {min(lengths) if lengths else 0} to "
               f"{max(lengths) if lengths else 0} (spread {spread * 100:.1f}%, limit {CHAIN_SPREAD * 100:.0f}%), "
               f"ring_clk chain {len(chains.get(CHAINS - 1, []))}, {len(off_chain)} scan flops off chain, "
-              f"{len(plain)} flops without scan")
+              f"{len(plain)} flops without scan, {len(reset_flops) - len(reset_scan)} of {len(reset_flops)} reset "
+              f"synchronizer flops plain and off the chains")
     misses = problems + domain_misses
     if misses:
         detail += "; " + "; ".join(misses[:4])
