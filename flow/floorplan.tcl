@@ -54,3 +54,23 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
              $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# ------------------------------------------------------------------------------
+# Class 0 stop gates
+# ------------------------------------------------------------------------------
+
+# The B stepping moves the stop input of each arbiter's class 0 gate to a
+# tie-low net, so repair must neither resize, swap the pins of nor remove
+# these eight gates. Buffering their output nets stays allowed.
+set stop_gates [get_cells u_arbiter_*.u_stop_gate.u_nor]
+if {[llength $stop_gates] != 8} {
+    error "found [llength $stop_gates] class 0 stop gates, expected 8"
+}
+foreach gate $stop_gates {
+    set master [get_property $gate ref_name]
+    if {$master ne "NOR2x1_ASAP7_75t_R"} {
+        error "stop gate [get_full_name $gate] is $master"
+    }
+}
+set_dont_touch $stop_gates
+puts "stop gates: [llength $stop_gates] kept"
