@@ -13,7 +13,7 @@ VERIFY_THREADS ?= 4
 
 .PHONY: eqcheck eqcheck-selftest check-floorplan check-floorplan-selftest ci
 .PHONY: cell-models scan-flush scan-flush-selftest xcheck xcheck-selftest check-targets check-targets-selftest
-.PHONY: selftests signoff
+.PHONY: selftests signoff stop-gates stop-gates-selftest b-trial b-trial-selftest
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
@@ -224,8 +224,85 @@ check-targets-selftest:
 	    echo "check-targets-selftest: a missing DEF passed"; exit 1; fi
 	@echo "check-targets-selftest: SLVT share and spares found short, missing input refused"
 
+# ------------------------------------------------------------------------------
+# Class 0 stop gates and the B trial
+# ------------------------------------------------------------------------------
+
+STOP_NETLIST ?= build/place/almach_csw.v
+STOP_DIR     ?= $(VERIFY_DIR)/stop_gates
+STOP_CASE    := tests/cases/stop_gates/bad_gate.py
+
+stop-gates:
+	$(VERIFY_PYTHON) scripts/stop_gates.py check --netlist $(STOP_NETLIST)
+
+# Copies with arbiter 2's stop input moved to output 5's stop and with
+# arbiter 6's gate resized must fail on those arbiters, and a missing netlist
+# must fail.
+stop-gates-selftest:
+	@mkdir -p $(STOP_DIR)
+	@$(VERIFY_PYTHON) scripts/stop_gates.py check --netlist $(STOP_NETLIST) > $(STOP_DIR)/good.txt \
+	    || { cat $(STOP_DIR)/good.txt; echo "stop-gates-selftest: $(STOP_NETLIST) fails"; exit 1; }
+	@set -e; for kind in moved:arbiter_2 resized:arbiter_6; do \
+	    case=$${kind%%:*}; arbiter=$${kind##*:}; \
+	    $(VERIFY_PYTHON) $(STOP_CASE) $$case $(STOP_NETLIST) $(STOP_DIR)/$$case.v; \
+	    if $(VERIFY_PYTHON) scripts/stop_gates.py check --netlist $(STOP_DIR)/$$case.v > $(STOP_DIR)/$$case.txt; then \
+	        echo "stop-gates-selftest: the $$case gate passed"; exit 1; fi; \
+	    grep "^FAIL $$arbiter " $(STOP_DIR)/$$case.txt \
+	        || { echo "stop-gates-selftest: $$arbiter not named for the $$case gate"; exit 1; }; \
+	    test $$(grep -c '^FAIL' $(STOP_DIR)/$$case.txt) -eq 1 \
+	        || { echo "stop-gates-selftest: more than $$arbiter failed for the $$case gate"; exit 1; }; \
+	done
+	@if $(VERIFY_PYTHON) scripts/stop_gates.py check --netlist $(STOP_DIR)/missing.v > $(STOP_DIR)/missing.txt; then \
+	    echo "stop-gates-selftest: a missing netlist passed"; exit 1; fi
+	@echo "stop-gates-selftest: moved and resized gates found, missing input refused"
+
+# The B stepping's class 0 change on a copy of the final netlist (else the
+# placed one): the A pin of every stop gate on a tie-low net, proved against
+# the RTL patched by eco/ to let class 0 pass a stop. B_TRIAL_PATCH= proves
+# the same copy against the unpatched RTL, which must fail.
+B_TRIAL_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/almach_csw.v) build/place/almach_csw.v)
+B_TRIAL_PATCH   ?= eco/b_stop_class0.patch
+B_TRIAL_DIR     ?= $(VERIFY_DIR)/b_trial
+
+b-trial:
+	@test -f $(B_TRIAL_NETLIST) || { echo "b-trial: no netlist at $(B_TRIAL_NETLIST)"; exit 1; }
+	rm -rf $(B_TRIAL_DIR)
+	mkdir -p $(B_TRIAL_DIR)/in/lib $(B_TRIAL_DIR)/source
+	cp --parents $(EQ_RTL) $(B_TRIAL_DIR)/source
+	$(if $(B_TRIAL_PATCH),patch --batch --forward -d $(B_TRIAL_DIR)/source -p1 < $(B_TRIAL_PATCH))
+	@set -e; \
+	run=$$(cd $(B_TRIAL_DIR) && pwd -P); \
+	libs=""; \
+	for lib in $(EQ_LIBS); do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gzip -dc $$lib > $$run/in/lib/$$name ;; *) cp $$lib $$run/in/lib/$$name ;; esac; \
+	    libs="$$libs --lib $$run/in/lib/$$name"; \
+	done; \
+	gatesyn ref --top almach_csw $$libs --remove-port scan_out \
+	    -o $$run/in/ref.v --findings $$run/in/ref.findings $(addprefix $$run/source/,$(EQ_RTL)) > $$run/ref.log 2>&1 \
+	    || { tail -20 $$run/ref.log; exit 1; }; \
+	$(VERIFY_PYTHON) scripts/stop_gates.py tie --netlist $(B_TRIAL_NETLIST) --out $$run/tied.v; \
+	$(VERIFY_PYTHON) tools/eqcheck/strip_ports.py $$run/tied.v almach_csw $$run/in/netlist.v scan_out; \
+	liberty=$$(cd $$run && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
+	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@HINTS@||" \
+	    -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
+	    tools/eqcheck/almach_csw.yaml > $$run/job.yaml; \
+	echo "b-trial: $(B_TRIAL_NETLIST) with the stop gates tied low, against the RTL$(if $(B_TRIAL_PATCH), with $(B_TRIAL_PATCH))"; \
+	status=0; \
+	cd $$run && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	echo $$status > status; \
+	grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	exit $$status
+
+# Against the unpatched RTL the tied copy must be found unequal (exit 1).
+b-trial-selftest:
+	@status=0; $(MAKE) --no-print-directory b-trial B_TRIAL_PATCH= B_TRIAL_DIR=$(B_TRIAL_DIR)_unpatched || status=$$?; \
+	if [ "$$(cat $(B_TRIAL_DIR)_unpatched/status 2>/dev/null)" != 1 ]; then \
+	    echo "b-trial-selftest: expected exit 1 against the unpatched RTL, got $$(cat $(B_TRIAL_DIR)_unpatched/status 2>/dev/null || echo none)"; exit 1; fi
+	@echo "b-trial-selftest: the tied copy differs from the unpatched RTL (exit 1)"
+
 # Each own check must fail on its bad input
-selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest
+selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest stop-gates-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off from the sources to GDS
@@ -274,6 +351,7 @@ signoff:
 	own scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own xcheck $(MAKE) --no-print-directory xcheck; \
 	own eqcheck $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own clock_report $(MAKE) --no-print-directory clock-report; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
@@ -305,6 +383,7 @@ ci:
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(VERIFY_DEF); \
 	step scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/place/almach_csw.v; \
+	step stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=build/place/almach_csw.v; \
 	step xcheck $(MAKE) --no-print-directory xcheck; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
