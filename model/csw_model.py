@@ -32,7 +32,8 @@ ERR_FRAMING = 0
 ERR_DROP = 8
 ERR_PARITY = 16
 ERR_SYNC = 17
-ERR_MASK = 0x3FFFF
+ERR_HEADER = 24
+ERR_MASK = 0xFF03FFFF
 
 MASK32 = 0xFFFFFFFF
 
@@ -72,9 +73,12 @@ class Switch:
     def __init__(self, classes=CLASSES):
         self.classes = classes
         self.cycle = 0
-        self.sync1 = 0
-        self.sync2 = 0
-        self.released = 0
+
+        # The synchronizer starts unknown, so the ports are compared only from
+        # the cycle after the first reset has reached the logic.
+        self.sync1 = 1
+        self.sync2 = 1
+        self.released = 1
         self.cell_number = 0
         self.events = []
         self.reset_state()
@@ -93,6 +97,7 @@ class Switch:
         self.frame_open = [False] * PORTS
         self.frame_started = [False] * PORTS
         self.frame_fault = [False] * PORTS
+        self.frame_header = [False] * PORTS
         self.pending_take = {}
         self.egress = [deque() for _ in range(PORTS)]
         self.grant_q = 0
@@ -111,8 +116,8 @@ class Switch:
         self.drops = 0
 
     # clk side of the ring can make an access in this cycle
-    def ready(self, rst_n):
-        return bool(rst_n and self.sync2 and self.run)
+    def ready(self):
+        return bool(self.sync2 and self.run)
 
     # --------------------------------------------------------------------------
     # Port outputs of the current cycle
@@ -184,9 +189,9 @@ class Switch:
         t = self.cycle
         self.events = []
 
-        # reset synchronizer, asserted at once and released after two edges
-        self.released = inputs.rst_n and self.sync2
-        self.sync2 = self.sync1 and inputs.rst_n
+        # both edges of rst_n reach the logic two edges after the one that samples them
+        self.released = self.sync2
+        self.sync2 = self.sync1
         self.sync1 = inputs.rst_n
 
         if not self.released:
@@ -243,6 +248,7 @@ class Switch:
                 self.frame_open[i] = True
                 self.frame_started[i] = bool(started)
                 self.frame_fault[i] = v != s
+                self.frame_header[i] = v != s
                 if started:
                     header = inputs.header[i]
                     dest = header & 7
@@ -258,11 +264,15 @@ class Switch:
                     self.frame_fault[i] = True
                 if not self.frame_started[i] and v:
                     self.frame_fault[i] = True
+                if not self.frame_started[i] and (v or s):
+                    self.frame_header[i] = True
             if p == 7 and self.frame_open[i]:
                 if self.frame_fault[i]:
                     self.error |= 1 << (ERR_FRAMING + i)
                     self.faults[i] = (self.faults[i] + 1) & 0xFFFF
                     self.events.append(("fault", i))
+                if self.frame_header[i]:
+                    self.error |= 1 << (ERR_HEADER + i)
                 self.frame_open[i] = False
 
         # allocation from the free bitmap of this cycle

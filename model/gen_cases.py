@@ -17,7 +17,7 @@ RING_CYCLE = 8               # clk cycles in one ring_clk cycle at 1.25 ns
 PACKET_BUDGET = 26 * RING_CYCLE
 SLOW_PACKET_BUDGET = 100 * RING_CYCLE
 HISTORY = 16384              # the testbench keeps this many cycles of in_data
-MAX_RECORDS = 8192
+MAX_RECORDS = 16384
 COMMAND = "python3 model/gen_cases.py"
 
 # ------------------------------------------------------------------------------
@@ -40,10 +40,17 @@ OP_SEED = 0x0D
 OP_GROUP = 0x10
 OP_PACKET = 0x11
 OP_RING_RESET = 0x12
+OP_CHECK = 0x13
 OP_LAST = 0xFF
 
 SEND = {"normal": 0, "gap": 1, "nosop": 2, "b2b": 3, "restart": 4}
-EXPECT = {"none": 0, "exact": 1, "range": 2, "mask": 3}
+EXPECT = {"none": 0, "exact": 1, "range": 2, "mask": 3, "either": 4}
+
+# ring reset flags
+RESET_JUNK = 1
+RESET_EARLY = 2
+RESET_PACKET = 4
+RESET_ANSWER = 8
 
 
 def record(op, cycle, payload=0):
@@ -101,7 +108,7 @@ class Adapter:
 
 class RingOp:
     def __init__(self, kind, address, data=0, hop=0, flags=0, send="normal",
-                 check="exact", refused=False):
+                 check="exact", refused=False, either=None):
         self.kind = kind
         self.address = address
         self.data = data & m.MASK32
@@ -110,6 +117,7 @@ class RingOp:
         self.send = send
         self.check = check
         self.refused = refused
+        self.either = either
         self.expect_command = 0
         self.expect_mode = 0
         self.low = 0
@@ -194,8 +202,15 @@ class Scenario:
         return group.end
 
     def ring_reset(self, cycle, ring_cycles, junk=True, early=False):
-        self.ring_resets.append((cycle, ring_cycles, int(junk) | int(early) << 1))
+        flags = (RESET_JUNK if junk else 0) | (RESET_EARLY if early else 0)
+        self.ring_resets.append((cycle, ring_cycles, flags, 0))
         return cycle + RING_CYCLE * (ring_cycles + 1)
+
+    # ring_rst_n falls offset_ps after the first byte of the group at the same
+    # cycle is driven, or after the first byte of its answer comes back
+    def ring_reset_timed(self, cycle, ring_cycles, offset_ps, answer=False):
+        flags = RESET_ANSWER if answer else RESET_PACKET
+        self.ring_resets.append((cycle, ring_cycles, flags, offset_ps))
 
     def at(self, cycle, hook):
         self.hooks.setdefault(cycle, []).append(hook)
@@ -223,10 +238,12 @@ class Scenario:
         self.latencies = latencies
         self.outputs = []
         self.tally = {}
+        compared = False
 
         groups = sorted(self.groups, key=lambda g: g.start)
         ring_events = [(g.start, 0, g) for g in groups]
-        ring_events += [(c, 1, (c, n, j)) for c, n, j in self.ring_resets]
+        ring_events += [(r[0], -1 if r[3] or r[2] & (RESET_PACKET | RESET_ANSWER) else 1, r)
+                        for r in self.ring_resets]
         ring_events.sort(key=lambda e: (e[0], e[1]))
         last_end = max([g.end for g in groups] + [self.end])
         horizon = last_end + 16
@@ -237,8 +254,8 @@ class Scenario:
                 for op in item.ops:
                     ring_out.append(op)
             else:
-                c, n, j = item
-                ring_out.append(record(OP_RING_RESET, c, (j << 32) | n))
+                c, n, j, offset = item
+                ring_out.append(record(OP_RING_RESET, c, (offset << 64) | (j << 32) | n))
 
         active = []
         pending_groups = deque(groups)
@@ -342,6 +359,9 @@ class Scenario:
                 self.tally[event[0]] = self.tally.get(event[0], 0) + 1
                 if event[0] == "reset" and (event[1] or t == 0):
                     out.append(record(OP_CUT, t + 1))
+                if event[0] == "reset" and not compared:
+                    out.append(record(OP_CHECK, t + 1))
+                    compared = True
                 for group in active:
                     group.events.append((t, event))
             grant_seen.append(grant)
@@ -369,7 +389,7 @@ class Scenario:
         group.events = []
         group.access = any(op.send in ("normal", "restart") and op.check != "none" and op.hop == 0
                            and not op.flags & 0x60 and not op.refused for op in group.ops)
-        ready = model.ready(rst_n)
+        ready = model.ready()
         group.ready_start = ready
         group.watch = {}
         for op in group.ops:
@@ -398,13 +418,17 @@ class Scenario:
             op.expect_mode = EXPECT[op.check]
             op.low = value
             op.high = value
+            if op.either:
+                op.expect_mode = EXPECT["either"]
+                op.low, op.high = op.either
+                continue
             if op.check == "exact":
                 group.watch[op.address] = value
         for address in group.written:
             group.watch.pop(address, None)
 
     def watch_group(self, group, model, rst_n, t):
-        if group.access and model.ready(rst_n) != group.ready_start:
+        if group.access and model.ready() != group.ready_start:
             raise ValueError("%s: ring group at %d meets a reset edge at %d"
                              % (self.name, group.start, t))
         for address, value in group.watch.items():
@@ -778,29 +802,50 @@ def run_memfull():
 
 def run_framing():
     sc = Scenario("framing", 106, frame(160),
-                  "in_valid dropped at each beat, early and late in_soc on every lane, sync error")
+                  "in_valid dropped at each beat, early and late in_soc on every lane, header "
+                  "faults, sync error")
     f = FIRST + 1
+
+    # faults after a started header on even lanes and header faults on odd lanes, then the
+    # reverse; each ERROR read shows which lanes set HEADER
+    def clear(f):
+        done = sc.ring(frame(f), [read(ERROR), write(ERROR, 0xFFFFFFFF), read(ERROR)])
+        return done // 8 + 2
+
+    for i in range(PORTS):
+        if i % 2:
+            sc.lane(frame(f), i, 0xFE, 0x01, i)
+        else:
+            sc.lane(frame(f), i, 0xFF & ~(1 << (1 + i // 2)), 0x01, (i + 3) % PORTS)
+    f = clear(f + 2)
+    for i in range(PORTS):
+        if i % 2:
+            sc.lane(frame(f), i, 0xFF, 0x21, (6 - i) % PORTS | 0x10)
+        else:
+            sc.lane(frame(f), i, 0xFF, 0x04, i)
+    f = clear(f + 2)
 
     # in_valid low at beat b of a started cell, lane i to output (i + b) mod 8
     for b in range(1, 8):
         for i in range(PORTS):
             sc.lane(frame(f), i, 0xFF & ~(1 << b), 0x01, (i + b) % PORTS | (b % 4) << 4)
         f += 2
+    f = clear(f)
 
     # header beat with in_soc but no in_valid, then beats without a start
     for i in range(PORTS):
         sc.lane(frame(f), i, 0xFE, 0x01, i)
-    f += 2
+    f = clear(f + 2)
 
     # in_soc late: valid from phase 0, in_soc at phase 1
     for i in range(PORTS):
         sc.lane(frame(f), i, 0xFF, 0x02, i)
-    f += 2
+    f = clear(f + 2)
 
     # in_soc early: a started cell with a second in_soc at phase 7
     for i in range(PORTS):
         sc.lane(frame(f), i, 0xFF, 0x81, (7 - i) | 0x20)
-    f += 2
+    f = clear(f + 2)
 
     # a whole cell one beat early and one beat late
     for i in range(PORTS):
@@ -988,8 +1033,89 @@ def run_ring_reset():
     # a write at the third edge after a second reset
     again = sc.ring_reset(done + 40, 5, junk=False)
     done = sc.ring(again, [write(WEIGHT(4, 3), 9), read(WEIGHT(4, 3)), read(ID_ADDRESS)])
+
     sc.end = max(sc.end, done + 80)
     return sc
+
+
+def run_reset_edge():
+    sc = Scenario("reset_edge", 113, frame(60),
+                  "each reset for exactly four cycles in traffic, ring_rst_n swept over a "
+                  "weight write")
+    for adapter in sc.adapters:
+        adapter.saturate = CLASS_MIX
+        adapter.choice = "random"
+
+    # rst_n low for exactly four cycles, from phase 6 so that it rises in phase 2 and the
+    # logic runs on through phases 7 and 0, and from phase 1 so that it rises in phase 5
+    f = 12
+    for phase in (6, 1):
+        cut = frame(f, phase)
+        sc.reset(cut, 4)
+
+        # in_valid and in_soc, and cfg_apply, in the first cycles after the release
+        for k, lane in enumerate((3, 6, 1, 4)):
+            sc.lane(cut + 4 + k, lane, 0x01, 0x01, (lane + 2) % PORTS)
+        sc.apply(cut + 4)
+        sc.apply(cut + 6)
+
+        # cells in the first frame that may carry one
+        first = f + 2 if phase == 6 else f + 3
+        sc.cell(frame(first), 2, 7, 1)
+        sc.cell(frame(first), 5, 0, 0)
+        f = first + 16
+    done = sc.ring(frame(f), [read(ERROR), read(IN_CELLS(2), "range"), read(OUT_CELLS(7), "range")])
+
+    # ring_rst_n low for exactly four ring_clk cycles, then a packet at the third edge
+    again = sc.ring_reset(done + 40, 4, junk=False)
+    done = sc.ring(again, [write(WEIGHT(5, 2), 3), read(WEIGHT(5, 2))])
+
+    # an answer leaving the node goes on for two edges of a reset and is then cut
+    for offset in (2000, 12000, 32000):
+        start = done + 40
+        sc.ring_reset_timed(start, 4, offset, answer=True)
+        sc.ring(start, [read(THRESHOLD(1), check="none")], budget=8)
+        done = start + 60 * RING_CYCLE
+
+    # ring_rst_n falls at offsets from the first byte of a weight write to well past its
+    # request, around every ring_clk edge; each read back must give the old or the new
+    # value whole, and the old one while the packet is still incomplete at the entry edge
+    target = WEIGHT(2, 3)
+    high = 0xFFFFFFF0
+    old = 0x5
+    new = 0xA
+    done = sc.ring(done + 40, [write(target, high | old)])
+    offsets = []
+    for edge in range(15):
+        offsets += [10000 * edge, 10000 * edge + 4950, 10000 * edge + 5050]
+    for offset in offsets:
+        start = done + 8
+        sc.ring_reset_timed(start, 4, offset)
+        sc.ring(start, [write(target, high | new, check="none")], budget=8)
+        if offset < LAST_BYTE_ENTRY_PS:
+            check = read(target)
+        else:
+            check = read(target, either=(old, new))
+        done = sc.ring(start + 26 * RING_CYCLE, [check, write(target, high | old)])
+
+    # registers whose addresses a torn address could reach
+    near = [THRESHOLD(o) for o in range(4)] + [WEIGHT(0, c) for c in (1, 2, 3)]
+    near += [WEIGHT(2, c) for c in (1, 2, 3)]
+    done = sc.ring(done + 8, reads(near + [THRESHOLD_ACT(2), WEIGHT_ACT(2, 3)]))
+
+    def quiet(sc, model, t):
+        for adapter in sc.adapters:
+            adapter.active = False
+    sc.at(done + 8, quiet)
+    sc.end = done + frame(50)
+    sc.ring(sc.end, reads([ERROR, DROPS] + every(OCCUPANCY)))
+    return sc
+
+
+# a ring reset that falls before the edge sampling byte 3 of a packet enters at or before
+# the edge sampling byte 5, so the packet is never complete (bytes are driven 10 ns apart
+# and sampled 5 ns after)
+LAST_BYTE_ENTRY_PS = 35000
 
 
 def run_column():
@@ -1158,6 +1284,7 @@ RUNS = {
     "column": run_column,
     "stream": run_stream,
     "model_check": run_model_check,
+    "reset_edge": run_reset_edge,
 }
 
 

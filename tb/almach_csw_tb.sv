@@ -24,6 +24,7 @@ module almach_csw_tb;
   localparam logic [7:0] OP_GROUP      = 8'h10;
   localparam logic [7:0] OP_PACKET     = 8'h11;
   localparam logic [7:0] OP_RING_RESET = 8'h12;
+  localparam logic [7:0] OP_CHECK      = 8'h13;
   localparam logic [7:0] OP_LAST       = 8'hFF;
 
   localparam int SEND_NORMAL = 0;
@@ -36,8 +37,9 @@ module almach_csw_tb;
   localparam int EXPECT_EXACT = 1;
   localparam int EXPECT_RANGE = 2;
   localparam int EXPECT_MASK  = 3;
+  localparam int EXPECT_EITHER = 4;
 
-  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_RECORDS = 16384;
   localparam int HISTORY     = 16384;
   localparam int LATENCY_SEARCH = 600;
 
@@ -111,6 +113,7 @@ module almach_csw_tb;
   int           cycle;
   int           end_min;
   int           end_max;
+  int           check_from;
   int           first_ring;
   bit           ring_done = 1'b0;
   logic [31:0]  seed;
@@ -304,6 +307,7 @@ module almach_csw_tb;
         end
         OP_LATENCY: want_latency = 1;
         OP_END: end_min = cycle;
+        OP_CHECK: check_from = cycle;
         default: fail($sformatf("unknown record %02h", op));
       endcase
     end
@@ -349,6 +353,8 @@ module almach_csw_tb;
     int          slot;
     int          latency;
 
+    if (cycle < check_from)
+      return;
     if (grant !== expect_grant)
       fail($sformatf("grant expected %02h seen %02h", expect_grant, grant));
     if (mem_full !== expect_full)
@@ -405,6 +411,7 @@ module almach_csw_tb;
     reports = 0;
     cycle = 0;
     end_min = 0;
+    check_from = 1 << 30;
     seed = '0;
     clock_pointer = 0;
     origin = 0;
@@ -472,6 +479,18 @@ module almach_csw_tb;
   int           collected_count;
   int           ring_edges_in_reset;
   bit           ring_checking;
+  bit           ring_trace;
+  int           either_old;
+  int           either_new;
+
+  // a ring reset timed from a packet's first byte or from its answer's
+  bit           timed_armed;
+  bit           timed_on_answer;
+  bit           timed_busy;
+  real          timed_offset_ns;
+  int           timed_hold;
+  int           timed_groups;
+  int           unawaited;
 
   task automatic await_response();
     logic [31:0] data;
@@ -510,6 +529,31 @@ module almach_csw_tb;
     if (mode == EXPECT_MASK && ((data & low) !== low || (data & ~high) !== '0))
       fail($sformatf("ring: address %02h data expected bits %08h within %08h seen %08h",
                      pending_packet[47:40], low, high, data));
+    if (mode == EXPECT_EITHER) begin
+      if (data === low)
+        either_old++;
+      else if (data === high)
+        either_new++;
+      else
+        fail($sformatf("ring: address %02h data expected %08h or %08h seen %08h",
+                       pending_packet[47:40], low, high, data));
+    end
+  endtask
+
+  // ring_rst_n low for a number of ring_clk periods from a point off the clock edges
+  task automatic timed_reset();
+    timed_armed = 0;
+    timed_busy = 1;
+    #(timed_offset_ns);
+    if (ring_trace)
+      $display("TRACE cycle %0d ring_rst_n falls at %0.2f ns", cycle, $realtime);
+    ring_rst_n = 0;
+    pending = 0;
+    response_ready = 0;
+    #(timed_hold * 10.0);
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    timed_busy = 0;
   endtask
 
   task automatic send_byte(logic [7:0] value, logic sop);
@@ -535,6 +579,21 @@ module almach_csw_tb;
     if (mode != SEND_B2B)
       await_response();
     sent = cycle;
+    if (timed_armed && !timed_on_answer) begin
+      @(negedge ring_clk);
+      if (ring_trace)
+        $display("TRACE cycle %0d first byte at %0.2f ns", cycle, $realtime);
+      fork
+        timed_reset();
+      join_none
+      ring_in = word[39:32];
+      ring_in_valid = 1;
+      ring_in_sop = 1;
+      for (int k = 1; k < 6; k++)
+        send_byte(word[32+8*k +: 8], 0);
+      send_idle();
+      return;
+    end
     if (mode == SEND_RESTART)
       for (int k = 0; k < 3; k++)
         send_byte(k == 0 ? 8'h80 : 8'h01, k == 0);
@@ -569,6 +628,12 @@ module almach_csw_tb;
     packets = 0;
     slowest_answer = 0;
     ring_checking = 0;
+    ring_trace = $test$plusargs("ring_trace");
+    either_old = 0;
+    either_new = 0;
+    timed_armed = 0;
+    timed_busy = 0;
+    unawaited = 0;
     wait (loaded);
     #0.2;
     ring_rst_n = 0;
@@ -583,7 +648,23 @@ module almach_csw_tb;
       word = vectors[pointer];
       pointer++;
       start = int'(word[31:8]);
-      if (word[7:0] == OP_GROUP) begin
+      if (timed_armed && timed_on_answer && timed_groups > 0)
+        for (int k = 0; k < 100 && timed_armed; k++)
+          @(negedge ring_clk);
+      if (timed_armed && (word[7:0] != OP_GROUP || timed_groups > 0)) begin
+        fail("ring: a timed ring reset never fell");
+        timed_armed = 0;
+      end
+      wait (!timed_busy);
+      if (word[7:0] == OP_RING_RESET && (word[66] || word[67])) begin
+        timed_armed = 1;
+        timed_groups = 0;
+        timed_on_answer = word[67];
+        timed_hold = int'(word[63:32]);
+        timed_offset_ns = real'(word[127:96]) / 1000.0;
+      end else if (word[7:0] == OP_GROUP) begin
+        if (timed_armed)
+          timed_groups++;
         count = int'(word[71:64]);
         deadline = int'(word[63:32]);
         wait (cycle >= start);
@@ -628,6 +709,9 @@ module almach_csw_tb;
       end
     end
     await_response();
+    wait (!timed_busy);
+    if (timed_armed)
+      fail("ring: a timed ring reset never fell");
     ring_done = 1;
   end
 
@@ -638,26 +722,31 @@ module almach_csw_tb;
     else
       ring_edges_in_reset = 0;
 
-  bit ring_trace;
-  initial ring_trace = $test$plusargs("ring_trace");
-
   always @(negedge ring_clk) begin
     if (ring_trace && (ring_in_valid || ring_out_valid))
       $display("TRACE cycle %0d rst %b in %b%b %02h out %b%b %02h", cycle, ring_rst_n,
                ring_in_valid, ring_in_sop, ring_in, ring_out_valid, ring_out_sop, ring_out);
     if (ring_checking) begin
-      if (!ring_rst_n) begin
+
+      // the node runs on until the second edge after the first that samples ring_rst_n low
+      if (ring_edges_in_reset >= 3) begin
         collected_count = 0;
-        if (ring_edges_in_reset >= 1 && ring_out_valid !== 1'b0)
+        if (ring_out_valid !== 1'b0)
           fail("ring: ring_out_valid high in ring reset");
       end else if (ring_out_valid === 1'b1) begin
         if (ring_out_sop !== (collected_count == 0))
           fail($sformatf("ring: ring_out_sop %b at byte %0d", ring_out_sop, collected_count));
+        if (collected_count == 0 && timed_armed && timed_on_answer)
+          fork
+            timed_reset();
+          join_none
         collected[collected_count] = ring_out;
         collected_count++;
         if (collected_count == 6) begin
           collected_count = 0;
-          if (!pending || response_ready)
+          if (!ring_rst_n || timed_busy)
+            unawaited++;
+          else if (!pending || response_ready)
             fail($sformatf("ring: packet %02h %02h that nobody awaits", collected[0], collected[1]));
           else begin
             response = collected;
@@ -691,6 +780,13 @@ module almach_csw_tb;
       errors++;
       $display("MISMATCH ring master did not finish");
     end
+    if (check_from > cycle) begin
+      errors++;
+      $display("MISMATCH no cycle compared");
+    end
+    if (either_old + either_new > 0 || unawaited > 0)
+      $display("RUN %s: writes under a ring reset read back %0d old and %0d new, %0d answers ended in a reset",
+               test_name, either_old, either_new, unawaited);
     $display("FIGURE cycles %0d", cycle);
     $display("RUN %s: %0d cells out, %0d ring packets answered (slowest in %0d cycles), %0d mismatches",
              test_name, cells_out, packets, slowest_answer, errors);
