@@ -197,6 +197,53 @@ xcheck-selftest: $(CELL_MODELS)
 	@echo "xcheck-selftest: unknown out_valid found"
 
 # ------------------------------------------------------------------------------
+# Reset edges and the four-slice stack
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-reset-edges bench-reset-edges-selftest bench-stack
+
+BENCH_DIR   := $(VERIFY_DIR)/bench
+BENCH_CHECK := tb/csw_reset_sync_check.sv
+BENCH_CASE  := tests/cases/reset_check/csw_reset_sync.sv
+BENCH_RUNS  := reset_edge reset ring_reset
+BENCH_FILES  = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(BENCH_CHECK)
+
+# $(call bench_run,LOG,RTL,TOP,PLUSARGS,SYNCHRONIZERS) passes when the run
+# passes in four states and the check reports from every synchronizer that it
+# is bound to.
+define bench_run
+$(call simulate,$(1),$(call BENCH_FILES,$(2)) tb/$(3).sv,$(3),BENCH PASS,+period_ns=1.25 $(4)); \
+test $$(grep -c '^RESET EDGES ' $(1)) -eq $(5) || { echo "$(1): reset check bound to other than $(5) synchronizers"; exit 1; }
+endef
+
+# The slice bench's reset runs with the synchronizer check bound into the
+# design, which the sign-off bench may not do.
+bench-reset-edges: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@set -e; for run in $(BENCH_RUNS); do \
+	    echo "bench-reset-edges: $$run"; \
+	    ( $(call bench_run,$(BENCH_DIR)/$$run.log,$(EQ_RTL),almach_csw_tb,+test=$$run,2) ); \
+	done
+
+# A synchronizer with an asynchronous clear must fail the check.
+bench-reset-edges-selftest: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@if ( $(call bench_run,$(BENCH_DIR)/bad_sync.log,$(subst rtl/csw_reset_sync.sv,$(BENCH_CASE),$(EQ_RTL)),almach_csw_tb,+test=reset_edge,2) ); then \
+	    echo "bench-reset-edges-selftest: the asynchronous clear passed"; exit 1; fi
+	@grep -q '^ERROR: .*RESET EDGE FAIL .*u_reset_core' $(BENCH_DIR)/bad_sync.log \
+	    || { echo "bench-reset-edges-selftest: u_reset_core not named"; exit 1; }
+	@grep -q '^ERROR: .*RESET EDGE FAIL .*u_reset_ring' $(BENCH_DIR)/bad_sync.log \
+	    || { echo "bench-reset-edges-selftest: u_reset_ring not named"; exit 1; }
+	@echo "bench-reset-edges-selftest: asynchronous clear found in both domains"
+
+selftests: bench-reset-edges-selftest
+
+# Four slices with common control and a chained ring, one lane each.
+bench-stack: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@$(call bench_run,$(BENCH_DIR)/stack.log,$(EQ_RTL),almach_csw_stack_tb,,8)
+
+# ------------------------------------------------------------------------------
 # Cell, spare and scan targets of the routed design
 # ------------------------------------------------------------------------------
 
@@ -385,6 +432,8 @@ ci:
 	step scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/place/almach_csw.v; \
 	step stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=build/place/almach_csw.v; \
 	step xcheck $(MAKE) --no-print-directory xcheck; \
+	step reset_edges $(MAKE) --no-print-directory bench-reset-edges; \
+	step stack $(MAKE) --no-print-directory bench-stack; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
