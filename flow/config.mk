@@ -32,9 +32,11 @@ export GDS_ALLOW_EMPTY      = fake.*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline is derived in the floorplan hook from the synthesized area.
+# The outline is derived in the floorplan hook from the synthesized area,
+# and the core is held at the size frozen with the RTL.
 export CORE_TARGET_UTIL     = 0.46
 export CORE_ASPECT          = 1.2
+export FROZEN_CORE          = 186.516 223.83
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/pins.tcl

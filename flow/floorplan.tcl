@@ -40,6 +40,11 @@ set site_width 0.054
 set row_height 0.27
 set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+puts [format "derived core %.3f x %.3f um at %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
+
+# The outline was fixed at the RTL freeze. Later RTL changes move the
+# derived figure by a site or a row, and it is reported above, not used.
+lassign $::env(FROZEN_CORE) core_width core_height
 
 # Margins of 24 sites and 4 rows keep the core origin on the site, row and
 # M4 track grids, measured from the die origin.
@@ -52,8 +57,9 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                           [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-             $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+             $cell_area $macro_area $core_width $core_height $die_width $die_height \
+             [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ------------------------------------------------------------------------------
 # Class 0 stop gates
