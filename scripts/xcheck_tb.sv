@@ -161,10 +161,11 @@ module xcheck_tb;
     end
   endtask
 
-  // From the second edge of each domain in reset on, every control output is
-  // 0 or 1 in every clk cycle.
+  // The synchronizers have no clear, so the logic enters reset at the third
+  // edge with the pin low. From there on every control output is 0 or 1 in
+  // every clk cycle.
   always @(negedge clk) begin
-    if (clk_edges_in_reset >= 2) begin
+    if (clk_edges_in_reset >= 3) begin
       checked++;
       for (int lane = 0; lane < 8; lane++) begin
         if ($isunknown(grant[lane]))
@@ -178,7 +179,7 @@ module xcheck_tb;
       end
       cells_out += $countones(out_soc);
     end
-    if (ring_edges_in_reset >= 2) begin
+    if (ring_edges_in_reset >= 3) begin
       if ($isunknown(ring_out_valid))
         note_unknown("ring_out_valid");
       if ($isunknown(ring_out_sop))
