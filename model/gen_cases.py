@@ -847,6 +847,19 @@ def run_framing():
         sc.lane(frame(f), i, 0xFF, 0x81, (7 - i) | 0x20)
     f = clear(f + 2)
 
+    # a header fault in one beat alone, at phase 0 to 5 by lane, so that only a fault
+    # held over the frame reaches ERROR
+    for shift in (0, 3):
+        for i in range(PORTS):
+            beat = (i + shift) % 6
+            if beat == 0:
+                sc.lane(frame(f), i, 0x01, 0x00)
+            elif i % 2:
+                sc.lane(frame(f), i, 1 << beat, 0x00)
+            else:
+                sc.lane(frame(f), i, 0x00, 1 << beat)
+        f = clear(f + 2)
+
     # a whole cell one beat early and one beat late
     for i in range(PORTS):
         sc.lane(frame(f, 7), i, 0xFF, 0x01, i)
