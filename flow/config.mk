@@ -57,8 +57,10 @@ export MAX_ROUTING_LAYER    = M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 
-# Port buffers in LVT, since SLVT is for repair alone
+# Port buffers in LVT, since SLVT is for repair alone. Timed placement can
+# drop one, which the hook before repair puts back.
 export BUFFER_PORTS_ARGS    = -buffer_cell BUFx4_ASAP7_75t_L
+export PRE_RESIZE_TCL       = $(FLOW_ROOT)/flow/port_buffers.tcl
 
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
