@@ -61,7 +61,7 @@ $(eval $(call stamp,2_4_floorplan_pdn,$(STAMPS)/2_3_floorplan_tapcell.sha flow/p
 $(eval $(call stamp,3_1_place_gp_skip_io,$(STAMPS)/2_4_floorplan_pdn.sha flow/spares.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,3_2_place_iop,$(STAMPS)/3_1_place_gp_skip_io.sha))
 $(eval $(call stamp,3_3_place_gp,$(STAMPS)/3_2_place_iop.sha))
-$(eval $(call stamp,3_4_place_resized,$(STAMPS)/3_3_place_gp.sha))
+$(eval $(call stamp,3_4_place_resized,$(STAMPS)/3_3_place_gp.sha flow/port_buffers.tcl))
 $(eval $(call stamp,3_5_place_dp,$(STAMPS)/3_4_place_resized.sha))
 $(eval $(call stamp,4_1_cts,$(STAMPS)/3_5_place_dp.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FUNC_SDC)))
 $(eval $(call stamp,5_1_grt,$(STAMPS)/4_1_cts.sha flow/global_route_pre.tcl))
