@@ -399,6 +399,7 @@ signoff:
 	own xcheck $(MAKE) --no-print-directory xcheck; \
 	own eqcheck $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own b_trial $(MAKE) --no-print-directory b-trial B_TRIAL_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own clock_report $(MAKE) --no-print-directory clock-report; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
