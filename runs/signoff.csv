@@ -4,16 +4,16 @@ almach_csw,bench_latency_cycles,21
 almach_csw,bench_port_mcells_per_s,100
 almach_csw,bench_workload_end_ns,3800
 almach_csw,bench_workload_start_ns,600
-almach_csw,cell_area_um2,7176.04
+almach_csw,cell_area_um2,7260.49
 almach_csw,core_area_um2,41747.9
 almach_csw,die_area_um2,42736.5
-almach_csw,excepted_endpoints,268
+almach_csw,excepted_endpoints,292
 almach_csw,exceptions,14
-almach_csw,hold_slack_ns,0.004345
+almach_csw,hold_slack_ns,0.007078
 almach_csw,max_delays_ns,1.25
 almach_csw,period_ns,1.25
-almach_csw,power_mw,60.1359
-almach_csw,setup_slack_ns,0.256406
-almach_csw,synth_cells,36984
-almach_csw,timed_endpoints,51184
-almach_csw,wire_length_um,485724
+almach_csw,power_mw,60.1943
+almach_csw,setup_slack_ns,0.14234
+almach_csw,synth_cells,35778
+almach_csw,timed_endpoints,51308
+almach_csw,wire_length_um,467443
