@@ -79,7 +79,7 @@ R9   ``ring_rst_n`` falls just before the     high     Both edges of each reset 
      different classes after the next
      ``cfg_apply``.
 R10  Stop masks every class alike in A, so    medium   Class 0's mask is one kit gate per       Netlist check of the eight gates on the
-     synthesis may fold it separately into             arbiter (``csw_stop_gate``), kept        synthesized, placed and final netlists;
+     synthesis may fold it separately into             arbiter (``csw_stop_gate``), kept        placed (CI) and final netlists;
      the read enable, the dequeue and the              through synthesis and repair, and the    a trial copy of the final netlist with the
      round-robin update. B would then need             only source of class 0's eligibility.    gates' stop inputs tied low, proved
      about 48 gates against the limit of 30,           B moves its stop input to a tie-low      equivalent to the RTL with class 0
