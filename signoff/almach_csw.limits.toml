@@ -103,3 +103,9 @@ min    = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 24
+
+# Outline frozen with the RTL: die 189.108 x 225.99 um, from 46% starting
+# utilization and a core 1.2 times as tall as it is wide
+[[goal]]
+figure = "die_area_um2"
+max    = 42737
