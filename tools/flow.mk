@@ -243,11 +243,59 @@ clock-report-selftest: $(FINAL_DIR)/final.done
 	    || { echo "clock-report-selftest: the open pin was not named"; tail -5 $(CLOCK_CASE_DIR)/report.log; exit 1; }
 	@echo "clock-report-selftest: the open SRAM clock pin was refused"
 
+# Port-to-register wires of the final database and their slack against the
+# port budgets. It reads the database and parasitics as built and never
+# builds them, so a missing file fails the report.
+PORT_REPORT ?= $(FINAL_DIR)/almach_csw_port_wires.rpt
+PORT_SPEF   ?= $(FINAL_DIR)/almach_csw_final_func.spef
+
+# $(call port_report,RESULTS,SPEF,FILE) runs the report, with its log beside
+# the file.
+define port_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_report.tcl RUN_LOG_NAME_STEM=6_final_port_report \
+	    RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(dir $(3))) PORT_REPORT_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    PORT_REPORT_SPEF=$(abspath $(2)) PORT_REPORT_FILE=$(abspath $(3)) > $(3:.rpt=.log) 2>&1
+endef
+
+port-report:
+	@mkdir -p $(dir $(PORT_REPORT))
+	$(call port_report,$(RESULTS),$(PORT_SPEF),$(PORT_REPORT)) || { tail -20 $(PORT_REPORT:.rpt=.log); exit 1; }
+	@sed -n '1,/^Reset ports/p' $(PORT_REPORT)
+
+# The report must refuse a database whose stop ports are renamed, a missing
+# parasitics file, parasitics without one port net and a missing database.
+PORT_CASE_DIR ?= $(FINAL_DIR)/port_case
+
+port-report-selftest:
+	@mkdir -p $(PORT_CASE_DIR)/renamed $(PORT_CASE_DIR)/empty
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/port_report/renamed_stop.tcl RUN_LOG_NAME_STEM=6_port_case \
+	    LOG_DIR=$(abspath $(PORT_CASE_DIR)) PORT_CASE_DIR=$(abspath $(PORT_CASE_DIR)/renamed) \
+	    > $(PORT_CASE_DIR)/case.log 2>&1 || { tail -5 $(PORT_CASE_DIR)/case.log; exit 1; }
+	@if $(call port_report,$(PORT_CASE_DIR)/renamed,$(PORT_SPEF),$(PORT_CASE_DIR)/renamed.rpt); then \
+	    echo "port-report-selftest: renamed stop ports passed"; exit 1; fi
+	@grep -q "group stop pattern 'stop\*' matches no port" $(PORT_CASE_DIR)/renamed.log \
+	    || { echo "port-report-selftest: the empty group was not named"; tail -5 $(PORT_CASE_DIR)/renamed.log; exit 1; }
+	@if $(call port_report,$(RESULTS),$(PORT_CASE_DIR)/missing.spef,$(PORT_CASE_DIR)/no_spef.rpt); then \
+	    echo "port-report-selftest: a missing parasitics file passed"; exit 1; fi
+	@grep -q 'no file .*missing.spef' $(PORT_CASE_DIR)/no_spef.log \
+	    || { echo "port-report-selftest: the missing parasitics were not named"; tail -5 $(PORT_CASE_DIR)/no_spef.log; exit 1; }
+	awk -v net='in_data[37]' -f tests/cases/port_report/drop_net.awk $(PORT_SPEF) > $(PORT_CASE_DIR)/dropped.spef
+	@if $(call port_report,$(RESULTS),$(PORT_CASE_DIR)/dropped.spef,$(PORT_CASE_DIR)/dropped.rpt); then \
+	    echo "port-report-selftest: a port net without parasitics passed"; exit 1; fi
+	@grep -q 'in_data\[37\] drives a net without parasitics' $(PORT_CASE_DIR)/dropped.log \
+	    || { echo "port-report-selftest: the net without parasitics was not named"; tail -5 $(PORT_CASE_DIR)/dropped.log; exit 1; }
+	@if $(call port_report,$(PORT_CASE_DIR)/empty,$(PORT_SPEF),$(PORT_CASE_DIR)/no_database.rpt); then \
+	    echo "port-report-selftest: a missing database passed"; exit 1; fi
+	@grep -q 'no file .*empty/6_final.odb' $(PORT_CASE_DIR)/no_database.log \
+	    || { echo "port-report-selftest: the missing database was not named"; tail -5 $(PORT_CASE_DIR)/no_database.log; exit 1; }
+	@echo "port-report-selftest: renamed ports, missing or partial parasitics and a missing database were refused"
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final clock-report clock-report-selftest
+.PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final clock-report clock-report-selftest \
+        port-report port-report-selftest
 
 synth: $(SYNTH_DIR)/almach_csw.v
 
