@@ -487,6 +487,55 @@ assertion, the kept class 0 stop gates and the ``HEADER`` bits, for the
 findings R9 to R11 of *ALMACH-CSW Design Review*, Section 3. None of them
 moves a port, a macro or the outline.
 
+12.3 Port Wires
+---------------
+
+Placement gathers the ingress logic at mid-height in the west strip and the
+egress logic in the south-east quarter, while the pins of both edges run the
+full height in lane order (Section 11). The lanes at the ends of each edge
+therefore have long wires between port and register. These were measured on
+the final database built from commit dcbfbb7, the sources of run R-009, with
+its extracted parasitics and the func constraints (``make port-report``). A
+wire is the routed length along the worst setup path between a port and one
+of its registers, through buffers and logic, and each slack is against the
+port's budget in the interface, Section 2.
+
+The longest wire of each edge is listed below with its slack.
+
+====== ================ ========================== ====== ======== ======== =======
+Edge   Port             Register                   Routed Straight Setup SS Hold FF
+                                                   (um)   (um)     (ps)     (ps)
+====== ================ ========================== ====== ======== ======== =======
+West   ``mem_full[7]``  ``u_queue.mem_full[7]``    201.2  143.8    +259.1   +94.4
+East   ``out_valid[0]`` ``u_egress_0.out_valid``   203.1  147.5    +406.2   +112.7
+North  ``frame_sync``   ``phase_east[2]``          254.6  130.6    +355.8   +87.9
+South  ``ring_out[0]``  ``u_ring.ring_out[0]``     187.0  139.9    +5,457.7 +89.4
+====== ================ ========================== ====== ======== ======== =======
+
+The worst slack of any port on each edge is listed below.
+
+====== ======== ================ ======= =================
+Edge   Setup SS Port             Hold FF Port
+       (ps)                      (ps)
+====== ======== ================ ======= =================
+West   +234.8   ``mem_full[6]``  +8.8    ``in_data[207]``
+East   +390.2   ``stop[4]``      +9.8    ``stop[7]``
+North  +142.5   ``frame_sync``   +9.2    ``scan_in[9]``
+South  +537.9   ``scan_out[2]``  +29.0   ``scan_out[10]``
+====== ======== ================ ======= =================
+
+The long wires cost no port budget, and the placement is kept. The longest
+wire of each edge keeps at least 259 ps of setup slack at the slow corner and
+87 ps of hold slack at the fast corner. The memory-full registers of inputs 2
+to 7 are placed beside the queue manager in the channel, 90 to 144 um from
+their pins, and give the west edge its tightest setup within the 650 ps
+budget. The tightest setup of any port comes from twelve cells between
+``frame_sync`` and an arbiter register over 112 um of wire, not from the
+distance to the pin. The hold slacks of 9 to 10 ps on the west, east and north
+edges are the 8 ps that hold repair leaves past the limit on every path, and
+they lie on wires of 37 to 84 um. Hold at the slow corner and mode shift were
+not measured at the ports.
+
 13 Unit Interfaces
 ==================
 
