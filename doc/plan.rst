@@ -419,14 +419,17 @@ The regions follow the data flow from west to east.
 =========== =========== =========================================================
 Region      Width (um)  Content
 =========== =========== =========================================================
-West strip  about 40    ingress lanes 0 to 7, row write ports, grant and
-                        memory-full registers
+West strip  about 40    ingress lanes 0 to 7, row write ports, grant
+                        registers, memory-full registers of inputs 0 and 1
 Column 0    33.25       cell SRAMs of column 0, rows 0 to 3 north to south,
                         mirrored so that pins face east
 Channel     about 40    column read muxes, arbiters, queue manager and pointer
-                        SRAM at mid-height, ring node and frame timer north
+                        SRAM at mid-height, memory-full registers of inputs
+                        2 to 7, stop capture of outputs 3 and 4, ring node
+                        and frame timer north
 Column 1    33.25       cell SRAMs of column 1, pins facing west
-East strip  about 35    egress lanes 0 to 7 north to south, stop capture
+East strip  about 35    egress lanes 0 to 7 north to south, stop capture of
+                        the other outputs
 =========== =========== =========================================================
 
 Both columns face the channel. The cell SRAMs obstruct M1 to M4. The four row
