@@ -362,7 +362,8 @@ PENDING         := signoff/pending
 # Every level is built, each configuration is run whole and every own check
 # follows on the final files. A failing own check is open when signoff/pending
 # lists its key, and a listed key that passes fails, so that the list stays
-# true. The build goes on to the ECO where the flow has one.
+# true. The build goes on to the ECO where the flow has one, and then makes
+# the B stepping by its metal changes on A's routed database.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); \
 	failed=""; open=""; ran=""; \
@@ -392,6 +393,7 @@ signoff:
 	own build $(MAKE) --no-print-directory place final THREADS=$(VERIFY_THREADS); \
 	if $(MAKE) --no-print-directory -n eco > /dev/null 2>&1; then \
 	    own eco $(MAKE) --no-print-directory eco THREADS=$(VERIFY_THREADS); fi; \
+	own b_build $(MAKE) --no-print-directory b-synth b-final THREADS=$(VERIFY_THREADS); \
 	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
@@ -401,6 +403,11 @@ signoff:
 	own stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_trial $(MAKE) --no-print-directory b-trial B_TRIAL_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own clock_report $(MAKE) --no-print-directory clock-report; \
+	own b_scan_flush $(MAKE) --no-print-directory b-scan-flush; \
+	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
+	own b_eqcheck $(MAKE) --no-print-directory b-eqcheck; \
+	own b_eqcheck_a $(MAKE) --no-print-directory b-eqcheck-a; \
+	own b_spares $(MAKE) --no-print-directory b-spares; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \

@@ -1,0 +1,182 @@
+# ==============================================================================
+# b.mk
+# B stepping: patched sources, metal ECO and checks
+# ==============================================================================
+
+B_PYTHON    ?= python3
+B_DIR       := build/b
+B_SRC       := $(B_DIR)/src
+B_DESIGN    := $(B_DIR)/design.json
+B_SYNTH_DIR := $(B_DIR)/synth
+B_ECO_DIR   := $(B_DIR)/eco
+B_CHECK_DIR := $(B_DIR)/check
+B_FINAL_DIR := build/b_final
+B_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/b
+
+# The patches apply in this order, each where it exists.
+B_PATCHES := $(wildcard eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/b_bench.patch)
+B_COPIED  := $(shell find rtl tb tests/cases model -type f -not -path '*/__pycache__/*' | sort) design.json
+
+B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_DESIGN)"))["files"]))')
+
+# B is a variant of the stock flow beside A's own results.
+ORFS_B = $(ORFS) FLOW_VARIANT=b
+
+.PHONY: b-source b-synth b-eco b-final b-eqcheck b-eqcheck-a b-spares b-spares-selftest
+.PHONY: b-scan-flush b-xcheck
+
+$(eval $(call stamp,b_source,$(B_COPIED) $(B_PATCHES) scripts/b_design.py,$(B_PATCHES)))
+$(eval $(call stamp,b_synth,$(STAMPS)/b_source.sha tools/synth.tcl $(FUNC_SDC)))
+$(eval $(call stamp,b_eco_stop,$(STAMPS)/6_final.sha flow/eco_b_stop.tcl))
+$(eval $(call stamp,b_eco_sticky,$(STAMPS)/b_eco_stop.sha flow/eco_b_sticky.tcl))
+$(eval $(call stamp,b_final,$(STAMPS)/b_eco_sticky.sha flow/final_pre.tcl))
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# A fresh copy of the sources that the RTL, the bench and sign-off read, with
+# the B patches applied. A patch that does not apply whole stops the build.
+$(B_DESIGN): $(STAMPS)/b_source.sha
+	rm -rf $(B_SRC)
+	mkdir -p $(B_SRC)
+	cp --parents $(B_COPIED) $(B_SRC)
+	@set -e; for patch in $(B_PATCHES); do \
+	    echo "b-source: $$patch"; \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(B_SRC) < $$patch; \
+	done
+	@! find $(B_SRC) -name '*.rej' | grep . || { echo "b-source: rejected hunks"; exit 1; }
+	$(B_PYTHON) scripts/b_design.py --source $(B_SRC) --out $@
+
+b-source: $(B_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The same recipe as A, into a folder of its own. Sign-off's equivalence
+# compares the final netlist against this one.
+$(B_SYNTH_DIR)/almach_csw.v: $(STAMPS)/b_synth.sha $(B_DESIGN)
+	@mkdir -p $(B_SYNTH_DIR)
+	rm -rf $(B_SYNTH_DIR)/stages
+	printf '%s\n' $(B_RTL) > $(B_SYNTH_DIR)/files.f
+	$(GATESYN) tools/synth.tcl $(B_SYNTH_DIR) '' $(B_SYNTH_DIR)/files.f $(FUNC_SDC) \
+	    > $(B_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(B_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(B_SYNTH_DIR)/results.rpt
+
+b-synth: $(B_SYNTH_DIR)/almach_csw.v
+
+# ------------------------------------------------------------------------------
+# Metal ECO on A's routed database
+# ------------------------------------------------------------------------------
+
+# $(call b_eco,NAME,INPUT,OUTPUT) runs the change flow/eco_b_NAME.tcl on a
+# database and saves the result with its constraints. The script leaves its
+# netlist, timing summary and the spares it used in $(B_ECO_DIR) under NAME.
+define b_eco
+	@mkdir -p $(B_ECO_DIR)
+	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/eco_b_$(1).tcl RUN_LOG_NAME_STEM=6_0_$(1) ECO_NAME=$(1) \
+	    ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc ECO_OUTPUT=$(CURDIR)/$(3) \
+	    ECO_DIR=$(CURDIR)/$(B_ECO_DIR) > $(B_ECO_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(B_ECO_DIR)/$(1).log; exit 1; }
+	@grep '^eco:' $(B_ECO_DIR)/$(1).log
+endef
+
+$(B_RESULTS)/6_0_stop.odb: $(STAMPS)/b_eco_stop.sha $(RESULTS)/6_final.gds
+	$(call b_eco,stop,$(RESULTS)/6_final.odb,$@)
+
+$(B_RESULTS)/6_1_fill.odb: $(STAMPS)/b_eco_sticky.sha $(B_RESULTS)/6_0_stop.odb
+	$(call b_eco,sticky,$(B_RESULTS)/6_0_stop.odb,$@)
+
+b-eco: $(B_RESULTS)/6_1_fill.odb
+
+# The stock final steps of the variant take the ECO's database as filled.
+$(B_RESULTS)/6_final.gds: $(STAMPS)/b_final.sha $(B_RESULTS)/6_1_fill.odb
+	cp $(B_RESULTS)/6_1_fill.sdc $(B_RESULTS)/6_final.sdc
+	$(ORFS_B) do-6_report
+	$(ORFS_B) do-gds
+
+# ------------------------------------------------------------------------------
+# Hand-off files and reports of B
+# ------------------------------------------------------------------------------
+
+# $(call b_stage_report,MODE,SDC,FILE) times B's final database in one mode
+# at both corners, as A's stage reports do.
+define b_stage_report
+	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_final_report_$(1) \
+	    REPORT_STAGE=6_final REPORT_MODE=$(1) REPORT_SDC=$(CURDIR)/$(2) REPORT_PARASITICS=extracted \
+	    REPORT_FILE=$(CURDIR)/$(3) > $(3:.rpt=.log) 2>&1 || { tail -20 $(3:.rpt=.log); exit 1; }
+	@grep -E '^6_final $(1):' $(3:.rpt=.log)
+endef
+
+B_SPARE_STEPS = a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v sticky=$(B_RESULTS)/6_final.v
+
+$(B_FINAL_DIR)/final.done: $(B_RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl scripts/b_spares.py
+	@mkdir -p $(B_FINAL_DIR)
+	cp $(B_RESULTS)/6_final.def $(B_FINAL_DIR)/almach_csw.def
+	cp $(B_RESULTS)/6_final.gds $(B_FINAL_DIR)/almach_csw.gds
+	cp $(B_RESULTS)/6_final.v $(B_FINAL_DIR)/almach_csw.v
+	$(call b_stage_report,func,$(FUNC_SDC),$(B_FINAL_DIR)/almach_csw_final_func.rpt)
+	$(call b_stage_report,shift,$(SHIFT_SDC),$(B_FINAL_DIR)/almach_csw_final_shift.rpt)
+	cp $(B_FINAL_DIR)/almach_csw_final_func.sdc $(B_FINAL_DIR)/almach_csw.sdc
+	$(ORFS_B) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clock_report \
+	    CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CLOCK_REPORT_FILE=$(CURDIR)/$(B_FINAL_DIR)/almach_csw_final_clock.rpt \
+	    CLOCK_REPORT_SPEF_SLOW=$(CURDIR)/$(B_FINAL_DIR)/almach_csw_final_func.spef \
+	    CLOCK_REPORT_SPEF_FAST=$(CURDIR)/$(B_FINAL_DIR)/almach_csw_final_func.spef \
+	    > $(B_FINAL_DIR)/almach_csw_final_clock.log 2>&1 || { tail -20 $(B_FINAL_DIR)/almach_csw_final_clock.log; exit 1; }
+	$(B_PYTHON) scripts/b_spares.py map --spares $(RESULTS)/spares.txt $(B_SPARE_STEPS) \
+	    --uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt \
+	    --out $(B_FINAL_DIR)/almach_csw_spares.txt
+	touch $@
+
+b-final: $(B_FINAL_DIR)/final.done
+
+# ------------------------------------------------------------------------------
+# Checks of B
+# ------------------------------------------------------------------------------
+
+# B's final netlist against the RTL with the B patches must be equal, and
+# against A's RTL unequal (exit 1). The run folders are B's own.
+b-eqcheck: $(B_DESIGN)
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
+	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck
+
+b-eqcheck-a:
+	@status=0; $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v \
+	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_a || status=$$?; \
+	verdict=$$($(B_PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["exit_code"])' \
+	    $(B_CHECK_DIR)/eqcheck_a/report.json 2>/dev/null); \
+	if [ "$$verdict" != 1 ]; then echo "b-eqcheck-a: expected exit 1 against A's RTL, got $${verdict:-none}"; exit 1; fi; \
+	echo "b-eqcheck-a: B's final netlist differs from A's RTL (exit 1)"
+
+# Spare gates of each change, at most 30
+b-spares:
+	$(B_PYTHON) scripts/b_spares.py count $(B_SPARE_STEPS)
+
+B_SPARE_CASE := tests/cases/b_spares/extra_gates.py
+
+# A copy of the final netlist with 31 more spare inverters wired into the
+# second change must fail on that change alone, and a missing netlist must
+# fail.
+b-spares-selftest:
+	@mkdir -p $(B_CHECK_DIR)/spares
+	@$(B_PYTHON) $(B_SPARE_CASE) --netlist $(B_RESULTS)/6_final.v --count 31 --out $(B_CHECK_DIR)/spares/extra.v
+	@if $(B_PYTHON) scripts/b_spares.py count a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v \
+	    sticky=$(B_CHECK_DIR)/spares/extra.v > $(B_CHECK_DIR)/spares/extra.txt; then \
+	    cat $(B_CHECK_DIR)/spares/extra.txt; echo "b-spares-selftest: 31 extra gates passed"; exit 1; fi
+	@cat $(B_CHECK_DIR)/spares/extra.txt
+	@grep -q '^FAIL sticky ' $(B_CHECK_DIR)/spares/extra.txt || { echo "b-spares-selftest: sticky not named"; exit 1; }
+	@! grep -q '^FAIL stop ' $(B_CHECK_DIR)/spares/extra.txt || { echo "b-spares-selftest: stop failed too"; exit 1; }
+	@if $(B_PYTHON) scripts/b_spares.py count a=$(RESULTS)/6_final.v stop=$(B_CHECK_DIR)/spares/missing.v \
+	    sticky=$(B_RESULTS)/6_final.v > $(B_CHECK_DIR)/spares/missing.txt; then \
+	    echo "b-spares-selftest: a missing netlist passed"; exit 1; fi
+	@echo "b-spares-selftest: 31 extra gates found, missing input refused"
+
+# Scan flush and four-state check of B's final netlist, in folders of their own
+b-scan-flush:
+	@$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(B_FINAL_DIR)/almach_csw.v SCAN_DIR=$(B_CHECK_DIR)/scan_flush
+
+b-xcheck: $(B_DESIGN)
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
+	    XCHECK_DIR=$(B_CHECK_DIR)/xcheck
