@@ -32,8 +32,16 @@ ERR_FRAMING = 0
 ERR_DROP = 8
 ERR_PARITY = 16
 ERR_SYNC = 17
+ERR_DEPTH = 18
 ERR_HEADER = 24
 ERR_MASK = 0xFF03FFFF
+ERR_MASK_B = ERR_MASK | 1 << ERR_DEPTH
+
+# B stepping: an enqueue that finds its output holding this many cells sets DEPTH
+DEPTH_LIMIT = 48
+
+# stepping of a Switch made without one
+STEPPING = "A"
 
 MASK32 = 0xFFFFFFFF
 
@@ -70,8 +78,12 @@ class Inputs:
 # ------------------------------------------------------------------------------
 
 class Switch:
-    def __init__(self, classes=CLASSES):
+    def __init__(self, classes=CLASSES, stepping=None):
         self.classes = classes
+        self.stepping = (stepping or STEPPING).upper()
+        if self.stepping not in ("A", "B"):
+            raise ValueError("stepping %r is neither A nor B" % stepping)
+        self.error_mask = ERR_MASK_B if self.stepping == "B" else ERR_MASK
         self.cycle = 0
 
         # The synchronizer starts unknown, so the ports are compared only from
@@ -173,7 +185,7 @@ class Switch:
     def write_register(self, address, data):
         c = self.classes
         if address == 0x01:
-            self.error &= ~data & ERR_MASK
+            self.error &= ~data & self.error_mask
         elif 0x10 <= address < 0x18:
             self.threshold[address - 0x10] = data & 0x1FF
         elif 0x20 <= address < 0x60:
@@ -292,6 +304,9 @@ class Switch:
                 cell.slot = slot
                 self.to_link[i] = cell
 
+        # the link stage reads the count held at the start of the cycle
+        held = list(self.count)
+
         # dequeues in their pointer read cycles
         for o in list(self.pending_take):
             due, cls, start = self.pending_take[o]
@@ -313,6 +328,9 @@ class Switch:
             self.uncommitted[cell.dest][cell.cls] += 1
             self.count[cell.dest] += 1
             self.in_cells[i] = (self.in_cells[i] + 1) & MASK32
+            if self.stepping == "B" and held[cell.dest] >= DEPTH_LIMIT:
+                self.error |= 1 << ERR_DEPTH
+                self.events.append(("depth", cell.dest))
 
         if p == COMMIT_PHASE:
             for o in range(PORTS):
@@ -342,9 +360,12 @@ class Switch:
         return len(self.lists[o][c]) - self.uncommitted[o][c] > 0
 
     def decide(self, o):
-        if (self.stop_round >> o) & 1:
-            return None
-        eligible = [self.visible(o, c) for c in range(self.classes)]
+        stopped = (self.stop_round >> o) & 1
+        eligible = [self.visible(o, c) and not stopped for c in range(self.classes)]
+
+        # B lets class 0 pass a stop
+        if self.stepping == "B":
+            eligible[0] = self.visible(o, 0)
         if eligible[0]:
             return 0
         top = self.classes - 1
