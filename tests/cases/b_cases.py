@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# b_cases.py
+# B stepping testbench vectors from the cycle model
+# ==============================================================================
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+import csw_model as m  # noqa: E402
+import gen_cases as g  # noqa: E402
+
+# Every Switch that the runs below build is a B stepping.
+m.STEPPING = "B"
+
+COMMAND = "python3 tests/cases/b_cases.py"
+PORTS = m.PORTS
+ERROR = g.ERROR
+DEPTH = 1 << m.ERR_DEPTH
+frame = g.frame
+
+# A one-packet group that starts at a frame start, with the ring master idle,
+# makes its access this many clk cycles later at the bench's clocks (1.25 ns
+# and 10 ns, ring_clk 5.3 ns late). The calibration reads of run b_ring fail
+# if the access lands in another cycle.
+ACCESS_DELAY = 63
+
+# cycles from a cell's header beat to its link, by lane
+LINK_OFFSET = {lane: (phase - 2) % 8 + 2 for phase, lane in m.LINK_LANE.items()}
+
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+def stop_at(sc, cycle):
+    value = 0
+    for t in sorted(sc.stops):
+        if t > cycle:
+            break
+        value = sc.stops[t]
+    return value
+
+
+# Class 0 passes a stop in B, so a class 0 cell that an A run holds behind a
+# stop is sent as class 1 in the B copy of that run, directed or queued.
+def lift(sc):
+    for (cycle, lane), header in list(sc.cells.items()):
+        dest = header & 7
+        if (header >> 4) & 7 == 0 and (stop_at(sc, cycle) >> dest) & 1:
+            sc.cells[(cycle, lane)] = header | 1 << 4
+
+    def lifted(hook, cycle):
+        def run(sc, model, t):
+            hook(sc, model, t)
+            stopped = stop_at(sc, cycle)
+            for adapter in sc.adapters:
+                for dest in range(PORTS):
+                    if (stopped >> dest) & 1:
+                        queue = adapter.queues[dest]
+                        for k, cls in enumerate(queue):
+                            if cls == 0:
+                                queue[k] = 1
+        return run
+
+    for cycle in sc.hooks:
+        sc.hooks[cycle] = [lifted(hook, cycle) for hook in sc.hooks[cycle]]
+    return sc
+
+
+def last_deadline(sc):
+    return max([group.end for group in sc.groups] + [sc.end])
+
+
+def next_frame(cycle, spare=2):
+    return (cycle + 7) // 8 + spare
+
+
+# a cell whose link falls in the given cycle, on the lane that links in its phase
+def cell_linked_at(sc, cycle, dest, cls):
+    for lane, offset in LINK_OFFSET.items():
+        if (cycle - offset) % 8 == 0:
+            sc.cell(cycle - offset, lane, dest, cls)
+            return lane
+    raise ValueError("no lane links in cycle %d" % cycle)
+
+
+# one packet whose access the model makes in its exact cycle, instead of over
+# the group's window
+def timed_access(sc, start, op):
+    if start % 8:
+        raise ValueError("%s: timed access off a frame start at %d" % (sc.name, start))
+    if any(group.end > start for group in sc.groups if group.start <= start):
+        raise ValueError("%s: timed access at %d while the ring master is busy" % (sc.name, start))
+    access = start + ACCESS_DELAY
+    op.check = "none"
+
+    def make(sc, model, t):
+        if not model.ready():
+            raise ValueError("%s: timed access at %d meets a reset" % (sc.name, t))
+        op.expect_mode = g.EXPECT["exact"]
+        op.expect_command = op.command() | 0x40
+        if op.kind == "w":
+            model.write_register(op.address, op.data)
+            op.low = op.high = op.data
+        else:
+            op.low = op.high = model.read_register(op.address)
+    sc.at(access, make)
+    return access, sc.ring(start, [op])
+
+
+def fill(sc, first, dest, count, lanes=range(PORTS)):
+    """count cells to dest from the given lanes, one a lane and frame, classes 1 to 7"""
+    lanes = list(lanes)
+    f = first
+    sent = 0
+    while sent < count:
+        for lane in lanes:
+            if sent == count:
+                break
+            sc.cell(frame(f), lane, dest, 1 + (sent + f) % 7)
+            sent += 1
+        f += 1
+    return f
+
+
+# ------------------------------------------------------------------------------
+# Stop: class 0 in a round where stop rises or falls
+# ------------------------------------------------------------------------------
+
+# stop of the output before the round's phase 0 edge, at it, and after it
+STOP_WAVES = [
+    (0, 1, 1),
+    (0, 1, 0),
+    (1, 0, 0),
+    (1, 0, 1),
+    (1, 1, 0),
+    (0, 0, 1),
+    (1, 1, 1),
+    (0, 0, 0),
+]
+
+
+def stop_round(sc, first, turn):
+    """Round first + 2 of every output meets one stop wave, with a class 0 and a
+    class 1 to 7 cell visible; returns the next free frame"""
+    r = first + 2
+    waves = [STOP_WAVES[(o + turn) % len(STOP_WAVES)] for o in range(PORTS)]
+
+    # a weighted cell visible from round r - 1, class 0 from round r
+    sc.stop(frame(first), 0xFF)
+    for o in range(PORTS):
+        sc.cell(frame(first), (o + 3 + turn) % PORTS, o, 1 + (o + turn) % 7)
+        sc.cell(frame(first + 1), (o + 5 + turn) % PORTS, o, 0)
+
+    def mask(index):
+        return sum(wave[index] << o for o, wave in enumerate(waves))
+    sc.stop(frame(r - 1, 1), mask(0))
+    sc.stop(frame(r), mask(1))
+    sc.stop(frame(r, 1), mask(2))
+    sc.stop(frame(r + 3), 0)
+    return r + 8
+
+
+def run_b_stop():
+    sc = lift(g.run_stop())
+    sc.name = "b_stop"
+    sc.about = ("stop asserted and released on several outputs; class 0 in rounds where stop "
+                "rises or falls, and under a held stop")
+    f = next_frame(last_deadline(sc))
+
+    for turn in range(len(STOP_WAVES)):
+        f = stop_round(sc, f, turn)
+
+    # class 0 passes a stop held for twelve rounds, and the round robin of
+    # classes 1 to 3 resumes where it stopped
+    done = sc.ring(frame(f), [g.write(g.WEIGHT(4, c), c + 1) for c in (1, 2, 3)]
+                   + [g.write(g.WEIGHT(1, 2), 3)])
+    f = next_frame(done)
+    sc.apply(frame(f))
+    f += 1
+    for n in range(4):
+        for lane, cls in ((1, 1), (2, 2), (3, 3)):
+            sc.cell(frame(f + n), lane, 4, cls)
+            sc.cell(frame(f + n), lane + 4, 1, cls)
+    sc.stop(frame(f + 5), (1 << 4) | (1 << 1))
+    for n in range(6):
+        sc.cell(frame(f + 6 + n), 0, 4, 0)
+        sc.cell(frame(f + 6 + n), 4, 1, 0)
+    sc.stop(frame(f + 17), 0)
+    f += 40
+
+    sc.end = frame(f)
+    sc.ring(sc.end, g.reads(g.every(g.OUT_CELLS) + g.every(g.OCCUPANCY) + [ERROR]))
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# Weights and lists of A's logic, at values that A's runs leave out
+# ------------------------------------------------------------------------------
+
+def run_b_weights():
+    sc = lift(g.run_weights())
+    sc.name = "b_weights"
+    sc.about = ("contention, strict class 0 and weighted round robin, weights applied in "
+                "traffic; every weighted class at weights 15 and 2")
+    f = next_frame(last_deadline(sc))
+
+    # Credits of 14 and 1 set every credit bit once and clear it once.
+    weighted = range(1, m.CLASSES)
+    for weight in (15, 2):
+        done = sc.ring(frame(f), [g.write(g.WEIGHT(o, c), weight)
+                                  for o in range(PORTS) for c in weighted])
+        f = next_frame(done)
+        sc.apply(frame(f))
+        f += 2
+        for pair in range(4):
+            sc.stop(frame(f), 0xFF)
+            for n in range(32):
+                for i in range(PORTS):
+                    sc.cell(frame(f + n), i, pair + 4 * (n % 2), 1 + (n // 2 + i) % 7)
+            sc.stop(frame(f + 34), 0x00)
+            f += 34 + 134
+    sc.end = frame(f)
+    sc.ring(sc.end, g.reads([g.WEIGHT_ACT(o, 1 + o % 7) for o in range(PORTS)]))
+    return sc
+
+
+def run_b_stream():
+    sc = lift(g.run_stream())
+    sc.name = "b_stream"
+    sc.about = ("one input to one output for 64 frames with the link and dequeue in one cycle; "
+                "every list of classes 1 to 7 once at 64 cells")
+    f = next_frame(last_deadline(sc))
+
+    # four lists of one class at a time, 64 cells each from every location
+    for c in range(1, m.CLASSES):
+        for half in (0, 4):
+            sc.stop(frame(f), 0xFF)
+            for n in range(32):
+                for i in range(PORTS):
+                    sc.cell(frame(f + n), i, half + (n + i) % 4, c)
+            sc.stop(frame(f + 34), 0x00)
+            f += 34 + 70
+    sc.end = frame(f)
+    sc.ring(sc.end, g.reads(g.every(g.OCCUPANCY) + g.every(g.OUT_CELLS) + [ERROR]))
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# Ring: the DEPTH flag
+# ------------------------------------------------------------------------------
+
+def run_b_ring():
+    sc = lift(g.run_ring())
+    sc.name = "b_ring"
+    sc.about = ("every register kind, hop counts, discarded packets; DEPTH at 47 and 48 cells, "
+                "with a dequeue, against a clear, a drop and both resets")
+    f = next_frame(last_deadline(sc))
+    done = sc.ring(frame(f), [g.write(ERROR, 0xFFFFFFFF), g.read(ERROR)])
+    f = next_frame(done)
+
+    # 47 cells held on output 5, then one more (47 plus a link) and another (48 plus a link)
+    sc.stop(frame(f), 1 << 5)
+    f = fill(sc, f, 5, 47)
+    done = sc.ring(frame(f + 2), g.reads([g.OCCUPANCY(5), ERROR]))
+    f = next_frame(done)
+    sc.cell(frame(f), 6, 5, 2)
+    done = sc.ring(frame(f + 2), g.reads([g.OCCUPANCY(5), ERROR]))
+    f = next_frame(done)
+    sc.cell(frame(f), 3, 5, 4)
+    done = sc.ring(frame(f + 2), g.reads([g.OCCUPANCY(5), ERROR]))
+
+    # written 0 the bit stays, written 1 it clears and stays clear without a link
+    done = sc.ring(done + 8, [g.write(ERROR, ~DEPTH), g.read(ERROR), g.write(ERROR, DEPTH),
+                              g.read(ERROR)])
+    f = next_frame(done, 8)
+    done = sc.ring(frame(f), [g.read(ERROR), g.read(g.OCCUPANCY(5))])
+
+    # a link to another output while output 5 holds 49 cells, then one to output 5
+    f = next_frame(done)
+    sc.cell(frame(f), 1, 2, 1)
+    done = sc.ring(frame(f + 3), [g.read(ERROR)])
+    f = next_frame(done)
+    sc.cell(frame(f), 7, 5, 6)
+    done = sc.ring(frame(f + 3), [g.read(ERROR), g.write(ERROR, DEPTH), g.read(ERROR)])
+
+    # output 5 drains; outputs 0 and 4 are filled to exactly 48
+    f = next_frame(done)
+    sc.stop(frame(f), (1 << 0) | (1 << 4))
+    f = fill(sc, f, 0, 48)
+    f = fill(sc, f, 4, 48)
+    done = sc.ring(frame(f + 2), g.reads([g.OCCUPANCY(0), g.OCCUPANCY(4), ERROR]))
+
+    # a link in the cycle of a dequeue of its output reads 48 and sets the flag:
+    # lane 0 links in phase 2 when output 0 dequeues, lane 2 in phase 3 with output 4
+    held = (1 << 0) | (1 << 4)
+    for dest, lane, other in ((0, 0, 2), (4, 2, 4)):
+        f = next_frame(done)
+        sc.stop(frame(f), held & ~(1 << dest))
+        sc.stop(frame(f, 1), held)
+        sc.cell(frame(f), lane, dest, 3)
+        done = sc.ring(frame(f + 3), g.reads([g.OCCUPANCY(dest), ERROR])
+                       + [g.write(ERROR, DEPTH), g.read(ERROR)])
+
+        # one cycle after the dequeue the count reads 47
+        f = next_frame(done)
+        sc.stop(frame(f), held & ~(1 << dest))
+        sc.stop(frame(f, 1), held)
+        sc.cell(frame(f), other, dest, 5)
+        done = sc.ring(frame(f + 3), g.reads([g.OCCUPANCY(dest), ERROR]))
+
+    # the read of OCCUPANCY(0) is made in the access cycle found for the
+    # timed writes below: a link one cycle before it shows, one in it does not
+    for offset in (-1, 0):
+        f = next_frame(done)
+        access, done = timed_access(sc, frame(f), g.read(g.OCCUPANCY(0)))
+        cell_linked_at(sc, access + offset, 0, 2)
+
+    # a write of 1 to bit 18 and a setting link one cycle before it, in its
+    # cycle and one cycle after it
+    for offset in (-1, 0, 1):
+        f = next_frame(done)
+        access, done = timed_access(sc, frame(f), g.write(ERROR, DEPTH))
+        cell_linked_at(sc, access + offset, 0, 6)
+        done = sc.ring(frame(next_frame(done)), [g.read(ERROR)])
+
+    # outputs 0 and 4 drain, then input 1 fills its memory on output 7 and
+    # a dropped cell is not linked
+    f = next_frame(done)
+    sc.stop(frame(f), 1 << 7)
+    done = sc.ring(frame(f + 60), [g.write(ERROR, 0xFFFFFFFF), g.read(ERROR)]
+                   + g.reads(g.every(g.OCCUPANCY)))
+    f = next_frame(done)
+    start = f
+    f = fill(sc, f, 7, 32, lanes=[1])
+    fill(sc, start, 7, 16, lanes=[2, 4, 6])
+    sc.cell(frame(f), 1, 7, 3)
+    done = sc.ring(frame(f + 3), g.reads([g.OCCUPANCY(7), g.IN_CELLS(1), ERROR, g.DROPS]))
+    f = next_frame(done)
+    sc.cell(frame(f), 2, 7, 3)
+    done = sc.ring(frame(f + 3), g.reads([g.OCCUPANCY(7), ERROR]))
+
+    # a ring reset keeps the flag, and rst_n clears it
+    again = sc.ring_reset(done + 40, 6, junk=False)
+    done = sc.ring(frame(next_frame(again, 1)), [g.read(ERROR)])
+    cut = frame(next_frame(done), 3)
+    sc.reset(cut, 20)
+    sc.end = frame(next_frame(cut + 20, 4))
+    sc.ring(sc.end, g.reads([ERROR, g.OCCUPANCY(7)]))
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+def copy_of(run, name):
+    def build():
+        sc = lift(run())
+        sc.name = name
+        return sc
+    return build
+
+
+RUNS = {
+    "b_workload": copy_of(g.run_workload, "b_workload"),
+    "b_latency": copy_of(g.run_latency, "b_latency"),
+    "b_weights": run_b_weights,
+    "b_stop": run_b_stop,
+    "b_memfull": copy_of(g.run_memfull, "b_memfull"),
+    "b_framing": copy_of(g.run_framing, "b_framing"),
+    "b_ring": run_b_ring,
+    "b_reset": copy_of(g.run_reset, "b_reset"),
+    "b_ring_reset": copy_of(g.run_ring_reset, "b_ring_reset"),
+    "b_column": copy_of(g.run_column, "b_column"),
+    "b_stream": run_b_stream,
+    "b_model_check": copy_of(g.run_model_check, "b_model_check"),
+}
+
+
+def write(sc, folder):
+    path = os.path.join(folder, sc.name + ".hex")
+    with open(path, "w") as f:
+        f.write("// %s: %s\n" % (sc.name, sc.about))
+        f.write("// Generated by tests/cases/b_cases.py (%s --run %s); do not edit\n"
+                % (COMMAND, sc.name))
+        for word in sc.words:
+            f.write("%x\n" % word)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=HERE)
+    parser.add_argument("--run", action="append")
+    args = parser.parse_args()
+    names = args.run or list(RUNS)
+    os.makedirs(args.out, exist_ok=True)
+    for name in names:
+        sc = RUNS[name]()
+        sc.build()
+        for group in sc.groups:
+            kinds = {event[0] for _, event in group.events}
+            if ERROR in group.written and "depth" in kinds:
+                raise ValueError("%s: DEPTH set under a clear at %d" % (name, group.start))
+        path = write(sc, args.out)
+        figures = ", ".join(sc.figures() + ["%s %d" % kv for kv in sorted(sc.tally.items())
+                                            if kv[0] not in ("take", "reset")])
+        print("%-14s %6d cycles %5d records %5d cells out  %s -> %s"
+              % (name, sc.end, len(sc.words), sum(len(v) for v in sc.sent.values()),
+                 figures, path))
+
+
+if __name__ == "__main__":
+    main()
