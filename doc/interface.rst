@@ -24,6 +24,12 @@ Switch Slice Specification*, called the specification below. The number of
 classes per output is the parameter ``CLASSES`` of the specification, Section
 1.1.
 
+The slice is made in two steppings. A is the first, and B is a metal-only
+change of A (specification, Section 14) that differs from it at the ports in
+two ways: ``stop`` no longer holds class 0 (Section 3.6), and ``ERROR`` has
+the ``DEPTH`` flag (Section 5.1). Every statement holds for both steppings
+unless it names one.
+
 A port value in phase p is the value held in the cycle of that phase. An
 input is sampled at the rising edge of its clock that ends the cycle, and an
 output changes just after the rising edge that begins it.
@@ -173,10 +179,26 @@ limit how far a count can pass its threshold.
 3.6 Stop
 --------
 
-The value of ``stop[o]`` sampled at the end of phase 0 of frame r masks every
-class of output o in round r, so a cell begins on ``out_data`` of output o in
-frame r+1 only if ``stop[o]`` was low at that edge. The value at other edges
-has no effect. A cell already begun is always sent whole.
+The value of ``stop[o]`` sampled at the end of phase 0 of frame r masks
+classes of output o in round r. The value at other edges has no effect. A
+cell already begun is always sent whole. The classes masked depend on the
+stepping, as listed below.
+
+======== ======================= ==============================================
+Stepping Classes masked          A cell of output o begins in frame r+1 only if
+======== ======================= ==============================================
+A        every class             ``stop[o]`` was low at that edge
+B        1 to ``CLASSES``-1      ``stop[o]`` was low at that edge, or the cell
+                                 is of class 0
+======== ======================= ==============================================
+
+In B, class 0 of output o is eligible whatever ``stop[o]``, so a class 0 cell
+is taken in round r exactly as if ``stop[o]`` were low, and classes 1 to
+``CLASSES``-1 follow the rule of A for the value sampled. Class 0 carries the
+fabric control cells, which only the B egress block accepts.
+A round that takes class 0 leaves the weighted round robin as it was
+(specification, Section 6.2), so the weighted classes resume in their order
+when ``stop[o]`` falls.
 
 4 Register Ring
 ===============
@@ -265,7 +287,8 @@ Bits   Name         Set when
 16     ``PARITY``   a next pointer fails its parity check (specification,
                     Section 5.2)
 17     ``SYNC``     ``frame_sync`` realigns the frame (Section 3.1)
-18     --           reserved for the B stepping, reads 0
+18     ``DEPTH``    B only: a cell is linked to an output that holds 48 or
+                    more cells (Section 5.1); reserved in A, reads 0
 23-19  --           reserved, reads 0
 31-24  ``HEADER``   lane i has a header fault in a frame (Section 3.3), at bit
                     24+i
@@ -291,6 +314,24 @@ all four slices change in the same frame. ``cfg_apply`` in any other cycle is
 ignored. A shadow write in the cycle of the apply is copied at the next apply.
 The values applied in phase 0 of frame r are used from the decisions of round
 r and the grants registered at the end of frame r.
+
+5.1 DEPTH flag
+--------------
+
+In the B stepping, bit 18 of ``ERROR`` is the sticky flag ``DEPTH``. It is set
+when a cell is linked to output o while count[o] is 48 or more. Count[o] is
+the value that ``OCCUPANCY`` of output o holds in the cycle of the link, before
+that link and before any dequeue of output o in the same cycle. A link to an
+output that holds 47 cells makes its count 48 and leaves the flag as it was,
+and the next link to that output sets it. A dropped cell is not linked and
+never sets the flag.
+
+The flag is loaded at the end of the cycle of the link, so it shows in a read
+from the next cycle, one cycle ahead of the other bits' events. A write of 1
+to bit 18 clears it, and a write with bit 18 at 0 leaves it. As for every
+``ERROR`` bit, a link that sets the flag in the cycle of a write of 1 to bit
+18 leaves it set. ``rst_n`` clears the flag (Section 6.1), and ``ring_rst_n``
+leaves it. In the A stepping bit 18 is reserved and reads 0.
 
 6 Resets
 ========
@@ -494,4 +535,31 @@ Cell sent while its output's   Handled like any other cell, and the count     Se
 ``grant`` is low               may pass the threshold.
 ``stop`` changed within a      Only the value at the end of phase 0 counts.   Section 3.6
 round                          A cell already begun is sent whole.
+============================== ============================================== ===============
+
+8.5 B stepping
+--------------
+
+The B stepping adds the meeting points below, on the ``DEPTH`` flag and on
+``stop`` with class 0. The rows of Sections 8.1 to 8.4 hold for B as well.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+Link that sets ``DEPTH`` in    The bit stays set.                             Section 5.1
+the cycle of a write of 1 to
+``ERROR`` bit 18
+Link to an output holding      ``DEPTH`` is left as it was, and the count     Section 5.1
+exactly 47 cells               becomes 48.
+Link to an output holding      ``DEPTH`` is set, and the count becomes 49.    Section 5.1
+exactly 48 cells
+Link and dequeue of one        The link reads the count before both, so       Section 5.1
+output holding 48 cells in     ``DEPTH`` is set, and the count stays 48.
+one cycle
+Cell dropped while its output  Not linked, so ``DEPTH`` is left as it was.    Section 5.1
+holds 48 cells or more
+``stop[o]`` rises or falls in  Class 0 is taken in that round exactly as if   Section 3.6
+a round in which class 0 of    ``stop[o]`` were low. Classes 1 to
+output o has a visible cell    ``CLASSES``-1 follow the value sampled at the
+                               end of phase 0, as in A.
 ============================== ============================================== ===============
