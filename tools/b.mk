@@ -22,12 +22,12 @@ B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_
 # B is a variant of the stock flow beside A's own results.
 ORFS_B = $(ORFS) FLOW_VARIANT=b
 
-.PHONY: b-source b-synth b-eco b-final b-eqcheck b-eqcheck-a b-spares b-spares-selftest
+.PHONY: b-source b-synth b-eco b-final b-eqcheck b-eqcheck-stop b-eqcheck-a b-spares b-spares-selftest
 .PHONY: b-scan-flush b-xcheck
 
 $(eval $(call stamp,b_source,$(B_COPIED) $(B_PATCHES) scripts/b_design.py,$(B_PATCHES)))
 $(eval $(call stamp,b_synth,$(STAMPS)/b_source.sha tools/synth.tcl $(FUNC_SDC)))
-$(eval $(call stamp,b_eco_stop,$(STAMPS)/6_final.sha flow/eco_b_stop.tcl))
+$(eval $(call stamp,b_eco_stop,$(STAMPS)/6_final.sha flow/eco_b_common.tcl flow/eco_b_stop.tcl))
 $(eval $(call stamp,b_eco_sticky,$(STAMPS)/b_eco_stop.sha flow/eco_b_sticky.tcl))
 $(eval $(call stamp,b_final,$(STAMPS)/b_eco_sticky.sha flow/final_pre.tcl))
 
@@ -49,6 +49,19 @@ $(B_DESIGN): $(STAMPS)/b_source.sha
 	$(B_PYTHON) scripts/b_design.py --source $(B_SRC) --out $@
 
 b-source: $(B_DESIGN)
+
+# The RTL with the stop patch alone, against which the database after the
+# first change is proved
+B_STOP_SRC := $(B_DIR)/stop_src
+
+$(eval $(call stamp,b_stop_source,$(RTL_FILES) eco/b_stop_class0.patch))
+
+$(B_STOP_SRC)/files.f: $(STAMPS)/b_stop_source.sha
+	rm -rf $(B_STOP_SRC)
+	mkdir -p $(B_STOP_SRC)
+	cp --parents $(RTL_FILES) $(B_STOP_SRC)
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(B_STOP_SRC) < eco/b_stop_class0.patch
+	printf '%s\n' $(addprefix $(B_STOP_SRC)/,$(RTL_FILES)) > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -136,19 +149,26 @@ b-final: $(B_FINAL_DIR)/final.done
 # Checks of B
 # ------------------------------------------------------------------------------
 
-# B's final netlist against the RTL with the B patches must be equal, and
-# against A's RTL unequal (exit 1). The run folders are B's own.
+# B's final netlist against the RTL with the B patches must be equal, the
+# netlist after the stop change equal to the RTL with that patch alone, and
+# B's final netlist unequal to A's RTL. The run folders are B's own.
 b-eqcheck: $(B_DESIGN)
 	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
 	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck
 
+b-eqcheck-stop: $(B_STOP_SRC)/files.f
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_ECO_DIR)/stop.v \
+	    EQ_RTL="$(addprefix $(B_STOP_SRC)/,$(RTL_FILES))" EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_stop
+
+# Only exit 1 with a differing point named passes. An undecided run (exit
+# 2) or a crash is no proof that B differs.
 b-eqcheck-a:
-	@status=0; $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v \
-	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_a || status=$$?; \
-	verdict=$$($(B_PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["exit_code"])' \
-	    $(B_CHECK_DIR)/eqcheck_a/report.json 2>/dev/null); \
-	if [ "$$verdict" != 1 ]; then echo "b-eqcheck-a: expected exit 1 against A's RTL, got $${verdict:-none}"; exit 1; fi; \
-	echo "b-eqcheck-a: B's final netlist differs from A's RTL (exit 1)"
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v \
+	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_a || true
+	@$(B_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    points = [item["golden"] for item in report["comparison"]["differences"] if item.get("golden")]; \
+	    print("b-eqcheck-a: exit %s against the A RTL, differing point %s" % (report["exit_code"], points[0] if points else "none")); \
+	    sys.exit(0 if report["exit_code"] == 1 and points else 1)' $(B_CHECK_DIR)/eqcheck_a/report.json
 
 # Spare gates of each change, at most 30
 b-spares:

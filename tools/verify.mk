@@ -406,6 +406,7 @@ signoff:
 	own b_scan_flush $(MAKE) --no-print-directory b-scan-flush; \
 	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
 	own b_eqcheck $(MAKE) --no-print-directory b-eqcheck; \
+	own b_eqcheck_stop $(MAKE) --no-print-directory b-eqcheck-stop; \
 	own b_eqcheck_a $(MAKE) --no-print-directory b-eqcheck-a; \
 	own b_spares $(MAKE) --no-print-directory b-spares; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
