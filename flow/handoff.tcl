@@ -110,6 +110,179 @@ if {$step eq "view"} {
 }
 
 # ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# The chip's timing session has no arrival helper, so the mode's constraints
+# are written again with every helper call replaced by its result. They are
+# read first as the final stage report reads them, both corners and no
+# parasitics, so that the helper picks the same reference pins. The file is
+# then run a second time, command by command, in an interpreter that holds
+# only Tcl and the SDC commands below, and each SDC command is written with
+# its words resolved, under the comments of the source.
+if {$step eq "sdc"} {
+    set_thread_count $::env(HANDOFF_THREADS)
+
+    define_corners slow fast
+    foreach library $::env(HANDOFF_LIBS_SLOW) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(HANDOFF_LIBS_FAST) {
+        read_liberty -corner fast $library
+    }
+    read_db $::env(HANDOFF_DB)
+
+    set ::clock_tree_built 1
+    set source $::env(HANDOFF_MODE_SDC)
+    read_sdc $source
+
+    set sdc_commands {
+        create_clock create_generated_clock group_path set_case_analysis
+        set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
+        set_clock_transition set_clock_uncertainty set_data_check set_disable_timing
+        set_drive set_driving_cell set_false_path set_fanout_load set_ideal_latency
+        set_ideal_network set_ideal_transition set_input_delay set_input_transition
+        set_load set_logic_dc set_logic_one set_logic_zero set_max_capacitance
+        set_max_delay set_max_fanout set_max_time_borrow set_max_transition
+        set_min_delay set_min_pulse_width set_multicycle_path set_output_delay
+        set_propagated_clock set_timing_derate set_units
+    }
+    set sdc_queries {
+        all_clocks all_inputs all_outputs all_registers get_cells get_clocks
+        get_lib_cells get_lib_pins get_libs get_nets get_pins get_ports
+    }
+
+    # A word as written: an object query as it stands, anything else quoted
+    proc sdc_word {word} {
+        if {[regexp {^\[.*\]$} $word]} {
+            return $word
+        }
+        return [list $word]
+    }
+
+    proc sdc_command {command args} {
+        lappend ::sdc_lines [join [linsert [lmap word $args {sdc_word $word}] 0 $command]]
+        return ""
+    }
+
+    # A list of names goes into one pair of braces.
+    proc sdc_query {command args} {
+        set words [list $command]
+        foreach arg $args {
+            if {![string match -* $arg] && [llength $arg] > 1} {
+                lappend words "{[join $arg]}"
+            } else {
+                lappend words [sdc_word $arg]
+            }
+        }
+        return "\[[join $words]\]"
+    }
+
+    # The helper's words with the reference pin by name
+    proc sdc_arrival {clock} {
+        set words [at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            error "at_mean_arrival $clock gave no reference pin: the clock tree was not seen"
+        }
+        set pin [get_full_name [lindex $words $at+1]]
+        lappend ::sdc_lines \
+            "# Budgets on $clock count from its arrival at the register clock pin below," \
+            "# the one nearest the mean arrival of the block's registers."
+        return [lreplace $words $at+1 $at+1 "\[get_pins {$pin}\]"]
+    }
+
+    proc sdc_source {file} {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp {proc\s+at_mean_arrival\s} $text]} {
+            error "the constraints source $file, which is not the arrival helper"
+        }
+        return ""
+    }
+
+    set writer [interp create]
+    foreach command $sdc_commands {
+        interp alias $writer $command {} sdc_command $command
+    }
+    foreach command $sdc_queries {
+        interp alias $writer $command {} sdc_query $command
+    }
+    interp alias $writer at_mean_arrival {} sdc_arrival
+    interp alias $writer source {} sdc_source
+    $writer eval {set ::clock_tree_built 1}
+
+    set mode $::env(HANDOFF_MODE)
+    set rule "# [string repeat = 78]"
+    set lines [list $rule "# [file tail $::env(HANDOFF_SDC_OUT)]" "# Hand-off constraints of mode $mode" $rule ""]
+    lappend lines \
+        "# Written by the hand-off from $source on [file tail $::env(HANDOFF_DB)]," \
+        "# with every value resolved on its clock tree. Nothing is sourced." ""
+
+    # Comments go with the command below them, except above a condition or a
+    # source, which are not written. The source's own banner is dropped.
+    set channel [open $source]
+    set text [split [read $channel] \n]
+    close $channel
+    while {[llength $text] && [string match #* [lindex $text 0]]} {
+        set text [lrange $text 1 end]
+    }
+
+    set comments {}
+    set command  ""
+    foreach line $text {
+        if {$command eq ""} {
+            if {[regexp {^\s*#} $line]} {
+                lappend comments $line
+                continue
+            }
+            if {[string trim $line] eq ""} {
+                lappend lines {*}$comments ""
+                set comments {}
+                continue
+            }
+        }
+        append command $line \n
+        if {![info complete $command]} {
+            continue
+        }
+        set ::sdc_lines {}
+        if {[catch {$writer eval $command} message]} {
+            error "[file tail $source]: $message, in: [string trim $command]"
+        }
+        regexp {^\s*(\S+)} $command -> first
+        if {$first ni {if source}} {
+            lappend lines {*}$comments
+        }
+        lappend lines {*}$::sdc_lines
+        set comments {}
+        set command  ""
+    }
+    if {$command ne ""} {
+        error "[file tail $source] ends inside a command"
+    }
+    lappend lines {*}$comments
+    interp delete $writer
+
+    # One blank line between groups
+    set written {}
+    foreach line $lines {
+        if {$line eq "" && ([llength $written] == 0 || [lindex $written end] eq "")} {
+            continue
+        }
+        lappend written $line
+    }
+    if {[lindex $written end] eq ""} {
+        set written [lrange $written 0 end-1]
+    }
+
+    set channel [open $::env(HANDOFF_SDC_OUT) w]
+    puts $channel [join $written \n]
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
 # Check of the abstract
 # ------------------------------------------------------------------------------
 
@@ -282,4 +455,183 @@ if {$step eq "check_lib"} {
 
     note [format "PASS lib %s: %d ports, %d arcs" [file tail $lib] [dict size $ports] \
               [tcl::mathop::+ {*}[dict values $kinds]]]
+}
+
+# ------------------------------------------------------------------------------
+# Timing with a set of constraints
+# ------------------------------------------------------------------------------
+
+# One corner's libraries, the hand-off netlist and parasitics and one set of
+# constraints, as the chip's own timing session reads them. The log is read
+# for unmatched objects from the netlist on, so the step is marked in it.
+if {$step eq "sdc_timing"} {
+    foreach library $::env(HANDOFF_LIBS) {
+        read_liberty $library
+    }
+
+    puts "== netlist, parasitics and constraints"
+    read_verilog $::env(HANDOFF_NETLIST)
+    link_design $design
+    read_spef $::env(HANDOFF_SPEF)
+    read_sdc $::env(HANDOFF_SDC)
+    puts "== timing"
+
+    set channel [open $::env(HANDOFF_FIGURES) w]
+    puts $channel [format "setup %.2f" [worst_slack -max]]
+    puts $channel [format "hold %.2f" [worst_slack -min]]
+
+    with_output_to_variable text [list check_setup -unconstrained_endpoints]
+    set unconstrained 0
+    regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+    puts $channel "unconstrained $unconstrained"
+
+    # Early and late rising arrival at each reference pin
+    set sdc_channel [open $::env(HANDOFF_SDC)]
+    set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc_channel]]]
+    close $sdc_channel
+    foreach words $pins {
+        regexp {\{([^\}]+)\}} $words -> pin
+        with_output_to_variable text [list report_arrival -digits 2 [get_pins $pin]]
+        if {[regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+            puts $channel "arrival $clock $pin $early $late"
+        } else {
+            puts $channel "arrival none $pin"
+        }
+    }
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Check of the constraints
+# ------------------------------------------------------------------------------
+
+# The hand-off constraints of one mode, timed at one corner by OpenSTA and by
+# the layout tool. The two timers differ on a few arcs and on clock gates held
+# open in mode shift, so each is compared with itself: OpenSTA with OpenSTA on
+# the constraints as the final run wrote them, the layout tool with the final
+# run's report. Every slack must agree to 1 ps, and OpenSTA must leave as many
+# endpoints unconstrained on both. The gap between OpenSTA and the report is
+# noted.
+if {$step eq "sdc_compare"} {
+    set mode   $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set label  "sdc $mode $corner"
+    set failed 0
+
+    proc judge {pass line} {
+        note "[expr {$pass ? "PASS" : "FAIL"}] $line"
+        if {!$pass} {
+            set ::failed 1
+        }
+    }
+
+    proc figures {file} {
+        set found {}
+        if {[file exists $file]} {
+            set channel [open $file]
+            foreach line [split [read $channel] \n] {
+                if {[regexp {^(setup|hold|unconstrained) (-?[\d.]+)$} $line -> check value]} {
+                    dict set found $check $value
+                }
+            }
+            close $channel
+        }
+        return $found
+    }
+
+    # Unmatched objects and other messages of OpenSTA while it reads the
+    # netlist, parasitics and constraints
+    set messages {}
+    set reading  0
+    set timed    0
+    set channel [open $::env(HANDOFF_PLAIN_LOG)]
+    foreach line [split [read $channel] \n] {
+        if {[string match "== netlist*" $line]} {
+            set reading 1
+        } elseif {[string match "== timing*" $line]} {
+            set reading 0
+            set timed   1
+        } elseif {$reading && [regexp {^(Warning|Error)|not found} $line]} {
+            lappend messages $line
+        }
+    }
+    close $channel
+    if {[llength $messages]} {
+        judge 0 "$label: OpenSTA gave [llength $messages] messages, first: [lindex $messages 0]"
+    } elseif {!$timed} {
+        judge 0 "$label: OpenSTA stopped before the timing, see [file tail $::env(HANDOFF_PLAIN_LOG)]"
+    } else {
+        judge 1 "$label: OpenSTA reads [file tail $::env(HANDOFF_SDC)] with no unmatched object, warning or error"
+    }
+
+    # The final run's figures of this mode, from its report
+    set run {}
+    if {[file exists $::env(HANDOFF_RUN_REPORT)]} {
+        set channel [open $::env(HANDOFF_RUN_REPORT)]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(setup|hold)\s+(slow|fast)\s+(-?[\d.]+)\s} $line -> check at value]} {
+                dict set run $check $at $value
+            }
+        }
+        close $channel
+    } else {
+        judge 0 "$label: there is no final run's report $::env(HANDOFF_RUN_REPORT)"
+    }
+
+    set plain  [figures $::env(HANDOFF_PLAIN_FIGURES)]
+    set block  [figures $::env(HANDOFF_BLOCK_FIGURES)]
+    set layout [figures $::env(HANDOFF_LAYOUT_FIGURES)]
+
+    # Endpoints without a check, which a dropped constraint would add to
+    if {[dict exists $plain unconstrained] && [dict exists $block unconstrained]} {
+        judge [expr {[dict get $plain unconstrained] == [dict get $block unconstrained]}] \
+            [format "%s: OpenSTA leaves %d endpoints unconstrained, %d on the final run's constraints" \
+                 $label [dict get $plain unconstrained] [dict get $block unconstrained]]
+    } else {
+        judge 0 "$label: no count of unconstrained endpoints from OpenSTA"
+    }
+    if {[dict exists $layout unconstrained]} {
+        note [format "NOTE %s: the layout tool leaves %d endpoints unconstrained" $label [dict get $layout unconstrained]]
+    }
+
+    set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+    foreach check $checks {
+        foreach {name found} [list "OpenSTA" $plain "OpenSTA on the final run's constraints" $block \
+                                  "the layout tool" $layout] {
+            if {![dict exists $found $check]} {
+                judge 0 "$label $check: no figure from $name"
+            }
+        }
+        if {![dict exists $run $check $corner]} {
+            judge 0 "$label $check: the final run's report [file tail $::env(HANDOFF_RUN_REPORT)] has no row $check $corner"
+        }
+        if {![dict exists $plain $check] || ![dict exists $block $check] ||
+            ![dict exists $layout $check] || ![dict exists $run $check $corner]} {
+            continue
+        }
+
+        set reported [dict get $run $check $corner]
+        set gap [expr {[dict get $plain $check] - [dict get $block $check]}]
+        judge [expr {abs($gap) <= 1.0}] [format "%s %s: OpenSTA %+.2f ps, %+.2f on the final run's constraints (%+.2f)" \
+                                              $label $check [dict get $plain $check] [dict get $block $check] $gap]
+        set gap [expr {[dict get $layout $check] - $reported}]
+        judge [expr {abs($gap) <= 1.0}] [format "%s %s: layout tool %+.2f ps, %+.1f in the final run's report (%+.2f)" \
+                                              $label $check [dict get $layout $check] $reported $gap]
+        note [format "NOTE %s %s: OpenSTA reads %+.2f ps against the final run's %+.1f (%+.2f)" \
+                  $label $check [dict get $plain $check] $reported [expr {[dict get $plain $check] - $reported}]]
+    }
+
+    # Where the port budgets count from at this corner
+    if {[file exists $::env(HANDOFF_PLAIN_FIGURES)]} {
+        set channel [open $::env(HANDOFF_PLAIN_FIGURES)]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^arrival (\S+) (\S+) (\S+) (\S+)$} $line -> clock pin early late]} {
+                note [format "NOTE %s: %s reaches %s at %s ps early, %s ps late" $label $clock $pin $early $late]
+            } elseif {[regexp {^arrival none (\S+)$} $line -> pin]} {
+                note "NOTE $label: no clock rises at $pin"
+            }
+        }
+        close $channel
+    }
+    exit $failed
 }
