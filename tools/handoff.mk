@@ -3,16 +3,40 @@
 # Hand-off views of the routed block
 # ==============================================================================
 
-HANDOFF_DIR     := build/handoff
-HANDOFF_DB      := $(RESULTS)/6_final.odb
 HANDOFF_SCRIPT  := flow/handoff.tcl
 HANDOFF_SDC     := constraints/almach_csw_views.sdc
 HANDOFF_PDK     := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LIB_DIR := $(HANDOFF_PDK)/lib/NLDM
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
 
 OPENROAD ?= openroad
 STA      ?= sta
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The A stepping's final database by default. Another database is handed
+# off into a folder of its own by setting these, for the B stepping as
+#   make handoff HANDOFF_DIR=build/b/handoff \
+#       HANDOFF_DB=build/orfs/results/asap7/almach_csw/b/6_final.odb \
+#       HANDOFF_UPSTREAM=build/orfs/stamps/b_final.sha HANDOFF_FINAL=build/b_final \
+#       HANDOFF_SPARES=build/b_final/almach_csw_spares.txt
+# HANDOFF_FINAL holds the final netlist and GDS, the final run's timing
+# reports of both modes (almach_csw_final_MODE.rpt and .sdc) and its
+# final.done. The stamp in the hand-off folder hashes HANDOFF_UPSTREAM for
+# the database.
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_DB       ?= $(RESULTS)/6_final.odb
+HANDOFF_UPSTREAM ?= $(STAMPS)/6_final.sha
+HANDOFF_FINAL    ?= $(FINAL_DIR)
+HANDOFF_VERILOG  ?= $(HANDOFF_FINAL)/almach_csw.v
+HANDOFF_GDS      ?= $(HANDOFF_FINAL)/almach_csw.gds
+HANDOFF_SPARES   ?= $(PLACE_DIR)/almach_csw_spares.txt
+HANDOFF_CHAINS   ?= $(PLACE_DIR)/almach_csw_chains.txt
+
+HANDOFF_READY    := $(HANDOFF_FINAL)/final.done
 
 # ------------------------------------------------------------------------------
 # Libraries by corner
@@ -33,22 +57,34 @@ HANDOFF_LIBS_slow    := $(call handoff_libs,SS)
 HANDOFF_LIBS_typical := $(call handoff_libs,TT)
 HANDOFF_LIBS_fast    := $(call handoff_libs,FF)
 
-$(eval $(call stamp,handoff,$(STAMPS)/6_final.sha $(HANDOFF_SCRIPT) $(HANDOFF_SDC) $(FUNC_SDC),$(HANDOFF_CORNERS)))
+# ------------------------------------------------------------------------------
+# Stamp
+# ------------------------------------------------------------------------------
+
+# As the layout steps' stamps, but kept in the hand-off folder, so that each
+# database's hand-off has its own.
+HANDOFF_STAMP  := $(HANDOFF_DIR)/inputs.sha
+HANDOFF_INPUTS := $(HANDOFF_UPSTREAM) $(HANDOFF_SCRIPT) $(HANDOFF_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(HANDOFF_STAMP): $(HANDOFF_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HANDOFF_INPUTS); echo '$(HANDOFF_CORNERS) $(HANDOFF_DB) $(HANDOFF_VERILOG)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
-HANDOFF_RUN = HANDOFF_DB=$(CURDIR)/$(HANDOFF_DB) HANDOFF_THREADS=$(THREADS)
+HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(THREADS)
 
-$(HANDOFF_DIR)/almach_csw.lef: $(STAMPS)/handoff.sha $(FINAL_DIR)/final.done
+$(HANDOFF_DIR)/almach_csw.lef: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
 	$(HANDOFF_RUN) HANDOFF_STEP=abstract HANDOFF_LEF=$@ \
 	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 
 # The SPEF is written in the same session as the view.
-$(HANDOFF_DIR)/almach_csw_%.lib: $(STAMPS)/handoff.sha $(FINAL_DIR)/final.done
+$(HANDOFF_DIR)/almach_csw_%.lib: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
 	$(HANDOFF_RUN) HANDOFF_STEP=view HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 	    HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_RULES=$(HANDOFF_PDK)/rcx_patterns.rules \
@@ -56,16 +92,25 @@ $(HANDOFF_DIR)/almach_csw_%.lib: $(STAMPS)/handoff.sha $(FINAL_DIR)/final.done
 	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/view_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
 
-# Copies of the final files, the constraints of both modes as read on the
-# final tree, the spare map and the scan chains
-HANDOFF_COPIES := almach_csw.gds:$(FINAL_DIR)/almach_csw.gds \
-                  almach_csw.v:$(FINAL_DIR)/almach_csw.v \
-                  almach_csw_func.sdc:$(FINAL_DIR)/almach_csw_final_func.sdc \
-                  almach_csw_shift.sdc:$(FINAL_DIR)/almach_csw_final_shift.sdc \
-                  almach_csw_spares.txt:$(PLACE_DIR)/almach_csw_spares.txt \
-                  almach_csw_chains.txt:$(PLACE_DIR)/almach_csw_chains.txt
+# The constraints of each mode, written again with the arrival helper's
+# results on the database's own clock tree
+HANDOFF_MODE_SDC_func  := $(FUNC_SDC)
+HANDOFF_MODE_SDC_shift := $(SHIFT_SDC)
 
-$(HANDOFF_DIR)/copies.done: $(STAMPS)/handoff.sha $(FINAL_DIR)/final.done
+$(HANDOFF_DIR)/almach_csw_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_READY)
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$*) \
+	    HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow)" HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast)" HANDOFF_SDC_OUT=$@ \
+	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+# Copies of the final files, the spare map and the scan chains
+HANDOFF_COPIES := almach_csw.gds:$(HANDOFF_GDS) \
+                  almach_csw.v:$(HANDOFF_VERILOG) \
+                  almach_csw_spares.txt:$(HANDOFF_SPARES) \
+                  almach_csw_chains.txt:$(HANDOFF_CHAINS)
+
+$(HANDOFF_DIR)/copies.done: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
 	@for pair in $(HANDOFF_COPIES); do cp $${pair#*:} $(HANDOFF_DIR)/$${pair%%:*} || exit 1; done
 	touch $@
@@ -96,13 +141,58 @@ define handoff_check
 endef
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/almach_csw.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/almach_csw_$(corner).lib)
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/almach_csw_$(mode).sdc)
 
-$(HANDOFF_DIR)/handoff.done: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/copies.done
+# $(call handoff_sdc_check,MODE,CORNER,SDC,FOLDER,RUN_REPORT) times the
+# hand-off netlist and parasitics of CORNER with SDC in sta and laypnr, and
+# sta again on the constraints that the final run wrote beside RUN_REPORT.
+# flow/handoff.tcl then compares the worst slacks and reads the sta log for
+# unmatched objects, and adds its lines to FOLDER/sdc.rpt. The final run
+# names the slow library in its driver lines, which a fast session lacks, so
+# the reference copy leaves the library out.
+define handoff_sdc_check
+	@mkdir -p $(4)
+	-@sed 's/ -library [^ ]*//' $(basename $(5)).sdc > $(4)/$(1)_$(2)_final.sdc
+	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4)/$(1)_$(2)_plain.txt \
+	    $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_plain.log 2>&1
+	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(4)/$(1)_$(2)_final.sdc \
+	    HANDOFF_FIGURES=$(4)/$(1)_$(2)_final.txt \
+	    $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_final.log 2>&1
+	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4)/$(1)_$(2)_layout.txt \
+	    $(LAYPNR) -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_layout.log 2>&1
+	@HANDOFF_STEP=sdc_compare HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) \
+	    HANDOFF_PLAIN_LOG=$(4)/$(1)_$(2)_plain.log HANDOFF_PLAIN_FIGURES=$(4)/$(1)_$(2)_plain.txt \
+	    HANDOFF_BLOCK_FIGURES=$(4)/$(1)_$(2)_final.txt HANDOFF_LAYOUT_FIGURES=$(4)/$(1)_$(2)_layout.txt \
+	    HANDOFF_RUN_REPORT=$(5) HANDOFF_REPORT=$(4)/sdc.rpt tclsh $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_compare.log 2>&1 \
+	    || { status=$$?; grep -q '^FAIL' $(4)/$(1)_$(2)_compare.log \
+	         || echo "FAIL sdc $(1) $(2): the comparison stopped with exit $$status, see $(4)/$(1)_$(2)_compare.log" >> $(4)/sdc.rpt; }
+endef
+
+# Setup is compared at the slow corner, hold at both.
+HANDOFF_SDC_CHECK := $(HANDOFF_DIR)/check/sdc
+
+$(HANDOFF_SDC_CHECK)/sdc.rpt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/copies.done $(HANDOFF_SDCS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/almach_csw_func.sdc,$(@D),$(HANDOFF_FINAL)/almach_csw_final_func.rpt)
+	$(call handoff_sdc_check,func,fast,$(HANDOFF_DIR)/almach_csw_func.sdc,$(@D),$(HANDOFF_FINAL)/almach_csw_final_func.rpt)
+	$(call handoff_sdc_check,shift,slow,$(HANDOFF_DIR)/almach_csw_shift.sdc,$(@D),$(HANDOFF_FINAL)/almach_csw_final_shift.rpt)
+	$(call handoff_sdc_check,shift,fast,$(HANDOFF_DIR)/almach_csw_shift.sdc,$(@D),$(HANDOFF_FINAL)/almach_csw_final_shift.rpt)
+	@test -s $@ || echo "FAIL sdc: no comparison was written" >> $@
+
+$(HANDOFF_DIR)/handoff.done: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/copies.done $(HANDOFF_SDC_CHECK)/sdc.rpt
 	$(call handoff_check,$(HANDOFF_DIR)/almach_csw.lef,$(filter %.lib,$(HANDOFF_VIEWS)),$(HANDOFF_DIR)/check)
-	@cat $(HANDOFF_DIR)/check/check.rpt
-	@! grep -q '^FAIL' $(HANDOFF_DIR)/check/check.rpt
+	@cat $(HANDOFF_DIR)/check/check.rpt $(HANDOFF_SDC_CHECK)/sdc.rpt
+	@! grep -q '^FAIL' $(HANDOFF_DIR)/check/check.rpt $(HANDOFF_SDC_CHECK)/sdc.rpt
 	@ls -l $(HANDOFF_DIR) | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'
 	touch $@
+
+handoff-sdc-check: $(HANDOFF_SDC_CHECK)/sdc.rpt
+	@cat $<
+	@! grep -q '^FAIL' $<
 
 # A view cut off halfway must fail the checks, and so must an abstract that
 # reads but lacks one pin (scan_out[11]).
@@ -127,10 +217,36 @@ handoff-selftest: $(HANDOFF_DIR)/handoff.done
 	    || { echo "handoff-selftest: the LEF without scan_out[11] passed"; exit 1; }
 	@echo "handoff-selftest: the truncated views and the missing pin were refused"
 
+# The constraints check must refuse the func constraints with frame_sync
+# renamed to frame_sync_n (a copy kept in tests/cases/handoff_sdc), with a
+# late cell derate of 1.07 instead of 1.05, and a final run's report that
+# lacks its setup row at the slow corner.
+HANDOFF_SDC_CASES := tests/cases/handoff_sdc
+HANDOFF_SDC_CASE  := $(HANDOFF_CASE)/sdc
+
+handoff-sdc-selftest: $(HANDOFF_SDC_CHECK)/sdc.rpt
+	@rm -rf $(HANDOFF_SDC_CASE)
+	@mkdir -p $(HANDOFF_SDC_CASE)/derate $(HANDOFF_SDC_CASE)/report
+	sed 's/^set_timing_derate -late 1.05 -cell_delay$$/set_timing_derate -late 1.07 -cell_delay/' \
+	    $(HANDOFF_DIR)/almach_csw_func.sdc > $(HANDOFF_SDC_CASE)/derate/almach_csw_func.sdc
+	sed '/^setup  *slow /d' $(HANDOFF_FINAL)/almach_csw_final_func.rpt > $(HANDOFF_SDC_CASE)/report/almach_csw_final_func.rpt
+	cp $(HANDOFF_FINAL)/almach_csw_final_func.sdc $(HANDOFF_SDC_CASE)/report/almach_csw_final_func.sdc
+	$(call handoff_sdc_check,func,slow,$(HANDOFF_SDC_CASES)/almach_csw_func_renamed_port.sdc,$(HANDOFF_SDC_CASE)/renamed_port,$(HANDOFF_FINAL)/almach_csw_final_func.rpt)
+	$(call handoff_sdc_check,func,slow,$(HANDOFF_SDC_CASE)/derate/almach_csw_func.sdc,$(HANDOFF_SDC_CASE)/derate,$(HANDOFF_FINAL)/almach_csw_final_func.rpt)
+	$(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/almach_csw_func.sdc,$(HANDOFF_SDC_CASE)/report,$(HANDOFF_SDC_CASE)/report/almach_csw_final_func.rpt)
+	@cat $(HANDOFF_SDC_CASE)/renamed_port/sdc.rpt $(HANDOFF_SDC_CASE)/derate/sdc.rpt $(HANDOFF_SDC_CASE)/report/sdc.rpt
+	@grep -q "^FAIL sdc func slow: OpenSTA gave .*'frame_sync_n' not found" $(HANDOFF_SDC_CASE)/renamed_port/sdc.rpt \
+	    || { echo "handoff-sdc-selftest: the renamed port passed"; exit 1; }
+	@grep -q '^FAIL sdc func slow setup: OpenSTA ' $(HANDOFF_SDC_CASE)/derate/sdc.rpt \
+	    || { echo "handoff-sdc-selftest: the changed derate passed"; exit 1; }
+	@grep -q '^FAIL sdc func slow setup: the final run.s report .* has no row setup slow' $(HANDOFF_SDC_CASE)/report/sdc.rpt \
+	    || { echo "handoff-sdc-selftest: the report without its setup row passed"; exit 1; }
+	@echo "handoff-sdc-selftest: the renamed port, the changed derate and the missing report row were refused"
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-selftest handoff-sdc-check handoff-sdc-selftest
 
 handoff: $(HANDOFF_DIR)/handoff.done
