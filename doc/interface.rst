@@ -195,10 +195,10 @@ B        1 to ``CLASSES``-1      ``stop[o]`` was low at that edge, or the cell
 In B, class 0 of output o is eligible whatever ``stop[o]``, so a class 0 cell
 is taken in round r exactly as if ``stop[o]`` were low, and classes 1 to
 ``CLASSES``-1 follow the rule of A for the value sampled. Class 0 carries the
-fabric control cells, which only the B egress block accepts.
-A round that takes class 0 leaves the weighted round robin as it was
-(specification, Section 6.2), so the weighted classes resume in their order
-when ``stop[o]`` falls.
+fabric control cells, which only the B egress block accepts. A round that
+takes class 0 leaves the weighted round robin as it was (specification,
+Section 6.2), so the weighted classes resume in their order when ``stop[o]``
+falls.
 
 4 Register Ring
 ===============
