@@ -302,3 +302,101 @@ input. The results are written to ``build/handoff/check/check.rpt``. ``make
 handoff-selftest`` shows that the check fails on bad views: it cuts the
 abstract and the slow view to half their length, and removes ``scan_out[11]``
 from a copy of the abstract, and each of the three must be refused.
+
+9.1 Constraints
+---------------
+
+The constraints of each mode (``almach_csw_func.sdc``,
+``almach_csw_shift.sdc``) are written by the hand-off from the block's own
+constraints on the final database. They hold standard SDC commands alone,
+source no file and call no procedure, so a chip's timing session reads them
+with the hand-off netlist and parasitics and nothing else. Where the block's
+constraints ask the sign-off helper for the mean clock arrival, the hand-off
+file names the register clock pin that the final run's timing chose, and
+every other value stands as a number. Each exception keeps its reason as a
+comment.
+
+The values that the hand-off constraints set are listed below, with what the
+chip supplies in their place when it times the block in its own context.
+
+================ ================================================ ====================================
+Item             Hand-off constraints                             Supplied by the chip
+================ ================================================ ====================================
+Clocks           ``clk`` and ``ring_clk`` created on the block's  the chip's clock sources
+                 pins, periods and uncertainty of the
+                 specification, Section 10
+Clock latency    propagated through the block's own tree from     the insertion from each source to
+                 its pin, no source latency                       the block's pin, as source latency
+Port budgets     ``set_input_delay`` and ``set_output_delay``     the adapters' own timing, which
+                 on every data and scan port, ``-max`` the        must keep to these budgets
+                 budget of the interface, Section 2, ``-min``
+                 0, counted from the reference pin of the clock
+Port drivers     ``BUFx4_ASAP7_75t_R`` on every input, the        the chip's own drivers
+                 clock pins included
+Port loads       4 fF on every output                             the chip's wires and loads
+Derates          0.95 early and 1.05 late on cells and nets,      the chip's own, at least these
+                 0.90 and 1.10 on the SRAM macros
+Case analysis    ``scan_en`` 0 in mode func, 1 in mode shift      ``scan_en`` held so in each mode
+Crossings        1,250 ps from ``clk`` to ``ring_clk`` and back,  nothing, they are inside the block
+                 ``-ignore_clock_latency``, no hold check
+Reset inputs     1,250 ps from ``rst_n`` and ``ring_rst_n``,      the reset width of Section 3.2
+                 ``-ignore_clock_latency``, no hold check
+================ ================================================ ====================================
+
+The reference pins are listed below with their arrival in mode func, early
+and late with the derates, as OpenSTA gives it on the hand-off netlist and
+parasitics in the check below. An adapter register that is clocked at that
+arrival has the whole budget for its clock-to-output and wire (Section 5).
+The timing views are written without the port drivers, so a chip that times
+with the views sets its own drivers, and one that times the netlist with
+these constraints replaces the block's drivers and loads with its own.
+
+============ ============================================= ============== ==============
+Clock        Reference pin                                 Slow (ps)      Fast (ps)
+============ ============================================= ============== ==============
+``clk``      ``u_egress_4.serial_word[112]$_DFF_P_/CLK``   222.3, 267.8   137.3, 162.4
+``ring_clk`` ``u_ring.packet[10]$_DFFE_PP_/CLK``           112.6, 131.5   70.3, 81.3
+============ ============================================= ============== ==============
+
+``make handoff`` checks both files before it ends (``make
+handoff-sdc-check``). For each mode, at the slow corner (setup and hold) and
+at the fast corner (hold), a fresh OpenSTA session reads the kit's Liberty of
+that corner, the hand-off netlist, the hand-off SPEF of the corner and the
+hand-off constraints, and must give no unmatched object, warning or error.
+OpenSTA and the layout tool's timer give different delays for a few cells
+(the ``AO32x1`` ``_41288_``, whose B1 and B2 share one net, takes 47.5 ps in
+OpenSTA and 52.3 ps in the layout tool), so each timer is compared with
+itself. OpenSTA on the hand-off constraints must agree within 1 ps with
+OpenSTA on the constraints as the final run wrote them, and leave as many
+endpoints unconstrained. The layout tool on the hand-off constraints must
+agree within 1 ps with the final run's report, which gives slacks to 0.1 ps.
+The results go to ``build/handoff/check/sdc/sdc.rpt``, and ``make
+handoff-sdc-selftest`` shows the check failing on a copy of the func
+constraints with ``frame_sync`` renamed, a copy with a late cell derate of
+1.07, and a final run's report without its slow setup row.
+
+The worst slacks of that check are listed below, in ps. They come from ``make
+handoff`` at commit 97c4ded on the A stepping's final database, built from
+the sources of commit 11dfc42.
+
+===== ====== ===== ========== ================= =========== ===========
+Mode  Corner Check OpenSTA    OpenSTA, final    Layout tool Final run's
+                              run's constraints             report
+===== ====== ===== ========== ================= =========== ===========
+func  slow   setup +139.09    +139.09           +137.29     +137.3
+func  slow   hold  +24.30     +24.30            +24.41      +24.4
+func  fast   hold  +7.97      +7.97             +8.00       +8.0
+shift slow   setup +911.09    +911.09           +905.50     +905.5
+shift slow   hold  +36.50     +36.50            +24.41      +24.4
+shift fast   hold  +9.30      +9.30             +8.00       +8.0
+===== ====== ===== ========== ================= =========== ===========
+
+In mode shift OpenSTA leaves 11,413 endpoints unconstrained, on the hand-off
+constraints and on the final run's alike, where the layout tool leaves the 2
+of mode func (the first stages of the reset synchronizers, which only
+``set_max_delay`` bounds). No rising ``clk`` edge reaches the ``clk``
+reference pin there, so OpenSTA times none of the ``clk`` port budgets of
+mode shift, and its hold slack at the slow corner is 12.1 ps above the final
+run's. The constraints of mode shift note that OpenROAD's timer passes no
+clock through a clock gate whose test enable is held at 1. A chip that times
+mode shift in OpenSTA therefore leaves these registers and ports untimed.
