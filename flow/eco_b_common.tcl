@@ -11,6 +11,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+set db       [ord::get_db]
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set eco_name $::env(ECO_NAME)
@@ -53,10 +54,11 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 
-# A spare is free while every input is still on a cluster's tie-low net.
+# A spare is free while every input is still on a cluster's tie-low net. A
+# spare flop's clock and scan pins are wired in A and do not count.
 proc spare_free {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![regexp {^spare_\d+_low$} [$net getName]]} {
                 return 0
