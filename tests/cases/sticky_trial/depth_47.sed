@@ -1,0 +1,1 @@
+s/(link_count >= 9'd48)/(link_count >= 9'd47)/
