@@ -348,6 +348,96 @@ b-trial-selftest:
 	    echo "b-trial-selftest: expected exit 1 against the unpatched RTL, got $$(cat $(B_TRIAL_DIR)_unpatched/status 2>/dev/null || echo none)"; exit 1; fi
 	@echo "b-trial-selftest: the tied copy differs from the unpatched RTL (exit 1)"
 
+# The sticky flag of the B stepping on a copy of the final netlist: spare
+# gates and flops rewired by scripts/sticky_trial.py, proved against the RTL
+# patched by eco/. B_STICKY_TIE=1 ties the class 0 stop gates low first and
+# proves against both patches, as B has both changes. B_STICKY_EDIT names a
+# sed script run over the patched RTL, for the self-test.
+.PHONY: b-sticky-trial b-sticky-trial-both b-sticky-trial-selftest
+
+B_STICKY_NETLIST ?= $(FINAL_DIR)/almach_csw.v
+B_STICKY_DEF     ?= $(FINAL_DIR)/almach_csw.def
+B_STICKY_PATCHES ?= eco/b_sticky_flag.patch
+B_STICKY_TIE     ?=
+B_STICKY_EDIT    ?=
+B_STICKY_DIR     ?= $(VERIFY_DIR)/b_sticky_trial
+B_STICKY_CASE    := tests/cases/sticky_trial/bad_netlist.py
+B_STICKY_RTL     := tests/cases/sticky_trial/depth_47.sed
+
+b-sticky-trial:
+	@test -f $(B_STICKY_NETLIST) || { echo "b-sticky-trial: no netlist at $(B_STICKY_NETLIST)"; exit 1; }
+	@test -f $(B_STICKY_DEF) || { echo "b-sticky-trial: no DEF at $(B_STICKY_DEF)"; exit 1; }
+	rm -rf $(B_STICKY_DIR)
+	mkdir -p $(B_STICKY_DIR)/in/lib $(B_STICKY_DIR)/source
+	cp --parents $(EQ_RTL) $(B_STICKY_DIR)/source
+	$(foreach patch,$(B_STICKY_PATCHES),patch --batch --forward -d $(B_STICKY_DIR)/source -p1 < $(patch) &&) true
+	$(if $(B_STICKY_EDIT),cat $(B_STICKY_DIR)/source/rtl/*.sv > $(B_STICKY_DIR)/source/before.txt; \
+	    sed -i -f $(B_STICKY_EDIT) $(B_STICKY_DIR)/source/rtl/*.sv; \
+	    ! cat $(B_STICKY_DIR)/source/rtl/*.sv | cmp -s - $(B_STICKY_DIR)/source/before.txt \
+	    || { echo "b-sticky-trial: $(B_STICKY_EDIT) changed nothing"; exit 1; })
+	@set -e; \
+	run=$$(cd $(B_STICKY_DIR) && pwd -P); \
+	libs=""; \
+	for lib in $(EQ_LIBS); do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gzip -dc $$lib > $$run/in/lib/$$name ;; *) cp $$lib $$run/in/lib/$$name ;; esac; \
+	    libs="$$libs --lib $$run/in/lib/$$name"; \
+	done; \
+	gatesyn ref --top almach_csw $$libs --remove-port scan_out \
+	    -o $$run/in/ref.v --findings $$run/in/ref.findings $(addprefix $$run/source/,$(EQ_RTL)) > $$run/ref.log 2>&1 \
+	    || { tail -20 $$run/ref.log; exit 1; }; \
+	netlist=$(B_STICKY_NETLIST); \
+	if [ -n "$(B_STICKY_TIE)" ]; then \
+	    $(VERIFY_PYTHON) scripts/stop_gates.py tie --netlist $$netlist --out $$run/tied.v; \
+	    netlist=$$run/tied.v; \
+	fi; \
+	$(VERIFY_PYTHON) scripts/sticky_trial.py --netlist $$netlist --def $(B_STICKY_DEF) --out $$run/sticky.v \
+	    > $$run/sticky.txt || { cat $$run/sticky.txt; exit 1; }; \
+	grep -E '^(FAIL|PASS cells)' $$run/sticky.txt || true; \
+	$(VERIFY_PYTHON) tools/eqcheck/strip_ports.py $$run/sticky.v almach_csw $$run/in/netlist.v scan_out; \
+	liberty=$$(cd $$run && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
+	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@HINTS@||" \
+	    -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
+	    tools/eqcheck/almach_csw.yaml > $$run/job.yaml; \
+	echo "b-sticky-trial: $(B_STICKY_NETLIST) with the sticky flag on spares$(if $(B_STICKY_TIE), and the stop gates tied low), against the RTL$(if $(B_STICKY_PATCHES), with $(B_STICKY_PATCHES))"; \
+	status=0; \
+	cd $$run && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	echo $$status > status; \
+	grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	exit $$status
+
+b-sticky-trial-both:
+	@$(MAKE) --no-print-directory b-sticky-trial B_STICKY_TIE=1 \
+	    B_STICKY_PATCHES="eco/b_stop_class0.patch eco/b_sticky_flag.patch" B_STICKY_DIR=$(B_STICKY_DIR)_both
+
+# The script must refuse a copy whose spare NAND2 is taken and one whose
+# released reset has lost its register name. The copy must not be proved
+# equal to the unpatched RTL, nor to one whose flag sets at 47 cells. Both
+# differ only in what a ring read of ERROR returns, which is deeper than the
+# search goes, so either exit 1 or an undecided proof (exit 2) counts as
+# refused, and only exit 0 would be a pass.
+b-sticky-trial-selftest:
+	@mkdir -p $(B_STICKY_DIR)_selftest
+	@set -e; for kind in used:spare_116_nand2 renamed:u_reset_core.rst_n_out; do \
+	    case=$${kind%%:*}; name=$${kind##*:}; \
+	    $(VERIFY_PYTHON) $(B_STICKY_CASE) $$case $(B_STICKY_NETLIST) $(B_STICKY_DIR)_selftest/$$case.v; \
+	    if $(VERIFY_PYTHON) scripts/sticky_trial.py --netlist $(B_STICKY_DIR)_selftest/$$case.v --def $(B_STICKY_DEF) \
+	        --out $(B_STICKY_DIR)_selftest/$$case.out.v > $(B_STICKY_DIR)_selftest/$$case.txt; then \
+	        echo "b-sticky-trial-selftest: the $$case copy passed"; exit 1; fi; \
+	    grep "^FAIL .*$$name" $(B_STICKY_DIR)_selftest/$$case.txt \
+	        || { echo "b-sticky-trial-selftest: $$name not named for the $$case copy"; exit 1; }; \
+	done
+	@set -e; for kind in unpatched: depth_47:$(B_STICKY_RTL); do \
+	    case=$${kind%%:*}; edit=$${kind#*:}; \
+	    patches="$(B_STICKY_PATCHES)"; [ -n "$$edit" ] || patches=""; \
+	    $(MAKE) --no-print-directory b-sticky-trial B_STICKY_PATCHES="$$patches" B_STICKY_EDIT=$$edit \
+	        B_STICKY_DIR=$(B_STICKY_DIR)_$$case || true; \
+	    status=$$(cat $(B_STICKY_DIR)_$$case/status 2>/dev/null || echo none); \
+	    case $$status in 1|2) echo "b-sticky-trial-selftest: $$case refused (exit $$status)" ;; \
+	        *) echo "b-sticky-trial-selftest: expected exit 1 or 2 for $$case, got $$status"; exit 1 ;; esac; \
+	done
+	@echo "b-sticky-trial-selftest: taken spare and lost register refused, the copy not proved against the unpatched RTL nor a flag at 47"
+
 # Each own check must fail on its bad input
 selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest stop-gates-selftest
 
