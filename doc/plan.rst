@@ -692,6 +692,72 @@ class 0 unmasked. Without the kept gate, synthesis may fold stop separately
 into the read enable, the dequeue and the round-robin update, and B would
 then need about six gates an output, 48 in all.
 
+The second provision was tried on A's final netlist before A was released.
+Every net that the flag needs exists there, and the change takes 9 spare
+gates and 2 spare flops, 11 cells against the limit of 30. A copy of the
+final netlist with these spares connected is equivalent to the RTL with the
+flag added (``make b-sticky-trial``), and with the stop inputs also tied
+low it is equivalent to the RTL with both changes. A therefore needed no
+further provision.
+
+14.1 Depth Flag
+---------------
+
+``ERROR`` bit 18 (``DEPTH``) is set at the end of a link cycle in which
+``link_valid`` is high and ``link_count``, the count of the linked cell's
+output before the link, is 48 or more. A link onto 47 cells leaves it, a link
+onto 48 sets it, and a dropped cell is never linked. A write of 1 clears it,
+and a setting link in the cycle of that write leaves it set, as for the other
+bits. ``rst_n`` clears it and ``ring_rst_n`` does not. The flag is loaded from
+the link stage and not from a registered event, so it shows in a read one
+cycle earlier than the other bits' events.
+
+A holds no register for bit 18 of the write data, because ``access_data``
+was always 18 bits wide. B captures that bit from the ring node's packet into
+a second spare flop under the load enable of ``access_data``, so the
+crossing keeps the qualified form of the other data bits. Reading the packet
+bit directly into the flag would save two cells but add an unregistered path
+from ``ring_clk`` into the flag.
+
+The nets that the change taps in A's final netlist are listed below. Bits 8
+and 6 of ``link_count`` exist only inverted, so the compare is made from an
+AO22, a NAND2 and an AOI22.
+
+=================================== ===========================================
+Function                            Taps in A's final netlist
+=================================== ===========================================
+Compare with 48, link qualifier     ``link_count`` bits 8 to 4 at the link
+                                    stage's count mux, a buffered copy of
+                                    ``link_valid`` beside it
+Write data bit 18                   ring packet bit ``packet[3][2]``, the load
+                                    enable of ``access_data`` in both
+                                    polarities
+Clear                               the ``ERROR`` write decode, inverted
+Reset                               the released ``rst_n`` from its own buffer
+                                    tree
+Read                                the address 0x01 decode, ``access_made``,
+                                    and the D logic of ``answer_data[18]``,
+                                    whose D pin is the only connection broken
+=================================== ===========================================
+
+14.2 Making and Checking B
+--------------------------
+
+Each change is an RTL patch applied to a copy of A's sources and a layout
+script on A's routed database, run in order. The stop change moves the A pin
+of each kept gate to the tie-low output of the nearest free spare tie cell.
+The flag change finds each tap by its logic function over named registers,
+uses the nearest free spare of each kind, and breaks only the D pin of
+``answer_data[18]``. Both scripts then destroy the wires of the nets they
+touched and route them again in the router's incremental mode. The spare map
+of B marks every spare that is used, with its change and function.
+
+The database after the stop change is proved equivalent to the RTL with the
+stop patch, and B's final netlist to the RTL with both patches. B's final
+netlist must differ from A's RTL. B is signed off as a level of its own with
+A's limits, and its frozen table holds placement, base layers, pins, pin
+order and outline to A's routed database.
+
 15 Verification
 ===============
 
