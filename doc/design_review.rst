@@ -93,7 +93,59 @@ R11  In slice 2 alone, ``in_soc`` of a cell   medium   The claim is limited to f
      fault makes the slices disagree.
 ==== ======================================== ======== ======================================== ============================================
 
-4 Changes after the Review
+4 Review of the B Stepping
+==========================
+
+The plan of the B stepping (both changes, the spares and nets that each
+takes in A's final netlist, and the behaviour at the ports) was reviewed
+before its layout scripts were written, against the requirements and the
+specification, Section 14. The review found no fault that keeps B from the
+requirements or from sign-off, and the eight cases below. Each was fixed in
+the plan before the scripts, or is the reason for a test.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R12  Output 0 holds 48 cells, lane 0 links    medium   The interface states that the link       B run ``b_ring`` (links in the cycle of a
+     to it in phase 2 as output 0 dequeues.            reads the count before that cycle's      dequeue for outputs 0 and 4, at 48 and 47);
+     The count stays 48 and the flag sets.             link and dequeue (Section 8.5).          fault copy with the compare at 49 fails
+     A compare after the update would not                                                       the B bench
+     set it, and runs without a dequeue
+     pass it.
+R13  The flag is set and one reset is         medium   Directed steps that set the flag, apply  B run ``b_ring`` (``ring_rst_n`` keeps the
+     applied alone. No planned run shows               each reset alone and read it back.       flag, ``rst_n`` clears it); fault copy
+     that ``ring_rst_n`` keeps it and                                                           cleared by ``ring_rst_n`` fails the B bench
+     ``rst_n`` clears it.
+R14  A's runs hold class 0 cells behind a     medium   B's vectors send the cells that an A     B runs ``b_memfull``, ``b_stream``,
+     stop to fill memory and lists. In B                run holds behind a stop as class 1,      ``b_column``; coverage 99.0% and 98.4%,
+     those cells leave, so the memory-full             so the held states are reached again.    mutant bars held on the B RTL
+     walk and the full list of 256 cells
+     are never reached, and every run still
+     passes.
+R15  B's netlist compared with A's            medium   B's synthesized netlist for sign-off is  Sign-off of level ``almach_csw_b`` (equiv,
+     synthesized netlist fails on                      the synthesis of the patched copy, and   rtl); ``make b-eqcheck-stop`` on the
+     ``answer_data[18]`` and every arbiter.            each change is proved on its own         database after the stop change
+                                                       database.
+R16  Three B slices and one A slice share     medium   Not changed in B, which holds the two    Integration notes, Section 10
+     ``stop``. In a round with a class 0               changes of the requirements only. The
+     cell under stop, three lanes send it              four slices of an element come from one
+     and one does not, and the slices                  database, and the integration notes say
+     disagree from then on. ``ID`` is the              that they must be of one stepping and
+     same in both steppings.                           that software cannot tell them apart.
+R17  The planned compare cannot be built      low      The compare is built from an AO22, a     ``make b-spares`` (11 of 30 for the flag);
+     from AOI22, NOR2 and NAND2 with the               NAND2 and an AOI22, and the clear from   ``make b-eqcheck``
+     polarities of A's nets, and the clear             a NOR2 on the capture flop's QN.
+     needs bit 18 in true polarity.
+R18  A proof against A's RTL that ends        low      The check passes only on exit 1 with a   ``make b-eqcheck-a``; spare map of B
+     undecided would count as the expected             differing point named. The spare map
+     difference.                                       marks each spare that B uses.
+R19  An adapter reads that ``stop`` holds     low      The interface says that in B class 0     Interface, Section 3.6; B run ``b_stop``
+     every class, but in B an output can               passes a stop, so B's egress block must
+     send a class 0 cell every frame while             accept a class 0 cell every frame.
+     ``stop`` is high.
+==== ======================================== ======== ======================================== ============================================
+
+5 Changes after the Review
 ==========================
 
 The plan changed in the places listed below after the review. None of them

@@ -225,12 +225,30 @@ flops are clocked by ``clk`` and are on the scan chains. The spare map lists
 each cluster's outline and each cell with its master and place.
 
 The B stepping is a metal-only change of this block, made from these spares
-(specification, Section 14). Its stop change needs no spare cell: each
-arbiter's class 0 stop gate is a kept cell of A, and B moves its stop input to
-the tie-low net of the nearest cluster. Nothing below M1 changes, so B keeps the
-outline, pins and supply pins of A, and a chip floorplan and grid serve both.
-B's netlist, parasitics and timing views differ and are delivered with it,
-along with the behaviour of Section 14 at the ``stop`` ports and in ``ERROR``.
+(specification, Section 14). Nothing below M1 changes, so B keeps the outline,
+pins and supply pins of A, and a chip floorplan and grid serve both. B's
+netlist, parasitics, timing views and spare map differ and are delivered
+with it. B uses the spares listed below, which its spare map marks with the
+change and function of each.
+
+==================== ========================================================
+Change               Spares used
+==================== ========================================================
+Class 0 passes stop  8 tie cells: each arbiter's kept class 0 stop gate has
+                     its stop input moved to the nearest tie-low net
+``DEPTH`` flag       9 gates and 2 flops in 4 clusters beside the link
+                     stage's count mux and the ring node's access registers
+==================== ========================================================
+
+At the ports and registers B differs from A in two ways (interface, Sections
+3.6 and 5.1). Class 0 of an output is sent while its ``stop`` is high, so the
+chip's egress block of the B stepping must accept class 0 cells under stop,
+up to one a frame. ``ERROR`` bit 18 (``DEPTH``) is set when a cell is linked
+to an output that holds 48 or more cells, and reads 0 in A. ``ID`` reads the
+same in both steppings, so software cannot tell them apart. The four slices
+of an element must all be of one stepping: with mixed slices, a class 0 cell
+under ``stop`` leaves in some lanes and not in others, and the slices then
+disagree for good.
 
 9 Hand-off Views
 ================

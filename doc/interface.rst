@@ -198,7 +198,9 @@ is taken in round r exactly as if ``stop[o]`` were low, and classes 1 to
 fabric control cells, which only the B egress block accepts. A round that
 takes class 0 leaves the weighted round robin as it was (specification,
 Section 6.2), so the weighted classes resume in their order when ``stop[o]``
-falls.
+falls. In B, ``stop[o]`` is therefore no flow control for class 0: while it
+is high, output o can still send a class 0 cell in every frame, and the
+chip's egress block must accept that rate.
 
 4 Register Ring
 ===============
