@@ -126,7 +126,7 @@ R15  B's netlist compared with A's            medium   B's synthesized netlist f
      synthesized netlist fails on                      the synthesis of the patched copy, and   rtl); ``make b-eqcheck-stop`` on the
      ``answer_data[18]`` and every arbiter.            each change is proved on its own         database after the stop change
                                                        database.
-R16  Three B slices and one A slice share     medium   Not changed in B, which holds the two    Integration notes, Section 10
+R16  Three B slices and one A slice share     medium   Not changed in B, which holds the two    Integration notes, Section 8 
      ``stop``. In a round with a class 0               changes of the requirements only. The
      cell under stop, three lanes send it              four slices of an element come from one
      and one does not, and the slices                  database, and the integration notes say
