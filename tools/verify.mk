@@ -352,17 +352,26 @@ b-trial-selftest:
 # gates and flops rewired by scripts/sticky_trial.py, proved against the RTL
 # patched by eco/. B_STICKY_TIE=1 ties the class 0 stop gates low first and
 # proves against both patches, as B has both changes. B_STICKY_EDIT names a
-# sed script run over the patched RTL, for the self-test.
-.PHONY: b-sticky-trial b-sticky-trial-both b-sticky-trial-selftest
+# sed script run over the patched RTL, B_STICKY_WRONG a kind of
+# $(B_STICKY_CASE) run over the trial's copy, and B_STICKY_HOLD inputs added
+# to the job's constants, each after a comma. The differing port, if any, is
+# written to point.
+.PHONY: b-sticky-trial b-sticky-trial-both b-sticky-trial-selftest b-sticky-trial-unpatched
+.PHONY: b-sticky-read b-sticky-read-selftest
 
 B_STICKY_NETLIST ?= $(FINAL_DIR)/almach_csw.v
 B_STICKY_DEF     ?= $(FINAL_DIR)/almach_csw.def
 B_STICKY_PATCHES ?= eco/b_sticky_flag.patch
 B_STICKY_TIE     ?=
 B_STICKY_EDIT    ?=
+B_STICKY_WRONG   ?=
+B_STICKY_HOLD    ?=
+B_STICKY_WALL    ?= $(EQ_WALL_S)
+B_STICKY_THREADS ?= $(VERIFY_THREADS)
 B_STICKY_DIR     ?= $(VERIFY_DIR)/b_sticky_trial
 B_STICKY_CASE    := tests/cases/sticky_trial/bad_netlist.py
 B_STICKY_RTL     := tests/cases/sticky_trial/depth_47.sed
+B_STICKY_POINT   := ring_out[2]
 
 b-sticky-trial:
 	@test -f $(B_STICKY_NETLIST) || { echo "b-sticky-trial: no netlist at $(B_STICKY_NETLIST)"; exit 1; }
@@ -394,15 +403,24 @@ b-sticky-trial:
 	$(VERIFY_PYTHON) scripts/sticky_trial.py --netlist $$netlist --def $(B_STICKY_DEF) --out $$run/sticky.v \
 	    > $$run/sticky.txt || { cat $$run/sticky.txt; exit 1; }; \
 	grep -E '^(FAIL|PASS cells)' $$run/sticky.txt || true; \
-	$(VERIFY_PYTHON) tools/eqcheck/strip_ports.py $$run/sticky.v almach_csw $$run/in/netlist.v scan_out; \
+	trial=$$run/sticky.v; \
+	if [ -n "$(B_STICKY_WRONG)" ]; then \
+	    $(VERIFY_PYTHON) $(B_STICKY_CASE) $(B_STICKY_WRONG) $$trial $$run/wrong.v; \
+	    ! cmp -s $$trial $$run/wrong.v || { echo "b-sticky-trial: $(B_STICKY_WRONG) changed nothing"; exit 1; }; \
+	    trial=$$run/wrong.v; \
+	fi; \
+	$(VERIFY_PYTHON) tools/eqcheck/strip_ports.py $$trial almach_csw $$run/in/netlist.v scan_out; \
 	liberty=$$(cd $$run && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
 	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@HINTS@||" \
-	    -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
+	    -e "s|@WALL@|$(B_STICKY_WALL)|" -e "s|@THREADS@|$(B_STICKY_THREADS)|" \
+	    -e "s|^constants: {\(.*\)}|constants: {\1$(B_STICKY_HOLD)}|" \
 	    tools/eqcheck/almach_csw.yaml > $$run/job.yaml; \
-	echo "b-sticky-trial: $(B_STICKY_NETLIST) with the sticky flag on spares$(if $(B_STICKY_TIE), and the stop gates tied low), against the RTL$(if $(B_STICKY_PATCHES), with $(B_STICKY_PATCHES))"; \
+	grep -qF -- "$(B_STICKY_HOLD)}" $$run/job.yaml || { echo "b-sticky-trial: the job holds no $(B_STICKY_HOLD)"; exit 1; }; \
+	echo "b-sticky-trial: $(B_STICKY_NETLIST) with the sticky flag on spares$(if $(B_STICKY_TIE), and the stop gates tied low)$(if $(B_STICKY_WRONG), made wrong by $(B_STICKY_WRONG)), against the RTL$(if $(B_STICKY_PATCHES), with $(B_STICKY_PATCHES))$(if $(B_STICKY_EDIT), edited by $(B_STICKY_EDIT))"; \
 	status=0; \
 	cd $$run && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	echo $$status > status; \
+	sed -n 's/.*Found difference for PO: \([^ ]*\).*/\1/p' eqcheck.out | head -1 > point; \
 	grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
 	exit $$status
 
@@ -411,11 +429,10 @@ b-sticky-trial-both:
 	    B_STICKY_PATCHES="eco/b_stop_class0.patch eco/b_sticky_flag.patch" B_STICKY_DIR=$(B_STICKY_DIR)_both
 
 # The script must refuse a copy whose spare NAND2 is taken and one whose
-# released reset has lost its register name. The copy must not be proved
-# equal to the unpatched RTL, nor to one whose flag sets at 47 cells. Both
-# differ only in what a ring read of ERROR returns, which is deeper than the
-# search goes, so either exit 1 or an undecided proof (exit 2) counts as
-# refused, and only exit 0 would be a pass.
+# released reset has lost its register name. The trial's copy with the read
+# gate on the wrong polarity of the address decode must be found unequal to
+# the patched RTL (exit 1) at bit 18 of the ring's data byte. An undecided
+# proof is no refusal.
 b-sticky-trial-selftest:
 	@mkdir -p $(B_STICKY_DIR)_selftest
 	@set -e; for kind in used:spare_116_nand2 renamed:u_reset_core.rst_n_out; do \
@@ -427,16 +444,71 @@ b-sticky-trial-selftest:
 	    grep "^FAIL .*$$name" $(B_STICKY_DIR)_selftest/$$case.txt \
 	        || { echo "b-sticky-trial-selftest: $$name not named for the $$case copy"; exit 1; }; \
 	done
-	@set -e; for kind in unpatched: depth_47:$(B_STICKY_RTL); do \
-	    case=$${kind%%:*}; edit=$${kind#*:}; \
-	    patches="$(B_STICKY_PATCHES)"; [ -n "$$edit" ] || patches=""; \
-	    $(MAKE) --no-print-directory b-sticky-trial B_STICKY_PATCHES="$$patches" B_STICKY_EDIT=$$edit \
-	        B_STICKY_DIR=$(B_STICKY_DIR)_$$case || true; \
-	    status=$$(cat $(B_STICKY_DIR)_$$case/status 2>/dev/null || echo none); \
-	    case $$status in 1|2) echo "b-sticky-trial-selftest: $$case refused (exit $$status)" ;; \
-	        *) echo "b-sticky-trial-selftest: expected exit 1 or 2 for $$case, got $$status"; exit 1 ;; esac; \
-	done
-	@echo "b-sticky-trial-selftest: taken spare and lost register refused, the copy not proved against the unpatched RTL nor a flag at 47"
+	@$(MAKE) --no-print-directory b-sticky-trial B_STICKY_WRONG=read_polarity \
+	    B_STICKY_DIR=$(B_STICKY_DIR)_read_polarity || true
+	@status=$$(cat $(B_STICKY_DIR)_read_polarity/status 2>/dev/null || echo none); \
+	point=$$(cat $(B_STICKY_DIR)_read_polarity/point 2>/dev/null); \
+	if [ "$$status" != 1 ] || [ "$$point" != "$(B_STICKY_POINT)" ]; then \
+	    echo "b-sticky-trial-selftest: expected exit 1 at $(B_STICKY_POINT) for read_polarity, got exit $$status at '$$point'"; exit 1; fi
+	@echo "b-sticky-trial-selftest: taken spare and lost register refused, read_polarity unequal at $(B_STICKY_POINT) (exit 1)"
+
+# The trial's copy against the unpatched RTL must differ (exit 1) at bit 18 of
+# the ring's data byte, and an undecided proof (exit 2) fails. From reset the
+# difference needs 49 links to one output and a ring read of ERROR across
+# both clocks. The job holds both resets off and the ring on reads of 0x00 and
+# 0x01, so that a flag set at power-up can be read, but it still ends
+# undecided: without a reset the golden's registers stay unknown and no run
+# shows the difference at a port. b-sticky-read shows it by simulation.
+B_STICKY_RING := , rst_n: 1, ring_rst_n: 1, ring_in_valid: 1, 'ring_in[7]': 0, 'ring_in[6]': 0, 'ring_in[5]': 0, \
+                 'ring_in[4]': 0, 'ring_in[3]': 0, 'ring_in[2]': 0, 'ring_in[1]': 0
+
+b-sticky-trial-unpatched:
+	@$(MAKE) --no-print-directory b-sticky-trial B_STICKY_PATCHES= B_STICKY_HOLD="$(B_STICKY_RING)" \
+	    B_STICKY_DIR=$(B_STICKY_DIR)_unpatched || true
+	@status=$$(cat $(B_STICKY_DIR)_unpatched/status 2>/dev/null || echo none); \
+	point=$$(cat $(B_STICKY_DIR)_unpatched/point 2>/dev/null); \
+	if [ "$$status" != 1 ] || [ "$$point" != "$(B_STICKY_POINT)" ]; then \
+	    echo "b-sticky-trial-unpatched: expected exit 1 at $(B_STICKY_POINT), got exit $$status at '$$point'"; exit 1; fi
+	@echo "b-sticky-trial-unpatched: the copy differs from the unpatched RTL at $(B_STICKY_POINT) (exit 1)"
+
+# The same difference at the ports by simulation, from reset: ERROR is read
+# over the ring at 0, 48 and 49 cells of one output (stop held), and bit 18
+# must read 0 0 0 on A's RTL and 0 0 1 on the trial's copy.
+B_READ_DIR   ?= $(VERIFY_DIR)/b_sticky_read
+B_READ_TB    := tests/cases/sticky_trial/depth_read_tb.sv
+B_READ_FILES  = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(B_READ_TB)
+B_READ_WORD  := DEPTH READ bit 18 at 0 48 49 cells:
+
+b-sticky-read: $(CELL_MODELS)
+	@test -f $(B_STICKY_NETLIST) || { echo "b-sticky-read: no netlist at $(B_STICKY_NETLIST)"; exit 1; }
+	@mkdir -p $(B_READ_DIR)
+	@$(VERIFY_PYTHON) scripts/sticky_trial.py --netlist $(B_STICKY_NETLIST) --def $(B_STICKY_DEF) \
+	    --out $(B_READ_DIR)/sticky.v > $(B_READ_DIR)/sticky.txt || { cat $(B_READ_DIR)/sticky.txt; exit 1; }
+	@echo "b-sticky-read: A's RTL"
+	@$(call simulate,$(B_READ_DIR)/a.log,$(call B_READ_FILES,$(EQ_RTL)),depth_read_tb,$(B_READ_WORD) 0 0 0)
+	@echo "b-sticky-read: $(B_STICKY_NETLIST) with the sticky flag on spares"
+	@$(call simulate,$(B_READ_DIR)/trial.log,$(call B_READ_FILES,$(B_READ_DIR)/sticky.v),depth_read_tb,$(B_READ_WORD) 0 0 1)
+	@echo "b-sticky-read: bit 18 reads 0 0 0 on A's RTL and 0 0 1 on the trial's copy"
+
+# The trial's copy with the flag left unread must fail, as it reads like A,
+# and so must the patched RTL that sets the flag on a link onto 47 cells.
+b-sticky-read-selftest: b-sticky-read
+	@$(VERIFY_PYTHON) $(B_STICKY_CASE) unread $(B_READ_DIR)/sticky.v $(B_READ_DIR)/unread.v
+	@if ( $(call simulate,$(B_READ_DIR)/unread.log,$(call B_READ_FILES,$(B_READ_DIR)/unread.v),depth_read_tb,$(B_READ_WORD) 0 0 1) ); then \
+	    echo "b-sticky-read-selftest: the unread copy passed"; exit 1; fi
+	@grep -q '^$(B_READ_WORD) 0 0 0' $(B_READ_DIR)/unread.log || { echo "b-sticky-read-selftest: the unread copy did not read 0 0 0"; exit 1; }
+	@rm -rf $(B_READ_DIR)/depth_47
+	@mkdir -p $(B_READ_DIR)/depth_47
+	@cp --parents $(EQ_RTL) $(B_READ_DIR)/depth_47
+	@patch --batch --forward -s -d $(B_READ_DIR)/depth_47 -p1 < eco/b_sticky_flag.patch
+	@cat $(B_READ_DIR)/depth_47/rtl/*.sv > $(B_READ_DIR)/depth_47/before.txt
+	@sed -i -f $(B_STICKY_RTL) $(B_READ_DIR)/depth_47/rtl/*.sv
+	@! cat $(B_READ_DIR)/depth_47/rtl/*.sv | cmp -s - $(B_READ_DIR)/depth_47/before.txt \
+	    || { echo "b-sticky-read-selftest: $(B_STICKY_RTL) changed nothing"; exit 1; }
+	@if ( $(call simulate,$(B_READ_DIR)/depth_47.log,$(call B_READ_FILES,$(addprefix $(B_READ_DIR)/depth_47/,$(EQ_RTL))),depth_read_tb,$(B_READ_WORD) 0 0 1) ); then \
+	    echo "b-sticky-read-selftest: the flag set at 47 passed"; exit 1; fi
+	@grep -q '^$(B_READ_WORD) 0 1 1' $(B_READ_DIR)/depth_47.log || { echo "b-sticky-read-selftest: the flag set at 47 did not read 0 1 1"; exit 1; }
+	@echo "b-sticky-read-selftest: the unread copy (0 0 0) and the flag set at 47 (0 1 1) refused"
 
 # Each own check must fail on its bad input
 selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest stop-gates-selftest
