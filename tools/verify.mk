@@ -519,6 +519,8 @@ selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest x
 
 SIGNOFF_DIR     := $(VERIFY_DIR)/signoff
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+SIGNOFF_FLAGS   ?=
+B_CONFIG        := signoff/almach_csw_b.toml
 PENDING         := signoff/pending
 
 # Every level is built, each configuration is run whole and every own check
@@ -543,7 +545,7 @@ signoff:
 	command() { \
 	    config=$$1; name=$$(basename $$config .toml); start=$$(date +%s); \
 	    echo "==== signoff $$config"; \
-	    signoff run $$config -j $(VERIFY_THREADS) --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
+	    signoff run $$config -j $(VERIFY_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/$$name.log | tail -1 | awk '{print $$2}'); \
 	    case "$$verdict" in \
 	        PASS) ;; \
@@ -564,6 +566,8 @@ signoff:
 	own eqcheck $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_trial $(MAKE) --no-print-directory b-trial B_TRIAL_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own b_sticky_trial $(MAKE) --no-print-directory b-sticky-trial B_STICKY_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own b_sticky_read $(MAKE) --no-print-directory b-sticky-read; \
 	own clock_report $(MAKE) --no-print-directory clock-report; \
 	own b_scan_flush $(MAKE) --no-print-directory b-scan-flush; \
 	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
@@ -605,6 +609,10 @@ ci:
 	step xcheck $(MAKE) --no-print-directory xcheck; \
 	step reset_edges $(MAKE) --no-print-directory bench-reset-edges; \
 	step stack $(MAKE) --no-print-directory bench-stack; \
+	step b_bench sh -c '$(MAKE) --no-print-directory b-source && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
+	    --only lock,design,bench,coverage,mutants --out $(VERIFY_DIR)/ci/b_bench'; \
+	step b_early sh -c '$(MAKE) --no-print-directory b-synth && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
+	    --early build/b/synth/almach_csw.v --out $(VERIFY_DIR)/ci/b_early'; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
