@@ -216,8 +216,11 @@ if {$step eq "sdc"} {
     set mode $::env(HANDOFF_MODE)
     set rule "# [string repeat = 78]"
     set lines [list $rule "# [file tail $::env(HANDOFF_SDC_OUT)]" "# Hand-off constraints of mode $mode" $rule ""]
+
+    # The database's folder (base or b) tells the steppings apart.
+    set database [file join {*}[lrange [file split $::env(HANDOFF_DB)] end-1 end]]
     lappend lines \
-        "# Written by the hand-off from $source on [file tail $::env(HANDOFF_DB)]," \
+        "# Written by the hand-off from $source on $database," \
         "# with every value resolved on its clock tree. Nothing is sourced." ""
 
     # Comments go with the command below them, except above a condition or a
@@ -280,6 +283,92 @@ if {$step eq "sdc"} {
     set channel [open $::env(HANDOFF_SDC_OUT) w]
     puts $channel [join $written \n]
     close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains as the database holds them
+# ------------------------------------------------------------------------------
+
+# Each chain is traced from its scan_in port to its scan_out port through the
+# buffers and inverters that repair and the hold fix put on the way, and
+# written in the form of the stitching's list, so that the two compare line by
+# line.
+if {$step eq "chains"} {
+    read_db $::env(HANDOFF_DB)
+    set block [ord::get_db_block]
+
+    # Scan inputs, and the chain's own scan output, reached from a net
+    proc scan_stops {net port} {
+        set stops  {}
+        set queue  [list $net]
+        set passed {}
+        while {[llength $queue]} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    lappend stops $bterm
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend stops $inst
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![dict exists $passed [$inst getName]]} {
+                    dict set passed [$inst getName] 1
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        return $stops
+    }
+
+    set lines {"# chain flops first last"}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set port  "scan_out\[$chain\]"
+        set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        set seen  {}
+        while {1} {
+            if {$net eq "NULL"} {
+                error "chain $chain: an open scan net after [llength $flops] flops"
+            }
+            set stops [scan_stops $net $port]
+            if {[llength $stops] != 1} {
+                error "chain $chain: [llength $stops] next stops after [llength $flops] flops"
+            }
+            set stop [lindex $stops 0]
+            if {[$stop getName] eq $port} {
+                break
+            }
+            if {[dict exists $seen [$stop getName]]} {
+                error "chain $chain: a loop at [$stop getName]"
+            }
+            dict set seen [$stop getName] 1
+            lappend flops $stop
+            set net [[$stop findITerm QN] getNet]
+        }
+        if {![llength $flops]} {
+            error "chain $chain holds no flop"
+        }
+        lappend lines "$chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+    }
+    if {$chain == 0} {
+        error "the database has no port scan_in\[0\]"
+    }
+
+    set channel [open $::env(HANDOFF_CHAINS_OUT) w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "chains: $chain traced"
 }
 
 # ------------------------------------------------------------------------------
@@ -455,6 +544,179 @@ if {$step eq "check_lib"} {
 
     note [format "PASS lib %s: %d ports, %d arcs" [file tail $lib] [dict size $ports] \
               [tcl::mathop::+ {*}[dict values $kinds]]]
+}
+
+# ------------------------------------------------------------------------------
+# Check of the scan chains
+# ------------------------------------------------------------------------------
+
+# The chains traced on the database must be those that the stitching listed:
+# the same chains, each with as many flops and the same first and last flop.
+if {$step eq "check_chains"} {
+    proc chain_list {file} {
+        if {![file exists $file]} {
+            fail "chains: there is no list $file"
+        }
+        set chains  {}
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] eq "" || [string match #* $line]} {
+                continue
+            }
+            if {![regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> chain flops first last]} {
+                fail "chains: $file has a line that does not read: $line"
+            }
+            dict set chains $chain [list $flops $first $last]
+        }
+        close $channel
+        if {![dict size $chains]} {
+            fail "chains: $file lists no chain"
+        }
+        return $chains
+    }
+
+    set stitched [chain_list $::env(HANDOFF_CHAINS)]
+    set traced   [chain_list $::env(HANDOFF_CHAINS_TRACED)]
+    set failed   0
+    set flops    0
+    dict for {chain fields} $stitched {
+        if {![dict exists $traced $chain]} {
+            note "FAIL chains: chain $chain is not on the database"
+            set failed 1
+        } elseif {[dict get $traced $chain] ne $fields} {
+            note [format "FAIL chains: chain %s has %s flops from %s to %s on the database, %s from %s to %s in the stitching's list" \
+                      $chain {*}[dict get $traced $chain] {*}$fields]
+            set failed 1
+        }
+        incr flops [lindex $fields 0]
+    }
+    foreach chain [dict keys $traced] {
+        if {![dict exists $stitched $chain]} {
+            note "FAIL chains: chain $chain is on the database and not in the stitching's list"
+            set failed 1
+        }
+    }
+    if {!$failed} {
+        note "PASS chains: [dict size $traced] chains of $flops flops traced on the database, as the stitching listed them"
+    }
+    exit $failed
+}
+
+# ------------------------------------------------------------------------------
+# Comparison of two abstracts
+# ------------------------------------------------------------------------------
+
+# One abstract serves both steppings, so the other stepping's abstract must
+# hold the same outline, the same PIN sections line for line and the same
+# obstructions. Lines are compared with their spacing folded.
+if {$step eq "compare_abstracts"} {
+    proc abstract {file} {
+        global design
+        if {![file exists $file]} {
+            fail "pins: there is no abstract $file"
+        }
+        set channel [open $file]
+        set lines [split [read $channel] \n]
+        close $channel
+
+        set found   {outline {} pins {} obstructions {}}
+        set section ""
+        set inside  0
+        set closed  0
+        foreach line $lines {
+            set words [join [regexp -all -inline {\S+} $line]]
+            if {!$inside} {
+                if {$words eq "MACRO $design"} {
+                    set inside 1
+                }
+                continue
+            }
+            if {$section ne ""} {
+                if {$words eq "END [lindex $section 1]" || ($section eq "OBS" && $words eq "END")} {
+                    set section ""
+                } elseif {$section eq "OBS"} {
+                    dict lappend found obstructions $words
+                } else {
+                    dict set found pins [lindex $section 1] [concat [dict get $found pins [lindex $section 1]] [list $words]]
+                }
+                continue
+            }
+            if {$words eq ""} {
+                continue
+            } elseif {$words eq "END $design"} {
+                set closed 1
+                break
+            } elseif {[regexp {^PIN (\S+)$} $words -> name]} {
+                if {[dict exists $found pins $name]} {
+                    fail "pins: $file holds PIN $name twice"
+                }
+                dict set found pins $name {}
+                set section [list PIN $name]
+            } elseif {$words eq "OBS"} {
+                set section OBS
+            } elseif {[regexp {^(FOREIGN|CLASS|SIZE|ORIGIN|SYMMETRY|SITE) } $words -> keyword]} {
+                dict set found outline $keyword $words
+            } else {
+                fail "pins: $file has a macro line that does not read: $words"
+            }
+        }
+        if {!$closed} {
+            fail "pins: $file holds no whole MACRO $design"
+        }
+        if {![dict exists $found outline SIZE] || ![dict size [dict get $found pins]]} {
+            fail "pins: $file gives no SIZE or no pin of $design"
+        }
+        return $found
+    }
+
+    set reference $::env(HANDOFF_LEF)
+    set other     $::env(HANDOFF_OTHER_LEF)
+    set expected  [abstract $reference]
+    set found     [abstract $other]
+    set faults    {}
+
+    # Outline
+    foreach keyword [lsort -unique [concat [dict keys [dict get $expected outline]] [dict keys [dict get $found outline]]]] {
+        set want [expr {[dict exists $expected outline $keyword] ? [dict get $expected outline $keyword] : "none"}]
+        set have [expr {[dict exists $found outline $keyword] ? [dict get $found outline $keyword] : "none"}]
+        if {$want ne $have} {
+            lappend faults "outline '$have', not '$want'"
+        }
+    }
+
+    # Pins, each section whole
+    set pins [dict get $expected pins]
+    dict for {name section} $pins {
+        if {![dict exists $found pins $name]} {
+            lappend faults "PIN $name is missing"
+            continue
+        }
+        set theirs [dict get $found pins $name]
+        if {$theirs eq $section} {
+            continue
+        }
+        for {set index 0} {[lindex $section $index] eq [lindex $theirs $index]} {incr index} {}
+        lappend faults "PIN $name: '[lindex $theirs $index]', not '[lindex $section $index]'"
+    }
+    foreach name [dict keys [dict get $found pins]] {
+        if {![dict exists $pins $name]} {
+            lappend faults "PIN $name is extra"
+        }
+    }
+
+    # Obstructions
+    if {[dict get $found obstructions] ne [dict get $expected obstructions]} {
+        lappend faults "the obstructions differ ([llength [dict get $found obstructions]] lines, not [llength [dict get $expected obstructions]])"
+    }
+
+    foreach fault $faults {
+        note "FAIL pins: $other against $reference, $fault"
+    }
+    if {![llength $faults]} {
+        note "PASS pins: $other holds the [dict size $pins] PIN sections, outline\
+              ([string trimright [dict get $expected outline SIZE] " ;"]) and obstructions of $reference"
+    }
+    exit [expr {[llength $faults] > 0}]
 }
 
 # ------------------------------------------------------------------------------
