@@ -17,24 +17,26 @@ STA      ?= sta
 # Inputs
 # ------------------------------------------------------------------------------
 
-# The A stepping's final database by default. Another database is handed
-# off into a folder of its own by setting these, for the B stepping as
-#   make handoff HANDOFF_DIR=build/b/handoff \
-#       HANDOFF_DB=build/orfs/results/asap7/almach_csw/b/6_final.odb \
-#       HANDOFF_UPSTREAM=build/orfs/stamps/b_final.sha HANDOFF_FINAL=build/b_final \
-#       HANDOFF_SPARES=build/b_final/almach_csw_spares.txt
-# HANDOFF_FINAL holds the final netlist and GDS, the final run's timing
-# reports of both modes (almach_csw_final_MODE.rpt and .sdc) and its
-# final.done. The stamp in the hand-off folder hashes HANDOFF_UPSTREAM for
-# the database.
-HANDOFF_DIR      ?= build/handoff
-HANDOFF_DB       ?= $(RESULTS)/6_final.odb
-HANDOFF_UPSTREAM ?= $(STAMPS)/6_final.sha
-HANDOFF_FINAL    ?= $(FINAL_DIR)
-HANDOFF_VERILOG  ?= $(HANDOFF_FINAL)/almach_csw.v
-HANDOFF_GDS      ?= $(HANDOFF_FINAL)/almach_csw.gds
-HANDOFF_SPARES   ?= $(PLACE_DIR)/almach_csw_spares.txt
-HANDOFF_CHAINS   ?= $(PLACE_DIR)/almach_csw_chains.txt
+# The A stepping's final database by default. make handoff-database hands
+# off another database into a folder of its own when these are set, as make
+# handoff does for the B stepping below. HANDOFF_FINAL holds the final
+# netlist, DEF and GDS, the final run's timing reports of both modes
+# (almach_csw_final_MODE.rpt and .sdc) and its final.done. The stamp in the
+# hand-off folder hashes HANDOFF_UPSTREAM for the database. HANDOFF_ABSTRACT
+# is where the abstract of the database is written, and HANDOFF_CHECK_LEF the
+# abstract that the check reads with the database's netlist. HANDOFF_CHAINS
+# is the stitching's list, which the chains traced on the database must match.
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_DB        ?= $(RESULTS)/6_final.odb
+HANDOFF_UPSTREAM  ?= $(STAMPS)/6_final.sha
+HANDOFF_FINAL     ?= $(FINAL_DIR)
+HANDOFF_VERILOG   ?= $(HANDOFF_FINAL)/almach_csw.v
+HANDOFF_DEF       ?= $(HANDOFF_FINAL)/almach_csw.def
+HANDOFF_GDS       ?= $(HANDOFF_FINAL)/almach_csw.gds
+HANDOFF_SPARES    ?= $(PLACE_DIR)/almach_csw_spares.txt
+HANDOFF_CHAINS    ?= $(PLACE_DIR)/almach_csw_chains.txt
+HANDOFF_ABSTRACT  ?= $(HANDOFF_DIR)/almach_csw.lef
+HANDOFF_CHECK_LEF ?= $(HANDOFF_ABSTRACT)
 
 HANDOFF_READY    := $(HANDOFF_FINAL)/final.done
 
@@ -65,10 +67,11 @@ HANDOFF_LIBS_fast    := $(call handoff_libs,FF)
 # database's hand-off has its own.
 HANDOFF_STAMP  := $(HANDOFF_DIR)/inputs.sha
 HANDOFF_INPUTS := $(HANDOFF_UPSTREAM) $(HANDOFF_SCRIPT) $(HANDOFF_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+HANDOFF_WORDS   = $(HANDOFF_CORNERS) $(HANDOFF_DB) $(HANDOFF_VERILOG) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)
 
 $(HANDOFF_STAMP): $(HANDOFF_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(HANDOFF_INPUTS); echo '$(HANDOFF_CORNERS) $(HANDOFF_DB) $(HANDOFF_VERILOG)'; } | sha256sum > $@.new
+	@{ sha256sum $(HANDOFF_INPUTS); echo '$(HANDOFF_WORDS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 
 # ------------------------------------------------------------------------------
@@ -77,11 +80,11 @@ $(HANDOFF_STAMP): $(HANDOFF_INPUTS) FORCE
 
 HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(THREADS)
 
-$(HANDOFF_DIR)/almach_csw.lef: $(HANDOFF_STAMP) $(HANDOFF_READY)
+$(HANDOFF_ABSTRACT): $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
 	$(HANDOFF_RUN) HANDOFF_STEP=abstract HANDOFF_LEF=$@ \
-	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(@D)/abstract.log 2>&1 \
+	    || { tail -20 $(@D)/abstract.log; exit 1; }
 
 # The SPEF is written in the same session as the view.
 $(HANDOFF_DIR)/almach_csw_%.lib: $(HANDOFF_STAMP) $(HANDOFF_READY)
@@ -104,11 +107,20 @@ $(HANDOFF_DIR)/almach_csw_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 
-# Copies of the final files, the spare map and the scan chains
+# The scan chains as traced on the database
+$(HANDOFF_DIR)/almach_csw_chains.txt: $(HANDOFF_STAMP) $(HANDOFF_READY)
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) HANDOFF_STEP=chains HANDOFF_CHAINS_OUT=$@ \
+	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/chains.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/chains.log; exit 1; }
+
+# Copies of the final files and the spare map. The database goes with its
+# DEF, so that a later metal change can start from it.
 HANDOFF_COPIES := almach_csw.gds:$(HANDOFF_GDS) \
                   almach_csw.v:$(HANDOFF_VERILOG) \
-                  almach_csw_spares.txt:$(HANDOFF_SPARES) \
-                  almach_csw_chains.txt:$(HANDOFF_CHAINS)
+                  almach_csw.def:$(HANDOFF_DEF) \
+                  almach_csw.odb:$(HANDOFF_DB) \
+                  almach_csw_spares.txt:$(HANDOFF_SPARES)
 
 $(HANDOFF_DIR)/copies.done: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
@@ -140,7 +152,18 @@ define handoff_check
 	done
 endef
 
-HANDOFF_VIEWS := $(HANDOFF_DIR)/almach_csw.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/almach_csw_$(corner).lib)
+# $(call handoff_chains_check,TRACED,FOLDER) compares the chains traced on
+# the database with the stitching's list and adds its lines to
+# FOLDER/check.rpt.
+define handoff_chains_check
+	@mkdir -p $(2)
+	@HANDOFF_STEP=check_chains HANDOFF_CHAINS=$(HANDOFF_CHAINS) HANDOFF_CHAINS_TRACED=$(1) \
+	    HANDOFF_REPORT=$(2)/check.rpt tclsh $(HANDOFF_SCRIPT) > $(2)/check_chains.log 2>&1 \
+	    || grep -q '^FAIL' $(2)/check_chains.log \
+	    || echo "FAIL chains: the comparison stopped, see $(2)/check_chains.log" >> $(2)/check.rpt
+endef
+
+HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/almach_csw_$(corner).lib)
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/almach_csw_$(mode).sdc)
 
 # $(call handoff_sdc_check,MODE,CORNER,SDC,FOLDER,RUN_REPORT) times the
@@ -183,8 +206,10 @@ $(HANDOFF_SDC_CHECK)/sdc.rpt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/copies.done $(HAND
 	$(call handoff_sdc_check,shift,fast,$(HANDOFF_DIR)/almach_csw_shift.sdc,$(@D),$(HANDOFF_FINAL)/almach_csw_final_shift.rpt)
 	@test -s $@ || echo "FAIL sdc: no comparison was written" >> $@
 
-$(HANDOFF_DIR)/handoff.done: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/copies.done $(HANDOFF_SDC_CHECK)/sdc.rpt
-	$(call handoff_check,$(HANDOFF_DIR)/almach_csw.lef,$(filter %.lib,$(HANDOFF_VIEWS)),$(HANDOFF_DIR)/check)
+$(HANDOFF_DIR)/handoff.done: $(HANDOFF_VIEWS) $(HANDOFF_CHECK_LEF) $(HANDOFF_DIR)/almach_csw_chains.txt \
+                             $(HANDOFF_DIR)/copies.done $(HANDOFF_SDC_CHECK)/sdc.rpt
+	$(call handoff_check,$(HANDOFF_CHECK_LEF),$(filter %.lib,$(HANDOFF_VIEWS)),$(HANDOFF_DIR)/check)
+	$(call handoff_chains_check,$(HANDOFF_DIR)/almach_csw_chains.txt,$(HANDOFF_DIR)/check)
 	@cat $(HANDOFF_DIR)/check/check.rpt $(HANDOFF_SDC_CHECK)/sdc.rpt
 	@! grep -q '^FAIL' $(HANDOFF_DIR)/check/check.rpt $(HANDOFF_SDC_CHECK)/sdc.rpt
 	@ls -l $(HANDOFF_DIR) | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'
@@ -195,27 +220,34 @@ handoff-sdc-check: $(HANDOFF_SDC_CHECK)/sdc.rpt
 	@! grep -q '^FAIL' $<
 
 # A view cut off halfway must fail the checks, and so must an abstract that
-# reads but lacks one pin (scan_out[11]).
+# reads but lacks one pin (scan_out[11]) and a chain list with chain 4 one
+# flop short.
 HANDOFF_CASE := $(HANDOFF_DIR)/selftest
 
 handoff-selftest: $(HANDOFF_DIR)/handoff.done
 	@mkdir -p $(HANDOFF_CASE)/truncated $(HANDOFF_CASE)/missing_pin
-	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/almach_csw.lef) / 2 )) $(HANDOFF_DIR)/almach_csw.lef \
+	@rm -rf $(HANDOFF_CASE)/chains
+	head -c $$(( $$(stat -c %s $(HANDOFF_CHECK_LEF)) / 2 )) $(HANDOFF_CHECK_LEF) \
 	    > $(HANDOFF_CASE)/truncated/almach_csw.lef
 	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/almach_csw_slow.lib) / 2 )) $(HANDOFF_DIR)/almach_csw_slow.lib \
 	    > $(HANDOFF_CASE)/truncated/almach_csw_slow.lib
-	sed '/^  PIN scan_out\[11\]$$/,/^  END scan_out\[11\]$$/d' $(HANDOFF_DIR)/almach_csw.lef \
+	sed '/^  PIN scan_out\[11\]$$/,/^  END scan_out\[11\]$$/d' $(HANDOFF_CHECK_LEF) \
 	    > $(HANDOFF_CASE)/missing_pin/almach_csw.lef
 	$(call handoff_check,$(HANDOFF_CASE)/truncated/almach_csw.lef,$(HANDOFF_CASE)/truncated/almach_csw_slow.lib,$(HANDOFF_CASE)/truncated)
 	$(call handoff_check,$(HANDOFF_CASE)/missing_pin/almach_csw.lef,,$(HANDOFF_CASE)/missing_pin)
-	@cat $(HANDOFF_CASE)/truncated/check.rpt $(HANDOFF_CASE)/missing_pin/check.rpt
+	@mkdir -p $(HANDOFF_CASE)/chains
+	awk '$$1 == 4 { $$2 = $$2 - 1 } { print }' $(HANDOFF_DIR)/almach_csw_chains.txt > $(HANDOFF_CASE)/chains/almach_csw_chains.txt
+	$(call handoff_chains_check,$(HANDOFF_CASE)/chains/almach_csw_chains.txt,$(HANDOFF_CASE)/chains)
+	@cat $(HANDOFF_CASE)/truncated/check.rpt $(HANDOFF_CASE)/missing_pin/check.rpt $(HANDOFF_CASE)/chains/check.rpt
 	@grep -q '^FAIL lef' $(HANDOFF_CASE)/truncated/check.rpt \
 	    || { echo "handoff-selftest: the truncated LEF passed"; exit 1; }
 	@grep -q '^FAIL lib' $(HANDOFF_CASE)/truncated/check.rpt \
 	    || { echo "handoff-selftest: the truncated Liberty file passed"; exit 1; }
 	@grep -q '^FAIL lef .* lacks 1 of' $(HANDOFF_CASE)/missing_pin/check.rpt \
 	    || { echo "handoff-selftest: the LEF without scan_out[11] passed"; exit 1; }
-	@echo "handoff-selftest: the truncated views and the missing pin were refused"
+	@grep -q '^FAIL chains: chain 4 has ' $(HANDOFF_CASE)/chains/check.rpt \
+	    || { echo "handoff-selftest: the short chain 4 passed"; exit 1; }
+	@echo "handoff-selftest: the truncated views, the missing pin and the short chain were refused"
 
 # The constraints check must refuse the func constraints with frame_sync
 # renamed to frame_sync_n (a copy kept in tests/cases/handoff_sdc), with a
@@ -244,9 +276,70 @@ handoff-sdc-selftest: $(HANDOFF_SDC_CHECK)/sdc.rpt
 	@echo "handoff-sdc-selftest: the renamed port, the changed derate and the missing report row were refused"
 
 # ------------------------------------------------------------------------------
+# Both steppings
+# ------------------------------------------------------------------------------
+
+# A's files stay in build/handoff and B's go to build/handoff/b, each with
+# its own checks, by the rules above. B changes nothing below M1, so A's
+# abstract serves both: B's own abstract is written into the pin check's
+# folder alone and must match A's in every PIN section, the outline and the
+# obstructions. B's netlist is checked against A's abstract.
+HANDOFF_A_LEF  := build/handoff/almach_csw.lef
+HANDOFF_B_DIR  := build/handoff/b
+HANDOFF_B_PINS := $(HANDOFF_B_DIR)/check/pins
+HANDOFF_B_VARS := HANDOFF_DIR=$(HANDOFF_B_DIR) \
+                  HANDOFF_DB=$(ORFS_DIR)/results/asap7/almach_csw/b/6_final.odb \
+                  HANDOFF_UPSTREAM=$(STAMPS)/b_final.sha HANDOFF_FINAL=build/b_final \
+                  HANDOFF_SPARES=build/b_final/almach_csw_spares.txt \
+                  HANDOFF_ABSTRACT=$(HANDOFF_B_PINS)/almach_csw.lef HANDOFF_CHECK_LEF=$(HANDOFF_A_LEF)
+
+handoff-b: $(HANDOFF_A_LEF) build/b_final/final.done
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_B_VARS)
+
+# $(call handoff_pins_check,ABSTRACT,FOLDER) compares an abstract with A's
+# and writes FOLDER/pins.rpt.
+define handoff_pins_check
+	@mkdir -p $(2)
+	@rm -f $(2)/pins.rpt
+	@HANDOFF_STEP=compare_abstracts HANDOFF_LEF=$(HANDOFF_A_LEF) HANDOFF_OTHER_LEF=$(1) \
+	    HANDOFF_REPORT=$(2)/pins.rpt tclsh $(HANDOFF_SCRIPT) > $(2)/pins.log 2>&1 \
+	    || grep -q '^FAIL' $(2)/pins.log \
+	    || echo "FAIL pins: the comparison stopped, see $(2)/pins.log" >> $(2)/pins.rpt
+endef
+
+handoff-pins: handoff-b
+	$(call handoff_pins_check,$(HANDOFF_B_PINS)/almach_csw.lef,$(HANDOFF_B_PINS))
+	@cat $(HANDOFF_B_PINS)/pins.rpt
+	@! grep -q '^FAIL' $(HANDOFF_B_PINS)/pins.rpt
+
+# A copy of B's abstract with ring_out[0] moved by one M5 track (48 nm)
+# along the south edge must be refused, on that pin alone.
+HANDOFF_PINS_CASE := $(HANDOFF_B_DIR)/selftest/pins
+
+handoff-pins-selftest: handoff-pins
+	@mkdir -p $(HANDOFF_PINS_CASE)
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_B_PINS)/almach_csw.lef \
+	    $(HANDOFF_PINS_CASE)/almach_csw.lef 'ring_out[0]' 0.048
+	$(call handoff_pins_check,$(HANDOFF_PINS_CASE)/almach_csw.lef,$(HANDOFF_PINS_CASE))
+	@cat $(HANDOFF_PINS_CASE)/pins.rpt
+	@grep -q '^FAIL pins: .* PIN ring_out\[0\]: ' $(HANDOFF_PINS_CASE)/pins.rpt \
+	    || { echo "handoff-pins-selftest: the moved pin passed"; exit 1; }
+	@test $$(grep -c '^FAIL' $(HANDOFF_PINS_CASE)/pins.rpt) -eq 1 \
+	    || { echo "handoff-pins-selftest: more than the moved pin was reported"; exit 1; }
+	@echo "handoff-pins-selftest: the moved pin was refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-selftest handoff-sdc-check handoff-sdc-selftest
+.PHONY: handoff handoff-database handoff-b handoff-pins handoff-selftest handoff-pins-selftest
+.PHONY: handoff-sdc-check handoff-sdc-selftest
 
-handoff: $(HANDOFF_DIR)/handoff.done
+# One database into HANDOFF_DIR
+handoff-database: $(HANDOFF_DIR)/handoff.done
+
+handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR); do \
+	    echo "$$folder"; \
+	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
+	done
