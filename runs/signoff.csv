@@ -17,3 +17,21 @@ almach_csw,setup_slack_ns,0.14234
 almach_csw,synth_cells,35778
 almach_csw,timed_endpoints,51308
 almach_csw,wire_length_um,467443
+almach_csw_b,bench_cycles,7705
+almach_csw_b,bench_latency_cycles,21
+almach_csw_b,bench_port_mcells_per_s,100
+almach_csw_b,bench_workload_end_ns,3800
+almach_csw_b,bench_workload_start_ns,600
+almach_csw_b,cell_area_um2,7260.49
+almach_csw_b,core_area_um2,41747.9
+almach_csw_b,die_area_um2,42736.5
+almach_csw_b,excepted_endpoints,296
+almach_csw_b,exceptions,14
+almach_csw_b,hold_slack_ns,0.007078
+almach_csw_b,max_delays_ns,1.25
+almach_csw_b,period_ns,1.25
+almach_csw_b,power_mw,60.1884
+almach_csw_b,setup_slack_ns,0.141976
+almach_csw_b,synth_cells,35818
+almach_csw_b,timed_endpoints,51312
+almach_csw_b,wire_length_um,467725

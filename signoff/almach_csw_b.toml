@@ -132,7 +132,7 @@ output_ns = [0.0, 4.0]
 [power]
 mode     = "func"
 corner   = "SS"
-workload = "test=workload"
+workload = "test=b_workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
