@@ -253,12 +253,18 @@ disagree for good.
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views below from the final routed database into
-``build/handoff``. It depends on ``make final`` and runs again only when the
-content of its inputs changes. Each timing view is written in a session of its
-own with one corner's libraries loaded, from the functional constraints
-without the port drivers (``constraints/almach_csw_views.sdc``), on the
-block's own extracted parasitics.
+``make handoff`` builds the views of both steppings from their final routed
+databases, those of A into ``build/handoff`` and those of B into
+``build/handoff/b``. It depends on the final run of each stepping (``make
+final`` and ``make b-final``) and runs again only when the content of its
+inputs changes. Each timing view is written in a session of its own with one
+corner's libraries loaded, from the functional constraints without the port
+drivers (``constraints/almach_csw_views.sdc``), on the stepping's own
+extracted parasitics.
+
+The files are listed below. Each stepping's folder holds all of them except
+the abstract, which is delivered once, in ``build/handoff``, and serves both
+steppings.
 
 ================================ ==============================================
 File                             Content
@@ -266,6 +272,7 @@ File                             Content
 ``almach_csw.gds``               layout, a copy of the final GDS
 ``almach_csw.lef``               abstract: pins on their layers, every layer
                                  closed over the die, VDD and VSS on M8 and M9
+                                 (``build/handoff`` only)
 ``almach_csw_slow.lib``          timing view, SS, 0.63 V, 100 C
 ``almach_csw_typical.lib``       timing view, TT, 0.70 V, 25 C
 ``almach_csw_fast.lib``          timing view, FF, 0.77 V, 0 C
@@ -274,9 +281,37 @@ File                             Content
 ``almach_csw_<corner>.spef``     parasitics of each corner
 ``almach_csw_func.sdc``          constraints of mode func
 ``almach_csw_shift.sdc``         constraints of mode shift
-``almach_csw_spares.txt``        spare map
+``almach_csw.def``               final layout in DEF
+``almach_csw.odb``               final database of the layout tool, from which
+                                 a later metal change starts
+``almach_csw_spares.txt``        spare map, in B with every used spare marked
+                                 with its change and function
 ``almach_csw_chains.txt``        scan chains, length, first and last flop
 ================================ ==============================================
+
+The DEF and the database hold the same layout. The database is in the
+layout tool's own format, which OpenROAD does not read, so other tools take
+the DEF. The chain list of each stepping is traced on its final database, from
+each ``scan_in`` port through the scan inputs of the flops and any buffers and
+inverters to the ``scan_out`` port, and must match the list that the scan
+stitching wrote. B rewires two spare flops but keeps their scan connections,
+so both steppings hold the same 12 chains of 11,634 flops.
+
+B changes nothing below M1 and keeps A's pins, supply pins and outline, so the
+abstract of A serves B as well. ``make handoff`` shows this on every run. It
+writes B's own abstract from B's final database, in the same way as A's, into
+``build/handoff/b/check/pins`` and compares it with the delivered abstract.
+Every PIN section must match line for line, supply pins included, and so must
+the outline (``FOREIGN``, ``CLASS``, ``SIZE``) and the obstructions. The
+result goes to ``build/handoff/b/check/pins/pins.rpt``. At commit 7b01659
+B's abstract holds the 621 PIN sections, the outline of 189.108 x 225.99 um
+and the obstructions of A's, and the two files are identical.
+
+``make handoff-pins-selftest`` shows the comparison failing on a copy of B's
+abstract with ``ring_out[0]`` moved by one M5 track (48 nm) along the south
+edge, written by ``tests/cases/handoff_b/move_pin.tcl``. The comparison must
+name that pin and nothing else. B's sign-off also holds its pins, pin order
+and outline to A's final DEF (specification, Section 14.2).
 
 The views are written with the derates of the block's own sign-off (5%, and
 10% on the SRAMs), and each clock-to-output arc comes as a late and an early
@@ -284,55 +319,60 @@ table, so the chip sets no further derate on the ``almach_csw`` cell. The
 SRAMs have typical views only, which stand in at every corner, and no layout
 in the kit, so the GDS holds ``fakeram7_64x256`` and ``fakeregfile_64x64`` as
 empty cells. The kit has one set of extraction rules, so the three SPEF files
-hold the same values. The constraints of each mode are those of
-``constraints/`` as read on the final tree, with each port budget referred to
-a register clock pin of the block. The bounds on the crossings between ``clk``
-and ``ring_clk`` are inside the block and do not appear in the views.
-``scan_en`` has no arc in the views, because it is held at 0 in mode func, so
-the chip times mode shift flat, with the netlist and its parasitics.
+of a stepping hold the same values. The constraints of each mode are those of
+``constraints/`` as read on the stepping's final tree, with each port budget
+referred to a register clock pin of the block. The bounds on the crossings
+between ``clk`` and ``ring_clk`` are inside the block and do not appear in the
+views. ``scan_en`` has no arc in the views, because it is held at 0 in mode
+func, so the chip times mode shift flat, with the netlist and its parasitics.
 
-The worst arcs of the views at the block's pins are listed below, for a 4 fF
+The worst arcs of A's views at the block's pins are listed below, for a 4 fF
 load and a clock with propagated insertion. Setup and hold are the worst over
 the group, and clock to output gives the latest and the earliest output.
-None of these paths passes through an SRAM.
+None of these paths passes through an SRAM. B's views differ from these by
+0.1 ps at most. The figures come from the view check of ``make handoff`` at
+commit 7b01659.
 
 =============== ================ ============= ============= ============= =============
 Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
 =============== ================ ============= ============= ============= =============
-``in_data``     setup, hold      147.8         202.0         29.2          130.9
-``in_valid``    setup, hold      144.5         177.3         31.9          132.1
-``stop``        setup, hold      -21.6         199.0         -48.5         133.8
-``frame_sync``  setup, hold      174.2         185.9         67.6          125.0
-``ring_in``     setup, hold      496.8         28.1          219.7         24.4
-``out_data``    clock to output  649.2         367.1         340.7         212.0
-``out_valid``   clock to output  611.2         400.2         320.4         229.3
-``grant``       clock to output  507.3         388.7         278.6         224.0
-``mem_full``    clock to output  487.3         390.1         269.4         225.3
-``ring_out``    clock to output  312.3         249.4         160.9         136.1
+``in_data``     setup, hold      106.7         190.3         22.6          122.3
+``in_valid``    setup, hold      76.1          167.6         10.2          114.3
+``stop``        setup, hold      -62.2         174.8         -56.1         118.4
+``frame_sync``  setup, hold      293.0         163.4         127.4         102.2
+``ring_in``     setup, hold      404.0         39.2          177.0         26.9
+``out_data``    clock to output  539.7         355.5         288.0         199.9
+``out_valid``   clock to output  557.0         410.9         299.7         232.0
+``grant``       clock to output  453.9         377.6         251.9         213.6
+``mem_full``    clock to output  525.1         402.9         289.3         226.3
+``ring_out``    clock to output  373.5         293.1         195.7         165.1
 =============== ================ ============= ============= ============= =============
 
-The target checks the views before it ends. The abstract is read into
-OpenROAD over the kit's technology LEF, and each timing view into OpenSTA,
-and each must hold every port of the final netlist's top module with its
-direction. The abstract must also hold VDD and VSS on M8 and M9, and each view
+The target checks the views of both steppings before it ends. The abstract is
+read into OpenROAD over the kit's technology LEF, and each timing view into
+OpenSTA, and each must hold every port of the stepping's final netlist's top
+module with its direction. B's netlist is checked against the delivered
+abstract. The abstract must also hold VDD and VSS on M8 and M9, and each view
 a clock-to-output arc at every output and setup and hold arcs at every data
-input. The results are written to ``build/handoff/check/check.rpt``. ``make
-handoff-selftest`` shows that the check fails on bad views: it cuts the
-abstract and the slow view to half their length, and removes ``scan_out[11]``
-from a copy of the abstract, and each of the three must be refused.
+input. The results are written to ``build/handoff/check/check.rpt`` and
+``build/handoff/b/check/check.rpt``, and every check passes for both
+steppings. ``make handoff-selftest`` shows that the check fails on bad
+inputs: it cuts the abstract and the slow view to half their length, removes
+``scan_out[11]`` from a copy of the abstract and shortens chain 4 by one flop
+in a copy of the chain list, and each of the four must be refused.
 
 9.1 Constraints
 ---------------
 
 The constraints of each mode (``almach_csw_func.sdc``,
 ``almach_csw_shift.sdc``) are written by the hand-off from the block's own
-constraints on the final database. They hold standard SDC commands alone,
-source no file and call no procedure, so a chip's timing session reads them
-with the hand-off netlist and parasitics and nothing else. Where the block's
-constraints ask the sign-off helper for the mean clock arrival, the hand-off
-file names the register clock pin that the final run's timing chose, and
-every other value stands as a number. Each exception keeps its reason as a
-comment.
+constraints on each stepping's final database. They hold standard SDC
+commands alone, source no file and call no procedure, so a chip's timing
+session reads them with the hand-off netlist and parasitics and nothing else.
+Where the block's constraints ask the sign-off helper for the mean clock
+arrival, the hand-off file names the register clock pin that the final run's
+timing chose, and every other value stands as a number. Each exception keeps
+its reason as a comment.
 
 The values that the hand-off constraints set are listed below, with what the
 chip supplies in their place when it times the block in its own context.
@@ -361,13 +401,14 @@ Reset inputs     1,250 ps from ``rst_n`` and ``ring_rst_n``,      the reset widt
                  ``-ignore_clock_latency``, no hold check
 ================ ================================================ ====================================
 
-The reference pins are listed below with their arrival in mode func, early
-and late with the derates, as OpenSTA gives it on the hand-off netlist and
-parasitics in the check below. An adapter register that is clocked at that
-arrival has the whole budget for its clock-to-output and wire (Section 5).
-The timing views are written without the port drivers, so a chip that times
-with the views sets its own drivers, and one that times the netlist with
-these constraints replaces the block's drivers and loads with its own.
+The reference pins are listed below with their arrival in mode func, early and
+late with the derates, as OpenSTA gives it on A's hand-off netlist and
+parasitics in the check below. B's final run chose the same pins, and their
+arrival in B differs from A's by 0.04 ps at most. An adapter register that is
+clocked at that arrival has the whole budget for its clock-to-output and wire
+(Section 5). The timing views are written without the port drivers, so a chip
+that times with the views sets its own drivers, and one that times the netlist
+with these constraints replaces the block's drivers and loads with its own.
 
 ============ ============================================= ============== ==============
 Clock        Reference pin                                 Slow (ps)      Fast (ps)
@@ -376,45 +417,51 @@ Clock        Reference pin                                 Slow (ps)      Fast (
 ``ring_clk`` ``u_ring.packet[10]$_DFFE_PP_/CLK``           112.6, 131.5   70.3, 81.3
 ============ ============================================= ============== ==============
 
-``make handoff`` checks both files before it ends (``make
-handoff-sdc-check``). For each mode, at the slow corner (setup and hold) and
-at the fast corner (hold), a fresh OpenSTA session reads the kit's Liberty of
-that corner, the hand-off netlist, the hand-off SPEF of the corner and the
-hand-off constraints, and must give no unmatched object, warning or error.
-OpenSTA and the layout tool's timer give different delays for a few cells
-(the ``AO32x1`` ``_41288_``, whose B1 and B2 share one net, takes 47.5 ps in
-OpenSTA and 52.3 ps in the layout tool), so each timer is compared with
-itself. OpenSTA on the hand-off constraints must agree within 1 ps with
-OpenSTA on the constraints as the final run wrote them, and leave as many
-endpoints unconstrained. The layout tool on the hand-off constraints must
-agree within 1 ps with the final run's report, which gives slacks to 0.1 ps.
-The results go to ``build/handoff/check/sdc/sdc.rpt``, and ``make
-handoff-sdc-selftest`` shows the check failing on a copy of the func
-constraints with ``frame_sync`` renamed, a copy with a late cell derate of
-1.07, and a final run's report without its slow setup row.
+``make handoff`` checks both files of each stepping before it ends (``make
+handoff-sdc-check`` for A). For each mode, at the slow corner (setup and hold)
+and at the fast corner (hold), a fresh OpenSTA session reads the kit's Liberty
+of that corner and the stepping's hand-off netlist, SPEF of the corner and
+constraints, and must give no unmatched object, warning or error. OpenSTA and
+the layout tool's timer give different delays for a few cells (the ``AO32x1``
+``_41288_``, whose B1 and B2 share one net, takes 47.5 ps in OpenSTA and 52.3
+ps in the layout tool), so each timer is compared with itself. OpenSTA on the
+hand-off constraints must agree within 1 ps with OpenSTA on the constraints as
+the final run wrote them, and leave as many endpoints unconstrained. The
+layout tool on the hand-off constraints must agree within 1 ps with the final
+run's report, which gives slacks to 0.1 ps. Each stepping is compared with its
+own final run. The results go to ``build/handoff/check/sdc/sdc.rpt`` and
+``build/handoff/b/check/sdc/sdc.rpt``, and ``make handoff-sdc-selftest`` shows
+the check failing on a copy of the func constraints with ``frame_sync``
+renamed, a copy with a late cell derate of 1.07, and a final run's report
+without its slow setup row.
 
 The worst slacks of that check are listed below, in ps. They come from ``make
-handoff`` at commit 97c4ded on the A stepping's final database, built from
-the sources of commit 11dfc42.
+handoff`` at commit 7b01659, on A's final database, built from the sources of
+commit 11dfc42, and on B's, built from that database by the changes of commit
+c627228. Every check passes. OpenSTA on the constraints as the final run
+wrote them gives the same slack as on the hand-off constraints, to 0.01 ps, in
+every row of both steppings.
 
-===== ====== ===== ========== ================= =========== ===========
-Mode  Corner Check OpenSTA    OpenSTA, final    Layout tool Final run's
-                              run's constraints             report
-===== ====== ===== ========== ================= =========== ===========
-func  slow   setup +139.09    +139.09           +137.29     +137.3
-func  slow   hold  +24.30     +24.30            +24.41      +24.4
-func  fast   hold  +7.97      +7.97             +8.00       +8.0
-shift slow   setup +911.09    +911.09           +905.50     +905.5
-shift slow   hold  +36.50     +36.50            +24.41      +24.4
-shift fast   hold  +9.30      +9.30             +8.00       +8.0
-===== ====== ===== ========== ================= =========== ===========
+===== ====== ===== ======= ======= ======= ======= ======= =======
+Mode  Corner Check A       A       A final B       B       B final
+                   OpenSTA layout  run's   OpenSTA layout  run's
+                           tool    report          tool    report
+===== ====== ===== ======= ======= ======= ======= ======= =======
+func  slow   setup +139.09 +137.29 +137.3  +138.45 +137.27 +137.3
+func  slow   hold  +24.30  +24.41  +24.4   +24.30  +24.41  +24.4
+func  fast   hold  +7.97   +8.00   +8.0    +7.97   +8.00   +8.0
+shift slow   setup +911.09 +905.50 +905.5  +911.11 +905.51 +905.5
+shift slow   hold  +36.50  +24.41  +24.4   +36.51  +24.41  +24.4
+shift fast   hold  +9.30   +8.00   +8.0    +9.31   +8.00   +8.0
+===== ====== ===== ======= ======= ======= ======= ======= =======
 
-In mode shift OpenSTA leaves 11,413 endpoints unconstrained, on the hand-off
-constraints and on the final run's alike, where the layout tool leaves the 2
-of mode func (the first stages of the reset synchronizers, which only
-``set_max_delay`` bounds). No rising ``clk`` edge reaches the ``clk``
-reference pin there, so OpenSTA times none of the ``clk`` port budgets of
-mode shift, and its hold slack at the slow corner is 12.1 ps above the final
-run's. The constraints of mode shift note that OpenROAD's timer passes no
-clock through a clock gate whose test enable is held at 1. A chip that times
-mode shift in OpenSTA therefore leaves these registers and ports untimed.
+In mode shift OpenSTA leaves 11,413 endpoints unconstrained in both steppings,
+on the hand-off constraints and on the final run's alike, where the layout
+tool leaves the 2 of mode func (the first stages of the reset synchronizers,
+which only ``set_max_delay`` bounds). No rising ``clk`` edge reaches the
+``clk`` reference pin there, so OpenSTA times none of the ``clk`` port budgets
+of mode shift, and its hold slack at the slow corner is 12.1 ps above the
+final run's. The constraints of mode shift note that OpenROAD's timer passes
+no clock through a clock gate whose test enable is held at 1. A chip that
+times mode shift in OpenSTA therefore leaves these registers and ports
+untimed.
