@@ -117,40 +117,55 @@ The ring runs on ``ring_clk`` at 100 MHz, asynchronous to ``clk``. One chip
 net feeds ``ring_clk`` to the four slices and the master, balanced as ``clk``
 is in Section 5. Each hop between slices is a chip path from one slice's
 ``ring_out`` to the next slice's ``ring_in``, timed with the views against the
-10 ns period. At the slow corner a hop takes 312 ps from the ``ring_clk`` pin
-to ``ring_out`` and needs 497 ps of setup at the next ``ring_in``, so the wire
-between them has most of the period.
+10 ns period. At the slow corner a hop takes 373.5 ps from the ``ring_clk``
+pin to ``ring_out`` and needs 404.0 ps of setup at the next ``ring_in``, so
+the wire between them has most of the period. Both are the worst of their port
+group (``ring_out_sop`` and ``ring_in_sop``) in the views of A's final
+database of commit 11dfc42, which holds the layout that R-008 signed off, for
+a 4 fF load and zero input slew. The views of B, which R-012 signed off, give
+the same figures.
 
 5 Clocks
 ========
 
 ``clk`` reaches the four slices from one chip tree, balanced so that the
 registers of every slice see the same mean clock arrival. The views give the
-block's own insertion from its ``clk`` pin, as listed below at zero input
-slew. The early figure is set by the SRAM clock pins, which are fed 56 to
-68 ps ahead of the registers at the slow corner, and the late one includes
-the block's 5% derate. The minimum period rests on the SRAMs' typical-only
-views, so it is an estimate.
+block's own insertion from its clock pins for a rising edge at zero input
+slew, as listed below. The figures come from the views of A's final database
+of commit 11dfc42, which holds the layout that R-008 signed off. The views of
+B, which R-012 signed off, differ from them by 0.1 ps at most.
 
-========= ================= ================= ==============
+========= ================= ================= ===============
 Corner    ``clk`` insertion ``ring_clk``      ``clk`` minimum
-          early, late (ps)  insertion (ps)    period (ps)
-========= ================= ================= ==============
-slow      176.6, 273.6      83.3, 88.5        1,003.4
-typical   132.2, 205.4      64.7, 69.1        704.1
-fast      107.6, 169.8      53.9, 57.9        566.6
-========= ================= ================= ==============
+          early, late (ps)  insertion early,  period (ps)
+                            late (ps)
+========= ================= ================= ===============
+slow      155.0, 260.8      105.7, 116.2      1,112.7
+typical   116.0, 194.2      81.7, 89.5        767.5
+fast      94.1, 158.3       67.9, 74.0        592.4
+========= ================= ================= ===============
+
+The early ``clk`` figure is set by the SRAM clock pins, which are fed 58 to
+81 ps ahead of the registers at the slow corner, and the late one includes the
+block's 5% derate. The minimum period is the clock period less the worst setup
+slack between registers, with the 35 ps uncertainty and the derates included.
+At every corner that path ends in an output arbiter and passes no SRAM, so the
+minimum period does not rest on the SRAMs' typical-only views. At the slow
+corner that path ends in ``u_arbiter_7`` with a slack of +137.3 ps in the
+block's final report.
 
 The port budgets of the interface count from the mean clock arrival at the
 block's registers, not from the ``clk`` pin. In the block's final clock
-report that mean lies 260 ps after the pin at the slow corner and 162 ps at
-the fast corner, with a register spread of 37 ps and 22 ps. For ``ring_clk``
-it lies 96 ps and 60 ps after the pin. An adapter register is clocked at that
-mean arrival and then has the port's budget for its clock-to-output and wire.
-The views give the same timing against the
-pin, so a chip timed with the views and propagated clocks needs no further
-port budget. Any skew that the chip tree leaves between slices, or between a
-slice and its adapters, comes straight out of these budgets.
+report, with each clock pin driven by the ``BUFx4_ASAP7_75t_R`` of the block's
+constraints, that mean lies 248.5 ps after the pin at the slow corner and
+149.2 ps at the fast corner, with a register spread of 29.2 ps and 21.8 ps.
+For ``ring_clk`` it lies 122.0 ps and 75.9 ps after the pin. B's final clock
+report gives the same to 0.1 ps. An adapter register is clocked at that mean
+arrival and then has the port's budget for its clock-to-output and wire. The
+views give the same timing against the pin, so a chip timed with the views and
+propagated clocks needs no further port budget. Any skew that the chip tree
+leaves between slices, or between a slice and its adapters, comes straight out
+of these budgets.
 
 6 Supply
 ========
@@ -176,9 +191,11 @@ the chip lays no M8 over a slice.
 
 Static drop inside the block and in the chip grid add, so the chip grid gets
 what the block leaves of the 3% limit per rail. The block's own drop from its
-M9 pins to its cells is listed below. It comes from the whole sign-off run of
-commit 57c054c, with power at the slow corner over the full-load window of
-the workload test. The worst point on VDD is at the pointer SRAM. The SRAMs'
+M9 pins to its cells is listed below. It comes from the whole sign-off run
+R-008, with power at the slow corner over the full-load window of the workload
+test. R-008 ran on the build of commit 2ad1e05, whose layout is that of the
+current build of commit 11dfc42, and B's sign-off run R-012 gives the same
+drop on both rails. The worst point on VDD is at the pointer SRAM. The SRAMs'
 power comes from their typical-only views, so these figures are estimates.
 
 ====== =================== =====================
@@ -198,13 +215,17 @@ crosses domains. The two reset synchronizers are on no chain. Mode shift runs
 both clocks at 100 MHz, with the scan port budgets of the interface, Section
 2.
 
-==================== ============ ======
-Chains               Clock        Flops
-==================== ============ ======
-0, 2, 4, 6, 8        ``clk``      1,049
-1, 3, 5, 7, 9, 10    ``clk``      1,048
-11                   ``ring_clk`` 69
-==================== ============ ======
+======================= ============ ======
+Chains                  Clock        Flops
+======================= ============ ======
+0, 2, 5, 8              ``clk``      1,052
+1, 3, 4, 6, 7, 9, 10    ``clk``      1,051
+11                      ``ring_clk`` 69
+======================= ============ ======
+
+The chains hold 11,634 flops in all. These are the lengths that the scan
+stitching listed for A's database of commit 11dfc42 and that the hand-off
+traced on it, and B's final database holds the same chains (Section 9).
 
 The kit's scan flop has an inverting output only, so data inverts at every
 flop and at every inverter on a chain. A chain's output is the inverse of its
