@@ -28,6 +28,7 @@ R-006      whole sign-off, GDS           57c054c  +256.4     0          +4.3    
 R-007      make signoff, SIGNOFF PASS    69faea9  +256.4     0          +4.3     --       0     42,837       7,176
 R-008      whole sign-off after R9-R11   2ad1e05  +142.3     0          +7.1     --       0     43,133       7,260
 R-009      make signoff, SIGNOFF PASS    dcbfbb7  +142.3     0          +7.1     --       0     43,133       7,260
+R-010      A closure checks, rebuilt     11dfc42  +142.3     0          +7.1     --       0     43,133       7,260
 R-011      B by metal ECO on A           c627228  +142.0     0          +7.1     --       0     43,133       7,260
 R-012      whole sign-off of B           c627228  +142.0     0          +7.1     --       0     43,133       7,260
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
@@ -49,6 +50,7 @@ R-006       ``r006_signoff.rst``
 R-007       ``r007_signoff_pass.rst``
 R-008       ``r008_review_changes.rst``
 R-009       ``r009_signoff_pass.rst``
+R-010       ``r010_a_closure.rst``
 R-011       ``r011_b_eco.rst``
 R-012       ``r012_b_signoff.rst``
 =========== ==========================================
