@@ -8,6 +8,7 @@
 include tools/flow.mk
 -include tools/verify.mk
 -include tools/handoff.mk
+-include tools/mutants.mk
 -include tools/b.mk
 
 # ------------------------------------------------------------------------------
