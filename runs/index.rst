@@ -31,6 +31,8 @@ R-009      make signoff, SIGNOFF PASS    dcbfbb7  +142.3     0          +7.1    
 R-010      A closure checks, rebuilt     11dfc42  +142.3     0          +7.1     --       0     43,133       7,260
 R-011      B by metal ECO on A           c627228  +142.0     0          +7.1     --       0     43,133       7,260
 R-012      whole sign-off of B           c627228  +142.0     0          +7.1     --       0     43,133       7,260
+R-013      make signoff --release, A, B  f918aba  +142.3,    0          +7.1     --       0     43,133       7,260
+                                                  +142.0
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -53,4 +55,5 @@ R-009       ``r009_signoff_pass.rst``
 R-010       ``r010_a_closure.rst``
 R-011       ``r011_b_eco.rst``
 R-012       ``r012_b_signoff.rst``
+R-013       ``r013_release.rst``
 =========== ==========================================
