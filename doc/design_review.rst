@@ -52,8 +52,9 @@ R7   The plan's registers reach about 23,000  medium   ``CLASSES`` is set after 
      to 30,000 placed cells, not 47,000, at            synthesis, and the planned size is       (R-001) and the placed count (R-002)
      any ``CLASSES``.                                  corrected rather than padded.
 R8   The spare cluster names a MUX2, which    low      The cluster holds an AO22, used as a mux Floorplan check of the spare masters; the
-     the kit lacks.                                    with the cluster's inverter.             dry run of both B changes comes with the B
-                                                                                                stepping and has not been run
+     the kit lacks.                                    with the cluster's inverter.             trials of both B changes (``make b-trial``,
+                                                                                                ``make b-sticky-trial``) and the B
+                                                                                                stepping itself (R-011, R-013)
 ==== ======================================== ======== ======================================== ============================================
 
 3 Second Review
