@@ -23,7 +23,7 @@ B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_
 ORFS_B = $(ORFS) FLOW_VARIANT=b
 
 .PHONY: b-source b-synth b-eco b-final b-eqcheck b-eqcheck-stop b-eqcheck-a b-spares b-spares-selftest
-.PHONY: b-scan-flush b-xcheck
+.PHONY: b-scan-flush b-xcheck b-bench-reset-edges b-bench-stack
 
 $(eval $(call stamp,b_source,$(B_COPIED) $(B_PATCHES) scripts/b_design.py,$(B_PATCHES)))
 $(eval $(call stamp,b_synth,$(STAMPS)/b_source.sha tools/synth.tcl $(FUNC_SDC)))
@@ -200,3 +200,10 @@ b-scan-flush:
 b-xcheck: $(B_DESIGN)
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
 	    XCHECK_DIR=$(B_CHECK_DIR)/xcheck
+
+# A's reset edge runs and four-slice bench, on B's RTL with A's vectors
+b-bench-reset-edges: $(B_DESIGN)
+	@$(MAKE) --no-print-directory bench-reset-edges EQ_RTL="$(B_RTL)" BENCH_DIR=$(B_CHECK_DIR)/bench
+
+b-bench-stack: $(B_DESIGN)
+	@$(MAKE) --no-print-directory bench-stack EQ_RTL="$(B_RTL)" BENCH_DIR=$(B_CHECK_DIR)/bench

@@ -611,6 +611,8 @@ ci:
 	step stack $(MAKE) --no-print-directory bench-stack; \
 	step b_bench sh -c '$(MAKE) --no-print-directory b-source && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out $(VERIFY_DIR)/ci/b_bench'; \
+	step b_reset_edges $(MAKE) --no-print-directory b-bench-reset-edges; \
+	step b_stack $(MAKE) --no-print-directory b-bench-stack; \
 	step b_early sh -c '$(MAKE) --no-print-directory b-synth && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
 	    --early build/b/synth/almach_csw.v --out $(VERIFY_DIR)/ci/b_early'; \
 	step selftests $(MAKE) --no-print-directory selftests; \
