@@ -118,7 +118,7 @@ R13  The flag is set and one reset is         medium   Directed steps that set t
      that ``ring_rst_n`` keeps it and                                                           cleared by ``ring_rst_n`` fails the B bench
      ``rst_n`` clears it.
 R14  A's runs hold class 0 cells behind a     medium   B's vectors send the cells that an A     B runs ``b_memfull``, ``b_stream``,
-     stop to fill memory and lists. In B                run holds behind a stop as class 1,      ``b_column``; coverage 99.0% and 98.4%,
+     stop to fill memory and lists. In B               run holds behind a stop as class 1,      ``b_column``; coverage 99.0% and 98.4%,
      those cells leave, so the memory-full             so the held states are reached again.    mutant bars held on the B RTL
      walk and the full list of 256 cells
      are never reached, and every run still
