@@ -454,12 +454,11 @@ b-sticky-trial-selftest:
 
 # The trial's copy against the unpatched RTL must differ (exit 1) at bit 18 of
 # the ring's data byte, and an undecided proof (exit 2) fails. From reset the
-# difference needs 49 links to one output and a ring read of ERROR across
-# both clocks. The job holds both resets off and the ring on reads of 0x00 and
-# 0x01, so that a flag set at power-up can be read, but it still ends
-# undecided: without a reset the golden's registers stay unknown and no run
-# shows the difference at a port. b-sticky-read shows it by simulation.
-B_STICKY_RING := , rst_n: 1, ring_rst_n: 1, ring_in_valid: 1, 'ring_in[7]': 0, 'ring_in[6]': 0, 'ring_in[5]': 0, \
+# difference needs 49 links to one output, so rst_n is held high and the flag
+# keeps a set power-up value. ring_rst_n is left free, because the RTL's ring
+# stays unknown until it is reset and no port then shows the difference. The
+# ring is held to reads of 0x00 and 0x01.
+B_STICKY_RING := , rst_n: 1, ring_in_valid: 1, 'ring_in[7]': 0, 'ring_in[6]': 0, 'ring_in[5]': 0, \
                  'ring_in[4]': 0, 'ring_in[3]': 0, 'ring_in[2]': 0, 'ring_in[1]': 0
 
 b-sticky-trial-unpatched:
