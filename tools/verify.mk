@@ -567,6 +567,7 @@ signoff:
 	own b_trial $(MAKE) --no-print-directory b-trial B_TRIAL_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_sticky_trial $(MAKE) --no-print-directory b-sticky-trial B_STICKY_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_sticky_read $(MAKE) --no-print-directory b-sticky-read; \
+	own b_sticky_unpatched $(MAKE) --no-print-directory b-sticky-trial-unpatched B_STICKY_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own clock_report $(MAKE) --no-print-directory clock-report; \
 	own b_scan_flush $(MAKE) --no-print-directory b-scan-flush; \
 	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
