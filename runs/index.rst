@@ -33,6 +33,7 @@ R-011      B by metal ECO on A           c627228  +142.0     0          +7.1    
 R-012      whole sign-off of B           c627228  +142.0     0          +7.1     --       0     43,133       7,260
 R-013      make signoff --release, A, B  f918aba  +142.3,    0          +7.1     --       0     43,133       7,260
                                                   +142.0
+R-014      flag trial against A's RTL    3c7e730  --         --         --       --       --    --           --
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -56,4 +57,5 @@ R-010       ``r010_a_closure.rst``
 R-011       ``r011_b_eco.rst``
 R-012       ``r012_b_signoff.rst``
 R-013       ``r013_release.rst``
+R-014       ``r014_flag_negative.rst``
 =========== ==========================================
