@@ -33,7 +33,8 @@ R-011      B by metal ECO on A           c627228  +142.0     0          +7.1    
 R-012      whole sign-off of B           c627228  +142.0     0          +7.1     --       0     43,133       7,260
 R-013      make signoff --release, A, B  f918aba  +142.3,    0          +7.1     --       0     43,133       7,260
                                                   +142.0
-R-014      flag trial against A's RTL    3c7e730  --         --         --       --       --    --           --
+R-014      flag trial, signoff again     20af5da  +142.3,    0          +7.1     --       0     43,133       7,260
+                                                  +142.0
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records

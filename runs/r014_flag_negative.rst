@@ -36,3 +36,13 @@ power-up state, not from reset. From reset it needs 49 links to one output
 and a ring read across both clocks, which ``make b-sticky-read`` shows at the
 ports. The release run R-013 was made before this check joined
 ``make signoff``.
+
+2 Sign-off Again
+================
+
+``make signoff VERIFY_THREADS=8 SIGNOFF_FLAGS=--release`` was then run on a
+clean clone of commit 20af5da, with this check among the own checks. Both
+levels ended ``SIGNOFF PASS`` with the release bars (A 29 passed, B 30
+passed), all twenty own checks passed, ``b_sticky_unpatched`` included, and
+the run took 41 minutes. The final DEF and netlists of A and B are byte for
+byte those of R-013, so every figure of R-013 holds.
