@@ -520,10 +520,10 @@ SIGNOFF_DIR     := $(VERIFY_DIR)/signoff
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_FLAGS   ?=
 B_CONFIG        := signoff/almach_csw_b.toml
-PENDING         := signoff/pending
+PENDING         := tb/pending
 
 # Every level is built, each configuration is run whole and every own check
-# follows on the final files. A failing own check is open when signoff/pending
+# follows on the final files. A failing own check is open when tb/pending
 # lists its key, and a listed key that passes fails, so that the list stays
 # true. The build goes on to the ECO where the flow has one, and then makes
 # the B stepping by its metal changes on A's routed database.
