@@ -22,7 +22,7 @@ B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_
 # B is a variant of the stock flow beside A's own results.
 ORFS_B = $(ORFS) FLOW_VARIANT=b
 
-.PHONY: b-source b-synth b-eco b-final b-eqcheck b-eqcheck-stop b-eqcheck-a b-spares b-spares-selftest
+.PHONY: b-source b-synth b-eco b-final b-equivalence b-equivalence-stop b-equivalence-a b-spares b-spares-selftest
 .PHONY: b-scan-flush b-xcheck b-bench-reset-edges b-bench-stack
 
 $(eval $(call stamp,b_source,$(B_COPIED) $(B_PATCHES) scripts/b_design.py,$(B_PATCHES)))
@@ -152,22 +152,22 @@ b-final: $(B_FINAL_DIR)/final.done
 # B's final netlist against the RTL with the B patches must be equal, the
 # netlist after the stop change equal to the RTL with that patch alone, and
 # B's final netlist unequal to A's RTL. The run folders are B's own.
-b-eqcheck: $(B_DESIGN)
-	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
+b-equivalence: $(B_DESIGN)
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
 	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck
 
-b-eqcheck-stop: $(B_STOP_SRC)/files.f
-	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_ECO_DIR)/stop.v \
+b-equivalence-stop: $(B_STOP_SRC)/files.f
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_ECO_DIR)/stop.v \
 	    EQ_RTL="$(addprefix $(B_STOP_SRC)/,$(RTL_FILES))" EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_stop
 
 # Only exit 1 with a differing point named passes. An undecided run (exit
 # 2) or a crash is no proof that B differs.
-b-eqcheck-a:
-	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v \
+b-equivalence-a:
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v \
 	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_a || true
 	@$(B_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    points = [item["golden"] for item in report["comparison"]["differences"] if item.get("golden")]; \
-	    print("b-eqcheck-a: exit %s against the A RTL, differing point %s" % (report["exit_code"], points[0] if points else "none")); \
+	    print("b-equivalence-a: exit %s against the A RTL, differing point %s" % (report["exit_code"], points[0] if points else "none")); \
 	    sys.exit(0 if report["exit_code"] == 1 and points else 1)' $(B_CHECK_DIR)/eqcheck_a/report.json
 
 # Spare gates of each change, at most 30

@@ -11,7 +11,7 @@ VERIFY_DEF     := build/place/almach_csw.def
 VERIFY_FLOW    := flow/config.mk
 VERIFY_THREADS ?= 4
 
-.PHONY: eqcheck eqcheck-selftest check-floorplan check-floorplan-selftest ci
+.PHONY: equivalence equivalence-selftest check-floorplan check-floorplan-selftest ci
 .PHONY: cell-models scan-flush scan-flush-selftest xcheck xcheck-selftest check-targets check-targets-selftest
 .PHONY: selftests signoff stop-gates stop-gates-selftest b-trial b-trial-selftest
 
@@ -34,8 +34,8 @@ EQ_RUN     := $(VERIFY_DIR)/eqcheck
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so the job runs in the resolved folder with its inputs in in/.
-eqcheck:
-	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist at $(EQ_NETLIST)"; exit 1; }
+equivalence:
+	@test -f $(EQ_NETLIST) || { echo "equivalence: no netlist at $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in/lib
 	@set -e; \
@@ -56,7 +56,7 @@ eqcheck:
 	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@HINTS@|$$hints|" \
 	    -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
 	    tools/eqcheck/almach_csw.yaml > $$run/job.yaml; \
-	echo "eqcheck: $(EQ_NETLIST) against the RTL"; \
+	echo "equivalence: $(EQ_NETLIST) against the RTL"; \
 	status=0; \
 	cd $$run && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
@@ -66,7 +66,7 @@ eqcheck:
 # becomes an OR2 (XOR2, NOR2), and the job must then end with exit 1.
 EQ_SWAPS := AND2x2:OR2x2 XNOR2xp5:XOR2xp5 NAND2x1:NOR2x1
 
-eqcheck-selftest: eqcheck
+equivalence-selftest: equivalence
 	@set -e; \
 	run=$$(cd $(EQ_RUN) && pwd -P); \
 	swapped=""; \
@@ -78,13 +78,13 @@ eqcheck-selftest: eqcheck
 	        swapped="$$from at line $$line to $$to"; break; \
 	    fi; \
 	done; \
-	[ -n "$$swapped" ] || { echo "eqcheck-selftest: no cell to swap"; exit 1; }; \
-	echo "eqcheck-selftest: $$swapped"; \
+	[ -n "$$swapped" ] || { echo "equivalence-selftest: no cell to swap"; exit 1; }; \
+	echo "equivalence-selftest: $$swapped"; \
 	status=0; \
 	cd $$run && eqcheck --config job.yaml > selftest.out 2>&1 || status=$$?; \
 	grep -h "Verdict" selftest.out || tail -5 selftest.out; \
-	if [ $$status -eq 1 ]; then echo "eqcheck-selftest: swapped cell found (exit 1)"; \
-	else echo "eqcheck-selftest: expected exit 1, got $$status"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "equivalence-selftest: swapped cell found (exit 1)"; \
+	else echo "equivalence-selftest: expected exit 1, got $$status"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -562,7 +562,7 @@ signoff:
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
 	own scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own xcheck $(MAKE) --no-print-directory xcheck; \
-	own eqcheck $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
+	own equivalence $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_trial $(MAKE) --no-print-directory b-trial B_TRIAL_NETLIST=$(FINAL_DIR)/almach_csw.v; \
 	own b_sticky_trial $(MAKE) --no-print-directory b-sticky-trial B_STICKY_NETLIST=$(FINAL_DIR)/almach_csw.v; \
@@ -571,9 +571,9 @@ signoff:
 	own clock_report $(MAKE) --no-print-directory clock-report; \
 	own b_scan_flush $(MAKE) --no-print-directory b-scan-flush; \
 	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
-	own b_eqcheck $(MAKE) --no-print-directory b-eqcheck; \
-	own b_eqcheck_stop $(MAKE) --no-print-directory b-eqcheck-stop; \
-	own b_eqcheck_a $(MAKE) --no-print-directory b-eqcheck-a; \
+	own b_equivalence $(MAKE) --no-print-directory b-equivalence; \
+	own b_equivalence_stop $(MAKE) --no-print-directory b-equivalence-stop; \
+	own b_equivalence_a $(MAKE) --no-print-directory b-equivalence-a; \
 	own b_spares $(MAKE) --no-print-directory b-spares; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
@@ -600,7 +600,7 @@ ci:
 	step bench signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(VERIFY_DIR)/ci/bench; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
-	step eqcheck $(MAKE) --no-print-directory eqcheck; \
+	step equivalence $(MAKE) --no-print-directory equivalence; \
 	step early signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --early $(VERIFY_DEF) --out $(VERIFY_DIR)/ci/early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(VERIFY_DEF); \
