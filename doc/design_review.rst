@@ -124,7 +124,7 @@ R14  A's runs hold class 0 cells behind a     medium   B's vectors send the cell
      are never reached, and every run still
      passes.
 R15  B's netlist compared with A's            medium   B's synthesized netlist for sign-off is  Sign-off of level ``almach_csw_b`` (equiv,
-     synthesized netlist fails on                      the synthesis of the patched copy, and   rtl); ``make b-eqcheck-stop`` on the
+     synthesized netlist fails on                      the synthesis of the patched copy, and   rtl); ``make b-equivalence-stop`` on the
      ``answer_data[18]`` and every arbiter.            each change is proved on its own         database after the stop change
                                                        database.
 R16  Three B slices and one A slice share     medium   Not changed in B, which holds the two    Integration notes, Section 8 
@@ -134,10 +134,10 @@ R16  Three B slices and one A slice share     medium   Not changed in B, which h
      disagree from then on. ``ID`` is the              that they must be of one stepping and
      same in both steppings.                           that software cannot tell them apart.
 R17  The planned compare cannot be built      low      The compare is built from an AO22, a     ``make b-spares`` (11 of 30 for the flag);
-     from AOI22, NOR2 and NAND2 with the               NAND2 and an AOI22, and the clear from   ``make b-eqcheck``
+     from AOI22, NOR2 and NAND2 with the               NAND2 and an AOI22, and the clear from   ``make b-equivalence``
      polarities of A's nets, and the clear             a NOR2 on the capture flop's QN.
      needs bit 18 in true polarity.
-R18  A proof against A's RTL that ends        low      The check passes only on exit 1 with a   ``make b-eqcheck-a``; spare map of B
+R18  A proof against A's RTL that ends        low      The check passes only on exit 1 with a   ``make b-equivalence-a``; spare map of B
      undecided would count as the expected             differing point named. The spare map
      difference.                                       marks each spare that B uses.
 R19  An adapter reads that ``stop`` holds     low      The interface says that in B class 0     Interface, Section 3.6; B run ``b_stop``

@@ -28,7 +28,7 @@ The command and the own checks ended as below::
   ==== targets passed
   ==== scan_flush passed
   ==== xcheck passed
-  ==== eqcheck passed
+  ==== equivalence passed
   ==== clock_report passed
   SIGNOFF PASS
 

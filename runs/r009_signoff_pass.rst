@@ -29,7 +29,7 @@ The command and the own checks ended as below::
   ==== targets passed
   ==== scan_flush passed
   ==== xcheck passed
-  ==== eqcheck passed
+  ==== equivalence passed
   ==== stop_gates passed
   ==== b_trial passed
   ==== clock_report passed

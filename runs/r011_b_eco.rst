@@ -74,9 +74,9 @@ at FF into the flag, +1,054.7 and +40.7 ps into the captured data bit, and
 +289.7 and +68.3 ps into ``answer_data[18]``.
 
 The netlist after the stop change alone is equivalent to the RTL with the
-stop patch (``make b-eqcheck-stop``, 54 s), B's final netlist to the RTL with
-both patches (``make b-eqcheck``, 57 s), and B's final netlist differs from
-A's RTL at ``u_queue.u_pointer.u_ram.ren_in`` (``make b-eqcheck-a``, exit 1,
+stop patch (``make b-equivalence-stop``, 54 s), B's final netlist to the RTL with
+both patches (``make b-equivalence``, 57 s), and B's final netlist differs from
+A's RTL at ``u_queue.u_pointer.u_ram.ren_in`` (``make b-equivalence-a``, exit 1,
 46 s). The spare count gives 8 and 11 of 30 (``make b-spares``).
 
 4 What Failed

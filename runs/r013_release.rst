@@ -27,9 +27,9 @@ Both levels passed with nothing open, and every own check passed::
   PASS  frozen       5 of 5 items passed
   PASS  record       20 of 20 items passed
   SIGNOFF PASS almach_csw_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  ==== floorplan, targets, scan_flush, xcheck, eqcheck, stop_gates passed
+  ==== floorplan, targets, scan_flush, xcheck, equivalence, stop_gates passed
   ==== b_trial, b_sticky_trial, b_sticky_read, clock_report passed
-  ==== b_scan_flush, b_xcheck, b_eqcheck, b_eqcheck_stop, b_eqcheck_a, b_spares passed
+  ==== b_scan_flush, b_xcheck, b_equivalence, b_equivalence_stop, b_equivalence_a, b_spares passed
   SIGNOFF PASS
 
 3 Figures
