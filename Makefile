@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/mutants.mk
 -include tools/b.mk
+-include tools/grade.mk
 
 # ------------------------------------------------------------------------------
 # Models

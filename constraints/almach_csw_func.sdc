@@ -1,6 +1,6 @@
 # ==============================================================================
 # almach_csw_func.sdc
-# Functional mode constraints, 800 MHz core
+# Functional mode constraints of both speed grades
 # ==============================================================================
 
 # Units are ps and fF, as in the standard-cell Liberty.
@@ -9,7 +9,14 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period 1250  [get_ports clk]
+# The core period of the speed grade, in ps. The 800 MHz grade takes the
+# default, and the 1 GHz grade sets CSW_CLK_PERIOD to 1000.
+set clk_period 1250
+if {[info exists ::env(CSW_CLK_PERIOD)]} {
+    set clk_period $::env(CSW_CLK_PERIOD)
+}
+
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 35  [get_clocks clk]
@@ -125,9 +132,9 @@ set_output_delay {*}$ring_ports -min 0    [get_ports {scan_out[11]}]
 # The clocks are asynchronous. The ring handshake crosses through two-stage
 # synchronizers with address and data held, so only the skew between bits is
 # bounded, to one core period and without clock latency.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same reason as above, from the ring side.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks, the synchronizers take it.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same reason as above, from the ring side.
@@ -141,7 +148,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # pin of the first flop of csw_reset_sync, which samples both edges. Their
 # delay to it is bounded to one core period, well inside the four cycles that
 # each reset is held, so every edge is seen within one cycle of arriving.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Hold has no meaning for an asynchronous input. The two stages take the
 # metastability, and the second stage's output is timed as a register path.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

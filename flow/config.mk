@@ -116,3 +116,13 @@ export HOLD_SLACK_MARGIN    = -0.5
 
 # ECO and final report settings, which the steps up to routing never read
 include $(FLOW_ROOT)/flow/finish.mk
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A faster grade of the same block changes settings above in a file of its
+# own and builds in a folder of its own.
+ifneq ($(GRADE),)
+include $(FLOW_ROOT)/flow/grade_$(GRADE).mk
+endif

@@ -19,6 +19,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="root of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, for a speed grade")
     args = parser.parse_args()
 
     try:
@@ -42,6 +44,20 @@ def main():
     if missing:
         print(f"b_design: not in the copy: {', '.join(missing[:6])}")
         return 1
+
+    # Speed grade clocks
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == port]
+        try:
+            period_ns = float(period)
+        except ValueError:
+            period_ns = 0.0
+        if len(clocks) != 1 or period_ns <= 0.0:
+            print(f"b_design: no clock or period in '{setting}'")
+            return 1
+        clocks[0]["period_ns"] = period_ns
+        clocks[0]["target_ns"] = period_ns
 
     with open(args.out, "w") as target:
         json.dump(design, target, indent=2)
