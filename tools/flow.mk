@@ -7,17 +7,28 @@ FLOW_HOME ?= /opt/orfs/flow
 CLASSES   ?=
 THREADS   ?= 8
 
-SYNTH_DIR := build/synth
-ORFS_DIR  := build/orfs
-PLACE_DIR := build/place
-CTS_DIR   := build/cts
-ROUTE_DIR := build/route
-FINAL_DIR := build/final
+# A speed grade other than the 800 MHz one builds in build/GRADE, from its
+# own design description and with the settings of flow/grade_GRADE.mk.
+GRADE     ?=
+BUILD_DIR := build$(if $(GRADE),/$(GRADE))
+DESIGN    := $(if $(GRADE),$(BUILD_DIR)/design.json,design.json)
+FLOW_ROOT := $(CURDIR)
+GRADE_MK  := $(if $(GRADE),flow/grade_$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_MK)
+endif
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+ORFS_DIR  := $(BUILD_DIR)/orfs
+PLACE_DIR := $(BUILD_DIR)/place
+CTS_DIR   := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
 RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/base
 LOGS      := $(ORFS_DIR)/logs/asap7/almach_csw/base
 STAMPS    := $(ORFS_DIR)/stamps
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC  := constraints/almach_csw_func.sdc
 SHIFT_SDC := constraints/almach_csw_shift.sdc
 REPORTS   := $(ORFS_DIR)/reports/asap7/almach_csw/base
@@ -33,7 +44,7 @@ LAYPNR    := $(shell command -v laypnr)
 # is called by its do- target, so that the stamps below decide what reruns.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-       WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+       WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) GRADE=$(GRADE)
 
 .PHONY: FORCE
 
@@ -52,8 +63,8 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,CLASSES=$(CLASSES)))
-$(eval $(call stamp,1_synth,$(STAMPS)/synth.sha flow/config.mk))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_MK),CLASSES=$(CLASSES)))
+$(eval $(call stamp,1_synth,$(STAMPS)/synth.sha flow/config.mk $(GRADE_MK)))
 $(eval $(call stamp,2_1_floorplan,$(STAMPS)/1_synth.sha flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call stamp,2_2_floorplan_macro,$(STAMPS)/2_1_floorplan.sha flow/macro_place.tcl))
 $(eval $(call stamp,2_3_floorplan_tapcell,$(STAMPS)/2_2_floorplan_macro.sha))

@@ -12,8 +12,13 @@ set_thread_count 4
 # Libraries
 # ------------------------------------------------------------------------------
 
-# RVT first, since the first library sets the units and the flops come from it
-foreach vt {RVT LVT} {
+# RVT first, since the first library sets the units and the flops come from
+# it. A speed grade may name its own list in CSW_SYNTH_VT.
+set synth_vt {RVT LVT}
+if {[info exists ::env(CSW_SYNTH_VT)]} {
+    set synth_vt $::env(CSW_SYNTH_VT)
+}
+foreach vt $synth_vt {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz

@@ -123,7 +123,6 @@ SIM          := poppy sim
 SIM_FLAGS    := --timescale 1ns/1ps -nospecify --threads $(VERIFY_THREADS)
 CELL_MODELS  := $(VERIFY_DIR)/cells/asap7_ss.v
 MACRO_MODELS := rtl/macro/fakeram7_64x256.sv rtl/macro/fakeregfile_64x64.sv
-FINAL_DIR    := build/final
 
 # Kit cells are read from the slow Liberty with the clock gates written out,
 # since the kit's own Verilog has the RVT cells alone.
