@@ -758,7 +758,307 @@ netlist must differ from A's RTL. B is signed off as a level of its own with
 A's limits, and its frozen table holds placement, base layers, pins, pin
 order and outline to A's routed database.
 
-15 Verification
+15 1 GHz Grade
+==============
+
+The 1 GHz grade is the B stepping's function, with both changes of Section 14
+in its RTL, laid out anew in A's outline with A's pins and closed at 1.0 ns at
+the slow corner. It is signed off as a level of its own (``almach_csw_1g``).
+The port budgets are the adapters' wire delays across the chip and stay as at
+800 MHz, so the 250 ps that the period loses come out of the time inside the
+block. Each cell SRAM is counted at 3.75 mW and the pointer SRAM at 1.25 mW,
+the 800 MHz figures scaled with the access rate. Every other target is A's:
+setup clean at SS in both modes, hold clean at SS and FF, 5% OCV, SLVT in at
+most 28% of cells, static drop under 3% per rail, the spare clusters, 12 scan
+chains and signals on M1 to M7.
+
+The grade is derived below from A's final database, which holds the layout
+that R-008 signed off, and each figure is set beside the first trial of the
+grade (R-015). The trial ran A's flow and settings at 1.0 ns, with synthesis
+in RVT and LVT and SLVT only by repair. At global route it read +5.1 ps of
+setup at SS and +21.7 ps and +6.2 ps of hold at SS and FF, with 0.46% SLVT in
+44,330 cells. Its final database reads +17.9, +22.0 and +7.7 ps with 44,403
+cells. Figures that touch the SRAMs rest on their typical-only views and are
+estimates.
+
+15.1 Path Classes
+-----------------
+
+The register paths of the block fall into the classes below. Each class holds
+the paths from its start set to its end set, where registers and macros are
+named by instance. The port groups form classes of their own (Section 15.3).
+
+================ ========================================= ==========================================
+Class            Start                                     End
+================ ========================================= ==========================================
+Arbiter          any register                              ``u_arbiter_*`` registers
+SRAM read        cell SRAMs                                column read registers (``rd_word``)
+SRAM write       any register                              cell SRAM input pins
+Tail loop        ``u_queue`` tail table, link and select   tail table and ``link_tail``
+                 registers
+Head to column 0 ``u_arbiter_*`` and ``u_queue`` registers column 0 read address, ``read_loc`` bits
+                                                           0 to 7
+Head to column 1 ``u_arbiter_*`` and ``u_queue`` registers column 1 read address, ``read_loc`` bits
+                                                           8 to 15
+Pointer SRAM     any register, ``u_queue.u_pointer``       ``u_queue.u_pointer``, any register
+================ ========================================= ==========================================
+
+``make path-classes`` reports for each class the worst setup slack at the slow
+corner, the endpoints within a threshold of the limit, the worst hold slack at
+the fast corner, and the delay and threshold voltages of the worst setup path.
+It reads a final database with its extracted parasitics, the func constraints
+and propagated clocks. It stops on a pattern that matches no register or port
+and on a class without a path. On every clk path the shorter period takes
+exactly 250 ps, which gives the first cut below. The need is what a class
+lacks at the first cut, as a share of its worst path's delay from the
+startpoint's output.
+
+The classes measure as below, in ps, on A's final database and on the trial's,
+by ``make path-classes`` at commit 7b0ea12. Ends counts the endpoints of A
+with at most 250 ps of slack, which have nothing left at the first cut. The
+SRAM classes are estimates.
+
+================ =============================== ======== ========= ==== ============== ========
+Class            Worst setup endpoint in A       A at     First cut Ends Need           Trial at
+                                                 1.25 ns  at 1.0 ns                     1.0 ns
+================ =============================== ======== ========= ==== ============== ========
+Arbiter          ``u_arbiter_7.left[1]``         +137.3   -112.7    110  113 ps, 12.5%  +43.1
+                                                                         of 900 ps
+SRAM read        ``u_column_1.rd_word[181]``     +684.7   +434.7    0    --             +438.5
+SRAM write       ``ce_in`` of column 1, row 0    +249.2   -0.8      1    1 ps, 0.1% of  +112.2
+                                                                         683 ps
+Tail loop        ``u_queue.link_tail[2]``        +171.8   -78.2     8    78 ps, 8.9% of +67.1
+                                                                         876 ps
+Head to column 0 ``u_queue.read_loc[7]``         +324.3   +74.3     0    --             +186.8
+Head to column 1 ``u_queue.read_loc[9]``         +284.4   +34.4     0    --             +170.3
+Pointer SRAM     ``raddr_in[2]``                 +193.6   -56.4     6    56 ps, 7.2% of +88.7
+                                                                         788 ps
+================ =============================== ======== ========= ==== ============== ========
+
+Four classes miss at the first cut. The arbiter lacks the most, 113 ps on 110
+endpoints. Its worst path runs from a list's uncommitted count through the
+next visible flag and the weighted round robin into the credit ``left``. It
+holds 23 cells with its start register, 11 RVT, 11 LVT and 1 SLVT. The tail
+loop lacks 78 ps on 8 endpoints, on the select of one of the 64 tails into
+``link_tail``, which is the single-cycle loop of back-to-back links. The
+pointer SRAM lacks 56 ps on its read address, from an arbiter's take through
+the dequeue location. The SRAM write class misses by 0.8 ps on one read
+enable, from ``take_late`` to a cell SRAM of column 1. Head selection needs
+nothing, since the read address of either column keeps at least +34.4 ps.
+
+The trial meets every class. Its least internal margin is the arbiter's, +43.1
+ps, and its paths are more crowded near the limit than A's: 213 arbiter
+endpoints and 980 SRAM write endpoints lie within 250 ps of it. Of the latter,
+951 are row write data pins behind the frame phase copy ``phase_west``.
+
+15.2 Threshold Voltages
+-----------------------
+
+A lower threshold voltage speeds a cell by the ratios below. Delay is the mean
+over ``NAND2x1``, ``INVx1``, ``AO21x1``, ``AND2x2``, ``OA211x2`` and ``BUFx2``
+at 40 ps input slew and 2.88 fF load in the kit's Liberty. Leakage is the mean
+over the leakage states of ``NAND2x1``, ``INVx1``, ``AO21x1``, ``BUFx2`` and
+``SDFHx1`` at SS.
+
+======== ======== ======== ==========
+Voltage  Delay SS Delay FF Leakage SS
+======== ======== ======== ==========
+RVT      1        1        1
+LVT      0.77     0.80     6.9
+SLVT     0.63     0.69     44
+======== ======== ======== ==========
+
+Each class that misses at the first cut needs 7% to 13% of its worst path's
+delay, and ``frame_sync`` needs 22% (Section 15.3). LVT takes 23% off every
+cell it replaces, so LVT on the RVT cells of the missing paths covers every
+class but ``frame_sync`` and ``cfg_apply``, whose path needs SLVT on most of
+its RVT cells or a shorter wire. At most 237 endpoints miss, each behind 5 to
+23 cells, so even a swap of every cell on every such path stays under 5,500
+cells, 12% of the trial's.
+
+The share of each threshold voltage in A and in the trial is listed below,
+counted over the standard cells without taps and fillers.
+
+================================ ============== ============ =========== ======
+Netlist                          RVT            LVT          SLVT        Cells
+================================ ============== ============ =========== ======
+A, synthesized (R-008)           35,616 (99.5%) 162 (0.5%)   0           35,778
+A, final (R-008)                 41,853 (97.0%) 1,146 (2.7%) 134 (0.3%)  43,133
+Trial, synthesized (R-015)       34,730 (96.9%) 1,127 (3.1%) 0           35,857
+Trial, final (R-015)             42,632 (96.0%) 1,568 (3.5%) 203 (0.46%) 44,403
+================================ ============== ============ =========== ======
+
+The target allows SLVT in 28% of cells, 12,432 of the trial's 44,403. The
+trial used 203. Its repair changed the threshold voltage of 5,073 cells at the
+clock tree and of 263 at global route, where A's changed 133 at global route
+alone.
+
+The grade keeps A's rule: synthesis in RVT and LVT, and SLVT only by repair.
+The static drop bounds SLVT well below the target, because at 28% the leakage
+alone would add about 11 mW and take the VDD drop to 2.98% (Section 15.5).
+SLVT is therefore held to at most 5% of cells (about 2,200), which would cover
+every cell of the 110 ``frame_sync`` paths. LVT is used as repair needs it,
+and no hold buffer takes a lower threshold voltage (Section 15.4).
+
+15.3 Port Budgets
+-----------------
+
+The port budgets of the interface, Section 2, are external delays counted from
+the mean clock arrival at the registers. What a clk port leaves inside the
+block is the period less its budget, and that time holds the register's
+clock-to-output or setup, the wire to the pin, any logic, the 35 ps
+uncertainty and the derates. The ring ports run on ring_clk, whose 10 ns
+period stays, and the reset inputs are bounded to one clk period.
+
+The time inside and the worst setup slack at SS of each group are listed
+below, in ps. A's slacks are those of the port wire report (``make
+port-report``, Section 12.3), and the path classes give the same figure for
+every group. The trial's come from the path classes on its final database.
+Chain 11's scan ports take the ring's budget and are not the worst of their
+group.
+
+============================= ==== ====== ======= ======= ======== ======== ========
+Group                         Dir. Budget Inside  Inside  A at     A less   Trial at
+                                          1.25 ns 1.0 ns  1.25 ns  250 ps   1.0 ns
+============================= ==== ====== ======= ======= ======== ======== ========
+``in_*``                      in   500    750     500     +330.2   +80.2    +111.0
+``grant``, ``mem_full``       out  650    600     350     +234.8   -15.2    +83.3
+``out_*``                     out  450    800     550     +406.2   +156.2   +92.7
+``stop``                      in   600    650     400     +390.2   +140.2   +147.5
+``frame_sync``, ``cfg_apply`` in   500    750     500     +142.5   -107.5   +17.9
+``scan_in``                   in   500    750     500     +522.1   +272.1   +232.1
+``scan_out``                  out  450    800     550     +537.9   +287.9   +266.0
+``ring_in*``                  in   4,000  6,000   6,000   +5,146.5 +5,146.5 +5,239.8
+``ring_out*``                 out  4,000  6,000   6,000   +5,422.9 +5,422.9 +5,427.5
+``rst_n``, ``ring_rst_n``     in   --     1,250   1,000   +1,209.0 +959.0   +958.0
+============================= ==== ====== ======= ======= ======== ======== ========
+
+Two groups miss at the first cut. ``grant`` and ``mem_full`` lose 15.2 ps.
+Their 350 ps inside must hold the register's clock-to-output, up to 201 um of
+wire from the channel and the output buffer, so the memory-full registers of
+inputs 2 to 7 must stand nearer the west edge than in A, where they sit in the
+channel. The trial meets the group at +83.3 ps, worst at ``grant[7]``.
+``frame_sync`` and ``cfg_apply`` lose 107.5 ps, 22% of the 492 ps through
+twelve cells and 112 um of wire to an arbiter register. The trial meets them
+at +17.9 ps, which is its worst slack of any class. The budget cannot move, so
+this path is the first to lose in a later trial. Every other group keeps at
+least 80 ps at the first cut.
+
+15.4 Clock Tree and Hold
+------------------------
+
+The clock figures of A's and the trial's final databases are listed below.
+Arrivals are the mean of early and late rising arrival from the ``clk`` pin,
+with the derates, at the registers of ``clk``.
+
+======================================== ======================= =======================
+Figure                                   A                       Trial (R-015)
+======================================== ======================= =======================
+Arrival at SS, least, mean, most (ps)    232.9, 248.5, 262.1     240.4, 256.1, 278.3
+Arrival at FF, least, mean, most (ps)    138.5, 149.2, 160.4     142.4, 153.3, 165.9
+Spread at SS and FF (ps)                 29.2, 21.8              37.9, 23.4
+SRAM clock pins ahead, SS (ps)           58.2 to 81.1            61.9 to 80.2
+SRAM clock pins ahead, FF (ps)           29.2 to 49.2            36.0 to 47.8
+Clock buffers                            563                     438
+Ends short of hold at the tree's repair  547                     1,236
+Hold buffers of the flow's repair        1,631                   3,117
+Hold at SS and FF, final (ps)            +24.4, +8.0             +22.0, +7.7
+======================================== ======================= =======================
+
+The tree is built the same way at both periods. Its insertion of about 250 ps
+at SS takes a quarter of the 1.0 ns period instead of a fifth, and the 5%
+derate on its unshared part costs the same number of ps at both periods. The
+mean arrival of the trial lies 7.6 ps later than A's at SS. The chip counts
+the port budgets from that mean (*ALMACH-CSW Cell Switch Slice Integration
+Notes*, Section 5), so it must time the grade with the grade's own views. The SRAM clock pins stay 58 to 81
+ps ahead of the registers, as the hold into the typical-only SRAM views needs,
+and the SRAM write class pays that advance out of its setup slack.
+
+Hold does not depend on the period, but faster data cells shorten the early
+paths. At FF an LVT cell takes 0.80 and an SLVT cell 0.69 of the RVT delay
+(Section 15.2). One RVT ``BUFx2`` takes 28.2 ps at FF, so it loses 5.4 ps as
+LVT and 8.5 ps as SLVT, more than the 8 ps that the ECO leaves. Hold buffers
+therefore stay RVT, as all 3,190 of the trial's do (``BUFx2`` and ``BUFx4``),
+and repair must not lower the threshold voltage of a cell on a path within 10
+ps of hold. The worst hold ends of both databases are scan hops and port
+inputs, which hold no logic cell, so a swap on a setup path does not reach
+them.
+
+The worst hold slack of each class at FF is listed below, in ps.
+
+================ ====== ======
+Class            A      Trial
+================ ====== ======
+Arbiter          +14.0  +8.9
+SRAM read        +144.7 +148.2
+SRAM write       +32.8  +25.5
+Tail loop        +9.3   +12.1
+Head to column 0 +16.6  +20.5
+Head to column 1 +24.3  +24.9
+Pointer SRAM     +39.7  +36.2
+``in_*``         +8.8   +8.1
+``stop``         +9.8   +10.0
+``scan_in``      +9.2   +12.5
+================ ====== ======
+
+The trial kept A's hold margins. Hold is repaired 5 ps past the limit at the
+clock tree on estimated wires, 0.5 ps short of it at global route and 8 ps
+past it in the ECO on extracted wires, each on top of the constraints' 8 ps
+hold uncertainty. The trial needed 1,486 more hold buffers than A, since 1,236
+ends missed hold after its tree against 547 in A, with a tree of 125 fewer
+clock buffers and a wider spread. Its ECO raised hold at FF from +5.4 to +7.7
+ps with 73 cells.
+
+15.5 Static Drop
+----------------
+
+A's static drop is 2.08% on VDD and 1.98% on VSS at 60.19 mW (R-012, R-013),
+worst at the pointer SRAM. The drop is scaled below to the grade's power on
+the same grid and current map, as an estimate. The SRAMs' power is stated, not
+modelled, and the drop is taken as proportional to the total power.
+
+The power of R-012's power run, on B, which reads the same 60.19 mW as A in
+R-013, is split below and scaled to the grade. The run gives 48.02 mW for the
+macros, of which 25.00 mW is stated, and 1.28 mW of leakage, of which 0.13 mW
+is the pointer SRAM's view. Leakage scales with the cells counted as RVT plus
+6.9 times LVT plus 44 times SLVT, 55,656 in A and 62,383 in the trial. The
+workload is taken to switch as much in each cycle at both periods.
+
+================================== ======== =================================== ==========
+Part                               A (mW)   Factor                              Grade (mW)
+================================== ======== =================================== ==========
+Standard cells, dynamic            11.02    1.25 for the frequency, 1.029 for   14.18
+                                            44,403 cells against 43,133
+Standard cells, leakage            1.15     1.121 for the trial's mix           1.29
+SRAMs, from their views            23.02    1.25 on all but the pointer SRAM's  28.74
+                                            0.13 mW of leakage
+SRAMs, stated                      25.00    3.75 mW a cell SRAM, 1.25 mW the    31.25
+                                            pointer SRAM
+Total                              60.19    1.254                               75.46
+================================== ======== =================================== ==========
+
+At 75.46 mW the drop is 2.61% on VDD and 2.48% on VSS, which leaves 0.39% and
+0.52% of the 3% limit. A leaves 0.92% and 1.02% to the chip grid
+(*ALMACH-CSW Cell Switch Slice Integration Notes*, Section 6), so the grade
+gives the chip grid less than half of A's share.
+
+The drop for other SLVT shares is listed below, with LVT held at the trial's
+1,568 cells and the rest RVT.
+
+============== ============ ========== ======= =======
+SLVT share     Leakage (mW) Total (mW) VDD (%) VSS (%)
+============== ============ ========== ======= =======
+0.46%, trial   1.29         75.46      2.61    2.48
+5%             3.08         77.25      2.67    2.54
+10%            5.04         79.22      2.74    2.60
+28%            12.13        86.30      2.98    2.83
+============== ============ ========== ======= =======
+
+At the target's 28% the block would take all but 0.02% of the VDD limit, so
+the plan's 5% (Section 15.2) keeps at least 0.33% on each rail for the chip
+grid.
+
+16 Verification
 ===============
 
 The list protocol was model-checked in Murphi before the queue manager's RTL
