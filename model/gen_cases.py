@@ -8,12 +8,15 @@ import os
 import random
 import sys
 from collections import deque
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import csw_model as m  # noqa: E402
 
 PORTS = m.PORTS
-RING_CYCLE = 8               # clk cycles in one ring_clk cycle at 1.25 ns
+RING_PERIOD_NS = 10
+CORE_PERIOD_NS = 1.25
+RING_CYCLE = 8               # clk cycles in one ring_clk cycle
 PACKET_BUDGET = 26 * RING_CYCLE
 SLOW_PACKET_BUDGET = 100 * RING_CYCLE
 HISTORY = 16384              # the testbench keeps this many cycles of in_data
@@ -51,6 +54,19 @@ RESET_JUNK = 1
 RESET_EARLY = 2
 RESET_PACKET = 4
 RESET_ANSWER = 8
+
+
+# Ring deadlines and waits are counted in clk cycles, so they follow the clk
+# period that the bench is given (+period_ns).
+def set_core_period(period_ns):
+    global CORE_PERIOD_NS, RING_CYCLE, PACKET_BUDGET, SLOW_PACKET_BUDGET
+    ratio = Fraction(RING_PERIOD_NS) / Fraction(str(period_ns))
+    if ratio.denominator != 1:
+        raise ValueError("ring_clk is no whole number of %s ns clk cycles" % period_ns)
+    CORE_PERIOD_NS = float(period_ns)
+    RING_CYCLE = int(ratio)
+    PACKET_BUDGET = 26 * RING_CYCLE
+    SLOW_PACKET_BUDGET = 100 * RING_CYCLE
 
 
 def record(op, cycle, payload=0):
@@ -474,7 +490,7 @@ class Scenario:
             first, last = self.window
             counts = [sum(1 for c in self.sent.get(o, []) if first <= c < last)
                       for o in range(PORTS)]
-            micro = (last - first) * 1.25 / 1000.0
+            micro = (last - first) * CORE_PERIOD_NS / 1000.0
             lines.append("port_mcells_per_s %.2f" % (min(counts) / micro))
         if self.latency:
             lines.append("latency_cycles %d" % max(x[2] for x in self.latencies))
@@ -1038,16 +1054,16 @@ def run_ring_reset():
     done = sc.ring(frame(FIRST), [write(THRESHOLD(1), 20), read(THRESHOLD(1))])
 
     # a read in flight is lost with the reset, and so is a packet at the second edge after it
-    lost = done + 16
-    sc.ring(lost, [read(THRESHOLD(1), check="none")], budget=8)
-    after = sc.ring_reset(lost + 56, 12, early=True)
+    lost = done + 2 * RING_CYCLE
+    sc.ring(lost, [read(THRESHOLD(1), check="none")], budget=RING_CYCLE)
+    after = sc.ring_reset(lost + 7 * RING_CYCLE, 12, early=True)
     done = sc.ring(after, [read(THRESHOLD(1)), read(OCCUPANCY(2), "range")])
 
     # a write at the third edge after a second reset
-    again = sc.ring_reset(done + 40, 5, junk=False)
+    again = sc.ring_reset(done + 5 * RING_CYCLE, 5, junk=False)
     done = sc.ring(again, [write(WEIGHT(4, 3), 9), read(WEIGHT(4, 3)), read(ID_ADDRESS)])
 
-    sc.end = max(sc.end, done + 80)
+    sc.end = max(sc.end, done + 10 * RING_CYCLE)
     return sc
 
 
