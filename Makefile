@@ -11,6 +11,7 @@ include tools/flow.mk
 -include tools/mutants.mk
 -include tools/b.mk
 -include tools/grade.mk
+-include tools/grade_ring.mk
 -include tools/paths.mk
 
 # ------------------------------------------------------------------------------
