@@ -10,8 +10,9 @@ THREADS   ?= 8
 # A speed grade other than the 800 MHz one builds in build/GRADE, from its
 # own design description and with the settings of flow/grade_GRADE.mk.
 GRADE     ?=
-BUILD_DIR := build$(if $(GRADE),/$(GRADE))
-DESIGN    := $(if $(GRADE),$(BUILD_DIR)/design.json,design.json)
+GRADE_DIR ?= build/$(GRADE)
+BUILD_DIR := $(if $(GRADE),$(GRADE_DIR),build)
+DESIGN    := $(if $(GRADE),build/$(GRADE)/design.json,design.json)
 FLOW_ROOT := $(CURDIR)
 GRADE_MK  := $(if $(GRADE),flow/grade_$(GRADE).mk)
 ifneq ($(GRADE),)

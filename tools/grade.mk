@@ -39,13 +39,13 @@ GRADE_1G_PLACE := $(GRADE_1G_DIR)/place
 GRADE_1G_CHECK := $(GRADE_1G_DIR)/check
 GRADE_1G_RTL    = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_1G_DESIGN)"))["files"]))')
 
-.PHONY: grade-1g-floorplan grade-1g-targets grade-1g-scan-flush grade-1g-xcheck grade-1g-equivalence
+.PHONY: grade-1g-check-floorplan grade-1g-check-targets grade-1g-scan-flush grade-1g-xcheck grade-1g-equivalence
 .PHONY: grade-1g-bench grade-1g-early
 
-grade-1g-floorplan:
+grade-1g-check-floorplan:
 	$(VERIFY_PYTHON) scripts/check_floorplan.py --def $(GRADE_1G_PLACE)/almach_csw.def --config $(VERIFY_FLOW)
 
-grade-1g-targets:
+grade-1g-check-targets:
 	$(VERIFY_PYTHON) scripts/check_targets.py --def $(GRADE_1G_FINAL)/almach_csw.def
 
 grade-1g-scan-flush:
