@@ -217,14 +217,21 @@ if {$step eq "sdc"} {
     set rule "# [string repeat = 78]"
     set lines [list $rule "# [file tail $::env(HANDOFF_SDC_OUT)]" "# Hand-off constraints of mode $mode" $rule ""]
 
-    # The database's folder (base or b) tells the steppings apart.
+    # The database's folder (base or b) tells the steppings apart. A speed
+    # grade's database sits in a base folder of its own, so its hand-off
+    # names it in HANDOFF_DB_NAME.
     set database [file join {*}[lrange [file split $::env(HANDOFF_DB)] end-1 end]]
+    if {[info exists ::env(HANDOFF_DB_NAME)]} {
+        set database $::env(HANDOFF_DB_NAME)
+    }
     lappend lines \
         "# Written by the hand-off from $source on $database," \
         "# with every value resolved on its clock tree. Nothing is sourced." ""
 
-    # Comments go with the command below them, except above a condition or a
-    # source, which are not written. The source's own banner is dropped.
+    # Comments wait for the next command that writes a line, or for a blank
+    # line. They are dropped at a condition or a source, which are not
+    # written, as are comments over a variable that a condition then sets
+    # (the core period). The source's own banner is dropped too.
     set channel [open $source]
     set text [split [read $channel] \n]
     close $channel
@@ -255,12 +262,14 @@ if {$step eq "sdc"} {
             error "[file tail $source]: $message, in: [string trim $command]"
         }
         regexp {^\s*(\S+)} $command -> first
-        if {$first ni {if source}} {
-            lappend lines {*}$comments
+        if {$first in {if source}} {
+            set comments {}
         }
-        lappend lines {*}$::sdc_lines
-        set comments {}
-        set command  ""
+        if {[llength $::sdc_lines]} {
+            lappend lines {*}$comments {*}$::sdc_lines
+            set comments {}
+        }
+        set command ""
     }
     if {$command ne ""} {
         error "[file tail $source] ends inside a command"
@@ -704,17 +713,26 @@ if {$step eq "compare_abstracts"} {
         }
     }
 
-    # Obstructions
-    if {[dict get $found obstructions] ne [dict get $expected obstructions]} {
-        lappend faults "the obstructions differ ([llength [dict get $found obstructions]] lines, not [llength [dict get $expected obstructions]])"
+    # Obstructions. A layout of its own, such as a speed grade, delivers its
+    # own abstract (HANDOFF_OBSTRUCTIONS=own), and its obstructions are only
+    # noted, while its pins and outline must still be those of the reference.
+    set own [expr {[info exists ::env(HANDOFF_OBSTRUCTIONS)] && $::env(HANDOFF_OBSTRUCTIONS) eq "own"}]
+    set same_obstructions [expr {[dict get $found obstructions] eq [dict get $expected obstructions]}]
+    set obstruction_lines "[llength [dict get $found obstructions]] lines, not [llength [dict get $expected obstructions]]"
+    if {!$same_obstructions && !$own} {
+        lappend faults "the obstructions differ ($obstruction_lines)"
     }
 
     foreach fault $faults {
         note "FAIL pins: $other against $reference, $fault"
     }
-    if {![llength $faults]} {
+    if {![llength $faults] && $same_obstructions} {
         note "PASS pins: $other holds the [dict size $pins] PIN sections, outline\
               ([string trimright [dict get $expected outline SIZE] " ;"]) and obstructions of $reference"
+    } elseif {![llength $faults]} {
+        note "PASS pins: $other holds the [dict size $pins] PIN sections and outline\
+              ([string trimright [dict get $expected outline SIZE] " ;"]) of $reference"
+        note "NOTE pins: the obstructions are its own ($obstruction_lines)"
     }
     exit [expr {[llength $faults] > 0}]
 }
