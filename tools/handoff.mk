@@ -38,6 +38,14 @@ HANDOFF_CHAINS    ?= $(PLACE_DIR)/almach_csw_chains.txt
 HANDOFF_ABSTRACT  ?= $(HANDOFF_DIR)/almach_csw.lef
 HANDOFF_CHECK_LEF ?= $(HANDOFF_ABSTRACT)
 
+# The core period in ps that the constraints read from CSW_CLK_PERIOD, set
+# for a speed grade other than 800 MHz. Every step that reads constraints
+# gets exactly this value, or none, whatever the caller's environment holds.
+# HANDOFF_DB_NAME names such a grade's database in its constraints.
+HANDOFF_PERIOD  ?=
+HANDOFF_DB_NAME ?=
+HANDOFF_ENV      = $(if $(HANDOFF_PERIOD),CSW_CLK_PERIOD=$(HANDOFF_PERIOD),env -u CSW_CLK_PERIOD)
+
 HANDOFF_READY    := $(HANDOFF_FINAL)/final.done
 
 # ------------------------------------------------------------------------------
@@ -67,7 +75,8 @@ HANDOFF_LIBS_fast    := $(call handoff_libs,FF)
 # database's hand-off has its own.
 HANDOFF_STAMP  := $(HANDOFF_DIR)/inputs.sha
 HANDOFF_INPUTS := $(HANDOFF_UPSTREAM) $(HANDOFF_SCRIPT) $(HANDOFF_SDC) $(FUNC_SDC) $(SHIFT_SDC)
-HANDOFF_WORDS   = $(HANDOFF_CORNERS) $(HANDOFF_DB) $(HANDOFF_VERILOG) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)
+HANDOFF_WORDS   = $(HANDOFF_CORNERS) $(HANDOFF_DB) $(HANDOFF_VERILOG) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)$(if \
+                  $(HANDOFF_PERIOD), period $(HANDOFF_PERIOD) $(HANDOFF_DB_NAME))
 
 $(HANDOFF_STAMP): $(HANDOFF_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -78,7 +87,7 @@ $(HANDOFF_STAMP): $(HANDOFF_INPUTS) FORCE
 # Views
 # ------------------------------------------------------------------------------
 
-HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(THREADS)
+HANDOFF_RUN = $(HANDOFF_ENV) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(THREADS)
 
 $(HANDOFF_ABSTRACT): $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
@@ -102,7 +111,8 @@ HANDOFF_MODE_SDC_shift := $(SHIFT_SDC)
 
 $(HANDOFF_DIR)/almach_csw_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_READY)
 	@mkdir -p $(@D)
-	$(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$*) \
+	$(HANDOFF_RUN) $(if $(HANDOFF_DB_NAME),HANDOFF_DB_NAME=$(HANDOFF_DB_NAME)) \
+	    HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$*) \
 	    HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow)" HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast)" HANDOFF_SDC_OUT=$@ \
 	    $(LAYPNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
@@ -178,14 +188,14 @@ define handoff_sdc_check
 	-@sed 's/ -library [^ ]*//' $(basename $(5)).sdc > $(4)/$(1)_$(2)_final.sdc
 	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4)/$(1)_$(2)_plain.txt \
-	    $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_plain.log 2>&1
+	    $(HANDOFF_ENV) $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_plain.log 2>&1
 	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(4)/$(1)_$(2)_final.sdc \
 	    HANDOFF_FIGURES=$(4)/$(1)_$(2)_final.txt \
-	    $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_final.log 2>&1
+	    $(HANDOFF_ENV) $(STA) -no_init -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_final.log 2>&1
 	-@HANDOFF_STEP=sdc_timing HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/almach_csw.v \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/almach_csw_$(2).spef HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4)/$(1)_$(2)_layout.txt \
-	    $(LAYPNR) -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_layout.log 2>&1
+	    $(HANDOFF_ENV) $(LAYPNR) -threads $(THREADS) -exit $(HANDOFF_SCRIPT) > $(4)/$(1)_$(2)_layout.log 2>&1
 	@HANDOFF_STEP=sdc_compare HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) \
 	    HANDOFF_PLAIN_LOG=$(4)/$(1)_$(2)_plain.log HANDOFF_PLAIN_FIGURES=$(4)/$(1)_$(2)_plain.txt \
 	    HANDOFF_BLOCK_FIGURES=$(4)/$(1)_$(2)_final.txt HANDOFF_LAYOUT_FIGURES=$(4)/$(1)_$(2)_layout.txt \
@@ -296,12 +306,13 @@ HANDOFF_B_VARS := HANDOFF_DIR=$(HANDOFF_B_DIR) \
 handoff-b: $(HANDOFF_A_LEF) build/b_final/final.done
 	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_B_VARS)
 
-# $(call handoff_pins_check,ABSTRACT,FOLDER) compares an abstract with A's
-# and writes FOLDER/pins.rpt.
+# $(call handoff_pins_check,ABSTRACT,FOLDER[,own]) compares an abstract with
+# A's and writes FOLDER/pins.rpt. With own, the obstructions may differ.
 define handoff_pins_check
 	@mkdir -p $(2)
 	@rm -f $(2)/pins.rpt
 	@HANDOFF_STEP=compare_abstracts HANDOFF_LEF=$(HANDOFF_A_LEF) HANDOFF_OTHER_LEF=$(1) \
+	    $(if $(3),HANDOFF_OBSTRUCTIONS=$(3)) \
 	    HANDOFF_REPORT=$(2)/pins.rpt tclsh $(HANDOFF_SCRIPT) > $(2)/pins.log 2>&1 \
 	    || grep -q '^FAIL' $(2)/pins.log \
 	    || echo "FAIL pins: the comparison stopped, see $(2)/pins.log" >> $(2)/pins.rpt
@@ -329,17 +340,96 @@ handoff-pins-selftest: handoff-pins
 	@echo "handoff-pins-selftest: the moved pin was refused"
 
 # ------------------------------------------------------------------------------
+# 1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade is a layout of its own in A's outline and with A's pins. Its files
+# go to build/handoff/1g by the rules above, its own abstract included, and
+# every step that reads constraints gets the grade's core period from its
+# flow settings. Its cells and wires differ from A's, so the pin check holds
+# its PIN sections and outline to A's and only notes its obstructions.
+HANDOFF_1G_DIR    := build/handoff/1g
+HANDOFF_1G_FINAL  := build/1g/final
+HANDOFF_1G_PINS   := $(HANDOFF_1G_DIR)/check/pins
+HANDOFF_1G_PERIOD := $(shell sed -n 's/^export  *CSW_CLK_PERIOD  *=  *\([0-9][0-9]*\) *$$/\1/p' flow/grade_1g.mk 2>/dev/null)
+HANDOFF_1G_VARS   := HANDOFF_DIR=$(HANDOFF_1G_DIR) \
+                     HANDOFF_DB=build/1g/orfs/results/asap7/almach_csw/base/6_final.odb \
+                     HANDOFF_DB_NAME=1g/base/6_final.odb HANDOFF_PERIOD=$(HANDOFF_1G_PERIOD) \
+                     HANDOFF_UPSTREAM=build/1g/orfs/stamps/6_final.sha HANDOFF_FINAL=$(HANDOFF_1G_FINAL) \
+                     HANDOFF_SPARES=build/1g/place/almach_csw_spares.txt \
+                     HANDOFF_CHAINS=build/1g/place/almach_csw_chains.txt
+
+handoff-1g-period:
+	@test -n "$(HANDOFF_1G_PERIOD)" \
+	    || { echo "handoff-1g: flow/grade_1g.mk sets no CSW_CLK_PERIOD"; exit 1; }
+
+handoff-1g: $(HANDOFF_1G_FINAL)/final.done handoff-1g-period
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_1G_VARS)
+
+handoff-1g-sdc-check: $(HANDOFF_1G_FINAL)/final.done handoff-1g-period
+	@$(MAKE) --no-print-directory handoff-sdc-check $(HANDOFF_1G_VARS)
+
+# Port wires and port slacks of the grade's final database, at its period
+handoff-1g-ports: $(HANDOFF_1G_FINAL)/final.done
+	@$(MAKE) --no-print-directory port-report GRADE=1g THREADS=$(THREADS) \
+	    PORT_REPORT=$(HANDOFF_1G_DIR)/check/ports/almach_csw_port_wires.rpt \
+	    PORT_SPEF=$(HANDOFF_1G_FINAL)/almach_csw_final_func.spef
+
+handoff-1g-pins: handoff-1g $(HANDOFF_A_LEF)
+	$(call handoff_pins_check,$(HANDOFF_1G_DIR)/almach_csw.lef,$(HANDOFF_1G_PINS),own)
+	@cat $(HANDOFF_1G_PINS)/pins.rpt
+	@! grep -q '^FAIL' $(HANDOFF_1G_PINS)/pins.rpt
+
+# The grade's rule must accept a copy of its abstract without the SLVT
+# implant obstructions, as a layout without SLVT cells would have, with a
+# note, where B's rule refuses it. With those obstructions gone and
+# ring_out[0] moved by one M5 track, the grade's rule must refuse that pin
+# alone, and it must refuse a copy whose outline is one site wider.
+HANDOFF_1G_CASE  := $(HANDOFF_1G_DIR)/selftest/pins
+HANDOFF_1G_CASES := tests/cases/handoff_1g
+
+handoff-1g-pins-selftest: handoff-1g-pins
+	@rm -rf $(HANDOFF_1G_CASE)
+	@mkdir -p $(HANDOFF_1G_CASE)/obstructions $(HANDOFF_1G_CASE)/obstructions_b $(HANDOFF_1G_CASE)/moved \
+	    $(HANDOFF_1G_CASE)/wider
+	tclsh $(HANDOFF_1G_CASES)/drop_obstruction.tcl $(HANDOFF_1G_DIR)/almach_csw.lef \
+	    $(HANDOFF_1G_CASE)/obstructions/almach_csw.lef SLVTN SLVTP
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_1G_CASE)/obstructions/almach_csw.lef \
+	    $(HANDOFF_1G_CASE)/moved/almach_csw.lef 'ring_out[0]' 0.048
+	tclsh $(HANDOFF_1G_CASES)/widen_outline.tcl $(HANDOFF_1G_DIR)/almach_csw.lef \
+	    $(HANDOFF_1G_CASE)/wider/almach_csw.lef 0.054
+	$(call handoff_pins_check,$(HANDOFF_1G_CASE)/obstructions/almach_csw.lef,$(HANDOFF_1G_CASE)/obstructions,own)
+	$(call handoff_pins_check,$(HANDOFF_1G_CASE)/obstructions/almach_csw.lef,$(HANDOFF_1G_CASE)/obstructions_b)
+	$(call handoff_pins_check,$(HANDOFF_1G_CASE)/moved/almach_csw.lef,$(HANDOFF_1G_CASE)/moved,own)
+	$(call handoff_pins_check,$(HANDOFF_1G_CASE)/wider/almach_csw.lef,$(HANDOFF_1G_CASE)/wider,own)
+	@cat $(addsuffix /pins.rpt,$(addprefix $(HANDOFF_1G_CASE)/,obstructions obstructions_b moved wider))
+	@grep -q '^PASS pins: ' $(HANDOFF_1G_CASE)/obstructions/pins.rpt \
+	    && grep -q '^NOTE pins: the obstructions are its own ' $(HANDOFF_1G_CASE)/obstructions/pins.rpt \
+	    || { echo "handoff-1g-pins-selftest: the grade's rule refused other obstructions or gave no note"; exit 1; }
+	@grep -q '^FAIL pins: .* the obstructions differ ' $(HANDOFF_1G_CASE)/obstructions_b/pins.rpt \
+	    || { echo "handoff-1g-pins-selftest: B's rule passed other obstructions"; exit 1; }
+	@grep -q '^FAIL pins: .* PIN ring_out\[0\]: ' $(HANDOFF_1G_CASE)/moved/pins.rpt \
+	    || { echo "handoff-1g-pins-selftest: the moved pin passed"; exit 1; }
+	@test $$(grep -c '^FAIL' $(HANDOFF_1G_CASE)/moved/pins.rpt) -eq 1 \
+	    || { echo "handoff-1g-pins-selftest: more than the moved pin was reported"; exit 1; }
+	@grep -q "^FAIL pins: .* outline 'SIZE " $(HANDOFF_1G_CASE)/wider/pins.rpt \
+	    || { echo "handoff-1g-pins-selftest: the wider outline passed"; exit 1; }
+	@echo "handoff-1g-pins-selftest: other obstructions noted by the grade's rule and refused by B's," \
+	    "the moved pin and the wider outline refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: handoff handoff-database handoff-b handoff-pins handoff-selftest handoff-pins-selftest
 .PHONY: handoff-sdc-check handoff-sdc-selftest
+.PHONY: handoff-1g handoff-1g-period handoff-1g-sdc-check handoff-1g-ports handoff-1g-pins handoff-1g-pins-selftest
 
 # One database into HANDOFF_DIR
 handoff-database: $(HANDOFF_DIR)/handoff.done
 
-handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins
-	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR); do \
+handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR); do \
 	    echo "$$folder"; \
 	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
 	done
