@@ -41,6 +41,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The SRAMs have their supply pins on M4, which the M5 straps cross.
+set sram_cells {fakeram7_64x256 fakeregfile_64x64}
+if {[info exists ::env(CSW_POINTER_STRAP_PITCH)]} {
+    set sram_cells {fakeram7_64x256}
+}
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-    -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+    -cells $sram_cells -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The pointer SRAM is 8.36 um wide, so two core M5 straps cross it and its
+# whole current enters the grid there. A grade that draws more from it sets
+# CSW_POINTER_STRAP_PITCH for M5 straps of its own over the macro.
+if {[info exists ::env(CSW_POINTER_STRAP_PITCH)]} {
+    define_pdn_grid -name pointer_sram -voltage_domains CORE -macro \
+        -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid pointer_sram -layer M5 -width 0.120 -spacing 0.072 \
+        -pitch $::env(CSW_POINTER_STRAP_PITCH) -offset 0.300
+    add_pdn_connect -grid pointer_sram -layers {M4 M5}
+    add_pdn_connect -grid pointer_sram -layers {M5 M6}
+}

@@ -35,6 +35,12 @@ R-013      make signoff --release, A, B  f918aba  +142.3,    0          +7.1    
                                                   +142.0
 R-014      flag trial, signoff again     20af5da  +142.3,    0          +7.1     --       0     43,133       7,260
                                                   +142.0
+R-015      1 GHz grade, A's settings,    1837766  +20.7      0          +6.8     1        0     44,403       7,391
+           whole sign-off
+R-016      1 GHz grade, setup margins,   1837766  +80.6      0          +7.7     1        0     44,304       7,378
+           final
+R-017      1 GHz grade, pointer SRAM     1837766  +74.8      0          +7.7     1        0     44,021       7,324
+           straps, final
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -59,4 +65,7 @@ R-011       ``r011_b_eco.rst``
 R-012       ``r012_b_signoff.rst``
 R-013       ``r013_release.rst``
 R-014       ``r014_flag_negative.rst``
+R-015       ``r015_grade_first_trial.rst``
+R-016       ``r016_grade_margins.rst``
+R-017       ``r017_grade_pointer_straps.rst``
 =========== ==========================================
