@@ -30,6 +30,13 @@ two ways: ``stop`` no longer holds class 0 (Section 3.6), and ``ERROR`` has
 the ``DEPTH`` flag (Section 5.1). Every statement holds for both steppings
 unless it names one.
 
+A 1 GHz grade of the slice has B's function with ``clk`` at 1.0 ns
+(specification, Section 15). It differs from B at the ports only in the
+period of ``clk``, so its cell rate is 125 M cells/s per port. Every figure
+in cycles or phases holds for it unchanged, and every port budget stays the
+same external delay in ns. Times that this document gives in ns for the
+800 MHz grade follow from a cycle of 1.25 ns.
+
 A port value in phase p is the value held in the cycle of that phase. An
 input is sampled at the rising edge of its clock that ends the cycle, and an
 output changes just after the rising edge that begins it.
@@ -342,8 +349,9 @@ leaves it. In the A stepping bit 18 is reserved and reads 0.
 ring interface. Each is sampled by two flops of its own clock, both as it
 falls and as it rises, so the logic enters and leaves reset at a clock edge.
 Its clock must run while it is low, and it must be held low for at least four
-cycles of that clock (5 ns for ``rst_n``, 40 ns for ``ring_rst_n``). No port
-accepts a transfer while the logic behind it is in reset.
+cycles of that clock (5 ns for ``rst_n``, 4 ns in the 1 GHz grade, and 40 ns
+for ``ring_rst_n``). No port accepts a transfer while the logic behind it is
+in reset.
 
 6.1 Reset of the clk domain
 ---------------------------
