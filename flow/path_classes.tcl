@@ -62,9 +62,12 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
 # ------------------------------------------------------------------------------
 
 # Name, checks, start set and end set. A set is "registers" with name
-# patterns (all registers and macros without one), "ports" with port
-# patterns, or empty for any. Rows of one name are joined into one class.
-# The reset inputs have no hold check, since they are asynchronous.
+# patterns (all registers, macros and clock gates without one), "clock" with
+# the registers of a clock, "ports" with port patterns, "rest" for every
+# register that no row from all registers ends at, or empty for any. Rows
+# of one name are joined into one class.
+# The reset inputs and the crossings have no hold check, since they are
+# asynchronous.
 set classes {
     arbiter     {setup hold}
         {registers}
@@ -120,16 +123,38 @@ set classes {
     reset       {setup}
         {ports rst_n ring_rst_n}
         {}
+    crossing    {setup}
+        {clock ring_clk}
+        {clock clk}
+    crossing    {setup}
+        {clock clk}
+        {clock ring_clk}
 }
+
+# The DEPTH flag of ERROR bit 18 is B's function, which the 1 GHz grade
+# holds and A does not.
+set depth_flag $::env(PATH_CLASSES_DEPTH_FLAG)
+if {$depth_flag} {
+    lappend classes depth_flag {setup hold} \
+        {registers u_queue.link_valid* u_queue.link_dest* {u_queue.count\[*}} \
+        {registers {u_ring.error\[18\]*}}
+}
+
+# Every other path into a register or clock gate
+lappend classes other {setup hold} {registers} {rest}
 
 # A test case can add classes of its own.
 if {[info exists ::env(PATH_CLASSES_EXTRA)] && $::env(PATH_CLASSES_EXTRA) ne ""} {
     source $::env(PATH_CLASSES_EXTRA)
 }
 
+# Clock gates count as registers, since their enables end timing paths.
 array unset register_by_name
-foreach register [all_registers] {
+foreach register [concat [all_registers] [get_cells -quiet -filter "ref_name =~ ICGx*" *]] {
     set register_by_name([get_full_name $register]) $register
+}
+if {!$depth_flag && [llength [array names register_by_name {u_ring.error\[18\]*}]] > 0} {
+    error "path classes: the design holds the DEPTH flag, but PATH_CLASSES_DEPTH_FLAG is 0"
 }
 
 proc objects {class set} {
@@ -141,6 +166,18 @@ proc objects {class set} {
     if {$kind eq "registers" && [llength $patterns] == 0} {
         return [lmap name [array names ::register_by_name] {set ::register_by_name($name)}]
     }
+    if {$kind eq "rest"} {
+        set found {}
+        foreach name [array names ::register_by_name] {
+            if {![info exists ::ended($name)]} {
+                lappend found $::register_by_name($name)
+            }
+        }
+        if {[llength $found] == 0} {
+            error "path classes: class $class has no register left to end at"
+        }
+        return $found
+    }
     set found {}
     foreach pattern $patterns {
         switch $kind {
@@ -151,6 +188,9 @@ proc objects {class set} {
             }
             ports {
                 set matched [get_ports -quiet $pattern]
+            }
+            clock {
+                set matched [all_registers -clock [get_clocks $pattern]]
             }
             default {
                 error "path classes: class $class has a set of unknown kind '$kind'"
@@ -214,13 +254,36 @@ proc worse {current candidate} {
 # Worst paths
 # ------------------------------------------------------------------------------
 
-set names {}
+# The rest is every register that no row takes from every register, so its
+# rows are resolved last. The narrower classes, such as the tail loop, leave
+# their ends in the rest, since other starts and scan hops reach them too.
+array unset ended
+set rows {}
+set rest_rows {}
 foreach {name checks from_set to_set} $classes {
     if {[llength $from_set] == 0 && [llength $to_set] == 0} {
         error "path classes: class $name has neither a start nor an end set"
     }
-    set from [objects $name $from_set]
-    set to   [objects $name $to_set]
+    if {"rest" in [list [lindex $from_set 0] [lindex $to_set 0]]} {
+        lappend rest_rows [list $name $checks $from_set $to_set]
+        continue
+    }
+    set to [objects $name $to_set]
+    if {$from_set eq "registers" && [lindex $to_set 0] eq "registers" && [llength $to_set] > 1} {
+        foreach object $to {
+            set ended([get_full_name $object]) 1
+        }
+    }
+    lappend rows [list $name $checks $from_set $to_set [objects $name $from_set] $to]
+}
+foreach row $rest_rows {
+    lassign $row name checks from_set to_set
+    lappend rows [list $name $checks $from_set $to_set [objects $name $from_set] [objects $name $to_set]]
+}
+
+set names {}
+foreach row $rows {
+    lassign $row name checks from_set to_set from to
     if {$name ni $names} {
         lappend names $name
         set setup($name) ""
@@ -257,6 +320,65 @@ foreach {name checks from_set to_set} $classes {
 }
 
 # ------------------------------------------------------------------------------
+# Cover
+# ------------------------------------------------------------------------------
+
+# Register, clock gate or port at either end of a path
+proc owner {pin} {
+    if {[get_property $pin is_port]} {
+        return [get_full_name $pin]
+    }
+    get_full_name [get_property $pin instance]
+}
+
+# Names of each row's sets, with an empty set for any
+set row_sets {}
+foreach row $rows {
+    lassign $row name checks from_set to_set from to
+    set sets [list $checks]
+    foreach {pattern_set objects} [list $from_set $from $to_set $to] {
+        set names_in {}
+        foreach object $objects {
+            dict set names_in [get_full_name $object] 1
+        }
+        lappend sets [expr {[llength $pattern_set] == 0}] $names_in
+    }
+    lappend row_sets $sets
+}
+
+# The worst path of every endpoint at each check must lie in a class, so
+# that the classes' worst figures are the block's.
+foreach {check side scene} {setup max slow hold min fast} {
+    set missed {}
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay $side -scene $scene -group_path_count 1000000 -endpoint_path_count 1] {
+        incr ends
+        set start [owner [get_property $path_end startpoint]]
+        set end   [owner [get_property $path_end endpoint]]
+        set covered 0
+        foreach sets $row_sets {
+            lassign $sets checks any_start starts any_end ends_in
+            if {$check in $checks && ($any_start || [dict exists $starts $start])
+                && ($any_end || [dict exists $ends_in $end])} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend missed "[get_full_name [get_property $path_end endpoint]] from $start"
+        }
+    }
+    if {$ends == 0} {
+        error "path classes: no $check path found"
+    }
+    if {[llength $missed] > 0} {
+        error "path classes: [llength $missed] of $ends endpoints have their worst $check path in no class,\
+               first [join [lrange $missed 0 4] {, }]"
+    }
+    set covered_ends($check) $ends
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -268,6 +390,7 @@ set report [open $out w]
 puts $report "Path classes of [file tail $database], mode func, extracted parasitics [file tail $spef]"
 puts $report [format "clk period %.0f ps, propagated. Setup at the slow corner, hold at the fast corner, in ps." $period]
 puts $report "Under: endpoints whose worst setup path in the class has at most $threshold ps of slack."
+puts $report "The classes hold the worst setup path of each of $covered_ends(setup) timed endpoints and the worst hold path of each of $covered_ends(hold)."
 puts $report ""
 puts $report [row "%-12s %9s %6s %9s  %-44s %s" class setup under hold "setup startpoint" "setup endpoint"]
 foreach name $names {
