@@ -21,7 +21,9 @@ called the interface below.
 
 The routed block is a hard macro of 189.108 x 225.990 um. Its signals use M1
 to M7, and its supply pins are straps on M8 and M9, which belong to the chip
-grid. Timing closes at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+grid. The steppings A and B close timing at 800 MHz at the slow corner (SS,
+0.63 V, 100 C). A 1 GHz grade with B's function is laid out in the same
+outline and with the same pins, and its differences are given in Section 10.
 
 2 Placement and Pins
 ====================
@@ -165,7 +167,8 @@ arrival and then has the port's budget for its clock-to-output and wire. The
 views give the same timing against the pin, so a chip timed with the views and
 propagated clocks needs no further port budget. Any skew that the chip tree
 leaves between slices, or between a slice and its adapters, comes straight out
-of these budgets.
+of these budgets. The clock figures of the 1 GHz grade are given in Section
+10.2.
 
 6 Supply
 ========
@@ -204,6 +207,8 @@ Rail   Block drop          Left to the chip grid
 VDD    2.08% (13.1 mV)     0.92% (5.8 mV)
 VSS    1.98% (12.5 mV)     1.02% (6.4 mV)
 ====== =================== =====================
+
+The 1 GHz grade has the same supply pins and its own drop (Section 10.4).
 
 7 Scan Chains
 =============
@@ -269,14 +274,15 @@ to an output that holds 48 or more cells, and reads 0 in A. ``ID`` reads the
 same in both steppings, so software cannot tell them apart. The four slices
 of an element must all be of one stepping: with mixed slices, a class 0 cell
 under ``stop`` leaves in some lanes and not in others, and the slices then
-disagree for good.
+disagree for good. They must also be of one grade (Section 10.6).
 
 9 Hand-off Views
 ================
 
 ``make handoff`` builds the views of both steppings from their final routed
 databases, those of A into ``build/handoff`` and those of B into
-``build/handoff/b``. It depends on the final run of each stepping (``make
+``build/handoff/b``, and those of the 1 GHz grade into ``build/handoff/1g``
+(Section 10.5). It depends on the final run of each stepping (``make
 final`` and ``make b-final``) and runs again only when the content of its
 inputs changes. Each timing view is written in a session of its own with one
 corner's libraries loaded, from the functional constraints without the port
@@ -285,7 +291,7 @@ extracted parasitics.
 
 The files are listed below. Each stepping's folder holds all of them except
 the abstract, which is delivered once, in ``build/handoff``, and serves both
-steppings.
+steppings. The grade's folder holds all of them, its own abstract included.
 
 ================================ ==============================================
 File                             Content
@@ -293,7 +299,7 @@ File                             Content
 ``almach_csw.gds``               layout, a copy of the final GDS
 ``almach_csw.lef``               abstract: pins on their layers, every layer
                                  closed over the die, VDD and VSS on M8 and M9
-                                 (``build/handoff`` only)
+                                 (not in ``build/handoff/b``)
 ``almach_csw_slow.lib``          timing view, SS, 0.63 V, 100 C
 ``almach_csw_typical.lib``       timing view, TT, 0.70 V, 25 C
 ``almach_csw_fast.lib``          timing view, FF, 0.77 V, 0 C
@@ -486,3 +492,246 @@ final run's. The constraints of mode shift note that OpenROAD's timer passes
 no clock through a clock gate whose test enable is held at 1. A chip that
 times mode shift in OpenSTA therefore leaves these registers and ports
 untimed.
+
+10 1 GHz Grade
+==============
+
+The 1 GHz grade is the B stepping's function laid out anew and closed with a
+``clk`` period of 1.0 ns at the slow corner (specification, Section 15). It
+keeps A's outline, pins and supply pins and takes the place of an 800 MHz
+slice on the same chip floorplan and grid (Sections 2 and 6). Every input and
+output then moves one cell per frame of 8 ns, which is 125 M cells/s per port
+(R-015). The grade has a sign-off level of its own, ``almach_csw_1g``.
+
+The figures of this section come from the grade's final database in
+``build/1g``, built from commit 02464d1, and from ``make handoff`` on it at
+the same commit. That layout is the one of run R-017, whose final DEF,
+netlist and reports it repeats byte for byte. The sign-off command ran only
+its slack, power, drop and DRC checks on that layout, so the grade is not
+signed off. Figures that touch the SRAMs rest on their typical-only views and
+are estimates.
+
+10.1 Ports
+----------
+
+At its ports the grade behaves as the B stepping (Section 8). Class 0 passes
+``stop``, and ``ERROR`` bit 18 (``DEPTH``) flags a link onto an output that
+holds 48 or more cells. The port list, pin shapes, budgets, drive and load
+are those of the interface, Section 2, and every rule that the interface
+states in clk or ring_clk cycles keeps its count. The differences from an
+800 MHz slice are listed below.
+
+=================================== ===================== ==================
+Item                                A and B               1 GHz grade
+=================================== ===================== ==================
+``clk`` period in mode func         1.25 ns               1.0 ns
+Cells per port                      100 M cells/s         125 M cells/s
+First beat in to first beat out     21 cycles, 26.25 ns   21 cycles, 21 ns
+Bound on the crossings and on       1,250 ps              1,000 ps
+``rst_n`` and ``ring_rst_n``
+=================================== ===================== ==================
+
+``ring_clk`` stays at 100 MHz, and mode shift runs both clocks at 10 ns as
+before. Because a ring_clk cycle holds ten clk cycles instead of eight, a
+register access is made in a different clk cycle of the frame than at 800
+MHz, within the same time-out of 63 ring_clk cycles (interface, Section
+4.3). A ring master that reads ``OCCUPANCY`` or a counter at a set time after
+an event must count that time at the grade's clk.
+
+10.2 Clocks
+-----------
+
+The grade's views give its insertion from the clock pins and its minimum
+period, as listed below, with A's in Section 5 for comparison. The minimum
+period is the clock period less the worst setup slack between registers, with
+the 35 ps uncertainty and the derates included. The port paths are bounded by
+their budgets instead (Section 10.3).
+
+========= ================= ================= ===============
+Corner    ``clk`` insertion ``ring_clk``      ``clk`` minimum
+          early, late (ps)  insertion early,  period (ps)
+                            late (ps)
+========= ================= ================= ===============
+slow      157.5, 270.4      96.4, 103.3       923.5
+typical   118.2, 204.6      74.8, 80.2        649.5
+fast      96.4, 168.6       62.1, 66.9        509.5
+========= ================= ================= ===============
+
+The arrivals at the registers in the grade's final clock report
+(``build/1g/final/almach_csw_final_clock.rpt``) are listed below, with each
+clock pin driven by ``BUFx4_ASAP7_75t_R``. An arrival is the mean of the
+early and late rising arrival, with the derates.
+
+======================================== ================ ================
+Figure                                   A                1 GHz grade
+======================================== ================ ================
+``clk`` arrival at SS, least, mean, most 232.9, 248.5,    225.4, 249.3,
+(ps)                                     262.1            268.7
+``clk`` arrival at FF, least, mean, most 138.5, 149.2,    137.5, 153.4,
+(ps)                                     160.4            168.0
+``clk`` register spread at SS, FF (ps)   29.2, 21.8       43.2, 30.5
+``ring_clk`` mean arrival at SS, FF (ps) 122.0, 75.9      112.9, 70.5
+SRAM clock pins ahead of the mean at SS  58 to 81         69.7 to 79.7
+(ps)
+======================================== ================ ================
+
+The mean ``clk`` arrival of the grade lies within 1 ps of A's at the slow
+corner and 4.2 ps later at the fast corner, and its register spread is 14 ps
+wider at the slow corner. The port budgets count from that mean, and a chip
+that times the grade must therefore use the grade's own views or its own
+netlist and parasitics (Section 10.5).
+
+10.3 Port Timing
+----------------
+
+The port budgets are those of the interface, Section 2, and do not grow with
+the shorter period, so the 250 ps that the period loses come out of the time
+inside the block. The worst slack of each port group against its budget is
+listed below, setup at the slow corner and hold at the fast corner, from the
+grade's port wire report (``make handoff-1g-ports``).
+
+========== ====== ============================ ========= ================== ======= =================
+Group      Edge   Ports                        Setup SS  Port               Hold FF Port
+                                               (ps)                         (ps)
+========== ====== ============================ ========= ================== ======= =================
+ingress    west   ``in_valid``, ``in_soc``,    +74.8     ``in_data[0]``     +8.7    ``in_data[3]``
+                  ``in_data``
+flow       west   ``grant``, ``mem_full``      +138.7    ``grant[2]``       +40.9   ``grant[1]``
+egress     east   ``out_valid``, ``out_soc``,  +192.3    ``out_valid[3]``   +27.6   ``out_data[185]``
+                  ``out_data``
+stop       east   ``stop``                     +146.0    ``stop[7]``        +9.9    ``stop[3]``
+frame      north  ``frame_sync``,              +78.7     ``frame_sync``     +26.6   ``cfg_apply``
+                  ``cfg_apply``
+ring_in    north  ``ring_in*``                 +5,121.7  ``ring_in_valid``  +44.3   ``ring_in[3]``
+scan_in    north  ``scan_in``                  +229.1    ``scan_in[0]``     +13.8   ``scan_in[7]``
+reset      north  ``rst_n``, ``ring_rst_n``    +957.9    ``ring_rst_n``     none
+ring_out   south  ``ring_out*``                +5,336.7  ``ring_out_sop``   +99.7   ``ring_out[3]``
+scan_out   south  ``scan_out``                 +243.5    ``scan_out[7]``    +23.9   ``scan_out[2]``
+========== ====== ============================ ========= ================== ======= =================
+
+The ingress group holds the grade's worst setup slack, +74.8 ps, which is
+also the worst slack of the whole final report. The reset inputs are bounded
+by the 1,000 ps maximum delay and have no hold check.
+
+10.4 Supply, Scan and Spares
+----------------------------
+
+The grade gives the pointer SRAM M5 straps of its own at 1.08 um pitch, over
+the macro only, and keeps the supply pins of Section 6. Its static drop in
+R-017, at 74.85 mW, is listed below. These figures are estimates, for the
+reason given in Section 6.
+
+====== =================== =====================
+Rail   Block drop          Left to the chip grid
+====== =================== =====================
+VDD    1.89% (11.9 mV)     1.11%
+VSS    1.92% (12.1 mV)     1.08%
+====== =================== =====================
+
+The grade's twelve chains are listed below. They hold 11,636 flops, two more
+than A's, since the ``DEPTH`` flag and its write data bit are flops of the
+RTL here and not spare flops. The hand-off traced them on the final database,
+and they match the stitching's list.
+
+======================= ============ ======
+Chains                  Clock        Flops
+======================= ============ ======
+0, 1, 3, 5, 7, 9        ``clk``      1,052
+2, 4, 6, 8, 10          ``clk``      1,051
+11                      ``ring_clk`` 69
+======================= ============ ======
+
+The grade holds the 118 spare clusters of Section 8 at its own places, with
+the farthest core point 18.4 um from one. None is used.
+
+10.5 Hand-off Views
+-------------------
+
+``make handoff`` builds the grade's views into ``build/handoff/1g`` by the
+rules of Section 9, from the final files of ``make grade-1g-final``, and runs
+again when they change. It does not build the grade's layout, and it stops
+when the grade's final run has not been made. It delivers every file of the table in Section 9,
+with the grade's own spare map and chain list. Every step that reads the
+block's constraints runs with the grade's period, which it takes from the
+grade's flow settings (``CSW_CLK_PERIOD`` of 1000 ps). The hand-off
+constraints of the grade name ``1g/base/6_final.odb`` and differ from A's
+only in the ``clk`` period of mode func, the three 1,000 ps bounds of each
+mode and the reference pins.
+
+The grade hands off its own abstract, since its cells and wires are its own.
+``make handoff`` compares it with A's abstract and writes the result to
+``build/handoff/1g/check/pins/pins.rpt``. Every PIN section must match line
+for line, supply pins included, and so must the outline. The obstructions
+close every layer that the layout uses, the threshold implant layers
+included, so they differ only where the grade uses another set of layers. The
+comparison notes such a difference and does not fail on it. At commit 02464d1
+the grade's abstract holds A's 621 PIN sections, outline of 189.108 x 225.99
+um and obstructions, and the two files are identical.
+
+``make handoff-1g-pins-selftest`` shows this comparison on bad inputs made by
+``tests/cases/handoff_1g``. A copy of the grade's abstract without the SLVT
+implant obstructions passes with a note, where B's comparison refuses it. The
+same copy with ``ring_out[0]`` moved by one M5 track (48 nm) is refused on
+that pin alone, and a copy whose outline is one site (54 nm) wider is
+refused on the outline.
+
+The view check of Section 9 passes on the grade's abstract, views, netlist
+and chains. The worst arcs of the grade's views at the block's pins are
+listed below, in the form of Section 9, from that check at commit 02464d1.
+
+=============== ================ ============= ============= ============= =============
+Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
+=============== ================ ============= ============= ============= =============
+``in_data``     setup, hold      111.5         198.7         23.2          128.0
+``in_valid``    setup, hold      29.9          186.6         -10.2         125.5
+``stop``        setup, hold      -62.5         191.4         -61.2         129.7
+``frame_sync``  setup, hold      109.7         144.1         48.2          102.2
+``ring_in``     setup, hold      458.6         4.1           207.1         21.0
+``out_data``    clock to output  493.0         352.7         274.6         201.3
+``out_valid``   clock to output  531.0         425.1         305.0         240.4
+``grant``       clock to output  400.2         356.5         233.5         209.1
+``mem_full``    clock to output  394.6         358.4         229.9         210.1
+``ring_out``    clock to output  448.6         308.1         225.5         177.3
+=============== ================ ============= ============= ============= =============
+
+The constraints check of Section 9.1 runs on the grade against its own final
+run's reports (``make handoff-1g-sdc-check``), and every check passes. Its
+worst slacks are listed below, in ps. OpenSTA leaves 2 endpoints
+unconstrained in mode func and 11,413 in mode shift, on the hand-off
+constraints and the final run's alike, as in A.
+
+===== ====== ===== ======= ======= =======
+Mode  Corner Check OpenSTA Layout  Final
+                           tool    run's
+                                   report
+===== ====== ===== ======= ======= =======
+func  slow   setup +74.86  +74.85  +74.8
+func  slow   hold  +16.13  +16.12  +16.1
+func  fast   hold  +7.72   +7.68   +7.7
+shift slow   setup +706.61 +706.60 +706.6
+shift slow   hold  +37.67  +16.12  +16.1
+shift fast   hold  +8.21   +7.68   +7.7
+===== ====== ===== ======= ======= =======
+
+The reference pins that the grade's final run chose are listed below, with
+their arrival in mode func as OpenSTA gives it on the hand-off netlist and
+parasitics, early and late.
+
+============ ======================================================= ============== ==============
+Clock        Reference pin                                           Slow (ps)      Fast (ps)
+============ ======================================================= ============== ==============
+``clk``      ``u_ingress_2.g_beat[0].beat_data[0]$_DFF_P_/CLK``      232.8, 277.0   141.9, 166.6
+``ring_clk`` ``u_ring.packet[0]$_DFFE_PP_/CLK``                      104.4, 122.0   65.5, 75.9
+============ ======================================================= ============== ==============
+
+10.6 Slices of One Element
+--------------------------
+
+The four slices of an element must be of one grade and of one stepping. They
+share ``clk``, ``frame_sync`` and the adapters (Section 3). An element with
+one 800 MHz slice therefore runs at 800 MHz only, and the chip would time one
+clock net against two sets of views. The grade has B's function, and beside A
+slices it sends class 0 cells under ``stop`` in its own lane alone, after
+which the slices disagree for good (Section 8). ``ID`` reads the same in A, B
+and the grade, so software cannot tell which slices are fitted, and no
+testbench run stacks slices of different builds.
