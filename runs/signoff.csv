@@ -17,6 +17,24 @@ almach_csw,setup_slack_ns,0.14234
 almach_csw,synth_cells,35778
 almach_csw,timed_endpoints,51308
 almach_csw,wire_length_um,467443
+almach_csw_1g,bench_cycles,8691
+almach_csw_1g,bench_latency_cycles,21
+almach_csw_1g,bench_port_mcells_per_s,125
+almach_csw_1g,bench_workload_end_ns,3040
+almach_csw_1g,bench_workload_start_ns,480
+almach_csw_1g,cell_area_um2,7323.61
+almach_csw_1g,core_area_um2,41747.9
+almach_csw_1g,die_area_um2,42736.5
+almach_csw_1g,excepted_endpoints,296
+almach_csw_1g,exceptions,14
+almach_csw_1g,hold_slack_ns,0.005437
+almach_csw_1g,max_delays_ns,1
+almach_csw_1g,period_ns,1
+almach_csw_1g,power_mw,74.8507
+almach_csw_1g,setup_slack_ns,0.075823
+almach_csw_1g,synth_cells,35857
+almach_csw_1g,timed_endpoints,51316
+almach_csw_1g,wire_length_um,464454
 almach_csw_b,bench_cycles,7705
 almach_csw_b,bench_latency_cycles,21
 almach_csw_b,bench_port_mcells_per_s,100
