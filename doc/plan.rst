@@ -774,19 +774,34 @@ chains and signals on M1 to M7.
 
 The grade is derived below from A's final database, which holds the layout
 that R-008 signed off, and each figure is set beside the first trial of the
-grade (R-015). The trial ran A's flow and settings at 1.0 ns, with synthesis
-in RVT and LVT and SLVT only by repair. At global route it read +5.1 ps of
-setup at SS and +21.7 ps and +6.2 ps of hold at SS and FF, with 0.46% SLVT in
-44,330 cells. Its final database reads +17.9, +22.0 and +7.7 ps with 44,403
-cells. Figures that touch the SRAMs rest on their typical-only views and are
-estimates.
+grade (R-015). The trial ran the grade's RTL, which is B's: A's sources with
+both patches of Section 14 applied, as the grade's design description
+(``build/1g/design.json``) lists them. It ran A's flow and settings at 1.0
+ns, with synthesis in RVT and LVT and SLVT only by repair. At global route it
+read +5.1 ps of setup at SS and +21.7 ps and +6.2 ps of hold at SS and FF,
+with 0.46% SLVT in 44,330 cells. Its final database reads +17.9, +22.0 and
++7.7 ps with 44,403 cells. Figures that touch the SRAMs rest on their
+typical-only views and are estimates.
+
+Two settings were then changed over A's, each in a trial of its own. Setup
+repair aims 40 ps past the limit after the clock tree and on the global
+routes (R-016), and the pointer SRAM has M5 straps of its own (R-017,
+Section 15.5). The grade is built with both (R-018), and its figures are set
+beside the trial's where this section measures them.
 
 15.1 Path Classes
 -----------------
 
-The register paths of the block fall into the classes below. Each class holds
-the paths from its start set to its end set, where registers and macros are
-named by instance. The port groups form classes of their own (Section 15.3).
+The paths of the block are sorted into the classes below. Each class holds
+the paths from its start set to its end set, where registers, macros and
+clock gates are named by instance. The port groups form classes of their own
+(Section 15.3). The arbiter, SRAM write and pointer SRAM classes start at
+every register, and the class Other holds every path from a register into a
+register or clock gate that none of those three ends at. Every timed path of
+mode func therefore lies in at least one class. Other also holds the paths
+of the narrower classes (SRAM read, tail loop, head selection and depth
+flag), whose ends are reached from other starts as well, scan hops among
+them.
 
 ================ ========================================= ==========================================
 Class            Start                                     End
@@ -801,39 +816,61 @@ Head to column 0 ``u_arbiter_*`` and ``u_queue`` registers column 0 read address
 Head to column 1 ``u_arbiter_*`` and ``u_queue`` registers column 1 read address, ``read_loc`` bits
                                                            8 to 15
 Pointer SRAM     any register, ``u_queue.u_pointer``       ``u_queue.u_pointer``, any register
+Depth flag       ``u_queue`` link stage: ``link_valid``,   ``ERROR`` bit 18 of the ring node
+                 ``link_dest`` and the output counts       (``u_ring.error[18]``)
+Crossing         ``ring_clk`` registers, ``clk`` registers ``clk`` registers, ``ring_clk`` registers
+Other            any register                              every register and clock gate that the
+                                                           three classes from any register leave
 ================ ========================================= ==========================================
+
+The depth flag's path is the one path of the grade's RTL that A lacks. The
+link stage selects the linked cell's output count (``link_count``, one of
+eight 9-bit counts), compares it with 48, qualifies it with ``link_valid``
+and sets ``ERROR`` bit 18 in the ring node (Section 14.1). The crossings are
+bounded to one core period (Section 15.3) and have no hold check.
 
 ``make path-classes`` reports for each class the worst setup slack at the slow
 corner, the endpoints within a threshold of the limit, the worst hold slack at
 the fast corner, and the delay and threshold voltages of the worst setup path.
 It reads a final database with its extracted parasitics, the func constraints
-and propagated clocks. It stops on a pattern that matches no register or port
-and on a class without a path. On every clk path the shorter period takes
+and propagated clocks. It stops on a pattern that matches no register or port,
+on a class without a path, and on an endpoint whose worst setup or hold path
+lies in no class. The depth flag class is run on a database with B's
+function alone, and the report stops on a flag setting that does not fit the
+database. On every clk path, and on the crossings, the shorter period takes
 exactly 250 ps, which gives the first cut below. The need is what a class
 lacks at the first cut, as a share of its worst path's delay from the
 startpoint's output.
 
-The classes measure as below, in ps, on A's final database and on the trial's,
-by ``make path-classes`` at commit 7b0ea12. Ends counts the endpoints of A
-with at most 250 ps of slack, which have nothing left at the first cut. The
-SRAM classes are estimates.
+The classes measure as below, in ps, by ``make path-classes`` on A's final
+database, on the trial's and on the grade's (R-018). The first seven classes
+were measured on A and the trial at commit 7b0ea12. The last three and the
+grade's column were measured at commit fcc50a5, which reads the same figures
+for the first seven on A. The trial's database was rebuilt as the grade's,
+so it has no figure for the last three. Ends counts the endpoints of A with
+at most 250 ps of slack, which have nothing left at the first cut. The SRAM
+classes are estimates.
 
-================ =============================== ======== ========= ==== ============== ========
-Class            Worst setup endpoint in A       A at     First cut Ends Need           Trial at
-                                                 1.25 ns  at 1.0 ns                     1.0 ns
-================ =============================== ======== ========= ==== ============== ========
-Arbiter          ``u_arbiter_7.left[1]``         +137.3   -112.7    110  113 ps, 12.5%  +43.1
+================ =============================== ======== ========= ==== ============== ======== ========
+Class            Worst setup endpoint in A       A at     First cut Ends Need           Trial at Grade at
+                                                 1.25 ns  at 1.0 ns                     1.0 ns   1.0 ns
+================ =============================== ======== ========= ==== ============== ======== ========
+Arbiter          ``u_arbiter_7.left[1]``         +137.3   -112.7    110  113 ps, 12.5%  +43.1    +80.5
                                                                          of 900 ps
-SRAM read        ``u_column_1.rd_word[181]``     +684.7   +434.7    0    --             +438.5
-SRAM write       ``ce_in`` of column 1, row 0    +249.2   -0.8      1    1 ps, 0.1% of  +112.2
+SRAM read        ``u_column_1.rd_word[181]``     +684.7   +434.7    0    --             +438.5   +401.2
+SRAM write       ``ce_in`` of column 1, row 0    +249.2   -0.8      1    1 ps, 0.1% of  +112.2   +146.1
                                                                          683 ps
-Tail loop        ``u_queue.link_tail[2]``        +171.8   -78.2     8    78 ps, 8.9% of +67.1
+Tail loop        ``u_queue.link_tail[2]``        +171.8   -78.2     8    78 ps, 8.9% of +67.1    +133.3
                                                                          876 ps
-Head to column 0 ``u_queue.read_loc[7]``         +324.3   +74.3     0    --             +186.8
-Head to column 1 ``u_queue.read_loc[9]``         +284.4   +34.4     0    --             +170.3
-Pointer SRAM     ``raddr_in[2]``                 +193.6   -56.4     6    56 ps, 7.2% of +88.7
+Head to column 0 ``u_queue.read_loc[7]``         +324.3   +74.3     0    --             +186.8   +232.7
+Head to column 1 ``u_queue.read_loc[9]``         +284.4   +34.4     0    --             +170.3   +173.7
+Pointer SRAM     ``raddr_in[2]``                 +193.6   -56.4     6    56 ps, 7.2% of +88.7    +147.4
                                                                          788 ps
-================ =============================== ======== ========= ==== ============== ========
+Depth flag       not in A                        --       --        --   --             --       +306.7
+Crossing         ``u_ring.packet[42]``           +905.5   +655.5    0    --             --       +706.6
+Other            ``u_queue.link_entry[3]``       +157.8   -92.2     50   92 ps, 10.4%   --       +76.5
+                                                                         of 889 ps
+================ =============================== ======== ========= ==== ============== ======== ========
 
 Four classes miss at the first cut. The arbiter lacks the most, 113 ps on 110
 endpoints. Its worst path runs from a list's uncommitted count through the
@@ -846,10 +883,27 @@ the dequeue location. The SRAM write class misses by 0.8 ps on one read
 enable, from ``take_late`` to a cell SRAM of column 1. Head selection needs
 nothing, since the read address of either column keeps at least +34.4 ps.
 
+Other, which the derivation had left out, misses at the first cut as well. It
+lacks 92 ps on 50 endpoints, worst from the free bitmap's search for the
+lowest free slot into the link stage's location (``u_queue.free`` to
+``link_entry``), through 19 cells of which 18 are RVT. Its other ends include
+the clock-gate enables, the free and output counts, the grant and memory-full
+registers and the register file. The crossings keep +655.5 ps at the first
+cut, because their bound shrinks with the period but their paths are short.
+
 The trial meets every class. Its least internal margin is the arbiter's, +43.1
 ps, and its paths are more crowded near the limit than A's: 213 arbiter
 endpoints and 980 SRAM write endpoints lie within 250 ps of it. Of the latter,
 951 are row write data pins behind the frame phase copy ``phase_west``.
+
+The grade meets every class as well. Its least internal margins are Other's,
++76.5 ps at a drop counter of the ring node (``u_ring.drops``, from the queue
+manager's drop event), and the arbiter's, +80.5 ps. The depth flag's path
+keeps +306.7 ps of setup and +97.8 ps of hold at the fast corner, so the
+grade's one new path needs nothing. Within 250 ps of the limit lie 206
+arbiter, 271 SRAM write and 778 Other endpoints. The classes hold the worst
+setup path of each of the grade's 25,729 timed endpoints and the worst hold
+path of each of 25,655.
 
 15.2 Threshold Voltages
 -----------------------
@@ -869,15 +923,28 @@ SLVT     0.63     0.69     44
 ======== ======== ======== ==========
 
 Each class that misses at the first cut needs 7% to 13% of its worst path's
-delay, and ``frame_sync`` needs 22% (Section 15.3). LVT takes 23% off every
-cell it replaces, so LVT on the RVT cells of the missing paths covers every
-class but ``frame_sync`` and ``cfg_apply``, whose path needs SLVT on most of
-its RVT cells or a shorter wire. At most 237 endpoints miss, each behind 5 to
-23 cells, so even a swap of every cell on every such path stays under 5,500
-cells, 12% of the trial's.
+delay, and ``frame_sync`` needs 22% (Section 15.3). LVT takes 23% off the
+delay of an RVT cell and SLVT 37%, so SLVT in place of LVT gains another 14%
+of it. With each cell taken at its ratio of the path's delay and no delay in
+the wire, LVT on the RVT cells of the worst path saves 162 ps against the tail
+loop's need of 78 ps, 181 ps against the pointer SRAM's 56 ps, 157 ps against
+the SRAM write class's 1 ps and 196 ps against Other's 92 ps. These classes
+need no SLVT.
 
-The share of each threshold voltage in A and in the trial is listed below,
-counted over the standard cells without taps and fillers.
+The arbiter's worst path holds only 11 RVT cells among its 23 (11 LVT, 1
+SLVT), so at 900 ps LVT on all of them saves at most 113.3 ps against the
+112.7 ps needed, and 1% of the path in wire leaves it short. The arbiter
+needs SLVT as well. Each of its cells that takes SLVT instead of LVT gains
+about 6 ps, so two cells a path make up 10% of the path in wire and five make
+up 20%. ``frame_sync`` and ``cfg_apply`` need SLVT on at least four of the
+eight RVT cells of their path even without wire, since LVT on all eight saves
+85 of the 107.5 ps, or else a shorter wire. At most 287 endpoints miss, each
+behind 5 to 23 cells, so even a swap of every cell on every such path stays
+under 6,700 cells, 15% of the trial's.
+
+The share of each threshold voltage in A, the trials and the grade is listed
+below, counted over the standard cells of each netlist without taps and
+fillers.
 
 ================================ ============== ============ =========== ======
 Netlist                          RVT            LVT          SLVT        Cells
@@ -886,6 +953,9 @@ A, synthesized (R-008)           35,616 (99.5%) 162 (0.5%)   0           35,778
 A, final (R-008)                 41,853 (97.0%) 1,146 (2.7%) 134 (0.3%)  43,133
 Trial, synthesized (R-015)       34,730 (96.9%) 1,127 (3.1%) 0           35,857
 Trial, final (R-015)             42,632 (96.0%) 1,568 (3.5%) 203 (0.46%) 44,403
+Setup margins, final (R-016)     41,730 (94.2%) 2,041 (4.6%) 533 (1.20%) 44,304
+Pointer SRAM straps (R-017)      40,232 (91.4%) 2,990 (6.8%) 799 (1.82%) 44,021
+Grade, final (R-018)             40,232 (91.4%) 2,990 (6.8%) 799 (1.82%) 44,021
 ================================ ============== ============ =========== ======
 
 The target allows SLVT in 28% of cells, 12,432 of the trial's 44,403. The
@@ -894,11 +964,18 @@ clock tree and of 263 at global route, where A's changed 133 at global route
 alone.
 
 The grade keeps A's rule: synthesis in RVT and LVT, and SLVT only by repair.
-The static drop bounds SLVT well below the target, because at 28% the leakage
-alone would add about 11 mW and take the VDD drop to 2.98% (Section 15.5).
-SLVT is therefore held to at most 5% of cells (about 2,200), which would cover
-every cell of the 110 ``frame_sync`` paths. LVT is used as repair needs it,
-and no hold buffer takes a lower threshold voltage (Section 15.4).
+The static drop bounds SLVT well below the target. At 28% the leakage alone
+would add about 10 mW, 14% of the grade's power, which the block's grid and
+the chip grid both carry, and the chip grid's share is set at the grade's
+power (Section 15.5). SLVT is therefore held to at most 5% of cells (about
+2,200), and that cap must hold both classes that need SLVT. The 110
+``frame_sync`` paths of twelve cells take at most 1,320 SLVT cells and the
+110 arbiter endpoints at most 550, with five a path, so both together stay
+under 1,900 cells (4.3%) even if no two paths shared a cell. SLVT on every
+cell of both classes' paths would take 3,850 cells (8.7%), above the cap.
+R-016 used 533 SLVT cells (1.20%), R-017 799 (1.82%) and the grade
+799 (1.82%, R-018). LVT is used as repair needs it, and no hold buffer
+takes a lower threshold voltage (Section 15.4).
 
 15.3 Port Budgets
 -----------------
@@ -908,30 +985,46 @@ the mean clock arrival at the registers. What a clk port leaves inside the
 block is the period less its budget, and that time holds the register's
 clock-to-output or setup, the wire to the pin, any logic, the 35 ps
 uncertainty and the derates. The ring ports run on ring_clk, whose 10 ns
-period stays, and the reset inputs are bounded to one clk period.
+period stays.
+
+The crossings have no budget of their own and are bounded to the core period.
+Both modes' constraints bound every path between ``clk`` and ``ring_clk``, and
+every path from ``rst_n`` and ``ring_rst_n``, to one core period without
+clock latency, and cut their hold, which the synchronizers take. The bound is
+``$clk_period``, which is 1,000 ps in the grade (``CSW_CLK_PERIOD``). It holds
+every signal of the register crossing of Section 8.2: the request, the held
+address, write flag and write data, the acknowledge, and the read data and
+not-done flag held behind it. It also holds the grade's new crossing, bit 18
+of the write data (Section 14.1), which is captured from the ring node's
+packet into ``access_data[18]`` under the same load enable as bits 17 to 0.
+The grade's limits hold the longest ``set_max_delay`` to 1.0 ns, which the
+sign-off command reads from the constraints, and its slack check times every
+bounded path.
 
 The time inside and the worst setup slack at SS of each group are listed
 below, in ps. A's slacks are those of the port wire report (``make
 port-report``, Section 12.3), and the path classes give the same figure for
-every group. The trial's come from the path classes on its final database.
-Chain 11's scan ports take the ring's budget and are not the worst of their
-group.
+every group. The crossings' come from the path classes alone. The trial's
+and the grade's come from the path classes on their final databases, the
+trial's at commit 7b0ea12 and the grade's at commit fcc50a5. Chain 11's scan
+ports take the ring's budget and are not the worst of their group.
 
-============================= ==== ====== ======= ======= ======== ======== ========
-Group                         Dir. Budget Inside  Inside  A at     A less   Trial at
-                                          1.25 ns 1.0 ns  1.25 ns  250 ps   1.0 ns
-============================= ==== ====== ======= ======= ======== ======== ========
-``in_*``                      in   500    750     500     +330.2   +80.2    +111.0
-``grant``, ``mem_full``       out  650    600     350     +234.8   -15.2    +83.3
-``out_*``                     out  450    800     550     +406.2   +156.2   +92.7
-``stop``                      in   600    650     400     +390.2   +140.2   +147.5
-``frame_sync``, ``cfg_apply`` in   500    750     500     +142.5   -107.5   +17.9
-``scan_in``                   in   500    750     500     +522.1   +272.1   +232.1
-``scan_out``                  out  450    800     550     +537.9   +287.9   +266.0
-``ring_in*``                  in   4,000  6,000   6,000   +5,146.5 +5,146.5 +5,239.8
-``ring_out*``                 out  4,000  6,000   6,000   +5,422.9 +5,422.9 +5,427.5
-``rst_n``, ``ring_rst_n``     in   --     1,250   1,000   +1,209.0 +959.0   +958.0
-============================= ==== ====== ======= ======= ======== ======== ========
+============================= ==== ====== ======= ======= ======== ======== ======== ========
+Group                         Dir. Budget Inside  Inside  A at     A less   Trial at Grade at
+                                          1.25 ns 1.0 ns  1.25 ns  250 ps   1.0 ns   1.0 ns
+============================= ==== ====== ======= ======= ======== ======== ======== ========
+``in_*``                      in   500    750     500     +330.2   +80.2    +111.0   +74.8
+``grant``, ``mem_full``       out  650    600     350     +234.8   -15.2    +83.3    +138.7
+``out_*``                     out  450    800     550     +406.2   +156.2   +92.7    +192.3
+``stop``                      in   600    650     400     +390.2   +140.2   +147.5   +146.0
+``frame_sync``, ``cfg_apply`` in   500    750     500     +142.5   -107.5   +17.9    +78.7
+``scan_in``                   in   500    750     500     +522.1   +272.1   +232.1   +229.1
+``scan_out``                  out  450    800     550     +537.9   +287.9   +266.0   +243.5
+``ring_in*``                  in   4,000  6,000   6,000   +5,146.5 +5,146.5 +5,239.8 +5,121.7
+``ring_out*``                 out  4,000  6,000   6,000   +5,422.9 +5,422.9 +5,427.5 +5,336.7
+``rst_n``, ``ring_rst_n``     in   --     1,250   1,000   +1,209.0 +959.0   +958.0   +957.9
+Crossings of the two clocks   both --     1,250   1,000   +905.5   +655.5   --       +706.6
+============================= ==== ====== ======= ======= ======== ======== ======== ========
 
 Two groups miss at the first cut. ``grant`` and ``mem_full`` lose 15.2 ps.
 Their 350 ps inside must hold the register's clock-to-output, up to 201 um of
@@ -943,6 +1036,10 @@ twelve cells and 112 um of wire to an arbiter register. The trial meets them
 at +17.9 ps, which is its worst slack of any class. The budget cannot move, so
 this path is the first to lose in a later trial. Every other group keeps at
 least 80 ps at the first cut.
+
+The grade meets every group by at least +74.8 ps, on ``in_*``. With the
+setup margins of R-016, ``frame_sync`` and ``cfg_apply`` keep +78.7 ps. The
+crossings keep +706.6 ps against their bound of 1,000 ps.
 
 15.4 Clock Tree and Hold
 ------------------------
@@ -976,11 +1073,19 @@ and the SRAM write class pays that advance out of its setup slack.
 
 Hold does not depend on the period, but faster data cells shorten the early
 paths. At FF an LVT cell takes 0.80 and an SLVT cell 0.69 of the RVT delay
-(Section 15.2). One RVT ``BUFx2`` takes 28.2 ps at FF, so it loses 5.4 ps as
-LVT and 8.5 ps as SLVT, more than the 8 ps that the ECO leaves. Hold buffers
-therefore stay RVT, as all 3,190 of the trial's do (``BUFx2`` and ``BUFx4``),
-and repair must not lower the threshold voltage of a cell on a path within 10
-ps of hold. The worst hold ends of both databases are scan hops and port
+(Section 15.2). At 40 ps input slew, one RVT ``BUFx2`` takes 24.2 ps at FF
+into 2.88 fF and 28.2 ps into 5.76 fF, the mean of rise and fall in the kit's
+Liberty. As LVT it loses 4.9 and 5.4 ps, and as SLVT 7.6 and 8.5 ps. The ECO
+pads a hold end to 8 ps past the limit with one buffer for every 6 ps short,
+so a lower threshold voltage on one of its buffers takes 5 to 8.5 ps of that
+margin, and on two of them more than all of it. Hold buffers therefore stay
+RVT, and repair must not lower the threshold voltage of a cell on a path
+within 10 ps of hold. The check is the count of threshold voltages among the
+hold buffers of the final netlist, the cells that the flow's hold repair
+names ``hold`` and the ECO names ``eco_hold_``. All 3,190 of the trial's are
+RVT (``BUFx2`` and ``BUFx4``), as are all 2,488 of the grade's (R-018):
+2,072 ``BUFx2`` and 338 ``BUFx4`` from the flow's repair and 78 ``BUFx2``
+from the ECO. The worst hold ends of both databases are scan hops and port
 inputs, which hold no logic cell, so a swap on a setup path does not reach
 them.
 
@@ -1037,26 +1142,69 @@ SRAMs, stated                      25.00    3.75 mW a cell SRAM, 1.25 mW the    
 Total                              60.19    1.254                               75.46
 ================================== ======== =================================== ==========
 
-At 75.46 mW the drop is 2.61% on VDD and 2.48% on VSS, which leaves 0.39% and
-0.52% of the 3% limit. A leaves 0.92% and 1.02% to the chip grid
-(*ALMACH-CSW Cell Switch Slice Integration Notes*, Section 6), so the grade
-gives the chip grid less than half of A's share.
+At 75.46 mW the estimate gives 2.61% on VDD and 2.48% on VSS, and the trial
+measured 2.60% and 2.47% at 75.04 mW (R-015). That leaves the chip grid 0.40%
+and 0.53% of the 3% limit, against the 0.92% and 1.02% that A leaves it
+(*ALMACH-CSW Cell Switch Slice Integration Notes*, Section 6). The chip grid
+also carries 1.254 times A's current under a slice of the grade, so a chip
+grid sized to A's share would drop 1.15% on VDD, and with the trial's block
+the rail would drop 3.75%.
 
-The drop for other SLVT shares is listed below, with LVT held at the trial's
-1,568 cells and the rest RVT.
+The drop does not follow the block's total power. It lies at one node of the
+pointer SRAM, whose current enters the grid at its M4 pins through the two
+core M5 straps (5.4 um pitch) that cross the 8.36 um macro. A's 2.08% at the
+pointer SRAM's 1.0 mW scales exactly to 2.60% at 1.25 mW, while the trial's
+worst standard cell sees only 1.31%. The grade therefore gives the pointer
+SRAM M5 straps of its own at 1.08 um pitch, joined to its M4 pins and to the
+core M6 straps (``CSW_POINTER_STRAP_PITCH`` in the grade's settings), and
+the cell SRAMs keep A's macro grid. A sets no pitch, so its grid is
+unchanged. The drop is then 1.89% on VDD and 1.92% on VSS at 74.85 mW
+(R-017), with DRC and setup passing, and the grade's build reads the same
+(R-018).
+
+The block's drop, what it leaves to the chip grid, and the drop of a chip
+grid sized to A's share at each build's current are listed below, in percent
+of the supply. The grade's power and drop rest on the SRAMs' stated power and
+are estimates.
+
+========================= ====== =========== =========== ===========
+Build                     Power  Block drop  Left to the A's share
+                          (mW)   VDD, VSS    chip grid   scaled
+========================= ====== =========== =========== ===========
+A (R-013)                 60.19  2.08, 1.98  0.92, 1.02  0.92, 1.02
+Trial, A's grid (R-015)   75.04  2.60, 2.47  0.40, 0.53  1.15, 1.28
+Grade, straps (R-017)     74.85  1.89, 1.92  1.11, 1.08  1.15, 1.28
+Grade (R-018)             74.85  1.89, 1.92  1.11, 1.08  1.15, 1.28
+========================= ====== =========== =========== ===========
+
+With the straps the block drops less than A on both rails and leaves the chip
+grid more than A does, 1.11% on VDD and 1.08% on VSS. The chip grid still
+carries 1.254 times A's current, though, so a chip grid sized to A's share
+would drop 1.15% and 1.28%, 0.04 and 0.20 points more than the grade leaves
+it.
+The chip grid under a slice of the grade must therefore be sized to the
+grade's own share of 1.11% and 1.08% at the grade's current, and the
+integration notes must state that share beside A's.
+
+The drop for other SLVT shares is listed below, scaled from R-017 with the
+total power as an upper bound, since the worst node's current is the pointer
+SRAM's. LVT is held at R-017's 2,990 cells and the rest is RVT, and the
+leakage is scaled as above from R-017's mix.
 
 ============== ============ ========== ======= =======
 SLVT share     Leakage (mW) Total (mW) VDD (%) VSS (%)
 ============== ============ ========== ======= =======
-0.46%, trial   1.29         75.46      2.61    2.48
-5%             3.08         77.25      2.67    2.54
-10%            5.04         79.22      2.74    2.60
-28%            12.13        86.30      2.98    2.83
+1.82%, R-017   1.98         74.85      1.89    1.92
+5%             3.23         76.10      1.92    1.96
+10%            5.19         78.05      1.97    2.01
+28%            12.23        85.09      2.15    2.19
 ============== ============ ========== ======= =======
 
-At the target's 28% the block would take all but 0.02% of the VDD limit, so
-the plan's 5% (Section 15.2) keeps at least 0.33% on each rail for the chip
-grid.
+The block's own drop stays well under the limit at any SLVT share, but its
+current, and the chip grid's drop with it, rises by 1.7% at 5% SLVT and by
+14% at 28%. The share is set at the power of the grade's build, so a rebuild
+that adds SLVT must be measured against it again. The plan's 5% (Section
+15.2) would cost about 0.05 points of the VDD share and 0.06 of the VSS share.
 
 16 Verification
 ===============
