@@ -146,7 +146,67 @@ R19  An adapter reads that ``stop`` holds     low      The interface says that i
      ``stop`` is high.
 ==== ======================================== ======== ======================================== ============================================
 
-5 Changes after the Review
+5 Review of the 1 GHz Grade
+===========================
+
+The plan of the 1 GHz grade (specification, Section 15) was reviewed after
+its first trial (R-015), against the requirements and that plan alone. The
+review found the five cases below. It found sound the latency (21 cycles,
+unchanged in cycles), the throughput (exactly 125.0 Mcells/s with no margin,
+so one idle frame in the sustained run fails it), the arithmetic of the port
+budgets, the needs of the path classes, the delay and leakage ratios of the
+threshold voltages, the SLVT counts, the power table, the clock and hold
+figures, the outline and the track counts. It did not check the SRAMs'
+behaviour at SS, whose timing views are typical only, the synchronizers'
+MTBF at 1.0 ns, or the effect of the macro keep-outs on spare coverage.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R20  A's drop (VDD 2.08% at 60.19 mW) scales  medium   The drop lies at the pointer SRAM, whose Sign-off drop of R-015 (2.60%, 2.47% at
+     to VDD 2.61% at the grade's 75.46 mW,             current enters through two core M5       75.04 mW), of R-017 with the straps (1.89%,
+     which leaves the chip grid 0.39% against          straps. The grade gives it M5 straps of  1.92% at 74.85 mW, DRC and slack passing)
+     A's 0.92%. The chip grid also carries             its own at 1.08 um pitch. The            and of the grade (R-018, the same)
+     1.254 times A's current, so a chip grid           specification, Section 15.5, states what
+     sized to A's share drops 1.15%, and               the block leaves the chip grid (VDD
+     2.61% + 1.15% = 3.76% passes the 3%               1.11%, VSS 1.08%), which A's share
+     limit.                                            scaled (1.15%, 1.28%) does not meet, so
+                                                       the integration notes must state the
+                                                       grade's share.
+R21  The plan bounds only ``rst_n`` and       medium   Both modes' constraints bound every      Sign-off of level ``almach_csw_1g`` (the
+     ``ring_rst_n`` at 1.0 ns. The ring_clk            crossing and both resets to one core     longest ``set_max_delay`` read at 1.0 ns
+     to clk crossing (request, held address,           period, 1,000 ps in the grade, and the   against the grade's limit, the bounded paths
+     write flag and data, acknowledge, read            grade's limits hold the longest          in its slack check; R-015, R-018); crossing
+     data, not done) and the write data bit            ``set_max_delay`` to 1.0 ns. The         class of ``make path-classes`` (+706.6 ps on
+     18 of the ``DEPTH`` flag have no bound            specification, Section 15.3, says so,    R-018's database)
+     in the plan.                                      names bit 18 and gives the crossings a
+                                                       row.
+R22  The grade's one new path                 medium   Section 15 says that R-015 ran the       ``make path-classes`` on R-018's database
+     (``link_count``, an 8:1 mux of 9-bit              grade's RTL, B's with both patches. The  (every class met, depth flag +306.7 ps,
+     counts, compared with 48, with                    path classes gain a depth flag class and Other +76.5 ps, the worst setup and hold
+     ``link_valid``, into ``ERROR`` bit 18)            a class Other for every other register   path of every endpoint in a class);
+     lies in no path class. The plan does not          and clock gate, and the report stops on  ``make path-classes-selftest`` (classes
+     say which RTL R-015 ran. The clock-gate           an endpoint whose worst path lies in no  without Other refused)
+     enables, free bitmaps and counts, grant           class. On A, Other misses the first cut
+     and memory-full registers and register            by 92 ps.
+     file lie in no class either.
+R23  The arbiter's worst path (23 cells, 11   low      The specification, Section 15.2, says    Threshold voltage counts of the final
+     RVT, 11 LVT, 1 SLVT, 900 ps) needs 112.7          that the arbiter needs SLVT too, two to  netlists: R-016 +80.6 ps with 1.20% SLVT,
+     ps. LVT on all 11 RVT cells saves at              five cells a path, and recounts the 5%   R-017 +74.8 ps with 1.82%, the grade (R-018)
+     most 113.3 ps, and 1% of the path in              cap with both classes (under 1,900       +74.8 ps in the flow and +75.8 ps at
+     wire makes it short, so LVT does not              cells, 4.3%).                            sign-off with 1.82%
+     cover every class but ``frame_sync``,
+     and the 5% SLVT cap was counted for
+     ``frame_sync`` alone.
+R24  Section 15.4 gives an RVT ``BUFx2`` 28.2 low      The specification, Section 15.4, states  Count of threshold voltages among the hold
+     ps at FF, losing 5.4 ps as LVT and 8.5            the slew and both loads and keeps the    buffers (``hold`` and ``eco_hold_`` cells)
+     ps as SLVT, which holds at 5.76 fF and            rule that hold buffers stay RVT, since a of the grade's final netlist: 2,488, all RVT
+     40 ps slew only. At 2.88 fF it takes              lower threshold voltage on one buffer    (R-018)
+     24.2 ps and loses 4.9 and 7.6 ps.                 takes 5 to 8.5 ps of the 8 ps that the
+                                                       ECO leaves.
+==== ======================================== ======== ======================================== ============================================
+
+6 Changes after the Review
 ==========================
 
 The plan changed in the places listed below after the review. None of them
