@@ -33,7 +33,7 @@ IMAGE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: image image-routed
+.PHONY: image image-routed image-routed-1g
 
 image: doc/images/almach_csw_placed.png
 
@@ -50,3 +50,12 @@ doc/images/almach_csw_routed.png: $(FINAL_DIR)/final.done scripts/layout_image.p
 	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FINAL_DIR)/almach_csw.def IMAGE_PNG=$@ \
 	    klayout -zz -r scripts/layout_image.py > $(FINAL_DIR)/image.log 2>&1 \
 	    || { grep -v "No mapping" $(FINAL_DIR)/image.log | tail -20; exit 1; }
+
+image-routed-1g: doc/images/almach_csw_1g_routed.png
+
+doc/images/almach_csw_1g_routed.png: build/1g/final/final.done scripts/layout_image.py
+	@mkdir -p $(@D)
+	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/1g/final/almach_csw.def IMAGE_PNG=$@ \
+	    klayout -zz -r scripts/layout_image.py > build/1g/final/image.log 2>&1 \
+	    || { grep -v "No mapping" build/1g/final/image.log | tail -20; exit 1; }
+

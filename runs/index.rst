@@ -41,6 +41,8 @@ R-016      1 GHz grade, setup margins,   1837766  +80.6      0          +7.7    
            final
 R-017      1 GHz grade, pointer SRAM     1837766  +74.8      0          +7.7     1        0     44,021       7,324
            straps, final
+R-018      1 GHz grade, whole sign-off,  02464d1  +75.8      0          +5.4     1        0     44,021       7,324
+           record
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -68,4 +70,5 @@ R-014       ``r014_flag_negative.rst``
 R-015       ``r015_grade_first_trial.rst``
 R-016       ``r016_grade_margins.rst``
 R-017       ``r017_grade_pointer_straps.rst``
+R-018       ``r018_grade_signoff.rst``
 =========== ==========================================
