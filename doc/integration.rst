@@ -501,15 +501,16 @@ The 1 GHz grade is the B stepping's function laid out anew and closed with a
 keeps A's outline, pins and supply pins and takes the place of an 800 MHz
 slice on the same chip floorplan and grid (Sections 2 and 6). Every input and
 output then moves one cell per frame of 8 ns, which is 125 M cells/s per port
-(R-015). The grade has a sign-off level of its own, ``almach_csw_1g``.
+(R-018). The grade has a sign-off level of its own, ``almach_csw_1g``.
 
 The figures of this section come from the grade's final database in
 ``build/1g``, built from commit 02464d1, and from ``make handoff`` on it at
-the same commit. That layout is the one of run R-017, whose final DEF,
-netlist and reports it repeats byte for byte. The sign-off command ran only
-its slack, power, drop and DRC checks on that layout, so the grade is not
-signed off. Figures that touch the SRAMs rest on their typical-only views and
-are estimates.
+the same commit. That layout is the one of runs R-017 and R-018, whose final
+DEF, netlist and reports it repeats byte for byte. The whole sign-off run
+R-018 passed every check of its layout, timing, power and drop, and left open
+only the items of two locked testbench runs that are timed for the 800 MHz
+clock (README), so the grade is not signed off. Figures that touch the SRAMs
+rest on their typical-only views and are estimates.
 
 10.1 Ports
 ----------
@@ -618,8 +619,8 @@ by the 1,000 ps maximum delay and have no hold check.
 
 The grade gives the pointer SRAM M5 straps of its own at 1.08 um pitch, over
 the macro only, and keeps the supply pins of Section 6. Its static drop in
-R-017, at 74.85 mW, is listed below. These figures are estimates, for the
-reason given in Section 6.
+R-017 and R-018, at 74.85 mW, is listed below. These figures are estimates,
+for the reason given in Section 6.
 
 ====== =================== =====================
 Rail   Block drop          Left to the chip grid
@@ -627,6 +628,11 @@ Rail   Block drop          Left to the chip grid
 VDD    1.89% (11.9 mV)     1.11%
 VSS    1.92% (12.1 mV)     1.08%
 ====== =================== =====================
+
+The chip grid carries 1.25 times the current of an 800 MHz element under a
+1 GHz one. A chip grid that takes A's share of Section 6 at 800 MHz (0.92% and
+1.02%) therefore drops about 1.15% and 1.28% under the grade, more than the
+grade leaves, and must be sized to the shares above at the grade's power.
 
 The grade's twelve chains are listed below. They hold 11,636 flops, two more
 than A's, since the ``DEPTH`` flag and its write data bit are flops of the
