@@ -43,6 +43,9 @@ R-017      1 GHz grade, pointer SRAM     1837766  +74.8      0          +7.7    
            straps, final
 R-018      1 GHz grade, whole sign-off,  02464d1  +75.8      0          +5.4     1        0     44,021       7,324
            record
+R-019      make signoff --release, A, B, 8bb21c3  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           1 GHz grade                            +142.0,               +7.1,                   43,133,      7,260,
+                                                  +75.8                 +5.4                    44,021       7,324
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -71,4 +74,5 @@ R-015       ``r015_grade_first_trial.rst``
 R-016       ``r016_grade_margins.rst``
 R-017       ``r017_grade_pointer_straps.rst``
 R-018       ``r018_grade_signoff.rst``
+R-019       ``r019_release_1_1.rst``
 =========== ==========================================

@@ -32,6 +32,9 @@ The command and the own checks ended as below::
   ==== clock_report passed
   SIGNOFF PASS
 
+The own-check keys are shown by the names that they carry since release
+1.1.
+
 The figures are those of R-006, within the record's 2%. Frozen, rebuilt,
 levels and faults have nothing to judge in this configuration, and the kit
 has no antenna rules. Paths, power and drop that touch the SRAMs remain

@@ -35,6 +35,9 @@ The command and the own checks ended as below::
   ==== clock_report passed
   SIGNOFF PASS
 
+The own-check keys are shown by the names that they carry since release
+1.1.
+
 The figures are those of R-008 (setup +142.3 ps, hold +7.1 ps at FF, 60.2 mW,
 7,260 um2 of cells). Frozen, rebuilt, levels and faults have nothing to judge
 in this configuration, and the kit has no antenna rules. Paths, power and

@@ -32,6 +32,9 @@ Both levels passed with nothing open, and every own check passed::
   ==== b_scan_flush, b_xcheck, b_equivalence, b_equivalence_stop, b_equivalence_a, b_spares passed
   SIGNOFF PASS
 
+The own-check keys are shown by the names that they carry since release
+1.1.
+
 3 Figures
 =========
 
