@@ -79,5 +79,20 @@ Throughput, latency             100.0 Mcells/s,  100.0 Mcells/s,  125.0 Mcells/s
 
 The grade is not signed off. Its coverage and mutants were not measured,
 because the command starts neither while a bench run fails. The hand-off
-views of the three levels were built afterwards in the same clone (``make
-handoff``, Section 4).
+views of the three levels were built afterwards in the same clone (Section
+4).
+
+4 Hand-off
+==========
+
+``make handoff THREADS=4`` then built the views of A, B and the grade in the
+same clone in 10 min 44 s, and all 77 of its checks passed. Among them, B's
+and the grade's abstracts hold A's 621 PIN sections and outline (the grade's
+file is identical to A's), the grade's 12 chains of 11,636 flops match the
+stitching's list, and the grade's hand-off constraints read with its netlist
+and parasitics give its final run's slacks::
+
+  PASS chains: 12 chains of 11636 flops traced on the database, as the stitching listed them
+  PASS sdc func slow setup: OpenSTA +74.86 ps, +74.86 on the final run's constraints (+0.00)
+  PASS sdc func fast hold: OpenSTA +7.72 ps, +7.72 on the final run's constraints (+0.00)
+  PASS pins: build/handoff/1g/almach_csw.lef holds the 621 PIN sections, outline (SIZE 189.108 BY 225.99) and obstructions of build/handoff/almach_csw.lef
