@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of a clock, for a speed grade")
+    parser.add_argument("--run", action="append", default=[], metavar="OLD=NEW",
+                        help="a bench run whose vectors a speed grade replaces by its own")
     args = parser.parse_args()
 
     try:
@@ -58,6 +60,22 @@ def main():
             return 1
         clocks[0]["period_ns"] = period_ns
         clocks[0]["target_ns"] = period_ns
+
+    # Speed grade vectors: each named run must stand once in the bench's list,
+    # and its replacement's vectors in the copy.
+    plusargs = (design.get("bench") or {}).get("plusargs") or []
+    data = (design.get("bench") or {}).get("data") or []
+    for setting in args.run:
+        old, _, new = setting.partition("=")
+        entries = [index for index, entry in enumerate(plusargs) if entry == f"+test={old}"]
+        vectors = [os.path.join(folder, f"{new}.hex") for folder in data]
+        if not old or not new or len(entries) != 1:
+            print(f"b_design: no single bench run +test={old} for '{setting}'")
+            return 1
+        if not any(os.path.isfile(path) for path in vectors):
+            print(f"b_design: no vectors {new}.hex in {', '.join(data) or 'the bench data'}")
+            return 1
+        plusargs[entries[0]] = f"+test={new}"
 
     with open(args.out, "w") as target:
         json.dump(design, target, indent=2)

@@ -380,6 +380,24 @@ def run_b_ring():
     return sc
 
 
+# b_latency, then a clk reset released in phase 3 of a frame, a cycle later
+# than the release in phase 2 at the start, and the counters read again. All
+# ring accesses of a run fall on one parity of the clk cycle count, since a
+# ring_clk cycle is a whole, even number of clk cycles (8 at 1.25 ns, 10 at
+# 1.0 ns). The second read therefore sees each counter an odd number of cycles
+# further from its reset than the first, and a counter bit that toggles in
+# every cycle reads wrong in one of the two.
+def run_b_latency_parity():
+    sc = lift(g.run_latency())
+    sc.name = "b_latency_parity"
+    sc.about += "; counters read again after a reset released in phase 3"
+    f = next_frame(last_deadline(sc))
+    sc.reset(frame(f, 3), 16)
+    done = sc.ring(frame(f + 4), g.reads([ERROR, g.DROPS] + g.every(g.IN_CELLS) + g.every(g.OUT_CELLS)))
+    sc.end = frame(next_frame(done))
+    return sc
+
+
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
@@ -405,6 +423,7 @@ RUNS = {
     "b_column": copy_of(g.run_column, "b_column"),
     "b_stream": run_b_stream,
     "b_model_check": copy_of(g.run_model_check, "b_model_check"),
+    "b_latency_parity": run_b_latency_parity,
 }
 
 
