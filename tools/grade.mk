@@ -15,10 +15,14 @@ GRADE_1G_STEPS  := synth floorplan place cts grt route eco final
 # ------------------------------------------------------------------------------
 
 # The grade takes the B stepping's patched sources as they are, with the core
-# clock of the grade in its design description.
+# clock of the grade in its design description. The ring vectors count in clk
+# cycles, so its bench runs those made for 1.0 ns in the place of B's.
+GRADE_1G_RUNS := b_latency=g1_latency_parity b_ring=g1_ring b_ring_reset=g1_ring_reset
+
 $(GRADE_1G_DESIGN): $(B_DESIGN) scripts/b_design.py
 	@mkdir -p $(@D)
-	$(B_PYTHON) scripts/b_design.py --source $(B_SRC) --clock clk=1.0 --out $@
+	$(B_PYTHON) scripts/b_design.py --source $(B_SRC) --clock clk=1.0 \
+	    $(addprefix --run ,$(GRADE_1G_RUNS)) --out $@
 
 grade-1g-source: $(GRADE_1G_DESIGN)
 
@@ -60,11 +64,13 @@ grade-1g-equivalence: $(GRADE_1G_DESIGN)
 	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(GRADE_1G_FINAL)/almach_csw.v EQ_RTL="$(GRADE_1G_RTL)" \
 	    EQ_STAGES=$(GRADE_1G_DIR)/synth/stages EQ_RUN=$(GRADE_1G_CHECK)/equivalence
 
-# Early sign-off of the grade on its synthesized netlist, and its bench, for
+# Early sign-off of the grade on its synthesized netlist, and its bench,
+# coverage and mutants, for
 # CI
 grade-1g-early: grade-1g-synth
 	signoff run $(GRADE_1G_CONFIG) -j $(VERIFY_THREADS) --early $(GRADE_1G_DIR)/synth/almach_csw.v \
 	    --out $(VERIFY_DIR)/ci/grade_1g_early
 
 grade-1g-bench: $(GRADE_1G_DESIGN)
-	signoff run $(GRADE_1G_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench --out $(VERIFY_DIR)/ci/grade_1g_bench
+	signoff run $(GRADE_1G_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(VERIFY_DIR)/ci/grade_1g_bench

@@ -1,20 +1,17 @@
 # ==============================================================================
 # grade_ring.mk
-# Ring runs of the 1 GHz grade at its clocks
+# Bad inputs of the 1 GHz grade's ring vectors at its clocks
 # ==============================================================================
 
 GRADE_RING_DIR     := build/grade_ring
 GRADE_RING_DESIGN  := build/1g/design.json
-GRADE_RING_NETLIST ?= build/1g/final/almach_csw.v
 GRADE_RING_PERIOD  := 1.0
-GRADE_RING_RUNS    := g1_ring g1_ring_reset
-GRADE_RING_SEEDS   := 1 2
 GRADE_RING_FAULTS  := clear_wins depth_at_47
 GRADE_RING_BENCH   := tb/almach_csw_tb.sv
 
 GRADE_RING_RTL = $(shell $(VERIFY_PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_RING_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade-1g-ring-bench grade-1g-ring-gates grade-1g-ring-selftest
+.PHONY: grade-1g-ring-selftest
 
 # $(call grade_ring_run,LOG,FILES,RUN,EXTRA) runs the locked testbench once at
 # the grade's period. It passes only on exit 0 when the run read its own
@@ -35,34 +32,6 @@ define grade_ring_design
 @test -f $(GRADE_RING_DESIGN) || { echo "$@: no $(GRADE_RING_DESIGN) (make grade-1g-source)"; exit 1; }
 @test -n "$(GRADE_RING_RTL)" || { echo "$@: no file list in $(GRADE_RING_DESIGN)"; exit 1; }
 endef
-
-# ------------------------------------------------------------------------------
-# Grade RTL
-# ------------------------------------------------------------------------------
-
-grade-1g-ring-bench: $(CELL_MODELS)
-	$(grade_ring_design)
-	@mkdir -p $(GRADE_RING_DIR)/rtl
-	@set -e; for run in $(GRADE_RING_RUNS); do \
-	    echo "grade-1g-ring-bench: $$run on the grade's RTL at $(GRADE_RING_PERIOD) ns"; \
-	    ( $(call grade_ring_run,$(GRADE_RING_DIR)/rtl/$$run.log,$(GRADE_RING_RTL),$$run) ); \
-	done
-
-# ------------------------------------------------------------------------------
-# Grade final netlist
-# ------------------------------------------------------------------------------
-
-# The netlist starts from random two-state values, once for each seed, as in
-# the sign-off gate-level runs. In four states the ring node's write decode
-# goes unknown after reset through its unreset access data and request
-# synchronizer, and leaves shadow weights unknown until they are written.
-grade-1g-ring-gates: $(CELL_MODELS)
-	@test -f $(GRADE_RING_NETLIST) || { echo "grade-1g-ring-gates: no netlist at $(GRADE_RING_NETLIST)"; exit 1; }
-	@mkdir -p $(GRADE_RING_DIR)/gates
-	@set -e; for run in $(GRADE_RING_RUNS); do for seed in $(GRADE_RING_SEEDS); do \
-	    echo "grade-1g-ring-gates: $$run on $(GRADE_RING_NETLIST) at $(GRADE_RING_PERIOD) ns, start state $$seed"; \
-	    ( $(call grade_ring_run,$(GRADE_RING_DIR)/gates/$$run.$$seed.log,$(GRADE_RING_NETLIST),$$run,--two-state=random:$$seed --two-state-module almach_csw) ); \
-	done; done
 
 # ------------------------------------------------------------------------------
 # Bad inputs

@@ -243,6 +243,65 @@ bench-stack: $(CELL_MODELS)
 	@$(call bench_run,$(BENCH_DIR)/stack.log,$(EQ_RTL),almach_csw_stack_tb,,8)
 
 # ------------------------------------------------------------------------------
+# Ring node power-up and the order of the resets
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-powerup bench-powerup-selftest
+
+# The ring node starts one ring_clk edge before a request for a write of
+# 0x155 to THRESHOLD 0x10, with its reset synchronizer high. Released after
+# ring_rst_n has been low for four ring_clk cycles, rst_n leaves no access,
+# and 0x10 reads its reset value: on A's RTL at 1.25 ns, and on B's, which is
+# the 1 GHz grade's, at 1.25 and 1.0 ns. ring_clk starts at 15.3 ns at 1.25
+# ns and at 5.3 ns at 1.0 ns, as the slice bench starts it.
+POWERUP_DIR   := $(VERIFY_DIR)/powerup
+POWERUP_BENCH := scripts/powerup_tb.sv
+POWERUP_FILES  = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(POWERUP_BENCH)
+POWERUP_B_RTL  = $(shell $(VERIFY_PYTHON) -c 'import json; print(" ".join(json.load(open("build/1g/design.json"))["files"]))' 2>/dev/null)
+POWERUP_READ  := ^MISMATCH read of 0x10: flags 40 data 00000155, expected flags 40 data 00000020
+
+# $(call powerup_run,NAME,RTL,PERIOD,RING START,RELEASE)
+define powerup_run
+$(call simulate,$(POWERUP_DIR)/$(1).log,$(call POWERUP_FILES,$(2)),powerup_tb,BENCH PASS,+period_ns=$(3) +ring_start_ns=$(4) +release=$(5))
+endef
+
+define powerup_rtl
+@test -n "$(EQ_RTL)" || { echo "$@: no RTL files in design.json"; exit 1; }
+@test -n "$(POWERUP_B_RTL)" || { echo "$@: no RTL files in build/1g/design.json (make grade-1g-source)"; exit 1; }
+endef
+
+bench-powerup: $(CELL_MODELS) $(GRADE_1G_DESIGN)
+	$(powerup_rtl)
+	@mkdir -p $(POWERUP_DIR)
+	@echo "bench-powerup: A's RTL at 1.25 ns, rst_n after the ring interface's reset"
+	@$(call powerup_run,a_1.25_after,$(EQ_RTL),1.25,15.3,after)
+	@echo "bench-powerup: B's RTL at 1.25 ns, rst_n after the ring interface's reset"
+	@$(call powerup_run,b_1.25_after,$(POWERUP_B_RTL),1.25,15.3,after)
+	@echo "bench-powerup: B's RTL at 1.0 ns, rst_n after the ring interface's reset"
+	@$(call powerup_run,b_1.0_after,$(POWERUP_B_RTL),1.0,5.3,after)
+
+# rst_n released four cycles after power-up, before the ring interface has
+# entered reset: the power-up write is made after rst_n, and the read of 0x10
+# answers 0x155 (design review R25). A bench with no power-up state fails.
+bench-powerup-selftest: $(CELL_MODELS) $(GRADE_1G_DESIGN)
+	$(powerup_rtl)
+	@mkdir -p $(POWERUP_DIR)
+	@set -e; for case in "a_1.25_early $(EQ_RTL)|1.25|15.3" "b_1.0_early $(POWERUP_B_RTL)|1.0|5.3"; do \
+	    name=$${case%% *}; rest=$${case#* }; files=$${rest%%|*}; rest=$${rest#*|}; \
+	    if ( $(call powerup_run,$$name,$$files,$${rest%%|*},$${rest#*|},early) ); then \
+	        echo "bench-powerup-selftest: $$name passed"; exit 1; fi; \
+	    grep -q '$(POWERUP_READ)' $(POWERUP_DIR)/$$name.log \
+	        || { echo "bench-powerup-selftest: $$name failed elsewhere than the read of 0x10"; exit 1; }; \
+	done
+	@sed 's/force dut.u_ring.ring_state .*/force dut.u_ring.ring_state = dut.u_ring.RING_RECEIVE;/' \
+	    $(POWERUP_BENCH) > $(POWERUP_DIR)/no_state_tb.sv
+	@if ( $(call simulate,$(POWERUP_DIR)/no_state.log,$(CELL_MODELS) $(MACRO_MODELS) $(EQ_RTL) $(POWERUP_DIR)/no_state_tb.sv,powerup_tb,BENCH PASS,+period_ns=1.25 +ring_start_ns=15.3 +release=after) ); then \
+	    echo "bench-powerup-selftest: a bench whose power-up state did not take passed"; exit 1; fi
+	@echo "bench-powerup-selftest: early release makes the power-up write on A and B, a lost power-up state refused"
+
+selftests: bench-powerup-selftest
+
+# ------------------------------------------------------------------------------
 # Cell, spare and scan targets of the routed design
 # ------------------------------------------------------------------------------
 
@@ -584,8 +643,7 @@ signoff:
 	own grade_1g_scan_flush $(MAKE) --no-print-directory grade-1g-scan-flush; \
 	own grade_1g_xcheck $(MAKE) --no-print-directory grade-1g-xcheck; \
 	own grade_1g_equivalence $(MAKE) --no-print-directory grade-1g-equivalence; \
-	own grade_1g_ring_bench $(MAKE) --no-print-directory grade-1g-ring-bench; \
-	own grade_1g_ring_gates $(MAKE) --no-print-directory grade-1g-ring-gates; \
+	own powerup $(MAKE) --no-print-directory bench-powerup; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
@@ -628,7 +686,8 @@ ci:
 	    --early build/b/synth/almach_csw.v --out $(VERIFY_DIR)/ci/b_early'; \
 	step grade_1g_bench $(MAKE) --no-print-directory grade-1g-bench; \
 	step grade_1g_early $(MAKE) --no-print-directory grade-1g-early; \
-	step grade_1g_ring $(MAKE) --no-print-directory grade-1g-ring-bench grade-1g-ring-selftest; \
+	step grade_1g_ring $(MAKE) --no-print-directory grade-1g-ring-selftest; \
+	step powerup $(MAKE) --no-print-directory bench-powerup; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
