@@ -230,3 +230,36 @@ area), not 60 to 80                     so clusters stand on both column edges (
 Column crossings on M6                  M5 and M7 run north to south, so M6 is the only free
                                         horizontal layer over an SRAM (R-004)
 ======================================= =============================================================
+
+7 Finding from the Gate-Level Runs
+==================================
+
+In four states, the slice bench on B's and the 1 GHz grade's final netlists
+showed the ring node's write decode unknown after reset. The unknown was
+traced to the ring node's power-up state (*ALMACH-CSW Top-Level Testbench*,
+Section 6.6), which gave the case below. It holds for A, B and the grade
+alike. The steppings are frozen, so the fix is a rule of the chip's reset
+order, and the RTL is unchanged. A new stepping could instead keep the clk
+side from arming until it has seen the ring interface's reset; that is not
+made.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R25  Power-up with both flops of the ring     high     The interface, Section 6, and the        ``make bench-powerup`` (A's RTL at 1.25 ns,
+     reset synchronizer high and the ring              integration notes, Section 3.2: at       B's at 1.25 and 1.0 ns, ``rst_n`` held until
+     node in ``RING_DECIDE`` holding a write           power-up ``rst_n`` stays low until       ``ring_rst_n`` has been low for four
+     of 0x155 to ``THRESHOLD`` 0x10, with the          ``ring_rst_n`` has been low for four     ring_clk cycles: no access, 0x10 reads
+     slice bench's resets at 1.0 ns:                   ring_clk cycles with ring_clk running,   0x20); ``make bench-powerup-selftest`` (the
+     ``ring_rst_n`` falls at 0.2 ns,                   so the ring interface is in reset before failing case on B's RTL at 1.0 ns and on A's
+     ``rst_n`` is low in cycles 0 to 9. The            the clk domain leaves it. The            at 1.25 ns with ring_clk from 15.3 ns, write
+     clk domain leaves reset at cycle 12 with          specification, Section 10, says why.     at cycles 18 and 23, 0x10 reads 0x155)
+     the request low and arms; the ring node           Listed as open in the README.
+     raises the request at 15.3 ns, before it
+     enters reset at 25.3 ns; the block
+     starts at cycle 17 and the write is made
+     at cycle 18. After both resets 0x10
+     reads 0x155, not 0x20, and a weight or
+     threshold so written in one slice lets
+     it decide apart from the others.
+==== ======================================== ======== ======================================== ============================================

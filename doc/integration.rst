@@ -99,7 +99,16 @@ in step.
 
 ``ring_rst_n`` resets the ring interface alone and may be released at any
 time, with no phase rule. It too must stay low for at least four ring_clk
-cycles with ring_clk running. ``scan_en`` is one chip net to all four slices. It
+cycles with ring_clk running. At power-up the order of the two resets is
+fixed: ``ring_rst_n`` falls first, and ``rst_n`` stays low until
+``ring_rst_n`` has been low for four ring_clk cycles (40 ns) with ring_clk
+running, and is then released in phase 2 as above (interface, Section 6).
+Released earlier, ``rst_n`` lets the clk domain start while the ring
+interface still runs from its power-up state, and a packet that it holds
+from power-up can then be written into a register of the slice. A threshold
+or weight so written in one slice lets that slice decide apart from the
+others (*ALMACH-CSW Design Review*, Section 7). After power-up either reset
+may be applied alone. ``scan_en`` is one chip net to all four slices. It
 is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
 with its own tree.
 

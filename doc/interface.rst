@@ -353,6 +353,15 @@ cycles of that clock (5 ns for ``rst_n``, 4 ns in the 1 GHz grade, and 40 ns
 for ``ring_rst_n``). No port accepts a transfer while the logic behind it is
 in reset.
 
+No flop holds a known value at power-up until its reset acts. At power-up,
+``rst_n`` must stay low until ``ring_rst_n`` has been low for at least four
+ring_clk cycles with ring_clk running, so that the ring interface is in reset,
+with no request raised, before the clk domain leaves reset. If ``rst_n`` rises
+earlier, a packet that the ring interface holds from power-up can be taken as
+an access once the block has started, and a register then holds a power-up
+value after both resets (*ALMACH-CSW Design Review*, Section 7). After
+power-up, either reset may be applied alone, as Sections 6.1 and 6.2 state.
+
 6.1 Reset of the clk domain
 ---------------------------
 

@@ -395,6 +395,15 @@ low for at least four cycles of its clock.
 What each reset alone does at the ports, and the exact entry and start, are
 specified in the interface, Section 6.
 
+The request synchronizer on the clk side has no reset, and the clk side
+arms only after it has seen the request low, so a request already high when
+the clk domain leaves reset is never taken. A request that the ring node
+raises later from its power-up state, before its own reset has acted, is
+taken as an access once the block has started. At power-up the chip
+therefore holds ``rst_n`` low until ``ring_rst_n`` has been low for four
+ring_clk cycles with ring_clk running (interface, Section 6; *ALMACH-CSW
+Design Review*, Section 7).
+
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
 the twelfth holds the ring_clk flops, so no chain crosses domains. The four flops
@@ -1216,5 +1225,14 @@ every output port in every cycle against the reference model of the
 interface, and *ALMACH-CSW Top-Level Testbench* lists its runs and the review
 finding that each covers. Sign-off is the ``signoff`` command, configured in
 ``signoff/``. The project's own scripts cover the scan flush through every
-chain, a four-state check that no control output is unknown after reset, and
-the targets that the command does not measure.
+chain, a four-state check that no control output is unknown after reset, the
+ring node's power-up against the order of the two resets, and the targets
+that the command does not measure.
+
+Each level's sign-off bench runs the vectors made for its own clk period. A
+and B run their own twelve runs at 1.25 ns. The 1 GHz grade runs B's twelve
+with ``g1_ring``, ``g1_ring_reset`` and ``g1_latency_parity`` in the place of
+``b_ring``, ``b_ring_reset`` and ``b_latency``: ring deadlines, waits and
+timed accesses are counted in clk cycles, and the third reads the counters at
+the clk cycle parity that the grade's clocks leave unread otherwise
+(*ALMACH-CSW Top-Level Testbench*, Section 6.5).
