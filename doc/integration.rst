@@ -516,10 +516,10 @@ The figures of this section come from the grade's final database in
 ``build/1g``, built from commit 02464d1, and from ``make handoff`` on it at
 the same commit. That layout is the one of runs R-017 and R-018, whose final
 DEF, netlist and reports it repeats byte for byte. The whole sign-off run
-R-018 passed every check of its layout, timing, power and drop, and left open
-only the items of two locked testbench runs that are timed for the 800 MHz
-clock (README), so the grade is not signed off. Figures that touch the SRAMs
-rest on their typical-only views and are estimates.
+R-018 passed every check of its layout, timing, power and drop. With its
+bench running the ring vectors made for 1.0 ns, the grade was signed off in
+R-020 on the same layout. Figures that touch the SRAMs rest on their
+typical-only views and are estimates.
 
 10.1 Ports
 ----------
