@@ -10,6 +10,8 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/mutants.mk
 -include tools/b.mk
+-include tools/c.mk
+-include tools/c_verify.mk
 -include tools/grade.mk
 -include tools/grade_ring.mk
 -include tools/paths.mk

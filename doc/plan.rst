@@ -1236,3 +1236,133 @@ with ``g1_ring``, ``g1_ring_reset`` and ``g1_latency_parity`` in the place of
 timed accesses are counted in clk cycles, and the third reads the counters at
 the clk cycle parity that the grade's clocks leave unread otherwise
 (*ALMACH-CSW Top-Level Testbench*, Section 6.5).
+
+17 C Stepping
+=============
+
+The C stepping is a metal-only change of B's routed database, under B's
+rules: spare clusters alone, at most 30 gates for each change, nothing below
+M1 changed, each change a script on the routed database that is proved
+equivalent to the patched RTL and signed off again with A's limits. It fixes
+the ring node's power-up access (*ALMACH-CSW Design Review*, Section 7) and
+gives ``ID`` a stepping field. A and B ship unchanged, and the 1 GHz grade
+stays as released.
+
+================================== ==================================================
+Change                             Logic
+================================== ==================================================
+Arming waits for ``ring_rst_n``    ``ring_rst_n`` is sampled by two clk flops of one
+                                   spare cluster, and the clk side of the ring node
+                                   arms only while the second flop is high
+``ID`` stepping field              bits 3-0 of ``ID`` read 2, through ``answer_data``
+                                   bit 1 at address 0x00
+================================== ==================================================
+
+17.1 Ring Node Power-Up
+-----------------------
+
+In A and B the clk side arms once it has seen the request low after its own
+reset, and it makes no access until it is armed. That rule keeps out a
+request already high when the clk domain leaves reset, but not one that the
+ring node raises later from its power-up state, before its own reset has
+acted. The ring interface enters reset only two ring_clk edges after the first
+edge that samples ``ring_rst_n`` low, and not at all while ring_clk is
+stopped, so such a request can come well after ``rst_n`` has risen.
+
+In C the clk side samples the ``ring_rst_n`` port itself through a two-flop
+synchronizer (``u_ring_reset_sync``) and arms only when the synchronized value
+is high and the request is low. It never disarms on ``ring_rst_n``: a ring
+reset alone later leaves an armed clk side as it is. The port is read rather
+than the ring interface's synchronized reset, because the port is low from
+power-up while the ring interface's own synchronizer holds its power-up value
+until ring_clk has run two edges.
+
+With ``ring_rst_n`` low from power-up for at least four ring_clk cycles with
+ring_clk running, the ring interface is in reset, with its request low, for at
+least two ring_clk edges before the port rises. The clk side sees the rise
+three clk cycles later, while the ring interface is still in reset, and arms
+then. Whatever the ring node held or requested before its reset acted is
+answered not done or never seen. This holds whichever reset rises first, and
+whether ring_clk runs or is stopped while ``rst_n`` is low.
+
+The chip rule that is left is the minimum low time that every reset already
+has: at power-up ``ring_rst_n`` is low from the start and stays low for at
+least four ring_clk cycles with ring_clk running. The order of the two resets
+is free. Nothing less can be had without a flop whose power-up value is
+known. The clk domain cannot tell a power-up from a clk reset alone with the
+ring running, and after a clk reset alone it must arm with no ring reset at
+all, so a ``ring_rst_n`` that stays high at power-up leaves the ring node's
+power-up state unguarded in any stepping.
+
+The cases that work in B keep their outcome in C.
+
+==================================== =================================================
+Case                                 C against B
+==================================== =================================================
+``rst_n`` alone, ring running        ``ring_rst_n`` stays high, so the clk side arms
+                                     as in B, and counters read after the reset (runs
+                                     ``b_latency``, ``g1_latency_parity``) answer
+                                     alike
+``ring_rst_n`` alone, clk running    the clk side stays armed, and the access rules
+                                     of the interface, Section 6.2, are B's
+Both, ``ring_rst_n`` rises first     the clk side arms when its own reset ends, as in
+                                     B
+Both, ``rst_n`` rises first          the clk side arms three clk cycles after
+                                     ``ring_rst_n`` rises, while the ring interface is
+                                     still in reset, so no packet waits for it
+Access time-out                      unchanged: the ring node gives up after 63
+                                     ring_clk cycles without an acknowledge, as when
+                                     the clk domain is in reset
+==================================== =================================================
+
+The one outcome that differs needs a request raised after ``ring_rst_n`` has
+fallen but before the ring interface enters reset, while the clk domain leaves
+its own reset. B can make that access and C does not. Both are within the
+interface's rule that an access is made whole or not at all.
+
+17.2 ID Register
+----------------
+
+``ID`` is laid out as below in every stepping and grade. The stepping field
+was defined at C, so A, B and the 1 GHz grade read 0 in it, as they always
+have, and software cannot tell them apart by ``ID``.
+
+======= ============ ===============================================
+Bits    Field        Value
+======= ============ ===============================================
+31-16   ``DEVICE``   0x4353
+15-8    ``VERSION``  0x01
+7-4     ``CLASSES``  4, classes per output
+3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
+======= ============ ===============================================
+
+A, B and the grade therefore read 0x4353_0140 and C reads 0x4353_0142.
+
+17.3 Gates and Crossing
+-----------------------
+
+The first change takes both flops of one spare cluster for the synchronizer
+and a gate or two to qualify the arming term of ``armed``. The cluster is the
+free one nearest to ``armed``, so that the second flop and the gate sit beside
+the register they feed, and the port's wire from the north edge takes the
+distance. The second change ORs the address 0x00 decode into the next value
+of ``answer_data`` bit 1 while an access is made, as B's flag does for bit 18.
+Each change is counted on C's final netlist and must stay within 30 gates.
+
+The new crossing is ``ring_rst_n`` into clk. It is constrained like the port's
+existing paths into the two reset synchronizers, with a maximum delay of one
+clk period from the port and no hold check, and the configuration lists it as
+a synchronizer with an estimate of its mean time between failures at 800 MHz.
+The first flop must not end a scan chain, so the spare cluster is chosen with
+that in mind.
+
+17.4 Runs of C
+--------------
+
+C's sign-off bench is B's twelve runs. Every run that reads ``ID`` is made
+again by the generator with the C switch, and the only difference from B's
+vectors is the expected ``ID`` value. ``make bench-powerup`` runs C's RTL with
+``rst_n`` released both before and after the ring interface's reset, with
+ring_clk running and with it stopped until after ``rst_n`` rises, and passes
+with no order rule. On C's final netlist, the same bench starts from the
+failing power-up state, from random two-state values and from all unknowns.

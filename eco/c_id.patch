@@ -1,0 +1,13 @@
+diff -ruN a/rtl/csw_ring.sv b/rtl/csw_ring.sv
+--- a/rtl/csw_ring.sv
++++ b/rtl/csw_ring.sv
+@@ -32,7 +32,8 @@
+   output logic [7:0][CLASSES-1:0][3:0]  weight
+ );
+ 
+-  localparam logic [31:0] ID_VALUE        = 32'h4353_0100 + 32'(16 * CLASSES);
++  localparam logic [3:0]  STEPPING        = 4'd2;
++  localparam logic [31:0] ID_VALUE        = 32'h4353_0100 + 32'(16 * CLASSES) + 32'(STEPPING);
+   localparam logic [8:0]  THRESHOLD_RESET = 9'd32;
+   localparam logic [3:0]  WEIGHT_RESET    = 4'd1;
+ 
