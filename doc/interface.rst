@@ -27,8 +27,11 @@ classes per output is the parameter ``CLASSES`` of the specification, Section
 The slice is made in two steppings. A is the first, and B is a metal-only
 change of A (specification, Section 14) that differs from it at the ports in
 two ways: ``stop`` no longer holds class 0 (Section 3.6), and ``ERROR`` has
-the ``DEPTH`` flag (Section 5.1). Every statement holds for both steppings
-unless it names one.
+the ``DEPTH`` flag (Section 5.1). C is a metal-only change of B
+(specification, Section 17) that differs from B at the ports in two ways: the
+clk domain makes no ring access from the ring node's power-up state whatever
+the order of the resets (Section 6), and ``ID`` reads stepping 2 (Section 5).
+Every statement holds for every stepping unless it names one.
 
 A 1 GHz grade of the slice has B's function with ``clk`` at 1.0 ns
 (specification, Section 15). It differs from B at the ports only in the
@@ -271,7 +274,8 @@ given below, with o an output, i an input or lane and c a class.
 ========== ================= ==== ============================================ ========
 Address    Name              Kind Content                                      Reset
 ========== ================= ==== ============================================ ========
-0x00       ``ID``            RO   0x4353_0100 + 16 x ``CLASSES``               constant
+0x00       ``ID``            RO   device, version, classes and stepping, as    constant
+                                  listed below
 0x01       ``ERROR``         W1C  error status, bits as listed below           0
 0x10+o     ``THRESHOLD``     RW   shadow threshold of output o, bits 8-0       32
 0x18+o     ``OCCUPANCY``     RO   count of output o, bits 8-0                  0
@@ -285,6 +289,19 @@ Address    Name              Kind Content                                      R
 0xA0+8o+c  ``WEIGHT_ACT``    RO   active weight of output o, class c, bits 3-0 1
 ========== ================= ==== ============================================ ========
 
+The fields of ``ID`` are listed below. The stepping field was defined at C,
+and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0140 with four
+classes and cannot be told apart by ``ID``. C reads 0x4353_0142.
+
+====== ============ ==========================================================
+Bits   Name         Value
+====== ============ ==========================================================
+31-16  ``DEVICE``   0x4353
+15-8   ``VERSION``  0x01
+7-4    ``CLASSES``  classes per output (4)
+3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
+====== ============ ==========================================================
+
 The bits of ``ERROR`` are listed below. A bit is set by its event and cleared
 by a write of 1.
 
@@ -296,7 +313,7 @@ Bits   Name         Set when
 16     ``PARITY``   a next pointer fails its parity check (specification,
                     Section 5.2)
 17     ``SYNC``     ``frame_sync`` realigns the frame (Section 3.1)
-18     ``DEPTH``    B only: a cell is linked to an output that holds 48 or
+18     ``DEPTH``    B and C: a cell is linked to an output that holds 48 or
                     more cells (Section 5.1); reserved in A, reads 0
 23-19  --           reserved, reads 0
 31-24  ``HEADER``   lane i has a header fault in a frame (Section 3.3), at bit
@@ -353,14 +370,31 @@ cycles of that clock (5 ns for ``rst_n``, 4 ns in the 1 GHz grade, and 40 ns
 for ``ring_rst_n``). No port accepts a transfer while the logic behind it is
 in reset.
 
-No flop holds a known value at power-up until its reset acts. At power-up,
-``rst_n`` must stay low until ``ring_rst_n`` has been low for at least four
-ring_clk cycles with ring_clk running, so that the ring interface is in reset,
-with no request raised, before the clk domain leaves reset. If ``rst_n`` rises
+No flop holds a known value at power-up until its reset acts. The rule at
+power-up depends on the stepping, as listed below. After power-up, either
+reset may be applied alone, as Sections 6.1 and 6.2 state.
+
+=================== ==========================================================
+Stepping            Power-up rule
+=================== ==========================================================
+A, B, 1 GHz grade   ``rst_n`` must stay low until ``ring_rst_n`` has been low
+                    for at least four ring_clk cycles with ring_clk running
+C                   ``ring_rst_n`` must be low from power-up for at least
+                    four ring_clk cycles with ring_clk running. The two
+                    resets may rise in either order, and ring_clk may be
+                    stopped while ``rst_n`` is low.
+=================== ==========================================================
+
+In A, B and the grade the rule puts the ring interface in reset, with no
+request raised, before the clk domain leaves reset. If ``rst_n`` rises
 earlier, a packet that the ring interface holds from power-up can be taken as
 an access once the block has started, and a register then holds a power-up
-value after both resets (*ALMACH-CSW Design Review*, Section 7). After
-power-up, either reset may be applied alone, as Sections 6.1 and 6.2 state.
+value after both resets (*ALMACH-CSW Design Review*, Section 7). In C the clk
+side takes no access until it has seen ``ring_rst_n`` high after its own
+reset, so whatever the ring interface held before its reset acted is never
+taken. A ``ring_rst_n`` that is high at power-up leaves the ring interface's
+power-up state unguarded in every stepping, because the clk domain cannot tell
+a power-up from a reset of its own alone.
 
 6.1 Reset of the clk domain
 ---------------------------
@@ -374,7 +408,10 @@ answers not done meanwhile. Up to that edge the block runs as before.
 
 Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
 reset at the second edge after E0, and the block starts to run at the first
-edge from then on that samples ``frame_sync`` high. Cells are started from the
+edge from then on that samples ``frame_sync`` high. In C, if ``ring_rst_n`` is
+low when the logic leaves reset, the clk side arms at the second clk edge
+after the first edge that samples ``ring_rst_n`` high, and takes no ring
+access before. Cells are started from the
 next frame, and the frame of that ``frame_sync`` is not checked for framing
 faults. ``grant`` and ``mem_full`` take computed values at the end of that
 ``frame_sync``'s frame.
@@ -581,4 +618,29 @@ holds 48 cells or more
 a round in which class 0 of    ``stop[o]`` were low. Classes 1 to
 output o has a visible cell    ``CLASSES``-1 follow the value sampled at the
                                end of phase 0, as in A.
+============================== ============================================== ===============
+
+8.6 C stepping
+--------------
+
+The C stepping adds the meeting points below, on the two resets. The rows of
+Sections 8.1 to 8.5 hold for C as well, with the difference stated in the
+first row.
+
+============================== ============================================== ===============
+Meeting point                  Outcome                                        Rule
+============================== ============================================== ===============
+``rst_n`` rises while          No access is taken before the clk side arms,   Section 6.1
+``ring_rst_n`` is low, and     two clk edges after ``ring_rst_n`` is first
+the ring interface raises a    sampled high. A write whose request the ring
+request before it enters       interface raised before it entered reset is
+reset                          not made, where B can make it. Either outcome
+                               is whole.
+Power-up with ``rst_n`` rising No access is made from the ring interface's    Section 6
+before ``ring_rst_n``, with    power-up state, and every register holds its
+ring_clk running or stopped    reset value after both resets.
+Packet in the first ring_clk   Taken, because the clk side arms about three   Section 6.2
+cycles after ``ring_rst_n``    clk cycles after the rise, before the ring
+rises, ``rst_n`` released      interface leaves reset.
+earlier
 ============================== ============================================== ===============
