@@ -21,8 +21,9 @@ called the interface below.
 
 The routed block is a hard macro of 189.108 x 225.990 um. Its signals use M1
 to M7, and its supply pins are straps on M8 and M9, which belong to the chip
-grid. The steppings A and B close timing at 800 MHz at the slow corner (SS,
-0.63 V, 100 C). A 1 GHz grade with B's function is laid out in the same
+grid. The steppings A, B and C close timing at 800 MHz at the slow corner
+(SS, 0.63 V, 100 C). B is a metal-only change of A and C a metal-only change
+of B, so all three share A's cells, outline and pins. A 1 GHz grade with B's function is laid out in the same
 outline and with the same pins, and its differences are given in Section 10.
 
 2 Placement and Pins
@@ -99,15 +100,32 @@ in step.
 
 ``ring_rst_n`` resets the ring interface alone and may be released at any
 time, with no phase rule. It too must stay low for at least four ring_clk
-cycles with ring_clk running. At power-up the order of the two resets is
-fixed: ``ring_rst_n`` falls first, and ``rst_n`` stays low until
-``ring_rst_n`` has been low for four ring_clk cycles (40 ns) with ring_clk
-running, and is then released in phase 2 as above (interface, Section 6).
-Released earlier, ``rst_n`` lets the clk domain start while the ring
-interface still runs from its power-up state, and a packet that it holds
-from power-up can then be written into a register of the slice. A threshold
-or weight so written in one slice lets that slice decide apart from the
-others (*ALMACH-CSW Design Review*, Section 7). After power-up either reset
+cycles with ring_clk running. The rule at power-up depends on the stepping,
+as listed below.
+
+=================== ==========================================================
+Stepping            Power-up rule
+=================== ==========================================================
+A, B, 1 GHz grade   ``ring_rst_n`` falls first, and ``rst_n`` stays low until
+                    ``ring_rst_n`` has been low for four ring_clk cycles
+                    (40 ns) with ring_clk running, and is then released in
+                    phase 2 as above
+C                   ``ring_rst_n`` is low from power-up for at least four
+                    ring_clk cycles (40 ns) with ring_clk running. ``rst_n``
+                    is released in phase 2 as above, before or after
+                    ``ring_rst_n``, and ring_clk may be stopped while
+                    ``rst_n`` is low
+=================== ==========================================================
+
+In A, B and the grade, an ``rst_n`` released earlier lets the clk domain start
+while the ring interface still runs from its power-up state, and a packet that
+it holds from power-up can then be written into a register of the slice. A
+threshold or weight so written in one slice lets that slice decide apart from
+the others (*ALMACH-CSW Design Review*, Section 7). C arms its clk side only
+once ``ring_rst_n`` is high (interface, Section 6), so the order is free, but
+a ``ring_rst_n`` held high at power-up still leaves the ring interface's
+power-up state unguarded. ``ID`` tells C (0x4353_0142) from the others
+(0x4353_0140), and A, B and the grade read alike. After power-up either reset
 may be applied alone. ``scan_en`` is one chip net to all four slices. It
 is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
 with its own tree.
