@@ -124,8 +124,8 @@ threshold or weight so written in one slice lets that slice decide apart from
 the others (*ALMACH-CSW Design Review*, Section 7). C arms its clk side only
 once ``ring_rst_n`` is high (interface, Section 6), so the order is free, but
 a ``ring_rst_n`` held high at power-up still leaves the ring interface's
-power-up state unguarded. ``ID`` tells C (0x4353_0142) from the others
-(0x4353_0140), and A, B and the grade read alike. After power-up either reset
+power-up state unguarded. ``ID`` tells C (0x4353_0182) from the others
+(0x4353_0180), and A, B and the grade read alike. After power-up either reset
 may be applied alone. ``scan_en`` is one chip net to all four slices. It
 is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
 with its own tree.

@@ -290,15 +290,15 @@ Address    Name              Kind Content                                      R
 ========== ================= ==== ============================================ ========
 
 The fields of ``ID`` are listed below. The stepping field was defined at C,
-and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0140 with four
-classes and cannot be told apart by ``ID``. C reads 0x4353_0142.
+and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0180 with eight
+classes and cannot be told apart by ``ID``. C reads 0x4353_0182.
 
 ====== ============ ==========================================================
 Bits   Name         Value
 ====== ============ ==========================================================
 31-16  ``DEVICE``   0x4353
 15-8   ``VERSION``  0x01
-7-4    ``CLASSES``  classes per output (4)
+7-4    ``CLASSES``  classes per output (8)
 3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
 ====== ============ ==========================================================
 

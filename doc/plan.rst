@@ -1332,11 +1332,11 @@ Bits    Field        Value
 ======= ============ ===============================================
 31-16   ``DEVICE``   0x4353
 15-8    ``VERSION``  0x01
-7-4     ``CLASSES``  4, classes per output
+7-4     ``CLASSES``  8, classes per output
 3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
 ======= ============ ===============================================
 
-A, B and the grade therefore read 0x4353_0140 and C reads 0x4353_0142.
+A, B and the grade therefore read 0x4353_0180 and C reads 0x4353_0182.
 
 17.3 Gates and Crossing
 -----------------------
