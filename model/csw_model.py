@@ -10,6 +10,9 @@ SLOTS = 32
 THRESHOLD_RESET = 32
 ID_VALUE = 0x43530100 + 16 * CLASSES
 
+# ID bits 3-0, the stepping field, which reads 0 in A and B
+ID_STEPPING = {"A": 0, "B": 0, "C": 2}
+
 # ------------------------------------------------------------------------------
 # Frame schedule
 # ------------------------------------------------------------------------------
@@ -81,9 +84,12 @@ class Switch:
     def __init__(self, classes=CLASSES, stepping=None):
         self.classes = classes
         self.stepping = (stepping or STEPPING).upper()
-        if self.stepping not in ("A", "B"):
-            raise ValueError("stepping %r is neither A nor B" % stepping)
-        self.error_mask = ERR_MASK_B if self.stepping == "B" else ERR_MASK
+        if self.stepping not in ID_STEPPING:
+            raise ValueError("stepping %r is not one of A, B and C" % stepping)
+
+        # C has B's function at the ports, and only ID tells it apart
+        self.b_function = self.stepping in ("B", "C")
+        self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
         self.cycle = 0
 
         # The synchronizer starts unknown, so the ports are compared only from
@@ -157,7 +163,7 @@ class Switch:
     def read_register(self, address):
         c = self.classes
         if address == 0x00:
-            return ID_VALUE
+            return ID_VALUE + ID_STEPPING[self.stepping]
         if address == 0x01:
             return self.error
         if 0x10 <= address < 0x18:
@@ -328,7 +334,7 @@ class Switch:
             self.uncommitted[cell.dest][cell.cls] += 1
             self.count[cell.dest] += 1
             self.in_cells[i] = (self.in_cells[i] + 1) & MASK32
-            if self.stepping == "B" and held[cell.dest] >= DEPTH_LIMIT:
+            if self.b_function and held[cell.dest] >= DEPTH_LIMIT:
                 self.error |= 1 << ERR_DEPTH
                 self.events.append(("depth", cell.dest))
 
@@ -363,8 +369,8 @@ class Switch:
         stopped = (self.stop_round >> o) & 1
         eligible = [self.visible(o, c) and not stopped for c in range(self.classes)]
 
-        # B lets class 0 pass a stop
-        if self.stepping == "B":
+        # B and C let class 0 pass a stop
+        if self.b_function:
             eligible[0] = self.visible(o, 0)
         if eligible[0]:
             return 0

@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import csw_model as m  # noqa: E402
 import gen_cases as g  # noqa: E402
 
-# Every Switch that the runs below build is a B stepping.
+# Every Switch that the runs below build is a B stepping, or a C stepping
+# with --stepping C.
 m.STEPPING = "B"
 
 COMMAND = "python3 tests/cases/b_cases.py"
@@ -443,21 +444,30 @@ def main():
     parser.add_argument("--out", default=HERE)
     parser.add_argument("--run", action="append")
     parser.add_argument("--period-ns", default="1.25", help="clk period of the bench run")
-    parser.add_argument("--prefix", default="b", help="writes run b_NAME as PREFIX_NAME")
+    parser.add_argument("--stepping", default="B", choices=["B", "C"],
+                        help="model of the runs; C differs from B only in ID")
+    parser.add_argument("--prefix", help="writes run b_NAME as PREFIX_NAME (default: the stepping)")
     args = parser.parse_args()
     names = args.run or list(RUNS)
     options = ""
+    own_prefix = args.stepping.lower()
+    prefix = args.prefix or own_prefix
+    if args.stepping != "B":
+        m.STEPPING = args.stepping
+        options += " --stepping %s" % args.stepping
+    if prefix != own_prefix and prefix in ("b", "c"):
+        parser.error("prefix %s belongs to the other stepping's vectors" % prefix)
     if Fraction(args.period_ns) != Fraction("1.25"):
-        if args.prefix == "b":
+        if prefix == own_prefix:
             parser.error("runs at another clk period need a prefix of their own")
         set_core_period(args.period_ns)
         options += " --period-ns %s" % args.period_ns
-    if args.prefix != "b":
-        options += " --prefix %s" % args.prefix
+    if prefix != own_prefix:
+        options += " --prefix %s" % prefix
     os.makedirs(args.out, exist_ok=True)
     for name in names:
         sc = RUNS[name]()
-        sc.name = args.prefix + name[1:]
+        sc.name = prefix + name[1:]
         sc.build()
         for group in sc.groups:
             kinds = {event[0] for _, event in group.events}
