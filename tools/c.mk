@@ -13,7 +13,7 @@ C_FINAL_DIR := build/c_final
 C_PATCHES := $(B_PATCHES) $(wildcard eco/c_ring_arm.patch eco/c_id.patch)
 
 # Bench runs whose vectors C replaces by its own, as OLD=NEW
-C_RUNS :=
+C_RUNS := b_ring=c_ring b_ring_reset=c_ring_reset
 
 C_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(C_DESIGN)"))["files"]))')
 
