@@ -12,6 +12,7 @@ include tools/flow.mk
 -include tools/b.mk
 -include tools/c.mk
 -include tools/c_verify.mk
+-include tools/c_gates.mk
 -include tools/grade.mk
 -include tools/grade_ring.mk
 -include tools/paths.mk
