@@ -1,0 +1,95 @@
+# ==============================================================================
+# c_gates.mk
+# Ring node power-up and four-state runs on final netlists
+# ==============================================================================
+
+POWERUP_GATES_DIR    := $(VERIFY_DIR)/powerup_gates
+POWERUP_GATES_BENCH  := scripts/powerup_gates_tb.sv
+POWERUP_GATES_B      ?= build/b_final/almach_csw.v
+POWERUP_GATES_C      ?= build/c_final/almach_csw.v
+POWERUP_GATES_PERIOD := 1.25
+POWERUP_GATES_SEEDS  := 1 2 3 4
+POWERUP_GATES_CASE   := tests/cases/powerup_gates/lost_deposit.sed
+POWERUP_GATES_WRITE  := ^MISMATCH read of 0x10: flags 40 data 00000155, expected flags 40 data 00000020
+
+# ring_clk from 5.3 or 15.3 ns runs while rst_n is low. From 200 ns it is
+# stopped until after an early rst_n has risen.
+POWERUP_GATES_RINGS  := 5.3 15.3 200
+
+.PHONY: powerup-gates powerup-gates-selftest c-gates-four-state
+
+# $(call powerup_gates_include,NETLIST,FOLDER) writes the bench's register
+# include for one netlist.
+define powerup_gates_include
+test -f $(1) || { echo "powerup-gates: no netlist at $(1)"; exit 1; }; \
+mkdir -p $(2); \
+$(VERIFY_PYTHON) scripts/powerup_gates.py --netlist $(1) --cells $(CELL_MODELS) \
+    --out $(2)/powerup_gates_registers.svh
+endef
+
+# $(call powerup_gates_run,LOG,FOLDER,NETLIST,PLUSARGS) passes only on exit 0
+# with BENCH PASS as the last verdict.
+define powerup_gates_run
+status=0; \
+$(SIM) $(SIM_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(3) $(POWERUP_GATES_BENCH) -I $(2) \
+    --top powerup_gates_tb +period_ns=$(POWERUP_GATES_PERIOD) $(4) > $(1) 2>&1 || status=$$?; \
+grep -E '^(POWERUP (power-up request|access)|MISMATCH|BENCH|ERROR)' $(1) | head -4; \
+if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' $(1) | tail -1)" != "BENCH PASS" ]; then \
+    echo "powerup-gates: $(4) failed (exit $$status), log $(1)"; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Power-up on B's and C's final netlists
+# ------------------------------------------------------------------------------
+
+# B's netlist from the deposited state, with rst_n released early, must make
+# the power-up write and read 0x155 at 0x10. C's must pass from that state,
+# from random two-state starts and from an all-unknown start, with both
+# release orders and ring_clk running or stopped. A deposited run also needs
+# the power-up request, or it tests nothing.
+powerup-gates: $(CELL_MODELS)
+	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_DIR)/b)
+	@$(call powerup_gates_include,$(POWERUP_GATES_C),$(POWERUP_GATES_DIR)/c)
+	@echo "powerup-gates: $(POWERUP_GATES_B), deposited state, rst_n early, ring_clk from 15.3 ns"
+	@if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/b/deposit_early_15.3.log,$(POWERUP_GATES_DIR)/b,$(POWERUP_GATES_B),+start=deposit +release=early +ring_start_ns=15.3) ); then \
+	    echo "powerup-gates: B's netlist passed from the deposited state"; exit 1; fi
+	@grep -q '$(POWERUP_GATES_WRITE)' $(POWERUP_GATES_DIR)/b/deposit_early_15.3.log \
+	    || { echo "powerup-gates: B's netlist failed elsewhere than the read of 0x10"; exit 1; }
+	@set -e; runs=0; \
+	for ring in $(POWERUP_GATES_RINGS); do for release in early after; do \
+	    for start in deposit unknown $(addprefix random:,$(POWERUP_GATES_SEEDS)); do \
+	        name=$$(echo $$start | tr : _)_$${release}_$$ring; \
+	        case $$start in \
+	            random:*) plusargs="+start=random --two-state=$$start --two-state-module almach_csw" ;; \
+	            *) plusargs="+start=$$start" ;; \
+	        esac; \
+	        echo "powerup-gates: $(POWERUP_GATES_C), $$start start, rst_n $$release, ring_clk from $$ring ns"; \
+	        ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/c/$$name.log,$(POWERUP_GATES_DIR)/c,$(POWERUP_GATES_C),$$plusargs +release=$$release +ring_start_ns=$$ring) ); \
+	        if [ $$start = deposit ] && ! grep -q '^POWERUP power-up request' $(POWERUP_GATES_DIR)/c/$$name.log; then \
+	            echo "powerup-gates: no power-up request in $$name"; exit 1; fi; \
+	        runs=$$((runs + 1)); \
+	    done; done; done; \
+	echo "powerup-gates: B's netlist makes the power-up write, C's passes $$runs runs"
+
+# B's netlist from the deposited state and from an all-unknown start must
+# fail, the first on the read of 0x10 and the second on unknown accesses. A
+# bench whose deposit lost the ring state must fail on its state check.
+powerup-gates-selftest: $(CELL_MODELS)
+	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_DIR)/selftest)
+	@set -e; for case in "deposit|$(POWERUP_GATES_WRITE)" "unknown|^MISMATCH [0-9]* accesses made before"; do \
+	    start=$${case%%|*}; expected=$${case#*|}; \
+	    if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/selftest/$$start.log,$(POWERUP_GATES_DIR)/selftest,$(POWERUP_GATES_B),+start=$$start +release=early +ring_start_ns=15.3) ); then \
+	        echo "powerup-gates-selftest: B's netlist passed from the $$start start"; exit 1; fi; \
+	    grep -q "$$expected" $(POWERUP_GATES_DIR)/selftest/$$start.log \
+	        || { echo "powerup-gates-selftest: the $$start start failed elsewhere than '$$expected'"; exit 1; }; \
+	done
+	@mkdir -p $(POWERUP_GATES_DIR)/selftest/lost
+	@sed -f $(POWERUP_GATES_CASE) $(POWERUP_GATES_DIR)/selftest/powerup_gates_registers.svh \
+	    > $(POWERUP_GATES_DIR)/selftest/lost/powerup_gates_registers.svh
+	@! cmp -s $(POWERUP_GATES_DIR)/selftest/powerup_gates_registers.svh $(POWERUP_GATES_DIR)/selftest/lost/powerup_gates_registers.svh \
+	    || { echo "powerup-gates-selftest: $(POWERUP_GATES_CASE) changed nothing"; exit 1; }
+	@if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/selftest/lost.log,$(POWERUP_GATES_DIR)/selftest/lost,$(POWERUP_GATES_B),+start=deposit +release=after +ring_start_ns=15.3) ); then \
+	    echo "powerup-gates-selftest: a bench whose deposit did not take passed"; exit 1; fi
+	@grep -q 'POWERUP the power-up state did not take' $(POWERUP_GATES_DIR)/selftest/lost.log \
+	    || { echo "powerup-gates-selftest: the lost deposit was not named"; exit 1; }
+	@echo "powerup-gates-selftest: B's power-up write and unknown accesses found, a lost deposit refused"
