@@ -418,18 +418,225 @@ handoff-1g-pins-selftest: handoff-1g-pins
 	    "the moved pin and the wider outline refused"
 
 # ------------------------------------------------------------------------------
+# C stepping
+# ------------------------------------------------------------------------------
+
+# C is a metal change of B's database, so its files go to build/handoff/c by
+# the rules above, as B's do. Its own abstract is written into the pin
+# check's folder alone and must match A's in every PIN section, the outline
+# and the obstructions, and C's netlist is checked against A's abstract. The
+# stamp hashes C's database itself.
+HANDOFF_C_DIR   := build/handoff/c
+HANDOFF_C_FINAL := build/c_final
+HANDOFF_C_DB    := $(ORFS_DIR)/results/asap7/almach_csw/c/6_final.odb
+HANDOFF_C_PINS  := $(HANDOFF_C_DIR)/check/pins
+HANDOFF_C_VARS  := HANDOFF_DIR=$(HANDOFF_C_DIR) HANDOFF_DB=$(HANDOFF_C_DB) \
+                   HANDOFF_UPSTREAM=$(HANDOFF_C_DB) HANDOFF_FINAL=$(HANDOFF_C_FINAL) \
+                   HANDOFF_SPARES=$(HANDOFF_C_FINAL)/almach_csw_spares.txt \
+                   HANDOFF_ABSTRACT=$(HANDOFF_C_PINS)/almach_csw.lef HANDOFF_CHECK_LEF=$(HANDOFF_A_LEF)
+
+handoff-c: $(HANDOFF_A_LEF) $(HANDOFF_C_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_C_VARS)
+
+handoff-c-sdc-check: $(HANDOFF_C_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-sdc-check $(HANDOFF_C_VARS)
+
+handoff-c-pins: handoff-c
+	$(call handoff_pins_check,$(HANDOFF_C_PINS)/almach_csw.lef,$(HANDOFF_C_PINS))
+	@cat $(HANDOFF_C_PINS)/pins.rpt
+	@! grep -q '^FAIL' $(HANDOFF_C_PINS)/pins.rpt
+
+# Spare maps of B and C, in that order. Every cluster and spare cell must
+# stand in C's map as in B's, with its master and place, every spare that B
+# uses must be marked as B's map marks it, and C must use spares that B
+# leaves free, by changes of its own.
+define HANDOFF_SPARES_AWK
+function fail(line) {
+    print "FAIL spares: " line
+    failed = 1
+}
+
+FNR == 1 { map++ }
+/^#/ || NF == 0 { next }
+
+{
+    cell = ($$0 ~ /^[ \t]/)
+    if (cell && (NF == 4 || (NF > 6 && $$5 == "used" && $$6 == "by"))) {
+        entry = $$1 " " $$2 " " $$3 " " $$4
+        cells[map]++
+    } else if (!cell && NF == 5) {
+        entry = $$1 " " $$2 " " $$3 " " $$4 " " $$5
+        clusters[map]++
+    } else {
+        fail(FILENAME " has a line that does not read: " $$0)
+        next
+    }
+    entries[map]++
+    listed[map, entries[map]] = entry
+    name[map, entries[map]] = $$1
+    if (cell && NF > 4) {
+        use[map, $$1] = substr($$0, index($$0, " used by ") + 9)
+    }
+}
+
+END {
+    if (map != 2 || !cells[1] || !cells[2]) {
+        fail("two maps with spare cells are needed, B's and C's")
+        exit 1
+    }
+
+    # Places
+    for (i = 1; i <= entries[1] || i <= entries[2]; i++) {
+        if (listed[1, i] != listed[2, i]) {
+            fail("C's map lists '" listed[2, i] "' where B's lists '" listed[1, i] "'")
+            break
+        }
+    }
+
+    # B's uses
+    for (i = 1; i <= entries[1]; i++) {
+        cell = name[1, i]
+        if (!((1, cell) in use)) {
+            continue
+        }
+        change = substr(use[1, cell], 1, index(use[1, cell], ":") - 1)
+        if (!(change in b_count)) {
+            b_order[++b_number] = change
+        }
+        b_count[change]++
+        b_used++
+        if (!((2, cell) in use)) {
+            fail(cell " is free in C's map, where B's marks it '" use[1, cell] "'")
+        } else if (use[2, cell] != use[1, cell]) {
+            fail(cell " is marked '" use[2, cell] "' in C's map and '" use[1, cell] "' in B's")
+        }
+    }
+    if (!b_used) {
+        fail("B's map marks no spare as used")
+    }
+
+    # C's own uses
+    for (i = 1; i <= entries[2]; i++) {
+        cell = name[2, i]
+        if (!((2, cell) in use) || ((1, cell) in use)) {
+            continue
+        }
+        change = substr(use[2, cell], 1, index(use[2, cell], ":") - 1)
+        if (change in b_count) {
+            fail(cell " is marked '" use[2, cell] "' in C's map, a change of B, where B's leaves it free")
+            continue
+        }
+        if (!(change in c_count)) {
+            c_order[++c_number] = change
+        }
+        c_count[change]++
+        c_used++
+        note[c_used] = "NOTE spares: " listed[2, i] ", " use[2, cell]
+    }
+    if (!c_used) {
+        fail("C's map uses no spare that B's leaves free")
+    }
+    if (failed) {
+        exit 1
+    }
+
+    b_list = ""
+    for (n = 1; n <= b_number; n++) {
+        b_list = b_list (n > 1 ? ", " : "") b_count[b_order[n]] " by " b_order[n]
+    }
+    c_list = ""
+    for (n = 1; n <= c_number; n++) {
+        c_list = c_list (n > 1 ? ", " : "") c_count[c_order[n]] " by " c_order[n]
+    }
+    printf "PASS spares: C's map lists the %d clusters and %d spare cells of B's, each with its master and place\n", clusters[1], cells[1]
+    printf "PASS spares: %d used by B (%s), marked as in B's map\n", b_used, b_list
+    printf "PASS spares: %d used by C (%s), free in B's map\n", c_used, c_list
+    printf "NOTE spares: %d of %d spare cells left free\n", cells[2] - b_used - c_used, cells[2]
+    for (n = 1; n <= c_used; n++) {
+        print note[n]
+    }
+}
+endef
+export HANDOFF_SPARES_AWK
+
+# $(call handoff_spares_check,B_MAP,C_MAP,FOLDER) compares the two spare
+# maps and writes FOLDER/spares.rpt.
+define handoff_spares_check
+	@mkdir -p $(3)
+	@awk "$$HANDOFF_SPARES_AWK" $(1) $(2) > $(3)/spares.rpt 2> $(3)/spares.log \
+	    || grep -q '^FAIL' $(3)/spares.rpt \
+	    || echo "FAIL spares: the comparison stopped, see $(3)/spares.log" >> $(3)/spares.rpt
+endef
+
+HANDOFF_B_SPARES := build/b_final/almach_csw_spares.txt
+HANDOFF_C_SPARES := $(HANDOFF_C_DIR)/check/spares
+
+handoff-c-spares: handoff-c build/b_final/final.done
+	$(call handoff_spares_check,$(HANDOFF_B_SPARES),$(HANDOFF_C_DIR)/almach_csw_spares.txt,$(HANDOFF_C_SPARES))
+	@cat $(HANDOFF_C_SPARES)/spares.rpt
+	@! grep -q '^FAIL' $(HANDOFF_C_SPARES)/spares.rpt
+
+# The pin check must refuse a copy of C's abstract with a pin ring_rst_pin_n
+# beside ring_rst_n, as if the ring node's new port had reached the top, and
+# a copy with ring_rst_n moved by one M5 track, each on that pin alone.
+HANDOFF_C_CASE  := $(HANDOFF_C_DIR)/selftest
+HANDOFF_C_CASES := tests/cases/handoff_c
+
+handoff-c-pins-selftest: handoff-c-pins
+	@rm -rf $(HANDOFF_C_CASE)/pins
+	@mkdir -p $(HANDOFF_C_CASE)/pins/extra $(HANDOFF_C_CASE)/pins/moved
+	tclsh $(HANDOFF_C_CASES)/add_pin.tcl $(HANDOFF_C_PINS)/almach_csw.lef \
+	    $(HANDOFF_C_CASE)/pins/extra/almach_csw.lef ring_rst_n ring_rst_pin_n 0.192
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_C_PINS)/almach_csw.lef \
+	    $(HANDOFF_C_CASE)/pins/moved/almach_csw.lef ring_rst_n 0.048
+	$(call handoff_pins_check,$(HANDOFF_C_CASE)/pins/extra/almach_csw.lef,$(HANDOFF_C_CASE)/pins/extra)
+	$(call handoff_pins_check,$(HANDOFF_C_CASE)/pins/moved/almach_csw.lef,$(HANDOFF_C_CASE)/pins/moved)
+	@cat $(HANDOFF_C_CASE)/pins/extra/pins.rpt $(HANDOFF_C_CASE)/pins/moved/pins.rpt
+	@grep -q '^FAIL pins: .* PIN ring_rst_pin_n is extra$$' $(HANDOFF_C_CASE)/pins/extra/pins.rpt \
+	    || { echo "handoff-c-pins-selftest: the extra pin passed"; exit 1; }
+	@grep -q '^FAIL pins: .* PIN ring_rst_n: ' $(HANDOFF_C_CASE)/pins/moved/pins.rpt \
+	    || { echo "handoff-c-pins-selftest: the moved pin passed"; exit 1; }
+	@test $$(cat $(HANDOFF_C_CASE)/pins/extra/pins.rpt $(HANDOFF_C_CASE)/pins/moved/pins.rpt | grep -c '^FAIL') -eq 2 \
+	    || { echo "handoff-c-pins-selftest: more than the two pins was reported"; exit 1; }
+	@echo "handoff-c-pins-selftest: the extra pin and the moved pin were refused"
+
+# The spare check must refuse B's own map as C's, since it holds no use of
+# C, a copy of C's map in which the DEPTH flag's flop of B is free, and a
+# copy in which one spare cell stands one site (54 nm) east.
+handoff-c-spares-selftest: handoff-c-spares
+	@rm -rf $(HANDOFF_C_CASE)/spares
+	@mkdir -p $(HANDOFF_C_CASE)/spares
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_C_CASE)/spares/free.txt free spare_116_flop0
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_C_CASE)/spares/moved.txt move spare_000_inv 0.054
+	$(call handoff_spares_check,$(HANDOFF_B_SPARES),$(HANDOFF_B_SPARES),$(HANDOFF_C_CASE)/spares/b)
+	$(call handoff_spares_check,$(HANDOFF_B_SPARES),$(HANDOFF_C_CASE)/spares/free.txt,$(HANDOFF_C_CASE)/spares/free)
+	$(call handoff_spares_check,$(HANDOFF_B_SPARES),$(HANDOFF_C_CASE)/spares/moved.txt,$(HANDOFF_C_CASE)/spares/moved)
+	@cat $(addsuffix /spares.rpt,$(addprefix $(HANDOFF_C_CASE)/spares/,b free moved))
+	@grep -q "^FAIL spares: C's map uses no spare that B's leaves free$$" $(HANDOFF_C_CASE)/spares/b/spares.rpt \
+	    || { echo "handoff-c-spares-selftest: B's map passed as C's"; exit 1; }
+	@grep -q "^FAIL spares: spare_116_flop0 is free in C's map " $(HANDOFF_C_CASE)/spares/free/spares.rpt \
+	    || { echo "handoff-c-spares-selftest: the freed flop of B passed"; exit 1; }
+	@grep -q "^FAIL spares: C's map lists 'spare_000_inv INVx1_ASAP7_75t_R " $(HANDOFF_C_CASE)/spares/moved/spares.rpt \
+	    || { echo "handoff-c-spares-selftest: the moved cell passed"; exit 1; }
+	@echo "handoff-c-spares-selftest: B's map, the freed flop of B and the moved cell were refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: handoff handoff-database handoff-b handoff-pins handoff-selftest handoff-pins-selftest
 .PHONY: handoff-sdc-check handoff-sdc-selftest
 .PHONY: handoff-1g handoff-1g-period handoff-1g-sdc-check handoff-1g-ports handoff-1g-pins handoff-1g-pins-selftest
+.PHONY: handoff-c handoff-c-sdc-check handoff-c-pins handoff-c-spares handoff-c-pins-selftest handoff-c-spares-selftest
 
 # One database into HANDOFF_DIR
 handoff-database: $(HANDOFF_DIR)/handoff.done
 
-handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins
-	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR); do \
+handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins handoff-c handoff-c-pins \
+         handoff-c-spares
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR); do \
 	    echo "$$folder"; \
 	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
 	done
