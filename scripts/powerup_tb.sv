@@ -8,17 +8,8 @@
 // request, and both flops of the ring reset synchronizer high. Neither reset
 // has a value for a flop before it acts, so this is a state that silicon can
 // power up in. The run then applies both resets and reads THRESHOLD 0x10 over
-// the ring: it passes when no access is made before that read and the read
-// answers the reset value 0x20.
-//
-// Plusargs:
-//   +period_ns=P      clk period (1.25, or 1.0 for the 1 GHz grade)
-//   +ring_start_ns=T  first rising edge of ring_clk (100 MHz from then on)
-//   +release=early    rst_n rises in phase 2 of the first frame after four
-//                     clk cycles, as the interface's minimum width allows
-//   +release=after    rst_n rises in phase 2 of the first frame after
-//                     ring_rst_n has been low for four ring_clk cycles with
-//                     ring_clk running
+// the ring: it passes when no access is made before the master's first
+// packet and the read answers the reset value 0x20.
 
 `timescale 1ns/1ps
 
@@ -27,6 +18,7 @@ module powerup_tb;
   real   period_ns = 1.25;
   real   ring_start_ns = 5.3;
   string release_rule = "early";
+  bit    first_packet = 1'b0;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -113,14 +105,26 @@ module powerup_tb;
   int ring_cycles_in_reset = 0;
   int release_cycle = -1;
 
+  // Plusargs
+  //   +release=early  rst_n rises in phase 2 of the first frame after four clk
+  //                   cycles, as the interface's minimum width allows
+  //   +release=after  rst_n rises in phase 2 of the first frame after
+  //                   ring_rst_n has been low for four ring_clk cycles
+  //   +first_packet   the master's first packet, a write of 0x0AB to 0x11,
+  //                   has its first byte sampled at the third ring_clk edge
+  //                   after ring_rst_n rises, the first that may take it
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_start_ns=%f", ring_start_ns));
     void'($value$plusargs("release=%s", release_rule));
+    first_packet = $test$plusargs("first_packet");
     if (release_rule != "early" && release_rule != "after")
       $fatal(1, "POWERUP +release=%s is neither early nor after", release_rule);
-    $display("POWERUP clk %0.3f ns, ring_clk from %0.1f ns, rst_n released %s", period_ns, ring_start_ns,
-             release_rule == "early" ? "after four clk cycles" : "after the ring interface's reset");
+    if (first_packet && release_rule != "early")
+      $fatal(1, "POWERUP +first_packet needs rst_n released before ring_rst_n rises");
+    $display("POWERUP clk %0.3f ns, ring_clk from %0.1f ns, rst_n released %s%s", period_ns, ring_start_ns,
+             release_rule == "early" ? "after four clk cycles" : "after the ring interface's reset",
+             first_packet ? ", first packet at the third ring_clk edge after ring_rst_n rises" : "");
   end
 
   initial begin : clock_core
@@ -152,6 +156,8 @@ module powerup_tb;
   end
 
   // ring_rst_n falls at 0.2 ns and rises after four ring_clk cycles.
+  real ring_rise_ns = -1.0;
+
   initial begin : reset_ring
     #0.2;
     ring_rst_n = 1'b0;
@@ -160,6 +166,8 @@ module powerup_tb;
       ring_cycles_in_reset++;
     end
     ring_rst_n = 1'b1;
+    ring_rise_ns = $realtime;
+    $display("POWERUP ring_rst_n rises at %0.2f ns", $realtime);
   end
 
   // --------------------------------------------------------------------------
@@ -178,45 +186,99 @@ module powerup_tb;
                cycle, $realtime, dut.u_ring.access_addr, dut.u_ring.access_write, dut.u_ring.access_data);
     end
 
-  logic [47:0] answer;
+  // The power-up request must rise before the ring interface's reset acts,
+  // or the run shows nothing.
+  real request_ns = -1.0;
 
-  initial begin : ring_master
-    int waited;
-    wait (release_cycle >= 0);
-    #400;
-    if (accesses != 0) begin
-      $display("MISMATCH %0d accesses made before the master's first packet, none expected", accesses);
-      failures++;
+  always @(posedge dut.u_ring.request)
+    if (request_ns < 0.0 && ring_rise_ns < 0.0) begin
+      request_ns = $realtime;
+      $display("POWERUP power-up request rises at %0.2f ns, %s", $realtime,
+               release_cycle < 0 ? "rst_n still low" : "after rst_n has risen");
     end
-    // Read of THRESHOLD 0x10: write flag 0, hop 0
-    @(negedge ring_clk);
+
+  // --------------------------------------------------------------------------
+  // Ring master
+  // --------------------------------------------------------------------------
+
+  // Bytes change at the falling edge of ring_clk.
+  task automatic send(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    logic [47:0] bytes;
+    bytes = {data[7:0], data[15:8], data[23:16], data[31:24], address, command};
     for (int index = 0; index < 6; index++) begin
       ring_in_valid = 1'b1;
       ring_in_sop = (index == 0);
-      ring_in = (index == 1) ? 8'h10 : 8'h00;
+      ring_in = bytes[8 * index +: 8];
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
     ring_in_sop = 1'b0;
     ring_in = '0;
-    waited = 0;
+  endtask
+
+  task automatic answer(input string what, input logic [7:0] flags, input logic [31:0] data);
+    logic [47:0] bytes;
+    logic [31:0] answered;
+    int waited = 0;
     while (!(ring_out_valid === 1'b1 && ring_out_sop === 1'b1) && waited < 200) begin
       @(negedge ring_clk);
       waited++;
     end
     for (int index = 0; index < 6; index++) begin
-      answer[8 * index +: 8] = ring_out;
+      bytes[8 * index +: 8] = ring_out;
       @(negedge ring_clk);
     end
+    answered = {bytes[23:16], bytes[31:24], bytes[39:32], bytes[47:40]};
     if (waited >= 200) begin
-      $display("MISMATCH no answer to the read of 0x10");
+      $display("MISMATCH no answer to the %s", what);
       failures++;
-    end else if (answer[7:0] !== 8'h40 || answer[47:16] !== {8'h20, 8'h00, 8'h00, 8'h00}) begin
-      $display("MISMATCH read of 0x10: flags %02h data %02h%02h%02h%02h, expected flags 40 data 00000020",
-               answer[7:0], answer[23:16], answer[31:24], answer[39:32], answer[47:40]);
+    end else if (bytes[7:0] !== flags || answered !== data) begin
+      $display("MISMATCH %s: flags %02h data %08h, expected flags %02h data %08h",
+               what, bytes[7:0], answered, flags, data);
       failures++;
     end else begin
-      $display("POWERUP read of 0x10 answers 0x00000020, the reset value");
+      $display("POWERUP %s answers flags %02h data %08h", what, flags, data);
+    end
+  endtask
+
+  task automatic check_no_access();
+    if (accesses != 0) begin
+      $display("MISMATCH %0d accesses made before the master's first packet, none expected", accesses);
+      failures++;
+    end
+  endtask
+
+  initial begin : ring_master
+    wait (release_cycle >= 0);
+
+    // Write of 0x0AB to THRESHOLD 0x11, first byte at the third edge
+    if (first_packet) begin
+      wait (ring_rst_n === 1'b1);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      check_no_access();
+      send(8'h80, 8'h11, 32'h0000_00AB);
+      answer("write of 0x11", 8'hC0, 32'h0000_00AB);
+      #400;
+    end else begin
+      #400;
+      check_no_access();
+    end
+
+    // Read of THRESHOLD 0x10, and of 0x11 after the write
+    @(negedge ring_clk);
+    send(8'h00, 8'h10, 32'h0);
+    answer("read of 0x10", 8'h40, 32'h0000_0020);
+    if (first_packet) begin
+      @(negedge ring_clk);
+      send(8'h00, 8'h11, 32'h0);
+      answer("read of 0x11", 8'h40, 32'h0000_00AB);
+    end
+
+    if (request_ns < 0.0) begin
+      $display("MISMATCH the power-up request never rose before ring_rst_n rose");
+      failures++;
     end
     if (failures == 0)
       $display("BENCH PASS");
