@@ -24,6 +24,7 @@ REGISTERS = [
     ("u_ring.access_addr", 8),
     ("u_ring.access_write", 1),
     ("u_ring.access_data", 18),
+    ("u_ring.threshold_shadow", 72),
 ]
 
 
