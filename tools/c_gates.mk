@@ -16,7 +16,7 @@ POWERUP_GATES_WRITE  := ^MISMATCH read of 0x10: flags 40 data 00000155, expected
 # stopped until after an early rst_n has risen.
 POWERUP_GATES_RINGS  := 5.3 15.3 200
 
-.PHONY: powerup-gates powerup-gates-selftest c-gates-four-state
+.PHONY: powerup-gates powerup-gates-selftest c-gates-four-state c-gates-four-state-selftest
 
 # $(call powerup_gates_include,NETLIST,FOLDER) writes the bench's register
 # include for one netlist.
@@ -93,3 +93,53 @@ powerup-gates-selftest: $(CELL_MODELS)
 	@grep -q 'POWERUP the power-up state did not take' $(POWERUP_GATES_DIR)/selftest/lost.log \
 	    || { echo "powerup-gates-selftest: the lost deposit was not named"; exit 1; }
 	@echo "powerup-gates-selftest: B's power-up write and unknown accesses found, a lost deposit refused"
+
+# ------------------------------------------------------------------------------
+# Slice bench in four states on C's final netlist
+# ------------------------------------------------------------------------------
+
+C_GATES_DIR     := $(POWERUP_GATES_DIR)/slice
+C_GATES_NETLIST ?= $(POWERUP_GATES_C)
+C_GATES_BENCH   := tb/almach_csw_tb.sv
+C_GATES_PROBE   := scripts/ring_unknown_probe.sv
+C_GATES_CLEAN   := PROBE write decode unknown in 0 clk cycles after reset
+
+# C's sign-off runs, from its design description
+C_GATES_RUNS ?= $(shell $(VERIFY_PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(C_DESIGN)"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
+
+# $(call c_gates_run,LOG,FOLDER,NETLIST,RUN) runs the locked slice bench in
+# four states with the probe beside it. It passes only on exit 0 when the run
+# read its own vectors at 1.25 ns, its last verdict is BENCH PASS and the
+# probe saw the write decode known in every cycle after reset.
+define c_gates_run
+status=0; \
+$(SIM) $(SIM_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(3) $(C_GATES_BENCH) $(C_GATES_PROBE) -I $(2) \
+    --top almach_csw_tb --top ring_unknown_probe +test=$(4) +period_ns=1.25 > $(1) 2>&1 || status=$$?; \
+grep -E '^(RUN|BENCH|PROBE)' $(1) | head -8; \
+if [ $$status -ne 0 ] \
+    || ! grep -Eq "^RUN $(4) from tests/cases/$(4).hex, [0-9]+ cycles at 1.250 ns$$" $(1) \
+    || [ "$$(grep '^BENCH ' $(1) | tail -1)" != "BENCH PASS" ] \
+    || ! grep -q '^$(C_GATES_CLEAN)' $(1); then \
+    echo "c-gates-four-state: $(4) failed (exit $$status), log $(1)"; exit 1; fi
+endef
+
+# Every run is made, and the target fails at the end if one failed.
+c-gates-four-state: $(CELL_MODELS)
+	@test -n "$(C_GATES_RUNS)" || { echo "c-gates-four-state: no runs in $(C_DESIGN) (make c-source)"; exit 1; }
+	@$(call powerup_gates_include,$(C_GATES_NETLIST),$(C_GATES_DIR)) --root almach_csw_tb.dut
+	@failed=""; for run in $(C_GATES_RUNS); do \
+	    echo "c-gates-four-state: $$run on $(C_GATES_NETLIST)"; \
+	    ( $(call c_gates_run,$(C_GATES_DIR)/$$run.log,$(C_GATES_DIR),$(C_GATES_NETLIST),$$run) ) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "c-gates-four-state: failed:$$failed"; exit 1; fi; \
+	echo "c-gates-four-state: $(words $(C_GATES_RUNS)) runs pass in four states with the write decode known"
+
+# B's final netlist must fail b_ring_reset on the probe, whose write decode
+# goes unknown after reset (testbench README, Section 6.6).
+c-gates-four-state-selftest: $(CELL_MODELS)
+	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(C_GATES_DIR)/selftest) --root almach_csw_tb.dut
+	@if ( $(call c_gates_run,$(C_GATES_DIR)/selftest/b_ring_reset.log,$(C_GATES_DIR)/selftest,$(POWERUP_GATES_B),b_ring_reset) ); then \
+	    echo "c-gates-four-state-selftest: B's netlist passed"; exit 1; fi
+	@grep -Eq '^PROBE write decode unknown in [1-9][0-9]* clk cycles' $(C_GATES_DIR)/selftest/b_ring_reset.log \
+	    || { echo "c-gates-four-state-selftest: B's netlist failed elsewhere than the write decode"; exit 1; }
+	@echo "c-gates-four-state-selftest: B's unknown write decode found"
