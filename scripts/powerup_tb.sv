@@ -197,6 +197,10 @@ module powerup_tb;
                release_cycle < 0 ? "rst_n still low" : "after rst_n has risen");
     end
 
+  always @(posedge dut.u_ring.armed)
+    if (release_cycle >= 0)
+      $display("POWERUP clk side armed at cycle %0d, %0.2f ns", cycle, $realtime);
+
   // --------------------------------------------------------------------------
   // Ring master
   // --------------------------------------------------------------------------
