@@ -184,7 +184,7 @@ def spare_map(args):
 
     totals = ", ".join(f"{sum(mark.startswith(after['name'] + ':') for mark in marks.values())} by {after['name']}"
                        for after in steps[1:])
-    header = [f"# B stepping: {len(marks)} spare cells used ({totals}), {len(listed) - len(marks)} free"]
+    header = [f"# {args.stepping} stepping: {len(marks)} spare cells used ({totals}), {len(listed) - len(marks)} free"]
     with open(args.out, "w") as target:
         target.write("\n".join(header + output) + "\n")
     print(f"map: {args.out}, {len(marks)} of {len(listed)} spare cells used ({totals})")
@@ -207,6 +207,7 @@ def main():
     second.add_argument("--spares", required=True, help="A's spare map")
     second.add_argument("--uses", action="append", default=[], metavar="CHANGE=FILE")
     second.add_argument("--out", required=True)
+    second.add_argument("--stepping", default="B", help="the stepping named in the map's first line")
     second.add_argument("--lib", action="append", default=[])
     args = parser.parse_args()
     return count(args) if args.command == "count" else spare_map(args)
