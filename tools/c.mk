@@ -39,3 +39,191 @@ $(C_DESIGN): $(STAMPS)/c_source.sha
 	$(B_PYTHON) scripts/b_design.py --source $(C_SRC) --out $@ $(addprefix --run ,$(C_RUNS))
 
 c-source: $(C_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Metal ECO on B's routed database
+# ------------------------------------------------------------------------------
+
+C_ECO_DIR   := $(C_DIR)/eco
+C_CHECK_DIR := $(C_DIR)/check
+C_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/c
+
+# C is a variant of the stock flow beside A's and B's results.
+ORFS_C = $(ORFS) FLOW_VARIANT=c
+
+.PHONY: c-synth c-eco c-final c-equivalence c-equivalence-arm c-equivalence-b c-spares c-spares-selftest
+.PHONY: c-scan-flush c-xcheck
+
+$(eval $(call stamp,c_synth,$(STAMPS)/c_source.sha tools/synth.tcl $(FUNC_SDC)))
+$(eval $(call stamp,c_eco_arm,$(STAMPS)/b_final.sha flow/eco_b_common.tcl flow/eco_c_common.tcl flow/eco_c_arm.tcl))
+$(eval $(call stamp,c_eco_id,$(STAMPS)/c_eco_arm.sha flow/eco_c_id.tcl))
+$(eval $(call stamp,c_final,$(STAMPS)/c_eco_id.sha flow/final_pre.tcl))
+
+# The same recipe as A and B, into a folder of its own. Sign-off's
+# equivalence compares C's final netlist against this one.
+$(C_SYNTH_DIR)/almach_csw.v: $(STAMPS)/c_synth.sha $(C_DESIGN)
+	@mkdir -p $(C_SYNTH_DIR)
+	rm -rf $(C_SYNTH_DIR)/stages
+	printf '%s\n' $(C_RTL) > $(C_SYNTH_DIR)/files.f
+	$(GATESYN) tools/synth.tcl $(C_SYNTH_DIR) '' $(C_SYNTH_DIR)/files.f $(FUNC_SDC) \
+	    > $(C_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(C_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(C_SYNTH_DIR)/results.rpt
+
+c-synth: $(C_SYNTH_DIR)/almach_csw.v
+
+# $(call c_eco,NAME,INPUT,OUTPUT) runs the change flow/eco_c_NAME.tcl on a
+# database, with B's constraints, and saves the result. The script leaves its
+# netlist, timing record and the spares it used in $(C_ECO_DIR) under NAME.
+define c_eco
+	@mkdir -p $(C_ECO_DIR)
+	$(ORFS_C) run RUN_SCRIPT=$(CURDIR)/flow/eco_c_$(1).tcl RUN_LOG_NAME_STEM=6_0_$(1) ECO_NAME=$(1) \
+	    ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/$(B_RESULTS)/6_final.sdc ECO_OUTPUT=$(CURDIR)/$(3) \
+	    ECO_DIR=$(CURDIR)/$(C_ECO_DIR) > $(C_ECO_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(C_ECO_DIR)/$(1).log; exit 1; }
+	@grep '^eco:' $(C_ECO_DIR)/$(1).log
+endef
+
+$(C_RESULTS)/6_0_arm.odb: $(STAMPS)/c_eco_arm.sha $(B_RESULTS)/6_final.gds
+	$(call c_eco,arm,$(B_RESULTS)/6_final.odb,$@)
+
+$(C_RESULTS)/6_1_fill.odb: $(STAMPS)/c_eco_id.sha $(C_RESULTS)/6_0_arm.odb
+	$(call c_eco,id,$(C_RESULTS)/6_0_arm.odb,$@)
+
+c-eco: $(C_RESULTS)/6_1_fill.odb
+
+# The stock final steps of the variant take the ECO's database as filled.
+$(C_RESULTS)/6_final.gds: $(STAMPS)/c_final.sha $(C_RESULTS)/6_1_fill.odb
+	cp $(C_RESULTS)/6_1_fill.sdc $(C_RESULTS)/6_final.sdc
+	$(ORFS_C) do-6_report
+	$(ORFS_C) do-gds
+
+# ------------------------------------------------------------------------------
+# Hand-off files and reports of C
+# ------------------------------------------------------------------------------
+
+# $(call c_stage_report,MODE,SDC,FILE) times C's final database in one mode
+# at both corners.
+define c_stage_report
+	$(ORFS_C) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_final_report_$(1) \
+	    REPORT_STAGE=6_final REPORT_MODE=$(1) REPORT_SDC=$(CURDIR)/$(2) REPORT_PARASITICS=extracted \
+	    REPORT_FILE=$(CURDIR)/$(3) > $(3:.rpt=.log) 2>&1 || { tail -20 $(3:.rpt=.log); exit 1; }
+	@grep -E '^6_final $(1):' $(3:.rpt=.log)
+endef
+
+# Netlists of A, then after each change of B and C, as NAME=NETLIST
+C_SPARE_STEPS = a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v sticky=$(B_RESULTS)/6_final.v \
+                arm=$(C_ECO_DIR)/arm.v id=$(C_RESULTS)/6_final.v
+C_SPARE_USES  = --uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt \
+                --uses arm=$(C_ECO_DIR)/arm_spares.txt --uses id=$(C_ECO_DIR)/id_spares.txt
+
+$(C_FINAL_DIR)/final.done: $(C_RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl scripts/b_spares.py
+	@mkdir -p $(C_FINAL_DIR)
+	cp $(C_RESULTS)/6_final.def $(C_FINAL_DIR)/almach_csw.def
+	cp $(C_RESULTS)/6_final.gds $(C_FINAL_DIR)/almach_csw.gds
+	cp $(C_RESULTS)/6_final.v $(C_FINAL_DIR)/almach_csw.v
+	$(call c_stage_report,func,$(FUNC_SDC),$(C_FINAL_DIR)/almach_csw_final_func.rpt)
+	$(call c_stage_report,shift,$(SHIFT_SDC),$(C_FINAL_DIR)/almach_csw_final_shift.rpt)
+	cp $(C_FINAL_DIR)/almach_csw_final_func.sdc $(C_FINAL_DIR)/almach_csw.sdc
+	$(ORFS_C) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_final_clock_report \
+	    CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CLOCK_REPORT_FILE=$(CURDIR)/$(C_FINAL_DIR)/almach_csw_final_clock.rpt \
+	    CLOCK_REPORT_SPEF_SLOW=$(CURDIR)/$(C_FINAL_DIR)/almach_csw_final_func.spef \
+	    CLOCK_REPORT_SPEF_FAST=$(CURDIR)/$(C_FINAL_DIR)/almach_csw_final_func.spef \
+	    > $(C_FINAL_DIR)/almach_csw_final_clock.log 2>&1 || { tail -20 $(C_FINAL_DIR)/almach_csw_final_clock.log; exit 1; }
+	$(B_PYTHON) scripts/b_spares.py map --stepping C --spares $(RESULTS)/spares.txt $(C_SPARE_STEPS) \
+	    $(C_SPARE_USES) --out $(C_FINAL_DIR)/almach_csw_spares.txt
+	touch $@
+
+c-final: $(C_FINAL_DIR)/final.done
+
+# ------------------------------------------------------------------------------
+# Checks of C
+# ------------------------------------------------------------------------------
+
+# The RTL with B's two RTL patches and the arming patch alone, against which
+# the database after the first change is proved
+C_ARM_SRC     := $(C_DIR)/arm_src
+C_ARM_PATCHES := eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/c_ring_arm.patch
+
+$(eval $(call stamp,c_arm_source,$(RTL_FILES) $(C_ARM_PATCHES)))
+
+$(C_ARM_SRC)/files.f: $(STAMPS)/c_arm_source.sha
+	rm -rf $(C_ARM_SRC)
+	mkdir -p $(C_ARM_SRC)
+	cp --parents $(RTL_FILES) $(C_ARM_SRC)
+	@set -e; for patch in $(C_ARM_PATCHES); do \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(C_ARM_SRC) < $$patch; \
+	done
+	printf '%s\n' $(addprefix $(C_ARM_SRC)/,$(RTL_FILES)) > $@
+
+# C's final netlist against C's RTL must be equal, the netlist after the
+# arming change equal to the RTL up to that patch, and C's final netlist
+# unequal to B's RTL. The run folders are C's own.
+c-equivalence: $(C_DESIGN)
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(C_FINAL_DIR)/almach_csw.v EQ_RTL="$(C_RTL)" \
+	    EQ_STAGES=$(C_DIR)/no_stages EQ_RUN=$(C_CHECK_DIR)/eqcheck
+
+c-equivalence-arm: $(C_ARM_SRC)/files.f
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(C_ECO_DIR)/arm.v \
+	    EQ_RTL="$(addprefix $(C_ARM_SRC)/,$(RTL_FILES))" EQ_STAGES=$(C_DIR)/no_stages EQ_RUN=$(C_CHECK_DIR)/eqcheck_arm
+
+# Only exit 1 with a differing point named passes. An undecided run (exit
+# 2) or a crash is no proof that C differs. B's sources are read as they
+# stand in build/b, which this target never rebuilds.
+c-equivalence-b:
+	@test -f $(B_DESIGN) || { echo "c-equivalence-b: no B sources at $(B_DESIGN)"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(C_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
+	    EQ_STAGES=$(C_DIR)/no_stages EQ_RUN=$(C_CHECK_DIR)/eqcheck_b || true
+	@$(B_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    points = [item["golden"] for item in report["comparison"]["differences"] if item.get("golden")]; \
+	    print("c-equivalence-b: exit %s against the B RTL, differing point %s" % (report["exit_code"], points[0] if points else "none")); \
+	    sys.exit(0 if report["exit_code"] == 1 and points else 1)' $(C_CHECK_DIR)/eqcheck_b/report.json
+
+# Spare gates of each C change, at most 30, counted from B's final netlist
+C_SPARE_COUNT = b=$(B_RESULTS)/6_final.v arm=$(C_ECO_DIR)/arm.v
+
+c-spares:
+	$(B_PYTHON) scripts/b_spares.py count $(C_SPARE_COUNT) id=$(C_RESULTS)/6_final.v
+
+C_SPARE_CASE_DIR := tests/cases/c_spares
+
+# A copy of C's final netlist with 31 more spare inverters wired into the
+# ID change must fail on that change alone, B's final netlist in the place of
+# the arming change's (no spare used) must fail, and a missing netlist must
+# fail. The spare map must refuse a record of the arming change that leaves
+# out its gate.
+c-spares-selftest:
+	@mkdir -p $(C_CHECK_DIR)/spares
+	@$(B_PYTHON) $(B_SPARE_CASE) --netlist $(C_RESULTS)/6_final.v --count 31 --out $(C_CHECK_DIR)/spares/extra.v
+	@if $(B_PYTHON) scripts/b_spares.py count $(C_SPARE_COUNT) id=$(C_CHECK_DIR)/spares/extra.v \
+	    > $(C_CHECK_DIR)/spares/extra.txt; then \
+	    cat $(C_CHECK_DIR)/spares/extra.txt; echo "c-spares-selftest: 31 extra gates passed"; exit 1; fi
+	@cat $(C_CHECK_DIR)/spares/extra.txt
+	@grep -q '^FAIL id ' $(C_CHECK_DIR)/spares/extra.txt || { echo "c-spares-selftest: id not named"; exit 1; }
+	@! grep -q '^FAIL arm ' $(C_CHECK_DIR)/spares/extra.txt || { echo "c-spares-selftest: arm failed too"; exit 1; }
+	@if $(B_PYTHON) scripts/b_spares.py count b=$(B_RESULTS)/6_final.v arm=$(B_RESULTS)/6_final.v \
+	    id=$(C_RESULTS)/6_final.v > $(C_CHECK_DIR)/spares/unused.txt; then \
+	    echo "c-spares-selftest: a change without spares passed"; exit 1; fi
+	@grep -q '^FAIL arm  *0 spare gates' $(C_CHECK_DIR)/spares/unused.txt || { echo "c-spares-selftest: arm not named"; exit 1; }
+	@if $(B_PYTHON) scripts/b_spares.py count b=$(B_RESULTS)/6_final.v arm=$(C_CHECK_DIR)/spares/missing.v \
+	    id=$(C_RESULTS)/6_final.v > $(C_CHECK_DIR)/spares/missing.txt; then \
+	    echo "c-spares-selftest: a missing netlist passed"; exit 1; fi
+	@sed -f $(C_SPARE_CASE_DIR)/unrecorded_gate.sed $(C_ECO_DIR)/arm_spares.txt > $(C_CHECK_DIR)/spares/arm_spares.txt
+	@! cmp -s $(C_ECO_DIR)/arm_spares.txt $(C_CHECK_DIR)/spares/arm_spares.txt \
+	    || { echo "c-spares-selftest: unrecorded_gate.sed changed nothing"; exit 1; }
+	@if $(B_PYTHON) scripts/b_spares.py map --stepping C --spares $(RESULTS)/spares.txt $(C_SPARE_STEPS) \
+	    $(subst $(C_ECO_DIR)/arm_spares.txt,$(C_CHECK_DIR)/spares/arm_spares.txt,$(C_SPARE_USES)) \
+	    --out $(C_CHECK_DIR)/spares/map.txt > $(C_CHECK_DIR)/spares/map.log; then \
+	    echo "c-spares-selftest: a record without the arming gate passed"; exit 1; fi
+	@cat $(C_CHECK_DIR)/spares/map.log
+	@grep -q '^map: arm: the netlists show spare_[0-9]*_nand2 beyond the record' $(C_CHECK_DIR)/spares/map.log \
+	    || { echo "c-spares-selftest: the unrecorded gate was not named"; exit 1; }
+	@echo "c-spares-selftest: 31 extra gates, a change without spares, a missing netlist and an unrecorded gate refused"
+
+# Scan flush and four-state check of C's final netlist, in folders of their own
+c-scan-flush:
+	@$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(C_FINAL_DIR)/almach_csw.v SCAN_DIR=$(C_CHECK_DIR)/scan_flush
+
+c-xcheck: $(C_DESIGN)
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(C_FINAL_DIR)/almach_csw.v EQ_RTL="$(C_RTL)" \
+	    XCHECK_DIR=$(C_CHECK_DIR)/xcheck
