@@ -82,9 +82,9 @@ or the next one (interface, Section 8.2).
 --------------------------
 
 ``rst_n`` is driven from a chip register on ``clk`` and reaches all four
-slices in the same cycle. Each slice synchronizes both of its edges, so the
-clock must run while it is low, and it must stay low for at least four clk
-cycles (interface, Section 6). Its release comes in phase 2 of a frame. Each
+slices in the same cycle. Each slice synchronizes both of its edges, so it
+must stay low until clk has run for at least four cycles (interface,
+Section 6). Its release comes in phase 2 of a frame. Each
 slice leaves reset at phase 4 or 5 and starts at the next ``frame_sync``, so a
 spread of one cycle between the slices' synchronizers is absorbed (interface,
 Section 6.1). The views carry a setup arc for ``rst_n`` and no hold arc.

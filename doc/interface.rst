@@ -365,9 +365,8 @@ leaves it. In the A stepping bit 18 is reserved and reads 0.
 ``rst_n`` resets the clk domain, registers included, and ``ring_rst_n`` the
 ring interface. Each is sampled by two flops of its own clock, both as it
 falls and as it rises, so the logic enters and leaves reset at a clock edge.
-Its clock must run while it is low, and it must be held low for at least four
-cycles of that clock (5 ns for ``rst_n``, 4 ns in the 1 GHz grade, and 40 ns
-for ``ring_rst_n``). No port accepts a transfer while the logic behind it is
+It must be held low until its clock has run for at least four cycles (5 ns for
+``rst_n``, 4 ns in the 1 GHz grade, and 40 ns for ``ring_rst_n``). No port accepts a transfer while the logic behind it is
 in reset.
 
 No flop holds a known value at power-up until its reset acts. The rule at
@@ -433,8 +432,10 @@ An access is made whole or not at all. The request, address, write flag and
 data of an access change at the same ring_clk edge, and the clk side makes the
 access within four clk cycles of seeing the request, well inside one ring_clk
 cycle. An access whose request was raised before the ring interface enters
-reset is therefore made while the clk domain runs, and none is made after
-that edge. The clk domain is otherwise unaffected.
+reset is therefore made while the clk domain runs and is armed, and none is
+made after that edge. In C the clk domain is not armed when it has left its
+own reset while ``ring_rst_n`` was low, until it samples ``ring_rst_n`` high
+(Section 6.1). The clk domain is otherwise unaffected.
 
 7 Modes
 =======

@@ -347,8 +347,10 @@ acknowledge is high. After its own reset the clk side answers not done to a
 request until it has seen the request low, so that an access issued before a
 reset is never made after it. The clk side's request synchronizer is not
 reset with the clk domain, because a synchronizer cleared by the reset would
-read low and arm the clk side falsely. The ring side gives up on an access
-after the time-out of the interface, Section 4.3, and returns it not done.
+read low and arm the clk side falsely. In the C stepping the clk side also
+needs the ``ring_rst_n`` port high to arm (Section 17.1). The ring side gives
+up on an access after the time-out of the interface, Section 4.3, and returns
+it not done.
 
 9 Registers
 ===========
@@ -389,8 +391,8 @@ edge, the ring side's request flop could then load 1 while the address and
 data flops it qualifies load 0, and the clk side would make a torn write.
 With both edges synchronized, every flop of a domain enters reset at the same
 edge, and the reset's paths are timed like any other register path. The cost
-is that a clock must run while its reset is low, and each reset must be held
-low for at least four cycles of its clock.
+is that each reset must be held low until its clock has run for at least
+four cycles.
 
 What each reset alone does at the ports, and the exact entry and start, are
 specified in the interface, Section 6.
@@ -400,9 +402,10 @@ arms only after it has seen the request low, so a request already high when
 the clk domain leaves reset is never taken. A request that the ring node
 raises later from its power-up state, before its own reset has acted, is
 taken as an access once the block has started. At power-up the chip
-therefore holds ``rst_n`` low until ``ring_rst_n`` has been low for four
-ring_clk cycles with ring_clk running (interface, Section 6; *ALMACH-CSW
-Design Review*, Section 7).
+therefore holds ``rst_n`` low in A, B and the 1 GHz grade until
+``ring_rst_n`` has been low for four ring_clk cycles with ring_clk running
+(interface, Section 6; *ALMACH-CSW Design Review*, Section 7). The C stepping
+lifts that order (Section 17.1).
 
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
