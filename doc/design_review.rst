@@ -238,10 +238,10 @@ In four states, the slice bench on B's and the 1 GHz grade's final netlists
 showed the ring node's write decode unknown after reset. The unknown was
 traced to the ring node's power-up state (*ALMACH-CSW Top-Level Testbench*,
 Section 6.6), which gave the case below. It holds for A, B and the grade
-alike. The steppings are frozen, so the fix is a rule of the chip's reset
-order, and the RTL is unchanged. A new stepping could instead keep the clk
-side from arming until it has seen the ring interface's reset; that is not
-made.
+alike. A, B and the grade are frozen, so their fix is a rule of the chip's
+reset order. The C stepping keeps the clk side from arming while the
+``ring_rst_n`` port is low, which leaves only the low time of ``ring_rst_n``
+at power-up as a chip rule (specification, Section 17.1; Section 8 below).
 
 ==== ======================================== ======== ======================================== ============================================
 ID   Failing case                             Severity Fix                                      Covered by
@@ -262,4 +262,42 @@ R25  Power-up with both flops of the ring     high     The interface, Section 6,
      reads 0x155, not 0x20, and a weight or
      threshold so written in one slice lets
      it decide apart from the others.
+==== ======================================== ======== ======================================== ============================================
+
+8 Review of the C Stepping
+==========================
+
+The plan of the C stepping (specification, Section 17, with its RTL patches)
+was reviewed before its layout scripts were written, against the requirements
+and the C stepping's own. The review worked the power-up with each release
+order and ring_clk starts from 13.3 to 200 ns, each reset alone, both in
+either order, a packet in the first cycle after ``ring_rst_n`` rises and the
+access time-out through C's RTL, and a trial of the arming change on B's
+final netlist (three spare cells). It found the arming change sound in every
+case, and the three faults below.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R26  ``ring_rst_n`` low from 0.2 ns, ``rst_n`` low      The order rule is named for A, B and     Interface, Sections 6, 6.1, 6.2 and 8.6;
+     released at 12.5 ns, ring_clk stopped             the grade only, a reset's low time is    specification, Sections 8.2, 10 and 17.1
+     until 200 ns. C passes, but the                   counted in cycles of its running clock,
+     interface said that a reset's clock               and C's arming condition is given where
+     must run while it is low, the                     the crossing and the ring reset are
+     specification still gave the order                specified.
+     rule for every stepping, and the ring
+     reset section said an access raised
+     before the ring reset is always made.
+R27  C at 2.5% drop or a few mW above B       low      Goals in C's sign-off configuration      Sign-off of level ``almach_csw_c`` (goals)
+     passes A's limits, which bound the                hold power and the drop of each rail to
+     drop at 3% and do not bound power, so             B's figures of R-020.
+     "as B's or better" goes unchecked.
+R28  B's configuration lists ``ring_rst_n``   low      C's configuration lists the new          Sign-off of level ``almach_csw_c``
+     under the reset scheme first, and the             crossing as a synchronizer ahead of the  (crossings)
+     first entry that matches takes a                  reset entry, and the two spare flops
+     crossing, so a synchronizer entry for             are checked for a first stage that
+     the new flops would never be used. On             feeds only the second.
+     the free clusters near ``armed`` the
+     first flop's output also feeds an
+     unrelated flop's scan input.
 ==== ======================================== ======== ======================================== ============================================
