@@ -279,15 +279,16 @@ case, and the three faults below.
 ==== ======================================== ======== ======================================== ============================================
 ID   Failing case                             Severity Fix                                      Covered by
 ==== ======================================== ======== ======================================== ============================================
-R26  ``ring_rst_n`` low from 0.2 ns, ``rst_n`` low      The order rule is named for A, B and     Interface, Sections 6, 6.1, 6.2 and 8.6;
-     released at 12.5 ns, ring_clk stopped             the grade only, a reset's low time is    specification, Sections 8.2, 10 and 17.1
-     until 200 ns. C passes, but the                   counted in cycles of its running clock,
-     interface said that a reset's clock               and C's arming condition is given where
-     must run while it is low, the                     the crossing and the ring reset are
-     specification still gave the order                specified.
-     rule for every stepping, and the ring
-     reset section said an access raised
-     before the ring reset is always made.
+R26  ``ring_rst_n`` low from 0.2 ns,          low      The order rule is named for A, B and     Interface, Sections 6, 6.1, 6.2 and 8.6;
+     ``rst_n`` released at 12.5 ns,                    the grade only, a reset's low time is    specification, Sections 8.2, 10 and 17.1
+     ring_clk stopped until 200 ns. C                  counted in cycles of its running clock,
+     passes, but the interface said that a             and C's arming condition is given where
+     reset's clock must run while it is                the crossing and the ring reset are
+     low, the specification still gave the             specified.
+     order rule for every stepping, and the
+     ring reset section said an access
+     raised before the ring reset is always
+     made.
 R27  C at 2.5% drop or a few mW above B       low      Goals in C's sign-off configuration      Sign-off of level ``almach_csw_c`` (goals)
      passes A's limits, which bound the                hold power and the drop of each rail to
      drop at 3% and do not bound power, so             B's figures of R-020.
