@@ -2,9 +2,9 @@
 .. r017_grade_pointer_straps.rst  --  1 GHz grade, straps over the pointer SRAM
 .. ============================================================================
 
-=================================================
+===================================================
 R-017 1 GHz Grade with Straps over the Pointer SRAM
-=================================================
+===================================================
 
 1 Cause
 =======
