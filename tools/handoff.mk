@@ -616,7 +616,7 @@ handoff-c-spares-selftest: handoff-c-spares
 	@cat $(addsuffix /spares.rpt,$(addprefix $(HANDOFF_C_CASE)/spares/,b free moved))
 	@grep -q "^FAIL spares: C's map uses no spare that B's leaves free$$" $(HANDOFF_C_CASE)/spares/b/spares.rpt \
 	    || { echo "handoff-c-spares-selftest: B's map passed as C's"; exit 1; }
-	@grep -q "^FAIL spares: spare_116_flop0 is free in C's map " $(HANDOFF_C_CASE)/spares/free/spares.rpt \
+	@grep -q "^FAIL spares: spare_116_flop0 is free in C's map, " $(HANDOFF_C_CASE)/spares/free/spares.rpt \
 	    || { echo "handoff-c-spares-selftest: the freed flop of B passed"; exit 1; }
 	@grep -q "^FAIL spares: C's map lists 'spare_000_inv INVx1_ASAP7_75t_R " $(HANDOFF_C_CASE)/spares/moved/spares.rpt \
 	    || { echo "handoff-c-spares-selftest: the moved cell passed"; exit 1; }
