@@ -268,8 +268,8 @@ four slices can be joined through the channels, each ``scan_out[k]`` into the
 ``scan_in[k]`` of the slice below, as long as chain 11 is joined only to
 ring_clk chains.
 
-8 Spares and the B Stepping
-===========================
+8 Spares and the Metal Steppings
+================================
 
 The block holds 118 spare clusters, each of a TIELOx1, INVx1, NAND2x1,
 NOR2x1, AOI22x1, XOR2x1, AO22x1 and two SDFHx1, placed so that every core
@@ -277,28 +277,70 @@ point lies within 20 um of one (the farthest lies 18.4 um away). The spare
 flops are clocked by ``clk`` and are on the scan chains. The spare map lists
 each cluster's outline and each cell with its master and place.
 
-The B stepping is a metal-only change of this block, made from these spares
-(specification, Section 14). Nothing below M1 changes, so B keeps the outline,
-pins and supply pins of A, and a chip floorplan and grid serve both. B's
-netlist, parasitics, timing views and spare map differ and are delivered
-with it. B uses the spares listed below, which its spare map marks with the
-change and function of each.
+The B stepping is a metal-only change of this block, and the C stepping a
+metal-only change of B, both made from these spares (specification, Sections
+14 and 17). Nothing below M1 changes, so B and C keep the outline, pins and
+supply pins of A, and one chip floorplan and grid serve all three. The
+netlist, parasitics, timing views and spare map of each stepping differ and
+are delivered with it. The spares used by each change are listed below. Each
+stepping's spare map marks every spare that it uses with the change and
+function, and C's map holds B's uses as well as its own.
 
-==================== ========================================================
-Change               Spares used
-==================== ========================================================
-Class 0 passes stop  8 tie cells: each arbiter's kept class 0 stop gate has
-                     its stop input moved to the nearest tie-low net
-``DEPTH`` flag       9 gates and 2 flops in 4 clusters beside the link
-                     stage's count mux and the ring node's access registers
-==================== ========================================================
+======== ============================ ================================================
+Stepping Change                       Spares used
+======== ============================ ================================================
+B        Class 0 passes stop          8 tie cells: each arbiter's kept class 0 stop
+                                      gate has its stop input moved to the nearest
+                                      tie-low net
+B        ``DEPTH`` flag               9 gates and 2 flops in 4 clusters beside the
+                                      link stage's count mux and the ring node's
+                                      access registers
+C        Arming waits for             both flops of ``spare_073`` as the two-flop
+         ``ring_rst_n``               synchronizer of ``ring_rst_n``, and the NAND2 of
+                                      ``spare_117``, which holds the clk side unarmed
+                                      while the request is high or the synchronized
+                                      ``ring_rst_n`` is low
+C        ``ID`` stepping field        the AO22 of ``spare_076``, which drives ``ID``
+                                      bit 1 into the answer at address 0x00
+======== ============================ ================================================
+
+C's two synchronizer flops keep their places on the scan chains, as B's two
+flops do, so the chains of A stand unchanged in B and C (Section 9). The
+spares that C leaves for a later metal change are counted below by master.
+Of the 118 clusters, 105 are still wholly free.
+
+==================== ======== ======= ======= ======
+Master               In block B uses  C uses  Free
+==================== ======== ======= ======= ======
+``TIELOx1``          118      8       0       110
+``INVx1``            118      0       0       118
+``NAND2x1``          118      1       1       116
+``NOR2x1``           118      3       0       115
+``AOI22x1``          118      2       0       116
+``XOR2x1``           118      0       0       118
+``AO22x1``           118      3       1       114
+``SDFHx1``           236      2       2       232
+All                  1,062    19      4       1,039
+==================== ======== ======= ======= ======
+
+``make handoff`` holds C's spare map to B's and writes the result to
+``build/handoff/c/check/spares/spares.rpt``. Every cluster and spare cell
+must stand in C's map with B's master and place, every spare that B uses must
+be marked as B's map marks it, and C must use spares that B leaves free, by
+changes of its own. The figures above come from that check at commit 52b8fc6,
+on C's final database as built by the layout scripts of commit 877dd45, and
+they agree with the first line of C's map. ``make handoff-c-spares-selftest``
+shows the check refusing B's own map given as C's, a copy of C's map with the
+``DEPTH`` flag's flop of B marked free, and a copy with one spare inverter one
+site (54 nm) east, the last two written by
+``tests/cases/handoff_c/edit_spares.tcl``.
 
 At the ports and registers B differs from A in two ways (interface, Sections
 3.6 and 5.1). Class 0 of an output is sent while its ``stop`` is high, so the
 chip's egress block of the B stepping must accept class 0 cells under stop,
 up to one a frame. ``ERROR`` bit 18 (``DEPTH``) is set when a cell is linked
 to an output that holds 48 or more cells, and reads 0 in A. ``ID`` reads the
-same in both steppings, so software cannot tell them apart. The four slices
+same in A and B, so software cannot tell them apart. The four slices
 of an element must all be of one stepping: with mixed slices, a class 0 cell
 under ``stop`` leaves in some lanes and not in others, and the slices then
 disagree for good. They must also be of one grade (Section 10.6).
@@ -306,19 +348,22 @@ disagree for good. They must also be of one grade (Section 10.6).
 9 Hand-off Views
 ================
 
-``make handoff`` builds the views of both steppings from their final routed
-databases, those of A into ``build/handoff`` and those of B into
-``build/handoff/b``, and those of the 1 GHz grade into ``build/handoff/1g``
-(Section 10.5). It depends on the final run of each stepping (``make
-final`` and ``make b-final``) and runs again only when the content of its
-inputs changes. Each timing view is written in a session of its own with one
+``make handoff`` builds the views of the three steppings from their final
+routed databases, those of A into ``build/handoff``, those of B into
+``build/handoff/b`` and those of C into ``build/handoff/c``, and those of the
+1 GHz grade into ``build/handoff/1g`` (Section 10.5). It depends on the final
+run of each stepping (``make final``, ``make b-final`` and ``make c-final``).
+Its views run again when the content of their inputs changes, or when a
+final folder is remade, which its make rules also do when a script that
+writes it is newer than the folder, as in a fresh checkout over an older
+build. Each timing view is written in a session of its own with one
 corner's libraries loaded, from the functional constraints without the port
 drivers (``constraints/almach_csw_views.sdc``), on the stepping's own
 extracted parasitics.
 
 The files are listed below. Each stepping's folder holds all of them except
-the abstract, which is delivered once, in ``build/handoff``, and serves both
-steppings. The grade's folder holds all of them, its own abstract included.
+the abstract, which is delivered once, in ``build/handoff``, and serves A, B
+and C. The grade's folder holds all of them, its own abstract included.
 
 ================================ ==============================================
 File                             Content
@@ -326,7 +371,8 @@ File                             Content
 ``almach_csw.gds``               layout, a copy of the final GDS
 ``almach_csw.lef``               abstract: pins on their layers, every layer
                                  closed over the die, VDD and VSS on M8 and M9
-                                 (not in ``build/handoff/b``)
+                                 (not in ``build/handoff/b`` and
+                                 ``build/handoff/c``)
 ``almach_csw_slow.lib``          timing view, SS, 0.63 V, 100 C
 ``almach_csw_typical.lib``       timing view, TT, 0.70 V, 25 C
 ``almach_csw_fast.lib``          timing view, FF, 0.77 V, 0 C
@@ -338,8 +384,8 @@ File                             Content
 ``almach_csw.def``               final layout in DEF
 ``almach_csw.odb``               final database of the layout tool, from which
                                  a later metal change starts
-``almach_csw_spares.txt``        spare map, in B with every used spare marked
-                                 with its change and function
+``almach_csw_spares.txt``        spare map, in B and C with every used spare
+                                 marked with its change and function
 ``almach_csw_chains.txt``        scan chains, length, first and last flop
 ================================ ==============================================
 
@@ -348,24 +394,35 @@ layout tool's own format, which OpenROAD does not read, so other tools take
 the DEF. The chain list of each stepping is traced on its final database, from
 each ``scan_in`` port through the scan inputs of the flops and any buffers and
 inverters to the ``scan_out`` port, and must match the list that the scan
-stitching wrote. B rewires two spare flops but keeps their scan connections,
-so both steppings hold the same 12 chains of 11,634 flops.
+stitching wrote. B and C each rewire two spare flops but keep their scan
+connections, so the three steppings hold the same 12 chains of 11,634 flops,
+and their chain lists are identical.
 
-B changes nothing below M1 and keeps A's pins, supply pins and outline, so the
-abstract of A serves B as well. ``make handoff`` shows this on every run. It
-writes B's own abstract from B's final database, in the same way as A's, into
-``build/handoff/b/check/pins`` and compares it with the delivered abstract.
-Every PIN section must match line for line, supply pins included, and so must
-the outline (``FOREIGN``, ``CLASS``, ``SIZE``) and the obstructions. The
-result goes to ``build/handoff/b/check/pins/pins.rpt``. At commit 7b01659
-B's abstract holds the 621 PIN sections, the outline of 189.108 x 225.99 um
-and the obstructions of A's, and the two files are identical.
+B and C change nothing below M1 and keep A's pins, supply pins and outline,
+so the abstract of A serves both as well. ``make handoff`` shows this on every
+run. It writes B's and C's own abstracts from their final databases, in the
+same way as A's, into ``build/handoff/b/check/pins`` and
+``build/handoff/c/check/pins``, and compares each with the delivered
+abstract. Every PIN section must match line for line, supply pins included,
+and so must the outline (``FOREIGN``, ``CLASS``, ``SIZE``) and the
+obstructions. The results go to ``pins.rpt`` in the same folders. At commit
+7b01659 B's abstract holds the 621 PIN sections, the outline of 189.108 x
+225.99 um and the obstructions of A's, and the two files are identical. C's
+abstract, at commit 52b8fc6 on C's final database of Section 8, holds them too
+and is identical to A's as well. Each netlist is also checked against the
+delivered abstract below.
 
 ``make handoff-pins-selftest`` shows the comparison failing on a copy of B's
 abstract with ``ring_out[0]`` moved by one M5 track (48 nm) along the south
 edge, written by ``tests/cases/handoff_b/move_pin.tcl``. The comparison must
-name that pin and nothing else. B's sign-off also holds its pins, pin order
-and outline to A's final DEF (specification, Section 14.2).
+name that pin and nothing else. ``make handoff-c-pins-selftest`` does the same
+on C's abstract for the pins that C's change touches. A copy with a pin
+``ring_rst_pin_n`` beside ``ring_rst_n``, the name of the ring node's new
+port, written by ``tests/cases/handoff_c/add_pin.tcl``, must be refused as an
+extra pin, and a copy with ``ring_rst_n`` moved by one M5 track must be
+refused on that pin, each with no other fault. The sign-off of B and C also
+holds their pins, pin order and outline to A's final DEF (specification,
+Sections 14.2 and 17).
 
 The views are written with the derates of the block's own sign-off (5%, and
 10% on the SRAMs), and each clock-to-output arc comes as a late and an early
@@ -384,8 +441,9 @@ The worst arcs of A's views at the block's pins are listed below, for a 4 fF
 load and a clock with propagated insertion. Setup and hold are the worst over
 the group, and clock to output gives the latest and the earliest output.
 None of these paths passes through an SRAM. B's views differ from these by
-0.1 ps at most. The figures come from the view check of ``make handoff`` at
-commit 7b01659.
+0.1 ps at most, and C's by 0.2 ps at most. The figures come from the view
+check of ``make handoff`` at commit 7b01659, and C's from the same check at
+commit 52b8fc6.
 
 =============== ================ ============= ============= ============= =============
 Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
@@ -402,15 +460,20 @@ Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast 
 ``ring_out``    clock to output  373.5         293.1         195.7         165.1
 =============== ================ ============= ============= ============= =============
 
-The target checks the views of both steppings before it ends. The abstract is
+C's views hold one arc more than A's and B's (1,239 against 1,238 in each
+view). C samples ``ring_rst_n`` on ``clk`` in its new synchronizer, so
+``ring_rst_n`` has a setup arc against ``clk`` as well as the one against
+``ring_clk``, and no hold arc, as ``rst_n`` has (Section 3.2).
+
+The target checks the views of every stepping before it ends. The abstract is
 read into OpenROAD over the kit's technology LEF, and each timing view into
 OpenSTA, and each must hold every port of the stepping's final netlist's top
-module with its direction. B's netlist is checked against the delivered
-abstract. The abstract must also hold VDD and VSS on M8 and M9, and each view
-a clock-to-output arc at every output and setup and hold arcs at every data
-input. The results are written to ``build/handoff/check/check.rpt`` and
-``build/handoff/b/check/check.rpt``, and every check passes for both
-steppings. ``make handoff-selftest`` shows that the check fails on bad
+module with its direction. B's and C's netlists are checked against the
+delivered abstract. The abstract must also hold VDD and VSS on M8 and M9, and
+each view a clock-to-output arc at every output and setup and hold arcs at
+every data input. The results are written to ``check/check.rpt`` in each
+stepping's folder, and every check passes for A, B and C. ``make
+handoff-selftest`` shows that the check fails on bad
 inputs: it cuts the abstract and the slow view to half their length, removes
 ``scan_out[11]`` from a copy of the abstract and shortens chain 4 by one flop
 in a copy of the chain list, and each of the four must be refused.
@@ -457,8 +520,8 @@ Reset inputs     1,250 ps from ``rst_n`` and ``ring_rst_n``,      the reset widt
 
 The reference pins are listed below with their arrival in mode func, early and
 late with the derates, as OpenSTA gives it on A's hand-off netlist and
-parasitics in the check below. B's final run chose the same pins, and their
-arrival in B differs from A's by 0.04 ps at most. An adapter register that is
+parasitics in the check below. The final runs of B and C chose the same pins,
+and their arrival in B and C differs from A's by 0.04 ps at most. An adapter register that is
 clocked at that arrival has the whole budget for its clock-to-output and wire
 (Section 5). The timing views are written without the port drivers, so a chip
 that times with the views sets its own drivers, and one that times the netlist
@@ -483,8 +546,8 @@ hand-off constraints must agree within 1 ps with OpenSTA on the constraints as
 the final run wrote them, and leave as many endpoints unconstrained. The
 layout tool on the hand-off constraints must agree within 1 ps with the final
 run's report, which gives slacks to 0.1 ps. Each stepping is compared with its
-own final run. The results go to ``build/handoff/check/sdc/sdc.rpt`` and
-``build/handoff/b/check/sdc/sdc.rpt``, and ``make handoff-sdc-selftest`` shows
+own final run. The results go to ``check/sdc/sdc.rpt`` in each stepping's
+folder, and ``make handoff-sdc-selftest`` shows
 the check failing on a copy of the func constraints with ``frame_sync``
 renamed, a copy with a late cell derate of 1.07, and a final run's report
 without its slow setup row.
@@ -509,10 +572,31 @@ shift slow   hold  +36.50  +24.41  +24.4   +36.51  +24.41  +24.4
 shift fast   hold  +9.30   +8.00   +8.0    +9.31   +8.00   +8.0
 ===== ====== ===== ======= ======= ======= ======= ======= =======
 
-In mode shift OpenSTA leaves 11,413 endpoints unconstrained in both steppings,
-on the hand-off constraints and on the final run's alike, where the layout
-tool leaves the 2 of mode func (the first stages of the reset synchronizers,
-which only ``set_max_delay`` bounds). No rising ``clk`` edge reaches the
+C's constraints are B's, and only their first comment names another
+database. Every check of C passes, at commit 52b8fc6 on C's final database
+of Section 8, with the worst slacks below, in ps. Each lies within 0.02 ps of
+B's.
+
+===== ====== ===== ======= ======= =======
+Mode  Corner Check C       C       C final
+                   OpenSTA layout  run's
+                           tool    report
+===== ====== ===== ======= ======= =======
+func  slow   setup +138.47 +137.29 +137.3
+func  slow   hold  +24.30  +24.41  +24.4
+func  fast   hold  +7.97   +8.00   +8.0
+shift slow   setup +911.13 +905.53 +905.5
+shift slow   hold  +36.51  +24.41  +24.4
+shift fast   hold  +9.31   +8.00   +8.0
+===== ====== ===== ======= ======= =======
+
+In mode shift OpenSTA leaves 11,413 endpoints unconstrained in A and B, on
+the hand-off constraints and on the final run's alike, where the layout tool
+leaves the 2 of mode func (the first stages of the reset synchronizers, which
+only ``set_max_delay`` bounds). C has one such endpoint more in every count,
+3 in mode func and 11,414 in mode shift, the D pin of the first flop of its
+``ring_rst_n`` synchronizer (``spare_073_flop0``), which the same bound on
+``ring_rst_n`` covers. No rising ``clk`` edge reaches the
 ``clk`` reference pin there, so OpenSTA times none of the ``clk`` port budgets
 of mode shift, and its hold slack at the slow corner is 12.1 ps above the
 final run's. The constraints of mode shift note that OpenROAD's timer passes
