@@ -23,6 +23,10 @@ c-bench: $(C_DESIGN)
 	    || { echo "c-bench: $(C_BENCH_CONFIG) does not name $(C_DESIGN)"; exit 1; }
 	signoff run $(C_BENCH_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants --out $(C_BENCH_DIR)
 
+# ------------------------------------------------------------------------------
+# ID reads of C's vectors
+# ------------------------------------------------------------------------------
+
 # c_ring and c_ring_reset pass on C's RTL in four states, and on B's RTL they
 # fail on their ID reads alone, the only records in which they differ from
 # b_ring and b_ring_reset.
