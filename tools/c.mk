@@ -52,7 +52,7 @@ C_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/c
 ORFS_C = $(ORFS) FLOW_VARIANT=c
 
 .PHONY: c-synth c-eco c-final c-equivalence c-equivalence-arm c-equivalence-b c-spares c-spares-selftest
-.PHONY: c-scan-flush c-xcheck
+.PHONY: c-scan-flush c-xcheck c-differs-b c-differs-b-selftest
 
 $(eval $(call stamp,c_synth,$(STAMPS)/c_source.sha tools/synth.tcl $(FUNC_SDC)))
 $(eval $(call stamp,c_eco_arm,$(STAMPS)/b_final.sha flow/eco_b_common.tcl flow/eco_c_common.tcl flow/eco_c_arm.tcl))
@@ -178,6 +178,38 @@ c-equivalence-b:
 	    points = [item["golden"] for item in report["comparison"]["differences"] if item.get("golden")]; \
 	    print("c-equivalence-b: exit %s against the B RTL, differing point %s" % (report["exit_code"], points[0] if points else "none")); \
 	    sys.exit(0 if report["exit_code"] == 1 and points else 1)' $(C_CHECK_DIR)/eqcheck_b/report.json
+
+# The equivalence checker leaves C against B's RTL undecided, because the
+# first difference needs a whole ring access after both resets. B's b_ring
+# vectors, which B passes, are therefore run on C's final netlist from a
+# random two-state start: the run must end BENCH FAIL with every mismatch an
+# ID read that shows C's stepping field, and nothing else.
+C_DIFFERS_ID := ring: address 00 data expected 43530180 seen 43530182
+
+# $(call c_differs,NETLIST,LOG) runs b_ring once on a final netlist.
+define c_differs
+$(SIM) $(SIM_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(1) tb/almach_csw_tb.sv --top almach_csw_tb +test=b_ring \
+    --two-state=random:1 --two-state-module almach_csw > $(2) 2>&1 || true; \
+grep -E '^(RUN|MISMATCH|BENCH)' $(2) | head -6; \
+grep -Eq '^RUN b_ring from tests/cases/b_ring.hex, [0-9]+ cycles at 1.250 ns$$' $(2) \
+    && [ "$$(grep '^BENCH ' $(2) | tail -1 | cut -d' ' -f1-2)" = "BENCH FAIL" ] \
+    && grep -q '^MISMATCH .* $(C_DIFFERS_ID)$$' $(2) \
+    && ! grep '^MISMATCH' $(2) | grep -vq ' $(C_DIFFERS_ID)$$'
+endef
+
+c-differs-b: $(CELL_MODELS)
+	@test -f $(C_FINAL_DIR)/almach_csw.v || { echo "c-differs-b: no netlist at $(C_FINAL_DIR)/almach_csw.v"; exit 1; }
+	@mkdir -p $(C_CHECK_DIR)/differs_b
+	@$(call c_differs,$(C_FINAL_DIR)/almach_csw.v,$(C_CHECK_DIR)/differs_b/c_final.log) \
+	    || { echo "c-differs-b: C's final netlist does not differ from B at the ID reads alone"; exit 1; }
+	@echo "c-differs-b: C's final netlist fails B's b_ring only at the ID reads"
+
+# B's own final netlist must not pass as C.
+c-differs-b-selftest: $(CELL_MODELS)
+	@mkdir -p $(C_CHECK_DIR)/differs_b
+	@if $(call c_differs,$(B_FINAL_DIR)/almach_csw.v,$(C_CHECK_DIR)/differs_b/b_final.log); then \
+	    echo "c-differs-b-selftest: B's final netlist passed as C"; exit 1; fi
+	@echo "c-differs-b-selftest: B's final netlist refused"
 
 # Spare gates of each C change, at most 30, counted from B's final netlist
 C_SPARE_COUNT = b=$(B_RESULTS)/6_final.v arm=$(C_ECO_DIR)/arm.v
