@@ -236,6 +236,19 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# Power and drop are held to B's figures, so that C is no worse than B where
+# A's limits leave room. Power is bounded at the 0.01 mW that R-020 gives it,
+# and the drop at B's 2.0806% from R-012 and R-020, rounded up at the last
+# digit that sign-off prints. Sign-off gives the drop of the worse rail alone
+# as a figure, which is VDD's in B.
+[[goal]]
+figure = "power_mw"
+max    = 60.19
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0807
+
 # Recorded only
 [[goal]]
 figure = "nets_rerouted"
