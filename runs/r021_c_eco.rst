@@ -103,6 +103,12 @@ synchronizer's one crossing, and failed only on ``record``::
           error run: runs/signoff.csv has no row for almach_csw_c: run once with --record, and commit it
   SIGNOFF FAIL almach_csw_c (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+Goals that hold power and the worse rail's drop to B's figures (60.19 mW and
+2.0807%) were added to C's configuration after that run. A run with ``--only
+power,ir,goals`` passed both on the same build (60.19 mW, 2.0806%), and the
+other goals, whose figures come from checks that it left out, were not
+judged there.
+
 4 What Failed or Is Open
 ========================
 
