@@ -122,12 +122,28 @@ final netlist fail at exactly the three ID reads (0x43530182 seen for
 0x43530180) and nowhere else, while B's final netlist passes them.
 
 Setup in mode func is 0.9 ps below B's at SS and 0.7 ps at FF, and hold at
-SS 0.9 ps, which misses the aim of timing no worse than B's. The worst setup
-path at SS moved from the queue manager to ``frame_sync`` into
-``u_arbiter_0.after_cur[7]``. The frozen check finds no net rerouted beyond
-B's and the 13 that C's changes touched (two of them B's too), so the likely
-cause is the coupling of the port net's new wire from the north edge. It was
-not traced further.
+SS 0.9 ps, which misses the aim of timing no worse than B's. Every one of
+these is a port path, and every register-to-register path keeps B's slack
+(the next setup path at SS, +142.0 ps, is B's worst). Sign-off counts port
+budgets from the register nearest the mean clock arrival. That mean moved
+from 250.968 to 250.977 ps at SS, most likely because the two synchronizer
+flops, whose D was a constant in B, are now timed registers (this was not
+traced in the command's own script). The nearest register changed from
+``u_ingress_1.g_beat[1].beat_data[13]`` to ``u_egress_5.serial_word[68]``,
+whose derated arrival is 0.9 ps later at SS for setup and 0.9 ps earlier for
+hold. The worst setup path (``frame_sync`` into ``u_arbiter_0.after_cur[7]``)
+and the worst hold path (``in_data[149]`` into
+``u_ingress_4.g_beat[2].beat_data[21]``) have the same cells, wires and
+delays in B and C, and differ only in the input delay's reference::
+
+  B  setup  0.2735 ^ u_ingress_1.g_beat[1].beat_data[13]$_DFF_P_/CLK    0.1420 slack
+  C  setup  0.2744 ^ u_egress_5.serial_word[68]$_DFF_P_/CLK             0.1411 slack
+  B  hold   0.2284 ^ u_ingress_1.g_beat[1].beat_data[13]$_DFF_P_/CLK    0.0253 slack
+  C  hold   0.2275 ^ u_egress_5.serial_word[68]$_DFF_P_/CLK             0.0244 slack
+
+No clock net was rerouted, and the changed wires lie west of x = 45 um while
+egress 5's clock tree lies east of x = 160 um. The loss is therefore in the
+reference of the port budgets and not in the layout. It is listed as open.
 
 The MTBF of the new synchronizer in the sign-off configuration is an
 estimate from the kit's Liberty, not a measurement. The sign-off record row
