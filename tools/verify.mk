@@ -620,6 +620,7 @@ signoff:
 	    own eco $(MAKE) --no-print-directory eco THREADS=$(VERIFY_THREADS); fi; \
 	own b_build $(MAKE) --no-print-directory b-synth b-final THREADS=$(VERIFY_THREADS); \
 	own grade_1g_build $(MAKE) --no-print-directory grade-1g-place grade-1g-final THREADS=$(VERIFY_THREADS); \
+	own c_build $(MAKE) --no-print-directory c-synth c-final THREADS=$(VERIFY_THREADS); \
 	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
@@ -644,6 +645,17 @@ signoff:
 	own grade_1g_xcheck $(MAKE) --no-print-directory grade-1g-xcheck; \
 	own grade_1g_equivalence $(MAKE) --no-print-directory grade-1g-equivalence; \
 	own powerup $(MAKE) --no-print-directory bench-powerup; \
+	own c_scan_flush $(MAKE) --no-print-directory c-scan-flush; \
+	own c_xcheck $(MAKE) --no-print-directory c-xcheck; \
+	own c_equivalence $(MAKE) --no-print-directory c-equivalence; \
+	own c_equivalence_arm $(MAKE) --no-print-directory c-equivalence-arm; \
+	own c_differs_b $(MAKE) --no-print-directory c-differs-b; \
+	own c_spares $(MAKE) --no-print-directory c-spares; \
+	own c_ring_id $(MAKE) --no-print-directory c-ring-id; \
+	own c_powerup_gates $(MAKE) --no-print-directory powerup-gates; \
+	own c_gates_four_state $(MAKE) --no-print-directory c-gates-four-state; \
+	own c_selftests $(MAKE) --no-print-directory c-spares-selftest c-differs-b-selftest \
+	    powerup-gates-selftest c-gates-four-state-selftest; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
@@ -687,6 +699,10 @@ ci:
 	step grade_1g_bench $(MAKE) --no-print-directory grade-1g-bench; \
 	step grade_1g_early $(MAKE) --no-print-directory grade-1g-early; \
 	step grade_1g_ring $(MAKE) --no-print-directory grade-1g-ring-selftest; \
+	step c_bench $(MAKE) --no-print-directory c-bench; \
+	step c_ring_id $(MAKE) --no-print-directory c-ring-id; \
+	step c_early sh -c '$(MAKE) --no-print-directory c-synth && signoff run $(C_BENCH_CONFIG) -j $(VERIFY_THREADS) \
+	    --early $(C_SYNTH_DIR)/almach_csw.v --out $(VERIFY_DIR)/ci/c_early'; \
 	step powerup $(MAKE) --no-print-directory bench-powerup; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
