@@ -852,3 +852,49 @@ slices it sends class 0 cells under ``stop`` in its own lane alone, after
 which the slices disagree for good (Section 8). ``ID`` reads the same in A, B
 and the grade, so software cannot tell which slices are fitted, and no
 testbench run stacks slices of different builds.
+
+11 C Stepping
+=============
+
+C is B's routed database with two metal-only changes (specification, Section
+17). It has B's cells, outline, pins, supply pins, chains and abstract, and
+B's function at the ports with two differences, listed below.
+
+=============================== ==============================================
+Difference from B               Effect on the chip
+=============================== ==============================================
+Clk side arms only while        The order of the two resets at power-up is
+``ring_rst_n`` is high          free. ``ring_rst_n`` must be low from
+                                power-up for at least four ring_clk cycles
+                                with ring_clk running (Section 3.2).
+``ID`` stepping field           ``ID`` reads 0x4353_0182, where A, B and the
+                                1 GHz grade read 0x4353_0180 (interface,
+                                Section 5).
+=============================== ==============================================
+
+``ring_rst_n`` now also reaches two clk flops, so C's timing views carry one
+more arc, a setup check of ``ring_rst_n`` against ``clk``. It is bounded by
+the same one-clk-period maximum delay as the port's paths into the reset
+synchronizers, and it has no hold check (Section 9).
+
+C's slack at sign-off is listed below against B's, from the sign-off run of
+R-021. Register paths keep B's slack. The port paths lose 0.9 ps at SS,
+because the register nearest the mean clock arrival, from which the port
+budgets count, moved from an ingress register to an egress register as the
+mean moved by 0.009 ps. The layout of those paths is B's.
+
+===================== ===================== =====================
+Figure                B                     C
+===================== ===================== =====================
+Setup func SS/TT/FF   +142.0/+324.5/+424.0  +141.1/+326.3/+423.3
+                      ps                    ps
+Setup shift SS        +914.1 ps             +914.1 ps
+Hold SS/TT/FF         +25.3/+15.3/+7.1 ps   +24.4/+16.4/+7.1 ps
+Power, workload, SS   60.19 mW              60.19 mW
+Static drop VDD/VSS   2.08%/1.98%           2.08%/1.98%
+===================== ===================== =====================
+
+The four slices of an element must be of one stepping, as Section 10.6
+requires for grades. A B slice beside C slices keeps B's power-up rule, and
+after it the slices behave alike except in ``ID``, but an element built so
+would need the stricter rule and would read two ``ID`` values.
