@@ -53,3 +53,21 @@ almach_csw_b,setup_slack_ns,0.141976
 almach_csw_b,synth_cells,35818
 almach_csw_b,timed_endpoints,51312
 almach_csw_b,wire_length_um,467725
+almach_csw_c,bench_cycles,7705
+almach_csw_c,bench_latency_cycles,21
+almach_csw_c,bench_port_mcells_per_s,100
+almach_csw_c,bench_workload_end_ns,3800
+almach_csw_c,bench_workload_start_ns,600
+almach_csw_c,cell_area_um2,7260.49
+almach_csw_c,core_area_um2,41747.9
+almach_csw_c,die_area_um2,42736.5
+almach_csw_c,excepted_endpoints,300
+almach_csw_c,exceptions,14
+almach_csw_c,hold_slack_ns,0.007078
+almach_csw_c,max_delays_ns,1.25
+almach_csw_c,period_ns,1.25
+almach_csw_c,power_mw,60.1885
+almach_csw_c,setup_slack_ns,0.141106
+almach_csw_c,synth_cells,35763
+almach_csw_c,timed_endpoints,51316
+almach_csw_c,wire_length_um,468011
