@@ -1345,12 +1345,16 @@ A, B and the grade therefore read 0x4353_0180 and C reads 0x4353_0182.
 -----------------------
 
 The first change takes both flops of one spare cluster for the synchronizer
-and a gate or two to qualify the arming term of ``armed``. The cluster is the
-free one nearest to ``armed``, so that the second flop and the gate sit beside
-the register they feed, and the port's wire from the north edge takes the
-distance. The second change ORs the address 0x00 decode into the next value
-of ``answer_data`` bit 1 while an access is made, as B's flag does for bit 18.
-Each change is counted on C's final netlist and must stay within 30 gates.
+and one spare NAND2 for the arming term. The cluster is the free one nearest
+to ``armed`` whose first flop does not end a scan chain (``spare_073``, 13.9
+um away). The first flop samples the port buffer's output, which also feeds
+``u_reset_ring``, and the second takes the first one's inverted output, so its
+own inverted output is the synchronized ``ring_rst_n``. The request input of
+armed's next-state gate moves to the NAND2 (``spare_117``) of the request's
+complement and that output. The second change ORs the address 0x00 decode,
+while an access is made, into the next value of ``answer_data`` bit 1 through
+one AO22 (``spare_076``), as B's flag does for bit 18. The changes count 3 and
+1 gates of the 30 allowed.
 
 The new crossing is ``ring_rst_n`` into clk. It is constrained like the port's
 existing paths into the two reset synchronizers, with a maximum delay of one
