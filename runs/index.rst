@@ -49,6 +49,10 @@ R-019      make signoff --release, A, B, 8bb21c3  +142.3,    0          +7.1,   
 R-020      make signoff --release, A, B, b887359  +142.3,    0          +7.1,    --       0     43,133,      7,260,
            1 GHz grade, grade's own               +142.0,               +7.1,                   43,133,      7,260,
            vectors                                +75.8                 +5.4                    44,021       7,324
+R-021      make signoff --release, A, B, eccd3ca  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           C, 1 GHz grade                         +142.0,               +7.1,                   43,133,      7,260,
+                                                  +141.1,               +7.1,                   43,133,      7,260,
+                                                  +75.8                 +5.4                    44,021       7,324
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -79,4 +83,5 @@ R-017       ``r017_grade_pointer_straps.rst``
 R-018       ``r018_grade_signoff.rst``
 R-019       ``r019_release_1_1.rst``
 R-020       ``r020_release_1_2.rst``
+R-021       ``r021_c_release_1_3.rst``
 =========== ==========================================

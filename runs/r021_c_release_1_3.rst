@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r021_c_eco.rst  --  C stepping by metal ECO on B's database
+.. r021_c_release_1_3.rst  --  C stepping and make signoff of release 1.3
 .. ============================================================================
 
-================================
-R-021 C Stepping by Metal ECO
-================================
+============================================
+R-021 C Stepping and Sign-off of Release 1.3
+============================================
 
 1 Run
 =====
@@ -103,13 +103,90 @@ synchronizer's one crossing, and failed only on ``record``::
           error run: runs/signoff.csv has no row for almach_csw_c: run once with --record, and commit it
   SIGNOFF FAIL almach_csw_c (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-Goals that hold power and the worse rail's drop to B's figures (60.19 mW and
-2.0807%) were added to C's configuration after that run. A run with ``--only
+A second whole run with ``--record`` on the same build (commit fc62c6d,
+18 min 35 s) wrote C's row of ``runs/signoff.csv`` and ended
+``SIGNOFF PASS almach_csw_c: 29 passed``, with goals 9 of 9. Goals that hold
+power and the worse rail's drop to B's figures (60.19 mW and 2.0807%) had
+been added to C's configuration after the first run. A run with ``--only
 power,ir,goals`` passed both on the same build (60.19 mW, 2.0806%), and the
 other goals, whose figures come from checks that it left out, were not
 judged there.
 
-4 What Failed or Is Open
+4 Release Run
+=============
+
+``make signoff VERIFY_THREADS=8 SIGNOFF_FLAGS=--release`` then ran on a clean
+clone of commit eccd3ca with an empty build folder, in 80 min 34 s. It built A
+from the sources to GDS, B by its two ECO scripts on A's routed database, C by
+its two on B's, and the 1 GHz grade by the flow from B's sources, then ran the
+sign-off command on each level and every own check on the final files.
+``tb/pending`` lists no open item, so all four levels ran with the release
+bars. ``make ci`` ran on another clean clone of the same commit at the same
+time, as CI runs it, and gave 23 passed, 0 failed in 20 min 40 s.
+
+The command ended as below::
+
+  SIGNOFF PASS almach_csw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS almach_csw_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS almach_csw_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS almach_csw_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  ==== c_selftests passed
+  SIGNOFF PASS
+
+Each level's report holds ``"release": true``. C's record check compared its
+figures with the row that the development run above wrote, and its goals
+held power and drop to B's. All 38 own checks passed: the 27 of R-020 and
+C's c_build, c_scan_flush, c_xcheck, c_equivalence, c_equivalence_arm,
+c_differs_b, c_spares, c_ring_id, c_powerup_gates, c_gates_four_state and
+c_selftests.
+
+The final DEFs and netlists are listed below. A's, B's and the grade's are
+those of R-020 byte for byte, and C's are those of the development build.
+
+====== ============================ =================================
+Level  File                         MD5
+====== ============================ =================================
+A      final DEF                    eeb61a2d7dd4377c21472dd8bbcc4167
+A      final netlist                11aa17e8dda9bc0d477c4d72e1d1c67c
+B      final DEF                    d2d5e096be111b2f5451c2dd65c6e82c
+B      final netlist                d69b5a6339b3db58af00bfcb209497fc
+C      final DEF                    1c7475436e2322360b529411357e0031
+C      final netlist                8b2d81d97d4eefff91f694184f42a047
+1 GHz  final DEF                    301a23e0f4cd4f8f8de7b71f16a430c7
+1 GHz  final netlist                3f9d961d4e2630c233ebde40c0b09899
+====== ============================ =================================
+
+The figures of the four levels are listed below. A's, B's and the grade's
+equal R-020's, and C's equal those of the development run.
+
+=============================== ================ ================ ================ ================
+Figure                          A                B                C                1 GHz grade
+=============================== ================ ================ ================ ================
+Setup, func, SS / TT / FF (ps)  +142.3 / +324.6  +142.0 / +324.5  +141.1 / +326.3  +75.8 / +195.0
+                                / +423.3         / +424.0         / +423.3         / +231.2
+Setup, shift, SS (ps)           +914.1           +914.1           +914.1           +710.7
+Hold, SS / TT / FF (ps)         +25.6 / +15.5 /  +25.3 / +15.3 /  +24.4 / +16.4 /  +15.9 / +11.8 /
+                                +7.1             +7.1             +7.1             +5.4
+Power at SS                     60.19 mW         60.19 mW         60.19 mW         74.85 mW
+Static drop VDD / VSS           2.08% / 1.98%    2.08% / 1.98%    2.08% / 1.98%    1.89% / 1.92%
+Placed cells, cell area         43,133, 7,260.5  43,133, 7,260.5  43,133, 7,260.5  44,021, 7,323.6
+                                um2              um2              um2              um2
+Coverage, lines and branches    99.0%, 98.4%     99.0%, 98.4%     99.0%, 98.4%     99.0%, 98.4%
+Mutants caught                  26 of 30,        26 of 30,        27 of 30,        26 of 30,
+                                19 of 20         19 of 20         19 of 20         19 of 20
+Throughput, latency             100.0 Mcells/s,  100.0 Mcells/s,  100.0 Mcells/s,  125.0 Mcells/s,
+                                21 cycles        21 cycles        21 cycles        21 cycles
+=============================== ================ ================ ================ ================
+
+C's mutants are the default draw. The command proved mutant 27 equivalent in
+C's run, so C counts 27 of 30 with survivors 0, 15, 23 and 93.
+
+5 Hand-off
+==========
+
+HANDOFF
+
+6 What Failed or Is Open
 ========================
 
 The equivalence checker did not decide that C's final netlist differs from
@@ -146,5 +223,4 @@ egress 5's clock tree lies east of x = 160 um. The loss is therefore in the
 reference of the port budgets and not in the layout. It is listed as open.
 
 The MTBF of the new synchronizer in the sign-off configuration is an
-estimate from the kit's Liberty, not a measurement. The sign-off record row
-of ``almach_csw_c`` is still to be written by a run with ``--record``.
+estimate from the kit's Liberty, not a measurement.
