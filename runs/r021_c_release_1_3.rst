@@ -184,7 +184,20 @@ C's run, so C counts 27 of 30 with survivors 0, 15, 23 and 93.
 5 Hand-off
 ==========
 
-HANDOFF
+``make handoff THREADS=4`` then built the views of A, B, C and the grade in
+the same clone in 14 min 44 s, and all 106 of its check lines passed, with
+none failing. C's views stand in ``build/handoff/c``. C's own abstract holds
+A's 621 PIN sections, outline and obstructions, its 12 chains of 11,634 flops
+match the stitching's list, its hand-off constraints read with its netlist and
+parasitics give its final run's slacks, and its spare map holds B's uses and
+C's four::
+
+  PASS pins: build/handoff/c/check/pins/almach_csw.lef holds the 621 PIN sections, outline (SIZE 189.108 BY 225.99) and obstructions of build/handoff/almach_csw.lef
+  PASS sdc func slow setup: OpenSTA +138.47 ps, +138.47 on the final run's constraints (+0.00)
+  PASS sdc func fast hold: OpenSTA +7.97 ps, +7.97 on the final run's constraints (+0.00)
+  PASS spares: 19 used by B (11 by sticky, 8 by stop), marked as in B's map
+  PASS spares: 4 used by C (3 by arm, 1 by id), free in B's map
+  NOTE spares: 1039 of 1062 spare cells left free
 
 6 What Failed or Is Open
 ========================
