@@ -486,10 +486,10 @@ The constraints of each mode (``almach_csw_func.sdc``,
 constraints on each stepping's final database. They hold standard SDC
 commands alone, source no file and call no procedure, so a chip's timing
 session reads them with the hand-off netlist and parasitics and nothing else.
-Where the block's constraints ask the sign-off helper for the mean clock
-arrival, the hand-off file names the register clock pin that the final run's
-timing chose, and every other value stands as a number. Each exception keeps
-its reason as a comment.
+Where the block's constraints ask the sign-off command's SDC procedure for the
+mean clock arrival, the hand-off file names the register clock pin that the
+final run's timing chose, and every other value stands as a number. Each
+exception keeps its reason as a comment.
 
 The values that the hand-off constraints set are listed below, with what the
 chip supplies in their place when it times the block in its own context.
