@@ -10,8 +10,10 @@ SLOTS = 32
 THRESHOLD_RESET = 32
 ID_VALUE = 0x43530100 + 16 * CLASSES
 
-# ID bits 3-0, the stepping field, which reads 0 in A and B
-ID_STEPPING = {"A": 0, "B": 0, "C": 2}
+# ID bits 3-0, the stepping field, which reads 0 in A and B. Bits 2-0 give
+# the stepping (2, C) and bit 3 is set in the 1 GHz grade's C (1G_C); the
+# grade's first release reads 0, as B.
+ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0xA}
 
 # ------------------------------------------------------------------------------
 # Frame schedule
@@ -85,10 +87,11 @@ class Switch:
         self.classes = classes
         self.stepping = (stepping or STEPPING).upper()
         if self.stepping not in ID_STEPPING:
-            raise ValueError("stepping %r is not one of A, B and C" % stepping)
+            raise ValueError("stepping %r is not one of %s" % (stepping, ", ".join(ID_STEPPING)))
 
-        # C has B's function at the ports, and only ID tells it apart
-        self.b_function = self.stepping in ("B", "C")
+        # C and the grade's C have B's function at the ports, and only ID
+        # tells them apart
+        self.b_function = self.stepping in ("B", "C", "1G_C")
         self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
         self.cycle = 0
 

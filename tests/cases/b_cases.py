@@ -16,7 +16,7 @@ import csw_model as m  # noqa: E402
 import gen_cases as g  # noqa: E402
 
 # Every Switch that the runs below build is a B stepping, or a C stepping
-# with --stepping C.
+# with --stepping C, or the 1 GHz grade's C with --stepping 1G_C.
 m.STEPPING = "B"
 
 COMMAND = "python3 tests/cases/b_cases.py"
@@ -444,8 +444,8 @@ def main():
     parser.add_argument("--out", default=HERE)
     parser.add_argument("--run", action="append")
     parser.add_argument("--period-ns", default="1.25", help="clk period of the bench run")
-    parser.add_argument("--stepping", default="B", choices=["B", "C"],
-                        help="model of the runs; C differs from B only in ID")
+    parser.add_argument("--stepping", default="B", choices=["B", "C", "1G_C"],
+                        help="model of the runs; C and 1G_C differ from B only in ID")
     parser.add_argument("--prefix", help="writes run b_NAME as PREFIX_NAME (default: the stepping)")
     args = parser.parse_args()
     names = args.run or list(RUNS)
@@ -457,6 +457,11 @@ def main():
         options += " --stepping %s" % args.stepping
     if prefix != own_prefix and prefix in ("b", "c"):
         parser.error("prefix %s belongs to the other stepping's vectors" % prefix)
+    if args.stepping == "1G_C":
+        if prefix == "g1":
+            parser.error("prefix g1 belongs to the grade's own vectors")
+        if Fraction(args.period_ns) != Fraction("1.0"):
+            parser.error("the grade's C runs at 1.0 ns")
     if Fraction(args.period_ns) != Fraction("1.25"):
         if prefix == own_prefix:
             parser.error("runs at another clk period need a prefix of their own")
