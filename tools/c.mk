@@ -3,23 +3,31 @@
 # C stepping: patched sources, metal ECO and checks
 # ==============================================================================
 
-C_DIR       := build/c
+# With GRADE set, the same recipes make the C stepping of that speed grade:
+# the grade's sources with C's patches, and C's changes on the grade's
+# released routed database, in build/GRADE_c and build/GRADE_c_final.
+C_LEVEL     := $(if $(GRADE),$(GRADE)_c,c)
+C_DIR       := build/$(C_LEVEL)
 C_SRC       := $(C_DIR)/src
 C_DESIGN    := $(C_DIR)/design.json
 C_SYNTH_DIR := $(C_DIR)/synth
-C_FINAL_DIR := build/c_final
+C_FINAL_DIR := build/$(C_LEVEL)_final
 
-# B's patches, then C's, each in this order
-C_PATCHES := $(B_PATCHES) $(wildcard eco/c_ring_arm.patch eco/c_id.patch)
+# B's patches, then C's, each in this order, and a grade's own ID patch
+C_PATCHES := $(B_PATCHES) $(wildcard eco/c_ring_arm.patch eco/c_id.patch $(if $(GRADE),eco/$(GRADE)_c_id.patch))
 
-# Bench runs whose vectors C replaces by its own, as OLD=NEW
-C_RUNS := b_ring=c_ring b_ring_reset=c_ring_reset
+# Bench runs whose vectors C replaces by its own, as OLD=NEW, and the grade's
+# settings of the design description
+C_RUNS_     := b_ring=c_ring b_ring_reset=c_ring_reset
+C_RUNS_1g   := b_latency=g1_latency_parity b_ring=g1c_ring b_ring_reset=g1c_ring_reset
+C_DESIGN_1g := --clock clk=1.0
+C_RUNS      := $(C_RUNS_$(GRADE))
 
 C_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(C_DESIGN)"))["files"]))')
 
 .PHONY: c-source
 
-$(eval $(call stamp,c_source,$(B_COPIED) $(C_PATCHES) scripts/b_design.py,$(C_PATCHES) $(C_RUNS)))
+$(eval $(call stamp,c_source,$(B_COPIED) $(C_PATCHES) scripts/b_design.py,$(C_PATCHES) $(C_RUNS)$(if $(GRADE), $(C_DESIGN_$(GRADE)))))
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -36,7 +44,7 @@ $(C_DESIGN): $(STAMPS)/c_source.sha
 	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(C_SRC) < $$patch; \
 	done
 	@! find $(C_SRC) -name '*.rej' | grep . || { echo "c-source: rejected hunks"; exit 1; }
-	$(B_PYTHON) scripts/b_design.py --source $(C_SRC) --out $@ $(addprefix --run ,$(C_RUNS))
+	$(B_PYTHON) scripts/b_design.py --source $(C_SRC) --out $@ $(C_DESIGN_$(GRADE)) $(addprefix --run ,$(C_RUNS))
 
 c-source: $(C_DESIGN)
 
@@ -48,6 +56,15 @@ C_ECO_DIR   := $(C_DIR)/eco
 C_CHECK_DIR := $(C_DIR)/check
 C_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/c
 
+# The database that the changes start from, its stamp and its spare map: B's
+# final one, or a grade's own final one. STEPPING in bits 3-0 of ID gains
+# bit 1 in C, and bits 1 and 3 in the grade's C (specification, Section 17).
+C_BASE         := $(if $(GRADE),$(RESULTS),$(B_RESULTS))
+C_BASE_STAMP   := $(if $(GRADE),$(STAMPS)/6_final.sha,$(STAMPS)/b_final.sha)
+C_BASE_NAME    := $(if $(GRADE),$(GRADE),b)
+C_ID_BITS      := $(if $(GRADE),1 3,1)
+C_STEPPING     := $(if $(GRADE),$(GRADE) C,C)
+
 # C is a variant of the stock flow beside A's and B's results.
 ORFS_C = $(ORFS) FLOW_VARIANT=c
 
@@ -55,8 +72,8 @@ ORFS_C = $(ORFS) FLOW_VARIANT=c
 .PHONY: c-scan-flush c-xcheck c-differs-b c-differs-b-selftest
 
 $(eval $(call stamp,c_synth,$(STAMPS)/c_source.sha tools/synth.tcl $(FUNC_SDC)))
-$(eval $(call stamp,c_eco_arm,$(STAMPS)/b_final.sha flow/eco_b_common.tcl flow/eco_c_common.tcl flow/eco_c_arm.tcl))
-$(eval $(call stamp,c_eco_id,$(STAMPS)/c_eco_arm.sha flow/eco_c_id.tcl))
+$(eval $(call stamp,c_eco_arm,$(C_BASE_STAMP) flow/eco_b_common.tcl flow/eco_c_common.tcl flow/eco_c_arm.tcl))
+$(eval $(call stamp,c_eco_id,$(STAMPS)/c_eco_arm.sha flow/eco_c_id.tcl,$(C_ID_BITS)))
 $(eval $(call stamp,c_final,$(STAMPS)/c_eco_id.sha flow/final_pre.tcl))
 
 # The same recipe as A and B, into a folder of its own. Sign-off's
@@ -72,19 +89,19 @@ $(C_SYNTH_DIR)/almach_csw.v: $(STAMPS)/c_synth.sha $(C_DESIGN)
 c-synth: $(C_SYNTH_DIR)/almach_csw.v
 
 # $(call c_eco,NAME,INPUT,OUTPUT) runs the change flow/eco_c_NAME.tcl on a
-# database, with B's constraints, and saves the result. The script leaves its
+# database, with the base database's constraints, and saves the result. The script leaves its
 # netlist, timing record and the spares it used in $(C_ECO_DIR) under NAME.
 define c_eco
 	@mkdir -p $(C_ECO_DIR)
 	$(ORFS_C) run RUN_SCRIPT=$(CURDIR)/flow/eco_c_$(1).tcl RUN_LOG_NAME_STEM=6_0_$(1) ECO_NAME=$(1) \
-	    ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/$(B_RESULTS)/6_final.sdc ECO_OUTPUT=$(CURDIR)/$(3) \
-	    ECO_DIR=$(CURDIR)/$(C_ECO_DIR) > $(C_ECO_DIR)/$(1).log 2>&1 \
+	    ECO_INPUT=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/$(C_BASE)/6_final.sdc ECO_OUTPUT=$(CURDIR)/$(3) \
+	    ECO_DIR=$(CURDIR)/$(C_ECO_DIR) ECO_ID_BITS="$(C_ID_BITS)" > $(C_ECO_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(C_ECO_DIR)/$(1).log; exit 1; }
 	@grep '^eco:' $(C_ECO_DIR)/$(1).log
 endef
 
-$(C_RESULTS)/6_0_arm.odb: $(STAMPS)/c_eco_arm.sha $(B_RESULTS)/6_final.gds
-	$(call c_eco,arm,$(B_RESULTS)/6_final.odb,$@)
+$(C_RESULTS)/6_0_arm.odb: $(STAMPS)/c_eco_arm.sha $(C_BASE)/6_final.gds
+	$(call c_eco,arm,$(C_BASE)/6_final.odb,$@)
 
 $(C_RESULTS)/6_1_fill.odb: $(STAMPS)/c_eco_id.sha $(C_RESULTS)/6_0_arm.odb
 	$(call c_eco,id,$(C_RESULTS)/6_0_arm.odb,$@)
@@ -110,10 +127,11 @@ define c_stage_report
 	@grep -E '^6_final $(1):' $(3:.rpt=.log)
 endef
 
-# Netlists of A, then after each change of B and C, as NAME=NETLIST
-C_SPARE_STEPS = a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v sticky=$(B_RESULTS)/6_final.v \
-                arm=$(C_ECO_DIR)/arm.v id=$(C_RESULTS)/6_final.v
-C_SPARE_USES  = --uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt \
+# Netlists of A, then after each change of B and C, as NAME=NETLIST, or of a
+# grade and after each change of its C
+C_SPARE_STEPS = $(if $(GRADE),$(GRADE)=$(RESULTS)/6_final.v,a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v \
+                sticky=$(B_RESULTS)/6_final.v) arm=$(C_ECO_DIR)/arm.v id=$(C_RESULTS)/6_final.v
+C_SPARE_USES  = $(if $(GRADE),,--uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt) \
                 --uses arm=$(C_ECO_DIR)/arm_spares.txt --uses id=$(C_ECO_DIR)/id_spares.txt
 
 $(C_FINAL_DIR)/final.done: $(C_RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl scripts/b_spares.py
@@ -130,7 +148,7 @@ $(C_FINAL_DIR)/final.done: $(C_RESULTS)/6_final.gds flow/stage_report.tcl script
 	    CLOCK_REPORT_SPEF_SLOW=$(CURDIR)/$(C_FINAL_DIR)/almach_csw_final_func.spef \
 	    CLOCK_REPORT_SPEF_FAST=$(CURDIR)/$(C_FINAL_DIR)/almach_csw_final_func.spef \
 	    > $(C_FINAL_DIR)/almach_csw_final_clock.log 2>&1 || { tail -20 $(C_FINAL_DIR)/almach_csw_final_clock.log; exit 1; }
-	$(B_PYTHON) scripts/b_spares.py map --stepping C --spares $(RESULTS)/spares.txt $(C_SPARE_STEPS) \
+	$(B_PYTHON) scripts/b_spares.py map --stepping "$(C_STEPPING)" --spares $(RESULTS)/spares.txt $(C_SPARE_STEPS) \
 	    $(C_SPARE_USES) --out $(C_FINAL_DIR)/almach_csw_spares.txt
 	touch $@
 
@@ -211,8 +229,8 @@ c-differs-b-selftest: $(CELL_MODELS)
 	    echo "c-differs-b-selftest: B's final netlist passed as C"; exit 1; fi
 	@echo "c-differs-b-selftest: B's final netlist refused"
 
-# Spare gates of each C change, at most 30, counted from B's final netlist
-C_SPARE_COUNT = b=$(B_RESULTS)/6_final.v arm=$(C_ECO_DIR)/arm.v
+# Spare gates of each C change, at most 30, counted from the base netlist
+C_SPARE_COUNT = $(C_BASE_NAME)=$(C_BASE)/6_final.v arm=$(C_ECO_DIR)/arm.v
 
 c-spares:
 	$(B_PYTHON) scripts/b_spares.py count $(C_SPARE_COUNT) id=$(C_RESULTS)/6_final.v
@@ -233,11 +251,11 @@ c-spares-selftest:
 	@cat $(C_CHECK_DIR)/spares/extra.txt
 	@grep -q '^FAIL id ' $(C_CHECK_DIR)/spares/extra.txt || { echo "c-spares-selftest: id not named"; exit 1; }
 	@! grep -q '^FAIL arm ' $(C_CHECK_DIR)/spares/extra.txt || { echo "c-spares-selftest: arm failed too"; exit 1; }
-	@if $(B_PYTHON) scripts/b_spares.py count b=$(B_RESULTS)/6_final.v arm=$(B_RESULTS)/6_final.v \
+	@if $(B_PYTHON) scripts/b_spares.py count $(C_BASE_NAME)=$(C_BASE)/6_final.v arm=$(C_BASE)/6_final.v \
 	    id=$(C_RESULTS)/6_final.v > $(C_CHECK_DIR)/spares/unused.txt; then \
 	    echo "c-spares-selftest: a change without spares passed"; exit 1; fi
 	@grep -q '^FAIL arm  *0 spare gates' $(C_CHECK_DIR)/spares/unused.txt || { echo "c-spares-selftest: arm not named"; exit 1; }
-	@if $(B_PYTHON) scripts/b_spares.py count b=$(B_RESULTS)/6_final.v arm=$(C_CHECK_DIR)/spares/missing.v \
+	@if $(B_PYTHON) scripts/b_spares.py count $(C_BASE_NAME)=$(C_BASE)/6_final.v arm=$(C_CHECK_DIR)/spares/missing.v \
 	    id=$(C_RESULTS)/6_final.v > $(C_CHECK_DIR)/spares/missing.txt; then \
 	    echo "c-spares-selftest: a missing netlist passed"; exit 1; fi
 	@sed -f $(C_SPARE_CASE_DIR)/unrecorded_gate.sed $(C_ECO_DIR)/arm_spares.txt > $(C_CHECK_DIR)/spares/arm_spares.txt
