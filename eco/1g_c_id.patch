@@ -5,9 +5,9 @@
  );
  
 -  localparam logic [3:0]  STEPPING        = 4'd2;
-+  // Stepping field of ID: bits 2-0 give the stepping (2, C) and bit 3 is set
++  // Stepping field of ID: bits 1-0 give the stepping (2, C) and bit 2 is set
 +  // in the 1 GHz grade
-+  localparam logic [3:0]  STEPPING        = 4'hA;
++  localparam logic [3:0]  STEPPING        = 4'h6;
    localparam logic [31:0] ID_VALUE        = 32'h4353_0100 + 32'(16 * CLASSES) + 32'(STEPPING);
    localparam logic [8:0]  THRESHOLD_RESET = 9'd32;
    localparam logic [3:0]  WEIGHT_RESET    = 4'd1;

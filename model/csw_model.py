@@ -10,10 +10,10 @@ SLOTS = 32
 THRESHOLD_RESET = 32
 ID_VALUE = 0x43530100 + 16 * CLASSES
 
-# ID bits 3-0, the stepping field, which reads 0 in A and B. Bits 2-0 give
-# the stepping (2, C) and bit 3 is set in the 1 GHz grade's C (1G_C); the
+# ID bits 3-0, the stepping field, which reads 0 in A and B. Bits 1-0 give
+# the stepping (2, C) and bit 2 is set in the 1 GHz grade's C (1G_C); the
 # grade's first release reads 0, as B.
-ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0xA}
+ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0x6}
 
 # ------------------------------------------------------------------------------
 # Frame schedule
