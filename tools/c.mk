@@ -58,11 +58,11 @@ C_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/c
 
 # The database that the changes start from, its stamp and its spare map: B's
 # final one, or a grade's own final one. STEPPING in bits 3-0 of ID gains
-# bit 1 in C, and bits 1 and 3 in the grade's C (specification, Section 17).
+# bit 1 in C, and bits 1 and 2 in the grade's C (specification, Section 17).
 C_BASE         := $(if $(GRADE),$(RESULTS),$(B_RESULTS))
 C_BASE_STAMP   := $(if $(GRADE),$(STAMPS)/6_final.sha,$(STAMPS)/b_final.sha)
 C_BASE_NAME    := $(if $(GRADE),$(GRADE),b)
-C_ID_BITS      := $(if $(GRADE),1 3,1)
+C_ID_BITS      := $(if $(GRADE),1 2,1)
 C_STEPPING     := $(if $(GRADE),$(GRADE) C,C)
 
 # C is a variant of the stock flow beside A's and B's results.
