@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_c_id.tcl
-# C stepping: ID stepping field reads 2
+# C stepping: ID stepping field reads 2, or 0x6 in the 1 GHz grade's C
 # ==============================================================================
 
 source [file join [file dirname [info script]] eco_c_common.tcl]
@@ -32,30 +32,111 @@ extract $eco_dir/${eco_name}_before.spef
 set record [list [summary before]]
 
 # ------------------------------------------------------------------------------
+# Place of each ID term
+# ------------------------------------------------------------------------------
+
+# Bits of the stepping field to set, bit 1 alone in C
+set id_bits [expr {[info exists ::env(ECO_ID_BITS)] ? $::env(ECO_ID_BITS) : 1}]
+foreach bit $id_bits {
+    if {![string is integer -strict $bit] || $bit < 0 || $bit > 3} {
+        error "ECO_ID_BITS names $bit, which is not a bit of the stepping field"
+    }
+}
+set made_value [expr {[value u_ring.accessing] & [value u_ring.armed] & [value u_frame.run]}]
+set id_term [expr {$address & $made_value & $mask}]
+
+# Each ID term ORs in at the answer's D pin, as in C, where the pin's paths
+# leave room for an AO22 in series (about 60 ps at SS, taken as 80). In the
+# grade they leave too little. There the D gate is an OAI22 whose one factor
+# ORs the hold value with the made term, and the AO22 replaces that factor
+# by "made ? address_n : hold", off the read data's path. The vectors must
+# show D as its old value OR the ID term either way.
+set series_cost 80.0
+set worst_setup [worst_slack -max -scene slow]
+set id_places [dict create]
+foreach bit $id_bits {
+    set d_pin [[register "u_ring.answer_data\[$bit\]"] findITerm D]
+    set d_net [$d_pin getNet]
+    set d_slack [through [$d_net getName] max slow]
+    if {$d_slack - $series_cost >= $worst_setup} {
+        dict set id_places $bit [list series $d_pin]
+        continue
+    }
+    set gate [[$d_net getFirstOutput] getInst]
+    if {![string match OAI22x* [[$gate getMaster] getName]]} {
+        error "answer_data\[$bit\]: D has [format %.1f $d_slack] ps and its gate [$gate getName] is no OAI22"
+    }
+    set hold_side {}
+    foreach factor {{A1 A2} {B1 B2}} {
+        lassign $factor first second
+        set first_net [[$gate findITerm $first] getNet]
+        set second_net [[$gate findITerm $second] getNet]
+        if {$first_net in [dict get $tap_nets made]} {
+            set hold_side [list $first $second [net_value $second_net]]
+        } elseif {$second_net in [dict get $tap_nets made]} {
+            set hold_side [list $second $first [net_value $first_net]]
+        } else {
+            continue
+        }
+        lassign $hold_side made_pin hold_pin hold_value
+        set factor_value [expr {($made_value & ~$address) | (~$made_value & $hold_value)}]
+        foreach pin {A1 A2 B1 B2} {
+            set in($pin) [expr {$pin in $factor ? $factor_value : [net_value [[$gate findITerm $pin] getNet]]}]
+        }
+        set code [pin_function [[$gate getMaster] getName] Y]
+        if {[expr "($code) & \$::mask"] != ([net_value $d_net] | $id_term)} {
+            error "answer_data\[$bit\]: the factor $factor of [$gate getName] does not give the ID term on the vectors"
+        }
+        break
+    }
+    if {$hold_side eq ""} {
+        error "answer_data\[$bit\]: [$gate getName] takes the made term on neither factor"
+    }
+    puts [format "eco: ID bit %d on the hold factor of %s (%s made, %s hold), D pin %.1f ps" $bit \
+              [$gate getName] $made_pin $hold_pin $d_slack]
+    dict set id_places $bit [list factor [$gate findITerm $made_pin] [$gate findITerm $hold_pin]]
+}
+
+# ------------------------------------------------------------------------------
 # Connections
 # ------------------------------------------------------------------------------
 
 start_route
 
-# answer_data[1] loads ID bit 1 through the new AO22 while an access to
-# 0x00 is made, and its old D logic stays on the B inputs. The old logic
-# gives 0 at 0x00, since A and B read 0 in the stepping field.
-set answer [register "u_ring.answer_data\[1\]"]
-set answer_net [[$answer findITerm D] getNet]
-lassign [pin_xy [$answer findITerm D]] answer_x answer_y
-set gates {
-    "ID bit 1 into the answer at address 0x00" ao22 answer id_answer {A1 address A2 made B1 @answer B2 @answer}
+# Each bit set in the stepping field loads its ID bit through a new AO22
+# while an access to 0x00 is made, and the old logic stays on the B inputs.
+# The old logic gives 0 at 0x00, since A, B and the grade read 0 in the
+# stepping field. Bit 1's new net keeps the name id_answer that C's release
+# gave it.
+set id_nets {}
+foreach bit $id_bits {
+    set id_net [expr {$bit == 1 ? "id_answer" : "id_answer_$bit"}]
+    lassign [dict get $id_places $bit] kind target hold_pin
+    lassign [pin_xy $target] answer_x answer_y
+    if {$kind eq "series"} {
+        set inputs {A1 address A2 made B1 @answer B2 @answer}
+        set function "ID bit $bit into the answer at address 0x00"
+    } else {
+        set inputs {A1 made A2 address_n B1 made_n B2 @answer}
+        set function "ID bit $bit into the hold factor of the answer's D gate"
+    }
+    set answer_net [expr {$kind eq "series" ? [$target getNet] : [$hold_pin getNet]}]
+    set gates [list $function ao22 answer $id_net $inputs]
+    set made_nets [connect_gates $gates [dict create answer [list $answer_x $answer_y]] \
+                       [dict create @answer $answer_net]]
+    reconnect $target [dict get $made_nets $id_net]
+    if {$kind eq "factor"} {
+        reconnect $hold_pin [dict get $made_nets $id_net]
+    }
+    puts "eco: [[$target getInst] getName] [[$target getMTerm] getName]=$id_net"
+    lappend id_nets $id_net
 }
-set made_nets [connect_gates $gates [dict create answer [list $answer_x $answer_y]] \
-                   [dict create @answer $answer_net]]
-reconnect [$answer findITerm D] [dict get $made_nets id_answer]
-puts "eco: [$answer getName] D=id_answer"
 
 set violations [finish_route]
 
 extract $eco_dir/${eco_name}_after.spef
 lappend record [summary after] "router violations $violations"
-lappend record {*}[through_record {id_answer}]
+lappend record {*}[through_record $id_nets]
 
 # ------------------------------------------------------------------------------
 # Results
