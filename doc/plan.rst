@@ -1336,7 +1336,8 @@ Bits    Field        Value
 31-16   ``DEVICE``   0x4353
 15-8    ``VERSION``  0x01
 7-4     ``CLASSES``  8, classes per output
-3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
+3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
+                     grade's C stepping (Section 18.2)
 ======= ============ ===============================================
 
 A, B and the grade therefore read 0x4353_0180 and C reads 0x4353_0182.
@@ -1373,3 +1374,120 @@ vectors is the expected ``ID`` value. ``make bench-powerup`` runs C's RTL with
 ring_clk running and with it stopped until after ``rst_n`` rises, and passes
 with no order rule. On C's final netlist, the same bench starts from the
 failing power-up state, from random two-state values and from all unknowns.
+
+18 1 GHz Grade C Stepping
+=========================
+
+The grade's C stepping (``almach_csw_1g_c``) makes C's two changes again on
+the grade's released routed database, so that a chip that takes the grade
+gets the power-up fix of Section 17.1 without the order rule. The grade's
+base layers stay those of its release, and A, B, C and the grade ship
+unchanged. B's rules hold: spare clusters alone, at most 30 gates for each
+change, nothing below M1 changed, each change a script on the routed database
+that is proved equivalent to the patched RTL and signed off again, here with
+the grade's limits. Setup, hold, power and static drop must be the grade's
+or better (+75.8 ps of setup in func at SS, +15.9 and +5.4 ps of hold at SS
+and FF, 74.85 mW, 1.89% and 1.92% of drop on VDD and VSS).
+
+The RTL is the grade's, which is B's, with C's two patches and a third that
+sets the stepping field to 6. The ECO runs C's two scripts unchanged in their
+logic, with the grade's database, constraints and stepping bits as
+parameters.
+
+18.1 Ring Node Power-Up at 1.0 ns
+---------------------------------
+
+The arming rule and the reset rule are C's (Section 17.1). The clk side
+samples the ``ring_rst_n`` port through two clk flops and arms only when the
+second flop is high and the request is low. The figures that follow from the
+clock are given below at the grade's 1.0 ns.
+
+=================================================== ============== ==============
+Figure                                              C, 1.25 ns     Grade's C,
+                                                                   1.0 ns
+=================================================== ============== ==============
+clk edges from the rise of ``ring_rst_n`` to armed  3              3
+Time from that rise to armed, at most               3.75 ns        3.0 ns
+Time that the ring interface stays in reset after   10 ns          10 ns
+the rise, at least (two ring_clk edges)
+Maximum delay from the port to the first flop       1.25 ns        1.0 ns
+Setup slack of the first stage into the second, SS  1,079 ps       820 ps
+(resolution time)
+Estimated MTBF of the new synchronizer              about 1.3      about 22
+                                                    million years  years
+=================================================== ============== ==============
+
+The ring interface leaves reset two ring_clk edges after ``ring_rst_n``
+rises, so at least 10 ns after, and the clk side arms 3.0 ns after at most. A
+request that the ring interface raised before its reset therefore stays
+unseen at 1.0 ns as at 1.25 ns, with a larger margin. The chip rule is C's:
+``ring_rst_n`` low from power-up for at least four ring_clk cycles with
+ring_clk running, in either order of the two resets. The access time-out (63
+ring_clk cycles) and every ring_clk figure are unchanged.
+
+The MTBF is estimated as for C, as exp(t\ :sub:`r` / tau) / (T0 x f\
+:sub:`clk` x f\ :sub:`data`), with tau 24 ps and T0 40 ps from the kit's SS
+Liberty and 25 MHz of ``ring_rst_n`` edges, the fastest that its minimum low
+time allows. That edge rate is far above any real reset's, which changes a few
+times a second at most, so the figure is a lower bound and not a measurement.
+The grade's other synchronizers are estimated in the same way in Section 18.3.
+
+18.2 ID Register
+----------------
+
+The grade's C reads 0x4353_0186. Bits 1-0 of ``STEPPING`` give the stepping
+(2 for C, in both grades) and bit 2 is set in the 1 GHz grade's C, so
+``ID`` bit 2 tells the grade's C from C. The grade's first release reads 0 in
+the field, as A and B do, because the field was defined after it, so no field
+tells that release from the 800 MHz steppings.
+
+Bit 2 was chosen over bit 3 for the layout. At 1.0 ns the next value of
+``answer_data`` bits 0 to 3 has 136 to 146 ps of setup slack against the
+grade's worst 75 ps, too little for an AO22 in series, which costs about 60
+ps. Bits 0 to 2 end in an OAI22 that selects the read data or the held value
+by the made term, and the ID term can enter its hold factor off the read data's
+path, where bit 3's AO32 offers no such input.
+
+18.3 Gates and Crossing
+-----------------------
+
+The first change takes both flops of the free spare cluster nearest to
+``armed`` whose first flop does not end a scan chain (``spare_036``, 9.2 um
+away; ``spare_063`` was passed over for that reason) and the NAND2 of the same
+cluster for the arming term. The second change takes one AO22 for each ID
+bit. In each, the AO22 replaces the hold factor of the bit's OAI22 by "made ?
+address_n : hold", where address_n is the complement of the address 0x00
+decode, so the bit reads 1 when address 0x00 is read and keeps its old value
+otherwise (``spare_116`` for bit 1, ``spare_117`` for bit 2). The changes
+count 3 and 2 gates of the 30 allowed.
+
+=================== ==================== ======================== =======================
+Change              Spare cells          Paths through new nets,  Worst setup and hold,
+                                         setup SS / hold FF       before and after
+=================== ==================== ======================== =======================
+Arming              ``spare_036`` flops  820.0 / 21.8 ps          74.8 / 7.7 ps, both
+                    and NAND2            (synchronizer), 762.8 /
+                                         49.1 ps (arming term)
+``ID`` bits 1 and 2 AO22 of              446.9 / 57.8 ps,         74.8 / 7.7 ps, both
+                    ``spare_116`` and    436.7 / 65.5 ps
+                    ``spare_117``
+=================== ==================== ======================== =======================
+
+The figures come from each change's own timing run on the routed database
+(R-022), whose worst slacks differ from sign-off's by about 1 ps.
+
+The new crossing is ``ring_rst_n`` into clk, constrained as in C with a
+maximum delay of one clk period (1.0 ns) and no hold check, and the
+configuration lists it ahead of the reset entry as a synchronizer with its
+MTBF estimate.
+
+18.4 Runs of the Grade's C
+--------------------------
+
+The sign-off bench is the grade's twelve runs. The two that read ``ID``
+(``g1c_ring`` and ``g1c_ring_reset``, in the places of ``g1_ring`` and
+``g1_ring_reset``) are made by the generator with the grade's C switch at 1.0
+ns, and differ from the grade's only in the expected ``ID`` value. ``make
+bench-powerup`` runs the grade's C RTL at 1.0 ns in C's cases, and on the
+grade's C final netlist the same bench starts from the failing power-up state,
+from random two-state values and from all unknowns.
