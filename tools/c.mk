@@ -163,16 +163,19 @@ c-final: $(C_FINAL_DIR)/final.done
 C_ARM_SRC     := $(C_DIR)/arm_src
 C_ARM_PATCHES := eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/c_ring_arm.patch
 
-$(eval $(call stamp,c_arm_source,$(RTL_FILES) $(C_ARM_PATCHES)))
+# A's own sources, which a grade's RTL_FILES are not
+C_ARM_RTL := $(if $(GRADE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_FILES))
+
+$(eval $(call stamp,c_arm_source,$(C_ARM_RTL) $(C_ARM_PATCHES)))
 
 $(C_ARM_SRC)/files.f: $(STAMPS)/c_arm_source.sha
 	rm -rf $(C_ARM_SRC)
 	mkdir -p $(C_ARM_SRC)
-	cp --parents $(RTL_FILES) $(C_ARM_SRC)
+	cp --parents $(C_ARM_RTL) $(C_ARM_SRC)
 	@set -e; for patch in $(C_ARM_PATCHES); do \
 	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(C_ARM_SRC) < $$patch; \
 	done
-	printf '%s\n' $(addprefix $(C_ARM_SRC)/,$(RTL_FILES)) > $@
+	printf '%s\n' $(addprefix $(C_ARM_SRC)/,$(C_ARM_RTL)) > $@
 
 # C's final netlist against C's RTL must be equal, the netlist after the
 # arming change equal to the RTL up to that patch, and C's final netlist
@@ -183,7 +186,7 @@ c-equivalence: $(C_DESIGN)
 
 c-equivalence-arm: $(C_ARM_SRC)/files.f
 	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(C_ECO_DIR)/arm.v \
-	    EQ_RTL="$(addprefix $(C_ARM_SRC)/,$(RTL_FILES))" EQ_STAGES=$(C_DIR)/no_stages EQ_RUN=$(C_CHECK_DIR)/eqcheck_arm
+	    EQ_RTL="$(addprefix $(C_ARM_SRC)/,$(C_ARM_RTL))" EQ_STAGES=$(C_DIR)/no_stages EQ_RUN=$(C_CHECK_DIR)/eqcheck_arm
 
 # Only exit 1 with a differing point named passes. An undecided run (exit
 # 2) or a crash is no proof that C differs. B's sources are read as they
@@ -272,7 +275,8 @@ c-spares-selftest:
 
 # Scan flush and four-state check of C's final netlist, in folders of their own
 c-scan-flush:
-	@$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(C_FINAL_DIR)/almach_csw.v SCAN_DIR=$(C_CHECK_DIR)/scan_flush
+	@$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(C_FINAL_DIR)/almach_csw.v SCAN_DIR=$(C_CHECK_DIR)/scan_flush \
+	    $(if $(GRADE),SCAN_CHAINS=$(PLACE_DIR)/almach_csw_chains.txt)
 
 c-xcheck: $(C_DESIGN)
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(C_FINAL_DIR)/almach_csw.v EQ_RTL="$(C_RTL)" \
