@@ -38,7 +38,10 @@ A 1 GHz grade of the slice has B's function with ``clk`` at 1.0 ns
 period of ``clk``, so its cell rate is 125 M cells/s per port. Every figure
 in cycles or phases holds for it unchanged, and every port budget stays the
 same external delay in ns. Times that this document gives in ns for the
-800 MHz grade follow from a cycle of 1.25 ns.
+800 MHz grade follow from a cycle of 1.25 ns. The grade's C stepping
+(specification, Section 18) differs from the grade as C differs from B, and
+its ``ID`` reads 0x4353_0186. Where this document names C, the grade's C is
+meant as well, with its clk figures at 1.0 ns.
 
 A port value in phase p is the value held in the cycle of that phase. An
 input is sampled at the rising edge of its clock that ends the cycle, and an
@@ -291,7 +294,9 @@ Address    Name              Kind Content                                      R
 
 The fields of ``ID`` are listed below. The stepping field was defined at C,
 and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0180 with eight
-classes and cannot be told apart by ``ID``. C reads 0x4353_0182.
+classes and cannot be told apart by ``ID``. C reads 0x4353_0182 and the
+grade's C 0x4353_0186. Bits 1-0 of the field give the stepping and bit 2 is
+set in the grade's C, so bit 2 tells it from C.
 
 ====== ============ ==========================================================
 Bits   Name         Value
@@ -299,7 +304,8 @@ Bits   Name         Value
 31-16  ``DEVICE``   0x4353
 15-8   ``VERSION``  0x01
 7-4    ``CLASSES``  classes per output (8)
-3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C
+3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
+                    grade's C
 ====== ============ ==========================================================
 
 The bits of ``ERROR`` are listed below. A bit is set by its event and cleared
@@ -378,7 +384,7 @@ Stepping            Power-up rule
 =================== ==========================================================
 A, B, 1 GHz grade   ``rst_n`` must stay low until ``ring_rst_n`` has been low
                     for at least four ring_clk cycles with ring_clk running
-C                   ``ring_rst_n`` must be low from power-up for at least
+C, grade's C        ``ring_rst_n`` must be low from power-up for at least
                     four ring_clk cycles with ring_clk running. The two
                     resets may rise in either order, and ring_clk may be
                     stopped while ``rst_n`` is low.
@@ -388,12 +394,14 @@ In A, B and the grade the rule puts the ring interface in reset, with no
 request raised, before the clk domain leaves reset. If ``rst_n`` rises
 earlier, a packet that the ring interface holds from power-up can be taken as
 an access once the block has started, and a register then holds a power-up
-value after both resets (*ALMACH-CSW Design Review*, Section 7). In C the clk
-side takes no access until it has seen ``ring_rst_n`` high after its own
+value after both resets (*ALMACH-CSW Design Review*, Section 7). In C and the
+grade's C the clk side takes no access until it has seen ``ring_rst_n`` high after its own
 reset, so whatever the ring interface held before its reset acted is never
 taken. A ``ring_rst_n`` that is high at power-up leaves the ring interface's
 power-up state unguarded in every stepping, because the clk domain cannot tell
-a power-up from a reset of its own alone.
+a power-up from a reset of its own alone. A scan shift leaves the ring
+interface in whatever state the pattern gives, so before mode func is used
+again both resets are applied as at power-up, in every stepping.
 
 6.1 Reset of the clk domain
 ---------------------------

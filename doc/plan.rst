@@ -347,8 +347,9 @@ acknowledge is high. After its own reset the clk side answers not done to a
 request until it has seen the request low, so that an access issued before a
 reset is never made after it. The clk side's request synchronizer is not
 reset with the clk domain, because a synchronizer cleared by the reset would
-read low and arm the clk side falsely. In the C stepping the clk side also
-needs the ``ring_rst_n`` port high to arm (Section 17.1). The ring side gives
+read low and arm the clk side falsely. In the C stepping and the grade's C the
+clk side also needs the ``ring_rst_n`` port high to arm (Sections 17.1 and
+18.1). The ring side gives
 up on an access after the time-out of the interface, Section 4.3, and returns
 it not done.
 
@@ -405,7 +406,7 @@ taken as an access once the block has started. At power-up the chip
 therefore holds ``rst_n`` low in A, B and the 1 GHz grade until
 ``ring_rst_n`` has been low for four ring_clk cycles with ring_clk running
 (interface, Section 6; *ALMACH-CSW Design Review*, Section 7). The C stepping
-lifts that order (Section 17.1).
+and the grade's C lift that order (Sections 17.1 and 18.1).
 
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
@@ -1390,9 +1391,11 @@ or better (+75.8 ps of setup in func at SS, +15.9 and +5.4 ps of hold at SS
 and FF, 74.85 mW, 1.89% and 1.92% of drop on VDD and VSS).
 
 The RTL is the grade's, which is B's, with C's two patches and a third that
-sets the stepping field to 6. The ECO runs C's two scripts unchanged in their
-logic, with the grade's database, constraints and stepping bits as
-parameters.
+sets the stepping field to 6. The ECO runs C's two scripts with the grade's
+database, constraints and stepping bits as parameters. The arming script is
+C's as it stands. The ID script places each ID term by the slack of the
+answer bit's D pin, in series as in C where the pin has room for it and in
+the D gate's hold factor where it has not (Section 18.2).
 
 18.1 Ring Node Power-Up at 1.0 ns
 ---------------------------------
@@ -1406,8 +1409,10 @@ clock are given below at the grade's 1.0 ns.
 Figure                                              C, 1.25 ns     Grade's C,
                                                                    1.0 ns
 =================================================== ============== ==============
-clk edges from the rise of ``ring_rst_n`` to armed  3              3
-Time from that rise to armed, at most               3.75 ns        3.0 ns
+clk edges from the first one that samples the rise  3              3
+of ``ring_rst_n`` to armed
+Time from that rise to armed, at most, with the     5.0 ns         4.0 ns
+port's delay at its bound of one clk period
 Time that the ring interface stays in reset after   10 ns          10 ns
 the rise, at least (two ring_clk edges)
 Maximum delay from the port to the first flop       1.25 ns        1.0 ns
@@ -1418,7 +1423,8 @@ Estimated MTBF of the new synchronizer              about 1.3      about 22
 =================================================== ============== ==============
 
 The ring interface leaves reset two ring_clk edges after ``ring_rst_n``
-rises, so at least 10 ns after, and the clk side arms 3.0 ns after at most. A
+rises, so at least 10 ns after, and the clk side arms 4.0 ns after at most
+(about 3.1 ns with the port's delay of the layout). A
 request that the ring interface raised before its reset therefore stays
 unseen at 1.0 ns as at 1.25 ns, with a larger margin. The chip rule is C's:
 ``ring_rst_n`` low from power-up for at least four ring_clk cycles with
@@ -1427,10 +1433,11 @@ ring_clk cycles) and every ring_clk figure are unchanged.
 
 The MTBF is estimated as for C, as exp(t\ :sub:`r` / tau) / (T0 x f\
 :sub:`clk` x f\ :sub:`data`), with tau 24 ps and T0 40 ps from the kit's SS
-Liberty and 25 MHz of ``ring_rst_n`` edges, the fastest that its minimum low
-time allows. That edge rate is far above any real reset's, which changes a few
-times a second at most, so the figure is a lower bound and not a measurement.
-The grade's other synchronizers are estimated in the same way in Section 18.3.
+Liberty and ``ring_rst_n`` taken to change once every 40 ns (25 MHz of
+edges), its minimum low time. No minimum high time is specified, so the rate
+is an assumption, far above any real reset's but not a bound, and the figure
+is an estimate and not a measurement. The grade's other synchronizers are
+estimated in the same way in Section 18.3.
 
 18.2 ID Register
 ----------------
@@ -1443,10 +1450,14 @@ tells that release from the 800 MHz steppings.
 
 Bit 2 was chosen over bit 3 for the layout. At 1.0 ns the next value of
 ``answer_data`` bits 0 to 3 has 136 to 146 ps of setup slack against the
-grade's worst 75 ps, too little for an AO22 in series, which costs about 60
-ps. Bits 0 to 2 end in an OAI22 that selects the read data or the held value
-by the made term, and the ID term can enter its hold factor off the read data's
-path, where bit 3's AO32 offers no such input.
+grade's worst 74.8 ps. A first trial put the ID term on bits 1 and 3 with an
+AO22 in series at the D pin, as C does. The AO22 and its wires cost 62 and 71
+ps, which left 74.2 and 71.4 ps and cut the grade's worst setup. The ID
+script therefore allows 80 ps for the AO22 in series and takes the other way
+where the D pin has less room. Bits 0 to 2 end in an OAI22 that selects the
+read data or the held value by the made term, and the ID term can enter its
+hold factor off the read data's path, where bit 3's AO32 offers no such
+input.
 
 18.3 Gates and Crossing
 -----------------------
