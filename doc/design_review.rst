@@ -302,3 +302,54 @@ R28  B's configuration lists ``ring_rst_n``   low      C's configuration lists t
      first flop's output also feeds an
      unrelated flop's scan input.
 ==== ======================================== ======== ======================================== ============================================
+
+9 Review of the Grade's C Stepping
+==================================
+
+The grade's C stepping (specification, Section 18) was reviewed after its two
+changes had been made on the grade's routed database, against the
+requirements, the grade's C requirements and the changed sections alone. The
+review worked both release orders with ring_clk running from power-up,
+starting while ``rst_n`` is low and stopped until after ``rst_n`` rises, at
+1.0 ns, traced both changes in the final netlist, ran the grade's C bench on
+its RTL and the two ring runs on its final netlist, and compared every
+component of the final layout with the grade's. It found the arming and the
+``ID`` change sound and the five faults below. It did not check the sign-off
+run, the gate-level power-up runs or the scan flush, which followed.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+R29  A bench written from the interface       medium   The interface names the grade's C in     Interface, Sections 1, 5 and 6; runs
+     expects 0x4353_0180 from ``ID`` in the            its scope, ``ID`` layout and power-up    ``g1c_ring`` and ``g1c_ring_reset``, whose
+     grade's C and fails the four ``ID``               table, and the integration notes give    ``ID`` values come from the cycle model
+     reads of ``g1c_ring`` and                         its reset rule and ``ID``                (``make c-ring-id GRADE=1g``)
+     ``g1c_ring_reset``, since the
+     interface listed neither the value nor
+     the grade's C power-up rule.
+R30  The specification said that the ECO      low      Section 18 states both ways of placing   Specification, Sections 18 and 18.2; the
+     runs C's scripts unchanged in their               the ID term, the 80 ps allowed for the   ID change's own run (R-022)
+     logic, and its reason for the ID bits             AO22 in series and the first trial's
+     (142.8 ps less 60 ps of AO22 leaves               62 and 71 ps.
+     82.8 ps, above the worst 75 ps) did
+     not follow from its own figures.
+R31  The specification referred to MTBF       low      The estimates are computed by a script   ``make mtbf`` (specification, Section
+     estimates of the grade's other                    for every synchronizer of each level     18.3); run record R-022
+     synchronizers that it did not give,               and listed in Section 18.3.
+     and to a run record that did not
+     exist yet.
+R32  ``ring_rst_n`` rising just after a clk   low      The time to armed is given as three clk  Specification, Section 18.1; ``make
+     edge, with the port's delay at its 1.0            periods plus the port's delay, 4.0 ns    bench-powerup`` (first packet at the
+     ns bound, arms the clk side about 4 ns            at most, and the edge rate of the MTBF   third ring_clk edge after the rise, at
+     after the rise, where 3.0 ns was                  estimate as an assumption.               1.0 ns)
+     given, and a reset with no minimum
+     high time can change more often than
+     the 25 MHz taken as the fastest.
+R33  After a scan shift with ``ring_rst_n``   low      Interface, Section 6: before mode func   ``make bench-powerup-limit``: the
+     held high, a pulse of ``rst_n`` alone             is used after a shift, both resets are   power-up bench with ``ring_rst_n`` never
+     arms the clk side and a write of 0x155            applied as at power-up, in every         low must see the write on C's and the
+     to 0x10 left by the pattern is made.              stepping. The configuration's reason     grade's C RTL, so the rule stays needed
+     C guards power-up alone, as the                   for the reset crossings in mode shift
+     interface says of a ``ring_rst_n``                no longer says that no synchronizer is
+     high at power-up.                                 on a chain.
+==== ======================================== ======== ======================================== ============================================

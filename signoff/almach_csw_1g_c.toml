@@ -191,7 +191,7 @@ reason = "Both edges sampled by the two plain flops of csw_reset_sync, so each d
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "Held inactive by the tester while the chains shift; the synchronizers are not on a chain and have no bypass"
+reason = "Held inactive by the tester while the chains shift. The reset synchronizers are on no chain and have no bypass, and the spare pair that samples ring_rst_n into clk shifts with its chain"
 
 # ------------------------------------------------------------------------------
 # Inserted test logic
