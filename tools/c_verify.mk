@@ -3,11 +3,31 @@
 # C stepping: bench, power-up cases and mutant proofs
 # ==============================================================================
 
-C_BENCH_CONFIG ?= signoff/almach_csw_c.toml
-C_BENCH_DIR    := $(VERIFY_DIR)/c_bench
-C_POWERUP_DIR  := $(VERIFY_DIR)/c_powerup
-C_PROOF_DIR    := $(VERIFY_DIR)/c_proofs
-C_RING_DIR     := $(VERIFY_DIR)/c_ring
+# With GRADE set, the same checks run on that grade's C stepping, with its
+# configuration, vectors, clk period and folders, against the grade's RTL.
+C_BENCH_CONFIG ?= signoff/almach_csw_$(C_LEVEL).toml
+C_BENCH_DIR    := $(VERIFY_DIR)/$(C_LEVEL)_bench
+C_POWERUP_DIR  := $(VERIFY_DIR)/$(C_LEVEL)_powerup
+C_PROOF_DIR    := $(VERIFY_DIR)/$(C_LEVEL)_proofs
+C_RING_DIR     := $(VERIFY_DIR)/$(C_LEVEL)_ring
+
+# Level names in messages, clk period, and the design that C's changes were
+# made on
+C_NAME_        := C
+C_NAME_1g      := the grade's C
+C_TEXT_        := C's
+C_TEXT_1g      := the grade's C
+C_BASE_TEXT_   := B's
+C_BASE_TEXT_1g := the grade's
+C_PERIOD_NS_   := 1.25
+C_PERIOD_NS_1g := 1.0
+C_NAME         := $(C_NAME_$(GRADE))
+C_TEXT         := $(C_TEXT_$(GRADE))
+C_BASE_TEXT    := $(C_BASE_TEXT_$(GRADE))
+C_PERIOD_NS     = $(or $(C_PERIOD_NS_$(GRADE)),$(error c_verify.mk: no clk period for grade $(GRADE)))
+C_BASE_DESIGN  := $(if $(GRADE),$(DESIGN),$(B_DESIGN))
+
+C_BASE_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(C_BASE_DESIGN)"))["files"]))')
 
 .PHONY: c-bench c-ring-id c-bench-powerup c-bench-powerup-selftest c-ci
 .PHONY: c-mutant-proofs c-mutant-proofs-b c-mutant-proofs-c c-mutant-proofs-selftest
@@ -29,40 +49,49 @@ c-bench: $(C_DESIGN)
 
 # c_ring and c_ring_reset pass on C's RTL in four states, and on B's RTL they
 # fail on their ID reads alone, the only records in which they differ from
-# b_ring and b_ring_reset.
-C_RING_RUNS := c_ring c_ring_reset
-C_RING_ID   := ring: address 00 data expected 43530182 seen 43530180
+# b_ring and b_ring_reset. The grade's g1c_ring and g1c_ring_reset do the same
+# at 1.0 ns against g1_ring and g1_ring_reset, and the grade's RTL, and must
+# also have run at that period.
+C_RING_RUNS_   := c_ring c_ring_reset
+C_RING_RUNS_1g := g1c_ring g1c_ring_reset
+C_RING_ID_     := ring: address 00 data expected 43530182 seen 43530180
+C_RING_ID_1g   := ring: address 00 data expected 43530186 seen 43530180
+C_RING_AT_1g   := [0-9]* cycles at 1.000 ns$$
+C_RING_RUNS    := $(C_RING_RUNS_$(GRADE))
+C_RING_ID      := $(C_RING_ID_$(GRADE))
+C_RING_AT      := $(C_RING_AT_$(GRADE))
 
 # $(call c_ring_run,LOG,RTL,RUN)
 define c_ring_run
-$(call simulate,$(1),$(CELL_MODELS) $(MACRO_MODELS) $(2) tb/almach_csw_tb.sv,almach_csw_tb,BENCH PASS,+test=$(3) +period_ns=1.25); \
-grep -q "^RUN $(3) from tests/cases/$(3).hex, " $(1) || { echo "$(3) did not read its own vectors, log $(1)"; exit 1; }
+$(call simulate,$(1),$(CELL_MODELS) $(MACRO_MODELS) $(2) tb/almach_csw_tb.sv,almach_csw_tb,BENCH PASS,+test=$(3) +period_ns=$(C_PERIOD_NS)); \
+grep -q "^RUN $(3) from tests/cases/$(3).hex, $(C_RING_AT)" $(1) || { echo "$(3) did not read its own vectors, log $(1)"; exit 1; }
 endef
 
 c-ring-id: $(CELL_MODELS) $(C_DESIGN)
 	@test -n "$(C_RTL)" || { echo "$@: no RTL files in $(C_DESIGN)"; exit 1; }
-	@test -f $(B_DESIGN) || { echo "$@: no $(B_DESIGN)"; exit 1; }
+	@test -f $(C_BASE_DESIGN) || { echo "$@: no $(C_BASE_DESIGN)"; exit 1; }
 	@mkdir -p $(C_RING_DIR)
 	@set -e; for run in $(C_RING_RUNS); do \
-	    echo "c-ring-id: $$run on C's RTL"; \
+	    echo "c-ring-id: $$run on $(C_TEXT) RTL"; \
 	    ( $(call c_ring_run,$(C_RING_DIR)/c_$$run.log,$(C_RTL),$$run) ); \
-	    echo "c-ring-id: $$run on B's RTL"; \
-	    if ( $(call c_ring_run,$(C_RING_DIR)/b_$$run.log,$(B_RTL),$$run) ); then \
-	        echo "c-ring-id: $$run passed on B's RTL"; exit 1; fi; \
+	    echo "c-ring-id: $$run on $(C_BASE_TEXT) RTL"; \
+	    if ( $(call c_ring_run,$(C_RING_DIR)/b_$$run.log,$(C_BASE_RTL),$$run) ); then \
+	        echo "c-ring-id: $$run passed on $(C_BASE_TEXT) RTL"; exit 1; fi; \
 	    all=$$(grep -c '^MISMATCH' $(C_RING_DIR)/b_$$run.log || true); \
 	    id=$$(grep -c '^MISMATCH .* $(C_RING_ID)$$' $(C_RING_DIR)/b_$$run.log || true); \
 	    test "$$id" -gt 0 && test "$$id" -eq "$$all" \
-	        || { echo "c-ring-id: $$run failed on B's RTL elsewhere than ID ($$id of $$all)"; exit 1; }; \
-	    echo "c-ring-id: $$run refused on B's RTL by its $$id ID reads alone"; \
+	        || { echo "c-ring-id: $$run failed on $(C_BASE_TEXT) RTL elsewhere than ID ($$id of $$all)"; exit 1; }; \
+	    echo "c-ring-id: $$run refused on $(C_BASE_TEXT) RTL by its $$id ID reads alone"; \
 	done
 
 # ------------------------------------------------------------------------------
 # Ring node power-up on C's RTL
 # ------------------------------------------------------------------------------
 
-# C must pass every order of the two resets at 1.25 ns: rst_n released four
-# cycles after power-up or after the ring interface's reset, with ring_clk
-# from 5.3 or 15.3 ns, or stopped until 200 ns, long after rst_n has risen.
+# C must pass every order of the two resets at 1.25 ns, and the grade's C at
+# 1.0 ns: rst_n released four cycles after power-up or after the ring
+# interface's reset, with ring_clk from 5.3 or 15.3 ns, or stopped until 200
+# ns, long after rst_n has risen.
 C_POWERUP_RING   := 5.3 15.3 200
 C_POWERUP_PACKET := 5.3 200
 C_POWERUP_CASE   := tests/cases/powerup/never_armed.sed
@@ -71,7 +100,7 @@ C_POWERUP_WRITE  := ^MISMATCH write of 0x11: flags a0
 
 # $(call c_powerup_run,LOG NAME,RTL,RING START,PLUSARGS)
 define c_powerup_run
-$(call simulate,$(C_POWERUP_DIR)/$(1).log,$(call POWERUP_FILES,$(2)),powerup_tb,BENCH PASS,+period_ns=1.25 +ring_start_ns=$(3) $(4))
+$(call simulate,$(C_POWERUP_DIR)/$(1).log,$(call POWERUP_FILES,$(2)),powerup_tb,BENCH PASS,+period_ns=$(C_PERIOD_NS) +ring_start_ns=$(3) $(4))
 endef
 
 define c_powerup_rtl
@@ -83,19 +112,25 @@ c-bench-powerup: $(CELL_MODELS) $(C_DESIGN)
 	$(c_powerup_rtl)
 	@mkdir -p $(C_POWERUP_DIR)
 	@set -e; for ring in $(C_POWERUP_RING); do for release in early after; do \
-	    echo "c-bench-powerup: C's RTL, ring_clk from $$ring ns, rst_n released $$release"; \
+	    echo "c-bench-powerup: $(C_TEXT) RTL, ring_clk from $$ring ns, rst_n released $$release"; \
 	    ( $(call c_powerup_run,c_$${release}_$$ring,$(C_RTL),$$ring,+release=$$release) ); \
 	done; done
 	@set -e; for ring in $(C_POWERUP_PACKET); do \
-	    echo "c-bench-powerup: C's RTL, ring_clk from $$ring ns, rst_n released early, a write at the third ring_clk edge after ring_rst_n rises"; \
+	    echo "c-bench-powerup: $(C_TEXT) RTL, ring_clk from $$ring ns, rst_n released early, a write at the third ring_clk edge after ring_rst_n rises"; \
 	    ( $(call c_powerup_run,c_packet_$$ring,$(C_RTL),$$ring,+release=early +first_packet) ); \
 	done
 
 # C without eco/c_ring_arm.patch makes the power-up write when rst_n rises
 # early, as B does. C whose arming never sees ring_rst_n high must refuse the
-# write that follows the ring reset.
-C_NO_ARM    := $(C_POWERUP_DIR)/no_arm
-C_NEVER_ARM := $(C_POWERUP_DIR)/never_armed
+# write that follows the ring reset. At 1.25 ns the power-up request from a
+# ring_clk started at 5.3 ns reaches the clk side before the block starts and
+# is answered not done. At 1.0 ns it comes after the start and the write is
+# made (cycle 18), so the grade's case runs from all three starts.
+C_NO_ARM         := $(C_POWERUP_DIR)/no_arm
+C_NEVER_ARM      := $(C_POWERUP_DIR)/never_armed
+C_NO_ARM_RING_   := 15.3 200
+C_NO_ARM_RING_1g := 5.3 15.3 200
+C_NO_ARM_RING    := $(C_NO_ARM_RING_$(GRADE))
 
 c-bench-powerup-selftest: $(CELL_MODELS) $(C_DESIGN)
 	$(c_powerup_rtl)
@@ -103,9 +138,9 @@ c-bench-powerup-selftest: $(CELL_MODELS) $(C_DESIGN)
 	@mkdir -p $(C_NO_ARM) $(C_NEVER_ARM)
 	@cp -r $(C_SRC)/rtl $(C_NO_ARM)
 	@patch --batch --reverse --no-backup-if-mismatch -s -p1 -d $(C_NO_ARM) < eco/c_ring_arm.patch
-	@set -e; for ring in 15.3 200; do \
+	@set -e; for ring in $(C_NO_ARM_RING); do \
 	    if ( $(call c_powerup_run,no_arm_early_$$ring,$(subst $(C_SRC)/,$(C_NO_ARM)/,$(C_RTL)),$$ring,+release=early) ); then \
-	        echo "c-bench-powerup-selftest: C without the arming change passed from $$ring ns"; exit 1; fi; \
+	        echo "c-bench-powerup-selftest: $(C_NAME) without the arming change passed from $$ring ns"; exit 1; fi; \
 	    grep -q '$(C_POWERUP_READ)' $(C_POWERUP_DIR)/no_arm_early_$$ring.log \
 	        || { echo "c-bench-powerup-selftest: no_arm_early_$$ring failed elsewhere than the read of 0x10"; exit 1; }; \
 	done
@@ -117,11 +152,24 @@ c-bench-powerup-selftest: $(CELL_MODELS) $(C_DESIGN)
 	    echo "c-bench-powerup-selftest: a clk side that never arms passed the write after the ring reset"; exit 1; fi
 	@grep -q '$(C_POWERUP_WRITE)' $(C_POWERUP_DIR)/never_armed_packet.log \
 	    || { echo "c-bench-powerup-selftest: never_armed_packet failed elsewhere than the write of 0x11"; exit 1; }
-	@echo "c-bench-powerup-selftest: C without the arming change makes the power-up write, a clk side that never arms refused"
+	@echo "c-bench-powerup-selftest: $(C_NAME) without the arming change makes the power-up write, a clk side that never arms refused"
 
-# make bench-powerup and its self-test take C's cases as well.
-bench-powerup: c-bench-powerup
-bench-powerup-selftest: c-bench-powerup-selftest
+# make bench-powerup and its self-test take C's cases and the grade's C's as
+# well.
+C_GRADES := 1g
+
+.PHONY: $(addprefix c-bench-powerup-,$(C_GRADES)) $(addprefix c-bench-powerup-selftest-,$(C_GRADES))
+
+$(addprefix c-bench-powerup-,$(C_GRADES)): c-bench-powerup-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory c-bench-powerup GRADE=$*
+
+$(addprefix c-bench-powerup-selftest-,$(C_GRADES)): c-bench-powerup-selftest-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory c-bench-powerup-selftest GRADE=$*
+
+ifeq ($(GRADE),)
+bench-powerup: c-bench-powerup $(addprefix c-bench-powerup-,$(C_GRADES))
+bench-powerup-selftest: c-bench-powerup-selftest $(addprefix c-bench-powerup-selftest-,$(C_GRADES))
+endif
 
 # ------------------------------------------------------------------------------
 # Survivors of A's default draw proved on B's and C's RTL
@@ -159,7 +207,7 @@ c-mutant-proofs-b:
 	$(call c_proofs,b,$(B_SRC),$(C_PROOF_EQCHECK),$(C_PROOF_SBY))
 
 c-mutant-proofs-c: $(C_DESIGN)
-	$(call c_proofs,c,$(C_SRC),$(C_PROOF_EQCHECK),$(C_PROOF_SBY))
+	$(call c_proofs,$(C_LEVEL),$(C_SRC),$(C_PROOF_EQCHECK),$(C_PROOF_SBY))
 
 c-mutant-proofs: c-mutant-proofs-b c-mutant-proofs-c
 
@@ -169,11 +217,11 @@ c-mutant-proofs-selftest: $(C_DESIGN)
 	$(MAKE) --no-print-directory c-mutant-proofs-c C_PROOF_EQCHECK=bad_visible_commit C_PROOF_SBY=bad_visible_commit \
 	    C_PROOF_DIR=$(C_PROOF_DIR)/selftest || status=$$?; \
 	test $$status -ne 0 || { echo "c-mutant-proofs-selftest: the bad mutant was proved"; exit 1; }; \
-	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(C_PROOF_DIR)/selftest/c/bad_visible_commit/eqcheck/eqcheck.out \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(C_PROOF_DIR)/selftest/$(C_LEVEL)/bad_visible_commit/eqcheck/eqcheck.out \
 	    || { echo "c-mutant-proofs-selftest: eqcheck did not find the difference"; exit 1; }; \
-	grep -q "DONE (FAIL" $(C_PROOF_DIR)/selftest/c/bad_visible_commit/sby/proof.log \
+	grep -q "DONE (FAIL" $(C_PROOF_DIR)/selftest/$(C_LEVEL)/bad_visible_commit/sby/proof.log \
 	    || { echo "c-mutant-proofs-selftest: sby did not find the difference"; exit 1; }; \
-	echo "c-mutant-proofs-selftest: the bad mutant is found unequal by both on C's RTL"
+	echo "c-mutant-proofs-selftest: the bad mutant is found unequal by both on $(C_TEXT) RTL"
 
 # ------------------------------------------------------------------------------
 # CI steps of C
