@@ -3,11 +3,13 @@
 # Ring node power-up and four-state runs on final netlists
 # ==============================================================================
 
+# With GRADE set, the same checks run on the grade's final netlist in the
+# place of B's and on the grade's C, at the grade's clk period, in folders
+# named after the grade.
 POWERUP_GATES_DIR    := $(VERIFY_DIR)/powerup_gates
 POWERUP_GATES_BENCH  := scripts/powerup_gates_tb.sv
-POWERUP_GATES_B      ?= build/b_final/almach_csw.v
-POWERUP_GATES_C      ?= build/c_final/almach_csw.v
-POWERUP_GATES_PERIOD := 1.25
+POWERUP_GATES_B      ?= $(if $(GRADE),$(FINAL_DIR)/almach_csw.v,build/b_final/almach_csw.v)
+POWERUP_GATES_C      ?= $(C_FINAL_DIR)/almach_csw.v
 POWERUP_GATES_SEEDS  := 1 2 3 4
 POWERUP_GATES_CASE   := tests/cases/powerup_gates/lost_deposit.sed
 POWERUP_GATES_WRITE  := ^MISMATCH read of 0x10: flags 40 data 00000155, expected flags 40 data 00000020
@@ -15,6 +17,30 @@ POWERUP_GATES_WRITE  := ^MISMATCH read of 0x10: flags 40 data 00000155, expected
 # ring_clk from 5.3 or 15.3 ns runs while rst_n is low. From 200 ns it is
 # stopped until after an early rst_n has risen.
 POWERUP_GATES_RINGS  := 5.3 15.3 200
+
+# Folders, names in messages and clk period of each level
+POWERUP_GATES_BASE_DIR     := $(POWERUP_GATES_DIR)/$(C_BASE_NAME)
+POWERUP_GATES_C_DIR        := $(POWERUP_GATES_DIR)/$(C_LEVEL)
+POWERUP_GATES_SELFTEST     := $(POWERUP_GATES_DIR)/$(if $(GRADE),$(GRADE)_)selftest
+POWERUP_GATES_BASE_TEXT_   := B's
+POWERUP_GATES_BASE_TEXT_1g := the grade's
+POWERUP_GATES_C_TEXT_      := C's
+POWERUP_GATES_C_TEXT_1g    := the grade's C
+POWERUP_GATES_PERIOD_      := 1.25
+POWERUP_GATES_PERIOD_1g    := 1.0
+POWERUP_GATES_AT_          := 1.250
+POWERUP_GATES_AT_1g        := 1.000
+POWERUP_GATES_BASE_TEXT    := $(POWERUP_GATES_BASE_TEXT_$(GRADE))
+POWERUP_GATES_C_TEXT       := $(POWERUP_GATES_C_TEXT_$(GRADE))
+POWERUP_GATES_PERIOD        = $(or $(POWERUP_GATES_PERIOD_$(GRADE)),$(error c_gates.mk: no clk period for grade $(GRADE)))
+POWERUP_GATES_AT            = $(or $(POWERUP_GATES_AT_$(GRADE)),$(error c_gates.mk: no clk period for grade $(GRADE)))
+
+# At 1.0 ns the grade's block starts at 16.5 ns, when the power-up request
+# that a ring_clk started at 5.3 ns raises at 15.3 ns has just crossed, so
+# the grade's netlist must make the write from every ring_clk start. At 1.25
+# ns that request is answered not done before the block starts.
+POWERUP_GATES_WRITES_1g := 5.3 200
+POWERUP_GATES_WRITES    := $(POWERUP_GATES_WRITES_$(GRADE))
 
 .PHONY: powerup-gates powerup-gates-selftest c-gates-four-state c-gates-four-state-selftest
 
@@ -38,6 +64,19 @@ if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' $(1) | tail -1)" != "BENCH PASS" ]
     echo "powerup-gates: $(4) failed (exit $$status), log $(1)"; exit 1; fi
 endef
 
+# The grade's netlist from its other ring_clk starts, empty for C
+ifneq ($(POWERUP_GATES_WRITES),)
+define powerup_gates_writes
+@set -e; for ring in $(POWERUP_GATES_WRITES); do \
+    echo "powerup-gates: $(POWERUP_GATES_B), deposited state, rst_n early, ring_clk from $$ring ns"; \
+    if ( $(call powerup_gates_run,$(POWERUP_GATES_BASE_DIR)/deposit_early_$$ring.log,$(POWERUP_GATES_BASE_DIR),$(POWERUP_GATES_B),+start=deposit +release=early +ring_start_ns=$$ring) ); then \
+        echo "powerup-gates: $(POWERUP_GATES_BASE_TEXT) netlist passed from the deposited state"; exit 1; fi; \
+    grep -q '$(POWERUP_GATES_WRITE)' $(POWERUP_GATES_BASE_DIR)/deposit_early_$$ring.log \
+        || { echo "powerup-gates: $(POWERUP_GATES_BASE_TEXT) netlist failed elsewhere than the read of 0x10"; exit 1; }; \
+done
+endef
+endif
+
 # ------------------------------------------------------------------------------
 # Power-up on B's and C's final netlists
 # ------------------------------------------------------------------------------
@@ -48,13 +87,14 @@ endef
 # release orders and ring_clk running or stopped. A deposited run also needs
 # the power-up request, or it tests nothing.
 powerup-gates: $(CELL_MODELS)
-	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_DIR)/b)
-	@$(call powerup_gates_include,$(POWERUP_GATES_C),$(POWERUP_GATES_DIR)/c)
+	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_BASE_DIR))
+	@$(call powerup_gates_include,$(POWERUP_GATES_C),$(POWERUP_GATES_C_DIR))
 	@echo "powerup-gates: $(POWERUP_GATES_B), deposited state, rst_n early, ring_clk from 15.3 ns"
-	@if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/b/deposit_early_15.3.log,$(POWERUP_GATES_DIR)/b,$(POWERUP_GATES_B),+start=deposit +release=early +ring_start_ns=15.3) ); then \
-	    echo "powerup-gates: B's netlist passed from the deposited state"; exit 1; fi
-	@grep -q '$(POWERUP_GATES_WRITE)' $(POWERUP_GATES_DIR)/b/deposit_early_15.3.log \
-	    || { echo "powerup-gates: B's netlist failed elsewhere than the read of 0x10"; exit 1; }
+	@if ( $(call powerup_gates_run,$(POWERUP_GATES_BASE_DIR)/deposit_early_15.3.log,$(POWERUP_GATES_BASE_DIR),$(POWERUP_GATES_B),+start=deposit +release=early +ring_start_ns=15.3) ); then \
+	    echo "powerup-gates: $(POWERUP_GATES_BASE_TEXT) netlist passed from the deposited state"; exit 1; fi
+	@grep -q '$(POWERUP_GATES_WRITE)' $(POWERUP_GATES_BASE_DIR)/deposit_early_15.3.log \
+	    || { echo "powerup-gates: $(POWERUP_GATES_BASE_TEXT) netlist failed elsewhere than the read of 0x10"; exit 1; }
+	$(powerup_gates_writes)
 	@set -e; runs=0; \
 	for ring in $(POWERUP_GATES_RINGS); do for release in early after; do \
 	    for start in deposit unknown $(addprefix random:,$(POWERUP_GATES_SEEDS)); do \
@@ -64,60 +104,65 @@ powerup-gates: $(CELL_MODELS)
 	            *) plusargs="+start=$$start" ;; \
 	        esac; \
 	        echo "powerup-gates: $(POWERUP_GATES_C), $$start start, rst_n $$release, ring_clk from $$ring ns"; \
-	        ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/c/$$name.log,$(POWERUP_GATES_DIR)/c,$(POWERUP_GATES_C),$$plusargs +release=$$release +ring_start_ns=$$ring) ); \
-	        if [ $$start = deposit ] && ! grep -q '^POWERUP power-up request' $(POWERUP_GATES_DIR)/c/$$name.log; then \
+	        ( $(call powerup_gates_run,$(POWERUP_GATES_C_DIR)/$$name.log,$(POWERUP_GATES_C_DIR),$(POWERUP_GATES_C),$$plusargs +release=$$release +ring_start_ns=$$ring) ); \
+	        if [ $$start = deposit ] && ! grep -q '^POWERUP power-up request' $(POWERUP_GATES_C_DIR)/$$name.log; then \
 	            echo "powerup-gates: no power-up request in $$name"; exit 1; fi; \
 	        runs=$$((runs + 1)); \
 	    done; done; done; \
-	echo "powerup-gates: B's netlist makes the power-up write, C's passes $$runs runs"
+	echo "powerup-gates: $(POWERUP_GATES_BASE_TEXT) netlist makes the power-up write, $(POWERUP_GATES_C_TEXT) passes $$runs runs"
 
 # B's netlist from the deposited state and from an all-unknown start must
 # fail, the first on the read of 0x10 and the second on unknown accesses. A
 # bench whose deposit lost the ring state must fail on its state check.
 powerup-gates-selftest: $(CELL_MODELS)
-	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_DIR)/selftest)
+	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(POWERUP_GATES_SELFTEST))
 	@set -e; for case in "deposit|$(POWERUP_GATES_WRITE)" "unknown|^MISMATCH [0-9]* accesses made before"; do \
 	    start=$${case%%|*}; expected=$${case#*|}; \
-	    if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/selftest/$$start.log,$(POWERUP_GATES_DIR)/selftest,$(POWERUP_GATES_B),+start=$$start +release=early +ring_start_ns=15.3) ); then \
-	        echo "powerup-gates-selftest: B's netlist passed from the $$start start"; exit 1; fi; \
-	    grep -q "$$expected" $(POWERUP_GATES_DIR)/selftest/$$start.log \
+	    if ( $(call powerup_gates_run,$(POWERUP_GATES_SELFTEST)/$$start.log,$(POWERUP_GATES_SELFTEST),$(POWERUP_GATES_B),+start=$$start +release=early +ring_start_ns=15.3) ); then \
+	        echo "powerup-gates-selftest: $(POWERUP_GATES_BASE_TEXT) netlist passed from the $$start start"; exit 1; fi; \
+	    grep -q "$$expected" $(POWERUP_GATES_SELFTEST)/$$start.log \
 	        || { echo "powerup-gates-selftest: the $$start start failed elsewhere than '$$expected'"; exit 1; }; \
 	done
-	@mkdir -p $(POWERUP_GATES_DIR)/selftest/lost
-	@sed -f $(POWERUP_GATES_CASE) $(POWERUP_GATES_DIR)/selftest/powerup_gates_registers.svh \
-	    > $(POWERUP_GATES_DIR)/selftest/lost/powerup_gates_registers.svh
-	@! cmp -s $(POWERUP_GATES_DIR)/selftest/powerup_gates_registers.svh $(POWERUP_GATES_DIR)/selftest/lost/powerup_gates_registers.svh \
+	@mkdir -p $(POWERUP_GATES_SELFTEST)/lost
+	@sed -f $(POWERUP_GATES_CASE) $(POWERUP_GATES_SELFTEST)/powerup_gates_registers.svh \
+	    > $(POWERUP_GATES_SELFTEST)/lost/powerup_gates_registers.svh
+	@! cmp -s $(POWERUP_GATES_SELFTEST)/powerup_gates_registers.svh $(POWERUP_GATES_SELFTEST)/lost/powerup_gates_registers.svh \
 	    || { echo "powerup-gates-selftest: $(POWERUP_GATES_CASE) changed nothing"; exit 1; }
-	@if ( $(call powerup_gates_run,$(POWERUP_GATES_DIR)/selftest/lost.log,$(POWERUP_GATES_DIR)/selftest/lost,$(POWERUP_GATES_B),+start=deposit +release=after +ring_start_ns=15.3) ); then \
+	@if ( $(call powerup_gates_run,$(POWERUP_GATES_SELFTEST)/lost.log,$(POWERUP_GATES_SELFTEST)/lost,$(POWERUP_GATES_B),+start=deposit +release=after +ring_start_ns=15.3) ); then \
 	    echo "powerup-gates-selftest: a bench whose deposit did not take passed"; exit 1; fi
-	@grep -q 'POWERUP the power-up state did not take' $(POWERUP_GATES_DIR)/selftest/lost.log \
+	@grep -q 'POWERUP the power-up state did not take' $(POWERUP_GATES_SELFTEST)/lost.log \
 	    || { echo "powerup-gates-selftest: the lost deposit was not named"; exit 1; }
-	@echo "powerup-gates-selftest: B's power-up write and unknown accesses found, a lost deposit refused"
+	@echo "powerup-gates-selftest: $(POWERUP_GATES_BASE_TEXT) power-up write and unknown accesses found, a lost deposit refused"
 
 # ------------------------------------------------------------------------------
 # Slice bench in four states on C's final netlist
 # ------------------------------------------------------------------------------
 
-C_GATES_DIR     := $(POWERUP_GATES_DIR)/slice
+C_GATES_DIR     := $(POWERUP_GATES_DIR)/$(if $(GRADE),$(GRADE)_)slice
 C_GATES_NETLIST ?= $(POWERUP_GATES_C)
 C_GATES_BENCH   := tb/almach_csw_tb.sv
 C_GATES_PROBE   := scripts/ring_unknown_probe.sv
 C_GATES_CLEAN   := PROBE write decode unknown in 0 clk cycles after reset
+
+# The run of B's or the grade's netlist that must show the unknown
+C_GATES_UNKNOWN_   := b_ring_reset
+C_GATES_UNKNOWN_1g := g1_ring_reset
+C_GATES_UNKNOWN    := $(C_GATES_UNKNOWN_$(GRADE))
 
 # C's sign-off runs, from its design description
 C_GATES_RUNS ?= $(shell $(VERIFY_PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(C_DESIGN)"))["bench"]["plusargs"] if arg.startswith("+test=")))' 2>/dev/null)
 
 # $(call c_gates_run,LOG,FOLDER,NETLIST,RUN) runs the locked slice bench in
 # four states with the probe beside it. It passes only on exit 0 when the run
-# read its own vectors at 1.25 ns, its last verdict is BENCH PASS and the
-# probe saw the write decode known in every cycle after reset.
+# read its own vectors at the level's clk period, its last verdict is BENCH
+# PASS and the probe saw the write decode known in every cycle after reset.
 define c_gates_run
 status=0; \
 $(SIM) $(SIM_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) $(3) $(C_GATES_BENCH) $(C_GATES_PROBE) -I $(2) \
-    --top almach_csw_tb --top ring_unknown_probe +test=$(4) +period_ns=1.25 > $(1) 2>&1 || status=$$?; \
+    --top almach_csw_tb --top ring_unknown_probe +test=$(4) +period_ns=$(POWERUP_GATES_PERIOD) > $(1) 2>&1 || status=$$?; \
 grep -E '^(RUN|BENCH|PROBE)' $(1) | head -8; \
 if [ $$status -ne 0 ] \
-    || ! grep -Eq "^RUN $(4) from tests/cases/$(4).hex, [0-9]+ cycles at 1.250 ns$$" $(1) \
+    || ! grep -Eq "^RUN $(4) from tests/cases/$(4).hex, [0-9]+ cycles at $(POWERUP_GATES_AT) ns$$" $(1) \
     || [ "$$(grep '^BENCH ' $(1) | tail -1)" != "BENCH PASS" ] \
     || ! grep -q '^$(C_GATES_CLEAN)' $(1); then \
     echo "c-gates-four-state: $(4) failed (exit $$status), log $(1)"; exit 1; fi
@@ -125,7 +170,7 @@ endef
 
 # Every run is made, and the target fails at the end if one failed.
 c-gates-four-state: $(CELL_MODELS)
-	@test -n "$(C_GATES_RUNS)" || { echo "c-gates-four-state: no runs in $(C_DESIGN) (make c-source)"; exit 1; }
+	@test -n "$(C_GATES_RUNS)" || { echo "c-gates-four-state: no runs in $(C_DESIGN) (make c-source$(if $(GRADE), GRADE=$(GRADE)))"; exit 1; }
 	@$(call powerup_gates_include,$(C_GATES_NETLIST),$(C_GATES_DIR)) --root almach_csw_tb.dut
 	@failed=""; for run in $(C_GATES_RUNS); do \
 	    echo "c-gates-four-state: $$run on $(C_GATES_NETLIST)"; \
@@ -134,12 +179,13 @@ c-gates-four-state: $(CELL_MODELS)
 	if [ -n "$$failed" ]; then echo "c-gates-four-state: failed:$$failed"; exit 1; fi; \
 	echo "c-gates-four-state: $(words $(C_GATES_RUNS)) runs pass in four states with the write decode known"
 
-# B's final netlist must fail b_ring_reset on the probe, whose write decode
-# goes unknown after reset (testbench README, Section 6.6).
+# B's final netlist must fail b_ring_reset on the probe, and the grade's
+# g1_ring_reset, since their write decode goes unknown after reset
+# (testbench README, Section 6.6).
 c-gates-four-state-selftest: $(CELL_MODELS)
 	@$(call powerup_gates_include,$(POWERUP_GATES_B),$(C_GATES_DIR)/selftest) --root almach_csw_tb.dut
-	@if ( $(call c_gates_run,$(C_GATES_DIR)/selftest/b_ring_reset.log,$(C_GATES_DIR)/selftest,$(POWERUP_GATES_B),b_ring_reset) ); then \
-	    echo "c-gates-four-state-selftest: B's netlist passed"; exit 1; fi
-	@grep -Eq '^PROBE write decode unknown in [1-9][0-9]* clk cycles' $(C_GATES_DIR)/selftest/b_ring_reset.log \
-	    || { echo "c-gates-four-state-selftest: B's netlist failed elsewhere than the write decode"; exit 1; }
-	@echo "c-gates-four-state-selftest: B's unknown write decode found"
+	@if ( $(call c_gates_run,$(C_GATES_DIR)/selftest/$(C_GATES_UNKNOWN).log,$(C_GATES_DIR)/selftest,$(POWERUP_GATES_B),$(C_GATES_UNKNOWN)) ); then \
+	    echo "c-gates-four-state-selftest: $(POWERUP_GATES_BASE_TEXT) netlist passed"; exit 1; fi
+	@grep -Eq '^PROBE write decode unknown in [1-9][0-9]* clk cycles' $(C_GATES_DIR)/selftest/$(C_GATES_UNKNOWN).log \
+	    || { echo "c-gates-four-state-selftest: $(POWERUP_GATES_BASE_TEXT) netlist failed elsewhere than the write decode"; exit 1; }
+	@echo "c-gates-four-state-selftest: $(POWERUP_GATES_BASE_TEXT) unknown write decode found"
