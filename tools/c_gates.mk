@@ -189,3 +189,35 @@ c-gates-four-state-selftest: $(CELL_MODELS)
 	@grep -Eq '^PROBE write decode unknown in [1-9][0-9]* clk cycles' $(C_GATES_DIR)/selftest/$(C_GATES_UNKNOWN).log \
 	    || { echo "c-gates-four-state-selftest: $(POWERUP_GATES_BASE_TEXT) netlist failed elsewhere than the write decode"; exit 1; }
 	@echo "c-gates-four-state-selftest: $(POWERUP_GATES_BASE_TEXT) unknown write decode found"
+
+# ------------------------------------------------------------------------------
+# The grade's C beside C
+# ------------------------------------------------------------------------------
+
+# make powerup-gates, c-gates-four-state and their self-tests run the same
+# checks on each grade's C first, in a make of its own.
+POWERUP_GATES_GRADES := 1g
+
+POWERUP_GATES_GRADE_TARGETS := $(foreach grade,$(POWERUP_GATES_GRADES),powerup-gates-$(grade) \
+    powerup-gates-selftest-$(grade) c-gates-four-state-$(grade) c-gates-four-state-selftest-$(grade))
+
+.PHONY: $(POWERUP_GATES_GRADE_TARGETS)
+
+$(addprefix powerup-gates-,$(POWERUP_GATES_GRADES)): powerup-gates-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory powerup-gates GRADE=$*
+
+$(addprefix powerup-gates-selftest-,$(POWERUP_GATES_GRADES)): powerup-gates-selftest-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory powerup-gates-selftest GRADE=$*
+
+$(addprefix c-gates-four-state-,$(POWERUP_GATES_GRADES)): c-gates-four-state-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory c-gates-four-state GRADE=$*
+
+$(addprefix c-gates-four-state-selftest-,$(POWERUP_GATES_GRADES)): c-gates-four-state-selftest-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory c-gates-four-state-selftest GRADE=$*
+
+ifeq ($(GRADE),)
+powerup-gates: $(addprefix powerup-gates-,$(POWERUP_GATES_GRADES))
+powerup-gates-selftest: $(addprefix powerup-gates-selftest-,$(POWERUP_GATES_GRADES))
+c-gates-four-state: $(addprefix c-gates-four-state-,$(POWERUP_GATES_GRADES))
+c-gates-four-state-selftest: $(addprefix c-gates-four-state-selftest-,$(POWERUP_GATES_GRADES))
+endif
