@@ -16,6 +16,7 @@ include tools/flow.mk
 -include tools/grade.mk
 -include tools/grade_ring.mk
 -include tools/paths.mk
+-include tools/mtbf.mk
 
 # ------------------------------------------------------------------------------
 # Models
