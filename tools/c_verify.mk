@@ -124,8 +124,8 @@ c-bench-powerup: $(CELL_MODELS) $(C_DESIGN)
 # early, as B does. C whose arming never sees ring_rst_n high must refuse the
 # write that follows the ring reset. At 1.25 ns the power-up request from a
 # ring_clk started at 5.3 ns reaches the clk side before the block starts and
-# is answered not done. At 1.0 ns it comes after the start and the write is
-# made (cycle 18), so the grade's case runs from all three starts.
+# is answered not done. At 1.0 ns it reaches the clk side after the start and
+# the write is made (cycle 18), so the grade's case runs from all three starts.
 C_NO_ARM         := $(C_POWERUP_DIR)/no_arm
 C_NEVER_ARM      := $(C_POWERUP_DIR)/never_armed
 C_NO_ARM_RING_   := 15.3 200
