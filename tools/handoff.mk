@@ -306,12 +306,13 @@ HANDOFF_B_VARS := HANDOFF_DIR=$(HANDOFF_B_DIR) \
 handoff-b: $(HANDOFF_A_LEF) build/b_final/final.done
 	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_B_VARS)
 
-# $(call handoff_pins_check,ABSTRACT,FOLDER[,own]) compares an abstract with
-# A's and writes FOLDER/pins.rpt. With own, the obstructions may differ.
+# $(call handoff_pins_check,ABSTRACT,FOLDER[,own[,REFERENCE]]) compares an
+# abstract with REFERENCE, A's by default, and writes FOLDER/pins.rpt. With
+# own, the obstructions may differ.
 define handoff_pins_check
 	@mkdir -p $(2)
 	@rm -f $(2)/pins.rpt
-	@HANDOFF_STEP=compare_abstracts HANDOFF_LEF=$(HANDOFF_A_LEF) HANDOFF_OTHER_LEF=$(1) \
+	@HANDOFF_STEP=compare_abstracts HANDOFF_LEF=$(if $(4),$(4),$(HANDOFF_A_LEF)) HANDOFF_OTHER_LEF=$(1) \
 	    $(if $(3),HANDOFF_OBSTRUCTIONS=$(3)) \
 	    HANDOFF_REPORT=$(2)/pins.rpt tclsh $(HANDOFF_SCRIPT) > $(2)/pins.log 2>&1 \
 	    || grep -q '^FAIL' $(2)/pins.log \
@@ -449,11 +450,24 @@ handoff-c-pins: handoff-c
 # Spare maps of B and C, in that order. Every cluster and spare cell must
 # stand in C's map as in B's, with its master and place, every spare that B
 # uses must be marked as B's map marks it, and C must use spares that B
-# leaves free, by changes of its own.
+# leaves free, by changes of its own. For a stepping on another base, awk's
+# -v base and stepping name the two maps, base_uses=none holds the base to
+# no use at all, and changes lists the stepping's own changes, each of which
+# must use a spare.
 define HANDOFF_SPARES_AWK
 function fail(line) {
     print "FAIL spares: " line
     failed = 1
+}
+
+BEGIN {
+    if (base == "") base = "B"
+    if (stepping == "") stepping = "C"
+    if (base_uses == "") base_uses = "required"
+    own_changes = split(changes, own_change, " ")
+    for (n = 1; n <= own_changes; n++) {
+        allowed[own_change[n]] = 1
+    }
 }
 
 FNR == 1 { map++ }
@@ -481,19 +495,19 @@ FNR == 1 { map++ }
 
 END {
     if (map != 2 || !cells[1] || !cells[2]) {
-        fail("two maps with spare cells are needed, B's and C's")
+        fail("two maps with spare cells are needed, " base "'s and " stepping "'s")
         exit 1
     }
 
     # Places
     for (i = 1; i <= entries[1] || i <= entries[2]; i++) {
         if (listed[1, i] != listed[2, i]) {
-            fail("C's map lists '" listed[2, i] "' where B's lists '" listed[1, i] "'")
+            fail(stepping "'s map lists '" listed[2, i] "' where " base "'s lists '" listed[1, i] "'")
             break
         }
     }
 
-    # B's uses
+    # Uses of the base
     for (i = 1; i <= entries[1]; i++) {
         cell = name[1, i]
         if (!((1, cell) in use)) {
@@ -506,16 +520,19 @@ END {
         b_count[change]++
         b_used++
         if (!((2, cell) in use)) {
-            fail(cell " is free in C's map, where B's marks it '" use[1, cell] "'")
+            fail(cell " is free in " stepping "'s map, where " base "'s marks it '" use[1, cell] "'")
         } else if (use[2, cell] != use[1, cell]) {
-            fail(cell " is marked '" use[2, cell] "' in C's map and '" use[1, cell] "' in B's")
+            fail(cell " is marked '" use[2, cell] "' in " stepping "'s map and '" use[1, cell] "' in " base "'s")
         }
     }
-    if (!b_used) {
-        fail("B's map marks no spare as used")
+    if (!b_used && base_uses == "required") {
+        fail(base "'s map marks no spare as used")
+    }
+    if (b_used && base_uses == "none") {
+        fail(base "'s map marks " b_used " spare" (b_used > 1 ? "s" : "") " as used, where it must leave every spare free")
     }
 
-    # C's own uses
+    # The stepping's own uses
     for (i = 1; i <= entries[2]; i++) {
         cell = name[2, i]
         if (!((2, cell) in use) || ((1, cell) in use)) {
@@ -523,7 +540,11 @@ END {
         }
         change = substr(use[2, cell], 1, index(use[2, cell], ":") - 1)
         if (change in b_count) {
-            fail(cell " is marked '" use[2, cell] "' in C's map, a change of B, where B's leaves it free")
+            fail(cell " is marked '" use[2, cell] "' in " stepping "'s map, a change of " base ", where " base "'s leaves it free")
+            continue
+        }
+        if (own_changes && !(change in allowed)) {
+            fail(cell " is marked '" use[2, cell] "' in " stepping "'s map, by none of its changes (" changes ")")
             continue
         }
         if (!(change in c_count)) {
@@ -534,7 +555,12 @@ END {
         note[c_used] = "NOTE spares: " listed[2, i] ", " use[2, cell]
     }
     if (!c_used) {
-        fail("C's map uses no spare that B's leaves free")
+        fail(stepping "'s map uses no spare that " base "'s leaves free")
+    }
+    for (n = 1; n <= own_changes; n++) {
+        if (!(own_change[n] in c_count)) {
+            fail(stepping "'s map holds no use by its change " own_change[n])
+        }
     }
     if (failed) {
         exit 1
@@ -548,9 +574,13 @@ END {
     for (n = 1; n <= c_number; n++) {
         c_list = c_list (n > 1 ? ", " : "") c_count[c_order[n]] " by " c_order[n]
     }
-    printf "PASS spares: C's map lists the %d clusters and %d spare cells of B's, each with its master and place\n", clusters[1], cells[1]
-    printf "PASS spares: %d used by B (%s), marked as in B's map\n", b_used, b_list
-    printf "PASS spares: %d used by C (%s), free in B's map\n", c_used, c_list
+    printf "PASS spares: %s's map lists the %d clusters and %d spare cells of %s's, each with its master and place\n", stepping, clusters[1], cells[1], base
+    if (b_used) {
+        printf "PASS spares: %d used by %s (%s), marked as in %s's map\n", b_used, base, b_list, base
+    } else {
+        printf "PASS spares: %s's map marks no spare as used\n", base
+    }
+    printf "PASS spares: %d used by %s (%s), free in %s's map\n", c_used, stepping, c_list, base
     printf "NOTE spares: %d of %d spare cells left free\n", cells[2] - b_used - c_used, cells[2]
     for (n = 1; n <= c_used; n++) {
         print note[n]
@@ -559,11 +589,11 @@ END {
 endef
 export HANDOFF_SPARES_AWK
 
-# $(call handoff_spares_check,B_MAP,C_MAP,FOLDER) compares the two spare
-# maps and writes FOLDER/spares.rpt.
+# $(call handoff_spares_check,B_MAP,C_MAP,FOLDER[,AWK_OPTIONS]) compares the
+# two spare maps and writes FOLDER/spares.rpt.
 define handoff_spares_check
 	@mkdir -p $(3)
-	@awk "$$HANDOFF_SPARES_AWK" $(1) $(2) > $(3)/spares.rpt 2> $(3)/spares.log \
+	@awk$(if $(4), $(4)) "$$HANDOFF_SPARES_AWK" $(1) $(2) > $(3)/spares.rpt 2> $(3)/spares.log \
 	    || grep -q '^FAIL' $(3)/spares.rpt \
 	    || echo "FAIL spares: the comparison stopped, see $(3)/spares.log" >> $(3)/spares.rpt
 endef
@@ -623,6 +653,303 @@ handoff-c-spares-selftest: handoff-c-spares
 	@echo "handoff-c-spares-selftest: B's map, the freed flop of B and the moved cell were refused"
 
 # ------------------------------------------------------------------------------
+# C stepping of the 1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's C is a metal change of the grade's database, so it stands to the
+# grade as C stands to B. Its files go to build/handoff/1g_c at the grade's
+# period, its own abstract is written into the pin check's folder alone and
+# must match the grade's in every PIN section, the outline and the
+# obstructions, and its netlist is checked against the grade's abstract. Its
+# chains are checked against the grade's stitching.
+HANDOFF_1G_C_DIR   := build/handoff/1g_c
+HANDOFF_1G_C_FINAL := build/1g_c_final
+HANDOFF_1G_C_DB    := build/1g/orfs/results/asap7/almach_csw/c/6_final.odb
+HANDOFF_1G_C_PINS  := $(HANDOFF_1G_C_DIR)/check/pins
+HANDOFF_1G_LEF     := $(HANDOFF_1G_DIR)/almach_csw.lef
+HANDOFF_1G_C_VARS  := HANDOFF_DIR=$(HANDOFF_1G_C_DIR) HANDOFF_DB=$(HANDOFF_1G_C_DB) \
+                      HANDOFF_DB_NAME=1g/c/6_final.odb HANDOFF_PERIOD=$(HANDOFF_1G_PERIOD) \
+                      HANDOFF_UPSTREAM=$(HANDOFF_1G_C_DB) HANDOFF_FINAL=$(HANDOFF_1G_C_FINAL) \
+                      HANDOFF_SPARES=$(HANDOFF_1G_C_FINAL)/almach_csw_spares.txt \
+                      HANDOFF_CHAINS=build/1g/place/almach_csw_chains.txt \
+                      HANDOFF_ABSTRACT=$(HANDOFF_1G_C_PINS)/almach_csw.lef HANDOFF_CHECK_LEF=$(HANDOFF_1G_LEF)
+
+handoff-1g-c: handoff-1g $(HANDOFF_1G_C_FINAL)/final.done handoff-1g-period
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_1G_C_VARS)
+
+handoff-1g-c-sdc-check: $(HANDOFF_1G_C_FINAL)/final.done handoff-1g-period
+	@$(MAKE) --no-print-directory handoff-sdc-check $(HANDOFF_1G_C_VARS)
+
+handoff-1g-c-pins: handoff-1g-c
+	$(call handoff_pins_check,$(HANDOFF_1G_C_PINS)/almach_csw.lef,$(HANDOFF_1G_C_PINS),,$(HANDOFF_1G_LEF))
+	@cat $(HANDOFF_1G_C_PINS)/pins.rpt
+	@! grep -q '^FAIL' $(HANDOFF_1G_C_PINS)/pins.rpt
+
+# The grade's map marks no spare used, so every use in the grade's C map is
+# its own, by its arming and ID changes.
+HANDOFF_1G_SPARES       := build/1g/place/almach_csw_spares.txt
+HANDOFF_1G_C_SPARES     := $(HANDOFF_1G_C_DIR)/check/spares
+HANDOFF_1G_C_SPARE_RULE := -v base='the grade' -v stepping='1g C' -v base_uses=none -v changes='arm id'
+
+handoff-1g-c-spares: handoff-1g-c
+	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_DIR)/almach_csw_spares.txt,$(HANDOFF_1G_C_SPARES),$(HANDOFF_1G_C_SPARE_RULE))
+	@cat $(HANDOFF_1G_C_SPARES)/spares.rpt
+	@! grep -q '^FAIL' $(HANDOFF_1G_C_SPARES)/spares.rpt
+
+# Two netlists, the base's and the stepping's, in that order. Every chain is
+# traced in each from its scan_in port to its scan_out port through the scan
+# inputs and any buffers and inverters, and the stepping's chains must hold
+# the base's flops in the same order. The chain check of the hand-off holds
+# only the length and the ends of each chain to the stitching.
+define HANDOFF_CHAIN_ORDER_AWK
+function fail(line) {
+    print "FAIL chains: " line
+    failed = 1
+}
+
+FNR == 1 {
+    map++
+    file[map] = FILENAME
+    instance = ""
+}
+
+$$1 == "input" && $$3 == "scan_in;" && $$2 ~ /^\[[0-9]+:0\]$$/ {
+    chains[map] = substr($$2, 2, index($$2, ":") - 2) + 1
+}
+
+/^ [A-Za-z][A-Za-z0-9_]* [^ ]+ +\(/ && $$1 !~ /^(input|output|inout|wire|module)$$/ {
+    instance = $$2
+    master = $$1
+}
+
+instance != "" {
+    text = $$0
+    while (match(text, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
+        pin = substr(text, RSTART + 1, RLENGTH - 2)
+        text = substr(text, RSTART + RLENGTH)
+        net = substr(pin, index(pin, "(") + 1)
+        pin = substr(pin, 1, index(pin, "(") - 1)
+        sub(/ +$$/, "", net)
+        if (pin == "SI") {
+            scan_sinks[map, net] = scan_sinks[map, net] " " instance
+        } else if (pin == "QN") {
+            next_net[map, instance] = net
+        } else if (master ~ /^(BUF|HB|INV|CKINV)/ && pin == "A") {
+            buffer_sinks[map, net] = buffer_sinks[map, net] " " instance
+        } else if (master ~ /^(BUF|HB|INV|CKINV)/ && pin == "Y") {
+            next_net[map, instance] = net
+        }
+    }
+    if ($$0 ~ /\);[ \t]*$$/) {
+        instance = ""
+    }
+}
+
+# Scan inputs, and the chain's own scan output, reached from a net
+function stops(map, net, port,    queue, head, tail, found, count, sinks, n, passed) {
+    head = 1
+    tail = 1
+    queue[1] = net
+    found = ""
+    while (head <= tail) {
+        net = queue[head++]
+        if (net == port) {
+            found = found " " port
+        }
+        count = split(scan_sinks[map, net], sinks, " ")
+        for (n = 1; n <= count; n++) {
+            found = found " " sinks[n]
+        }
+        count = split(buffer_sinks[map, net], sinks, " ")
+        for (n = 1; n <= count; n++) {
+            if (!(sinks[n] in passed) && ((map, sinks[n]) in next_net)) {
+                passed[sinks[n]] = 1
+                queue[++tail] = next_net[map, sinks[n]]
+            }
+        }
+    }
+    return substr(found, 2)
+}
+
+function trace(map, chain,    net, port, stop, count, seen, parts) {
+    net = "scan_in[" chain "]"
+    port = "scan_out[" chain "]"
+    count = 0
+    while (1) {
+        stop = stops(map, net, port)
+        if (stop == "" || index(stop, " ")) {
+            fail(file[map] ": chain " chain " has " split(stop, parts, " ") " next stops after " count " flops")
+            return 0
+        }
+        if (stop == port) {
+            break
+        }
+        if (stop in seen) {
+            fail(file[map] ": chain " chain " loops at " stop)
+            return 0
+        }
+        seen[stop] = 1
+        flop[map, chain, ++count] = stop
+        if (!((map, stop) in next_net)) {
+            fail(file[map] ": chain " chain " stops at " stop ", which drives no scan net")
+            return 0
+        }
+        net = next_net[map, stop]
+    }
+    flops[map, chain] = count
+    return 1
+}
+
+END {
+    if (map != 2) {
+        fail("two netlists are needed, the base's and the stepping's")
+        exit 1
+    }
+    for (m = 1; m <= 2; m++) {
+        if (!chains[m]) {
+            fail(file[m] " declares no scan_in port")
+            exit 1
+        }
+    }
+    if (chains[1] != chains[2]) {
+        fail(file[2] " has " chains[2] " chains, " file[1] " " chains[1])
+        exit 1
+    }
+
+    total = 0
+    for (chain = 0; chain < chains[1]; chain++) {
+        if (!trace(1, chain) || !trace(2, chain)) {
+            continue
+        }
+        for (place = 1; place <= flops[1, chain] || place <= flops[2, chain]; place++) {
+            if (flop[1, chain, place] != flop[2, chain, place]) {
+                fail(sprintf("chain %d holds %s at place %d in %s, where %s holds %s", chain, \
+                             place > flops[2, chain] ? "no flop" : flop[2, chain, place], place, file[2], \
+                             file[1], place > flops[1, chain] ? "no flop" : flop[1, chain, place]))
+                break
+            }
+        }
+        total += flops[1, chain]
+    }
+    if (failed) {
+        exit 1
+    }
+    printf "PASS chains: %s holds the %d chains of %d flops of %s, flop for flop in the same order\n", \
+           file[2], chains[1], total, file[1]
+}
+endef
+export HANDOFF_CHAIN_ORDER_AWK
+
+# $(call handoff_chain_order_check,BASE_NETLIST,NETLIST,FOLDER) compares the
+# chains of the two netlists and writes FOLDER/chains.rpt.
+define handoff_chain_order_check
+	@mkdir -p $(3)
+	@awk "$$HANDOFF_CHAIN_ORDER_AWK" $(1) $(2) > $(3)/chains.rpt 2> $(3)/chains.log \
+	    || grep -q '^FAIL' $(3)/chains.rpt \
+	    || echo "FAIL chains: the comparison stopped, see $(3)/chains.log" >> $(3)/chains.rpt
+endef
+
+HANDOFF_1G_NETLIST   := $(HANDOFF_1G_FINAL)/almach_csw.v
+HANDOFF_1G_C_CHAINS  := $(HANDOFF_1G_C_DIR)/check/chains
+
+handoff-1g-c-chains: handoff-1g-c
+	$(call handoff_chain_order_check,$(HANDOFF_1G_NETLIST),$(HANDOFF_1G_C_DIR)/almach_csw.v,$(HANDOFF_1G_C_CHAINS))
+	@cat $(HANDOFF_1G_C_CHAINS)/chains.rpt
+	@! grep -q '^FAIL' $(HANDOFF_1G_C_CHAINS)/chains.rpt
+
+# The pin check must refuse a copy of the grade's C abstract with ring_rst_n
+# moved by one M5 track, on that pin alone, and a copy without the SLVT
+# implant obstructions, which the grade's own rule would only note. Held to a
+# copy of the grade's abstract with ring_out[0] moved, the grade's C abstract
+# must be refused on that pin alone, which shows that the reference given is
+# the one read, since A's abstract and the grade's are the same.
+HANDOFF_1G_C_CASE  := $(HANDOFF_1G_C_DIR)/selftest
+HANDOFF_1G_C_CASES := tests/cases/handoff_1g_c
+
+handoff-1g-c-pins-selftest: handoff-1g-c-pins
+	@rm -rf $(HANDOFF_1G_C_CASE)/pins
+	@mkdir -p $(HANDOFF_1G_C_CASE)/pins/moved $(HANDOFF_1G_C_CASE)/pins/obstructions $(HANDOFF_1G_C_CASE)/pins/reference
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_1G_C_PINS)/almach_csw.lef \
+	    $(HANDOFF_1G_C_CASE)/pins/moved/almach_csw.lef ring_rst_n 0.048
+	tclsh $(HANDOFF_1G_CASES)/drop_obstruction.tcl $(HANDOFF_1G_C_PINS)/almach_csw.lef \
+	    $(HANDOFF_1G_C_CASE)/pins/obstructions/almach_csw.lef SLVTN SLVTP
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_1G_LEF) \
+	    $(HANDOFF_1G_C_CASE)/pins/reference/grade.lef 'ring_out[0]' 0.048
+	$(call handoff_pins_check,$(HANDOFF_1G_C_CASE)/pins/moved/almach_csw.lef,$(HANDOFF_1G_C_CASE)/pins/moved,,$(HANDOFF_1G_LEF))
+	$(call handoff_pins_check,$(HANDOFF_1G_C_CASE)/pins/obstructions/almach_csw.lef,$(HANDOFF_1G_C_CASE)/pins/obstructions,,$(HANDOFF_1G_LEF))
+	$(call handoff_pins_check,$(HANDOFF_1G_C_PINS)/almach_csw.lef,$(HANDOFF_1G_C_CASE)/pins/reference,,$(HANDOFF_1G_C_CASE)/pins/reference/grade.lef)
+	@cat $(addsuffix /pins.rpt,$(addprefix $(HANDOFF_1G_C_CASE)/pins/,moved obstructions reference))
+	@grep -q '^FAIL pins: .* PIN ring_rst_n: ' $(HANDOFF_1G_C_CASE)/pins/moved/pins.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_1G_C_CASE)/pins/moved/pins.rpt) -eq 1 \
+	    || { echo "handoff-1g-c-pins-selftest: the moved pin passed, or more than it was reported"; exit 1; }
+	@grep -q '^FAIL pins: .* the obstructions differ ' $(HANDOFF_1G_C_CASE)/pins/obstructions/pins.rpt \
+	    || { echo "handoff-1g-c-pins-selftest: other obstructions passed"; exit 1; }
+	@grep -q '^FAIL pins: .*/grade.lef, PIN ring_out\[0\]: ' $(HANDOFF_1G_C_CASE)/pins/reference/pins.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_1G_C_CASE)/pins/reference/pins.rpt) -eq 1 \
+	    || { echo "handoff-1g-c-pins-selftest: the moved reference pin passed, or more than it was reported"; exit 1; }
+	@echo "handoff-1g-c-pins-selftest: the moved pin, other obstructions and a moved pin of the reference were refused"
+
+# The spare check must refuse the grade's own map as the grade's C, a copy of
+# the grade's map that marks the arming NAND2 as used, so that the grade's C
+# would take a spare that the grade does not leave free, a copy of the grade's
+# C map with a spare inverter marked by a change that is not its own, a copy
+# with the two gates of the ID change free, and a copy with one spare inverter
+# one site (54 nm) east.
+handoff-1g-c-spares-selftest: handoff-1g-c-spares
+	@rm -rf $(HANDOFF_1G_C_CASE)/spares
+	@mkdir -p $(HANDOFF_1G_C_CASE)/spares
+	tclsh $(HANDOFF_1G_C_CASES)/mark_spare.tcl $(HANDOFF_1G_SPARES) $(HANDOFF_1G_C_CASE)/spares/grade_used.txt \
+	    spare_036_nand2 arm 'arming held while the request is high or ring_rst_n low'
+	tclsh $(HANDOFF_1G_C_CASES)/mark_spare.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_1G_C_CASE)/spares/other_change.txt spare_000_inv stop 'stop input tied low'
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_1G_C_CASE)/spares/id_half.txt free spare_116_ao22
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_CASE)/spares/id_half.txt \
+	    $(HANDOFF_1G_C_CASE)/spares/id_free.txt free spare_117_ao22
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_1G_C_CASE)/spares/moved.txt move spare_000_inv 0.054
+	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_CASE)/spares/grade,$(HANDOFF_1G_C_SPARE_RULE))
+	$(call handoff_spares_check,$(HANDOFF_1G_C_CASE)/spares/grade_used.txt,$(HANDOFF_1G_C_DIR)/almach_csw_spares.txt,$(HANDOFF_1G_C_CASE)/spares/used,$(HANDOFF_1G_C_SPARE_RULE))
+	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_CASE)/spares/other_change.txt,$(HANDOFF_1G_C_CASE)/spares/other,$(HANDOFF_1G_C_SPARE_RULE))
+	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_CASE)/spares/id_free.txt,$(HANDOFF_1G_C_CASE)/spares/id,$(HANDOFF_1G_C_SPARE_RULE))
+	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_CASE)/spares/moved.txt,$(HANDOFF_1G_C_CASE)/spares/moved,$(HANDOFF_1G_C_SPARE_RULE))
+	@cat $(addsuffix /spares.rpt,$(addprefix $(HANDOFF_1G_C_CASE)/spares/,grade used other id moved))
+	@grep -q "^FAIL spares: 1g C's map uses no spare that the grade's leaves free$$" $(HANDOFF_1G_C_CASE)/spares/grade/spares.rpt \
+	    || { echo "handoff-1g-c-spares-selftest: the grade's map passed as the grade's C"; exit 1; }
+	@grep -q "^FAIL spares: the grade's map marks 1 spare as used, " $(HANDOFF_1G_C_CASE)/spares/used/spares.rpt \
+	    || { echo "handoff-1g-c-spares-selftest: a spare used in the grade passed"; exit 1; }
+	@grep -q "^FAIL spares: spare_000_inv is marked 'stop: .*, by none of its changes (arm id)$$" $(HANDOFF_1G_C_CASE)/spares/other/spares.rpt \
+	    || { echo "handoff-1g-c-spares-selftest: a use by another change passed"; exit 1; }
+	@grep -q "^FAIL spares: 1g C's map holds no use by its change id$$" $(HANDOFF_1G_C_CASE)/spares/id/spares.rpt \
+	    || { echo "handoff-1g-c-spares-selftest: the map without the ID change passed"; exit 1; }
+	@grep -q "^FAIL spares: 1g C's map lists 'spare_000_inv INVx1_ASAP7_75t_R " $(HANDOFF_1G_C_CASE)/spares/moved/spares.rpt \
+	    || { echo "handoff-1g-c-spares-selftest: the moved cell passed"; exit 1; }
+	@echo "handoff-1g-c-spares-selftest: the grade's map, a spare used in the grade, a use by another change," \
+	    "the ID change's gates freed and the moved cell were refused"
+
+# The chain comparison must refuse a copy of the grade's C netlist in which
+# the two flops of the arming change's synchronizer, neighbours on one chain,
+# trade names, which the hand-off's own chain check passes, and a copy cut
+# off halfway.
+handoff-1g-c-chains-selftest: handoff-1g-c-chains
+	@rm -rf $(HANDOFF_1G_C_CASE)/chains
+	@mkdir -p $(HANDOFF_1G_C_CASE)/chains
+	tclsh $(HANDOFF_1G_C_CASES)/swap_flops.tcl $(HANDOFF_1G_C_DIR)/almach_csw.v \
+	    $(HANDOFF_1G_C_CASE)/chains/swapped.v spare_036_flop0 spare_036_flop1
+	head -c $$(( $$(stat -c %s $(HANDOFF_1G_C_DIR)/almach_csw.v) / 2 )) $(HANDOFF_1G_C_DIR)/almach_csw.v \
+	    > $(HANDOFF_1G_C_CASE)/chains/truncated.v
+	$(call handoff_chain_order_check,$(HANDOFF_1G_NETLIST),$(HANDOFF_1G_C_CASE)/chains/swapped.v,$(HANDOFF_1G_C_CASE)/chains/swapped)
+	$(call handoff_chain_order_check,$(HANDOFF_1G_NETLIST),$(HANDOFF_1G_C_CASE)/chains/truncated.v,$(HANDOFF_1G_C_CASE)/chains/truncated)
+	@cat $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt $(HANDOFF_1G_C_CASE)/chains/truncated/chains.rpt
+	@grep -q '^FAIL chains: chain [0-9]* holds spare_036_flop[01] at place ' $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt) -eq 1 \
+	    || { echo "handoff-1g-c-chains-selftest: the swapped flops passed, or more than their chain was reported"; exit 1; }
+	@grep -q '^FAIL chains: ' $(HANDOFF_1G_C_CASE)/chains/truncated/chains.rpt \
+	    && ! grep -q '^PASS' $(HANDOFF_1G_C_CASE)/chains/truncated/chains.rpt \
+	    || { echo "handoff-1g-c-chains-selftest: the truncated netlist passed"; exit 1; }
+	@echo "handoff-1g-c-chains-selftest: the swapped flops and the truncated netlist were refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
@@ -630,13 +957,15 @@ handoff-c-spares-selftest: handoff-c-spares
 .PHONY: handoff-sdc-check handoff-sdc-selftest
 .PHONY: handoff-1g handoff-1g-period handoff-1g-sdc-check handoff-1g-ports handoff-1g-pins handoff-1g-pins-selftest
 .PHONY: handoff-c handoff-c-sdc-check handoff-c-pins handoff-c-spares handoff-c-pins-selftest handoff-c-spares-selftest
+.PHONY: handoff-1g-c handoff-1g-c-sdc-check handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains
+.PHONY: handoff-1g-c-pins-selftest handoff-1g-c-spares-selftest handoff-1g-c-chains-selftest
 
 # One database into HANDOFF_DIR
 handoff-database: $(HANDOFF_DIR)/handoff.done
 
 handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins handoff-c handoff-c-pins \
-         handoff-c-spares
-	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR); do \
+         handoff-c-spares handoff-1g-c handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR) $(HANDOFF_1G_C_DIR); do \
 	    echo "$$folder"; \
 	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
 	done
