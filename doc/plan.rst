@@ -1416,9 +1416,9 @@ port's delay at its bound of one clk period
 Time that the ring interface stays in reset after   10 ns          10 ns
 the rise, at least (two ring_clk edges)
 Maximum delay from the port to the first flop       1.25 ns        1.0 ns
-Setup slack of the first stage into the second, SS  1,079 ps       820 ps
+Setup slack of the first stage into the second, SS  1,082.2 ps     823.0 ps
 (resolution time)
-Estimated MTBF of the new synchronizer              about 1.3      about 22
+Estimated MTBF of the new synchronizer              about 1.5      about 25
                                                     million years  years
 =================================================== ============== ==============
 
@@ -1491,6 +1491,43 @@ The new crossing is ``ring_rst_n`` into clk, constrained as in C with a
 maximum delay of one clk period (1.0 ns) and no hold check, and the
 configuration lists it ahead of the reset entry as a synchronizer with its
 MTBF estimate.
+
+Every synchronizer is estimated as the new one is, from the setup slack at SS
+from its first stage to its second on the final netlist, with its extracted
+parasitics and the func constraints, and tau and T0 as in Section 18.1. Both
+reset ports are taken to change at 25 MHz. A ring node holds one packet at a
+time and makes at most one access for each, which takes six ring_clk cycles
+in and six out, and an access changes the request and the acknowledge twice,
+so neither is taken to change more often than once in 60 ns (16.7 MHz).
+``make mtbf`` computes the figures of every level, and the table below gives
+those of the grade's C beside C's (R-022).
+
+============================== ======== ========================= ===========================
+Synchronizer                   Clock    Grade's C, 1.0 ns         C, 1.25 ns
+============================== ======== ========================= ===========================
+``u_reset_core``               clk      719.8 ps, 0.34 years      973.9 ps, 17,000 years
+``u_reset_ring``               ring_clk 9,375.9 ps, over 1e150    9,341.6 ps, over 1e150
+                                        years                     years
+``u_ring.u_request_sync``      clk      812.9 ps, 24 years        1,063.4 ps, 1.0 million
+                                                                  years
+``u_ring.u_acknowledge_sync``  ring_clk 9,546.7 ps, over 1e150    9,542.4 ps, over 1e150
+                                        years                     years
+``ring_rst_n`` (spare flops)   clk      823.0 ps, 25 years        1,082.2 ps, 1.5 million
+                                                                  years
+============================== ======== ========================= ===========================
+
+The grade's own figures are those of its C but for the new synchronizer,
+which it lacks. At 1.0 ns the clk domain's reset synchronizer comes to about
+four months at the assumed rate. Its first stage is clocked 68 ps after its
+second and drives it through an inverter, so it has 93 ps less than the
+request synchronizer. Each figure grows in inverse proportion to the rate,
+which is far above any real reset's, so an ``rst_n`` that changes once a
+second gives about 8 million years. The figures are estimates and not
+measurements. The resolution time of the new synchronizer is its slack to the
+second stage. The 820.0 ps of the change's own run (table above) is the path
+from the same first stage to the scan input of the next flop on its chain,
+which the scan enable holds off in mode func, and C's 1,079 ps was taken the
+same way.
 
 18.4 Runs of the Grade's C
 --------------------------

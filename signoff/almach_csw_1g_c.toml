@@ -161,15 +161,15 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # ahead of the reset entry, which would otherwise take every crossing from
 # the port.
 #
-# The MTBF is estimated as for C. The resolution time is the 820 ps of setup
-# slack at SS from the first stage to the second in the change's own run
-# (R-022), tau 24 ps and T0 40 ps from the kit's SS Liberty, and ring_rst_n
-# is taken to change every 40 ns (25 MHz).
+# The MTBF is estimated as for C. The resolution time is the 823.0 ps of
+# setup slack at SS from the first stage to the second on the final netlist
+# (make mtbf, R-022), tau 24 ps and T0 40 ps from the kit's SS Liberty, and
+# ring_rst_n is taken to change every 40 ns (25 MHz).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ring_rst_n"]
 to     = ["spare_036_flop0"]
-reason = "ring_rst_n sampled by two clk flops of spare cluster 036 before the ring node's clk side arms. Estimated MTBF at 1 GHz about 22 years, exp(820 ps / 24 ps) / (40 ps x 1 GHz x 25 MHz), with tau 24 ps and T0 40 ps taken from the kit's SS Liberty and 25 MHz of ring_rst_n edges assumed. An estimate, not a measurement"
+reason = "ring_rst_n sampled by two clk flops of spare cluster 036 before the ring node's clk side arms. Estimated MTBF at 1 GHz about 25 years, exp(823 ps / 24 ps) / (40 ps x 1 GHz x 25 MHz), with tau 24 ps and T0 40 ps taken from the kit's SS Liberty and 25 MHz of ring_rst_n edges assumed. An estimate, not a measurement"
 
 [[crossing]]
 scheme = "synchroniser"
