@@ -110,6 +110,8 @@ module powerup_tb;
   //                   cycles, as the interface's minimum width allows
   //   +release=after  rst_n rises in phase 2 of the first frame after
   //                   ring_rst_n has been low for four ring_clk cycles
+  //   +release=none   rst_n rises as for early, and ring_rst_n stays high,
+  //                   as after a scan shift with the ring reset held off
   //   +first_packet   the master's first packet, a write of 0x0AB to 0x11,
   //                   has its first byte sampled at the third ring_clk edge
   //                   after ring_rst_n rises, the first that may take it
@@ -118,12 +120,13 @@ module powerup_tb;
     void'($value$plusargs("ring_start_ns=%f", ring_start_ns));
     void'($value$plusargs("release=%s", release_rule));
     first_packet = $test$plusargs("first_packet");
-    if (release_rule != "early" && release_rule != "after")
-      $fatal(1, "POWERUP +release=%s is neither early nor after", release_rule);
+    if (release_rule != "early" && release_rule != "after" && release_rule != "none")
+      $fatal(1, "POWERUP +release=%s is not early, after or none", release_rule);
     if (first_packet && release_rule != "early")
       $fatal(1, "POWERUP +first_packet needs rst_n released before ring_rst_n rises");
     $display("POWERUP clk %0.3f ns, ring_clk from %0.1f ns, rst_n released %s%s", period_ns, ring_start_ns,
-             release_rule == "early" ? "after four clk cycles" : "after the ring interface's reset",
+             release_rule == "after" ? "after the ring interface's reset" :
+             release_rule == "none" ? "after four clk cycles, ring_rst_n held high" : "after four clk cycles",
              first_packet ? ", first packet at the third ring_clk edge after ring_rst_n rises" : "");
   end
 
@@ -148,7 +151,7 @@ module powerup_tb;
     cycle <= cycle + 1;
     frame_sync <= ((cycle + 1) % 8) == 0;
     if (!rst_n && release_cycle < 0 && (cycle + 1) % 8 == 2 && cycle + 1 >= 4
-        && (release_rule == "early" || ring_cycles_in_reset >= 4)) begin
+        && (release_rule != "after" || ring_cycles_in_reset >= 4)) begin
       release_cycle = cycle + 1;
       rst_n <= 1'b1;
       $display("POWERUP rst_n rises at cycle %0d, %0.2f ns", cycle + 1, $realtime);
@@ -160,6 +163,8 @@ module powerup_tb;
 
   initial begin : reset_ring
     #0.2;
+    if (release_rule == "none")
+      disable reset_ring;
     ring_rst_n = 1'b0;
     repeat (4) begin
       @(negedge ring_clk);
