@@ -154,6 +154,39 @@ c-bench-powerup-selftest: $(CELL_MODELS) $(C_DESIGN)
 	    || { echo "c-bench-powerup-selftest: never_armed_packet failed elsewhere than the write of 0x11"; exit 1; }
 	@echo "c-bench-powerup-selftest: $(C_NAME) without the arming change makes the power-up write, a clk side that never arms refused"
 
+# The arming guards power-up alone. With ring_rst_n held high, as after a
+# scan shift with the ring reset held off, C and the grade's C must still
+# make the write of the ring interface's state, so that the rule of applying
+# both resets after a shift stays needed. Its self-test gives the same run a
+# ring reset (+release=early), which must leave no write to find.
+C_LIMIT_RING := 15.3
+
+# $(call c_powerup_limit,LOG NAME,RELEASE) passes when the run fails on the
+# read of 0x10, with no mismatch but that read and the accesses before the
+# master's first packet.
+define c_powerup_limit
+if ( $(call c_powerup_run,$(1),$(C_RTL),$(C_LIMIT_RING),+release=$(2)) ); then \
+    echo "$@: $(C_TEXT) RTL made no write with +release=$(2)"; exit 1; fi; \
+grep -q '$(C_POWERUP_READ)' $(C_POWERUP_DIR)/$(1).log \
+    && ! grep '^MISMATCH' $(C_POWERUP_DIR)/$(1).log | grep -Ev '$(C_POWERUP_READ:^%=%)|accesses made before' \
+    || { echo "$@: $(1) failed elsewhere than the read of 0x10"; exit 1; }
+endef
+
+.PHONY: c-bench-powerup-limit c-bench-powerup-limit-selftest
+
+c-bench-powerup-limit: $(CELL_MODELS) $(C_DESIGN)
+	$(c_powerup_rtl)
+	@mkdir -p $(C_POWERUP_DIR)
+	@$(call c_powerup_limit,limit_none_$(C_LIMIT_RING),none)
+	@echo "c-bench-powerup-limit: $(C_TEXT) RTL makes the write with ring_rst_n held high"
+
+c-bench-powerup-limit-selftest: $(CELL_MODELS) $(C_DESIGN)
+	$(c_powerup_rtl)
+	@mkdir -p $(C_POWERUP_DIR)
+	@if ( $(call c_powerup_limit,limit_early_$(C_LIMIT_RING),early) ); then \
+	    echo "c-bench-powerup-limit-selftest: a run with a ring reset passed as the limit"; exit 1; fi
+	@echo "c-bench-powerup-limit-selftest: a run with a ring reset refused"
+
 # make bench-powerup and its self-test take C's cases and the grade's C's as
 # well.
 C_GRADES := 1g
@@ -165,6 +198,14 @@ $(addprefix c-bench-powerup-,$(C_GRADES)): c-bench-powerup-%: $(CELL_MODELS)
 
 $(addprefix c-bench-powerup-selftest-,$(C_GRADES)): c-bench-powerup-selftest-%: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory c-bench-powerup-selftest GRADE=$*
+
+.PHONY: bench-powerup-limit bench-powerup-limit-selftest
+
+bench-powerup-limit: c-bench-powerup-limit
+	@$(MAKE) --no-print-directory c-bench-powerup-limit GRADE=1g
+
+bench-powerup-limit-selftest: c-bench-powerup-limit-selftest
+	@$(MAKE) --no-print-directory c-bench-powerup-limit-selftest GRADE=1g
 
 ifeq ($(GRADE),)
 bench-powerup: c-bench-powerup $(addprefix c-bench-powerup-,$(C_GRADES))
