@@ -621,6 +621,7 @@ signoff:
 	own b_build $(MAKE) --no-print-directory b-synth b-final THREADS=$(VERIFY_THREADS); \
 	own grade_1g_build $(MAKE) --no-print-directory grade-1g-place grade-1g-final THREADS=$(VERIFY_THREADS); \
 	own c_build $(MAKE) --no-print-directory c-synth c-final THREADS=$(VERIFY_THREADS); \
+	own grade_1g_c_build $(MAKE) --no-print-directory c-synth c-final GRADE=1g THREADS=$(VERIFY_THREADS); \
 	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
@@ -656,6 +657,17 @@ signoff:
 	own c_gates_four_state $(MAKE) --no-print-directory c-gates-four-state; \
 	own c_selftests $(MAKE) --no-print-directory c-spares-selftest c-differs-b-selftest \
 	    powerup-gates-selftest c-gates-four-state-selftest; \
+	own grade_1g_c_scan_flush $(MAKE) --no-print-directory c-scan-flush GRADE=1g; \
+	own grade_1g_c_xcheck $(MAKE) --no-print-directory c-xcheck GRADE=1g; \
+	own grade_1g_c_equivalence $(MAKE) --no-print-directory c-equivalence GRADE=1g; \
+	own grade_1g_c_equivalence_arm $(MAKE) --no-print-directory c-equivalence-arm GRADE=1g; \
+	own grade_1g_c_spares $(MAKE) --no-print-directory c-spares GRADE=1g; \
+	own grade_1g_c_ring_id $(MAKE) --no-print-directory c-ring-id GRADE=1g; \
+	own grade_1g_c_proofs $(MAKE) --no-print-directory c-mutant-proofs-c GRADE=1g MUTANT_THREADS=$(VERIFY_THREADS); \
+	own powerup_limit $(MAKE) --no-print-directory bench-powerup-limit; \
+	own mtbf $(MAKE) --no-print-directory mtbf; \
+	own grade_1g_c_selftests $(MAKE) --no-print-directory c-spares-selftest GRADE=1g; \
+	own release_selftests $(MAKE) --no-print-directory bench-powerup-limit-selftest mtbf-selftest; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
@@ -668,7 +680,11 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs whatever the ones before it gave, and each counts once.
+# Every step runs whatever the ones before it gave, and each counts once. The
+# grade's C bench, coverage and mutants (about 4 minutes) run in make signoff
+# alone, with the sign-off of its level, to keep CI near 20 minutes. Its
+# vectors differ from the grade's only in the ID reads of two runs, which the
+# grade_1g_c_ring_id step runs on its RTL here.
 ci:
 	@mkdir -p $(VERIFY_DIR)/ci; \
 	passed=0; failed=0; \
@@ -703,7 +719,9 @@ ci:
 	step c_ring_id $(MAKE) --no-print-directory c-ring-id; \
 	step c_early sh -c '$(MAKE) --no-print-directory c-synth && signoff run $(C_BENCH_CONFIG) -j $(VERIFY_THREADS) \
 	    --early $(C_SYNTH_DIR)/almach_csw.v --out $(VERIFY_DIR)/ci/c_early'; \
+	step grade_1g_c_ring_id sh -c '$(MAKE) --no-print-directory grade-1g-source && $(MAKE) --no-print-directory c-ring-id GRADE=1g'; \
 	step powerup $(MAKE) --no-print-directory bench-powerup; \
+	step powerup_limit $(MAKE) --no-print-directory bench-powerup-limit; \
 	step selftests $(MAKE) --no-print-directory selftests; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
