@@ -35,6 +35,24 @@ almach_csw_1g,setup_slack_ns,0.075823
 almach_csw_1g,synth_cells,35857
 almach_csw_1g,timed_endpoints,51316
 almach_csw_1g,wire_length_um,464454
+almach_csw_1g_c,bench_cycles,8691
+almach_csw_1g_c,bench_latency_cycles,21
+almach_csw_1g_c,bench_port_mcells_per_s,125
+almach_csw_1g_c,bench_workload_end_ns,3040
+almach_csw_1g_c,bench_workload_start_ns,480
+almach_csw_1g_c,cell_area_um2,7323.61
+almach_csw_1g_c,core_area_um2,41747.9
+almach_csw_1g_c,die_area_um2,42736.5
+almach_csw_1g_c,excepted_endpoints,300
+almach_csw_1g_c,exceptions,14
+almach_csw_1g_c,hold_slack_ns,0.005828
+almach_csw_1g_c,max_delays_ns,1
+almach_csw_1g_c,period_ns,1
+almach_csw_1g_c,power_mw,74.8509
+almach_csw_1g_c,setup_slack_ns,0.075825
+almach_csw_1g_c,synth_cells,35772
+almach_csw_1g_c,timed_endpoints,51320
+almach_csw_1g_c,wire_length_um,464661
 almach_csw_b,bench_cycles,7705
 almach_csw_b,bench_latency_cycles,21
 almach_csw_b,bench_port_mcells_per_s,100
