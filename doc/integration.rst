@@ -110,7 +110,7 @@ A, B, 1 GHz grade   ``ring_rst_n`` falls first, and ``rst_n`` stays low until
                     ``ring_rst_n`` has been low for four ring_clk cycles
                     (40 ns) with ring_clk running, and is then released in
                     phase 2 as above
-C                   ``ring_rst_n`` is low from power-up for at least four
+C, grade's C        ``ring_rst_n`` is low from power-up for at least four
                     ring_clk cycles (40 ns) with ring_clk running. ``rst_n``
                     is released in phase 2 as above, before or after
                     ``ring_rst_n``, and ring_clk may be stopped while
@@ -121,12 +121,14 @@ In A, B and the grade, an ``rst_n`` released earlier lets the clk domain start
 while the ring interface still runs from its power-up state, and a packet that
 it holds from power-up can then be written into a register of the slice. A
 threshold or weight so written in one slice lets that slice decide apart from
-the others (*ALMACH-CSW Design Review*, Section 7). C arms its clk side only
-once ``ring_rst_n`` is high (interface, Section 6), so the order is free, but
-a ``ring_rst_n`` held high at power-up still leaves the ring interface's
-power-up state unguarded. ``ID`` tells C (0x4353_0182) from the others
-(0x4353_0180), and A, B and the grade read alike. After power-up either reset
-may be applied alone. ``scan_en`` is one chip net to all four slices. It
+the others (*ALMACH-CSW Design Review*, Section 7). C and the grade's C arm
+their clk side only once ``ring_rst_n`` is high (interface, Section 6), so
+the order is free, but a ``ring_rst_n`` held high at power-up still leaves
+the ring interface's power-up state unguarded. After a scan shift both resets
+are applied as at power-up, in every stepping, because the pattern leaves the
+ring interface in any state. ``ID`` tells C (0x4353_0182) and the grade's C
+(0x4353_0186) from the others (0x4353_0180), and A, B and the grade read
+alike. After power-up either reset may be applied alone. ``scan_en`` is one chip net to all four slices. It
 is held at 0 in mode func and at 1 in mode shift, and each slice buffers it
 with its own tree.
 
@@ -304,6 +306,9 @@ C        ``ID`` stepping field        the AO22 of ``spare_076``, which drives ``
                                       bit 1 into the answer at address 0x00
 ======== ============================ ================================================
 
+The grade has spare clusters of the same cells at its own places, and uses
+none. Its C stepping takes five of them (Section 12).
+
 C's two synchronizer flops keep their places on the scan chains, as B's two
 flops do, so the chains of A stand unchanged in B and C (Section 9). The
 spares that C leaves for a later metal change are counted below by master.
@@ -351,7 +356,8 @@ disagree for good. They must also be of one grade (Section 10.6).
 ``make handoff`` builds the views of the three steppings from their final
 routed databases, those of A into ``build/handoff``, those of B into
 ``build/handoff/b`` and those of C into ``build/handoff/c``, and those of the
-1 GHz grade into ``build/handoff/1g`` (Section 10.5). It depends on the final
+1 GHz grade into ``build/handoff/1g`` (Section 10.5), and those of the
+grade's C into ``build/handoff/1g_c`` (Section 12). It depends on the final
 run of each stepping (``make final``, ``make b-final`` and ``make c-final``).
 Its views run again when the content of their inputs changes, or when a
 final folder is remade, which its make rules also do when a script that
@@ -898,3 +904,93 @@ The four slices of an element must be of one stepping, as Section 10.6
 requires for grades. A B slice beside C slices keeps B's power-up rule, and
 after it the slices behave alike except in ``ID``, but an element built so
 would need the stricter rule and would read two ``ID`` values.
+
+12 1 GHz Grade C Stepping
+=========================
+
+The grade's C is the grade's routed database with C's two changes made again
+on it (specification, Section 18). It has the grade's cells, outline, pins,
+supply pins, chains and abstract, and the grade's function at the ports with
+the two differences of C, listed below.
+
+=============================== ==============================================
+Difference from the grade       Effect on the chip
+=============================== ==============================================
+Clk side arms only while        The order of the two resets at power-up is
+``ring_rst_n`` is high          free. ``ring_rst_n`` must be low from
+                                power-up for at least four ring_clk cycles
+                                with ring_clk running (Section 3.2).
+``ID`` stepping field           ``ID`` reads 0x4353_0186. Bit 2 of the field
+                                tells it from C (interface, Section 5).
+=============================== ==============================================
+
+As in C, ``ring_rst_n`` also reaches two clk flops, a pair of the spare
+cluster ``spare_036``, so the timing views carry one more arc, a setup check
+of ``ring_rst_n`` against ``clk`` bounded by one clk period (1.0 ns). The
+changes use five spares, listed below, and leave 1,057 of the grade's 1,062
+free.
+
+======== ============================ ================================================
+Change   Function                     Spares used
+======== ============================ ================================================
+Arming   Synchronizer and arming term both flops and the NAND2 of ``spare_036``
+``ID``   Bits 1 and 2 of the stepping the AO22s of ``spare_116`` and ``spare_117``,
+         field                        each in the hold factor of its bit's D gate
+======== ============================ ================================================
+
+The slack of the grade's C at sign-off is listed below against the grade's,
+from the sign-off runs of R-022 and R-021. Register paths keep the grade's
+slack in mode func. Setup at FF loses 0.38 ps on the port path to
+``grant[7]``, because the register nearest the mean clock arrival at FF,
+from which the port budgets count, moved from ``u_queue.length[524]`` to
+``u_column_1.rd_word[88]``, whose arrival is 0.3 ps earlier. Hold at FF gains
+0.4 ps in the same way. In mode shift the ring path from ``u_ring.packet[12]``
+to ``u_ring.access_addr[4]`` loses 0.6 ps, because a net beside it that the
+change routed again adds 0.02 fF to the inverter output on that path.
+
+===================== ===================== =====================
+Figure                Grade                 Grade's C
+===================== ===================== =====================
+Setup func SS/TT/FF   +75.8/+195.0/+231.2   +75.8/+195.0/+230.9
+                      ps                    ps
+Setup shift SS        +710.7 ps             +710.1 ps
+Hold SS/TT/FF         +15.9/+11.8/+5.4 ps   +15.9/+11.8/+5.8 ps
+Power, workload, SS   74.85 mW              74.85 mW
+Static drop, worse    1.92%                 1.92%
+rail
+===================== ===================== =====================
+
+``make handoff`` builds the grade's C views into ``build/handoff/1g_c`` by
+the rules of Section 9, from its final database (``1g/c/6_final.odb``) at the
+grade's period (``make handoff-1g-c``). Its folder holds every file of the
+table in Section 9 but the abstract. The change uses no M8 or M9, so the
+grade's abstract serves it. Its own abstract, written into ``check/pins``,
+is identical to the grade's, and its netlist is checked against the grade's
+abstract. Its constraints differ from the grade's only in the database named
+in their first comment. Its views carry 1,239 arcs against the grade's
+1,238, and OpenSTA leaves one endpoint more unconstrained in each mode, as in
+C. Its chains are the grade's, 12 chains of 11,636 flops, with every flop in
+the grade's order (``make handoff-1g-c-chains``), and its spare map holds the
+grade's clusters and cells at their places with its five uses marked.
+
+12.1 Choosing a Stepping
+------------------------
+
+Every stepping and grade with its reset rule and ``ID`` is listed below. A new
+chip at 800 MHz should take C, and one at 1 GHz the grade's C, because they
+need no order of the two resets at power-up. A chip that already orders its
+resets may keep B or the grade. A is superseded by B (Section 8). The four
+slices of an element must be of one stepping and one grade (Section 10.6).
+
+============= ======== =============================================== ============
+Stepping      ``clk``  Power-up rule (Section 3.2)                     ``ID``
+============= ======== =============================================== ============
+A             1.25 ns  ``rst_n`` low until ``ring_rst_n`` has been low 0x4353_0180
+                       for four ring_clk cycles with ring_clk running
+B             1.25 ns  as A                                            0x4353_0180
+C             1.25 ns  ``ring_rst_n`` low from power-up for four       0x4353_0182
+                       ring_clk cycles with ring_clk running, either
+                       order
+Grade         1.0 ns   as A                                            0x4353_0180
+Grade's C     1.0 ns   as C                                            0x4353_0186
+============= ======== =============================================== ============
