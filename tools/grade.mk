@@ -74,3 +74,15 @@ grade-1g-early: grade-1g-synth
 grade-1g-bench: $(GRADE_1G_DESIGN)
 	signoff run $(GRADE_1G_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(VERIFY_DIR)/ci/grade_1g_bench
+
+# ------------------------------------------------------------------------------
+# The grade's C stepping
+# ------------------------------------------------------------------------------
+
+# C's targets with GRADE=1g, under names of the grade's pattern
+GRADE_1G_C_STEPS := source synth eco final equivalence equivalence-arm spares scan-flush xcheck ring-id
+
+.PHONY: $(addprefix grade-1g-c-,$(GRADE_1G_C_STEPS))
+
+$(addprefix grade-1g-c-,$(GRADE_1G_C_STEPS)): grade-1g-c-%:
+	@$(MAKE) --no-print-directory c-$* GRADE=1g THREADS=$(THREADS)
