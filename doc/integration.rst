@@ -953,7 +953,7 @@ Figure                Grade                 Grade's C
 ===================== ===================== =====================
 Setup func SS/TT/FF   +75.8/+195.0/+231.2   +75.8/+195.0/+230.9
                       ps                    ps
-Setup shift SS        +710.7 ps             +710.1 ps
+Setup shift SS        +710.7 ps             +710.0 ps
 Hold SS/TT/FF         +15.9/+11.8/+5.4 ps   +15.9/+11.8/+5.8 ps
 Power, workload, SS   74.85 mW              74.85 mW
 Static drop, worse    1.92%                 1.92%

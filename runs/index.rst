@@ -53,6 +53,11 @@ R-021      make signoff --release, A, B, eccd3ca  +142.3,    0          +7.1,   
            C, 1 GHz grade                         +142.0,               +7.1,                   43,133,      7,260,
                                                   +141.1,               +7.1,                   43,133,      7,260,
                                                   +75.8                 +5.4                    44,021       7,324
+R-022      make signoff --release, A, B, 029ae9f  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           C, 1 GHz grade, grade's C              +142.0,               +7.1,                   43,133,      7,260,
+                                                  +141.1,               +7.1,                   43,133,      7,260,
+                                                  +75.8,                +5.4,                   44,021,      7,324,
+                                                  +75.8                 +5.8                    44,021       7,324
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -84,4 +89,5 @@ R-018       ``r018_grade_signoff.rst``
 R-019       ``r019_release_1_1.rst``
 R-020       ``r020_release_1_2.rst``
 R-021       ``r021_c_release_1_3.rst``
+R-022       ``r022_grade_c_release_1_4.rst``
 =========== ==========================================
