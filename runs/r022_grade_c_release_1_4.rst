@@ -161,13 +161,17 @@ grade_1g_c_equivalence_arm, grade_1g_c_spares, grade_1g_c_ring_id,
 grade_1g_c_proofs, powerup_limit, mtbf, grade_1g_c_selftests and
 release_selftests. The rows powerup, c_powerup_gates and c_gates_four_state
 ran the grade's C as well as C. The survivors' proofs on the grade's C RTL
-ended as below (522 s on 8 threads)::
+all ended proved, in 522 s on 8 threads, as listed below.
 
-  arbiter_left_reset       eqcheck  proved          1 s
-  queue_last_visible       eqcheck  proved         79 s
-  queue_visible_list0      eqcheck  proved         28 s
-  queue_late_list_reset    sby      proved        225 s
-  queue_uncommitted        sby      proved        189 s
+=========================== ===================== ======== =============
+Mutant                      Prover                Time (s) Verdict
+=========================== ===================== ======== =============
+arbiter_left_reset          equivalence checker   1        proved
+queue_last_visible          equivalence checker   79       proved
+queue_visible_list0         equivalence checker   28       proved
+queue_late_list_reset       SymbiYosys            225      proved
+queue_uncommitted           SymbiYosys            189      proved
+=========================== ===================== ======== =============
 
 The final DEFs and netlists are listed below. A's, B's, C's and the grade's
 are those of R-021 byte for byte, and the grade's C's are those of the
