@@ -5,10 +5,12 @@
 
 # tclsh edit_spares.tcl SOURCE COPY free CELL
 # tclsh edit_spares.tcl SOURCE COPY move CELL OFFSET
-# COPY holds the spare map SOURCE with the use of CELL left out (free), or
-# with CELL moved OFFSET um along x (move). Nothing else changes. It stops if
-# the map has no such cell, or the cell to be freed is not used.
-lassign $argv source copy action cell offset
+# tclsh edit_spares.tcl SOURCE COPY mark CELL CHANGE FUNCTION
+# COPY holds the spare map SOURCE with the use of CELL left out (free), with
+# CELL moved OFFSET um along x (move), or with CELL marked as used by CHANGE
+# for FUNCTION (mark). Nothing else changes. It stops if the map has no such
+# cell, the cell to be freed is not used, or the cell to be marked is.
+lassign $argv source copy action cell offset function
 
 set channel [open $source]
 set lines [split [read $channel] \n]
@@ -34,6 +36,13 @@ foreach line $lines {
                 set x [format %.3f [expr {$x + $offset}]]
                 regsub {^(\s*\S+\s+\S+\s+)\S+} $line "\\1$x" line
             }
+            mark {
+                if {[llength $words] != 4} {
+                    puts "edit_spares: $cell is already used in $source"
+                    exit 1
+                }
+                set line "$line  used by $offset: $function"
+            }
             default {
                 puts "edit_spares: no action $action"
                 exit 1
@@ -50,4 +59,5 @@ if {$found != 1} {
 set channel [open $copy w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts "edit_spares: $cell [expr {$action eq "free" ? "freed" : "moved by $offset um"}] in $copy"
+set done [dict create free freed move "moved by $offset um" mark "marked as used by $offset"]
+puts "edit_spares: $cell [dict get $done $action] in $copy"
