@@ -898,10 +898,10 @@ handoff-1g-c-pins-selftest: handoff-1g-c-pins
 handoff-1g-c-spares-selftest: handoff-1g-c-spares
 	@rm -rf $(HANDOFF_1G_C_CASE)/spares
 	@mkdir -p $(HANDOFF_1G_C_CASE)/spares
-	tclsh $(HANDOFF_1G_C_CASES)/mark_spare.tcl $(HANDOFF_1G_SPARES) $(HANDOFF_1G_C_CASE)/spares/grade_used.txt \
-	    spare_036_nand2 arm 'arming held while the request is high or ring_rst_n low'
-	tclsh $(HANDOFF_1G_C_CASES)/mark_spare.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
-	    $(HANDOFF_1G_C_CASE)/spares/other_change.txt spare_000_inv stop 'stop input tied low'
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_SPARES) $(HANDOFF_1G_C_CASE)/spares/grade_used.txt \
+	    mark spare_036_nand2 arm 'arming held while the request is high or ring_rst_n low'
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_1G_C_CASE)/spares/other_change.txt mark spare_000_inv stop 'stop input tied low'
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
 	    $(HANDOFF_1G_C_CASE)/spares/id_half.txt free spare_116_ao22
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_CASE)/spares/id_half.txt \
