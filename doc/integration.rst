@@ -369,7 +369,8 @@ extracted parasitics.
 
 The files are listed below. Each stepping's folder holds all of them except
 the abstract, which is delivered once, in ``build/handoff``, and serves A, B
-and C. The grade's folder holds all of them, its own abstract included.
+and C. The grade's folder holds all of them, its own abstract included, and
+the grade's abstract serves the grade's C as well (Section 12).
 
 ================================ ==============================================
 File                             Content
