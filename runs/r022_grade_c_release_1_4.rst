@@ -246,7 +246,9 @@ and gave 25 passed, 0 failed in 22 min 47 s. The steps added for the grade's
 C (its ID reads and the power-up limit) take seconds. Its bench, coverage and
 mutants (about 4 minutes on 4 threads) were kept out of CI and run in ``make
 signoff`` with the sign-off of its level, so that CI stays near the 20 to 21
-minutes of R-021. Both runs shared the machine with other work.
+minutes of R-021. Both runs shared the machine with other work. A last run
+on a clean clone of commit 5ca36ae, alone on the machine, gave 25 passed, 0
+failed in 20 min 49 s.
 
 6 What Failed or Is Open
 ========================
