@@ -17,6 +17,7 @@ include tools/flow.mk
 -include tools/grade_ring.mk
 -include tools/paths.mk
 -include tools/mtbf.mk
+-include tools/d.mk
 
 # ------------------------------------------------------------------------------
 # Models
