@@ -11,9 +11,9 @@ THRESHOLD_RESET = 32
 ID_VALUE = 0x43530100 + 16 * CLASSES
 
 # ID bits 3-0, the stepping field, which reads 0 in A and B. Bits 1-0 give
-# the stepping (2, C) and bit 2 is set in the 1 GHz grade's C (1G_C); the
-# grade's first release reads 0, as B.
-ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0x6}
+# the stepping (2, C, or 3, D) and bit 2 is set in the 1 GHz grade's C (1G_C);
+# the grade's first release reads 0, as B.
+ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0x6, "D": 3}
 
 # ------------------------------------------------------------------------------
 # Frame schedule
@@ -89,9 +89,9 @@ class Switch:
         if self.stepping not in ID_STEPPING:
             raise ValueError("stepping %r is not one of %s" % (stepping, ", ".join(ID_STEPPING)))
 
-        # C and the grade's C have B's function at the ports, and only ID
+        # C, the grade's C and D have B's function at the ports, and only ID
         # tells them apart
-        self.b_function = self.stepping in ("B", "C", "1G_C")
+        self.b_function = self.stepping in ("B", "C", "1G_C", "D")
         self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
         self.cycle = 0
 
