@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/paths.mk
 -include tools/mtbf.mk
 -include tools/d.mk
+-include tools/d_plan.mk
 
 # ------------------------------------------------------------------------------
 # Models
@@ -38,7 +39,7 @@ IMAGE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: image image-routed image-routed-1g
+.PHONY: image image-routed image-routed-1g image-routed-d
 
 image: doc/images/almach_csw_placed.png
 
@@ -64,3 +65,10 @@ doc/images/almach_csw_1g_routed.png: build/1g/final/final.done scripts/layout_im
 	    klayout -zz -r scripts/layout_image.py > build/1g/final/image.log 2>&1 \
 	    || { grep -v "No mapping" build/1g/final/image.log | tail -20; exit 1; }
 
+image-routed-d: doc/images/almach_csw_d_routed.png
+
+doc/images/almach_csw_d_routed.png: build/d/final/final.done scripts/layout_image.py
+	@mkdir -p $(@D)
+	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/d/final/almach_csw.def IMAGE_PNG=$@ \
+	    klayout -zz -r scripts/layout_image.py > build/d/final/image.log 2>&1 \
+	    || { grep -v "No mapping" build/d/final/image.log | tail -20; exit 1; }
