@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/paths.mk
 -include tools/mtbf.mk
 -include tools/d.mk
+-include tools/d_verify.mk
 -include tools/d_plan.mk
 
 # ------------------------------------------------------------------------------
