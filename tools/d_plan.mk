@@ -20,6 +20,6 @@ region-area:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/region_area.tcl RUN_LOG_NAME_STEM=region_area \
 	    WORK_HOME=$(CURDIR)/$(REGION_DIR)/orfs REGION_AREA_DB=$(CURDIR)/$(REGION_DB) \
 	    > $(REGION_DIR)/region_area.log 2>&1 || { tail -20 $(REGION_DIR)/region_area.log; exit 1; }
-	@grep -A7 '^region_area: core' $(REGION_DIR)/region_area.log > $(REGION_DIR)/region_area.rpt \
+	@grep -A8 '^region_area: core' $(REGION_DIR)/region_area.log > $(REGION_DIR)/region_area.rpt \
 	    || { tail -20 $(REGION_DIR)/region_area.log; exit 1; }
 	@cat $(REGION_DIR)/region_area.rpt
