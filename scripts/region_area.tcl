@@ -107,3 +107,35 @@ foreach name $names index {0 1 2 3 4} {
               [expr {100.0 * $area($name) / ($width * $core_height)}]]
 }
 puts [format "%-12s %9s %9s %9s %10.1f" total "" "" "" $total]
+
+# ------------------------------------------------------------------------------
+# Nets across each column
+# ------------------------------------------------------------------------------
+
+# A net crosses a column when it has pins on both sides of it. Supply and
+# clock nets are left out.
+array set crossing {0 0 1 0}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set xs {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    foreach index {0 1} llx $column_llx urx $column_urx {
+        if {[lindex $xs 0] < $llx && [lindex $xs end] > $urx} {
+            incr crossing($index)
+        }
+    }
+}
+puts [format "crossing nets: column_0 %d, column_1 %d" $crossing(0) $crossing(1)]
