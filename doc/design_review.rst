@@ -353,3 +353,40 @@ R33  After a scan shift with ``ring_rst_n``   low      Interface, Section 6: bef
      interface says of a ``ring_rst_n``                no longer says that no synchronizer is
      high at power-up.                                 on a chain.
 ==== ======================================== ======== ======================================== ============================================
+
+10 Compact D Stepping Plan
+==========================
+
+The plan of the D stepping (specification, Section 19) was reviewed before
+D's layout, against the requirements and D's own alone. The review found the
+locked limits correct, and found the pins, the crossings over the columns on
+M6, the spare reach and the timing of the head selection feasible. It found
+the three faults below.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+CD1  In the largest 1.2:1 core within the     high     The specification derives the rows       D's global-route trials (run records from
+     area goal (166.536 x 199.8 um) four               first. They are placed on the M4 track   R-023 on), with the congestion map at each
+     SRAM rows leave 12.6 um for three gaps,           grid alone with even gaps (4.176,        column's pin edge, and another macro
+     and A's 2.16 um row grid gives 5.04,              4.176 and 4.224 um, the widest at        arrangement studied if they fail
+     5.04 and 0.72 um, too little for two              column 0's row 2/3 gap). The crossings
+     1 um halos. The gaps carry a column's             go on M6 over the macros (2,409 tracks
+     M2 and M4 crossings, and A's tightest             after the reserve against at most about
+     global-route point was column 0's pin             1,500 wires), and the pin edge is tried
+     edge at its row 2/3 gap (R-004).                  at global route first.
+CD2  A gate of strictly zero global-route     high     Detailed routing starts when the global  Run records of D's global-route trials,
+     overflow would stop D's trials where A            route shows no overflow, or only         each edge left over listed with its
+     started with 3 edges over (R-004) and             isolated single-track edges with free    neighbours
+     the grade with 1 (R-016), both cleared            neighbours, each listed in the run
+     by the router, and would spend D's                record as in R-004.
+     three attempts for no cause.
+CD3  D keeps A's 95.5 mA in 80% of the area   high     The grade's pointer SRAM straps are part D's sign-off power and drop run with its
+     under 8 chip straps instead of 9. A               of D's grid, and a goal holds the worse  goals (drop at most 1.72%, power at most
+     block drop of about A's 2.08% passes              rail to 1.72%, the share that leaves a   60.19 mW); the CI floorplan check on D's
+     the 3% limit, but a chip grid sized to            chip grid sized to A's share under 3%    outline
+     A's share drops 1.25 times as much                at D's current density (specification,
+     under D, 1.15%, so the rail reaches               Section 19.4). The integration notes
+     3.2%. The area limit alone also lets              give D's share. D's floorplan check
+     the shape drift from 1.2:1.                       holds the 1.2:1 shape.
+==== ======================================== ======== ======================================== ============================================

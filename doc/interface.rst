@@ -43,6 +43,11 @@ same external delay in ns. Times that this document gives in ns for the
 its ``ID`` reads 0x4353_0186. Where this document names C, the grade's C is
 meant as well, with its clk figures at 1.0 ns.
 
+The D stepping (specification, Section 19) is C's function laid out again in
+a smaller outline at 800 MHz. It differs from C at the ports only in ``ID``,
+which reads stepping 3 (Section 5), and its pins keep the sides and order of
+Section 2. Where this document names C, D is meant as well.
+
 A port value in phase p is the value held in the cycle of that phase. An
 input is sampled at the rising edge of its clock that ends the cycle, and an
 output changes just after the rising edge that begins it.
@@ -294,9 +299,10 @@ Address    Name              Kind Content                                      R
 
 The fields of ``ID`` are listed below. The stepping field was defined at C,
 and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0180 with eight
-classes and cannot be told apart by ``ID``. C reads 0x4353_0182 and the
-grade's C 0x4353_0186. Bits 1-0 of the field give the stepping and bit 2 is
-set in the grade's C, so bit 2 tells it from C.
+classes and cannot be told apart by ``ID``. C reads 0x4353_0182, the
+grade's C 0x4353_0186 and D 0x4353_0183. Bits 1-0 of the field give the
+stepping and bit 2 is set in the grade's C, so bit 2 tells it from C. Bits
+1-0 read 3 in D alone.
 
 ====== ============ ==========================================================
 Bits   Name         Value
@@ -305,7 +311,7 @@ Bits   Name         Value
 15-8   ``VERSION``  0x01
 7-4    ``CLASSES``  classes per output (8)
 3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
-                    grade's C
+                    grade's C, 3 in D
 ====== ============ ==========================================================
 
 The bits of ``ERROR`` are listed below. A bit is set by its event and cleared
@@ -384,7 +390,7 @@ Stepping            Power-up rule
 =================== ==========================================================
 A, B, 1 GHz grade   ``rst_n`` must stay low until ``ring_rst_n`` has been low
                     for at least four ring_clk cycles with ring_clk running
-C, grade's C        ``ring_rst_n`` must be low from power-up for at least
+C, D, grade's C     ``ring_rst_n`` must be low from power-up for at least
                     four ring_clk cycles with ring_clk running. The two
                     resets may rise in either order, and ring_clk may be
                     stopped while ``rst_n`` is low.
@@ -394,8 +400,8 @@ In A, B and the grade the rule puts the ring interface in reset, with no
 request raised, before the clk domain leaves reset. If ``rst_n`` rises
 earlier, a packet that the ring interface holds from power-up can be taken as
 an access once the block has started, and a register then holds a power-up
-value after both resets (*ALMACH-CSW Design Review*, Section 7). In C and the
-grade's C the clk side takes no access until it has seen ``ring_rst_n`` high after its own
+value after both resets (*ALMACH-CSW Design Review*, Section 7). In C, D and
+the grade's C the clk side takes no access until it has seen ``ring_rst_n`` high after its own
 reset, so whatever the ring interface held before its reset acted is never
 taken. A ``ring_rst_n`` that is high at power-up leaves the ring interface's
 power-up state unguarded in every stepping, because the clk domain cannot tell

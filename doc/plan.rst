@@ -405,8 +405,8 @@ raises later from its power-up state, before its own reset has acted, is
 taken as an access once the block has started. At power-up the chip
 therefore holds ``rst_n`` low in A, B and the 1 GHz grade until
 ``ring_rst_n`` has been low for four ring_clk cycles with ring_clk running
-(interface, Section 6; *ALMACH-CSW Design Review*, Section 7). The C stepping
-and the grade's C lift that order (Sections 17.1 and 18.1).
+(interface, Section 6; *ALMACH-CSW Design Review*, Section 7). The C and D
+steppings and the grade's C lift that order (Sections 17.1, 18.1 and 19.1).
 
 The modes are set by ``scan_en`` as the interface specifies in Section 7.
 Eleven chains of about equal length hold the clk flops, spares included, and
@@ -1338,10 +1338,12 @@ Bits    Field        Value
 15-8    ``VERSION``  0x01
 7-4     ``CLASSES``  8, classes per output
 3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
-                     grade's C stepping (Section 18.2)
+                     grade's C stepping (Section 18.2), 3 in D
+                     (Section 19.1)
 ======= ============ ===============================================
 
-A, B and the grade therefore read 0x4353_0180 and C reads 0x4353_0182.
+A, B and the grade therefore read 0x4353_0180, C reads 0x4353_0182 and D
+reads 0x4353_0183.
 
 17.3 Gates and Crossing
 -----------------------
@@ -1539,3 +1541,315 @@ ns, and differ from the grade's only in the expected ``ID`` value. ``make
 bench-powerup`` runs the grade's C RTL at 1.0 ns in C's cases, and on the
 grade's C final netlist the same bench starts from the failing power-up state,
 from random two-state values and from all unknowns.
+
+19 D Stepping
+=============
+
+The D stepping (``almach_csw_d``) is a new layout of C's function in an
+outline 20% smaller than A's. Every slice so far sits in A's outline of
+42,736.5 um2, sized at 46% starting utilization for a wire-bound block, and
+A's routed layout leaves wide areas with little logic east of column 1 and in
+the south-west. A chip that stacks four slices pays for that area four times.
+D is laid out again by the flow at 800 MHz and meets every target of the
+specification except the starting utilization, which its outline replaces.
+The sign-off limits are A's with the die area held to 34,189 um2. A, B, C,
+the 1 GHz grade and the grade's C ship unchanged.
+
+19.1 Function, ID and Bench
+---------------------------
+
+D's RTL is A's with B's and C's patches applied to a copy, as for C, and a
+third patch that sets ``STEPPING`` to 3. B's two changes and C's two are then
+made by synthesis, not by spare cells, and no other logic changes, so the
+cell count stays A's within the flow's own variation. The function, the
+power-up arming of Section 17.1 and the reset rule are C's, so D needs no
+order between the two resets.
+
+``ID`` reads 0x4353_0183 in the layout of Section 17.2. Bits 1-0 of
+``STEPPING`` read 3 in D and 0 or 2 in every other level, so they tell D from
+all of them. Bit 2 is 0, as in every 800 MHz stepping.
+
+D's sign-off bench is C's twelve runs at 1.25 ns. The two runs that read
+``ID`` are made again by the generator for D (``d_ring`` and
+``d_ring_reset``, in the places of ``c_ring`` and ``c_ring_reset``) and
+differ from C's only in the expected ``ID``. Every other vector file is C's,
+byte for byte. ``make bench-powerup`` runs on D's RTL and final netlist in
+C's cases.
+
+19.2 Outline
+------------
+
+The outline keeps A's 1.2:1 shape and A's margins of 24 sites (1.296 um) and
+4 rows (1.08 um) on each side, so the core origin stays on the site, row and
+M4 track grids. The core height is set first in whole rows and the width
+follows from it in whole sites. With 741 rows (200.07 um) the die comes to
+34,246 um2, over the goal, so 740 rows is the most that fits.
+
+=============================== ==============================================
+Quantity                        Value
+=============================== ==============================================
+Die area goal                   0.8 x 42,736.5 = 34,189 um2
+Core height                     740 rows = 199.8 um
+Core width                      199.8 / 1.2 = 166.5 um, rounded up to whole
+                                sites, 3,084 sites = 166.536 um
+Aspect ratio                    199.8 / 166.536 = 1.1997
+Die                             169.128 x 201.96 um = 34,157.1 um2
+Reduction against A             20.07%
+=============================== ==============================================
+
+The four cell SRAMs of a column are 4 x 46.8 = 187.2 um tall, which leaves
+12.6 um of the core height for three gaps, against 34.56 um in A. A places
+the rows on a 2.16 um grid that is common to rows and M4 tracks. In D's core
+that grid gives gaps of 5.04, 5.04 and 0.72 um, and 0.72 um cannot hold the
+1 um halos of two SRAMs (*ALMACH-CSW Design Review*, Section 10, finding
+CD1). D
+therefore places the rows on the M4 track grid alone (0.048 um), with rows 0
+and 3 at the core edges and the height split evenly. The rows below the
+columns are cut, so the row grid does not bind the SRAMs there.
+
+The SRAM rows of D are listed below, north to south.
+
+======= =============== ===================================
+Row     Origin y (um)   Gap to the row below (um)
+======= =============== ===================================
+0       154.080         4.176
+1       103.104         4.176
+2       52.128          4.224
+3       1.104           --
+======= =============== ===================================
+
+Each gap holds the two 1 um halos and about 2.2 um between them. The widest
+gap lies between rows 2 and 3, where
+column 0's pin edge was tightest in A (R-004).
+
+19.3 Columns, Channel and Crossings
+-----------------------------------
+
+The macros are A's. A cell SRAM (``fakeram7_64x256``) is 33.25 x 46.8 um with
+its pins on M4 along one long edge and obstructs M1 to M4. The pointer SRAM
+(``fakeregfile_64x64``) is 8.36 x 28.0 um and stays at mid-height in the
+middle of the channel. Column 0 is mirrored (MY) with its pins facing east
+and column 1 is placed R0 with its pins facing west, so both face the
+channel. Two columns take 66.5 um of the core width and leave 100.036 um to
+the west strip, the channel and the east strip.
+
+The free width is shared by the cell area of each region in A's final
+layout, measured with ``make region-area`` (cells by their centre, without
+fill, decap and tap cells). The channel holds the queue manager, the
+arbiters and the column read muxes, where the head selection drives the
+addresses of four SRAMs a column away, so it keeps A's density. The two
+strips share the rest in the ratio of their cell areas, so both come to
+about 28% density, well below the channel's.
+
+The regions of A and of D are listed below.
+
+============ ========= ============ ======== ========= =========================
+Region       A width   A cell area  A        D width   D basis
+             (um)      (um2)        density  (um)
+============ ========= ============ ======== ========= =========================
+West strip   41.742    1,817.6      19.5%    31.968    53.0 x 1,817.6 / 3,005.4
+Channel      41.702    4,248.7      45.5%    46.994    4,248.7 / 0.455 / 199.8
+                                                       = 46.7
+East strip   36.572    1,187.8      14.5%    21.074    53.0 x 1,187.8 / 3,005.4
+============ ========= ============ ======== ========= =========================
+
+The shares are set as 32 : 47 : 21 of the free width (``CSW_STRIP_SHARES``)
+and each column origin is snapped to a site.
+
+Every cell word crosses column 0 to reach both columns' pins in the channel.
+The four row write buses carry 1,024 data wires with their addresses and
+enables, about 1,200 wires in all and at most 1,500 with the ingress
+headers. The two column read words (512 wires) cross column 1 to the east
+strip. In A's final layout 834 nets have pins on both sides of column 0 and
+516 on both sides of column 1 (``make region-area``). Over an SRAM only M6
+runs east to west, and in the gaps M2 and M4 run too. M1 is left to pin
+access in the cells and is not counted. The horizontal tracks across one
+column, less the M6 power straps (about 12 tracks per strap pair at 5.4 um
+pitch), are listed below, with the router's reserve (M2 30%, M4 20%, M6
+10%) taken off in the last column.
+
+========= ============= ================== ================== ====================
+Layer     Pitch (um)    A tracks           D tracks           D after reserve
+========= ============= ================== ================== ====================
+M6        0.064         3,005 of 3,497     2,677 of 3,121     2,409
+M4 gaps   0.048         720                262                210
+M2 gaps   6 per row     768                279                195
+Total                   4,493              3,218              2,814
+========= ============= ================== ================== ====================
+
+M6 alone carries 1.6 times the largest write crossing over column 0 and 4.7
+times the read crossing over column 1. The gaps lose two thirds of their
+tracks, so the crossings move to M6 over the macros, as they mostly did in A.
+
+The hazard is local. In A the global route overflowed on M6 beside the pin
+edges, tightest at column 0's pin edge at the row 2/3 gap, where the read
+outputs enter the column read muxes and the mux outputs turn east (R-004).
+The pin edge and the pins per um of it are unchanged in D, but the gap that
+lets those wires leave on M4 is 4.2 um instead of 11.5 um. D's rows give
+that gap the widest of the three, the channel is 5.3 um wider than A's, and
+the pins of the SRAM rows are A's. D's first global-route trials must show
+the congestion at each column's pin edge. If the overflow there is more than
+isolated single-track edges with free neighbours, another macro arrangement
+is studied (Section 19.6).
+
+Across the strips and the channel the wires run north to south on M3, M5 and
+M7. The narrowest region is the east strip, where each column's read word
+fans out to the egress lanes of its four outputs, which sit beside the SRAM
+rows of their lanes over the full height. A horizontal cut through the strip
+meets at most the 512 read wires. The vertical tracks of each region, less
+the M5 and M7 straps and with the router's reserve (M3 20%, M5 and M7 10%),
+are listed below.
+
+============ ========= ========= ========= ========= ============== ==========
+Region       Width     M3        M5        M7        D after        A after
+             (um)      (0.036)   (0.048)   (0.064)   reserve        reserve
+============ ========= ========= ========= ========= ============== ==========
+West strip   31.968    888       618       442       1,664          2,170
+Channel      46.994    1,305     907       658       2,452          2,168
+East strip   21.074    585       407       291       1,096          1,909
+============ ========= ========= ========= ========= ============== ==========
+
+The east strip keeps 2.1 times the read words' 512 tracks.
+
+19.4 Pins, Spares and Power Grid
+--------------------------------
+
+The pins are placed as in A (Section 11, ``flow/pins.tcl``). The 36 west pins
+and 35 east pins of lane 2r+h lie in half h of SRAM row r, so each half-row
+of 23.4 um holds one lane at 0.65 um pitch, as in A. The lanes cover 187.2 um
+of the 199.8 um edge (94%, against 84% in A) and take 288 of the 4,162 M4
+tracks of the west edge. The control pins stay in the middle of the channel
+at 0.384 um pitch on M5 north and south, and the scan pins spread over the
+core width at 15.1 um pitch (16.96 um in A). The ports are 619, as in A.
+
+Spare clusters keep A's rule of one within 20 um of every core point, with 1
+um in hand, and about 2% of the cell area. The 26 um grid gives 6 x 8 = 48
+clusters in D's core, and the column edges need more, because a point over the
+middle of a column is 16.6 um from the nearest cells. A's 108 clusters for
+reach, scaled to D's core area, give about 86. The spare script adds at least
+ten near the control units and fills up to 2% of the cell area, which is 90
+clusters of 1.443 um2 for 6,529 um2 of cells. D therefore needs about 96
+clusters, 2.1% of the cell area.
+
+The power grid is A's (``flow/pdn.tcl``) with the pointer SRAM's own M5
+straps at 1.08 um pitch (``CSW_POINTER_STRAP_PITCH``, Section 15.5). The
+SRAMs draw the stated 3 mW each and 1 mW for the pointer SRAM, as in A, in a
+die 0.8 times A's. The block's supply pins are the chip's M9 straps at 21.6
+um, of which 8 cross D against 9 over A. D carries A's 95.5 mA in 80% of
+the area, so the chip grid above a slice of D carries 1.25 times A's current
+density.
+
+A leaves the chip grid 0.92% of the 3% limit on VDD and 1.02% on VSS
+(*ALMACH-CSW Cell Switch Slice Integration Notes*, Section 6). A chip grid sized to that share at A's current density
+drops 1.25 times as much under D. The block share that keeps the rail under
+3% is derived below, in percent of the supply.
+
+============================= =============== ===============
+Figure                        VDD             VSS
+============================= =============== ===============
+A's block drop (R-013)        2.08            1.98
+Chip grid share left by A     0.92            1.02
+Chip grid under D, x 1.25     1.15            1.275
+D's block share               1.85            1.725
+============================= =============== ===============
+
+D's configuration holds the drop of the worse rail to 1.72% by a goal, which
+holds both rails within their shares. Without the pointer straps D would drop
+about A's 2.08% at the pointer SRAM, and the rail would reach 3.2%. With them
+the grade dropped 1.89% and 1.92% at 1.25 mW in the pointer SRAM (R-017),
+which scales to about 1.51% and 1.54% at D's 1.0 mW. The strips are 1.5 and
+2 times as dense as A's and the channel is as dense, and in the grade the
+worst standard cell saw only 1.31% (R-015), so the cells are not expected to
+set the worst node. These figures rest on the SRAMs' stated
+power and are estimates until D's sign-off drop run.
+
+19.5 Shape and Floorplan Check
+------------------------------
+
+The die area limit alone does not hold the shape, so D's floorplan check
+holds D's placed design and settings to its own outline. Four slices still
+stack north to south, with the plan's pin sides (Section 11). The figures
+that the check holds are listed below.
+
+============================ =================================================
+Figure                       Held to
+============================ =================================================
+Die                          169.128 x 201.96 um, core 166.536 x 199.8 um at
+                             (1.296, 1.08)
+Aspect ratio                 1.2 within the check's tolerance (1.1997)
+Utilization                  D's own, cells and macros over the core, from
+                             D's synthesized netlist
+SRAM rows                    origins of Section 19.2 on the 0.048 um grid,
+                             1 um halos kept free of cells
+Columns                      column 0 MY, column 1 R0, pointer SRAM R0
+Pin sides                    west ingress, grants and memory-full, east
+                             egress and stop, north clocks, resets, ring and
+                             scan in, south ring and scan out
+Routing layers               signals on M1 to M7
+============================ =================================================
+
+19.6 Other Arrangements
+-----------------------
+
+The data flow permits other floorplans. Each was weighed against A's two
+columns as follows.
+
+SRAM rows turned. With the SRAMs turned by 90 degrees a column is 46.8 um
+wide and four rows take 133 um of the height, which leaves wide gaps. The
+two columns then take 93.6 um of the width and leave only 72.9 um for 7,254
+um2 of cells. The pins on M4, a horizontal layer, would also run north to
+south. Not taken.
+
+Four columns of two. Four columns take 133 um of the 166.5 um width and
+leave 33.5 um, while 7,254 um2 of cells need 36.3 um of width at full
+density. Not taken.
+
+Both columns side by side with one channel to the east. Column 0's pins then
+face west, so every cell word must cross both columns (66.5 um of M6 only)
+to reach column 1, and column 0's read word must cross both on its way east.
+The head selection in the channel then drives column 0's addresses across
+two columns in one cycle. Not taken.
+
+Pins spread over more of the edge. The lanes already cover 94% of each side
+edge at A's 0.65 um pitch per lane, so there is little to gain, and every
+lane's pins stay beside the SRAM row of its inputs. Not taken.
+
+A's strip shares. A's 40 : 40 : 35 of D's free width gives a channel of 34.8
+um at 61% density, with the queue manager and the arbiters in it. Not taken.
+
+A's two columns with even row gaps and the 32 : 47 : 21 shares were taken.
+They keep A's pin order, column orientations and stack order, and the only
+new risk is the gap at column 0's pin edge, which the global-route trials
+judge first (Section 19.3).
+
+19.7 Targets
+------------
+
+D's targets are listed below against A's results. D's figures are measured
+on D's builds and are given in the run records of D from R-023 on.
+
+============================== ====================== ======================
+Target                         D limit                A (R-022)
+============================== ====================== ======================
+Die area                       at most 34,189 um2     42,736.5 um2
+Starting utilization           D's own outline        46.0%
+Setup at SS, func and shift,   clean                  +142.3 ps, +914.1 ps
+5% OCV
+Hold at SS and FF, both modes  clean                  +25.6 ps, +7.1 ps
+SLVT share                     at most 28%            0.3%
+Static drop, worse rail        at most 1.72% (goal),  VDD 2.08%, VSS 1.98%
+                               under 3% per rail
+Power at SS, same workload     at most 60.19 mW       60.19 mW
+                               (goal)
+Spare clusters                 about 2%, 20 um reach, 118 clusters, 2.35%,
+                               clocked and chained    18.5 um
+Scan chains                    12                     12
+Routing layers, signals        M1 to M7               M1 to M7
+Router violations, DRC         0, 0                   0, 0
+LVS, antennas                  clean                  clean
+Latency, first beat            21 cycles              21 cycles
+Throughput per output          100.0 Mcells/s         100.0 Mcells/s
+============================== ====================== ======================
+
+D's measured figures for each row are entered beside A's when D's run
+records give them.
