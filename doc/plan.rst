@@ -1602,9 +1602,8 @@ The four cell SRAMs of a column are 4 x 46.8 = 187.2 um tall, which leaves
 the rows on a 2.16 um grid that is common to rows and M4 tracks. In D's core
 that grid gives gaps of 5.04, 5.04 and 0.72 um, and 0.72 um cannot hold the
 1 um halos of two SRAMs (*ALMACH-CSW Design Review*, Section 10, finding
-CD1). D
-therefore places the rows on the M4 track grid alone (0.048 um), with rows 0
-and 3 at the core edges and the height split evenly. The rows below the
+CD1). D therefore places the rows on the M4 track grid alone (0.048 um), with
+rows 0 and 3 at the core edges and the height split evenly. The rows below the
 columns are cut, so the row grid does not bind the SRAMs there.
 
 The SRAM rows of D are listed below, north to south.
@@ -1619,8 +1618,8 @@ Row     Origin y (um)   Gap to the row below (um)
 ======= =============== ===================================
 
 Each gap holds the two 1 um halos and about 2.2 um between them. The widest
-gap lies between rows 2 and 3, where
-column 0's pin edge was tightest in A (R-004).
+gap lies between rows 2 and 3, where column 0's pin edge was tightest in A
+(R-004).
 
 19.3 Columns, Channel and Crossings
 -----------------------------------
@@ -1679,7 +1678,7 @@ Total                   4,493              3,218              2,814
 
 M6 alone carries 1.6 times the largest write crossing over column 0 and 4.7
 times the read crossing over column 1. The gaps lose two thirds of their
-tracks, so the crossings move to M6 over the macros, as they mostly did in A.
+tracks, so the crossings move to M6 over the macros.
 
 The hazard is local. In A the global route overflowed on M6 beside the pin
 edges, tightest at column 0's pin edge at the row 2/3 gap, where the read
