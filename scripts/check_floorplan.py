@@ -274,12 +274,21 @@ def row_height(design):
     return min(b - a for a, b in zip(ys, ys[1:])) if len(ys) > 1 else 0.27
 
 
-def check_outline(report, design, masters, config):
+def check_die_area(report, design, limit):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.line("die_area", width * height <= limit,
+                f"die {width:.3f} x {height:.3f} um = {width * height:,.1f} um2, goal at most {limit:,.1f} um2")
+
+
+def check_outline(report, design, masters, config, target):
     core = core_box(design)
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = height / width if width else 0.0
     report.line("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                 f"core {width:.2f} x {height:.2f} um, north-south to east-west {aspect:.3f} (target {ASPECT})")
+    if target.die_area is not None:
+        check_die_area(report, design, target.die_area)
 
     cell_area = 0.0
     macro_area = 0.0
@@ -294,10 +303,36 @@ def check_outline(report, design, masters, config):
             cell_area += area
     core_area = width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area if core_area else 0.0
-    report.line("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+    report.line("utilization", abs(utilization - target.utilization) <= UTILIZATION_TOLERANCE_PCT,
                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}),"
-                f" target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
+                f" target {target.utilization:g} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
 
+    # A frozen outline holds the core, and CORE_TARGET_UTIL then sets only
+    # the derived core that the floorplan reports.
+    if target.frozen_core:
+        check_frozen_core(report, config, width, height)
+    else:
+        check_utilization_set(report, config, target.utilization)
+    if "CORE_ASPECT" in config or "CORE_ASPECT_RATIO" in config:
+        name = "CORE_ASPECT" if "CORE_ASPECT" in config else "CORE_ASPECT_RATIO"
+        try:
+            ok = abs(float(config[name]) - ASPECT) < 1e-3
+        except ValueError:
+            ok = False
+        report.line("aspect_set", ok, f"{name} {config[name]}")
+
+
+def check_frozen_core(report, config, width, height):
+    setting = config.get("FROZEN_CORE", "")
+    try:
+        frozen = [float(value) for value in setting.split()]
+    except ValueError:
+        frozen = []
+    ok = len(frozen) == 2 and abs(frozen[0] - width) < 1e-3 and abs(frozen[1] - height) < 1e-3
+    report.line("core_set", ok, f"FROZEN_CORE {setting or 'not set'}, placed core {width:.3f} x {height:.3f} um")
+
+
+def check_utilization_set(report, config, utilization):
     settings = []
     if "CORE_UTILIZATION" in config:
         settings.append(("CORE_UTILIZATION", config["CORE_UTILIZATION"], 1.0))
@@ -307,17 +342,10 @@ def check_outline(report, design, masters, config):
         report.line("utilization_set", False, "neither CORE_UTILIZATION nor CORE_TARGET_UTIL is set")
     for name, value, scale in settings:
         try:
-            ok = abs(float(value) * scale - UTILIZATION_PCT) < 0.5
+            ok = abs(float(value) * scale - utilization) < 0.5
         except ValueError:
             ok = False
         report.line("utilization_set", ok, f"{name} {value}")
-    if "CORE_ASPECT" in config or "CORE_ASPECT_RATIO" in config:
-        name = "CORE_ASPECT" if "CORE_ASPECT" in config else "CORE_ASPECT_RATIO"
-        try:
-            ok = abs(float(config[name]) - ASPECT) < 1e-3
-        except ValueError:
-            ok = False
-        report.line("aspect_set", ok, f"{name} {config[name]}")
 
 
 def check_macros(report, design, masters):
@@ -705,13 +733,20 @@ def check_spares(report, design, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="build/place/almach_csw.def")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT)
+    parser.add_argument("--die-area", type=float)
+    parser.add_argument("--frozen-core", action="store_true")
     args = parser.parse_args()
+    configs = args.config or ["flow/config.mk"]
 
     report = Report()
     try:
-        config = read_config(args.config)
+        # Later settings files override earlier ones, as make includes them
+        config = {}
+        for path in configs:
+            config.update(read_config(path))
         lefs = list(args.lef)
         if not lefs:
             platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -726,9 +761,9 @@ def main():
         print(f"floorplan: {report.passed} passed, {report.failed} failed")
         return 1
     report.line("inputs", True, f"{args.def_file}: {len(design['components'])} instances, "
-                f"{len(design['pins'])} pins, {len(design['nets'])} nets; {args.config}")
+                f"{len(design['pins'])} pins, {len(design['nets'])} nets; {', '.join(configs)}")
 
-    check_outline(report, design, masters, config)
+    check_outline(report, design, masters, config, args)
     srams, pointers = check_macros(report, design, masters)
     check_keepouts(report, design, masters, srams, pointers)
     check_pins(report, design)

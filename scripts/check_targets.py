@@ -64,7 +64,7 @@ def check_spare_area(report, cells, masters):
                 f"(about 2%, held to {low} to {high}%)")
 
 
-def check_utilization(report, design, masters, cells):
+def check_utilization(report, design, masters, cells, start):
     core = floorplan.core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(area(c, masters) for c in design["components"].values()
@@ -75,7 +75,7 @@ def check_utilization(report, design, masters, cells):
     utilization = 100.0 * (cell_area + taps + macro_area) / core_area if core_area else 0.0
     report.line("utilization", 0.0 < utilization < 100.0,
                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, taps {taps:.0f}, "
-                f"macros {macro_area:.0f}); the 46% start is held on the placed design")
+                f"macros {macro_area:.0f}); the {start:g}% start is held on the placed design")
 
 
 # ------------------------------------------------------------------------------
@@ -86,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="build/final/almach_csw.def")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--utilization", type=float, default=floorplan.UTILIZATION_PCT)
+    parser.add_argument("--die-area", type=float)
     args = parser.parse_args()
 
     report = floorplan.Report()
@@ -112,11 +114,13 @@ def main():
 
     checks = [
         ("slvt_share", lambda: check_slvt(report, cells)),
-        ("utilization", lambda: check_utilization(report, design, masters, cells)),
+        ("utilization", lambda: check_utilization(report, design, masters, cells, args.utilization)),
         ("spare_coverage", lambda: floorplan.check_spares(report, design, masters)),
         ("spare_area", lambda: check_spare_area(report, cells, masters)),
         ("scan_chains", lambda: floorplan.check_chains(report, design, masters)),
     ]
+    if args.die_area is not None:
+        checks.insert(0, ("die_area", lambda: floorplan.check_die_area(report, design, args.die_area)))
     for name, check in checks:
         try:
             check()
