@@ -20,6 +20,7 @@ include tools/flow.mk
 -include tools/d.mk
 -include tools/d_verify.mk
 -include tools/d_plan.mk
+-include tools/d_gates.mk
 -include tools/d_floorplan.mk
 
 # ------------------------------------------------------------------------------
