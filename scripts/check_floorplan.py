@@ -23,6 +23,8 @@ TOP_SIGNAL_LAYER = 7
 NARROW_GAP_UM = 14.0
 SPARE_REACH_UM = 20.0
 CLUSTER_GAP_UM = 5.0
+M4_PITCH_UM = 0.048
+HALO_UM = 1.0
 CHAIN_SPREAD = 0.10
 CLK_CHAINS = 11
 CHAINS = 12
@@ -348,7 +350,7 @@ def check_utilization_set(report, config, utilization):
         report.line("utilization_set", ok, f"{name} {value}")
 
 
-def check_macros(report, design, masters):
+def check_macros(report, design, masters, target):
     srams = {name: c for name, c in design["components"].items() if c["master"] == CELL_SRAM}
     pointers = {name: c for name, c in design["components"].items() if c["master"] == POINTER_SRAM}
     placed = all(c["at"] is not None for c in list(srams.values()) + list(pointers.values()))
@@ -397,7 +399,27 @@ def check_macros(report, design, masters):
     report.line("macro_rows", not row_misses,
                 "; ".join(row_misses) if row_misses else
                 f"two aligned columns of four, channel {channel[1] - channel[0]:.2f} um wide with the pointer SRAM")
+    if target.sram_rows:
+        check_sram_rows(report, boxes, target.sram_rows)
     return srams, pointers
+
+
+def check_sram_rows(report, boxes, wanted):
+    origins = sorted({round(box[1], 3) for box in boxes.values()}, reverse=True)
+    misses = []
+    if len(origins) != len(wanted) or any(abs(a - b) > 1e-3 for a, b in zip(origins, wanted)):
+        misses.append(f"origins y {', '.join(f'{y:.3f}' for y in origins)}, not {', '.join(f'{y:.3f}' for y in wanted)}")
+    off_grid = [y for y in origins if round(y * 1000) % round(M4_PITCH_UM * 1000)]
+    if off_grid:
+        misses.append(f"off the {M4_PITCH_UM} um track grid at y {', '.join(f'{y:.3f}' for y in off_grid)}")
+    tops = sorted({round(box[3], 3) for box in boxes.values()}, reverse=True)
+    gaps = [round(upper - lower, 3) for upper, lower in zip(origins, tops[1:])]
+    narrow = [gap for gap in gaps if gap < 2 * HALO_UM]
+    if narrow:
+        misses.append(f"gaps {', '.join(f'{gap:.3f}' for gap in narrow)} um cannot hold two {HALO_UM:g} um halos")
+    report.line("sram_rows", not misses, "; ".join(misses) if misses else
+                f"origins y {', '.join(f'{y:.3f}' for y in origins)} on the {M4_PITCH_UM} um grid, "
+                f"gaps {', '.join(f'{gap:.3f}' for gap in gaps)} um")
 
 
 def check_keepouts(report, design, masters, srams, pointers):
@@ -738,6 +760,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT)
     parser.add_argument("--die-area", type=float)
     parser.add_argument("--frozen-core", action="store_true")
+    parser.add_argument("--sram-rows", type=lambda text: [float(y) for y in text.split(",")], default=[])
     args = parser.parse_args()
     configs = args.config or ["flow/config.mk"]
 
@@ -764,7 +787,7 @@ def main():
                 f"{len(design['pins'])} pins, {len(design['nets'])} nets; {', '.join(configs)}")
 
     check_outline(report, design, masters, config, args)
-    srams, pointers = check_macros(report, design, masters)
+    srams, pointers = check_macros(report, design, masters, args)
     check_keepouts(report, design, masters, srams, pointers)
     check_pins(report, design)
     check_layers(report, design, layers, config)
