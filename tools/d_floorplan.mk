@@ -20,8 +20,12 @@ D_DIE_GOAL := $(shell awk '/^figure *= *"die_area_um2"/ { goal = 1; next } \
 # is frozen, so this is a figure to hold the placement to, not a setting.
 D_UTILIZATION := 57.7
 
+# SRAM row origins north to south, on the M4 track grid (specification,
+# Section 19.2)
+D_SRAM_ROWS := 154.080,103.104,52.128,1.104
+
 D_FLOORPLAN_ARGS = $(addprefix --config ,$(D_FLOW_CONFIGS)) --utilization $(D_UTILIZATION) \
-                   --die-area $(D_DIE_GOAL) --frozen-core
+                   --die-area $(D_DIE_GOAL) --frozen-core --sram-rows $(D_SRAM_ROWS)
 D_TARGETS_ARGS   = --utilization $(D_UTILIZATION) --die-area $(D_DIE_GOAL)
 
 .PHONY: d-check-floorplan d-check-targets d-die-goal
@@ -55,8 +59,9 @@ d_expect = grep -q "^$(2) $(3) " $(1) || { echo "$(4): $(3) does not read $(2) i
 
 # D's placed DEF must pass. Copies with the top 40 rows cut (a 1.135:1 core
 # that still meets the die goal), with the die one 1.08 um wider than D's
-# (34,375 um2) and with the north-west SRAM unmirrored must fail on the shape,
-# the die and the orientation. D's placement held to A's settings and A's 46%
+# (34,375 um2), with the north-west SRAM unmirrored and with SRAM row 1 off
+# the track grid must fail on the shape, the die, the orientation and the
+# rows. D's placement held to A's settings and A's 46%
 # must fail on the core and the utilization, and a missing DEF must fail.
 d-check-floorplan-selftest: d-die-goal
 	@rm -rf $(D_CHECK_DIR)/floorplan
@@ -64,7 +69,7 @@ d-check-floorplan-selftest: d-die-goal
 	@set -e; out=$(D_CHECK_DIR)/floorplan; \
 	$(VERIFY_PYTHON) scripts/check_floorplan.py --def $(D_PLACE_DEF) $(D_FLOORPLAN_ARGS) > $$out/good.txt \
 	    || { cat $$out/good.txt; echo "d-check-floorplan-selftest: D's placed DEF fails"; exit 1; }; \
-	for case in d_short_core d_wide_die d_flipped_sram; do \
+	for case in d_short_core d_wide_die d_flipped_sram d_sram_row; do \
 	    sed -f $(D_FLOORPLAN_CASES)/$$case.sed $(D_PLACE_DEF) > $$out/$$case.def; \
 	    if cmp -s $$out/$$case.def $(D_PLACE_DEF); then echo "d-check-floorplan-selftest: $$case.sed changed nothing"; exit 1; fi; \
 	    if $(VERIFY_PYTHON) scripts/check_floorplan.py --def $$out/$$case.def $(D_FLOORPLAN_ARGS) > $$out/$$case.txt; then \
@@ -77,6 +82,7 @@ d-check-floorplan-selftest: d-die-goal
 	$(call d_expect,$$out/d_short_core.txt,PASS,die_area,d-check-floorplan-selftest); \
 	$(call d_expect,$$out/d_wide_die.txt,FAIL,die_area,d-check-floorplan-selftest); \
 	$(call d_expect,$$out/d_flipped_sram.txt,FAIL,macro_orientation,d-check-floorplan-selftest); \
+	$(call d_expect,$$out/d_sram_row.txt,FAIL,sram_rows,d-check-floorplan-selftest); \
 	if $(VERIFY_PYTHON) scripts/check_floorplan.py --def $(D_PLACE_DEF) --config flow/config.mk \
 	    --die-area $(D_DIE_GOAL) --frozen-core > $$out/a_targets.txt; then \
 	    echo "d-check-floorplan-selftest: D's placement passed A's settings and utilization"; exit 1; fi; \
@@ -86,7 +92,7 @@ d-check-floorplan-selftest: d-die-goal
 	if $(VERIFY_PYTHON) scripts/check_floorplan.py --def $$out/missing.def $(D_FLOORPLAN_ARGS) > $$out/missing.txt; then \
 	    echo "d-check-floorplan-selftest: a missing DEF passed"; exit 1; fi; \
 	$(call d_expect,$$out/missing.txt,FAIL,inputs,d-check-floorplan-selftest); \
-	echo "d-check-floorplan-selftest: the short core, the wide die, the unmirrored SRAM, A's targets" \
+	echo "d-check-floorplan-selftest: the short core, the wide die, the unmirrored SRAM, the row off the grid, A's targets" \
 	    "and a missing DEF were refused"
 
 # D's final DEF must pass. A copy with A's die must fail on the die goal, a
