@@ -10,7 +10,7 @@ MTBF_LIST    := scripts/synchronizers.txt
 MTBF_SLACK   := scripts/sync_slack.tcl
 MTBF_PYTHON  ?= python3
 MTBF_THREADS := 4
-MTBF_LEVELS  := almach_csw almach_csw_c almach_csw_1g almach_csw_1g_c
+MTBF_LEVELS  := almach_csw almach_csw_c almach_csw_1g almach_csw_1g_c almach_csw_d
 STA          ?= sta
 
 # Final folder and clk period in ps of each level
@@ -18,10 +18,12 @@ MTBF_FINAL_almach_csw       := build/final
 MTBF_FINAL_almach_csw_c     := build/c_final
 MTBF_FINAL_almach_csw_1g    := build/1g/final
 MTBF_FINAL_almach_csw_1g_c  := build/1g_c_final
+MTBF_FINAL_almach_csw_d     := build/d/final
 MTBF_PERIOD_almach_csw      := 1250
 MTBF_PERIOD_almach_csw_c    := 1250
 MTBF_PERIOD_almach_csw_1g   := 1000
 MTBF_PERIOD_almach_csw_1g_c := 1000
+MTBF_PERIOD_almach_csw_d    := 1250
 
 # The slow corner's libraries as the layout flow reads them: every threshold
 # flavour, and the SRAMs' typical views.
