@@ -950,6 +950,376 @@ handoff-1g-c-chains-selftest: handoff-1g-c-chains
 	@echo "handoff-1g-c-chains-selftest: the swapped flops and the truncated netlist were refused"
 
 # ------------------------------------------------------------------------------
+# D stepping
+# ------------------------------------------------------------------------------
+
+# D is a layout of its own in a smaller outline, with A's pins on A's edges
+# but at its own places. Its files go to build/handoff/d by the rules above,
+# its own abstract included, at A's period. Its database sits in a base
+# folder of its own, so its constraints name it in HANDOFF_DB_NAME.
+HANDOFF_D_DIR    := build/handoff/d
+HANDOFF_D_FINAL  := build/d/final
+HANDOFF_D_PLACE  := build/d/place
+HANDOFF_D_VARS   := HANDOFF_DIR=$(HANDOFF_D_DIR) \
+                    HANDOFF_DB=build/d/orfs/results/asap7/almach_csw/base/6_final.odb \
+                    HANDOFF_DB_NAME=d/base/6_final.odb \
+                    HANDOFF_UPSTREAM=build/d/orfs/stamps/6_final.sha HANDOFF_FINAL=$(HANDOFF_D_FINAL) \
+                    HANDOFF_SPARES=$(HANDOFF_D_PLACE)/almach_csw_spares.txt \
+                    HANDOFF_CHAINS=$(HANDOFF_D_PLACE)/almach_csw_chains.txt
+
+handoff-d: $(HANDOFF_D_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_D_VARS)
+
+handoff-d-sdc-check: $(HANDOFF_D_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-sdc-check $(HANDOFF_D_VARS)
+
+# The views' own checks must refuse D's truncated views, the abstract
+# without scan_out[11] and chain 4 one flop short, as they do A's.
+handoff-d-selftest: handoff-d
+	@$(MAKE) --no-print-directory handoff-selftest $(HANDOFF_D_VARS)
+
+# A's abstract, D's abstract and D's final DEF, in that order. D's outline
+# must be the die of its settings and DEF, and every pin must stand where the
+# DEF places it, on the layer and edge that A's abstract gives it. Pins on
+# the west and east edges keep A's order along the edge, and those on the
+# north and south edges keep it within each port, since the scan pins are
+# spread over the width and the control pins are not. -v die gives the
+# settings' die.
+define HANDOFF_D_PINS_AWK
+function fail(line) {
+    print "FAIL pins: " line
+    failed = 1
+}
+
+function near(a, b) {
+    return a - b < 0.0005 && b - a < 0.0005
+}
+
+# Edge of a pin rectangle and its place along that edge
+function edge(l, b, r, t, width, height) {
+    if (l < 0.0005) return "west"
+    if (r > width - 0.0005) return "east"
+    if (b < 0.0005) return "south"
+    if (t > height - 0.0005) return "north"
+    return "inside"
+}
+
+function base(pin) {
+    sub(/\[.*/, "", pin)
+    return pin
+}
+
+function along(side, l, b, r, t) {
+    return (side == "west" || side == "east") ? (b + t) / 2 : (l + r) / 2
+}
+
+FNR == 1 {
+    file++
+    name[file] = FILENAME
+    pin = ""
+    section = ""
+}
+
+# Abstracts: A's, then D's
+file <= 2 && $$1 == "SIZE" {
+    width[file] = $$2
+    height[file] = $$4
+}
+
+file <= 2 && $$1 == "PIN" {
+    pin = $$2
+    use = "SIGNAL"
+}
+
+file <= 2 && pin != "" && $$1 == "USE" {
+    use = $$2
+    sub(/;$$/, "", use)
+}
+
+file <= 2 && pin != "" && $$1 == "LAYER" && !((file, pin) in layer) {
+    layer[file, pin] = $$2
+}
+
+file <= 2 && pin != "" && $$1 == "RECT" && use != "POWER" && use != "GROUND" && !((file, pin) in rect) {
+    rect[file, pin] = $$2 " " $$3 " " $$4 " " $$5
+    if (file == 1) reference[++references] = pin
+    else pins[file]++
+}
+
+file <= 2 && $$1 == "END" && $$2 == pin {
+    pin = ""
+}
+
+# D's DEF
+file == 3 && $$1 == "DIEAREA" {
+    die_width = $$7 / units
+    die_height = $$8 / units
+}
+
+file == 3 && $$1 == "UNITS" {
+    units = $$4
+}
+
+file == 3 && /^PINS / { section = "PINS" }
+file == 3 && /^END PINS/ { section = "" }
+
+file == 3 && section == "PINS" && $$1 == "-" {
+    pin = ($$0 ~ /\+ USE (SIGNAL|CLOCK)/) ? $$2 : ""
+}
+
+file == 3 && section == "PINS" && pin != "" && $$1 == "+" && $$2 == "LAYER" {
+    shape[pin] = $$5 " " $$6 " " $$9 " " $$10
+}
+
+file == 3 && section == "PINS" && pin != "" && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") {
+    if ($$7 != "N") {
+        fail(name[3] ": pin " pin " has orientation " $$7)
+    }
+    split(shape[pin], corner, " ")
+    placed[pin] = sprintf("%g %g %g %g", (corner[1] + $$4) / units, (corner[2] + $$5) / units,
+                          (corner[3] + $$4) / units, (corner[4] + $$5) / units)
+    def_pins++
+}
+
+END {
+    if (file != 3 || !references || !pins[2] || !def_pins) {
+        fail("A's abstract, D's abstract and D's DEF, each with signal pins, are needed")
+        exit 1
+    }
+
+    # Outline
+    split(die, goal, " ")
+    if (!near(width[2], goal[1]) || !near(height[2], goal[2]) || !near(width[2], die_width) || !near(height[2], die_height)) {
+        fail(name[2] " has SIZE " width[2] " BY " height[2] ", the settings' die is " goal[1] " x " goal[2] \
+             " and the DEF's " die_width " x " die_height)
+    }
+
+    # Pins against the DEF and A's edges
+    for (n = 1; n <= references; n++) {
+        pin = reference[n]
+        if (!((2, pin) in rect)) {
+            fail(name[2] " lacks pin " pin)
+            continue
+        }
+        if (!(pin in placed)) {
+            fail(name[3] " lacks pin " pin)
+            continue
+        }
+        split(rect[2, pin], own, " ")
+        split(placed[pin], laid, " ")
+        if (!near(own[1], laid[1]) || !near(own[2], laid[2]) || !near(own[3], laid[3]) || !near(own[4], laid[4])) {
+            fail(pin " is at " rect[2, pin] " in " name[2] " and " placed[pin] " in " name[3])
+        }
+        if (layer[2, pin] != layer[1, pin]) {
+            fail(pin " is on " layer[2, pin] " in " name[2] " and on " layer[1, pin] " in " name[1])
+        }
+        split(rect[1, pin], theirs, " ")
+        side_a = edge(theirs[1], theirs[2], theirs[3], theirs[4], width[1], height[1])
+        side_d = edge(own[1], own[2], own[3], own[4], width[2], height[2])
+        if (side_d == "inside") {
+            fail(pin " touches no edge of the outline of " name[2])
+            continue
+        }
+        if (side_a != side_d) {
+            fail(pin " is on the " side_d " edge, and on the " side_a " edge in " name[1])
+            continue
+        }
+        side[pin] = side_d
+        spot_a[pin] = along(side_a, theirs[1], theirs[2], theirs[3], theirs[4])
+        spot_d[pin] = along(side_d, own[1], own[2], own[3], own[4])
+        count[side_d]++
+    }
+    if (pins[2] != references) {
+        fail(name[2] " has " pins[2] " signal pins, " name[1] " " references)
+    }
+    if (def_pins != references) {
+        fail(name[3] " has " def_pins " signal pins, " name[1] " " references)
+    }
+
+    # Order along each edge
+    misses = 0
+    for (n = 1; n <= references; n++) {
+        p = reference[n]
+        if (!(p in side)) continue
+        for (m = n + 1; m <= references; m++) {
+            q = reference[m]
+            if (!(q in side) || side[q] != side[p]) continue
+            if (side[p] != "west" && side[p] != "east" && base(p) != base(q)) continue
+            if ((spot_a[p] < spot_a[q]) != (spot_d[p] < spot_d[q]) || (spot_a[p] == spot_a[q]) != (spot_d[p] == spot_d[q])) {
+                if (!misses++) first = p " and " q " on the " side[p] " edge"
+            }
+        }
+    }
+    if (misses) {
+        fail(misses " pairs of pins in another order than in " name[1] ", first " first)
+    }
+    if (failed) {
+        exit 1
+    }
+    printf "PASS pins: %s has the outline %s x %s um of D's settings and DEF\n", name[2], width[2], height[2]
+    printf "PASS pins: its %d signal pins stand where %s places them\n", references, name[3]
+    printf "PASS pins: each on its layer and edge in %s, west and east in its order, north and south in its order by port (west %d, east %d, north %d, south %d)\n", \
+           name[1], count["west"], count["east"], count["north"], count["south"]
+}
+endef
+export HANDOFF_D_PINS_AWK
+
+# The die is the frozen core with margins of 24 sites and 4 rows each side,
+# as the floorplan hook makes it.
+HANDOFF_D_DIE := $(shell awk '$$1 == "export" && $$2 == "FROZEN_CORE" { printf "%.3f %.3f", $$4 + 2.592, $$5 + 2.16 }' \
+                     flow/grade_d.mk 2>/dev/null)
+HANDOFF_D_PINS := $(HANDOFF_D_DIR)/check/pins
+
+# $(call handoff_d_pins_check,ABSTRACT,FOLDER[,REFERENCE]) holds ABSTRACT to
+# D's DEF and to REFERENCE, A's abstract by default, and writes
+# FOLDER/pins.rpt. A's abstract is read and never built here.
+define handoff_d_pins_check
+	@mkdir -p $(2)
+	@awk -v die="$(HANDOFF_D_DIE)" "$$HANDOFF_D_PINS_AWK" $(if $(3),$(3),$(HANDOFF_A_LEF)) $(1) \
+	    $(HANDOFF_D_FINAL)/almach_csw.def > $(2)/pins.rpt 2> $(2)/pins.log \
+	    || grep -q '^FAIL' $(2)/pins.rpt \
+	    || echo "FAIL pins: the comparison stopped, see $(2)/pins.log" >> $(2)/pins.rpt
+endef
+
+handoff-d-pins: handoff-d
+	@test -n "$(HANDOFF_D_DIE)" || { echo "handoff-d-pins: flow/grade_d.mk sets no FROZEN_CORE"; exit 1; }
+	$(call handoff_d_pins_check,$(HANDOFF_D_DIR)/almach_csw.lef,$(HANDOFF_D_PINS))
+	@cat $(HANDOFF_D_PINS)/pins.rpt
+	@! grep -q '^FAIL' $(HANDOFF_D_PINS)/pins.rpt
+
+# D's spare map and final DEF, in that order. Every cluster and cell line
+# must read, every cell must stand in the DEF with its master and place, and
+# no spare may be used, since D is a layout of its own and no metal change
+# of it has been made.
+define HANDOFF_D_SPARES_AWK
+function fail(line) {
+    print "FAIL spares: " line
+    failed = 1
+}
+
+FNR == 1 {
+    file++
+    name[file] = FILENAME
+}
+
+# The map
+file == 1 && (/^#/ || NF == 0) { next }
+
+file == 1 {
+    if ($$0 ~ /^[ \t]/ && NF == 4) {
+        cells++
+        cell[cells] = $$1
+        want[$$1] = $$2 " " $$3 " " $$4
+    } else if ($$0 ~ /^[ \t]/ && NF > 6 && $$5 == "used" && $$6 == "by") {
+        cells++
+        used++
+        fail($$1 " is marked '" substr($$0, index($$0, " used by ") + 9) "', where D leaves every spare free")
+    } else if ($$0 !~ /^[ \t]/ && NF == 5) {
+        clusters++
+    } else {
+        fail(name[1] " has a line that does not read: " $$0)
+    }
+    next
+}
+
+# The final DEF
+file == 2 && $$1 == "UNITS" { units = $$4 }
+
+file == 2 && $$1 == "-" && ($$2 in want) && ($$4 == "+") {
+    found[$$2] = sprintf("%s %.3f %.3f", $$3, $$7 / units, $$8 / units)
+}
+
+END {
+    if (file != 2 || !clusters || !cells) {
+        fail("D's spare map with clusters and cells, and D's DEF, are needed")
+        exit 1
+    }
+    for (n = 1; n <= cells; n++) {
+        c = cell[n]
+        if (!(c in want)) continue
+        if (!(c in found)) {
+            fail(c " of " name[1] " is not in " name[2])
+        } else if (found[c] != want[c]) {
+            fail(c " is '" want[c] "' in " name[1] " and '" found[c] "' in " name[2])
+        }
+    }
+    if (failed) {
+        exit 1
+    }
+    printf "PASS spares: %s lists %d clusters and %d spare cells, each with the master and place of %s\n", \
+           name[1], clusters, cells, name[2]
+    printf "PASS spares: every spare cell is free\n"
+}
+endef
+export HANDOFF_D_SPARES_AWK
+
+HANDOFF_D_SPARES := $(HANDOFF_D_DIR)/check/spares
+
+# $(call handoff_d_spares_check,MAP,FOLDER) writes FOLDER/spares.rpt.
+define handoff_d_spares_check
+	@mkdir -p $(2)
+	@awk "$$HANDOFF_D_SPARES_AWK" $(1) $(HANDOFF_D_FINAL)/almach_csw.def > $(2)/spares.rpt 2> $(2)/spares.log \
+	    || grep -q '^FAIL' $(2)/spares.rpt \
+	    || echo "FAIL spares: the comparison stopped, see $(2)/spares.log" >> $(2)/spares.rpt
+endef
+
+handoff-d-spares: handoff-d
+	$(call handoff_d_spares_check,$(HANDOFF_D_DIR)/almach_csw_spares.txt,$(HANDOFF_D_SPARES))
+	@cat $(HANDOFF_D_SPARES)/spares.rpt
+	@! grep -q '^FAIL' $(HANDOFF_D_SPARES)/spares.rpt
+
+# The pin check must refuse a copy of D's abstract with ring_out[0] moved by
+# one M5 track, on that pin alone, a copy one site wider, A's abstract in
+# the place of D's, and D's abstract against a copy of A's in which
+# ring_in[0] stands between ring_in[1] and ring_in[2], on the order alone.
+HANDOFF_D_CASE := $(HANDOFF_D_DIR)/selftest
+
+handoff-d-pins-selftest: handoff-d-pins
+	@rm -rf $(HANDOFF_D_CASE)/pins
+	@mkdir -p $(HANDOFF_D_CASE)/pins/moved $(HANDOFF_D_CASE)/pins/wider $(HANDOFF_D_CASE)/pins/a $(HANDOFF_D_CASE)/pins/order
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_D_DIR)/almach_csw.lef \
+	    $(HANDOFF_D_CASE)/pins/moved/almach_csw.lef 'ring_out[0]' 0.048
+	tclsh $(HANDOFF_1G_CASES)/widen_outline.tcl $(HANDOFF_D_DIR)/almach_csw.lef \
+	    $(HANDOFF_D_CASE)/pins/wider/almach_csw.lef 0.054
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_A_LEF) \
+	    $(HANDOFF_D_CASE)/pins/order/a.lef 'ring_in[0]' -0.576
+	$(call handoff_d_pins_check,$(HANDOFF_D_CASE)/pins/moved/almach_csw.lef,$(HANDOFF_D_CASE)/pins/moved)
+	$(call handoff_d_pins_check,$(HANDOFF_D_CASE)/pins/wider/almach_csw.lef,$(HANDOFF_D_CASE)/pins/wider)
+	$(call handoff_d_pins_check,$(HANDOFF_A_LEF),$(HANDOFF_D_CASE)/pins/a)
+	$(call handoff_d_pins_check,$(HANDOFF_D_DIR)/almach_csw.lef,$(HANDOFF_D_CASE)/pins/order,$(HANDOFF_D_CASE)/pins/order/a.lef)
+	@for case in moved wider a order; do grep -m3 '^FAIL' $(HANDOFF_D_CASE)/pins/$$case/pins.rpt | sed "s/^/$$case: /"; done
+	@grep -q '^FAIL pins: ring_out\[0\] is at ' $(HANDOFF_D_CASE)/pins/moved/pins.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_D_CASE)/pins/moved/pins.rpt) -eq 1 \
+	    || { echo "handoff-d-pins-selftest: the moved pin passed, or more than it was reported"; exit 1; }
+	@grep -q '^FAIL pins: .* has SIZE 169.182 BY 201.96,' $(HANDOFF_D_CASE)/pins/wider/pins.rpt \
+	    || { echo "handoff-d-pins-selftest: the wider outline passed"; exit 1; }
+	@grep -q '^FAIL pins: .* has SIZE 189.108 BY 225.99,' $(HANDOFF_D_CASE)/pins/a/pins.rpt \
+	    || { echo "handoff-d-pins-selftest: A's abstract passed as D's"; exit 1; }
+	@grep -q '^FAIL pins: 1 pairs of pins in another order than in .*, first ring_in\[0\] and ring_in\[1\] on the north edge$$' \
+	    $(HANDOFF_D_CASE)/pins/order/pins.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_D_CASE)/pins/order/pins.rpt) -eq 1 \
+	    || { echo "handoff-d-pins-selftest: the pin out of order passed, or more than it was reported"; exit 1; }
+	@echo "handoff-d-pins-selftest: the moved pin, the wider outline, A's abstract and the pin out of order were refused"
+
+# The spare check must refuse a copy of D's map with a spare inverter marked
+# as used by a change, and a copy with it one site (54 nm) east.
+handoff-d-spares-selftest: handoff-d-spares
+	@rm -rf $(HANDOFF_D_CASE)/spares
+	@mkdir -p $(HANDOFF_D_CASE)/spares
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_D_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_D_CASE)/spares/used.txt mark spare_000_inv arm 'arming held while ring_rst_n is low'
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_D_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_D_CASE)/spares/moved.txt move spare_000_inv 0.054
+	$(call handoff_d_spares_check,$(HANDOFF_D_CASE)/spares/used.txt,$(HANDOFF_D_CASE)/spares/used)
+	$(call handoff_d_spares_check,$(HANDOFF_D_CASE)/spares/moved.txt,$(HANDOFF_D_CASE)/spares/moved)
+	@cat $(HANDOFF_D_CASE)/spares/used/spares.rpt $(HANDOFF_D_CASE)/spares/moved/spares.rpt
+	@grep -q "^FAIL spares: spare_000_inv is marked 'arm: " $(HANDOFF_D_CASE)/spares/used/spares.rpt \
+	    || { echo "handoff-d-spares-selftest: the used spare passed"; exit 1; }
+	@grep -q "^FAIL spares: spare_000_inv is 'INVx1_ASAP7_75t_R " $(HANDOFF_D_CASE)/spares/moved/spares.rpt \
+	    || { echo "handoff-d-spares-selftest: the moved cell passed"; exit 1; }
+	@echo "handoff-d-spares-selftest: the used spare and the moved cell were refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
@@ -959,13 +1329,16 @@ handoff-1g-c-chains-selftest: handoff-1g-c-chains
 .PHONY: handoff-c handoff-c-sdc-check handoff-c-pins handoff-c-spares handoff-c-pins-selftest handoff-c-spares-selftest
 .PHONY: handoff-1g-c handoff-1g-c-sdc-check handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains
 .PHONY: handoff-1g-c-pins-selftest handoff-1g-c-spares-selftest handoff-1g-c-chains-selftest
+.PHONY: handoff-d handoff-d-sdc-check handoff-d-selftest handoff-d-pins handoff-d-spares
+.PHONY: handoff-d-pins-selftest handoff-d-spares-selftest
 
 # One database into HANDOFF_DIR
 handoff-database: $(HANDOFF_DIR)/handoff.done
 
 handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins handoff-c handoff-c-pins \
-         handoff-c-spares handoff-1g-c handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains
-	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR) $(HANDOFF_1G_C_DIR); do \
+         handoff-c-spares handoff-1g-c handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains \
+         handoff-d handoff-d-pins handoff-d-spares
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR) $(HANDOFF_1G_C_DIR) $(HANDOFF_D_DIR); do \
 	    echo "$$folder"; \
 	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
 	done
