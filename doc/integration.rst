@@ -25,6 +25,8 @@ grid. The steppings A, B and C close timing at 800 MHz at the slow corner
 (SS, 0.63 V, 100 C). B is a metal-only change of A and C a metal-only change
 of B, so all three share A's cells, outline and pins. A 1 GHz grade with B's function is laid out in the same
 outline and with the same pins, and its differences are given in Section 10.
+The D stepping has C's function in an outline of its own, 169.128 x 201.96
+um, with pins at its own places (Section 13).
 
 2 Placement and Pins
 ====================
@@ -357,7 +359,8 @@ disagree for good. They must also be of one grade (Section 10.6).
 routed databases, those of A into ``build/handoff``, those of B into
 ``build/handoff/b`` and those of C into ``build/handoff/c``, and those of the
 1 GHz grade into ``build/handoff/1g`` (Section 10.5), and those of the
-grade's C into ``build/handoff/1g_c`` (Section 12). It depends on the final
+grade's C into ``build/handoff/1g_c`` (Section 12), and those of D into
+``build/handoff/d`` (Section 13.4). It depends on the final
 run of each stepping (``make final``, ``make b-final`` and ``make c-final``).
 Its views run again when the content of their inputs changes, or when a
 final folder is remade, which its make rules also do when a script that
@@ -980,8 +983,10 @@ grade's clusters and cells at their places with its five uses marked.
 Every stepping and grade with its reset rule and ``ID`` is listed below. A new
 chip at 800 MHz should take C, and one at 1 GHz the grade's C, because they
 need no order of the two resets at power-up. A chip that already orders its
-resets may keep B or the grade. A is superseded by B (Section 8). The four
-slices of an element must be of one stepping and one grade (Section 10.6).
+resets may keep B or the grade. A is superseded by B (Section 8). A new chip
+at 800 MHz whose floorplan is not yet fixed should take D, which has C's rule
+in a smaller outline (Section 13.5). The four slices of an element must be of
+one stepping and one grade (Section 10.6).
 
 ============= ======== =============================================== ============
 Stepping      ``clk``  Power-up rule (Section 3.2)                     ``ID``
@@ -994,4 +999,188 @@ C             1.25 ns  ``ring_rst_n`` low from power-up for four       0x4353_01
                        order
 Grade         1.0 ns   as A                                            0x4353_0180
 Grade's C     1.0 ns   as C                                            0x4353_0186
+D             1.25 ns  as C                                            0x4353_0183
 ============= ======== =============================================== ============
+
+13 D Stepping
+=============
+
+D is C's function laid out again in an outline 20% smaller than A's
+(specification, Section 19). It runs at 800 MHz, is closed at the slow corner
+like A, keeps C's power-up rule and reads ``ID`` 0x4353_0183. Its cells, outline, pin
+places, supply pins, chains and spares are its own, so it is delivered with
+an abstract of its own and needs a chip floorplan of its own. It has a
+sign-off level of its own, ``almach_csw_d``.
+
+The figures of this section come from D's first final build in ``build/d``
+and from ``make handoff-d`` on it at commit 36e7d82. They are not yet those
+of a sign-off run of D, and a later build of D may change them.
+
+13.1 Outline and Stacking
+-------------------------
+
+The outline of D is listed below beside A's, which B, C and the 1 GHz grade
+share.
+
+=============================== ===================== =====================
+Figure                          A                     D
+=============================== ===================== =====================
+Die                             189.108 x 225.99 um   169.128 x 201.96 um
+Die area                        42,736.5 um2          34,157.1 um2
+Core                            186.516 x 223.83 um   166.536 x 199.8 um
+Core origin                     (1.296, 1.08) um      (1.296, 1.08) um
+Height of four dies             903.96 um             807.84 um
+=============================== ===================== =====================
+
+Four D slices stack north to south, unrotated and at the same x, as in
+Section 2. The stacking pitch is D's die height of 201.96 um plus the
+routing channel that the chip leaves between neighbouring slices, which
+carries the clock, reset and control inputs and the ring and scan hops.
+
+13.2 Pins
+---------
+
+D has A's 619 ports on A's edges and layers (Section 2), but at places of
+its own, since its edges are shorter. The 36 west pins and 35 east pins of a
+lane lie within one half of an SRAM row's height, lanes 0 and 1 beside row 0
+and so on to the south, in A's order along the edge. ``make handoff`` holds
+D's abstract to this (Section 13.4).
+
+The first and last pin of each lane on the west and east edges are listed
+below, as the y of the pin centre from the die origin. ``in_valid`` and
+``out_valid`` of a lane stand at the same y, and so do ``mem_full`` and
+``stop``. Every pin is 0.084 um deep on M4.
+
+====== ========================= =========================
+Lane   First pin, north (um)     Last pin, south (um)
+====== ========================= =========================
+0      ``in_valid[0]`` 200.556   ``mem_full[0]`` 177.804
+1      ``in_valid[1]`` 177.132   ``mem_full[1]`` 154.428
+2      ``in_valid[2]`` 149.580   ``mem_full[2]`` 126.828
+3      ``in_valid[3]`` 126.156   ``mem_full[3]`` 103.452
+4      ``in_valid[4]`` 98.604    ``mem_full[4]`` 75.852
+5      ``in_valid[5]`` 75.180    ``mem_full[5]`` 52.476
+6      ``in_valid[6]`` 47.580    ``mem_full[6]`` 24.828
+7      ``in_valid[7]`` 24.156    ``mem_full[7]`` 1.452
+====== ========================= =========================
+
+The pin groups of the north and south edges are listed below, as the x of
+the pin centre. The pins are on M5.
+
+====== =============================== ====================== ======================
+Edge   Group                           First pin, west (um)   Last pin, east (um)
+====== =============================== ====================== ======================
+North  ``scan_in[0]`` to ``[10]``      ``scan_in[0]`` 8.844   ``scan_in[10]``
+                                                              160.284
+North  clocks, resets, control, ring   ``clk`` 86.748         ``scan_in[11]``
+       inputs, ``scan_in[11]``                                93.276
+South  ``scan_out[0]`` to ``[10]``     ``scan_out[0]`` 8.844  ``scan_out[10]``
+                                                              160.284
+South  ring outputs, ``scan_out[11]``  ``ring_out_valid``     ``scan_out[11]``
+                                       88.092                 91.932
+====== =============================== ====================== ======================
+
+The control pins stand at 0.384 um pitch, in A's order. The clock, reset and
+control inputs of a slice (``clk`` to ``ring_in_sop``) stand between x =
+86.75 and 89.82 um, just below the ring outputs of the slice above (x =
+88.09 to 91.55 um). The scan pins of chains 0 to 10 stand at the same x on
+both edges, about 15.1 um apart, so the scan hops between slices are
+straight. Each ring output stands 1.344 um west of the matching ring input,
+as in A.
+
+13.3 Supply
+-----------
+
+D's supply pins are the chip's M8 and M9 straps at A's 21.6 um pitch. They
+are listed below.
+
+===== ========== =========== ==================== ====================
+Layer Direction  Width (um)  VDD at (um)          VSS at (um)
+===== ========== =========== ==================== ====================
+M9    vertical   1.6         x = 7.096 + 21.6 n,  x = 4.496 + 21.6 n,
+                             8 straps             8 straps
+M8    horizontal 1.6         y = 6.880 + 21.6 n,  y = 4.280 + 21.6 n,
+                             9 straps             10 straps
+===== ========== =========== ==================== ====================
+
+The M9 straps stand at A's x, so a chip grid laid out for A lines up over D,
+and A's ninth strap of each rail falls east of D's die.
+
+D carries A's current in 80% of A's area, so the chip grid above a D slice
+carries 1.25 times A's current density. A chip grid sized to the shares that
+A leaves it (Section 6) drops 1.25 times as much under D, 1.15% on VDD and
+1.275% on VSS. D's own drop is held to 1.72% on the worse rail by a sign-off
+goal, which keeps each rail under 3% with that chip grid (specification,
+Section 19.4). These figures are estimates,
+for the reason given in Section 6, until D's sign-off drop run.
+
+13.4 Scan, Spares and Hand-off Views
+------------------------------------
+
+D's twelve chains are listed below. They hold 11,582 flops. The hand-off
+traced them on the final database, and they match the stitching's list.
+
+======================= ============ ======
+Chains                  Clock        Flops
+======================= ============ ======
+0, 1, 3, 4, 6, 7, 9     ``clk``      1,047
+2, 5, 8, 10             ``clk``      1,046
+11                      ``ring_clk`` 69
+======================= ============ ======
+
+D holds 90 spare clusters of 810 cells, 1.79% of the cell area, with the
+farthest core point 18.7 um from one (``make d-check-targets``). None is
+used.
+
+``make handoff`` builds D's views into ``build/handoff/d`` by the rules of
+Section 9, from D's final files in ``build/d/final`` and its database
+(``d/base/6_final.odb``), at A's period (``make handoff-d``). It does not
+build D's layout, and it stops when D's final run has not been made. It
+delivers every file of the table in Section 9, D's own abstract included.
+The view, chain and constraint checks of Section 9 pass on D's files, 25
+check lines in 264 s at 4 threads.
+
+D's abstract is checked against D's final DEF and A's abstract, and the
+result goes to ``build/handoff/d/check/pins/pins.rpt``. The outline must be
+the die of D's flow settings and DEF, every pin must stand where the DEF
+places it, on the layer and edge that A's abstract gives it, and the pins
+must keep A's order along the west and east edges and within each port on
+the north and south edges. D's spare map must list every cluster and cell
+with the master and place of the final DEF and must mark no spare as used
+(``build/handoff/d/check/spares/spares.rpt``). Both pass.
+
+``make handoff-d-pins-selftest`` shows the pin check refusing a copy of D's
+abstract with ``ring_out[0]`` moved by one M5 track, a copy one site wider,
+A's abstract in the place of D's, and D's abstract held to a copy of A's
+with ``ring_in[0]`` between ``ring_in[1]`` and ``ring_in[2]``. ``make
+handoff-d-spares-selftest`` shows the spare check refusing a map with one
+spare marked as used and one with a spare one site east, and ``make
+handoff-d-selftest`` repeats the view checks' own self-test on D's files.
+
+The constraints check of Section 9.1 gives D's worst slacks below, in ps.
+OpenSTA leaves 3 endpoints unconstrained in mode func and 11,414 in mode
+shift, on the hand-off constraints and the final run's alike.
+
+===== ====== ===== ======= ======= =======
+Mode  Corner Check OpenSTA Layout  Final
+                           tool    run's
+                                   report
+===== ====== ===== ======= ======= =======
+func  slow   setup +146.21 +138.40 +138.4
+func  slow   hold  +22.36  +22.46  +22.5
+func  fast   hold  +8.00   +8.01   +8.0
+shift slow   setup +980.75 +977.59 +977.6
+shift slow   hold  +31.79  +22.46  +22.5
+shift fast   hold  +8.16   +8.01   +8.0
+===== ====== ===== ======= ======= =======
+
+13.5 Choosing D
+---------------
+
+A new chip at 800 MHz whose floorplan is not yet fixed should take D, which
+has C's function and power-up rule in 80% of the area. Its stack of four dies
+is 96.12 um shorter than A's and 34,318 um2 smaller. A, B and C remain for chips already
+built on A's outline, which all three share (Section 12.1).
+D is not a drop-in replacement for A, B, C or the 1 GHz grade, nor is any of
+them one for D, because the outline, the pin places and the supply straps
+differ. The four slices of an element must all be D (Section 10.6).
