@@ -58,6 +58,10 @@ R-022      make signoff --release, A, B, 029ae9f  +142.3,    0          +7.1,   
                                                   +141.1,               +7.1,                   43,133,      7,260,
                                                   +75.8,                +5.4,                   44,021,      7,324,
                                                   +75.8                 +5.8                    44,021       7,324
+R-023      D stepping, derived outline,  f752699  +134.8 GR, 0          +4.4 GR, 1        0     43,175       7,254
+           global route to final                  +149.3                +6.8
+R-024      D stepping, whole sign-off,   f752699  +149.3     0          +6.8     --       0     43,175       7,254
+           record
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -90,4 +94,6 @@ R-019       ``r019_release_1_1.rst``
 R-020       ``r020_release_1_2.rst``
 R-021       ``r021_c_release_1_3.rst``
 R-022       ``r022_grade_c_release_1_4.rst``
+R-023       ``r023_d_floorplan_trial.rst``
+R-024       ``r024_d_signoff.rst``
 =========== ==========================================

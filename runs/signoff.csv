@@ -89,3 +89,21 @@ almach_csw_c,setup_slack_ns,0.141106
 almach_csw_c,synth_cells,35763
 almach_csw_c,timed_endpoints,51316
 almach_csw_c,wire_length_um,468011
+almach_csw_d,bench_cycles,7705
+almach_csw_d,bench_latency_cycles,21
+almach_csw_d,bench_port_mcells_per_s,100
+almach_csw_d,bench_workload_end_ns,3800
+almach_csw_d,bench_workload_start_ns,600
+almach_csw_d,cell_area_um2,7253.8
+almach_csw_d,core_area_um2,33273.9
+almach_csw_d,die_area_um2,34157.1
+almach_csw_d,excepted_endpoints,300
+almach_csw_d,exceptions,14
+almach_csw_d,hold_slack_ns,0.006818
+almach_csw_d,max_delays_ns,1.25
+almach_csw_d,period_ns,1.25
+almach_csw_d,power_mw,60.1001
+almach_csw_d,setup_slack_ns,0.149253
+almach_csw_d,synth_cells,35838
+almach_csw_d,timed_endpoints,51212
+almach_csw_d,wire_length_um,454233
