@@ -622,6 +622,7 @@ signoff:
 	own grade_1g_build $(MAKE) --no-print-directory grade-1g-place grade-1g-final THREADS=$(VERIFY_THREADS); \
 	own c_build $(MAKE) --no-print-directory c-synth c-final THREADS=$(VERIFY_THREADS); \
 	own grade_1g_c_build $(MAKE) --no-print-directory c-synth c-final GRADE=1g THREADS=$(VERIFY_THREADS); \
+	own d_build $(MAKE) --no-print-directory d-synth d-place d-final THREADS=$(VERIFY_THREADS); \
 	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
@@ -668,6 +669,20 @@ signoff:
 	own mtbf $(MAKE) --no-print-directory mtbf; \
 	own grade_1g_c_selftests $(MAKE) --no-print-directory c-spares-selftest GRADE=1g; \
 	own release_selftests $(MAKE) --no-print-directory bench-powerup-limit-selftest mtbf-selftest; \
+	own d_floorplan $(MAKE) --no-print-directory d-check-floorplan; \
+	own d_targets $(MAKE) --no-print-directory d-check-targets; \
+	own d_scan_flush $(MAKE) --no-print-directory d-scan-flush; \
+	own d_xcheck $(MAKE) --no-print-directory d-xcheck; \
+	own d_equivalence $(MAKE) --no-print-directory d-equivalence; \
+	own d_powerup $(MAKE) --no-print-directory d-bench-powerup; \
+	own d_powerup_gates $(MAKE) --no-print-directory d-powerup-gates; \
+	own d_gates_four_state $(MAKE) --no-print-directory d-gates-four-state; \
+	own d_ring_id $(MAKE) --no-print-directory d-ring-id; \
+	own d_proofs $(MAKE) --no-print-directory d-mutant-proofs MUTANT_THREADS=$(VERIFY_THREADS); \
+	own d_selftests $(MAKE) --no-print-directory d-floorplan-selftest d-bench-powerup-selftest \
+	    d-powerup-gates-selftest d-gates-four-state-selftest d-scan-flush-selftest d-xcheck-selftest \
+	    d-equivalence-selftest; \
+	own d_verify_selftests $(MAKE) --no-print-directory d-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
@@ -720,6 +735,14 @@ ci:
 	step c_early sh -c '$(MAKE) --no-print-directory c-synth && signoff run $(C_BENCH_CONFIG) -j $(VERIFY_THREADS) \
 	    --early $(C_SYNTH_DIR)/almach_csw.v --out $(VERIFY_DIR)/ci/c_early'; \
 	step grade_1g_c_ring_id sh -c '$(MAKE) --no-print-directory grade-1g-source && $(MAKE) --no-print-directory c-ring-id GRADE=1g'; \
+	step d_bench $(MAKE) --no-print-directory d-bench; \
+	step d_flow $(MAKE) --no-print-directory d-ci-flow; \
+	step d_early signoff run signoff/almach_csw_d.toml -j $(VERIFY_THREADS) --early build/d/place/almach_csw.def \
+	    --out $(VERIFY_DIR)/ci/d_early; \
+	step d_floorplan $(MAKE) --no-print-directory d-check-floorplan; \
+	step d_targets $(MAKE) --no-print-directory d-check-targets D_FINAL_DEF=build/d/place/almach_csw.def; \
+	step d_ring_id $(MAKE) --no-print-directory d-ring-id; \
+	step d_powerup $(MAKE) --no-print-directory d-bench-powerup d-bench-powerup-selftest; \
 	step powerup $(MAKE) --no-print-directory bench-powerup; \
 	step powerup_limit $(MAKE) --no-print-directory bench-powerup-limit; \
 	step selftests $(MAKE) --no-print-directory selftests; \
