@@ -22,6 +22,8 @@ ASPECT_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = 7
 NARROW_GAP_UM = 14.0
 SPARE_REACH_UM = 20.0
+REACH_LATTICE_UM = 1.0
+REACH_TOLERANCE_UM = 0.1
 CLUSTER_GAP_UM = 5.0
 M4_PITCH_UM = 0.048
 HALO_UM = 1.0
@@ -728,24 +730,62 @@ def check_spares(report, design, masters):
         else:
             partial += 1
 
-    core = core_box(design)
-    worst = 0.0
-    worst_point = (core[0], core[1])
     if complete:
-        y = core[1]
-        while y <= core[3] + 1e-6:
-            x = core[0]
-            while x <= core[2] + 1e-6:
-                distance = min(box_distance((x, y), box) for box in complete)
-                if distance > worst:
-                    worst, worst_point = distance, (x, y)
-                x += 1.0
-            y += 1.0
+        worst, worst_point = spare_reach(design, masters, complete)
     else:
-        worst = float("inf")
+        worst, worst_point = float("inf"), core_box(design)[:2]
     report.line("spare_coverage", bool(complete) and partial == 0 and worst <= SPARE_REACH_UM,
                 f"{len(complete)} complete clusters, {partial} incomplete, farthest core point "
-                f"{worst:.1f} um from a cluster at ({worst_point[0]:.0f}, {worst_point[1]:.0f}), limit {SPARE_REACH_UM:.0f}")
+                f"{worst:.1f} um from a cluster at ({worst_point[0]:.2f}, {worst_point[1]:.2f}), "
+                f"limit {SPARE_REACH_UM:.0f}")
+
+
+def lattice(low, high, breaks):
+    stops = sorted({low, high} | {b for b in breaks if low < b < high})
+    points = [low]
+    for a, b in zip(stops, stops[1:]):
+        steps = max(1, math.ceil((b - a) / REACH_LATTICE_UM - 1e-9))
+        points += [a + (b - a) * k / steps for k in range(1, steps + 1)]
+    return points
+
+
+# Farthest core point from a complete cluster. The lattice runs through the
+# core edges and the centrelines of every macro, where the widest gaps lie.
+# The distance changes no faster than the point moves, so a lattice cell whose
+# worst corner plus half its diagonal stays within REACH_TOLERANCE_UM of the
+# worst found can hide nothing worse. Every other cell is split.
+def spare_reach(design, masters, clusters):
+    core = core_box(design)
+    macros = [outline(c, masters) for c in design["components"].values()
+              if c["at"] is not None and masters[c["master"]]["class"].startswith("BLOCK")]
+    xs = lattice(core[0], core[2], [(m[0] + m[2]) / 2 for m in macros])
+    ys = lattice(core[1], core[3], [(m[1] + m[3]) / 2 for m in macros])
+
+    known = {}
+
+    def reach(x, y):
+        if (x, y) not in known:
+            known[(x, y)] = min(box_distance((x, y), box) for box in clusters)
+        return known[(x, y)]
+
+    worst, worst_point = -1.0, (core[0], core[1])
+    for y in ys:
+        for x in xs:
+            if reach(x, y) > worst:
+                worst, worst_point = known[(x, y)], (x, y)
+
+    cells = [(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])]
+    while cells:
+        x0, y0, x1, y1 = cells.pop()
+        corners = max(reach(x0, y0), reach(x1, y0), reach(x0, y1), reach(x1, y1))
+        if corners + math.hypot(x1 - x0, y1 - y0) / 2 <= worst + REACH_TOLERANCE_UM:
+            continue
+        xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
+        for x, y in ((xm, ym), (xm, y0), (xm, y1), (x0, ym), (x1, ym)):
+            if reach(x, y) > worst:
+                worst, worst_point = known[(x, y)], (x, y)
+        cells += [(x0, y0, xm, ym), (xm, y0, x1, ym), (x0, ym, xm, y1), (xm, ym, x1, y1)]
+    return worst, worst_point
 
 
 # ------------------------------------------------------------------------------
