@@ -390,3 +390,51 @@ CD3  D keeps A's 95.5 mA in 80% of the area   high     The grade's pointer SRAM 
      3.2%. The area limit alone also lets              give D's share. D's floorplan check
      the shape drift from 1.2:1.                       holds the 1.2:1 shape.
 ==== ======================================== ======== ======================================== ============================================
+
+A second, independent review of the plan worked cases through Section 19
+against D's placed and final layout. It found the outline, the row gaps, the
+pins, the crossings over the columns (1,045 nets across column 0 and 532
+across column 1 in D's final layout, against 2,409 M6 tracks), the east
+strip's vertical tracks, the global route, the head selection to the SRAM
+address (+257 ps at SS), the tail-pointer loop (+222 ps), the drop shares and
+the spare reach at the corners sound. It did not check latency, throughput,
+``ID``, DRC or LVS. The three faults below lie in the plan's text and the
+checks, and none of them changes D's layout.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+CD4  Section 19.4 scaled A's 108 reach        low      Section 19.4 gives the script's rule,    ``make d-check-targets``, line
+     clusters by core area to 86 and expected          its 90 clusters and both shares. The     ``spare_area`` (90 clusters, 1.79%); D's
+     about 96 clusters at 2.1% of the cell             script and the share are kept, because   spare map (48 on the grid, 32 for coverage,
+     area. The spare script places 48 on its           D's layout was signed off with them      10 near control)
+     grid, 32 for holes and 10 near the                (R-024) and 1.79% lies within the
+     control units, 90 in all. They make               check's band of 1.5% to 3%.
+     1.99% of the cell area when placed and
+     1.79% of the final 7,254 um2, below the
+     plan's 2.1% and A's 2.35%.
+CD5  Section 19.4 gave 16.6 um for a point    low      Section 19.4 gives 17.6 um. The          ``make d-check-targets``,
+     over a column's middle, but with the 1            floorplan and target checks sample the   ``d-check-floorplan`` and A's and the
+     um halo the nearest legal site is 17.6            core edges and every macro's             grade's checks, line ``spare_coverage``
+     um away. Both reach measures sampled a            centrelines, and split each lattice cell (18.9 um on A, the grade and D, against
+     lattice from the core origin (2 um in             until none can hide a point more than    18.5, 18.5 and 18.7 um before); bad input
+     the spare script, 1 um in the floorplan           0.1 um beyond the farthest found. The    ``d_spare_reach``, two clusters moved 2.16
+     and target checks) that misses the                spare script is kept, since D was laid   um apart, fails at 20.2 um where the 1 um
+     column centrelines at x = 49.889 and              out with it, and its map's figure is an  lattice read 19.8 um
+     130.133 um, and the spare script never            estimate on its own 2 um lattice.
+     samples the east or north core edge. D's
+     farthest point, 18.9 um from a cluster
+     on column 0's centreline, read 18.2 um
+     in the spare map and 18.7 um in the
+     target check.
+CD6  Section 19.2 said the margins keep the   low      Section 19.2 says which grids the core   None needed, since no check or setting
+     core origin on the M4 track grid. The             origin and the SRAM rows are on.         relies on the sentence
+     tracks lie at 0.012 um plus multiples of
+     0.048 um, and the core origin's y of
+     1.08 um falls between two of them. The
+     SRAM origins are multiples of 0.048 um
+     from the die origin, so row 3 sits at
+     1.104 um and the pointer SRAM at 86.976
+     um, off the 0.27 um row grid. Nothing
+     fails.
+==== ======================================== ======== ======================================== ============================================

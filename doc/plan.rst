@@ -1580,9 +1580,11 @@ C's cases.
 ------------
 
 The outline keeps A's 1.2:1 shape and A's margins of 24 sites (1.296 um) and
-4 rows (1.08 um) on each side, so the core origin stays on the site, row and
-M4 track grids. The core height is set first in whole rows and the width
-follows from it in whole sites. With 741 rows (200.07 um) the die comes to
+4 rows (1.08 um) on each side, so the core origin stays on the site and row
+grids. Its y is not on an M4 track. The tracks lie at 0.012 um plus
+multiples of 0.048 um, and 1.08 um falls between those at 1.068 and
+1.116 um. The core height is set first in whole rows and the width follows
+from it in whole sites. With 741 rows (200.07 um) the die comes to
 34,246 um2, over the goal, so 740 rows is the most that fits.
 
 =============================== ==============================================
@@ -1602,9 +1604,11 @@ The four cell SRAMs of a column are 4 x 46.8 = 187.2 um tall, which leaves
 the rows on a 2.16 um grid that is common to rows and M4 tracks. In D's core
 that grid gives gaps of 5.04, 5.04 and 0.72 um, and 0.72 um cannot hold the
 1 um halos of two SRAMs (*ALMACH-CSW Design Review*, Section 10, finding
-CD1). D therefore places the rows on the M4 track grid alone (0.048 um), with
-rows 0 and 3 at the core edges and the height split evenly. The rows below the
-columns are cut, so the row grid does not bind the SRAMs there.
+CD1). D therefore places the rows on the M4 pitch alone, at multiples of
+0.048 um from the die origin, with rows 0 and 3 at the core edges and the
+height split evenly. Row 3 thus sits at 1.104 um, 0.024 um above the core
+edge, and the pointer SRAM at 86.976 um, off the 0.27 um row grid. The rows
+below the columns are cut, so the row grid does not bind the SRAMs there.
 
 The SRAM rows of D are listed below, north to south.
 
@@ -1722,13 +1726,21 @@ at 0.384 um pitch on M5 north and south, and the scan pins spread over the
 core width at 15.1 um pitch (16.96 um in A). The ports are 619, as in A.
 
 Spare clusters keep A's rule of one within 20 um of every core point, with 1
-um in hand, and about 2% of the cell area. The 26 um grid gives 6 x 8 = 48
-clusters in D's core, and the column edges need more, because a point over the
-middle of a column is 16.6 um from the nearest cells. A's 108 clusters for
-reach, scaled to D's core area, give about 86. The spare script adds at least
-ten near the control units and fills up to 2% of the cell area, which is 90
-clusters of 1.443 um2 for 6,529 um2 of cells. D therefore needs about 96
-clusters, 2.1% of the cell area.
+um in hand, and about 2% of the cell area. The spare script places them in
+three passes. A 26 um grid gives 6 x 8 = 48 clusters in D's core. Points over
+the columns need more, because a point over the middle of a column is 17.6 um
+from the nearest legal site (half the SRAM's 33.25 um width and its 1 um
+halo). The script then adds a cluster at the farthest point of its 2 um
+sample lattice until every sample lies within 19 um, which takes 32 clusters
+in D. Last, it fills up to round(0.02 x 6,529.9 / 1.443) = 90 clusters of
+1.443 um2, with at least ten near the control units, and the first two passes
+leave exactly ten. D therefore has 90 clusters of 129.9 um2.
+
+The script takes the share of the cell area when the spares are placed,
+before global placement (6,529.9 um2), where the clusters make 1.99%. Repair
+and the clock tree then add cells, and of D's final cell area of 7,254 um2
+the clusters make 1.79%. That is below A's 2.35% but within the target
+check's band of 1.5% to 3%.
 
 The power grid is A's (``flow/pdn.tcl``) with the pointer SRAM's own M5
 straps at 1.08 um pitch (``CSW_POINTER_STRAP_PITCH``, Section 15.5). The
