@@ -97,6 +97,7 @@ d-check-floorplan-selftest: d-die-goal
 
 # D's final DEF must pass. A copy with A's die must fail on the die goal, a
 # copy in SLVT with half of the spare clusters gone on the cells and spares,
+# a copy with two clusters moved apart on the reach over column 0's middle,
 # and a missing DEF must fail.
 d-check-targets-selftest: d-die-goal
 	@rm -rf $(D_CHECK_DIR)/targets
@@ -104,7 +105,7 @@ d-check-targets-selftest: d-die-goal
 	@set -e; out=$(D_CHECK_DIR)/targets; \
 	$(VERIFY_PYTHON) scripts/check_targets.py --def $(D_FINAL_DEF) $(D_TARGETS_ARGS) > $$out/good.txt \
 	    || { cat $$out/good.txt; echo "d-check-targets-selftest: D's final DEF fails"; exit 1; }; \
-	for case in d_a_die bad; do \
+	for case in d_a_die bad d_spare_reach; do \
 	    sed -f $(D_TARGETS_CASES)/$$case.sed $(D_FINAL_DEF) > $$out/$$case.def; \
 	    if cmp -s $$out/$$case.def $(D_FINAL_DEF); then echo "d-check-targets-selftest: $$case.sed changed nothing"; exit 1; fi; \
 	    if $(VERIFY_PYTHON) scripts/check_targets.py --def $$out/$$case.def $(D_TARGETS_ARGS) > $$out/$$case.txt; then \
@@ -113,12 +114,13 @@ d-check-targets-selftest: d-die-goal
 	    rm $$out/$$case.def; \
 	done; \
 	$(call d_expect,$$out/d_a_die.txt,FAIL,die_area,d-check-targets-selftest); \
+	$(call d_expect,$$out/d_spare_reach.txt,FAIL,spare_coverage,d-check-targets-selftest); \
 	for check in slvt_share spare_coverage spare_area; do \
 	    $(call d_expect,$$out/bad.txt,FAIL,$$check,d-check-targets-selftest); \
 	done; \
 	if $(VERIFY_PYTHON) scripts/check_targets.py --def $$out/missing.def $(D_TARGETS_ARGS) > $$out/missing.txt; then \
 	    echo "d-check-targets-selftest: a missing DEF passed"; exit 1; fi; \
 	$(call d_expect,$$out/missing.txt,FAIL,inputs,d-check-targets-selftest); \
-	echo "d-check-targets-selftest: A's die, the SLVT copy without half of the spares and a missing DEF were refused"
+	echo "d-check-targets-selftest: A's die, the SLVT copy without half of the spares, the hole over column 0 and a missing DEF were refused"
 
 d-floorplan-selftest: d-check-floorplan-selftest d-check-targets-selftest
