@@ -1573,8 +1573,16 @@ D's sign-off bench is C's twelve runs at 1.25 ns. The two runs that read
 ``ID`` are made again by the generator for D (``d_ring`` and
 ``d_ring_reset``, in the places of ``c_ring`` and ``c_ring_reset``) and
 differ from C's only in the expected ``ID``. Every other vector file is C's,
-byte for byte. ``make bench-powerup`` runs on D's RTL and final netlist in
-C's cases.
+byte for byte. ``make d-bench-powerup`` runs C's power-up cases on D's RTL
+and ``make d-powerup-gates`` on D's final netlist.
+
+The clk side's ``ring_rst_n`` synchronizer is a ``csw_sync`` in the RTL
+(``u_ring.u_ring_reset_sync``), where C has a spare pair. On D's final
+netlist its first stage has 1,071.5 ps at SS to the second, which gives an
+MTBF estimate of about 970,000 years at the assumed 25 MHz of edges, by the
+method of Section 18.3 (``make mtbf``). The clk reset synchronizer has
+1,012.7 ps and about 84,000 years, and the request synchronizer 1,067.0 ps
+and about 1.2 million years. These are estimates, not measurements.
 
 19.2 Outline
 ------------
@@ -1836,31 +1844,35 @@ judge first (Section 19.3).
 19.7 Targets
 ------------
 
-D's targets are listed below against A's results. D's figures are measured
-on D's builds and are given in the run records of D from R-023 on.
+D's targets are listed below against A's results and D's own, which come
+from D's whole sign-off run (R-024) and the project's checks of that build.
 
-============================== ====================== ======================
-Target                         D limit                A (R-022)
-============================== ====================== ======================
-Die area                       at most 34,189 um2     42,736.5 um2
-Starting utilization           D's own outline        46.0%
-Setup at SS, func and shift,   clean                  +142.3 ps, +914.1 ps
+============================== ====================== ====================== ======================
+Target                         D limit                A (R-022)              D (R-024)
+============================== ====================== ====================== ======================
+Die area                       at most 34,189 um2     42,736.5 um2           34,157.1 um2
+Starting utilization           D's own outline        46.0%                  57.7%, 60.4% routed
+Setup at SS, func and shift,   clean                  +142.3 ps, +914.1 ps   +149.3 ps, +982.9 ps
 5% OCV
-Hold at SS and FF, both modes  clean                  +25.6 ps, +7.1 ps
-SLVT share                     at most 28%            0.3%
-Static drop, worse rail        at most 1.72% (goal),  VDD 2.08%, VSS 1.98%
+Hold at SS and FF, both modes  clean                  +25.6 ps, +7.1 ps      +24.1 ps, +6.8 ps
+SLVT share                     at most 28%            0.3%                   0.2%
+Static drop, worse rail        at most 1.72% (goal),  VDD 2.08%, VSS 1.98%   VDD 1.31%, VSS 1.08%
                                under 3% per rail
-Power at SS, same workload     at most 60.19 mW       60.19 mW
+Power at SS, same workload     at most 60.19 mW       60.19 mW               60.10 mW
                                (goal)
-Spare clusters                 about 2%, 20 um reach, 118 clusters, 2.35%,
-                               clocked and chained    18.5 um
-Scan chains                    12                     12
-Routing layers, signals        M1 to M7               M1 to M7
-Router violations, DRC         0, 0                   0, 0
-LVS, antennas                  clean                  clean
-Latency, first beat            21 cycles              21 cycles
-Throughput per output          100.0 Mcells/s         100.0 Mcells/s
-============================== ====================== ======================
+Spare clusters                 about 2%, 20 um reach, 118 clusters, 2.35%,   90 clusters, 1.79%,
+                               clocked and chained    18.9 um                18.9 um
+Scan chains                    12                     12                     12
+Routing layers, signals        M1 to M7               M1 to M7               M1 to M7
+Router violations, DRC         0, 0                   0, 0                   0, 0
+LVS, antennas                  clean                  clean                  clean
+Latency, first beat            21 cycles              21 cycles              21 cycles
+Throughput per output          100.0 Mcells/s         100.0 Mcells/s         100.0 Mcells/s
+============================== ====================== ====================== ======================
 
-D's measured figures for each row are entered beside A's when D's run
-records give them.
+The reach figures are those of the target check as it samples now, with the
+column centrelines and core edges included (design review, CD5). The kit
+has no antenna rules, so the sign-off command does not judge antennas, and
+the router's own antenna check found none on D's global routes. Power,
+drop and the paths through the SRAMs rest on the SRAMs' stated power and
+typical-only views, and are estimates.
