@@ -277,9 +277,10 @@ ring_clk chains.
 
 The block holds 118 spare clusters, each of a TIELOx1, INVx1, NAND2x1,
 NOR2x1, AOI22x1, XOR2x1, AO22x1 and two SDFHx1, placed so that every core
-point lies within 20 um of one (the farthest lies 18.4 um away). The spare
-flops are clocked by ``clk`` and are on the scan chains. The spare map lists
-each cluster's outline and each cell with its master and place.
+point lies within 20 um of one (the farthest lies 18.9 um away by ``make
+check-targets``). The spare flops are clocked by ``clk`` and are on the scan
+chains. The spare map lists each cluster's outline and each cell with its
+master and place.
 
 The B stepping is a metal-only change of this block, and the C stepping a
 metal-only change of B, both made from these spares (specification, Sections
@@ -769,7 +770,7 @@ Chains                  Clock        Flops
 ======================= ============ ======
 
 The grade holds the 118 spare clusters of Section 8 at its own places, with
-the farthest core point 18.4 um from one. None is used.
+the farthest core point 18.9 um from one. None is used.
 
 10.5 Hand-off Views
 -------------------
@@ -1129,7 +1130,7 @@ Chains                  Clock        Flops
 ======================= ============ ======
 
 D holds 90 spare clusters of 810 cells, 1.79% of the cell area, with the
-farthest core point 18.7 um from one (``make d-check-targets``). None is
+farthest core point 18.9 um from one (``make d-check-targets``). None is
 used.
 
 ``make handoff`` builds D's views into ``build/handoff/d`` by the rules of
