@@ -16,8 +16,37 @@ ended with::
 
   SIGNOFF PASS almach_csw_d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and wrote D's 18 recorded figures to ``runs/signoff.csv``. The five goals of
-D's configuration passed::
+and wrote D's 18 recorded figures to ``runs/signoff.csv``. The lines of its
+checks were::
+
+  PASS  placement    4 of 4 items passed, 24 s
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    6 of 6 items passed, 36 s
+  PASS  grid         7 of 7 items passed, 42 s
+  PASS  design       14 of 14 items passed, 54 s
+  PASS  crossings    7 of 7 items passed, 96 s
+  PASS  equiv        6 of 6 items passed, 174 s
+  PASS  lvs          7 of 7 items passed, 194 s
+  PASS  electrical   13 of 13 items passed, 202 s
+  PASS  slack        36 of 36 items passed, 205 s
+  PASS  rtl          6 of 6 items passed, 255 s
+  PASS  macros       11 of 11 items passed, 408 s
+  PASS  routing      5 of 5 items passed, 502 s
+  PASS  bench        16 of 16 items passed, 503 s
+  PASS  clocks       16 of 16 items passed, 522 s
+  PASS  coverage     3 of 3 items passed, 571 s
+  PASS  power        4 of 4 items passed, 642 s
+  PASS  gatesim      24 of 24 items passed, 702 s
+  PASS  ir           2 of 2 items passed, 740 s
+  PASS  drc          3 of 3 items passed, 751 s
+  PASS  mutants      2 of 2 items passed, 829 s
+  N/A   antenna      the kit has no antenna rules
+
+with lock, parasitics, corners, exceptions, constrained, sdc and goals
+passing as well. The drop and goal lines were::
+
+  drop/VDD  1.3073 % (at most 3), 8.24 mV at u_queue.u_pointer.u_ram (89.986, 100.896)
+  drop/VSS  1.0824 % (at most 3), 6.82 mV at u_queue.u_pointer.u_ram (89.986, 100.896)
 
   goals bench_port_mcells_per_s 100 (at least 100)
   goals bench_latency_cycles 21 (at most 24)
