@@ -67,6 +67,13 @@ set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
 set grid       [expr {max(1, round(0.001 * $dbu))}]
 
+# With even SRAM row gaps the macros sit on sites in x and on the M4 track
+# grid from the die origin in y, off the rows. The rows under the columns are
+# cut away and the pointer SRAM's rows are cut at its halo, so no cell meets
+# them.
+set tracks_in_y [expr {[info exists ::env(CSW_ROW_GAPS)] && $::env(CSW_ROW_GAPS) eq "even"}]
+set track_pitch [expr {round(0.048 * $dbu)}]
+
 set macros {}
 set problems {}
 foreach inst [$block getInsts] {
@@ -87,7 +94,11 @@ foreach inst [$block getInsts] {
         lappend problems "$name is off the manufacturing grid"
     }
     if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        lappend problems "$name is off the placement grid"
+        if {!$tracks_in_y} {
+            lappend problems "$name is off the placement grid"
+        } elseif {([$box xMin] - [$core xMin]) % $site_width || [$box yMin] % $track_pitch} {
+            lappend problems "$name is off the site and M4 track grids"
+        }
     }
 }
 for {set first 0} {$first < [llength $macros]} {incr first} {
