@@ -14,7 +14,7 @@ D_PATCHES := $(B_PATCHES) $(wildcard eco/c_ring_arm.patch eco/c_id.patch eco/d_i
 # ID
 D_RUNS   ?= b_ring=d_ring b_ring_reset=d_ring_reset
 
-D_STEPS  := synth floorplan place ci-flow cts grt route eco final clock-report
+D_STEPS  := synth floorplan place ci-flow cts grt route eco final clock-report place-checks-selftest
 
 .PHONY: d-source $(addprefix d-,$(D_STEPS))
 

@@ -183,6 +183,25 @@ $(PLACE_DIR)/ci_checks.rpt: $(RESULTS)/3_3_place_gp.odb flow/place_checks.tcl FO
 	mv $@.new $@; cat $@; \
 	test $$status -eq 0 && ! grep -q '^FAIL' $@
 
+# The checks must refuse the placed database with one cell SRAM moved off
+# its grid. It reads the database as built and never builds it.
+PLACE_CASE_DIR := $(PLACE_DIR)/place_case
+
+place-checks-selftest:
+	@test -f $(RESULTS)/3_3_place_gp.odb || { echo "$@: no $(RESULTS)/3_3_place_gp.odb"; exit 1; }
+	@mkdir -p $(PLACE_CASE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/place_checks/sram_off_grid.tcl RUN_LOG_NAME_STEM=3_3_place_case \
+	    PLACE_CASE_DIR=$(CURDIR)/$(PLACE_CASE_DIR) > $(PLACE_CASE_DIR)/case.log 2>&1 \
+	    || { tail -5 $(PLACE_CASE_DIR)/case.log; exit 1; }
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_3_place_case_checks \
+	    RESULTS_DIR=$(CURDIR)/$(PLACE_CASE_DIR) PLACE_CHECK_FILE=$(CURDIR)/$(PLACE_CASE_DIR)/checks.rpt \
+	    > $(PLACE_CASE_DIR)/checks.log 2>&1; then \
+	    echo "place-checks-selftest: an SRAM off its grid passed"; exit 1; fi
+	@grep '^FAIL macros' $(PLACE_CASE_DIR)/checks.rpt | grep -qF 'u_column_0.g_row\[1\].u_sram.u_ram is off the' \
+	    || { echo "place-checks-selftest: the moved SRAM was not named"; tail -5 $(PLACE_CASE_DIR)/checks.log; exit 1; }
+	@grep '^FAIL macros' $(PLACE_CASE_DIR)/checks.rpt | cut -c1-120
+	@echo "place-checks-selftest: the SRAM off its grid was refused"
+
 # $(call stage_report,STAGE,MODE,SDC,PARASITICS,FILE) times a stage's
 # database in one mode at both corners and counts its cells.
 define stage_report
@@ -307,7 +326,7 @@ port-report-selftest:
 # ------------------------------------------------------------------------------
 
 .PHONY: synth floorplan place ci-flow synth-sizes cts grt route eco final clock-report clock-report-selftest \
-        port-report port-report-selftest
+        port-report port-report-selftest place-checks-selftest
 
 synth: $(SYNTH_DIR)/almach_csw.v
 

@@ -9,6 +9,12 @@ VERIFY_DIR     := build/verify
 VERIFY_CONFIG  := signoff/almach_csw.toml
 VERIFY_DEF     := build/place/almach_csw.def
 VERIFY_FLOW    := flow/config.mk
+# CI has the machine to itself, so its sign-off runs take eight threads,
+# which keeps it near 20 minutes with six levels.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+VERIFY_THREADS ?= 8
+export VERIFY_THREADS
+endif
 VERIFY_THREADS ?= 4
 
 .PHONY: equivalence equivalence-selftest check-floorplan check-floorplan-selftest ci
@@ -568,7 +574,8 @@ b-sticky-read-selftest: b-sticky-read
 	@echo "b-sticky-read-selftest: the unread copy (0 0 0) and the flag set at 47 (0 1 1) refused"
 
 # Each own check must fail on its bad input
-selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest stop-gates-selftest
+selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest xcheck-selftest stop-gates-selftest \
+           place-checks-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off from the sources to GDS
@@ -679,7 +686,8 @@ signoff:
 	own d_gates_four_state $(MAKE) --no-print-directory d-gates-four-state; \
 	own d_ring_id $(MAKE) --no-print-directory d-ring-id; \
 	own d_proofs $(MAKE) --no-print-directory d-mutant-proofs MUTANT_THREADS=$(VERIFY_THREADS); \
-	own d_selftests $(MAKE) --no-print-directory d-floorplan-selftest d-bench-powerup-selftest \
+	own d_selftests $(MAKE) --no-print-directory d-floorplan-selftest d-place-checks-selftest place-checks-selftest \
+	    d-bench-powerup-selftest \
 	    d-powerup-gates-selftest d-gates-four-state-selftest d-scan-flush-selftest d-xcheck-selftest \
 	    d-equivalence-selftest; \
 	own d_verify_selftests $(MAKE) --no-print-directory d-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
@@ -739,7 +747,7 @@ ci:
 	step d_flow $(MAKE) --no-print-directory d-ci-flow; \
 	step d_early signoff run signoff/almach_csw_d.toml -j $(VERIFY_THREADS) --early build/d/place/almach_csw.def \
 	    --out $(VERIFY_DIR)/ci/d_early; \
-	step d_floorplan $(MAKE) --no-print-directory d-check-floorplan; \
+	step d_floorplan $(MAKE) --no-print-directory d-check-floorplan d-place-checks-selftest; \
 	step d_targets $(MAKE) --no-print-directory d-check-targets D_FINAL_DEF=build/d/place/almach_csw.def; \
 	step d_ring_id $(MAKE) --no-print-directory d-ring-id; \
 	step d_powerup $(MAKE) --no-print-directory d-bench-powerup d-bench-powerup-selftest; \
