@@ -1013,9 +1013,9 @@ places, supply pins, chains and spares are its own, so it is delivered with
 an abstract of its own and needs a chip floorplan of its own. It has a
 sign-off level of its own, ``almach_csw_d``.
 
-The figures of this section come from D's first final build in ``build/d``
-and from ``make handoff-d`` on it at commit 36e7d82. They are not yet those
-of a sign-off run of D, and a later build of D may change them.
+The figures of this section come from D's final build, which the release
+run of R-025 rebuilt byte for byte from a clean checkout, and from ``make
+handoff-d`` on it.
 
 13.1 Outline and Stacking
 -------------------------
@@ -1112,8 +1112,10 @@ carries 1.25 times A's current density. A chip grid sized to the shares that
 A leaves it (Section 6) drops 1.25 times as much under D, 1.15% on VDD and
 1.275% on VSS. D's own drop is held to 1.72% on the worse rail by a sign-off
 goal, which keeps each rail under 3% with that chip grid (specification,
-Section 19.4). These figures are estimates,
-for the reason given in Section 6, until D's sign-off drop run.
+Section 19.4). D's sign-off run measured 1.31% on VDD and 1.08% on VSS, both
+at the pointer SRAM (R-025), so with a chip grid sized to A's share the
+rails reach about 2.46% (VDD) and 2.36% (VSS) under D. These figures are
+estimates, for the reason given in Section 6.
 
 13.4 Scan, Spares and Hand-off Views
 ------------------------------------
