@@ -427,11 +427,11 @@ CD5  Section 19.4 gave 16.6 um for a point    low      Section 19.4 gives 17.6 u
      on column 0's centreline, read 18.2 um
      in the spare map and 18.7 um in the
      target check.
-CD6  Section 19.2 said the margins keep the   low      Section 19.2 says which grids the core   None needed, since no check or setting
-     core origin on the M4 track grid. The             origin and the SRAM rows are on.         relies on the sentence
-     tracks lie at 0.012 um plus multiples of
-     0.048 um, and the core origin's y of
-     1.08 um falls between two of them. The
+CD6  Section 19.2 said the margins keep the   low      Section 19.2 says which grids the core   The placement checks of CI, which hold
+     core origin on the M4 track grid. The             origin and the SRAM rows are on.         D's macros to sites in x and to the M4
+     tracks lie at 0.012 um plus multiples of                                                   track grid in y, and their self-test with
+     0.048 um, and the core origin's y of                                                       one SRAM 0.024 um off (``make
+     1.08 um falls between two of them. The                                                     d-place-checks-selftest``, R-025)
      SRAM origins are multiples of 0.048 um
      from the die origin, so row 3 sits at
      1.104 um and the pointer SRAM at 86.976

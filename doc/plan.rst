@@ -1807,6 +1807,10 @@ Pin sides                    west ingress, grants and memory-full, east
 Routing layers               signals on M1 to M7
 ============================ =================================================
 
+The placement checks that CI runs after global placement hold every macro
+to sites in x and, with the even row gaps, to the 0.048 um grid from the die
+origin in y, where A's macros sit on the rows.
+
 19.6 Other Arrangements
 -----------------------
 
