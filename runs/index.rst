@@ -62,6 +62,12 @@ R-023      D stepping, derived outline,  f752699  +134.8 GR, 0          +4.4 GR,
            global route to final                  +149.3                +6.8
 R-024      D stepping, whole sign-off,   f752699  +149.3     0          +6.8     --       0     43,175       7,254
            record
+R-025      make signoff --release, A, B, f01a8a9  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           C, 1 GHz grade, grade's C, D           +142.0,               +7.1,                   43,133,      7,260,
+                                                  +141.1,               +7.1,                   43,133,      7,260,
+                                                  +75.8,                +5.4,                   44,021,      7,324,
+                                                  +75.8,                +5.8,                   44,021,      7,324,
+                                                  +149.3                +6.8                    43,175       7,254
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -96,4 +102,5 @@ R-021       ``r021_c_release_1_3.rst``
 R-022       ``r022_grade_c_release_1_4.rst``
 R-023       ``r023_d_floorplan_trial.rst``
 R-024       ``r024_d_signoff.rst``
+R-025       ``r025_d_release_1_5.rst``
 =========== ==========================================
