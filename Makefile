@@ -22,6 +22,7 @@ include tools/flow.mk
 -include tools/d_plan.mk
 -include tools/d_gates.mk
 -include tools/d_floorplan.mk
+-include tools/e.mk
 
 # ------------------------------------------------------------------------------
 # Models

@@ -11,9 +11,10 @@ THRESHOLD_RESET = 32
 ID_VALUE = 0x43530100 + 16 * CLASSES
 
 # ID bits 3-0, the stepping field, which reads 0 in A and B. Bits 1-0 give
-# the stepping (2, C, or 3, D) and bit 2 is set in the 1 GHz grade's C (1G_C);
-# the grade's first release reads 0, as B.
-ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0x6, "D": 3}
+# the stepping (2, C, or 3, D and E), bit 2 is set in the 1 GHz grade's C
+# (1G_C) and bit 3 in E, whose SRAM clocks are gated; the grade's first
+# release reads 0, as B.
+ID_STEPPING = {"A": 0, "B": 0, "C": 2, "1G_C": 0x6, "D": 3, "E": 0xB}
 
 # ------------------------------------------------------------------------------
 # Frame schedule
@@ -91,7 +92,7 @@ class Switch:
 
         # C, the grade's C and D have B's function at the ports, and only ID
         # tells them apart
-        self.b_function = self.stepping in ("B", "C", "1G_C", "D")
+        self.b_function = self.stepping in ("B", "C", "1G_C", "D", "E")
         self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
         self.cycle = 0
 

@@ -16,8 +16,8 @@ import csw_model as m  # noqa: E402
 import gen_cases as g  # noqa: E402
 
 # Every Switch that the runs below build is a B stepping, or a C stepping
-# with --stepping C, the 1 GHz grade's C with --stepping 1G_C, or a D
-# stepping with --stepping D.
+# with --stepping C, the 1 GHz grade's C with --stepping 1G_C, a D stepping
+# with --stepping D, or an E stepping with --stepping E.
 m.STEPPING = "B"
 
 COMMAND = "python3 tests/cases/b_cases.py"
@@ -445,8 +445,8 @@ def main():
     parser.add_argument("--out", default=HERE)
     parser.add_argument("--run", action="append")
     parser.add_argument("--period-ns", default="1.25", help="clk period of the bench run")
-    parser.add_argument("--stepping", default="B", choices=["B", "C", "1G_C", "D"],
-                        help="model of the runs; C, 1G_C and D differ from B only in ID")
+    parser.add_argument("--stepping", default="B", choices=["B", "C", "1G_C", "D", "E"],
+                        help="model of the runs; C, 1G_C, D and E differ from B only in ID")
     parser.add_argument("--prefix", help="writes run b_NAME as PREFIX_NAME (default: the stepping)")
     args = parser.parse_args()
     names = args.run or list(RUNS)
