@@ -584,6 +584,11 @@ selftests: check-floorplan-selftest check-targets-selftest scan-flush-selftest x
 SIGNOFF_DIR     := $(VERIFY_DIR)/signoff
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_FLAGS   ?=
+# Levels are judged two at a time, each on seven threads, once every level is
+# built; the builds keep VERIFY_THREADS, since a layout repeats exactly only
+# at a fixed thread count.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_THREADS  ?= 7
 B_CONFIG        := signoff/almach_csw_b.toml
 PENDING         := tb/pending
 
@@ -593,6 +598,7 @@ PENDING         := tb/pending
 # true. The build goes on to the ECO where the flow has one, then makes the
 # B stepping by its metal changes on A's routed database, and then the 1 GHz
 # grade by the flow from B's sources.
+signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); \
 	failed=""; open=""; ran=""; \
@@ -613,14 +619,19 @@ signoff:
 	        flags=$$(echo " $$flags " | sed 's/ --release / /'); \
 	        echo "==== $(PENDING) lists open items of $$name, so it runs without the release bars"; fi; \
 	    echo "==== signoff $$config"; \
-	    signoff run $$config -j $(VERIFY_THREADS) $$flags --out $(SIGNOFF_DIR)/$$name 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
+	    signoff run $$config -j $(SIGNOFF_THREADS) $$flags --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/$$name.log | tail -1 | awk '{print $$2}'); \
-	    case "$$verdict" in \
+	    echo "$${verdict:-none}" > $(SIGNOFF_DIR)/$$name.verdict; \
+	    echo "==== signoff $$config: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s"; \
+	}; \
+	verdict() { \
+	    config=$$1; name=$$(basename $$config .toml); \
+	    cat $(SIGNOFF_DIR)/$$name.log; \
+	    case "$$(cat $(SIGNOFF_DIR)/$$name.verdict 2>/dev/null)" in \
 	        PASS) ;; \
 	        OPEN) open="$$open $$name" ;; \
 	        *) failed="$$failed $$name" ;; \
 	    esac; \
-	    echo "==== signoff $$config: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s"; \
 	}; \
 	own build $(MAKE) --no-print-directory place final THREADS=$(VERIFY_THREADS); \
 	if $(MAKE) --no-print-directory -n eco > /dev/null 2>&1; then \
@@ -630,7 +641,14 @@ signoff:
 	own c_build $(MAKE) --no-print-directory c-synth c-final THREADS=$(VERIFY_THREADS); \
 	own grade_1g_c_build $(MAKE) --no-print-directory c-synth c-final GRADE=1g THREADS=$(VERIFY_THREADS); \
 	own d_build $(MAKE) --no-print-directory d-synth d-place d-final THREADS=$(VERIFY_THREADS); \
-	for config in $(SIGNOFF_CONFIGS); do command $$config; done; \
+	own e_build $(MAKE) --no-print-directory e-synth e-place e-final THREADS=$(VERIFY_THREADS); \
+	rm -f $(SIGNOFF_DIR)/*.verdict; running=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    command $$config & running=$$((running + 1)); \
+	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
 	own scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/almach_csw.v; \
