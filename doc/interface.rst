@@ -48,6 +48,13 @@ a smaller outline at 800 MHz. It differs from C at the ports only in ``ID``,
 which reads stepping 3 (Section 5), and its pins keep the sides and order of
 Section 2. Where this document names C, D is meant as well.
 
+The E stepping (specification, Section 20) is D's function in D's outline,
+with each cell SRAM clocked in mode func only in the cycles in which it is
+accessed, to save power. Its pins, pin places and supply straps are D's. It
+differs from D at the ports only in ``ID``, which reads 0x4353_018B (Section
+5), and every other port behaves as D's in every cycle. Where this document
+names C or D, E is meant as well.
+
 A port value in phase p is the value held in the cycle of that phase. An
 input is sampled at the rising edge of its clock that ends the cycle, and an
 output changes just after the rising edge that begins it.
@@ -297,12 +304,7 @@ Address    Name              Kind Content                                      R
 0xA0+8o+c  ``WEIGHT_ACT``    RO   active weight of output o, class c, bits 3-0 1
 ========== ================= ==== ============================================ ========
 
-The fields of ``ID`` are listed below. The stepping field was defined at C,
-and A, B and the 1 GHz grade read 0 in it, so they read 0x4353_0180 with eight
-classes and cannot be told apart by ``ID``. C reads 0x4353_0182, the
-grade's C 0x4353_0186 and D 0x4353_0183. Bits 1-0 of the field give the
-stepping and bit 2 is set in the grade's C, so bit 2 tells it from C. Bits
-1-0 read 3 in D alone.
+The fields of ``ID`` are listed below.
 
 ====== ============ ==========================================================
 Bits   Name         Value
@@ -311,8 +313,17 @@ Bits   Name         Value
 15-8   ``VERSION``  0x01
 7-4    ``CLASSES``  classes per output (8)
 3-0    ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
-                    grade's C, 3 in D
+                    grade's C, 3 in D, 0xB in E
 ====== ============ ==========================================================
+
+The stepping field was defined at C, and A, B and the 1 GHz grade read 0 in
+it, so they read 0x4353_0180 with eight classes and cannot be told apart by
+``ID``. C reads 0x4353_0182, the grade's C 0x4353_0186, D 0x4353_0183 and E
+0x4353_018B. Bits 1-0 of the field give the stepping that the level is built
+from, 2 in C and the grade's C, and 3 in D and in E, which is built from D.
+Bit 2 is set in the grade's C and tells it from C. Bit 3 is set in E alone,
+whose cell SRAM clocks are gated, and tells it from D. Software that reads
+bits 1-0 alone treats E as D.
 
 The bits of ``ERROR`` are listed below. A bit is set by its event and cleared
 by a write of 1.
