@@ -789,6 +789,154 @@ def spare_reach(design, masters, clusters):
 
 
 # ------------------------------------------------------------------------------
+# Reference layout
+# ------------------------------------------------------------------------------
+
+def def_statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.M | re.S)
+    if match is None:
+        return None
+    return [" ".join(s.split()) for s in match.group(1).split(";") if s.strip()]
+
+
+# Die, rows, pins, macros and supply wiring of a DEF, each statement with its
+# spacing normalized
+def read_frame(path, masters):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    die = re.search(r"^DIEAREA\b[^;]*;", text, re.M)
+    if die is None:
+        raise Unreadable(f"{path}: no DIEAREA")
+    sections = {}
+    for section in ("COMPONENTS", "PINS", "SPECIALNETS"):
+        sections[section] = def_statements(text, section)
+        if sections[section] is None:
+            raise Unreadable(f"{path}: no {section} section")
+
+    pins = {}
+    for statement in sections["PINS"]:
+        words = statement.split()
+        if len(words) > 1 and words[0] == "-":
+            pins[words[1]] = statement
+
+    macros = {}
+    for statement in sections["COMPONENTS"]:
+        words = statement.split()
+        if len(words) > 2 and words[0] == "-" and masters.get(words[2], {}).get("class", "").startswith("BLOCK"):
+            macros[words[1]] = " ".join(words[2:])
+
+    # Wiring pieces of a supply net are compared as a set, since their order
+    # says nothing about the metal.
+    straps = {}
+    for statement in sections["SPECIALNETS"]:
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        parts = re.split(r"(?:\+ (ROUTED|FIXED|COVER|SHIELD)|\bNEW)\s", statement)
+        status = ""
+        pieces = []
+        for keyword, piece in zip(parts[1::2], parts[2::2]):
+            status = keyword or status
+            pieces.append(f"{status} {piece.strip()}")
+        straps[words[1]] = (parts[0].strip(), sorted(pieces))
+
+    return {
+        "die": re.sub(r"^DIEAREA |\s*;$", "", " ".join(die.group(0).split())),
+        "rows": sorted(" ".join(row.split()) for row in re.findall(r"^ROW\b[^;]*;", text, re.M)),
+        "blockages": sorted(def_statements(text, "BLOCKAGES") or []),
+        "pins": pins,
+        "macros": macros,
+        "straps": straps,
+    }
+
+
+def pin_place(statement):
+    layer = re.search(r"\+ LAYER (\S+)", statement)
+    place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+    where = f"({place.group(1)} {place.group(2)}) {place.group(3)}" if place else "unplaced"
+    return f"{where} on {layer.group(1)}" if layer else where
+
+
+# The design must keep the reference's die, rows, pins, macros and supply
+# wiring exactly, so that it can take the reference's place on a chip.
+def check_reference(report, def_file, reference_file, masters):
+    names = ("same_outline", "same_pin_names", "same_pin_places", "same_macros", "same_straps")
+    try:
+        reference = read_frame(reference_file, masters)
+        design = read_frame(def_file, masters)
+    except Unreadable as error:
+        for name in names:
+            report.line(name, False, f"reference comparison cannot run: {error}")
+        return
+
+    misses = []
+    if design["die"] != reference["die"]:
+        misses.append(f"die {design['die']}, reference {reference['die']}")
+    if design["rows"] != reference["rows"]:
+        changed = sorted(set(design["rows"]) ^ set(reference["rows"]))
+        misses.append(f"{len(design['rows'])} rows, reference {len(reference['rows'])}, {len(changed)} differ, "
+                      f"first {changed[0] if changed else 'in order'}")
+    if design["blockages"] != reference["blockages"]:
+        misses.append(f"placement blockages {'; '.join(design['blockages'])}, reference {'; '.join(reference['blockages'])}")
+    report.line("same_outline", not misses, "; ".join(misses) if misses else
+                f"die {reference['die']}, {len(reference['rows'])} rows and {len(reference['blockages'])} blockages "
+                f"as in {reference_file}")
+
+    missing = sorted(set(reference["pins"]) - set(design["pins"]))
+    extra = sorted(set(design["pins"]) - set(reference["pins"]))
+    detail = []
+    if missing:
+        detail.append(f"{len(missing)} missing, first {missing[0]}")
+    if extra:
+        detail.append(f"{len(extra)} extra, first {extra[0]}")
+    report.line("same_pin_names", not missing and not extra, "; ".join(detail) if detail else
+                f"{len(reference['pins'])} pins, each named in {reference_file}")
+
+    moved = [name for name in sorted(reference["pins"])
+             if name in design["pins"] and design["pins"][name] != reference["pins"][name]]
+    if moved:
+        first = moved[0]
+        detail = (f"{len(moved)} of {len(reference['pins'])} pins differ, first {first} at "
+                  f"{pin_place(design['pins'][first])}, reference {pin_place(reference['pins'][first])}")
+    else:
+        detail = f"every common pin has the layer, shape, place and direction of {reference_file}"
+    report.line("same_pin_places", not moved, detail)
+
+    misses = []
+    for name in sorted(reference["macros"]):
+        if name not in design["macros"]:
+            misses.append(f"{name} missing")
+        elif design["macros"][name] != reference["macros"][name]:
+            misses.append(f"{name} {design['macros'][name]}, reference {reference['macros'][name]}")
+    misses += [f"{name} extra" for name in sorted(set(design["macros"]) - set(reference["macros"]))]
+    report.line("same_macros", not misses, "; ".join(misses[:3]) if misses else
+                f"{len(reference['macros'])} macros with the master, place and orientation of {reference_file}")
+
+    misses = []
+    for name in sorted(set(reference["straps"]) | set(design["straps"])):
+        if name not in design["straps"]:
+            misses.append(f"{name} missing")
+            continue
+        if name not in reference["straps"]:
+            misses.append(f"{name} extra")
+            continue
+        head, pieces = design["straps"][name]
+        reference_head, reference_pieces = reference["straps"][name]
+        if head != reference_head:
+            misses.append(f"{name} reads '{head}', reference '{reference_head}'")
+        if pieces != reference_pieces:
+            own = sorted(set(pieces) - set(reference_pieces))
+            lost = sorted(set(reference_pieces) - set(pieces))
+            misses.append(f"{name} has {len(pieces)} wires and vias, reference {len(reference_pieces)}, "
+                          f"first extra '{own[0] if own else 'none'}', first missing '{lost[0] if lost else 'none'}'")
+    count = sum(len(pieces) for _, pieces in reference["straps"].values())
+    report.line("same_straps", not misses, "; ".join(misses[:3]) if misses else
+                f"{', '.join(sorted(reference['straps']))} with the {count} wires and vias of {reference_file}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -801,6 +949,7 @@ def main():
     parser.add_argument("--die-area", type=float)
     parser.add_argument("--frozen-core", action="store_true")
     parser.add_argument("--sram-rows", type=lambda text: [float(y) for y in text.split(",")], default=[])
+    parser.add_argument("--reference")
     args = parser.parse_args()
     configs = args.config or ["flow/config.mk"]
 
@@ -833,6 +982,8 @@ def main():
     check_layers(report, design, layers, config)
     check_chains(report, design, masters)
     check_spares(report, design, masters)
+    if args.reference:
+        check_reference(report, args.def_file, args.reference, masters)
 
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--utilization", type=float, default=floorplan.UTILIZATION_PCT)
     parser.add_argument("--die-area", type=float)
+    parser.add_argument("--reference")
     args = parser.parse_args()
 
     report = floorplan.Report()
@@ -121,6 +122,8 @@ def main():
     ]
     if args.die_area is not None:
         checks.insert(0, ("die_area", lambda: floorplan.check_die_area(report, design, args.die_area)))
+    if args.reference:
+        checks.append(("same_outline", lambda: floorplan.check_reference(report, args.def_file, args.reference, masters)))
     for name, check in checks:
         try:
             check()
