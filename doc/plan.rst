@@ -1880,3 +1880,435 @@ has no antenna rules, so the sign-off command does not judge antennas, and
 the router's own antenna check found none on D's global routes. Power,
 drop and the paths through the SRAMs rest on the SRAMs' stated power and
 typical-only views, and are estimates.
+
+20 E Stepping
+=============
+
+The E stepping (``almach_csw_e``) is D's function in D's outline with the
+power of the macro clocks recovered. D draws 60.10 mW at SS in the workload
+window (R-025), and 47.99 mW of it is in the macros. Each macro view charges
+its clock pins on each edge, whether or not the macro is enabled, while a
+cell SRAM is accessed in only a quarter of the cycles. In E each cell SRAM is
+clocked through a clock gate of its own in its wrapper, enabled by a flop
+that is loaded a cycle ahead with the SRAM's access. E is laid out again by
+the flow at 800 MHz with D's floorplan, pins, pin places, supply straps and
+stacking pitch, so that it can take D's place on a chip built for D. The
+sign-off limits are D's with the power held to 50.0 mW and the die area to
+D's 34,158 um2. A, B, C, the 1 GHz grade, the grade's C and D ship unchanged.
+
+20.1 Function, ID and Bench
+---------------------------
+
+E's RTL is D's, made from A's sources with B's, C's and D's patches, with E's
+patches applied to the same copy. They add the clock gates and their enables
+(Sections 20.3 and 20.4) and set ``STEPPING`` to 0xB, and no other logic
+changes. The function, the power-up arming of Section
+17.1 and the reset rule are C's, and E's ports behave as D's in every cycle
+apart from ``ID``.
+
+``ID`` reads 0x4353_018B in the layout of Section 17.2. Bits 1-0 of
+``STEPPING`` read 3, as in D, because E is built from D. Bit 3 is set in E
+alone and tells it from D. Bit 2 is 0, as in the other 800 MHz steppings.
+
+E's sign-off bench is D's twelve runs at 1.25 ns. The two runs that read
+``ID`` are made again by the generator for E (``e_ring`` and
+``e_ring_reset``, in the places of ``d_ring`` and ``d_ring_reset``) and
+differ from D's only in the expected ``ID``. Every other vector file is D's,
+byte for byte. Two sets of assertions hold the gated clocks. In
+``csw_sram_cell``, ``access_is_ce`` holds the enable flop ``access`` equal to
+the macro's ``ce_in`` in every cycle out of reset. The bench's gate-clock
+assertions do not look at ``access``. They hold each macro's clock to rise in
+mode func in exactly the cycles in which its ``ce_in`` is high, and in every
+cycle while ``scan_en`` is high. E's RTL is also checked against D's at the
+ports by the equivalence checker with ``ID`` left out, and any point that the
+checker cannot decide is listed as undecided. ``make e-bench-powerup`` runs
+C's power-up cases on E's RTL and ``make e-powerup-gates`` on E's final
+netlist.
+
+20.2 Power Budget
+-----------------
+
+The budget is derived from D's sign-off power run (R-025) before any run of
+E. That run takes the activity of a gate-level simulation of D's final
+netlist over the workload window (600 to 3,800 ns, with a cell sent on each
+output in each frame) and adds the stated macro power of the limits, 3.0 mW
+for each cell SRAM and 1.0 mW for the pointer SRAM. Each figure that rests
+on the macros' views or on the stated power is an estimate. The simulation
+has no cell delays, so glitches are counted neither in D's figure nor in
+E's.
+
+D's 60.10 mW splits into 25.00 mW of stated macro power, 22.99 mW from the
+nine macros' views and 12.11 mW in the standard cells. Each view charges
+1.345 pJ on each rising and falling edge of a clock pin, which is
+2.152 mW a pin at 800 MHz. The ten clock pins therefore draw 21.52 mW, nearly
+all of the views' power. The views' leakage is 1.16 mW (0.129 mW a macro) of
+the block's 1.27 mW. The standard cells draw 2.28 mW in the clock network,
+5.97 mW in the 11,586 flops and 3.86 mW in the logic, and leak only 0.115 mW.
+
+Each cell SRAM's ``ce_in`` is high in 24.9% to 25.2% of the cycles of the
+window, one write and one read a frame as the schedule gives. Through its
+gate the macro's clock pin sees two edges in each cycle of an access and none
+in the others, so it draws 0.25 x 2.152 = 0.54 mW. The eight pins then draw
+4.30 mW instead of 17.22 mW, and the gating saves 12.92 mW. The gates, the
+enable flops and their logic cost about as much standard-cell power as D's
+eight pin buffers, which they replace, and the net change is about
+-0.02 mW.
+
+The budget is listed below, in mW.
+
+============================== ======== ===================================== ========
+Part                           D        Measure in E                          E,
+                               (R-025)                                        estimate
+============================== ======== ===================================== ========
+Stated macro power             25.00    none, set by the limits               25.00
+Cell SRAM clock pins, views    17.22    gated by the access, 25.0% of cycles  4.30
+Cell SRAMs, rest of the views  1.33     none                                  1.33
+Pointer SRAM, views            4.44     none (Section 20.6)                   4.44
+Standard cells                 12.11    gates, enable flops and logic in the  12.09
+                                        place of the pin buffers
+Total                          60.10                                          47.16
+============================== ======== ===================================== ========
+
+E's estimate is 47.2 mW, 2.8 mW under the 50.0 mW goal. The largest
+uncertainty is the new layout and not the gates, because the standard cells
+move with the clock tree and with setup and hold repair. Taken as 3% of their
+power, that spread is 0.4 mW, so E is expected at 47 to 48 mW. No
+standard-cell measure is needed to reach the goal (Section 20.7). On silicon
+a macro's clock pin may draw far less with ``ce_in`` low than its view states,
+and the gating would then save less there than in sign-off.
+
+20.3 Access Schedule and Enables
+--------------------------------
+
+A cell SRAM can be accessed in at most six cycles of a frame. It is written
+in phase 0 by the even lane of its row and in phase 2 by the odd lane, when
+that lane's cell goes to its column, and it is read in an odd phase when the
+head taken for one of its column's outputs lies in its row. Phases 4 and 6
+have no access. In the workload each SRAM makes one write and one read a
+frame on average.
+
+Each access is known at least a cycle ahead from the frame schedule
+(Section 4.4). The access in each phase is listed below for the SRAM of
+column c and row r, with the registers that the enable is formed from in the
+cycle before and the cycle from which they hold the access.
+
+===== ======================== ==================================== ========================
+Phase Access                   Enable formed in the cycle before    Known from
+                               from
+===== ======================== ==================================== ========================
+0     write by lane 2r         lane 2r's write flag and destination allocation, phase 1 of
+                               column in the row writer             the previous frame
+1     read for output 3 or 7   ``take`` of the column's outputs and decision, phase 0
+                               bits 7-6 of ``take_loc``
+2     write by lane 2r+1       lane 2r+1's write flag and           allocation, phase 3 of
+                               destination column                   the previous frame
+3     read for output 0 or 4   as in phase 1                        decision, phase 2
+4     none                     --                                   --
+5     read for output 1 or 5   as in phase 1                        decision, phase 4
+6     none                     --                                   --
+7     read for output 2 or 6   as in phase 1                        decision, phase 6
+===== ======================== ==================================== ========================
+
+The writes are known long before they are made. A lane's slot, write flag
+and destination column are registered at its header and allocation and hold
+until after its turn at the row write port. The row writer forms the column
+enables of the next cycle from the same registers as those of the current
+cycle, with the phase one ahead.
+
+The reads are known only in the decision cycle. The arbiters register their
+``take`` a cycle ahead, and the queue selects the taken list's head
+(``take_loc``) in the decision cycle. D registers the same two values into
+``take_late`` and ``read_loc`` at the end of that cycle to make the read. E
+forms the next cycle's enable from ``take`` of the column's four outputs and
+from bits 7-6 of ``take_loc``, which give the row.
+
+Each wrapper's flop ``access`` (reset to 0) is loaded at each clock edge with
+``access_next``. In a cycle whose next phase is even, that is the row
+writer's column enable for the next phase. In a cycle whose next phase is
+odd, it is the column's take with the head's row equal to the SRAM's. The
+next phase is 1 in a cycle with ``frame_sync`` high and phase + 1 otherwise,
+as the frame timer loads it. ``access`` therefore equals ``ce_in`` in every
+cycle out of reset, which the assertion ``access_is_ce`` checks.
+
+The reset clears ``access`` together with the allocation flags and
+``take_late`` from which ``ce_in`` is made, so both are 0 in the first cycle
+out of reset. The first access after a reset is a write in phase 0 or 2 of
+the frame after the first allocation, and its enable comes from registers
+that have held since that allocation.
+
+An SRAM accessed in two consecutive cycles keeps its enable high across both
+edges, and the gate passes both. This happens with a read in phase 1 and the
+odd lane's write in phase 2, or a read in phase 7 and the even lane's write
+in phase 0. Where the enable is low the macro gets no edge and holds
+``rd_out``, as it does in D with ``ce_in`` low, so the column read register
+takes the same word as in D.
+
+``scan_en`` drives each gate's test enable, so the gates pass every edge in
+mode shift and the macros are clocked as in D. In the layout ``access`` is a
+scan flop on a chain like the other flops, and after a shift it holds the
+pattern's value. In a capture cycle a macro is therefore clocked only where
+the pattern leaves ``access`` at 1. Before mode func is used after a shift,
+both resets are applied as at power-up (interface, Section 6), which clears
+it.
+
+20.4 Clock Gate and Drive
+-------------------------
+
+Each gate drives its macro's clock pin (25 fF) itself, and D's pin buffer
+(``BUFx12f`` or ``BUFx16f``) is removed. The delay and slew of the kit's RVT
+gates into 30 fF, the pin and about 5 fF of wire, are listed below at 25 ps
+of input slew, for a rising clock. They come from a timing run of each gate
+alone on the kit's Liberty. The kit's slew limit is 320 ps.
+
+============== ========== ========== ========== ==========
+Gate           Delay, SS  Slew, SS   Delay, FF  Slew, FF
+               (ps)       (ps)       (ps)       (ps)
+============== ========== ========== ========== ==========
+``ICGx1``      212.3      427.0      90.1       178.7
+``ICGx2``      120.2      216.6      53.6       91.6
+``ICGx4``      79.3       112.6      38.5       48.3
+``ICGx5p33DC`` 58.6       84.2       27.8       35.8
+``ICGx6p67DC`` 52.2       68.5       25.5       29.4
+``ICGx8DC``    48.2       58.1       24.0       25.2
+============== ========== ========== ========== ==========
+
+``ICGx1`` misses the slew limit at SS. ``ICGx2`` and ``ICGx4`` meet it, but
+their delay must be found again as an earlier tap (Section 20.5), and it
+differs by 67 and 41 ps between SS and FF, which would move the macro's
+advance at FF by as much. E takes ``ICGx8DC_ASAP7_75t_R`` (``u_gate.u_icg``)
+with 48.2 ps of delay and 58.1 ps of slew at SS, and 24.0 and 25.2 ps at FF.
+Its delay differs by 24 ps between the corners. The cell is 0.70 um2 and
+loads its tap with 5.6 fF. Its own power is a few uW (estimate), less than
+the 12 to 13 uW of a pin buffer in D (R-025).
+
+Each gate stands just off its macro's pin edge in the channel, where D
+places the pin buffer, and its enable flop is placed near it. The clock
+report of E's tree gives the slew at each gated pin.
+
+20.5 Clock Advance and Hold
+---------------------------
+
+The macro views ask for 50 ps of hold on each input at all corners. D meets
+it without hold buffers by clocking each SRAM ahead of the registers that feed
+it, from an early tap of the register tree (R-003). The paths into the SRAMs
+pay the advance out of their setup slack, and the read paths gain it. The
+clock figures of D's final database are listed below, in ps, with each pin's
+lead over the mean register arrival (R-025).
+
+========================================== ============== ==============
+Figure                                     SS             FF
+========================================== ============== ==============
+Mean register arrival                      250.2          150.1
+Cell SRAM clock pins ahead of the mean     61.4 to 72.5   32.9 to 42.5
+Pointer SRAM ``rclk`` and ``wclk`` ahead   67.0, 67.6     40.1, 40.7
+========================================== ============== ==============
+
+E keeps the advance at the macro pin, where hold is checked. The gate's clock
+pin must then lead the register mean by the advance plus the gate's delay.
+With D's window of 60 to 80 ps at SS and 48.2 ps through the gate, the
+gate's clock arrives 108 to 128 ps ahead of the mean at SS. At FF the gate
+takes 24.0 ps, half its SS delay, while the tree takes 0.60 of its SS
+arrival (150.1 against 250.2 ps). A macro pin that leads by L at SS through
+the gate therefore leads by about 0.6 L + 5 ps at FF, a few ps more than in
+D, and hold into the macros is no worse than D's (estimate).
+
+E's clock tree hooks take the gates' clock pins off the tree in the place of
+the macro pins. After the tree they feed each gate from a tap through a small
+buffer placed beside the tap, which keeps the gate's 5.6 fF off the tree. The
+tap is chosen so that the macro pin lands 60 to 80 ps ahead of the register
+mean at SS and 29 to 49 ps ahead at FF, timed at the macro pin through the
+gate. No buffer follows the gate. The pointer SRAM's two pins keep D's feed.
+
+The setup that each path around the gate pays is listed below. D's slacks
+come from a timing run on D's released final database (R-025) at SS, with its
+extracted parasitics and the func constraints.
+
+===================== ====================== ====================== ===================== ==================
+Path                  Launched by            Captured by            Setup paid            D's slack at SS
+===================== ====================== ====================== ===================== ==================
+Macro inputs          registers              macro clock pin,       the advance, as in D  ``ce_in`` +272.6
+(``ce_in``,                                  60 to 80 ps early                            ps, ``we_in``
+``we_in``, address,                                                                       +595.5 ps
+data)
+Gate enable (``ENA``) ``access``, beside     gate clock pin, 108 to advance and gate      new
+                      the gate               128 ps early           delay
+``access_next``       ``take``, list heads,  ``access``             none                  ``read_loc`` row
+                      row writer registers                                                bits +336.2 ps
+Macro outputs         macro clock pin        registers              none, gains the       as D
+(``rd_out``)                                                        advance
+===================== ====================== ====================== ===================== ==================
+
+The macro inputs keep D's setup, because the macro pin keeps its arrival and
+``ce_in``, ``we_in``, the addresses and the data are made by D's logic.
+
+The gate's enable is the only new path that pays the advance, and the timer
+checks it as a clock gating check on each gate. It is launched by ``access``
+at the register arrival and must reach the gate before the gate's next clock
+edge, which comes up to 128 ps earlier at SS. With 35 ps of setup
+uncertainty, up to about 90 ps from the scan flop's clock to its output and
+about 115 ps of enable setup in the gate at SS, the path keeps about 1,250 -
+35 - 128 - 90 - 115 = 882 ps for its wire, less the flop's clock
+arrival above the mean. Its hold is met by the advance itself, because the
+enable changes after the gate's clock edge by the advance, the gate's delay
+and the flop's clock-to-output time.
+
+The enable flop's input is timed to the register clock and pays no advance,
+but it is the longest new path. In D the head selection (``take_onehot`` and
+the list heads to ``take_loc``) reaches the row bits of ``read_loc`` with
++336.2 ps at SS. In E it goes on through a compare of the two row bits, an
+AND with the column's take and the select between the read and write terms,
+and then along the channel to the flop beside the macro's clock pin, up to
+about 100 um from the queue manager. Three cells take about 120 to 150 ps at
+SS and the wire about 50 ps, which leaves about 130 to 170 ps (estimate).
+Placement gives the figure.
+
+20.6 Pointer SRAM
+-----------------
+
+The pointer SRAM's read and write clock pins (``rclk`` and ``wclk``, both on
+``clk``) draw 2.152 mW each in the view (estimate), 4.30 of its 4.44 mW. They
+are judged apart, from the activity of D's sign-off run (R-025), as listed
+below.
+
+====== ============ ================ =================================
+Pin    Enable       Enabled cycles   Saving of a gate (estimate)
+====== ============ ================ =================================
+rclk   ``ren_in``   100%             none
+wclk   ``wen_in``   58.4%            at most 0.416 x 2.152 = 0.89 mW
+====== ============ ================ =================================
+
+The read port serves one output a cycle, the two columns' outputs in turn
+(Section 4.4), so its enable is high in every cycle of the window. A gate on
+``rclk`` would never close. The write port writes a next pointer at each
+link to a list that is not empty. Links come in 99.8% of the cycles of the
+window, and in 41.4% of the cycles the link goes to an empty list and writes
+no pointer.
+
+Neither pin is gated. The write enable depends on the target list's length in
+the link cycle, which the link and dequeue of the cycle before update. An
+enable registered a cycle ahead would need that length through the take and
+the length update on the queue's tightest paths, and an enable in the cycle
+itself would lose the gate's delay and the advance from the link stage's
+setup. The two pins also share D's feed, so that a read and a write of one
+word at the same edge behave as the model states (Section 3.1). A gate on
+one pin would part their edges by its delay, which neither the model nor the
+views describe. The 0.89 mW is less than a third of the budget's margin. It
+stays the first macro measure if E misses the goal by less than that
+(*ALMACH-CSW Design Review*, Section 11, finding EP4).
+
+20.7 Standard Cells
+-------------------
+
+The standard cells draw 12.11 mW in D. Their breakdown below comes from D's
+instance power and activity (R-025). Group totals, load rates and leakage are
+measured. The split of shared clock buffers and logic among register banks,
+the flops' clock-pin energy (0.46 fJ an edge at SS, fitted over D's flops)
+and all savings are estimates.
+
+The large register banks that carry cell data already sit behind D's 82
+clock gates (the ingress beats, the egress hold and serial words and the
+column read word), and the port data registers toggle in half their bits in
+each cycle. What remains is state that is clocked in each cycle but rarely
+loads. Of the 5,115 flops without a clock gate, 4,211 load in fewer than 5%
+of cycles, and their clock pins draw about 3.0 mW. The causes and what each
+fix would save are listed below, in mW.
+
+=================================== ======= =============================== =================
+Cause                               Power   Fix and saving (estimate)       Decision
+=================================== ======= =============================== =================
+Clock network (339 leaf and 125     2.28    shrinks only with its sinks,    D's tree
+upper buffers, 14 SRAM clock and            through the gates below
+feed buffers, 82 ``ICGx1``)
+Queue per-list state (``head``,     1.76 in a gate per list (277) saves 1.6 held, medium
+``tail``, ``length``,               clock   to 2.2, a gate per output or    timing risk
+``uncommitted``, ``free`` and six   pins    input (about 40) 1.3 to 1.7
+smaller banks), 2,448 flops
+Ring counters and configuration     0.96 in about 110 gates save 0.9 to 1.2 first in
+registers, 1,334 flops              clock                                   reserve
+                                    pins
+Row write buses, 1,024 bits         0.70    holding them between writes     not taken
+                                            saves at most 0.19 and costs
+                                            1,024 flops, about 0 net
+Column read mux                     0.41    none, ``rd_word`` is gated      --
+D pins of gated ingress and egress  0.41    gating the data costs about     not taken
+registers                                   4,000 gates, negative net
+Leakage                             0.115   all to RVT saves at most 0.03   not taken
+=================================== ======= =============================== =================
+
+No standard-cell measure is in E's first layout. The cell SRAMs' gates alone
+bring E to an estimated 47.2 mW, 2.8 mW under the goal, and each RTL change
+must also be shown equal to D's at the ports and be covered by the bench and
+the mutants. The ring's gates are the first standard-cell measure. They sit
+on slow control paths, and part of their saving rests on the workload
+writing no configuration in the window. They are tried if E's power after
+the clock tree is above 48.5 mW. The queue's gates are tried only if E is
+still above the goal, because their enables come from the link, dequeue and
+fetch on the queue's decision paths, D's tightest, and a gate's clock
+arrives earlier than its flops' by its subtree. Each measure is judged by its
+own saving at placement or after the clock tree, with that stage's power
+from the workload where the flow can give it, and is recorded in a run
+record.
+
+The standard cells leak only 0.115 mW, and the macros' views 1.16 mW of the
+block's 1.27 mW. The threshold voltage mix is therefore left to timing
+repair, as in D.
+
+20.8 Layout and Targets
+-----------------------
+
+E's floorplan, outline, pins, pin places, supply grid and straps are D's,
+made by D's scripts with D's settings (Sections 19.2 to 19.4). Only the
+clock tree hooks differ, by an option of E's settings that leaves the
+other levels' layouts unchanged. The gates are placed beside their macros'
+clock pins. E adds 16 cells and the
+enable logic to D's netlist, so the spare script's rule gives about D's 90
+clusters.
+
+E's drop is expected near D's. The worst node lies at the pointer SRAM
+(R-024), whose stated power and clocks are unchanged, while the rest of the
+block draws about 13 mW less. The chip grid above a slice of E carries 0.79
+of D's current and 0.98 of A's current density, so a chip grid sized to A's
+share (0.92% on VDD, 1.02% on VSS) drops about 0.90% and 1.00% under E
+(estimate). With the worse rail held to 1.72% as in D, each rail stays at
+2.72% or less.
+
+E's targets are listed below against D's results (R-024). E's figures,
+with its power by part, are given by its run records.
+
+============================== ============================ ======================
+Target                         E limit                      D (R-024)
+============================== ============================ ======================
+Die area and outline           D's 169.128 x 201.96 um, at  34,157.1 um2
+                               most 34,158 um2 (goal)
+Pins, pin places, straps       D's                          --
+Setup at SS, func and shift,   clean                        +149.3 ps, +982.9 ps
+5% OCV
+Hold at SS and FF, both modes  clean                        +24.1 ps, +6.8 ps
+Gated macro pins ahead of the  60 to 80 ps at SS, 29 to 49  61.4 to 72.5 ps and
+register mean                  ps at FF                     32.9 to 42.5 ps,
+                                                            ungated (R-025)
+Slew at the gated macro pins   at most 320 ps               --
+at SS
+Gate enables at SS             clean                        --
+SLVT share                     at most 28%                  0.2%
+Static drop, worse rail        at most 1.72% (goal), under  VDD 1.31%, VSS 1.08%
+                               3% per rail
+Power at SS, same workload     at most 50.0 mW (goal)       60.10 mW
+Spare clusters                 about 2%, 20 um reach,       90 clusters, 1.79%,
+                               clocked and chained          18.9 um
+Scan chains                    12                           12
+Routing layers, signals        M1 to M7                     M1 to M7
+Router violations, DRC         0, 0                         0, 0
+LVS, antennas                  clean                        clean
+Latency, first beat            21 cycles                    21 cycles
+Throughput per output          100.0 Mcells/s               100.0 Mcells/s
+============================== ============================ ======================
+
+Detailed routing starts when the global route shows no overflow, or only
+isolated single-track edges with free neighbours, each listed as in R-023,
+and with setup nearly met. The last violations are fixed by the scripted ECO
+stage on the routed database. CI places E and runs its early sign-off, its
+floorplan and target checks and its scan flush on the placed design, which
+hold E to D's outline, pins and places (*ALMACH-CSW Design Review*, Section
+11, finding EP3). Power, drop and the paths through the SRAMs rest on the
+SRAMs' stated power and typical-only views, and are estimates.
