@@ -438,3 +438,51 @@ CD6  Section 19.2 said the margins keep the   low      Section 19.2 says which g
      um, off the 0.27 um row grid. Nothing
      fails.
 ==== ======================================== ======== ======================================== ============================================
+
+11 Low-Power E Stepping Plan
+============================
+
+The plan of the E stepping (specification, Section 20) was reviewed before
+E's layout, against the requirements and D's released results. Each of the
+four findings below changed the plan, and the specification carries the fix.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+EP1  With D's tree balanced and no advance,   high     E's hooks take the gates' clock pins off The clock report of E's tree (``make
+     the worst SRAM input misses the macros'           the tree in the place of the macro pins  e-clock-report``), with each gated macro
+     50 ps hold at FF by about 10 ps, and E's          and feed each gate from a tap that puts  pin's lead over the register mean at SS and
+     gates add their delay (24 ps at FF) to            its macro pin 60 to 80 ps ahead of the   FF and its slew; hold at SS and FF and the
+     the macro pins' arrival. D's clock tree           register mean at SS and 29 to 49 ps at   clock gating checks in E's sign-off; ``make
+     hooks, run unchanged, also take every             FF, timed through the gate, with no      e-bench``, whose ``access_is_ce`` assertion
+     SRAM clock pin off the tree and hang it           buffer after the gate. The enable pays   and gate-clock assertions hold each macro's
+     on a pin buffer of their own, which               the advance and the gate's delay out of  clock to its accesses on E's RTL; the power
+     disconnects each macro from its gate and          its setup, and keeps about 880 ps        goal, which a macro clocked in every cycle
+     clocks it in every cycle again.                   (specification, Section 20.5).           would miss
+EP2  A wrapper gate of the kit's smallest     high     The wrapper takes                        E's synthesized netlist (eight
+     size (``ICGx1``) drives the macro's 25            ``ICGx8DC_ASAP7_75t_R``, with 48.2 ps of ``ICGx8DC_ASAP7_75t_R`` as ``u_gate.u_icg``,
+     fF clock pin, with about 5 fF of wire,            delay and 58.1 ps of slew at SS and 24.0 each driving its macro's clock pin); the
+     with 212 ps of delay and a 427 ps slew            and 25.2 ps at FF, and D's pin buffer is slew at each gated pin in E's clock report
+     at SS, over the kit's 320 ps limit. Its           removed. The specification lists the     (``make e-clock-report``); the transition
+     delay also differs by 122 ps between SS           delay and slew of each size (Section     limits in E's sign-off
+     and FF, which moves the macro pin's               20.4).
+     advance at FF by as much.
+EP3  CI's floorplan, target and scan checks   medium   CI places E and runs its early sign-off  ``make ci``: ``make e-ci-flow``, E's early
+     of E read a placed design, and CI built           on the placed DEF, its floorplan and     sign-off on the placed DEF, ``make
+     none for E. Without it a pin, a pin               target checks against D's outline, pins, e-check-floorplan``, ``make
+     place or an SRAM moved from D's would             pin places and macro places, and its     e-check-targets`` and ``make e-scan-flush``;
+     first be seen in the release run, and E           scan flush on the placed netlist.        the checks' self-tests with their bad inputs
+     would no longer take D's place on a chip                                                   in ``tests/cases/``
+     built for D.
+EP4  Counted as one macro, the pointer SRAM's low      Neither pin is gated, and both keep D's  E's sign-off power run, by instance, with
+     4.44 mW looks like the next saving after          feed. The ``wclk`` gate is kept as the   the activity of the pointer SRAM's enables
+     the cell SRAMs. Its two clock pins draw           first macro measure if E misses the goal
+     2.152 mW each (estimate), but ``ren_in``          by less than 0.89 mW (specification,
+     is high in every cycle of the workload            Section 20.6).
+     and ``wen_in`` in 58.4% of cycles
+     (R-025). A gate on ``rclk`` would never
+     close, and one on ``wclk`` would save at
+     most 0.89 mW with an enable that depends
+     on the target list's length in the link
+     cycle.
+==== ======================================== ======== ======================================== ============================================
