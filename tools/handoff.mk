@@ -1320,6 +1320,124 @@ handoff-d-spares-selftest: handoff-d-spares
 	@echo "handoff-d-spares-selftest: the used spare and the moved cell were refused"
 
 # ------------------------------------------------------------------------------
+# E stepping
+# ------------------------------------------------------------------------------
+
+# E is a layout of its own with D's outline and D's pins at D's places. Its
+# files go to build/handoff_e by the rules above, its own abstract included,
+# at A's period. HANDOFF_E_BUILD names the build folder that is handed off,
+# so that the rules can be tried on D's views before E's exist.
+HANDOFF_E_BUILD ?= build/e
+HANDOFF_E_DIR   ?= build/handoff_e
+HANDOFF_E_FINAL  = $(HANDOFF_E_BUILD)/final
+HANDOFF_E_PLACE  = $(HANDOFF_E_BUILD)/place
+HANDOFF_E_VARS   = HANDOFF_DIR=$(HANDOFF_E_DIR) \
+                   HANDOFF_DB=$(HANDOFF_E_BUILD)/orfs/results/asap7/almach_csw/base/6_final.odb \
+                   HANDOFF_DB_NAME=$(notdir $(HANDOFF_E_BUILD))/base/6_final.odb \
+                   HANDOFF_UPSTREAM=$(HANDOFF_E_BUILD)/orfs/stamps/6_final.sha HANDOFF_FINAL=$(HANDOFF_E_FINAL) \
+                   HANDOFF_SPARES=$(HANDOFF_E_PLACE)/almach_csw_spares.txt \
+                   HANDOFF_CHAINS=$(HANDOFF_E_PLACE)/almach_csw_chains.txt
+
+handoff-e: $(HANDOFF_E_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-database $(HANDOFF_E_VARS)
+
+handoff-e-sdc-check: $(HANDOFF_E_FINAL)/final.done
+	@$(MAKE) --no-print-directory handoff-sdc-check $(HANDOFF_E_VARS)
+
+# The views' own checks must refuse E's truncated views, the abstract
+# without scan_out[11] and chain 4 one flop short, as they do A's.
+handoff-e-selftest: handoff-e
+	@$(MAKE) --no-print-directory handoff-selftest $(HANDOFF_E_VARS)
+
+# E's abstract must hold D's PIN sections and outline exactly, and its
+# obstructions are its own. It must also match E's final DEF and A's layers,
+# edges and order by D's rule. D's and A's abstracts are read here.
+HANDOFF_E_PINS  = $(HANDOFF_E_DIR)/check/pins
+HANDOFF_D_LEF  := $(HANDOFF_D_DIR)/almach_csw.lef
+
+# $(call handoff_e_pins_check,ABSTRACT,FOLDER) writes FOLDER/pins.rpt
+# against D's abstract and FOLDER/def.rpt against E's DEF.
+define handoff_e_pins_check
+	$(call handoff_pins_check,$(1),$(2),own,$(HANDOFF_D_LEF))
+	@awk -v die="$(HANDOFF_D_DIE)" "$$HANDOFF_D_PINS_AWK" $(HANDOFF_A_LEF) $(1) \
+	    $(HANDOFF_E_FINAL)/almach_csw.def > $(2)/def.rpt 2> $(2)/def.log \
+	    || grep -q '^FAIL' $(2)/def.rpt \
+	    || echo "FAIL pins: the comparison with the DEF stopped, see $(2)/def.log" >> $(2)/def.rpt
+endef
+
+handoff-e-pins: handoff-e handoff-d
+	@test -n "$(HANDOFF_D_DIE)" || { echo "handoff-e-pins: flow/grade_d.mk sets no FROZEN_CORE"; exit 1; }
+	$(call handoff_e_pins_check,$(HANDOFF_E_DIR)/almach_csw.lef,$(HANDOFF_E_PINS))
+	@cat $(HANDOFF_E_PINS)/pins.rpt $(HANDOFF_E_PINS)/def.rpt
+	@! grep -q '^FAIL' $(HANDOFF_E_PINS)/pins.rpt $(HANDOFF_E_PINS)/def.rpt
+
+# E's spare map against E's final DEF by D's rule, every spare free
+HANDOFF_E_SPARES = $(HANDOFF_E_DIR)/check/spares
+
+# $(call handoff_e_spares_check,MAP,FOLDER) writes FOLDER/spares.rpt.
+define handoff_e_spares_check
+	@mkdir -p $(2)
+	@awk "$$HANDOFF_D_SPARES_AWK" $(1) $(HANDOFF_E_FINAL)/almach_csw.def > $(2)/spares.rpt 2> $(2)/spares.log \
+	    || grep -q '^FAIL' $(2)/spares.rpt \
+	    || echo "FAIL spares: the comparison stopped, see $(2)/spares.log" >> $(2)/spares.rpt
+endef
+
+handoff-e-spares: handoff-e
+	$(call handoff_e_spares_check,$(HANDOFF_E_DIR)/almach_csw_spares.txt,$(HANDOFF_E_SPARES))
+	@cat $(HANDOFF_E_SPARES)/spares.rpt
+	@! grep -q '^FAIL' $(HANDOFF_E_SPARES)/spares.rpt
+
+# The pin check must refuse a copy of E's abstract with ring_out[0] moved by
+# one M5 track, on that pin alone and against both D's abstract and E's DEF,
+# a copy one site wider, and A's abstract in the place of E's.
+HANDOFF_E_CASE = $(HANDOFF_E_DIR)/selftest
+
+handoff-e-pins-selftest: handoff-e-pins
+	@rm -rf $(HANDOFF_E_CASE)/pins
+	@mkdir -p $(HANDOFF_E_CASE)/pins/moved $(HANDOFF_E_CASE)/pins/wider $(HANDOFF_E_CASE)/pins/a
+	tclsh tests/cases/handoff_b/move_pin.tcl $(HANDOFF_E_DIR)/almach_csw.lef \
+	    $(HANDOFF_E_CASE)/pins/moved/almach_csw.lef 'ring_out[0]' 0.048
+	tclsh $(HANDOFF_1G_CASES)/widen_outline.tcl $(HANDOFF_E_DIR)/almach_csw.lef \
+	    $(HANDOFF_E_CASE)/pins/wider/almach_csw.lef 0.054
+	$(call handoff_e_pins_check,$(HANDOFF_E_CASE)/pins/moved/almach_csw.lef,$(HANDOFF_E_CASE)/pins/moved)
+	$(call handoff_e_pins_check,$(HANDOFF_E_CASE)/pins/wider/almach_csw.lef,$(HANDOFF_E_CASE)/pins/wider)
+	$(call handoff_e_pins_check,$(HANDOFF_A_LEF),$(HANDOFF_E_CASE)/pins/a)
+	@for case in moved wider a; do \
+	    grep -h -m2 '^FAIL' $(HANDOFF_E_CASE)/pins/$$case/pins.rpt $(HANDOFF_E_CASE)/pins/$$case/def.rpt | cut -c1-200 \
+	    | sed "s/^/$$case: /"; done
+	@grep -q '^FAIL pins: .* PIN ring_out\[0\]: ' $(HANDOFF_E_CASE)/pins/moved/pins.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_E_CASE)/pins/moved/pins.rpt) -eq 1 \
+	    || { echo "handoff-e-pins-selftest: the moved pin passed D's abstract, or more than it was reported"; exit 1; }
+	@grep -q '^FAIL pins: ring_out\[0\] is at ' $(HANDOFF_E_CASE)/pins/moved/def.rpt \
+	    && test $$(grep -c '^FAIL' $(HANDOFF_E_CASE)/pins/moved/def.rpt) -eq 1 \
+	    || { echo "handoff-e-pins-selftest: the moved pin passed E's DEF, or more than it was reported"; exit 1; }
+	@grep -q "^FAIL pins: .* outline 'SIZE 169.182 BY 201.96 ;'" $(HANDOFF_E_CASE)/pins/wider/pins.rpt \
+	    || { echo "handoff-e-pins-selftest: the wider outline passed D's abstract"; exit 1; }
+	@grep -q '^FAIL pins: .* has SIZE 169.182 BY 201.96,' $(HANDOFF_E_CASE)/pins/wider/def.rpt \
+	    || { echo "handoff-e-pins-selftest: the wider outline passed E's DEF"; exit 1; }
+	@grep -q "^FAIL pins: .* outline 'SIZE 189.108 BY 225.99 ;'" $(HANDOFF_E_CASE)/pins/a/pins.rpt \
+	    || { echo "handoff-e-pins-selftest: A's abstract passed as E's"; exit 1; }
+	@echo "handoff-e-pins-selftest: the moved pin, the wider outline and A's abstract were refused"
+
+# The spare check must refuse a copy of E's map with a spare inverter marked
+# as used by a change, and a copy with it one site (54 nm) east.
+handoff-e-spares-selftest: handoff-e-spares
+	@rm -rf $(HANDOFF_E_CASE)/spares
+	@mkdir -p $(HANDOFF_E_CASE)/spares
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_E_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_E_CASE)/spares/used.txt mark spare_000_inv arm 'arming held while ring_rst_n is low'
+	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_E_DIR)/almach_csw_spares.txt \
+	    $(HANDOFF_E_CASE)/spares/moved.txt move spare_000_inv 0.054
+	$(call handoff_e_spares_check,$(HANDOFF_E_CASE)/spares/used.txt,$(HANDOFF_E_CASE)/spares/used)
+	$(call handoff_e_spares_check,$(HANDOFF_E_CASE)/spares/moved.txt,$(HANDOFF_E_CASE)/spares/moved)
+	@cat $(HANDOFF_E_CASE)/spares/used/spares.rpt $(HANDOFF_E_CASE)/spares/moved/spares.rpt
+	@grep -q "^FAIL spares: spare_000_inv is marked 'arm: " $(HANDOFF_E_CASE)/spares/used/spares.rpt \
+	    || { echo "handoff-e-spares-selftest: the used spare passed"; exit 1; }
+	@grep -q "^FAIL spares: spare_000_inv is 'INVx1_ASAP7_75t_R " $(HANDOFF_E_CASE)/spares/moved/spares.rpt \
+	    || { echo "handoff-e-spares-selftest: the moved cell passed"; exit 1; }
+	@echo "handoff-e-spares-selftest: the used spare and the moved cell were refused"
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
@@ -1331,14 +1449,17 @@ handoff-d-spares-selftest: handoff-d-spares
 .PHONY: handoff-1g-c-pins-selftest handoff-1g-c-spares-selftest handoff-1g-c-chains-selftest
 .PHONY: handoff-d handoff-d-sdc-check handoff-d-selftest handoff-d-pins handoff-d-spares
 .PHONY: handoff-d-pins-selftest handoff-d-spares-selftest
+.PHONY: handoff-e handoff-e-sdc-check handoff-e-selftest handoff-e-pins handoff-e-spares
+.PHONY: handoff-e-pins-selftest handoff-e-spares-selftest
 
 # One database into HANDOFF_DIR
 handoff-database: $(HANDOFF_DIR)/handoff.done
 
 handoff: $(HANDOFF_DIR)/handoff.done handoff-b handoff-pins handoff-1g handoff-1g-pins handoff-c handoff-c-pins \
          handoff-c-spares handoff-1g-c handoff-1g-c-pins handoff-1g-c-spares handoff-1g-c-chains \
-         handoff-d handoff-d-pins handoff-d-spares
-	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR) $(HANDOFF_1G_C_DIR) $(HANDOFF_D_DIR); do \
+         handoff-d handoff-d-pins handoff-d-spares handoff-e handoff-e-pins handoff-e-spares
+	@for folder in $(HANDOFF_DIR) $(HANDOFF_B_DIR) $(HANDOFF_1G_DIR) $(HANDOFF_C_DIR) $(HANDOFF_1G_C_DIR) $(HANDOFF_D_DIR) \
+	              $(HANDOFF_E_DIR); do \
 	    echo "$$folder"; \
 	    ls -l $$folder | awk '$$5 > 0 && /almach_csw/ { printf "%12d  %s\n", $$5, $$9 }'; \
 	done
