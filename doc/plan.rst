@@ -1339,11 +1339,11 @@ Bits    Field        Value
 7-4     ``CLASSES``  8, classes per output
 3-0     ``STEPPING`` 0 in A, B and the 1 GHz grade, 2 in C, 6 in the
                      grade's C stepping (Section 18.2), 3 in D
-                     (Section 19.1)
+                     (Section 19.1), 0xB in E (Section 20.1)
 ======= ============ ===============================================
 
-A, B and the grade therefore read 0x4353_0180, C reads 0x4353_0182 and D
-reads 0x4353_0183.
+A, B and the grade therefore read 0x4353_0180, C reads 0x4353_0182, D
+reads 0x4353_0183 and E reads 0x4353_018B.
 
 17.3 Gates and Crossing
 -----------------------
@@ -1566,8 +1566,10 @@ power-up arming of Section 17.1 and the reset rule are C's, so D needs no
 order between the two resets.
 
 ``ID`` reads 0x4353_0183 in the layout of Section 17.2. Bits 1-0 of
-``STEPPING`` read 3 in D and 0 or 2 in every other level, so they tell D from
-all of them. Bit 2 is 0, as in every 800 MHz stepping.
+``STEPPING`` read 3 in D and 0 or 2 in every level released before it, so
+they tell D from all of them. E, built from D, reads 3 there as well and is
+told from D by bit 3 (Section 20.1). Bit 2 is 0, as in every 800 MHz
+stepping.
 
 D's sign-off bench is C's twelve runs at 1.25 ns. The two runs that read
 ``ID`` are made again by the generator for D (``d_ring`` and
