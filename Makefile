@@ -23,6 +23,9 @@ include tools/flow.mk
 -include tools/d_gates.mk
 -include tools/d_floorplan.mk
 -include tools/e.mk
+-include tools/e_verify.mk
+-include tools/e_gates.mk
+-include tools/e_floorplan.mk
 
 # ------------------------------------------------------------------------------
 # Models
