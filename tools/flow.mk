@@ -70,7 +70,7 @@ $(eval $(call stamp,2_1_floorplan,$(STAMPS)/1_synth.sha flow/geometry.tcl flow/f
 $(eval $(call stamp,2_2_floorplan_macro,$(STAMPS)/2_1_floorplan.sha flow/macro_place.tcl))
 $(eval $(call stamp,2_3_floorplan_tapcell,$(STAMPS)/2_2_floorplan_macro.sha))
 $(eval $(call stamp,2_4_floorplan_pdn,$(STAMPS)/2_3_floorplan_tapcell.sha flow/pdn.tcl))
-$(eval $(call stamp,3_1_place_gp_skip_io,$(STAMPS)/2_4_floorplan_pdn.sha flow/spares.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,3_1_place_gp_skip_io,$(STAMPS)/2_4_floorplan_pdn.sha flow/spares.tcl flow/scan_stitch.tcl $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)))
 $(eval $(call stamp,3_2_place_iop,$(STAMPS)/3_1_place_gp_skip_io.sha))
 $(eval $(call stamp,3_3_place_gp,$(STAMPS)/3_2_place_iop.sha))
 $(eval $(call stamp,3_4_place_resized,$(STAMPS)/3_3_place_gp.sha flow/port_buffers.tcl))
