@@ -269,6 +269,8 @@ dict for {inst_name pin_names} $by_inst {
 #
 # Tap levels lie about 35 ps apart, and one buffer and its wire could not
 # bridge every gap, so a feed can also take a BUFx2 ahead of its buffer.
+# Behind that BUFx2 the feed buffer may be a strong one, whose input the
+# tree never sees.
 #
 # Feeds are tried in order of a predicted arrival: the tap's, 85 ps for feed
 # buffer and gate, 20 ps for a BUFx2 ahead, and the feed wire by the buffer's
@@ -276,17 +278,25 @@ dict for {inst_name pin_names} $by_inst {
 # and BUFx6f were fitted to 265 tries on E's first tree, where D's 0.1 ps per
 # um fell short by up to 90 ps on 150 um of wire, and the other sizes lie
 # between them. What each try misses by corrects the other feeds of its kind.
+#
+# Extracted wires are slower than these estimates where a weak buffer drives
+# a long feed: a BUFx8 on 98 um took 22 ps more once routed, which moved its
+# SRAM from 74.5 to 50.5 ps ahead. Each ps of predicted wire delay therefore
+# counts a quarter in the order of tries, so that short and strongly driven
+# feeds come first.
 set gate_target     [expr {$register_mean - 67.0}]
 set fast_low        29.0
 set fast_high       49.0
 set gate_feeds {
-    BUFx2_ASAP7_75t_L  0.60 0.0002
-    BUFx3_ASAP7_75t_L  0.45 0.0004
-    BUFx4_ASAP7_75t_L  0.33 0.0005
-    BUFx5_ASAP7_75t_L  0.30 0.0005
-    BUFx6f_ASAP7_75t_L 0.26 0.0006
-    BUFx8_ASAP7_75t_L  0.22 0.0006
-    BUFx12_ASAP7_75t_L 0.18 0.0006
+    BUFx2_ASAP7_75t_L   0.60 0.0002 1
+    BUFx3_ASAP7_75t_L   0.45 0.0004 1
+    BUFx4_ASAP7_75t_L   0.33 0.0005 1
+    BUFx5_ASAP7_75t_L   0.30 0.0005 1
+    BUFx6f_ASAP7_75t_L  0.26 0.0006 1
+    BUFx8_ASAP7_75t_L   0.22 0.0006 1
+    BUFx12_ASAP7_75t_L  0.18 0.0006 1
+    BUFx12f_ASAP7_75t_L 0.15 0.0006 2
+    BUFx16f_ASAP7_75t_L 0.14 0.0006 2
 }
 set lead_master [$db findMaster BUFx2_ASAP7_75t_L]
 
@@ -404,10 +414,12 @@ for {set round 1} {$round <= 3} {incr round} {
         foreach tap $taps {
             lassign $tap net arrival x y
             set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            foreach {feed_size slope square} $gate_feeds {
+            foreach {feed_size slope square least_stages} $gate_feeds {
                 set wire [expr {$slope * $distance + $square * $distance * $distance}]
-                lappend candidates [list [expr {$arrival + 85.0 + $wire}] $net 1 $feed_size $x $y $distance]
-                lappend candidates [list [expr {$arrival + 105.0 + $wire}] $net 2 $feed_size $x $y $distance]
+                if {$least_stages == 1} {
+                    lappend candidates [list [expr {$arrival + 85.0 + $wire}] $net 1 $feed_size $x $y $wire]
+                }
+                lappend candidates [list [expr {$arrival + 105.0 + $wire}] $net 2 $feed_size $x $y $wire]
             }
         }
 
@@ -423,14 +435,14 @@ for {set round 1} {$round <= 3} {incr round} {
                     set predicted [expr {$predicted + $gate_error_sum($stages,$feed_size)
                                          / $gate_error_count($stages,$feed_size)}]
                 }
-                lappend ranked [list [expr {abs($predicted - $gate_target) + 0.05 * [lindex $candidate 6]}] $position]
+                lappend ranked [list [expr {abs($predicted - $gate_target) + 0.25 * [lindex $candidate 6]}] $position]
                 incr position
             }
             set position [lindex [lsort -real -index 0 $ranked] 0 1]
             set candidate [lindex $candidates $position]
             set candidates [lreplace $candidates $position $position]
 
-            lassign $candidate predicted net stages feed_size x y distance
+            lassign $candidate predicted net stages feed_size x y
             connect_gate_feed $feed $net $stages $feed_size $x $y
             estimate_parasitics -placement
             lassign [gate_leads $sram_pin_name $means] lead fast_lead miss
@@ -456,7 +468,7 @@ for {set round 1} {$round <= 3} {incr round} {
             error "no tap puts $sram_pin_name in the clock windows through $gate_name"
         }
         if {$miss > 0.0} {
-            lassign $candidate predicted net stages feed_size x y distance
+            lassign $candidate predicted net stages feed_size x y
             connect_gate_feed $feed $net $stages $feed_size $x $y
         }
         dict set gate_choice $gate_name $candidate
@@ -473,7 +485,10 @@ estimate_parasitics -placement
 set means [register_means]
 foreach gate_name $gates {
     lassign [dict get $gate_feed $gate_name] feed_buffer lead_buffer lead_net feed_net sram_pin
-    lassign [dict get $gate_choice $gate_name] predicted net stages feed_size x y distance
+    lassign [dict get $gate_choice $gate_name] predicted net stages feed_size x y
+    set gate [$block findInst $gate_name]
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($x - $gate_x / double($dbu)) + abs($y - $gate_y / double($dbu))}]
     if {$stages == 1} {
         [$lead_buffer findITerm Y] disconnect
         odb::dbInst_destroy $lead_buffer
@@ -484,7 +499,6 @@ foreach gate_name $gates {
     }
     $feed_buffer setDoNotTouch 1
     $feed_net setDoNotTouch 1
-    set gate [$block findInst $gate_name]
     $gate setDoNotTouch 1
     [[$gate findITerm GCLK] getNet] setDoNotTouch 1
 
