@@ -1921,10 +1921,20 @@ byte for byte. Two sets of assertions hold the gated clocks. In
 the macro's ``ce_in`` in every cycle out of reset. The bench's gate-clock
 assertions do not look at ``access``. They hold each macro's clock to rise in
 mode func in exactly the cycles in which its ``ce_in`` is high, and in every
-cycle while ``scan_en`` is high. E's RTL is also checked against D's at the
-ports by the equivalence checker with ``ID`` left out, and any point that the
-checker cannot decide is listed as undecided. ``make e-bench-powerup`` runs
-C's power-up cases on E's RTL and ``make e-powerup-gates`` on E's final
+cycle while ``scan_en`` is high. Both are checked over the twelve runs on
+E's RTL and in a scan bench that raises ``scan_en`` in traffic (``make
+e-gate-checks``).
+
+E's RTL is also checked against D's at the ports by the equivalence checker,
+from reset with ``scan_en`` low, on a copy that reads D's ``ID``. Any point
+that the checker cannot decide is listed as undecided. The macros are
+compared at their pins, where a gated clock never equals ``clk``, so the copy
+takes each gate as a wire. ``access`` then drives nothing in the proof, and a
+fault in the enable passes it (for example ``access`` loaded with ``ce``, a
+cycle late, in ``tests/cases/e_gate/access_late.sed``). The enables are
+therefore covered by the bench's assertions alone, and the self-test of
+``make e-gate-checks`` refuses that late copy. ``make e-bench-powerup``
+runs C's power-up cases on E's RTL and ``make e-powerup-gates`` on E's final
 netlist.
 
 20.2 Power Budget
@@ -2083,9 +2093,17 @@ Its delay differs by 24 ps between the corners. The cell is 0.70 um2 and
 loads its tap with 5.6 fF. Its own power is a few uW (estimate), less than
 the 12 to 13 uW of a pin buffer in D (R-025).
 
-Each gate stands just off its macro's pin edge in the channel, where D
-places the pin buffer, and its enable flop is placed near it. The clock
-report of E's tree gives the slew at each gated pin.
+Each gate is fixed before global placement on the free site nearest to a
+point 1 um off its macro's clock pin, in the channel where D places the pin
+buffer. The enable flop ``access`` is placed by the placer like any other
+flop and does not sit beside its gate. In E's development build the enable
+nets span 3 to 93 um, which the enable path's slack covers easily (Section
+20.5).
+
+In place, the gate and its wire to the pin take 67 to 89 ps at SS in the
+development build, against 48.2 ps for the cell alone into 30 fF. The slew at
+the gated pins is 39.4 to 41.3 ps at SS. The clock report of E's tree
+(``make e-clock-report``) gives the delay and slew at each gated pin.
 
 20.5 Clock Advance and Hold
 ---------------------------
@@ -2106,39 +2124,57 @@ Pointer SRAM ``rclk`` and ``wclk`` ahead   67.0, 67.6     40.1, 40.7
 ========================================== ============== ==============
 
 E keeps the advance at the macro pin, where hold is checked. The gate's clock
-pin must then lead the register mean by the advance plus the gate's delay.
-With D's window of 60 to 80 ps at SS and 48.2 ps through the gate, the
-gate's clock arrives 108 to 128 ps ahead of the mean at SS. At FF the gate
-takes 24.0 ps, half its SS delay, while the tree takes 0.60 of its SS
-arrival (150.1 against 250.2 ps). A macro pin that leads by L at SS through
-the gate therefore leads by about 0.6 L + 5 ps at FF, a few ps more than in
-D, and hold into the macros is no worse than D's (estimate).
+pin must then lead the register mean by the advance plus the delay of the
+gate and its wire to the pin. With D's window of 60 to 80 ps at SS and 48.2
+ps through the gate, the gate's clock arrives 108 to 128 ps ahead of the mean
+at SS. In place the gate and its wire take 67 to 89 ps (Section 20.4), and
+the gate's clock then arrives up to about 170 ps ahead. At FF the gate takes
+24.0 ps, half its SS delay, while the tree takes 0.60 of its SS arrival
+(150.1 against 250.2 ps). A macro pin that leads by L at SS through the gate
+therefore leads by about 0.6 x (L + 48.2) - 24.0 = 0.6 L + 4.9 ps at FF, a
+few ps more than in D, and hold into the macros is no worse than D's
+(estimate).
 
 E's clock tree hooks take the gates' clock pins off the tree in the place of
 the macro pins. After the tree they feed each gate from a tap through a small
-buffer placed beside the tap, which keeps the gate's 5.6 fF off the tree. The
-tap is chosen so that the macro pin lands 60 to 80 ps ahead of the register
-mean at SS and 29 to 49 ps ahead at FF, timed at the macro pin through the
-gate. No buffer follows the gate. The pointer SRAM's two pins keep D's feed.
+buffer placed beside the tap, which keeps the gate's 5.6 fF off the tree.
+Tap levels lie about 35 ps apart. Where one buffer and its wire cannot bridge
+the step, a ``BUFx2`` is placed ahead of it at the tap. No buffer follows the
+gate. Feeds are tried in the order of their predicted arrival, with a wire
+delay per um for each buffer size fitted to measured tries, and each try is
+timed at the macro pin through the gate. A feed is kept only where the macro
+pin lands 60 to 80 ps ahead of the register mean at SS and 29 to 49 ps ahead
+at FF. Each feed slows the trunk it hangs on, and together they move the
+register mean by a few ps. The gates are therefore fed in up to three rounds,
+each against the mean as it then is, and a gate that has left either window
+is fed again. The pointer SRAM's two pins keep D's feed.
+
+The FF window is checked on its own, because the rule above does not keep a
+pin inside it over the whole SS window. Above about 73.5 ps at SS the lead at
+FF exceeds 49 ps, and with the ratios of FF to SS lead measured on D's tree
+(0.536 to 0.586) a pin 80 ps ahead at SS leads by 44.7 to 51.1 ps at FF. A
+larger lead only helps hold into the macros, but a feed that leaves either
+window is not kept.
 
 The setup that each path around the gate pays is listed below. D's slacks
 come from a timing run on D's released final database (R-025) at SS, with its
 extracted parasitics and the func constraints.
 
-===================== ====================== ====================== ===================== ==================
-Path                  Launched by            Captured by            Setup paid            D's slack at SS
-===================== ====================== ====================== ===================== ==================
-Macro inputs          registers              macro clock pin,       the advance, as in D  ``ce_in`` +272.6
-(``ce_in``,                                  60 to 80 ps early                            ps, ``we_in``
-``we_in``, address,                                                                       +595.5 ps
-data)
-Gate enable (``ENA``) ``access``, beside     gate clock pin, 108 to advance and gate      new
-                      the gate               128 ps early           delay
-``access_next``       ``take``, list heads,  ``access``             none                  ``read_loc`` row
-                      row writer registers                                                bits +336.2 ps
-Macro outputs         macro clock pin        registers              none, gains the       as D
-(``rd_out``)                                                        advance
-===================== ====================== ====================== ===================== ==================
+====================== ======================= ====================== ===================== ==================
+Path                   Launched by             Captured by            Setup paid            D's slack at SS
+====================== ======================= ====================== ===================== ==================
+Macro inputs           registers               macro clock pin, 60 to the advance, as in D  ``ce_in`` +272.6
+(``ce_in``, ``we_in``,                         80 ps early                                  ps, ``we_in``
+address, data)                                                                              +595.5 ps
+Gate enable (``ENA``)  ``access``, placed by   gate clock pin, up to  advance, gate and its new
+                       the placer              about 170 ps early     wire
+``access_next``        ``take``, list heads,   ``access``             none                  ``read_loc`` row
+                       row writer registers                                                 bits +336.2 ps
+``frame_sync`` to      input port, 500 ps      ``access``             none                  new
+``access_next``        after the edge
+Macro outputs          macro clock pin         registers              none, gains the       as D
+(``rd_out``)                                                          advance
+====================== ======================= ====================== ===================== ==================
 
 The macro inputs keep D's setup, because the macro pin keeps its arrival and
 ``ce_in``, ``we_in``, the addresses and the data are made by D's logic.
@@ -2146,23 +2182,32 @@ The macro inputs keep D's setup, because the macro pin keeps its arrival and
 The gate's enable is the only new path that pays the advance, and the timer
 checks it as a clock gating check on each gate. It is launched by ``access``
 at the register arrival and must reach the gate before the gate's next clock
-edge, which comes up to 128 ps earlier at SS. With 35 ps of setup
+edge, which comes up to about 170 ps earlier at SS. With 35 ps of setup
 uncertainty, up to about 90 ps from the scan flop's clock to its output and
 about 115 ps of enable setup in the gate at SS, the path keeps about 1,250 -
-35 - 128 - 90 - 115 = 882 ps for its wire, less the flop's clock
-arrival above the mean. Its hold is met by the advance itself, because the
-enable changes after the gate's clock edge by the advance, the gate's delay
-and the flop's clock-to-output time.
+35 - 170 - 90 - 115 = 840 ps for its wire, less the flop's clock arrival
+above the mean. Its hold is met by the advance itself, because the enable
+changes after the gate's clock edge by the advance, the gate's delay and the
+flop's clock-to-output time. In the development build the enable has +719 to
++844 ps of setup at SS and at least +118 ps of hold at FF.
 
 The enable flop's input is timed to the register clock and pays no advance,
 but it is the longest new path. In D the head selection (``take_onehot`` and
 the list heads to ``take_loc``) reaches the row bits of ``read_loc`` with
 +336.2 ps at SS. In E it goes on through a compare of the two row bits, an
 AND with the column's take and the select between the read and write terms,
-and then along the channel to the flop beside the macro's clock pin, up to
-about 100 um from the queue manager. Three cells take about 120 to 150 ps at
-SS and the wire about 50 ps, which leaves about 130 to 170 ps (estimate).
-Placement gives the figure.
+to the flop. The macro's clock pin is at the top of its pin edge, so row 0's
+gate lies about 123 um from the queue's head mux. With that whole distance
+taken on this path, three cells take about 120 to 150 ps at SS and the wire
+about 60 ps at 50 ps per 100 um, which leaves about 124 to 154 ps
+(estimate).
+
+``frame_sync`` also reaches the enable flops directly, through the next
+phase's odd bit in each column and the turn decode in the row writers. After
+its 500 ps of input delay it has about 690 ps for at most about 330 um and
+four cells (estimate). Placement timing gives the real slacks. In the final
+layout of the development build the enable flops' inputs have +262 to +394 ps
+of setup at SS.
 
 20.6 Pointer SRAM
 -----------------
@@ -2259,12 +2304,11 @@ repair, as in D.
 -----------------------
 
 E's floorplan, outline, pins, pin places, supply grid and straps are D's,
-made by D's scripts with D's settings (Sections 19.2 to 19.4). Only the
-clock tree hooks differ, by an option of E's settings that leaves the
-other levels' layouts unchanged. The gates are placed beside their macros'
-clock pins. E adds 16 cells and the
-enable logic to D's netlist, so the spare script's rule gives about D's 90
-clusters.
+made by D's scripts with D's settings (Sections 19.2 to 19.4). Only the gate
+placement before global placement (Section 20.4) and the clock tree hooks
+(Section 20.5) differ. Both are set by E's settings and leave the other
+levels' layouts unchanged. E adds 16 cells and the enable logic to D's
+netlist, so the spare script's rule gives about D's 90 clusters.
 
 E's drop is expected near D's. The worst node lies at the pointer SRAM
 (R-024), whose stated power and clocks are unchanged, while the rest of the
