@@ -486,3 +486,62 @@ EP4  Counted as one macro, the pointer SRAM's low      Neither pin is gated, and
      on the target list's length in the link
      cycle.
 ==== ======================================== ======== ======================================== ============================================
+
+An independent review of the specification's Section 20 then worked cases
+through it against the requirements alone. It took the gated clock's enable
+timing at SS with the head selection a column away, hold at FF on the macro
+inputs with the later gated clock, a read followed by a write of the same SRAM
+in the next cycle with the clock gated between them, scan shift and capture
+with the gates' test enable, reset and the first access after each reset, and
+the power figure against the goal. A random simulation of D's and E's RTL side
+by side held ``access`` equal to ``ce_in`` in about 175,000 checked cycles,
+with every port trace identical. It ran six seeds of 30,000 cycles with random
+traffic and stop, 850 to 926 off-phase ``frame_sync`` pulses a seed (the cycle
+before each write turn among them) and 91 to 100 ``rst_n`` pulses of 3 to 14
+cycles. The review found the back-to-back accesses, the gate table, the enable
+path and its hold, the power budget (recomputed to 47.16 mW) and the drop
+scaling sound.
+
+It did not check scan shift and capture in simulation, four-state power-up,
+the gate-level netlist, the real clock tree or extra OCV on the gate's
+branch. Of these, the scan bench of ``make e-gate-checks``, E's four-state
+and gate-level runs and the clock report of E's tree cover the first four,
+and no check models the fifth beyond the 5% OCV of sign-off. The four
+findings below lie in the specification's text. None of them changes E's RTL
+or layout.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+EP5  The SS and FF windows conflict. By       low      The hooks keep a feed only where the     The clock report of E's tree (``make
+     Section 20.5's own rule a pin that leads          macro pin lands in both windows (60 to   e-clock-report``), with each gated macro
+     by L ps at SS leads by about 0.6 x (L +           80 ps at SS and 29 to 49 ps at FF), as   pin's lead over the register mean at SS and
+     48.2) - 24.0 = 0.6 L + 4.9 ps at FF, so           E's hooks do (specification, Section     FF
+     above about 73.5 ps at SS the FF lead             20.5).
+     exceeds 49 ps. With D's measured ratios
+     of FF to SS lead (0.536 to 0.586), L =
+     80 gives 44.7 to 51.1 ps. Hold into the
+     macros does not suffer, since a larger
+     lead helps it, but the hooks cannot meet
+     both windows over the whole SS range.
+EP6  The port equivalence of E's RTL against  low      The specification says that the enables  ``access_is_ce`` and the gate-clock
+     D's (``make e-equivalence-d``) takes              are covered by the bench's assertions    assertions, which count each macro's clock
+     each gate as a wire, so ``access``                alone (Section 20.1).                    edges against ``ce_in`` and ``scan_en`` over
+     drives nothing and a fault in the enable                                                   the twelve runs and the scan bench (``make
+     passes it, for example the copy that                                                       e-gate-checks``); its self-test, which
+     loads ``access`` with ``ce``, a cycle                                                      refuses the late copy
+     late.                                                                                      (``tests/cases/e_gate/access_late.sed``)
+EP7  Section 20.5's table of the paths around low      The specification lists ``frame_sync``   The placement and final timing of E's build.
+     the gate left out ``frame_sync``, which           and the distance (Section 20.5). At 50   In the final layout of the development build
+     reaches the enable flops directly                 ps per 100 um the ``access_next`` path   the enable flops' inputs have +262 to +394
+     through the next phase's odd bit in each          keeps about 124 to 154 ps, and the       ps of setup at SS
+     column and the turn decode in the row             ``frame_sync`` path has about 690 ps for
+     writers. It also put the flop about 100           at most about 330 um and four cells
+     um from the queue's head mux, but the             (estimates).
+     macro's clock pin is at the top of its
+     pin edge, so row 0's gate lies about 123
+     um away.
+EP8  The ``ID`` text of Sections 17.2 and     low      The specification gives E's 0x4353_018B, Runs ``e_ring`` and ``e_ring_reset``,
+     19.1 did not list E.                              and bit 3 tells E from D where bits 1-0  refused on D's RTL by their ``ID`` reads
+                                                       read 3 in both (Sections 17.2 and 19.1). alone (``make e-ring-id``)
+==== ======================================== ======== ======================================== ============================================
