@@ -8,7 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Each cell SRAM's gate drives the 25 fF clock pin straight, so it stands in
 # the channel just off the pin edge, where D puts its pin buffer. It is fixed
-# before global placement so that its enable flop is pulled next to it.
+# before global placement so that its feed and route start from a known place.
 
 # ------------------------------------------------------------------------------
 # Gates and their pins
