@@ -709,6 +709,23 @@ signoff:
 	    d-powerup-gates-selftest d-gates-four-state-selftest d-scan-flush-selftest d-xcheck-selftest \
 	    d-equivalence-selftest; \
 	own d_verify_selftests $(MAKE) --no-print-directory d-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
+	own e_floorplan $(MAKE) --no-print-directory e-check-floorplan; \
+	own e_targets $(MAKE) --no-print-directory e-check-targets; \
+	own e_gate_checks $(MAKE) --no-print-directory e-gate-checks; \
+	own e_ring_id $(MAKE) --no-print-directory e-ring-id; \
+	own e_vectors $(MAKE) --no-print-directory e-vectors; \
+	own e_equivalence_d $(MAKE) --no-print-directory e-equivalence-d; \
+	own e_powerup $(MAKE) --no-print-directory e-bench-powerup; \
+	own e_powerup_gates $(MAKE) --no-print-directory e-powerup-gates; \
+	own e_gates_four_state $(MAKE) --no-print-directory e-gates-four-state; \
+	own e_scan_flush $(MAKE) --no-print-directory e-scan-flush; \
+	own e_xcheck $(MAKE) --no-print-directory e-xcheck; \
+	own e_equivalence $(MAKE) --no-print-directory e-equivalence; \
+	own e_proofs $(MAKE) --no-print-directory e-mutant-proofs MUTANT_THREADS=$(VERIFY_THREADS); \
+	own e_selftests $(MAKE) --no-print-directory e-floorplan-selftest e-place-checks-selftest \
+	    e-bench-powerup-selftest e-powerup-gates-selftest e-gates-four-state-selftest e-scan-flush-selftest \
+	    e-xcheck-selftest e-equivalence-selftest; \
+	own e_verify_selftests $(MAKE) --no-print-directory e-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
@@ -725,7 +742,12 @@ signoff:
 # grade's C bench, coverage and mutants (about 4 minutes) run in make signoff
 # alone, with the sign-off of its level, to keep CI near 20 minutes. Its
 # vectors differ from the grade's only in the ID reads of two runs, which the
-# grade_1g_c_ring_id step runs on its RTL here.
+# grade_1g_c_ring_id step runs on its RTL here. E's bench, coverage and
+# mutants run in make signoff alone as well, with E's sign-off, since their
+# subject is D's function, which d_bench covers here. CI runs E's twelve runs
+# with the gated clock checks on (e_gate_checks) and places E, since E's
+# floorplan, target and scan checks and its early sign-off need a placed
+# design.
 ci:
 	@mkdir -p $(VERIFY_DIR)/ci; \
 	passed=0; failed=0; \
@@ -769,6 +791,17 @@ ci:
 	step d_targets $(MAKE) --no-print-directory d-check-targets D_FINAL_DEF=build/d/place/almach_csw.def; \
 	step d_ring_id $(MAKE) --no-print-directory d-ring-id; \
 	step d_powerup $(MAKE) --no-print-directory d-bench-powerup d-bench-powerup-selftest; \
+	step e_flow $(MAKE) --no-print-directory e-ci-flow; \
+	step e_early signoff run signoff/almach_csw_e.toml -j $(VERIFY_THREADS) --early build/e/place/almach_csw.def \
+	    --out $(VERIFY_DIR)/ci/e_early; \
+	step e_floorplan $(MAKE) --no-print-directory e-check-floorplan e-place-checks-selftest; \
+	step e_targets $(MAKE) --no-print-directory e-check-targets E_FINAL_DEF=build/e/place/almach_csw.def \
+	    E_TARGETS_REFERENCE=build/d/place/almach_csw.def; \
+	step e_scan_flush $(MAKE) --no-print-directory e-scan-flush; \
+	step e_gate_checks $(MAKE) --no-print-directory e-gate-checks e-gate-checks-selftest; \
+	step e_ring_id $(MAKE) --no-print-directory e-ring-id; \
+	step e_powerup $(MAKE) --no-print-directory e-bench-powerup e-bench-powerup-selftest; \
+	step e_equivalence_d $(MAKE) --no-print-directory e-equivalence-d; \
 	step powerup $(MAKE) --no-print-directory bench-powerup; \
 	step powerup_limit $(MAKE) --no-print-directory bench-powerup-limit; \
 	step selftests $(MAKE) --no-print-directory selftests; \
