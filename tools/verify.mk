@@ -585,8 +585,8 @@ SIGNOFF_DIR     := $(VERIFY_DIR)/signoff
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_FLAGS   ?=
 # Levels are judged two at a time, each on seven threads, once every level is
-# built; the builds keep VERIFY_THREADS, since a layout repeats exactly only
-# at a fixed thread count.
+# built, while the own checks run on the final files; the builds keep
+# VERIFY_THREADS, since a layout repeats exactly only at a fixed thread count.
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_THREADS  ?= 7
 B_CONFIG        := signoff/almach_csw_b.toml
@@ -642,13 +642,13 @@ signoff:
 	own grade_1g_c_build $(MAKE) --no-print-directory c-synth c-final GRADE=1g THREADS=$(VERIFY_THREADS); \
 	own d_build $(MAKE) --no-print-directory d-synth d-place d-final THREADS=$(VERIFY_THREADS); \
 	own e_build $(MAKE) --no-print-directory e-synth e-place e-final THREADS=$(VERIFY_THREADS); \
-	rm -f $(SIGNOFF_DIR)/*.verdict; running=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    command $$config & running=$$((running + 1)); \
-	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
-	done; \
-	wait; \
-	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
+	rm -f $(SIGNOFF_DIR)/*.verdict; \
+	( running=0; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	      command $$config & running=$$((running + 1)); \
+	      if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
+	  done; \
+	  wait ) & judging=$$!; \
 	own floorplan $(MAKE) --no-print-directory check-floorplan; \
 	own targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FINAL_DIR)/almach_csw.def; \
 	own scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/almach_csw.v; \
@@ -726,6 +726,8 @@ signoff:
 	    e-bench-powerup-selftest e-powerup-gates-selftest e-gates-four-state-selftest e-scan-flush-selftest \
 	    e-xcheck-selftest e-equivalence-selftest; \
 	own e_verify_selftests $(MAKE) --no-print-directory e-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
+	wait $$judging; \
+	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
 	    case " $$ran " in *" $$key "*) ;; \
 	        *) failed="$$failed $$key"; echo "==== $(PENDING) lists $$key, which no check has" ;; esac; \
