@@ -46,7 +46,7 @@ IMAGE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: image image-routed image-routed-1g image-routed-d
+.PHONY: image image-routed image-routed-1g image-routed-d image-routed-e
 
 image: doc/images/almach_csw_placed.png
 
@@ -79,3 +79,11 @@ doc/images/almach_csw_d_routed.png: build/d/final/final.done scripts/layout_imag
 	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/d/final/almach_csw.def IMAGE_PNG=$@ \
 	    klayout -zz -r scripts/layout_image.py > build/d/final/image.log 2>&1 \
 	    || { grep -v "No mapping" build/d/final/image.log | tail -20; exit 1; }
+
+image-routed-e: doc/images/almach_csw_e_routed.png
+
+doc/images/almach_csw_e_routed.png: build/e/final/final.done scripts/layout_image.py
+	@mkdir -p $(@D)
+	IMAGE_ROUTED=1 IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/e/final/almach_csw.def IMAGE_PNG=$@ \
+	    klayout -zz -r scripts/layout_image.py > build/e/final/image.log 2>&1 \
+	    || { grep -v "No mapping" build/e/final/image.log | tail -20; exit 1; }

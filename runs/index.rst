@@ -68,6 +68,10 @@ R-025      make signoff --release, A, B, f01a8a9  +142.3,    0          +7.1,   
                                                   +75.8,                +5.4,                   44,021,      7,324,
                                                   +75.8,                +5.8,                   44,021,      7,324,
                                                   +149.3                +6.8                    43,175       7,254
+R-026      E stepping, gated SRAM        b7b929d  +160.2 GR, 0          +7.2 GR, 1        0     43,377       7,282
+           clocks, tree trials to final           +169.8                +6.8
+R-027      E stepping, whole sign-off,   b7b929d  +169.8     0          +6.8     --       0     43,377       7,282
+           record
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -103,4 +107,6 @@ R-022       ``r022_grade_c_release_1_4.rst``
 R-023       ``r023_d_floorplan_trial.rst``
 R-024       ``r024_d_signoff.rst``
 R-025       ``r025_d_release_1_5.rst``
+R-026       ``r026_e_gated_clock_trials.rst``
+R-027       ``r027_e_signoff.rst``
 =========== ==========================================

@@ -107,3 +107,21 @@ almach_csw_d,setup_slack_ns,0.149253
 almach_csw_d,synth_cells,35838
 almach_csw_d,timed_endpoints,51212
 almach_csw_d,wire_length_um,454233
+almach_csw_e,bench_cycles,7705
+almach_csw_e,bench_latency_cycles,21
+almach_csw_e,bench_port_mcells_per_s,100
+almach_csw_e,bench_workload_end_ns,3800
+almach_csw_e,bench_workload_start_ns,600
+almach_csw_e,cell_area_um2,7281.62
+almach_csw_e,core_area_um2,33273.9
+almach_csw_e,die_area_um2,34157.1
+almach_csw_e,excepted_endpoints,300
+almach_csw_e,exceptions,14
+almach_csw_e,hold_slack_ns,0.00682
+almach_csw_e,max_delays_ns,1.25
+almach_csw_e,period_ns,1.25
+almach_csw_e,power_mw,47.2573
+almach_csw_e,setup_slack_ns,0.169808
+almach_csw_e,synth_cells,35880
+almach_csw_e,timed_endpoints,51264
+almach_csw_e,wire_length_um,467467
