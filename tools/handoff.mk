@@ -1324,11 +1324,11 @@ handoff-d-spares-selftest: handoff-d-spares
 # ------------------------------------------------------------------------------
 
 # E is a layout of its own with D's outline and D's pins at D's places. Its
-# files go to build/handoff_e by the rules above, its own abstract included,
+# files go to build/handoff/e by the rules above, its own abstract included,
 # at A's period. HANDOFF_E_BUILD names the build folder that is handed off,
 # so that the rules can be tried on D's views before E's exist.
 HANDOFF_E_BUILD ?= build/e
-HANDOFF_E_DIR   ?= build/handoff_e
+HANDOFF_E_DIR   ?= build/handoff/e
 HANDOFF_E_FINAL  = $(HANDOFF_E_BUILD)/final
 HANDOFF_E_PLACE  = $(HANDOFF_E_BUILD)/place
 HANDOFF_E_VARS   = HANDOFF_DIR=$(HANDOFF_E_DIR) \
