@@ -94,6 +94,10 @@ Synthesized, placed cells      35,838, 43,175       35,880, 43,377
 Router violations, DRC         0, 0                 0, 0
 ============================== ==================== ====================
 
+The release run of R-028 measured E's setup at FF as +432.8 ps on the same
+final DEF, where the table above gives +460.0 ps; the cause is not known,
+and R-028's figure stands.
+
 E's mutant draw leaves D's five survivors under new numbers, and the
 sign-off command left mutant 28 (D's 27, which it proved equivalent on D)
 undecided, so E counts 26 of 30, the bar with no margin (testbench README,
