@@ -532,7 +532,7 @@ EP6  The port equivalence of E's RTL against  low      The specification says th
      loads ``access`` with ``ce``, a cycle                                                      refuses the late copy
      late.                                                                                      (``tests/cases/e_gate/access_late.sed``)
 EP7  Section 20.5's table of the paths around low      The specification lists ``frame_sync``   The placement and final timing of E's build.
-     the gate left out ``frame_sync``, which           and the distance (Section 20.5). At 50   In the final layout of the development build
+     the gate left out ``frame_sync``, which           and the distance (Section 20.5). At 50   In E's final layout (R-026 and R-028)
      reaches the enable flops directly                 ps per 100 um the ``access_next`` path   the enable flops' inputs have +262 to +394
      through the next phase's odd bit in each          keeps about 124 to 154 ps, and the       ps of setup at SS
      column and the turn decode in the row             ``frame_sync`` path has about 690 ps for

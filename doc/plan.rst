@@ -2096,12 +2096,12 @@ the 12 to 13 uW of a pin buffer in D (R-025).
 Each gate is fixed before global placement on the free site nearest to a
 point 1 um off its macro's clock pin, in the channel where D places the pin
 buffer. The enable flop ``access`` is placed by the placer like any other
-flop and does not sit beside its gate. In E's development build the enable
-nets span 3 to 93 um, which the enable path's slack covers easily (Section
-20.5).
+flop and does not sit beside its gate. In E's final build (R-026, which the
+release run of R-028 rebuilt byte for byte) the enable nets span 3 to 93
+um, which the enable path's slack covers easily (Section 20.5).
 
 In place, the gate and its wire to the pin take 67 to 89 ps at SS in the
-development build, against 48.2 ps for the cell alone into 30 fF. The slew at
+final build, against 48.2 ps for the cell alone into 30 fF. The slew at
 the gated pins is 39.4 to 41.3 ps at SS. The clock report of E's tree
 (``make e-clock-report``) gives the delay and slew at each gated pin.
 
@@ -2188,7 +2188,7 @@ about 115 ps of enable setup in the gate at SS, the path keeps about 1,250 -
 35 - 170 - 90 - 115 = 840 ps for its wire, less the flop's clock arrival
 above the mean. Its hold is met by the advance itself, because the enable
 changes after the gate's clock edge by the advance, the gate's delay and the
-flop's clock-to-output time. In the development build the enable has +719 to
+flop's clock-to-output time. In the final build the enable has +719 to
 +844 ps of setup at SS and at least +118 ps of hold at FF.
 
 The enable flop's input is timed to the register clock and pays no advance,
@@ -2206,7 +2206,7 @@ about 60 ps at 50 ps per 100 um, which leaves about 124 to 154 ps
 phase's odd bit in each column and the turn decode in the row writers. After
 its 500 ps of input delay it has about 690 ps for at most about 330 um and
 four cells (estimate). Placement timing gives the real slacks. In the final
-layout of the development build the enable flops' inputs have +262 to +394 ps
+build the enable flops' inputs have +262 to +394 ps
 of setup at SS.
 
 20.6 Pointer SRAM
