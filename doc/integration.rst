@@ -26,7 +26,9 @@ grid. The steppings A, B and C close timing at 800 MHz at the slow corner
 of B, so all three share A's cells, outline and pins. A 1 GHz grade with B's function is laid out in the same
 outline and with the same pins, and its differences are given in Section 10.
 The D stepping has C's function in an outline of its own, 169.128 x 201.96
-um, with pins at its own places (Section 13).
+um, with pins at its own places (Section 13). The E stepping has D's
+function, outline, pins and straps, with the cell SRAMs' clocks gated by
+their accesses, and takes D's place on a chip built for D (Section 14).
 
 2 Placement and Pins
 ====================
@@ -985,9 +987,10 @@ Every stepping and grade with its reset rule and ``ID`` is listed below. A new
 chip at 800 MHz should take C, and one at 1 GHz the grade's C, because they
 need no order of the two resets at power-up. A chip that already orders its
 resets may keep B or the grade. A is superseded by B (Section 8). A new chip
-at 800 MHz whose floorplan is not yet fixed should take D, which has C's rule
-in a smaller outline (Section 13.5). The four slices of an element must be of
-one stepping and one grade (Section 10.6).
+at 800 MHz whose floorplan is not yet fixed should take E, which has C's rule
+in D's smaller outline and draws less power than D (Sections 13.5 and
+14.5). The four slices of an element must be of one stepping and one grade
+(Section 10.6).
 
 ============= ======== =============================================== ============
 Stepping      ``clk``  Power-up rule (Section 3.2)                     ``ID``
@@ -1001,6 +1004,7 @@ C             1.25 ns  ``ring_rst_n`` low from power-up for four       0x4353_01
 Grade         1.0 ns   as A                                            0x4353_0180
 Grade's C     1.0 ns   as C                                            0x4353_0186
 D             1.25 ns  as C                                            0x4353_0183
+E             1.25 ns  as C                                            0x4353_018B
 ============= ======== =============================================== ============
 
 13 D Stepping
@@ -1180,10 +1184,162 @@ shift fast   hold  +8.16   +8.01   +8.0
 13.5 Choosing D
 ---------------
 
-A new chip at 800 MHz whose floorplan is not yet fixed should take D, which
-has C's function and power-up rule in 80% of the area. Its stack of four dies
+A new chip at 800 MHz whose floorplan is not yet fixed should take D's
+outline, which holds C's function and power-up rule in 80% of the area, and
+in it E, which draws less power than D (Section 14.5). Its stack of four dies
 is 96.12 um shorter than A's and 34,318 um2 smaller. A, B and C remain for chips already
 built on A's outline, which all three share (Section 12.1).
 D is not a drop-in replacement for A, B, C or the 1 GHz grade, nor is any of
 them one for D, because the outline, the pin places and the supply straps
-differ. The four slices of an element must all be D (Section 10.6).
+differ. The four slices of an element must all be D or all be E (Section
+10.6).
+
+14 E Stepping
+=============
+
+E is D's function laid out again in D's outline, with each cell SRAM's clock
+gated by its own access (specification, Section 20). It runs at 800 MHz, is
+closed at the slow corner, keeps C's power-up rule and reads ``ID``
+0x4353_018B, with 0xB in the stepping field (interface, Section 5). Its
+ports behave as D's cycle for cycle, apart from ``ID``. It has a sign-off
+level of its own, ``almach_csw_e``.
+
+The figures of this section come from E's final build, which the release run
+of R-028 rebuilt from a clean checkout, and from ``make handoff-e`` on it.
+
+14.1 Outline, Pins and Supply
+-----------------------------
+
+E's die, core, pins, pin places and supply straps are D's, made by D's
+floorplan scripts with D's settings, so the tables of Sections 13.1 to 13.3
+hold for E as they stand. A chip floorplan built for D takes E in D's place
+with no change of outline, pins, channel or straps, at D's stacking pitch.
+``make handoff`` holds E's abstract equal to D's in outline and in the
+layer, edge and place of every pin (Section 14.4).
+
+14.2 Power and Drop
+-------------------
+
+E's power at SS on the workload window of the sign-off bench, in which every
+output sends a cell every frame, is listed below against D's by the sign-off
+command's groups, in mW (R-028). The macros' group holds the SRAMs' views
+and the power that the limits state for them.
+
+=============================== ======== ======== ========
+Part                            D        E        Change
+=============================== ======== ======== ========
+Macros                          47.99    35.08    -12.92
+of it, the eight cell SRAMs'    18.55    5.63     -12.92
+views
+of it, the pointer SRAM's view  4.44     4.45     +0.00
+Clock network                   2.28     2.22     -0.06
+Sequential                      5.97     5.97     0.00
+Combinational                   3.86     3.99     +0.14
+Total                           60.10    47.26    -12.84
+of it, leakage                  1.27     1.31     +0.03
+=============================== ======== ======== ========
+
+The saving is in the eight cell SRAMs' clock pins, which D clocks in every
+cycle and E only in the cycles of their accesses: in this window each cell
+SRAM is written and read about once in each 8-cycle frame. With less
+traffic E clocks its cell SRAMs less still, while D's draw the same, so the
+window gives E's smallest saving. The pointer SRAM is clocked in every cycle
+in both steppings. The saving rests on the SRAM views' charge of 1.345 pJ
+on each clock edge, so it is an estimate, as are all the power and drop
+figures of this section.
+
+E's own drop was measured at 1.30% on VDD and 1.08% on VSS, both at the
+pointer SRAM, against D's 1.31% and 1.08% (R-028). E draws 0.79 of D's
+current in D's area, so the chip grid above an E slice carries 0.98 of A's
+current density. A chip grid sized to the shares that A leaves it (Section 6)
+drops about 0.90% on VDD and 1.00% on VSS under E, against 1.15% and
+1.275% under D (Section 13.3), so with E's own drop the rails reach about
+2.20% (VDD) and 2.08% (VSS), against 2.46% and 2.36% for D. A chip
+grid laid out for D holds E with a wider margin.
+
+14.3 Clocks and Timing
+----------------------
+
+E's clock ports and their constraints are D's. Inside the block each cell
+SRAM's clock pin is driven by a clock gate beside it, whose enable is
+registered a cycle ahead of the access, and the clock tree keeps each gated
+pin ahead of the registers that feed it, as D keeps its SRAM pins (60.0 to
+73.7 ps at SS and 37.7 to 47.4 ps at FF in E, R-026). None of this reaches the
+ports. Scan shift with ``scan_en`` high opens every gate, so each SRAM is
+clocked in every shift cycle as in D.
+
+The constraints check of Section 9.1 gives E's worst slacks below, in ps.
+
+===== ====== ===== ======= ======= =======
+Mode  Corner Check OpenSTA Layout  Final
+                           tool    run's
+                                   report
+===== ====== ===== ======= ======= =======
+func  slow   setup +167.70 +166.88 +166.9
+func  slow   hold  +24.55  +24.54  +24.5
+func  fast   hold  +7.96   +7.98   +8.0
+shift slow   setup +958.89 +955.61 +955.6
+shift slow   hold  +32.97  +24.54  +24.5
+shift fast   hold  +8.65   +7.98   +8.0
+===== ====== ===== ======= ======= =======
+
+OpenSTA leaves 3 endpoints unconstrained in mode func and 11,414 in mode
+shift, as in D, on the hand-off constraints and the final run's alike. The
+sign-off command's own timing of the same layout is given in R-028.
+
+14.4 Scan, Spares and Hand-off Views
+------------------------------------
+
+E's twelve chains are listed below. They hold 11,592 flops, D's 11,582
+with the eight enable flops and the two flops of one more spare cluster. The
+hand-off traced them on the final database, and they match the stitching's
+list.
+
+======================= ============ ======
+Chains                  Clock        Flops
+======================= ============ ======
+0, 1, 3, 5, 7, 9        ``clk``      1,048
+2, 4, 6, 8, 10          ``clk``      1,047
+11                      ``ring_clk`` 69
+======================= ============ ======
+
+E holds 91 spare clusters of 819 cells, 1.80% of the cell area, with the
+farthest core point 18.9 um from one (``make e-check-targets``). None is
+used. Its clusters are its own, so a metal change of E takes its spares from
+E's spare map, not D's.
+
+``make handoff`` builds E's views into ``build/handoff/e`` by the rules of
+Section 9, from E's final files in ``build/e/final`` and its database, at
+A's period (``make handoff-e``). It does not build E's layout, and it stops
+when E's final run has not been made. It delivers every file of the table
+in Section 9, E's abstract included. The view, chain and constraint checks
+of Section 9 pass on E's files, 25 check lines.
+
+E's abstract is checked against D's abstract, E's final DEF and A's
+abstract, and the result goes to ``build/handoff/e/check/pins``. It must hold
+D's 621 PIN sections, outline and obstructions exactly, have the outline of
+D's settings and DEF, place every signal pin where E's final DEF places it,
+and keep each pin on the layer and edge and in the order that A's abstract
+gives it, by D's rule (Section 13.4). E's spare map must list every cluster
+and cell with the master and place of E's final DEF and must mark no spare
+as used (``build/handoff/e/check/spares/spares.rpt``). Both pass. ``make
+handoff-e-pins-selftest`` shows the pin check refusing a copy of E's
+abstract with ``ring_out[0]`` moved by one M5 track, on that pin alone
+against both D's abstract and E's DEF, a copy one site wider, and A's
+abstract in the place of E's. ``make handoff-e-spares-selftest`` shows the
+spare check refusing a map with one spare marked as used and one with a
+spare one site east, and ``make handoff-e-selftest`` repeats the view
+checks' own self-test on E's files.
+
+14.5 Choosing E
+---------------
+
+A new chip at 800 MHz should take E. It has D's function, power-up rule,
+outline, pins and straps, and draws about 21% less than D on the full-load
+workload (estimate), with more margin in the chip grid. A chip built for D
+takes E in D's place, provided that its software accepts ``ID``
+0x4353_018B as well as 0x4353_0183. D remains for chips already built and
+qualified with it. Because E's ports behave as D's cycle for cycle, the two
+differ at the ports only in ``ID``, but the four slices of an element must
+still be of one stepping (Section 10.6), so that ``ID`` reads the same in
+every slice.
