@@ -164,3 +164,15 @@ clone of ff2d381 beside ``make handoff`` with 41 passed, 0 failed in 40 min
 30 s. Both ran E's nine CI steps (``e_flow``, ``e_early``,
 ``e_floorplan``, ``e_targets``, ``e_scan_flush``, ``e_gate_checks``,
 ``e_ring_id``, ``e_powerup``, ``e_equivalence_d``).
+
+A last clean clone of commit 126d049, whose changes after aa9d211 are the
+hand-off folder and documents, ran ``make ci`` alone on the machine, as CI
+runs it, and gave 41 passed, 0 failed in 36 min 19 s, against R-025's 32
+passed in 21 min 29 s on the machine of that run. By the times of the build
+folders, C's early sign-off ended 22.3 minutes after the start, D's at 28.6,
+E's placement at 30.3 and E's early sign-off at 33.2, and the run ended at
+36.3 after E's remaining steps, the power-up runs and the self-tests. E's
+placement, early sign-off and placement checks stay in CI because design
+review EP3 asks for them, and E's bench, coverage and mutants already run in
+``make signoff`` alone. CI is therefore well above the 20 minutes aimed at,
+and this is listed as an open item in the README.
