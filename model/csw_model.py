@@ -49,6 +49,10 @@ DEPTH_LIMIT = 48
 # stepping of a Switch made without one
 STEPPING = "A"
 
+# Steppings whose clk side, after leaving its reset while ring_rst_n is low,
+# takes no ring access until it has seen ring_rst_n high
+ARM_STEPPINGS = ("C", "1G_C", "D", "E")
+
 MASK32 = 0xFFFFFFFF
 
 
@@ -67,10 +71,11 @@ class Cell:
 class Inputs:
     """Port values of one clk cycle, sampled at the edge that ends it."""
 
-    __slots__ = ("rst_n", "frame_sync", "cfg_apply", "stop", "valid", "soc", "header")
+    __slots__ = ("rst_n", "ring_rst_n", "frame_sync", "cfg_apply", "stop", "valid", "soc", "header")
 
     def __init__(self):
         self.rst_n = 1
+        self.ring_rst_n = 1
         self.frame_sync = 0
         self.cfg_apply = 0
         self.stop = 0
@@ -90,10 +95,11 @@ class Switch:
         if self.stepping not in ID_STEPPING:
             raise ValueError("stepping %r is not one of %s" % (stepping, ", ".join(ID_STEPPING)))
 
-        # C, the grade's C and D have B's function at the ports, and only ID
-        # tells them apart
+        # C, the grade's C, D and E have B's function at the ports but for
+        # the arming rule after both resets, and ID tells them apart
         self.b_function = self.stepping in ("B", "C", "1G_C", "D", "E")
         self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
+        self.arm_rule = self.stepping in ARM_STEPPINGS
         self.cycle = 0
 
         # The synchronizer starts unknown, so the ports are compared only from
@@ -101,6 +107,8 @@ class Switch:
         self.sync1 = 1
         self.sync2 = 1
         self.released = 1
+        self.ring_sync1 = 1
+        self.ring_sync2 = 1
         self.cell_number = 0
         self.events = []
         self.reset_state()
@@ -109,6 +117,7 @@ class Switch:
     def reset_state(self):
         c = self.classes
         self.run = 0
+        self.armed = False
         self.phase = 0
         self.lists = [[deque() for _ in range(c)] for _ in range(PORTS)]
         self.uncommitted = [[0] * c for _ in range(PORTS)]
@@ -140,6 +149,10 @@ class Switch:
     # clk side of the ring can make an access in this cycle
     def ready(self):
         return bool(self.sync2 and self.run)
+
+    # an access raised now is made: the block runs and the clk side is armed
+    def takes_access(self):
+        return self.ready() and self.armed
 
     # --------------------------------------------------------------------------
     # Port outputs of the current cycle
@@ -215,6 +228,9 @@ class Switch:
         self.released = self.sync2
         self.sync2 = self.sync1
         self.sync1 = inputs.rst_n
+        ring_seen = self.ring_sync2
+        self.ring_sync2 = self.ring_sync1
+        self.ring_sync1 = inputs.ring_rst_n
 
         if not self.released:
             was_running = self.run or any(self.egress)
@@ -222,6 +238,10 @@ class Switch:
             self.events.append(("reset", was_running))
             self.cycle += 1
             return
+
+        # C and later arm two edges after ring_rst_n is first sampled high
+        if ring_seen or not self.arm_rule:
+            self.armed = True
 
         if not self.run:
             if inputs.frame_sync:

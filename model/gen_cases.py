@@ -55,6 +55,10 @@ RESET_EARLY = 2
 RESET_PACKET = 4
 RESET_ANSWER = 8
 
+# The bench holds ring_rst_n low from 0.2 ns to the fourth falling ring_clk
+# edge, before any record.
+RING_START_LOW_NS = (0.2, 40.3)
+
 
 # Ring deadlines and waits are counted in clk cycles, so they follow the clk
 # period that the bench is given (+period_ns).
@@ -185,6 +189,7 @@ class Scenario:
         self.syncs = {}
         self.groups = []
         self.ring_resets = []
+        self.ring_low = [RING_START_LOW_NS]
         self.adapters = [Adapter(i, self.rng) for i in range(PORTS)]
         self.window = None
         self.latency = False
@@ -227,6 +232,12 @@ class Scenario:
     def ring_reset_timed(self, cycle, ring_cycles, offset_ps, answer=False):
         flags = RESET_ANSWER if answer else RESET_PACKET
         self.ring_resets.append((cycle, ring_cycles, flags, offset_ps))
+
+    # ring_rst_n as the clk side samples it, from the intervals in ns that a
+    # run lists in ring_low; the model uses it for the arming rule alone
+    def ring_rst_n_at(self, cycle):
+        edge = (cycle + 0.5) * CORE_PERIOD_NS
+        return int(not any(low < edge <= high for low, high in self.ring_low))
 
     def at(self, cycle, hook):
         self.hooks.setdefault(cycle, []).append(hook)
@@ -329,6 +340,7 @@ class Scenario:
 
             inputs = m.Inputs()
             inputs.rst_n = rst_n
+            inputs.ring_rst_n = self.ring_rst_n_at(t)
             inputs.frame_sync = int(frame_sync)
             inputs.cfg_apply = cfg_apply
             inputs.stop = stop

@@ -401,6 +401,77 @@ def run_b_latency_parity():
 
 
 # ------------------------------------------------------------------------------
+# Reset edges: the clk side's arming after both resets
+# ------------------------------------------------------------------------------
+
+# the bench's ring_clk falls at 10.3 ns and every 10 ns after
+RING_FALL_NS = 10.3
+
+ARM_TARGET = g.THRESHOLD(6)
+ARM_VALUE = 0x155
+ARM_OFFSETS_PS = (56000, 58000, 60000)
+
+
+def first_byte_ns(start):
+    """time at which the bench drives the first byte of a group starting at start"""
+    now = start * g.CORE_PERIOD_NS
+    edges = math.ceil((now - RING_FALL_NS) / g.RING_PERIOD_NS)
+    return RING_FALL_NS + g.RING_PERIOD_NS * max(edges, 0)
+
+
+# ring_rst_n falls offset_ps after the first byte of a write, after the edge
+# that samples byte 5 and before the next one, so that the node still raises
+# the request two edges after byte 5 and enters reset two edges after that.
+# rst_n is released in phase 2 so that the logic leaves its reset at least
+# three clk edges after ring_rst_n fell and the block starts before the
+# access cycle. In C and later the clk side is then not armed until
+# ring_rst_n is high again, long after the request has dropped, so the write
+# is never made; without the rule it is made in the access cycle.
+def arm_trial(sc, start, offset_ps):
+    if start % ACCESS_ALIGN:
+        raise ValueError("%s: arming trial off an aligned frame start at %d" % (sc.name, start))
+    if any(group.end > start for group in sc.groups if group.start <= start):
+        raise ValueError("%s: arming trial at %d while the ring master is busy" % (sc.name, start))
+    period = g.CORE_PERIOD_NS
+    first = first_byte_ns(start)
+    fall = first + offset_ps / 1000.0
+    sample_byte5 = first + 5.0 + 5 * g.RING_PERIOD_NS
+    if not sample_byte5 < fall < sample_byte5 + g.RING_PERIOD_NS:
+        raise ValueError("%s: ring_rst_n at %.2f ns misses the edge after byte 5" % (sc.name, fall))
+
+    # the first edge out of reset ends cycle release + 2
+    release = start + 2
+    while (release + 2.5) * period < fall + 3 * period:
+        release += 8
+    access = start + ACCESS_DELAY
+    if frame(next_frame(release + 2, 0)) >= access:
+        raise ValueError("%s: the block starts after the access at %d" % (sc.name, access))
+
+    sc.reset(release - 4, 4)
+    sc.ring_reset_timed(start, 4, offset_ps)
+    sc.ring_low.append((fall, fall + 4 * g.RING_PERIOD_NS))
+    sc.ring(start, [g.write(ARM_TARGET, ARM_VALUE, check="none")], budget=8)
+
+    def make(sc, model, t):
+        if model.takes_access():
+            model.write_register(ARM_TARGET, ARM_VALUE)
+    sc.at(access, make)
+    return sc.ring(start + 26 * g.RING_CYCLE, [g.read(ARM_TARGET), g.read(g.ID_ADDRESS)])
+
+
+def run_b_reset_edge():
+    sc = lift(g.run_reset_edge())
+    sc.name = "b_reset_edge"
+    sc.about += "; rst_n released with ring_rst_n low under a write, ID after both resets"
+    done = last_deadline(sc)
+    for offset in ARM_OFFSETS_PS:
+        done = arm_trial(sc, frame(timed_frame(done)), offset)
+    sc.end = frame(next_frame(done))
+    sc.ring(sc.end, g.reads([ERROR, ARM_TARGET]))
+    return sc
+
+
+# ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
 
@@ -426,7 +497,11 @@ RUNS = {
     "b_stream": run_b_stream,
     "b_model_check": copy_of(g.run_model_check, "b_model_check"),
     "b_latency_parity": run_b_latency_parity,
+    "b_reset_edge": run_b_reset_edge,
 }
+
+# runs that hold the arming rule and are written only for steppings that have it
+ARM_RUNS = ("b_reset_edge",)
 
 
 def write(sc, folder, run, options=""):
@@ -446,10 +521,14 @@ def main():
     parser.add_argument("--run", action="append")
     parser.add_argument("--period-ns", default="1.25", help="clk period of the bench run")
     parser.add_argument("--stepping", default="B", choices=["B", "C", "1G_C", "D", "E"],
-                        help="model of the runs; C, 1G_C, D and E differ from B only in ID")
+                        help="model of the runs; C, 1G_C, D and E differ from B in ID and in arming")
     parser.add_argument("--prefix", help="writes run b_NAME as PREFIX_NAME (default: the stepping)")
     args = parser.parse_args()
-    names = args.run or list(RUNS)
+    armed = args.stepping in m.ARM_STEPPINGS
+    names = args.run or [name for name in RUNS if armed or name not in ARM_RUNS]
+    for name in names:
+        if name in ARM_RUNS and not armed:
+            parser.error("%s holds the arming rule, which stepping %s lacks" % (name, args.stepping))
     options = ""
     own_prefix = args.stepping.lower()
     prefix = args.prefix or own_prefix
