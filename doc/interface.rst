@@ -107,16 +107,108 @@ output i. Lanes are ordered north to south on both edges.
 
 A frame is eight clk cycles, phases 0 to 7. The chip drives ``frame_sync``
 high in the phase 0 cycle of every frame, at all four slices and at the
-adapters. The cycle in which ``frame_sync`` is high is phase 0 and the next
-cycle is phase 1, whatever the phase was before. A ``frame_sync`` that comes
-when the slice is not at phase 0 therefore realigns the frame, and while the
-block runs (Section 6.1) it sets the ``SYNC`` error bit. Cells in flight at a
-realignment may be lost or sent with other cells' beats, because the frame
-schedule no longer holds for them. The chip must keep ``frame_sync`` in phase
-while traffic flows.
+adapters. The cycle after one in which ``frame_sync`` is high is phase 1,
+whatever the phase was before. The chip must keep ``frame_sync`` in phase
+while traffic flows, and must drive it in the same cycle at all four slices.
 
 Rounds of decisions are numbered by the frame in which they begin
 (specification, Section 4.3).
+
+3.1.1 Realignment
+^^^^^^^^^^^^^^^^^
+
+A ``frame_sync`` in a cycle S in which the slice is at phase k, with k from 1
+to 7, realigns the frame. The block handles cycle S as phase k and cycles S+1
+to S+7 as phases 1 to 7, so phases 1 to k run twice and the frame that began
+in cycle S-k, called F below, lasts k+8 cycles. Frame N is the adapters' frame
+that begins in cycle S, and frame N+1 begins in cycle S+8, at the block's next
+phase 0. A ``frame_sync`` at phase 0, or before the block runs (Section 6.1),
+realigns nothing.
+
+While the block runs, a realignment sets the ``SYNC`` error bit, which shows
+in a read from cycle S+2. Cells in flight at a realignment may be lost or
+sent with other cells' beats, because the frame schedule no longer holds for
+them. The outcome for every cell is listed below by where the cell
+is at cycle S, with a cell named by the frame of its header beat and by its
+lane, even (0, 2, 4, 6) or odd (1, 3, 5, 7).
+
+====================== =======================================================
+Header frame, lane     Outcome
+====================== =======================================================
+F, even lane           Allocated and never written. If its link is made by
+                       cycle S+1 (lane 0 for every k, lane 2 for k of 2 or
+                       more, lane 4 for k of 3 or more, lane 6 for k of 4 or
+                       more), it is sent in its list's order with the old word
+                       of its location, which is an older cell of the same
+                       input or, for a location never written since reset,
+                       undefined. Otherwise it is never linked, and its
+                       location stays allocated until ``rst_n``.
+F, odd lane            For k of 1 or 2, not started and lost, and no location
+                       is taken. For k of 3 or more, allocated. Lane 1 for k
+                       of 4 or more, lane 3 for k of 5 or more, lane 5 for k
+                       of 6 or more and lane 7 for k of 7 are linked and sent
+                       in their list's order, with beats 0 to k-2 their own,
+                       beat 7 replaced by their beat k-1 and the other beats
+                       from other cells or undefined. The others are never
+                       linked, and their locations stay allocated until
+                       ``rst_n``.
+F-1, odd lane          For k of 1, sent in its list's order with beat 7
+                       replaced by the lane's value in cycle S-1. For k of 2,
+                       its word is written again in cycle S+2 and it is sent
+                       in its list's order with beat 0 replaced by the lane's
+                       value in cycle S-2 and, if the lane has a cell in
+                       frame F, beat 7 by the lane's value in cycle S-1.
+                       Otherwise sent whole.
+N, even lane           Not started, because its header is not at phase 0, and
+                       lost.
+N, odd lane            Sent whole.
+N+1 or later           Sent whole.
+Linked, not taken      Sent whole in its list's order, unless it is a cell of
+                       the rows above.
+Taken, not begun       Sent whole, except for outputs 0 and 4 with k of 2 or
+                       3, where the cell taken in phase 2 of frame F-1 is
+                       lost. It is dequeued and its location freed.
+On the port in S+1     Cut or lengthened. For k from 1 to 3, ``out_valid``
+                       stays high for 8+k cycles with beats 0 to k+4 followed
+                       by beats 5 to 7 again. For k from 4 to 7 it stays high
+                       for k cycles with beats 0 to k-4 followed by beats 5 to
+                       7. ``out_soc`` is high for beat 0 alone.
+====================== =======================================================
+
+Per input, therefore, at most two cells are lost or sent with other beats,
+those of frames F and N on an even lane and of frames F-1 and F on an odd
+lane, and at most one location is lost. Per output at most one cell at the
+port is cut or lengthened and at most one taken cell is lost. A cell sent in
+place of a lost one leaves on the output and in the list order of the cell
+that was linked, which can hold its place in a list for any number of
+frames. No cell is sent twice except as the old word of a location, and
+whole cells of one input to one list keep their order.
+
+The lists stay whole. Every linked location is taken once and freed once, no
+location is in two lists, ``PARITY`` is not set, and ``OCCUPANCY`` of each
+output stays the number of its cells linked and not yet taken, the cells
+with other beats included, so it returns to 0 when the output has sent its
+cells. ``grant`` and ``mem_full`` keep the rule of Section 3.5 and are
+registered at the end of every phase 7 cycle. For k below 7 frame F has no
+phase 7 after S, so the values registered in frame F-1 hold until the end of
+phase 7 of frame N, and for k of 7 they are registered in cycle S and again
+at the end of phase 7 of frame N. A location that stays allocated counts as
+not free for ``mem_full`` from then on. An adapter that keeps the rule of
+Section 3.5 therefore has no cell dropped.
+
+The block's framing check runs on its own phases, so a realignment in
+traffic can set ``FRAMING`` and ``HEADER`` bits and count ``FAULTS`` for
+frames F-1 to N on any lane with a cell in those frames. Every slice
+realigns in the same cycle and sees the same ``in_valid`` and ``in_soc``, so
+these bits do not mean that the slices disagree, and they keep the same
+lists, counts and round-robin states.
+
+Every cell whose header is in frame N+1 or later is sent whole. Cells of
+frames F-1 and F can still leave with other beats until they have left their
+lists, and every cell sent after that is whole. Locations that stayed
+allocated come back only with ``rst_n``. Each realignment in traffic can take
+one more location of an input, so after enough of them an input keeps
+``mem_full`` high until ``rst_n``.
 
 3.2 Cell format
 ---------------
@@ -335,7 +427,8 @@ Bits   Name         Set when
 15-8   ``DROP``     a cell of input i is dropped (specification, Section 5.1)
 16     ``PARITY``   a next pointer fails its parity check (specification,
                     Section 5.2)
-17     ``SYNC``     ``frame_sync`` realigns the frame (Section 3.1)
+17     ``SYNC``     ``frame_sync`` realigns the frame while the block runs
+                    (Section 3.1.1)
 18     ``DEPTH``    B and C: a cell is linked to an output that holds 48 or
                     more cells (Section 5.1); reserved in A, reads 0
 23-19  --           reserved, reads 0
