@@ -26,6 +26,9 @@ include tools/flow.mk
 -include tools/e_verify.mk
 -include tools/e_gates.mk
 -include tools/e_floorplan.mk
+-include tools/levels_reset.mk
+-include tools/e_reset.mk
+-include tools/realign.mk
 
 # ------------------------------------------------------------------------------
 # Models
