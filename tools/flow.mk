@@ -60,8 +60,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new.$$$$PPID
+	@if cmp -s $$@.new.$$$$PPID $$@; then rm $$@.new.$$$$PPID; else mv $$@.new.$$$$PPID $$@; echo "stamp $(1) changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_MK),CLASSES=$(CLASSES)))

@@ -9,12 +9,6 @@ VERIFY_DIR     := build/verify
 VERIFY_CONFIG  := signoff/almach_csw.toml
 VERIFY_DEF     := build/place/almach_csw.def
 VERIFY_FLOW    := flow/config.mk
-# CI has the machine to itself, so its sign-off runs take eight threads,
-# which keeps it near 20 minutes with six levels.
-ifneq ($(filter ci,$(MAKECMDGOALS)),)
-VERIFY_THREADS ?= 8
-export VERIFY_THREADS
-endif
 VERIFY_THREADS ?= 4
 
 .PHONY: equivalence equivalence-selftest check-floorplan check-floorplan-selftest ci
@@ -726,6 +720,20 @@ signoff:
 	    e-bench-powerup-selftest e-powerup-gates-selftest e-gates-four-state-selftest e-scan-flush-selftest \
 	    e-xcheck-selftest e-equivalence-selftest; \
 	own e_verify_selftests $(MAKE) --no-print-directory e-verify-selftest MUTANT_THREADS=$(VERIFY_THREADS); \
+	own c_reset_edges $(MAKE) --no-print-directory c-bench-reset-edges; \
+	own grade_1g_c_reset_edges $(MAKE) --no-print-directory grade-1g-c-bench-reset-edges; \
+	own d_reset_edges $(MAKE) --no-print-directory d-bench-reset-edges; \
+	own e_reset_edges $(MAKE) --no-print-directory e-bench-reset-edges; \
+	own levels_reset_selftest $(MAKE) --no-print-directory levels-reset-edges-selftest; \
+	own c_stack $(MAKE) --no-print-directory c-bench-stack; \
+	own grade_1g_c_stack $(MAKE) --no-print-directory grade-1g-c-bench-stack; \
+	own d_stack $(MAKE) --no-print-directory d-bench-stack; \
+	own e_stack $(MAKE) --no-print-directory e-bench-stack; \
+	own e_reset_cases $(MAKE) --no-print-directory e-reset-cases e-reset-cases-selftest; \
+	own e_reset_gates $(MAKE) --no-print-directory e-reset-gates e-reset-gates-selftest; \
+	own realign_a $(MAKE) --no-print-directory realign-a; \
+	own realign_e $(MAKE) --no-print-directory realign-e; \
+	own realign_selftest $(MAKE) --no-print-directory realign-selftest; \
 	wait $$judging; \
 	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
@@ -740,72 +748,14 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs whatever the ones before it gave, and each counts once. The
-# grade's C bench, coverage and mutants (about 4 minutes) run in make signoff
-# alone, with the sign-off of its level, to keep CI near 20 minutes. Its
-# vectors differ from the grade's only in the ID reads of two runs, which the
-# grade_1g_c_ring_id step runs on its RTL here. E's bench, coverage and
-# mutants run in make signoff alone as well, with E's sign-off, since their
-# subject is D's function, which d_bench covers here. CI runs E's twelve runs
-# with the gated clock checks on (e_gate_checks) and places E, since E's
-# floorplan, target and scan checks and its early sign-off need a placed
-# design.
+# The steps of scripts/ci_steps.txt run side by side, each on the threads
+# that the table pins, within CI_CORES, and each writes its log to
+# build/ci/logs. A failing step fails CI, and the summary lists every step in
+# the table's order with its start and its time.
+CI_CORES ?= 15
+CI_DIR   := build/ci
+
 ci:
-	@mkdir -p $(VERIFY_DIR)/ci; \
-	passed=0; failed=0; \
-	step() { \
-	    name=$$1; shift; \
-	    echo "==== $$name: $$*"; \
-	    if "$$@"; then passed=$$((passed + 1)); echo "==== $$name passed"; \
-	    else failed=$$((failed + 1)); echo "==== $$name FAILED"; fi; \
-	}; \
-	step bench signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --only lock,design,bench,coverage,mutants \
-	    --out $(VERIFY_DIR)/ci/bench; \
-	step flow $(MAKE) --no-print-directory ci-flow; \
-	step equivalence $(MAKE) --no-print-directory equivalence; \
-	step early signoff run $(VERIFY_CONFIG) -j $(VERIFY_THREADS) --early $(VERIFY_DEF) --out $(VERIFY_DIR)/ci/early; \
-	step floorplan $(MAKE) --no-print-directory check-floorplan; \
-	step targets $(MAKE) --no-print-directory check-targets TARGETS_DEF=$(VERIFY_DEF); \
-	step scan_flush $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/place/almach_csw.v; \
-	step stop_gates $(MAKE) --no-print-directory stop-gates STOP_NETLIST=build/place/almach_csw.v; \
-	step xcheck $(MAKE) --no-print-directory xcheck; \
-	step reset_edges $(MAKE) --no-print-directory bench-reset-edges; \
-	step stack $(MAKE) --no-print-directory bench-stack; \
-	step b_bench sh -c '$(MAKE) --no-print-directory b-source && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
-	    --only lock,design,bench,coverage,mutants --out $(VERIFY_DIR)/ci/b_bench'; \
-	step b_reset_edges $(MAKE) --no-print-directory b-bench-reset-edges; \
-	step b_stack $(MAKE) --no-print-directory b-bench-stack; \
-	step b_early sh -c '$(MAKE) --no-print-directory b-synth && signoff run $(B_CONFIG) -j $(VERIFY_THREADS) \
-	    --early build/b/synth/almach_csw.v --out $(VERIFY_DIR)/ci/b_early'; \
-	step grade_1g_bench $(MAKE) --no-print-directory grade-1g-bench; \
-	step grade_1g_early $(MAKE) --no-print-directory grade-1g-early; \
-	step grade_1g_ring $(MAKE) --no-print-directory grade-1g-ring-selftest; \
-	step c_bench $(MAKE) --no-print-directory c-bench; \
-	step c_ring_id $(MAKE) --no-print-directory c-ring-id; \
-	step c_early sh -c '$(MAKE) --no-print-directory c-synth && signoff run $(C_BENCH_CONFIG) -j $(VERIFY_THREADS) \
-	    --early $(C_SYNTH_DIR)/almach_csw.v --out $(VERIFY_DIR)/ci/c_early'; \
-	step grade_1g_c_ring_id sh -c '$(MAKE) --no-print-directory grade-1g-source && $(MAKE) --no-print-directory c-ring-id GRADE=1g'; \
-	step d_bench $(MAKE) --no-print-directory d-bench; \
-	step d_flow $(MAKE) --no-print-directory d-ci-flow; \
-	step d_early signoff run signoff/almach_csw_d.toml -j $(VERIFY_THREADS) --early build/d/place/almach_csw.def \
-	    --out $(VERIFY_DIR)/ci/d_early; \
-	step d_floorplan $(MAKE) --no-print-directory d-check-floorplan d-place-checks-selftest; \
-	step d_targets $(MAKE) --no-print-directory d-check-targets D_FINAL_DEF=build/d/place/almach_csw.def; \
-	step d_ring_id $(MAKE) --no-print-directory d-ring-id; \
-	step d_powerup $(MAKE) --no-print-directory d-bench-powerup d-bench-powerup-selftest; \
-	step e_flow $(MAKE) --no-print-directory e-ci-flow; \
-	step e_early signoff run signoff/almach_csw_e.toml -j $(VERIFY_THREADS) --early build/e/place/almach_csw.def \
-	    --out $(VERIFY_DIR)/ci/e_early; \
-	step e_floorplan $(MAKE) --no-print-directory e-check-floorplan e-place-checks-selftest; \
-	step e_targets $(MAKE) --no-print-directory e-check-targets E_FINAL_DEF=build/e/place/almach_csw.def \
-	    E_TARGETS_REFERENCE=build/d/place/almach_csw.def; \
-	step e_scan_flush $(MAKE) --no-print-directory e-scan-flush; \
-	step e_gate_checks $(MAKE) --no-print-directory e-gate-checks e-gate-checks-selftest; \
-	step e_ring_id $(MAKE) --no-print-directory e-ring-id; \
-	step e_powerup $(MAKE) --no-print-directory e-bench-powerup e-bench-powerup-selftest; \
-	step e_equivalence_d $(MAKE) --no-print-directory e-equivalence-d; \
-	step powerup $(MAKE) --no-print-directory bench-powerup; \
-	step powerup_limit $(MAKE) --no-print-directory bench-powerup-limit; \
-	step selftests $(MAKE) --no-print-directory selftests; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(CI_DIR)
+	$(VERIFY_PYTHON) scripts/ci_run.py --steps scripts/ci_steps.txt --cores $(CI_CORES) --out $(CI_DIR) \
+	    $(if $(CI_ONLY),--only $(CI_ONLY))
