@@ -545,3 +545,57 @@ EP8  The ``ID`` text of Sections 17.2 and     low      The specification gives E
      19.1 did not list E.                              and bit 3 tells E from D where bits 1-0  refused on D's RTL by their ``ID`` reads
                                                        read 3 in both (Sections 17.2 and 19.1). alone (``make e-ring-id``)
 ==== ======================================== ======== ======================================== ============================================
+
+12 Reset, Stacking and Realignment Runs
+=======================================
+
+Before a chip takes E, the reset runs of the specification were made on the
+RTL of C, the grade's C, D and E and on E's final netlist, the four-slice
+bench on the RTL of those four levels, and a bench of its own realigned the
+frame with ``frame_sync`` in each of phases 1 to 7 under 70% load on A's and
+E's RTL. The statement of what a realignment does (interface, Section 3.1.1)
+was written before the realignment runs. The reset and four-slice runs found
+no fault in any level. The realignment runs found one fault, present in the
+queue manager of every level, and two errors in the first statement. The
+failing cases of this work are listed below with their cover. The fault is
+not fixed in this release, and its runs stay in and fail.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+RS1  ``frame_sync`` at phase 2 (cycle S)      medium   None in this release. The fix needed is  ``make realign-a`` and ``make realign-e``,
+     with traffic: outputs 0 and 4 take in             to make no decision in the cycle after   phase 2 with seed 7e57ab1e, open in
+     cycles S and S+2. Output 4's head is              an off-phase ``frame_sync``, or to       ``tb/pending`` as ``realign_a`` and
+     updated a cycle after its take, so the            forward column 1's pending head update   ``realign_e``. The same run fails on the RTL
+     take in S+2 reads location 0x41 again.            to its take. Until then a chip must      of B, C, the grade's C and D; the grade is
+     The location is freed twice, one cell             apply ``rst_n`` after ``SYNC`` is seen   B's RTL
+     is sent twice and the next cell of the            in traffic (integration notes, Section
+     list (input 2 to output 4) is never               3.1).
+     sent. Where the location is allocated
+     again between the two frees, two cells
+     hold it until ``rst_n``.
+RS2  The first statement had the odd lanes    low      Section 3.1.1 gives the lanes that the   The realignment runs' ``IN_CELLS`` check
+     of frame F linked for k of 5 or more              link select takes after the realignment  (phase 5, seed 1f2e3d4c, read 228 against
+     (lane 1), but the link select is chosen           (lane 1 for k of 4 or more, lane 7 for   227)
+     a cycle ahead and is not realigned, so            k of 7). Corrected after the run that
+     in S+1 it takes the lane of phase k+2.            found it.
+RS3  The first statement had frame F-1's      low      Section 3.1.1 states the rewrite for k   Phase 2, seed 5a17c0de (cell 902 never sent
+     odd-lane cells sent whole for k of 2.             of 2 (beat 0 from cycle S-2, beat 7      whole, a header ``ffffffff`` on output 7)
+     With k of 2 the odd lanes' phase 2                from S-1 where the lane has a frame F
+     write runs again in S+2 and rewrites              cell). Corrected after the run that
+     that word.                                        found it.
+RS4  E's gate enable flop left out of the     low      The design resets the flop. A check at   ``make e-reset-cases-selftest``
+     reset passes every reset run on the               the macro pins judges reset cycles too   (``access_no_reset.sed`` refused by
+     wrapper's own gate checks, which judge            and finds the extra edge                 ``e_reset_phases`` and ``e_reset_edge``)
+     no reset cycle. The flop then clocks a            (``scripts/e_macro_clock_check.sv``, on
+     macro once without an access in the               E's RTL and netlist).
+     first cycle of a reset in traffic.
+RS5  None of A's three reset runs meets a     low      Each level from C on runs its own        ``make levels-reset-edges-selftest`` (C's
+     release of ``rst_n`` while                        ``reset_edge`` with three arming trials  arming rule taken out, refused on every
+     ``ring_rst_n`` is low during a ring               whose write must not be made.            level by the four arming reads)
+     access, so C's arming rule went
+     untested in them.
+RS6  The four-slice bench fixes clk at 1.25   low      A copy made at build time at 1.0 ns, in  ``make grade-1g-c-bench-stack``
+     ns, so it cannot run the grade's C at             which that line alone differs.
+     its own period.
+==== ======================================== ======== ======================================== ============================================

@@ -75,6 +75,15 @@ cycle. ``frame_sync`` is high in phase 0 of every frame (interface, Section
 slice that sees it a cycle late falls out of lockstep for good. At each slice
 the net is timed against the input budget of the interface, Section 2.
 
+A ``frame_sync`` off phase 0 while cells flow realigns the frame and sets
+the ``SYNC`` bit of ``ERROR`` (interface, Section 3.1.1). Cells in flight are
+lost or sent with other cells' beats, and a location can stay allocated
+until ``rst_n``. In every stepping and grade a realignment at phase 2 can
+also take one location of output 4 twice, so that two cells may come to
+share it (design review, finding RS1). The chip's ring master therefore
+treats ``SYNC`` set in traffic as it treats a ``HEADER`` bit, and applies
+``rst_n`` to all four slices as Section 3.2 gives.
+
 Thresholds and weights written over the ring reach the four slices at
 different times and wait in shadow registers. They take effect together at
 the end of a phase 0 cycle with ``cfg_apply`` high (interface, Section 5).
