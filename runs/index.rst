@@ -79,6 +79,13 @@ R-028      make signoff --release, A, B, aa9d211  +142.3,    0          +7.1,   
                                                   +75.8,                +5.8,                   44,021,      7,324,
                                                   +149.3,               +6.8,                   43,175,      7,254,
                                                   +169.8                +6.8                    43,377       7,282
+R-029      make signoff --release, A, B, 71fdf22  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           C, 1 GHz grade, grade's C, D,          +142.0,               +7.1,                   43,133,      7,260,
+           E, release 1.6.1                       +141.1,               +7.1,                   43,133,      7,260,
+                                                  +75.8,                +5.4,                   44,021,      7,324,
+                                                  +75.8,                +5.8,                   44,021,      7,324,
+                                                  +149.3,               +6.8,                   43,175,      7,254,
+                                                  +169.8                +6.8                    43,377       7,282
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -117,4 +124,5 @@ R-025       ``r025_d_release_1_5.rst``
 R-026       ``r026_e_gated_clock_trials.rst``
 R-027       ``r027_e_signoff.rst``
 R-028       ``r028_e_release_1_6.rst``
+R-029       ``r029_release_1_6_1.rst``
 =========== ==========================================
