@@ -29,6 +29,7 @@ include tools/flow.mk
 -include tools/levels_reset.mk
 -include tools/e_reset.mk
 -include tools/realign.mk
+-include tools/mend.mk
 
 # ------------------------------------------------------------------------------
 # Models

@@ -101,9 +101,15 @@ module realign_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  real half_period = 0.0;
+
   initial begin
+    real period;
+    period = 1.25;
+    void'($value$plusargs("period_ns=%f", period));
+    half_period = period / 2.0;
     clk = 0;
-    forever #0.625 clk = ~clk;
+    forever #(half_period) clk = ~clk;
   end
 
   initial begin
@@ -374,13 +380,15 @@ module realign_tb;
     end
   endtask
 
-  // grant and mem_full change only after a phase 7 cycle of the slice
+  // grant and mem_full change only after a phase 7 cycle of the slice, or
+  // after cycle S+1, where a realignment registers them once more
   logic [7:0] grant_before;
   logic [7:0] full_before;
   int         phase_before;
 
   task automatic check_flow_control();
     if (slice_known && rst_n === 1'b1 && phase_before != 7
+        && !(realign_at >= 0 && cycle == realign_at + 2)
         && (grant !== grant_before || mem_full !== full_before))
       fail($sformatf("grant %02h mem_full %02h changed after phase %0d (were %02h %02h)",
                      grant, mem_full, phase_before, grant_before, full_before));
@@ -529,7 +537,8 @@ module realign_tb;
     scan_in = '0;
 
     // ring_rst_n goes low first, and rst_n rises in phase 2 of a chip frame
-    #(0.3125);
+    wait (half_period > 0.0);
+    #(half_period / 2.0);
     cycle = 0;
     target = 0;
     run_end = 1 << 30;
