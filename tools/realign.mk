@@ -1,6 +1,6 @@
 # ==============================================================================
 # realign.mk
-# frame_sync off phase under load, on A's and E's RTL
+# frame_sync off phase under load, every level
 # ==============================================================================
 
 REALIGN_DIR     := build/realign
@@ -15,18 +15,19 @@ REALIGN_GATE    := macro_clock_func macro_clock_test access_is_ce
 # alone may fire. Every other design check must stay quiet.
 REALIGN_EXPECTED := read_after_write
 
-.PHONY: realign realign-a realign-e realign-selftest
+.PHONY: realign realign-a realign-b realign-1g realign-c realign-1g-c realign-d realign-e realign-selftest
 
 # ------------------------------------------------------------------------------
 # One run
 # ------------------------------------------------------------------------------
 
-# $(call realign_run,LOG,RTL,PHASE,SEED) passes on the bench's pass word with no
-# design check failed but the expected one. The simulator's exit status is
-# kept clear of failed checks, which are counted here by name instead, and a
-# failure line without its scope fails.
+# $(call realign_run,LOG,RTL,PHASE,SEED,PERIOD) passes on the bench's pass word
+# with no design check failed but the expected one. The simulator's exit
+# status is kept clear of failed checks, which are counted here by name
+# instead, and a failure line without its scope fails. PERIOD is the clk
+# period in ns, 1.25 where it is left out.
 define realign_run
-$(call simulate,$(1),$(CELL_MODELS) $(MACRO_MODELS) $(2) $(REALIGN_BENCH),realign_tb,REALIGN PASS,--error-exit 0 +phase=$(3) +seed=$(4)); \
+$(call simulate,$(1),$(CELL_MODELS) $(MACRO_MODELS) $(2) $(REALIGN_BENCH),realign_tb,REALIGN PASS,--error-exit 0 +phase=$(3) +seed=$(4) +period_ns=$(or $(5),1.25)); \
 grep -q "^REALIGN frame_sync at cycle [0-9]* in phase $(3)\$$" $(1) || { echo "$(1): no realignment in phase $(3)"; exit 1; }; \
 unscoped=$$(grep -c '^ERROR:' $(1) || true); \
 scoped=$$(grep -c '^ *Time: .*Scope: ' $(1) || true); \
@@ -36,15 +37,15 @@ test -z "$$other" || { echo "$(1): design checks failed:$$other"; exit 1; }; \
 echo "$(1): $$(grep -c 'Scope: .*\.$(REALIGN_EXPECTED)$$' $(1) || true) reads before a write, as stated"
 endef
 
-# $(call realign_all,LEVEL,RTL) makes every phase's runs, one for each seed
-# of the traffic, and fails at the end if one failed.
+# $(call realign_all,LEVEL,RTL,PERIOD) makes every phase's runs, one for each
+# seed of the traffic, and fails at the end if one failed.
 define realign_all
 @mkdir -p $(REALIGN_DIR)/$(1)
 @failed=""; for phase in $(REALIGN_PHASES); do \
     for seed in $(REALIGN_SEEDS); do \
         log=$(REALIGN_DIR)/$(1)/phase_$${phase}_$$seed.log; \
         begin=$$(date +%s.%N); \
-        if ( $(call realign_run,$$log,$(2),$$phase,$$seed) ) > $$log.check 2>&1; then result=PASS; \
+        if ( $(call realign_run,$$log,$(2),$$phase,$$seed,$(3)) ) > $$log.check 2>&1; then result=PASS; \
         else result=FAIL; failed="$$failed $$phase/$$seed"; fi; \
         seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
         printf 'realign-%s: phase %s seed %s %s in %.1f s at %s threads\n' $(1) $$phase $$seed $$result $$seconds \
@@ -64,6 +65,34 @@ realign-a: $(CELL_MODELS)
 	@rm -f $(REALIGN_DIR)/a/times.txt
 	$(call realign_all,a,$(EQ_RTL))
 
+# The RTL files of a level's design description, read by the shell of each
+# run, since the description is made by the recipe itself
+REALIGN_RTL = $$($(VERIFY_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# $(call realign_level,LEVEL,SOURCE TARGET,DESIGN,PERIOD)
+define realign_level
+@$(MAKE) --no-print-directory $(2) > /dev/null
+@test -n "$(call REALIGN_RTL,$(3))" || { echo "$@: no RTL files in $(3)"; exit 1; }
+@rm -f $(REALIGN_DIR)/$(1)/times.txt
+$(call realign_all,$(1),$(call REALIGN_RTL,$(3)),$(4))
+endef
+
+# B, C and D at 1.25 ns, and the grade (B's RTL) and the grade's C at 1.0 ns
+realign-b: $(CELL_MODELS)
+	$(call realign_level,b,b-source,$(B_DESIGN),1.25)
+
+realign-1g: $(CELL_MODELS)
+	$(call realign_level,1g,grade-1g-source,$(GRADE_1G_DESIGN),1.0)
+
+realign-c: $(CELL_MODELS)
+	$(call realign_level,c,c-source,build/c/design.json,1.25)
+
+realign-1g-c: $(CELL_MODELS)
+	$(call realign_level,1g_c,c-source GRADE=1g,build/1g_c/design.json,1.0)
+
+realign-d: $(CELL_MODELS)
+	$(call realign_level,d,d-source,$(D_DESIGN),1.25)
+
 # E's runs need the gate checks in the SRAM wrapper, since a gate that misses
 # a write after the realignment corrupts a cell without any port showing it
 # at once.
@@ -76,10 +105,13 @@ realign-e: $(CELL_MODELS) $(E_DESIGN)
 	@rm -f $(REALIGN_DIR)/e/times.txt
 	$(call realign_all,e,$(E_RTL))
 
+REALIGN_LEVELS := a b 1g c 1g-c d e
+
 realign:
 	@status=0; \
-	$(MAKE) --no-print-directory realign-a || status=1; \
-	$(MAKE) --no-print-directory realign-e || status=1; \
+	for level in $(REALIGN_LEVELS); do \
+	    $(MAKE) --no-print-directory realign-$$level || status=1; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
