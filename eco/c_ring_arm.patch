@@ -1,7 +1,7 @@
 diff -ruN a/rtl/almach_csw.sv b/rtl/almach_csw.sv
 --- a/rtl/almach_csw.sv
 +++ b/rtl/almach_csw.sv
-@@ -690,6 +690,7 @@
+@@ -700,6 +700,7 @@
    ) u_ring (
      .ring_clk       (ring_clk),
      .ring_rst_n     (rst_ring_n),
@@ -38,9 +38,9 @@ diff -ruN a/rtl/csw_ring.sv b/rtl/csw_ring.sv
    // --------------------------------------------------------------------------
    // Handshake
    // --------------------------------------------------------------------------
-@@ -232,7 +244,11 @@
-       acknowledge     <= 1'b0;
-       answer_not_done <= 1'b1;
+@@ -236,7 +248,11 @@
+       accessing   <= 1'b0;
+       acknowledge <= 1'b0;
      end else begin
 -      if (!request_synced) begin
 +      // No arming while ring_rst_n is low. At power-up the ring node can
@@ -50,4 +50,4 @@ diff -ruN a/rtl/csw_ring.sv b/rtl/csw_ring.sv
 +      if (!request_synced && ring_reset_synced_n) begin
          armed <= 1'b1;
        end
-       accessing <= request_synced && !acknowledge && !accessing;
+       accessing <= request_synced && armed && !acknowledge && !accessing;

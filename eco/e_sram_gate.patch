@@ -188,7 +188,7 @@
    );
  
    // --------------------------------------------------------------------------
-@@ -396,31 +417,33 @@
+@@ -397,33 +418,35 @@
    csw_queue #(
      .CLASSES (CLASSES)
    ) u_queue (
@@ -196,6 +196,7 @@
 -    .rst_n       (rst_core_n),
 -    .phase       (phase_queue),
 -    .run         (run),
+-    .realigned   (sync_error),
 -    .start       (start),
 -    .dest        (dest),
 -    .cls         (cls),
@@ -216,11 +217,13 @@
 -    .ev_take     (ev_take),
 -    .ev_drop     (ev_drop),
 -    .ev_parity   (ev_parity),
--    .link_deep   (link_deep)
+-    .link_deep   (link_deep),
+-    .take_late   (take_late)
 +    .clk           (clk),
 +    .rst_n         (rst_core_n),
 +    .phase         (phase_queue),
 +    .run           (run),
++    .realigned     (sync_error),
 +    .start         (start),
 +    .dest          (dest),
 +    .cls           (cls),
@@ -243,7 +246,8 @@
 +    .ev_take       (ev_take),
 +    .ev_drop       (ev_drop),
 +    .ev_parity     (ev_parity),
-+    .link_deep     (link_deep)
++    .link_deep     (link_deep),
++    .take_late     (take_late)
    );
  
    // --------------------------------------------------------------------------
@@ -350,7 +354,7 @@
  
 --- a/rtl/csw_queue.sv
 +++ b/rtl/csw_queue.sv
-@@ -22,6 +22,8 @@
+@@ -23,6 +23,8 @@
    output logic [1:0]              rd_valid,
    output logic [1:0][1:0]         rd_row,
    output logic [1:0][5:0]         rd_addr,
@@ -359,7 +363,7 @@
    output logic [7:0]              eg_load,
    output logic [7:0]              grant,
    output logic [7:0]              mem_full,
-@@ -342,6 +344,9 @@
+@@ -343,6 +345,9 @@
      assign rd_valid[c] = |take_late[4 * c +: 4];
      assign rd_row[c]   = read_loc[c][7:6];
      assign rd_addr[c]  = read_loc[c][5:0];

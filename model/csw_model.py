@@ -98,6 +98,11 @@ class Switch:
         # C, the grade's C, D and E have B's function at the ports but for
         # the arming rule after both resets, and ID tells them apart
         self.b_function = self.stepping in ("B", "C", "1G_C", "D", "E")
+
+        # B and later register grant and memory-full again in the cycle
+        # after a realignment, and an output of column 1 does not decide two
+        # cycles after its take. A ships without both.
+        self.realign_rules = self.b_function
         self.error_mask = ERR_MASK_B if self.b_function else ERR_MASK
         self.arm_rule = self.stepping in ARM_STEPPINGS
         self.cycle = 0
@@ -133,6 +138,8 @@ class Switch:
         self.egress = [deque() for _ in range(PORTS)]
         self.grant_q = 0
         self.mem_full_q = 0xFF
+        self.realigned = False
+        self.last_take = {}
         self.stop_round = 0
         self.cur = [c - 1] * PORTS
         self.left = [0] * PORTS
@@ -258,7 +265,7 @@ class Switch:
             self.events.append(("sync", p))
 
         # grant and memory-full from the counts of this cycle
-        if p == REGISTER_PHASE:
+        if p == REGISTER_PHASE or (self.realign_rules and self.realigned):
             grant = 0
             full = 0
             for o in range(PORTS):
@@ -273,8 +280,11 @@ class Switch:
 
         # decisions on the visible cells of this cycle
         for o in DECIDING.get(p, ()):
+            if self.realign_rules and o >= 4 and self.last_take.get(o) == t - 2:
+                continue
             cls = self.decide(o)
             if cls is not None:
+                self.last_take[o] = t
                 due = t if o < 4 else t + 1
                 start = t + 5 if p == 0 else t - p + 8 + EGRESS_PHASE
                 self.pending_take[o] = (due, cls, start)
@@ -379,6 +389,7 @@ class Switch:
                 self.events.append(("apply",))
 
         self.grant_q, self.mem_full_q = next_grant, next_full
+        self.realigned = bool(inputs.frame_sync and p != 0)
         self.phase = 1 if inputs.frame_sync else (p + 1) % 8
         self.cycle += 1
 
