@@ -732,8 +732,21 @@ signoff:
 	own e_reset_cases $(MAKE) --no-print-directory e-reset-cases e-reset-cases-selftest; \
 	own e_reset_gates $(MAKE) --no-print-directory e-reset-gates e-reset-gates-selftest; \
 	own realign_a $(MAKE) --no-print-directory realign-a; \
+	own realign_b $(MAKE) --no-print-directory realign-b; \
+	own realign_1g $(MAKE) --no-print-directory realign-1g; \
+	own realign_c $(MAKE) --no-print-directory realign-c; \
+	own realign_1g_c $(MAKE) --no-print-directory realign-1g-c; \
+	own realign_d $(MAKE) --no-print-directory realign-d; \
 	own realign_e $(MAKE) --no-print-directory realign-e; \
 	own realign_selftest $(MAKE) --no-print-directory realign-selftest; \
+	own mend_a $(MAKE) --no-print-directory mend-a; \
+	own mend_b $(MAKE) --no-print-directory mend-b; \
+	own mend_1g $(MAKE) --no-print-directory mend-1g; \
+	own mend_c $(MAKE) --no-print-directory mend-c; \
+	own mend_1g_c $(MAKE) --no-print-directory mend-1g-c; \
+	own mend_d $(MAKE) --no-print-directory mend-d; \
+	own mend_e $(MAKE) --no-print-directory mend-e; \
+	own mend_selftest $(MAKE) --no-print-directory mend-selftest; \
 	wait $$judging; \
 	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
