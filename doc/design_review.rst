@@ -558,19 +558,19 @@ was written before the realignment runs. The reset and four-slice runs found
 no fault in any level. The realignment runs found one fault, present in the
 queue manager of every level, and two errors in the first statement. The
 failing cases of this work are listed below with their cover. The fault is
-not fixed in this release, and its runs stay in and fail.
+mended from B on (Section 13).
 
 ==== ======================================== ======== ======================================== ============================================
 ID   Failing case                             Severity Fix                                      Covered by
 ==== ======================================== ======== ======================================== ============================================
-RS1  ``frame_sync`` at phase 2 (cycle S)      medium   None in this release. The fix needed is  ``make realign-a`` and ``make realign-e``,
-     with traffic: outputs 0 and 4 take in             to make no decision in the cycle after   phase 2 with seed 7e57ab1e, open in
-     cycles S and S+2. Output 4's head is              an off-phase ``frame_sync``, or to       ``tb/pending`` as ``realign_a`` and
-     updated a cycle after its take, so the            forward column 1's pending head update   ``realign_e``. The same run fails on the RTL
-     take in S+2 reads location 0x41 again.            to its take. Until then a chip must      of B, C, the grade's C and D; the grade is
-     The location is freed twice, one cell             apply ``rst_n`` after ``SYNC`` is seen   B's RTL
-     is sent twice and the next cell of the            in traffic (integration notes, Section
-     list (input 2 to output 4) is never               3.1).
+RS1  ``frame_sync`` at phase 2 (cycle S)      medium   From B on, an output of column 1 makes   ``make realign-b`` to ``make realign-e``
+     with traffic: outputs 0 and 4 take in             no decision in the cycle after its take  (56 runs each, all levels but A), and the
+     cycles S and S+2. Output 4's head is              (Section 13, RS7). A ships unchanged     take runs of Section 13. ``realign_a``
+     updated a cycle after its take, so the            and keeps the fault, and a chip built    stays open in ``tb/pending``
+     take in S+2 reads location 0x41 again.            with it applies ``rst_n`` after
+     The location is freed twice, one cell             ``SYNC`` in traffic (integration notes,
+     is sent twice and the next cell of the            Section 3.1).
+     list (input 2 to output 4) is never
      sent. Where the location is allocated
      again between the two frees, two cells
      hold it until ``rst_n``.
@@ -598,4 +598,45 @@ RS5  None of A's three reset runs meets a     low      Each level from C on runs
 RS6  The four-slice bench fixes clk at 1.25   low      A copy made at build time at 1.0 ns, in  ``make grade-1g-c-bench-stack``
      ns, so it cannot run the grade's C at             which that line alone differs.
      its own period.
+==== ======================================== ======== ======================================== ============================================
+
+13 Realignment and Ring Answer Mends
+====================================
+
+Three faults of the RTL against the interface were found after release
+1.6.1. Each was first shown by a test of its own that fails on A's RTL. Every level shares the code involved.
+The mends are RTL patches in B's stack, which B makes as metal-only changes
+of A's database, C and the grade's C take with B's function, and the grade,
+D and E take in new layouts (specification, Section 14.3). A ships
+unchanged and keeps the faults. The findings and their cover are listed
+below.
+
+==== ======================================== ======== ======================================== ============================================
+ID   Failing case                             Severity Fix                                      Covered by
+==== ======================================== ======== ======================================== ============================================
+RS7  RS1 in every cycle pair with the same    medium   An output of column 1 makes no decision  ``make mend-LEVEL``, take cases 2:0:4 and
+     cause: column 1 dequeues a cycle after            in the cycle after its take. The         2:2:4 with a backlog of 31 to 44 cells on
+     its take and loads the list head a                schedule brings two decisions of one     output 4, and the cases three to six cycles
+     cycle after that, so two decisions of             output two cycles apart only for output  apart; assertion ``late_take_spacing`` in
+     one output two cycles apart read the              4 after a ``frame_sync`` at phase 2,     ``csw_queue``; ``make mend-selftest`` (B
+     same head.                                        which then takes no cell in round N.     without the spacing fails as A)
+RS8  ``frame_sync`` at phase 3 to 6 with an   medium   ``grant`` and ``mem_full`` are also      ``make mend-LEVEL``, grant runs at phases 1
+     odd input that keeps the rule of                  registered in the cycle after an         to 7 on inputs 1, 3, 5 and 7 each; A drops
+     interface Section 3.5 and two free                off-phase ``frame_sync``, so the values  the frame N+1 cell in all 16 cases of
+     locations at the end of frame F-1: its            seen in phase 7 of frame N count frame   phases 3 to 6
+     cells of frames F, N and N+1 are three            F's allocations (interface, Section
+     allocations against two locations, and            3.1.1).
+     the frame N+1 cell is dropped, because
+     frame F has no phase 7 after the
+     realignment.
+RS9  A clk reset that enters after the ring   medium   The not-done flag leaves the clk reset,  ``make mend-LEVEL``, ring answer runs of
+     side's synchronizer has taken the                 as the read data always was, and no      490,000 to 507,500 trials (reset entry,
+     acknowledge and before the ring side              access starts after a clk reset until    length 4 to 600 cycles and ring_clk phase
+     loads the answer: the reset sets the              the request has been seen low. The       swept), with an assertion that the answer
+     not-done flag and a second acknowledge            answer then holds while the ring side    holds from the edge that first takes the
+     two cycles after the reset rewrites it.           can take the acknowledge, and an         acknowledge to the edge that loads it;
+     Either write can meet the ring_clk edge           access left unanswered is returned not   ``make mend-selftest`` (B's node with the
+     that loads it with no synchronizer, so a          done at the time-out (interface,         flag mended alone fails as A)
+     packet can leave with done and not done           Section 4.3).
+     both low or both high.
 ==== ======================================== ======== ======================================== ============================================

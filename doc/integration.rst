@@ -78,11 +78,14 @@ the net is timed against the input budget of the interface, Section 2.
 A ``frame_sync`` off phase 0 while cells flow realigns the frame and sets
 the ``SYNC`` bit of ``ERROR`` (interface, Section 3.1.1). Cells in flight are
 lost or sent with other cells' beats, and a location can stay allocated
-until ``rst_n``. In every stepping and grade a realignment at phase 2 can
-also take one location of output 4 twice, so that two cells may come to
-share it (design review, finding RS1). The chip's ring master therefore
-treats ``SYNC`` set in traffic as it treats a ``HEADER`` bit, and applies
-``rst_n`` to all four slices as Section 3.2 gives.
+until ``rst_n``. In B, the 1 GHz grade and every later stepping the lists
+stay whole, an adapter that keeps the rule of ``grant`` and ``mem_full`` has
+no cell dropped, and every cell whose header is in frame N+1 of that section
+or later is sent whole, so the slices can run on. The lost locations return only with ``rst_n``. A
+does not keep its lists whole after a realignment at phase 2, and can drop
+a cell of an adapter that keeps the rule after one at phase 3 to 6 (design
+review, Section 13). A chip built with A therefore applies ``rst_n`` to all
+four slices when ``SYNC`` is set in traffic, as Section 3.2 gives.
 
 Thresholds and weights written over the ring reach the four slices at
 different times and wait in shadow registers. They take effect together at

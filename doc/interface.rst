@@ -188,13 +188,29 @@ The lists stay whole. Every linked location is taken once and freed once, no
 location is in two lists, ``PARITY`` is not set, and ``OCCUPANCY`` of each
 output stays the number of its cells linked and not yet taken, the cells
 with other beats included, so it returns to 0 when the output has sent its
-cells. ``grant`` and ``mem_full`` keep the rule of Section 3.5 and are
-registered at the end of every phase 7 cycle. For k below 7 frame F has no
+cells. For k of 2, outputs 0 and 4 take in cycles S and S+2. Output 4
+dequeues a cycle after its take and moves its list head a cycle after that,
+so it makes no decision in cycle S+2 and takes no cell in round N. Its
+cells stay linked for the rounds after.
+
+``grant`` and ``mem_full`` keep the rule of Section 3.5. They are
+registered at the end of every phase 7 cycle and also at the end of cycle
+S+1, so the values seen in phase 7 of frame N count the allocations of frame
+F. For k of 7 they are registered in cycles S and S+1 and at the end of
+phase 7 of frame N. A location that stays allocated counts as not free for
+``mem_full`` from then on. An adapter that keeps the rule of Section 3.5
+therefore has no cell dropped.
+
+A differs in two ways. For k of 2 its output 4 also decides in cycle S+2,
+and that take reads the list head that the take in S has not yet moved. The
+location is taken and freed twice, its cell is sent twice, the next cell of
+its list is never sent, and two cells can later share the location, so the
+lists do not stay whole until ``rst_n``. A registers ``grant`` and
+``mem_full`` at the end of phase 7 cycles alone. For k below 7 frame F has no
 phase 7 after S, so the values registered in frame F-1 hold until the end of
-phase 7 of frame N, and for k of 7 they are registered in cycle S and again
-at the end of phase 7 of frame N. A location that stays allocated counts as
-not free for ``mem_full`` from then on. An adapter that keeps the rule of
-Section 3.5 therefore has no cell dropped.
+phase 7 of frame N and do not count frame F's allocations. An odd input that had exactly two free locations at the end of
+frame F-1 and sends a cell in frames F, N and N+1 under the rule of Section
+3.5 then has its frame N+1 cell dropped for k of 3 to 6.
 
 The block's framing check runs on its own phases, so a realignment in
 traffic can set ``FRAMING`` and ``HEADER`` bits and count ``FAULTS`` for
@@ -278,7 +294,8 @@ rounds therefore leave back to back.
 3.5 Grants and memory-full
 --------------------------
 
-At the end of every phase 7 cycle the block registers, for each output o,
+At the end of every phase 7 cycle, and after a realignment at the end of
+the cycle after it (Section 3.1.1), the block registers, for each output o,
 ``grant[o]`` = (count[o] < threshold[o]), and for each input i,
 ``mem_full[i]`` = (free count[i] < 2). Count[o] is the number of cells of
 output o linked and not yet taken (``OCCUPANCY``), threshold[o] is the active
@@ -287,11 +304,12 @@ locations that are free. The count and free count are those held in the phase
 7 cycle, after the link, dequeue and free of phase 6 and before those of phase
 7 itself. The registered values hold through the next frame.
 
-An adapter starts a cell in frame f+1 only if, during frame f, ``mem_full`` of
-its input was low and ``grant`` of the cell's output was high. These are the
-values registered at the end of phase 7 of frame f-1. An adapter that keeps
-this rule never has a cell dropped (specification, Section 5.3). Grants only
-limit how far a count can pass its threshold.
+An adapter starts a cell in frame f+1 only if, in phase 7 of frame f,
+``mem_full`` of its input was low and ``grant`` of the cell's output was high.
+Without a realignment these are the values registered at the end of phase 7
+of frame f-1, which hold through frame f. An adapter that keeps this rule
+never has a cell dropped (specification, Section 5.3). Grants only limit how
+far a count can pass its threshold.
 
 3.6 Stop
 --------
@@ -370,7 +388,18 @@ specification, Section 8.2. The ring side gives up on an access 63 ring_clk
 cycles after raising the request without an acknowledge, and returns it not
 done. An access to a clk domain in reset is answered this way. After a reset
 of the clk domain, an access whose request was raised before the reset is
-answered not done and is never made after it.
+never made after it, and is answered done only if it was made before the
+reset.
+
+The clk domain takes no request after its reset until it has seen the request
+low, and the answer that it gave before the reset holds through the reset.
+An access in flight at the reset is therefore answered as it was before the
+reset if the ring side had taken the acknowledge, and otherwise not done at
+the time-out. In A the clk domain resets the answer to not done and answers
+such an access again, not done, two clk cycles after it leaves reset. Either
+write can meet the ring_clk edge at which the ring side takes the answer of
+the acknowledge given before the reset, so the packet can leave with done
+and not done both low or both high.
 
 5 Registers
 ===========
@@ -520,8 +549,9 @@ Let F0 be the first clk edge that samples ``rst_n`` low. The logic enters
 reset at the second edge after F0. From that edge on, all lists are empty,
 every location is free, counts, counters, errors, thresholds and weights take
 their reset values, ``grant`` is low, ``mem_full`` is high and ``out_valid``
-is low. A cell being sent is cut off. The ring interface carries on and
-answers not done meanwhile. Up to that edge the block runs as before.
+is low. A cell being sent is cut off. The ring interface carries on, and an
+access meanwhile is answered not done at the time-out (Section 4.3). Up to
+that edge the block runs as before.
 
 Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
 reset at the second edge after E0, and the block starts to run at the first
@@ -652,10 +682,12 @@ Ring access while the clk      Not made, and answered not done after the      Se
 domain is in reset             time-out.                                      6.1
 Ring access before the block   Not made, and answered not done.               Section 4.2
 starts
-Ring access in flight when     Answered done or not done, the order is free.  Sections 4.3,
-``rst_n`` falls                A write made before the reset is replaced by   6.1
-                               the reset value, and the access is never made
-                               after the reset.
+Ring access in flight when     Answered once, done if it was made and its     Sections 4.3,
+``rst_n`` falls                acknowledge taken before the reset, otherwise  6.1
+                               not done at the time-out. A write made before
+                               the reset is replaced by the reset value, and
+                               the access is never made after the reset. In
+                               A the answer can change while it is taken.
 Packet arriving while a node   Its bytes are discarded.                       Section 4.2
 holds one
 Start byte inside a packet     A new packet begins at that byte, and the      Section 4.2
