@@ -629,14 +629,14 @@ RS8  ``frame_sync`` at phase 3 to 6 with an   medium   ``grant`` and ``mem_full`
      the frame N+1 cell is dropped, because
      frame F has no phase 7 after the
      realignment.
-RS9  A clk reset that enters after the ring   medium   The not-done flag leaves the clk reset,  ``make mend-LEVEL``, ring answer runs of
-     side's synchronizer has taken the                 as the read data always was, and no      490,000 to 507,500 trials (reset entry,
-     acknowledge and before the ring side              access starts after a clk reset until    length 4 to 600 cycles and ring_clk phase
-     loads the answer: the reset sets the              the request has been seen low. The       swept), with an assertion that the answer
-     not-done flag and a second acknowledge            answer then holds while the ring side    holds from the edge that first takes the
-     two cycles after the reset rewrites it.           can take the acknowledge, and an         acknowledge to the edge that loads it;
-     Either write can meet the ring_clk edge           access left unanswered is returned not   ``make mend-selftest`` (B's node with the
-     that loads it with no synchronizer, so a          done at the time-out (interface,         flag mended alone fails as A)
-     packet can leave with done and not done           Section 4.3).
+RS9  A clk reset that enters after the ring   medium   The acknowledge and the not-done flag    ``make mend-LEVEL``, ring answer runs of
+     side's synchronizer has taken the                 leave the clk reset, as the read data    490,000 to 507,500 trials (reset entry,
+     acknowledge and before the ring side              always was. An acknowledge that the      length 4 to 600 cycles and ring_clk phase
+     loads the answer: the reset sets the              ring side may be taking holds until the  swept), with an assertion that the answer
+     not-done flag and a second acknowledge            request falls, and no second access      holds from the edge that first takes the
+     two cycles after the reset rewrites it.           rewrites the answer (interface, Section  acknowledge to the edge that loads it;
+     Either write can meet the ring_clk edge           4.3).                                    ``make mend-selftest`` (B's node with the
+     that loads it with no synchronizer, so a                                                   flag mended alone fails as A)
+     packet can leave with done and not done
      both low or both high.
 ==== ======================================== ======== ======================================== ============================================

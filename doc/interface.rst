@@ -391,15 +391,16 @@ of the clk domain, an access whose request was raised before the reset is
 never made after it, and is answered done only if it was made before the
 reset.
 
-The clk domain takes no request after its reset until it has seen the request
-low, and the answer that it gave before the reset holds through the reset.
-An access in flight at the reset is therefore answered as it was before the
-reset if the ring side had taken the acknowledge, and otherwise not done at
-the time-out. In A the clk domain resets the answer to not done and answers
-such an access again, not done, two clk cycles after it leaves reset. Either
-write can meet the ring_clk edge at which the ring side takes the answer of
-the acknowledge given before the reset, so the packet can leave with done
-and not done both low or both high.
+The acknowledge and the answer of the clk domain are not reset with it. An
+access that was answered before the reset, or at the edge that enters it,
+keeps that answer, and its acknowledge holds until the ring side has taken
+it. An access that was not yet answered is answered not done a few clk
+cycles after the reset, or at the time-out if the reset lasts longer. In A
+the reset clears the acknowledge and sets the answer to not done, and an
+access whose acknowledge the ring side had already begun to take is
+answered again, not done, two clk cycles after the reset. Either write can
+meet the ring_clk edge at which the ring side takes the first answer, so the
+packet can leave with done and not done both low or both high.
 
 5 Registers
 ===========
@@ -550,8 +551,8 @@ reset at the second edge after F0. From that edge on, all lists are empty,
 every location is free, counts, counters, errors, thresholds and weights take
 their reset values, ``grant`` is low, ``mem_full`` is high and ``out_valid``
 is low. A cell being sent is cut off. The ring interface carries on, and an
-access meanwhile is answered not done at the time-out (Section 4.3). Up to
-that edge the block runs as before.
+access meanwhile is answered as Section 4.3 gives. Up to that edge the block
+runs as before.
 
 Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
 reset at the second edge after E0, and the block starts to run at the first
@@ -682,9 +683,9 @@ Ring access while the clk      Not made, and answered not done after the      Se
 domain is in reset             time-out.                                      6.1
 Ring access before the block   Not made, and answered not done.               Section 4.2
 starts
-Ring access in flight when     Answered once, done if it was made and its     Sections 4.3,
-``rst_n`` falls                acknowledge taken before the reset, otherwise  6.1
-                               not done at the time-out. A write made before
+Ring access in flight when     Answered once, as before the reset if it was   Sections 4.3,
+``rst_n`` falls                answered by then, otherwise not done after the 6.1
+                               reset or at the time-out. A write made before
                                the reset is replaced by the reset value, and
                                the access is never made after the reset. In
                                A the answer can change while it is taken.
