@@ -1,50 +1,44 @@
-Ring answer held across a clk reset: the not-done flag leaves the clk reset,
-and no access starts after a clk reset until the request has been seen low,
-so the answer cannot change while the ring side can still take an
-acknowledge from before the reset.
+Ring answer held across a clk reset: the acknowledge and the not-done flag
+leave the clk reset, as the read data always was. An acknowledge that the
+ring side may still be taking then holds through the reset, so no second
+access and answer follow it, and the answer cannot change while it is taken.
 
 --- a/rtl/csw_ring.sv
 +++ b/rtl/csw_ring.sv
-@@ -225,26 +225,35 @@
-   assign access_made = accessing && armed && run;
-   assign write_made  = access_made && access_write;
+@@ -227,21 +227,26 @@
  
-+  // A clk reset clears the acknowledge while the ring side may still take
-+  // it through its synchronizer, so the answer is left out of the reset and
-+  // no access starts until the request has been seen low. The ring side has
-+  // then taken the answer or timed out, and the next answer is written with
-+  // its own acknowledge.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      armed           <= 1'b0;
 -      accessing       <= 1'b0;
 -      acknowledge     <= 1'b0;
 -      answer_not_done <= 1'b1;
-+      armed       <= 1'b0;
-+      accessing   <= 1'b0;
-+      acknowledge <= 1'b0;
++      armed     <= 1'b0;
++      accessing <= 1'b0;
      end else begin
        if (!request_synced) begin
          armed <= 1'b1;
        end
--      accessing <= request_synced && !acknowledge && !accessing;
-+      accessing <= request_synced && armed && !acknowledge && !accessing;
-       if (accessing) begin
+       accessing <= request_synced && !acknowledge && !accessing;
+-      if (accessing) begin
 -        acknowledge     <= 1'b1;
 -        answer_not_done <= !access_made;
-+        acknowledge <= 1'b1;
-       end else if (!request_synced) begin
-         acknowledge <= 1'b0;
-       end
-     end
-   end
- 
-+  always_ff @(posedge clk) begin
-+    if (accessing) begin
-+      answer_not_done <= !access_made;
+-      end else if (!request_synced) begin
+-        acknowledge <= 1'b0;
+-      end
 +    end
 +  end
 +
-   // Address and data are stable while the request is high.
-   always_ff @(posedge clk) begin
-     if (request_synced && !acknowledge && !accessing) begin
++  // The ring side can be taking an acknowledge through its synchronizer when
++  // the clk domain enters reset, so the acknowledge and the answer are left
++  // out of the reset. The acknowledge then holds until the request falls,
++  // and no second access rewrites the answer meanwhile.
++  always_ff @(posedge clk) begin
++    if (accessing) begin
++      acknowledge     <= 1'b1;
++      answer_not_done <= !access_made;
++    end else if (!request_synced) begin
++      acknowledge <= 1'b0;
+     end
+   end
+ 

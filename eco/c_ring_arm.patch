@@ -38,9 +38,9 @@ diff -ruN a/rtl/csw_ring.sv b/rtl/csw_ring.sv
    // --------------------------------------------------------------------------
    // Handshake
    // --------------------------------------------------------------------------
-@@ -236,7 +248,11 @@
-       accessing   <= 1'b0;
-       acknowledge <= 1'b0;
+@@ -230,7 +242,11 @@
+       armed     <= 1'b0;
+       accessing <= 1'b0;
      end else begin
 -      if (!request_synced) begin
 +      // No arming while ring_rst_n is low. At power-up the ring node can
@@ -50,4 +50,4 @@ diff -ruN a/rtl/csw_ring.sv b/rtl/csw_ring.sv
 +      if (!request_synced && ring_reset_synced_n) begin
          armed <= 1'b1;
        end
-       accessing <= request_synced && armed && !acknowledge && !accessing;
+       accessing <= request_synced && !acknowledge && !accessing;
