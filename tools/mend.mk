@@ -272,9 +272,11 @@ mend-selftest: $(CELL_MODELS)
 	        *) echo "$@: grant at phase $$phase $$result on A, log $$log"; exit 1 ;; \
 	    esac; \
 	done
-	@sed 's/accessing <= request_synced && armed && /accessing <= request_synced \&\& /' build/b/src/rtl/csw_ring.sv \
-	    > $(MEND_SELF)/csw_ring.sv
-	@! cmp -s build/b/src/rtl/csw_ring.sv $(MEND_SELF)/csw_ring.sv || { echo "$@: the arming was not taken out of B's ring node"; exit 1; }
+	@sed 's/^    if (accessing) begin$$/    if (!rst_n) begin\n      acknowledge <= 1'"'"'b0;\n    end else if (accessing) begin/' \
+	    build/b/src/rtl/csw_ring.sv > $(MEND_SELF)/csw_ring.sv
+	@test $$(grep -c '^    if (accessing) begin$$' build/b/src/rtl/csw_ring.sv) -eq 1 \
+	    || { echo "$@: B's ring node has no single acknowledge load to put back into the reset"; exit 1; }
+	@! cmp -s build/b/src/rtl/csw_ring.sv $(MEND_SELF)/csw_ring.sv || { echo "$@: the acknowledge was not put back into B's clk reset"; exit 1; }
 	@set -e; for case in a:$(MEND_DESIGN_a): b_flag_only:$(MEND_DESIGN_b):$(MEND_SELF)/csw_ring.sv; do \
 	    name=$${case%%:*}; rest=$${case#*:}; design=$${rest%%:*}; copy=$${rest#*:}; log=$(MEND_SELF)/answer_$$name.log; \
 	    if ( $(call mend_answer_run,$$log,$$design,1.25,43530180,$$copy) ) > $$log.check 2>&1; then \
