@@ -298,6 +298,28 @@ set gate_feeds {
     BUFx12f_ASAP7_75t_L 0.15 0.0006 2
     BUFx16f_ASAP7_75t_L 0.14 0.0006 2
 }
+
+# Where two tap levels lie further apart than a feed can bridge, a gate is
+# fed from the upper level's net at a buffer of the lower level, whose input
+# arrives between the two. The SRAM feeds above keep the buffer outputs alone.
+set gate_taps $taps
+foreach tap $taps {
+    set net [lindex $tap 0]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow]
+        if {$arrival eq ""} {
+            continue
+        }
+        set location [$inst getLocation]
+        lappend gate_taps [list $net $arrival [expr {[lindex $location 0] / double($dbu)}] \
+                               [expr {[lindex $location 1] / double($dbu)}]]
+    }
+}
+
 set lead_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # Mean rising arrival of clk over the register clock pins, slow and fast
@@ -411,7 +433,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set gate_x [expr {$gate_x / double($dbu)}]
         set gate_y [expr {$gate_y / double($dbu)}]
         set candidates {}
-        foreach tap $taps {
+        foreach tap $gate_taps {
             lassign $tap net arrival x y
             set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
             foreach {feed_size slope square least_stages} $gate_feeds {
@@ -455,7 +477,7 @@ for {set round 1} {$round <= 3} {incr round} {
             incr gate_error_count($stages,$feed_size)
 
             if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss $candidate]
+                set best [list $miss $candidate $lead $fast_lead]
             }
             if {$miss == 0.0} {
                 break
@@ -463,9 +485,13 @@ for {set round 1} {$round <= 3} {incr round} {
             disconnect_gate_feed $feed
         }
 
-        lassign $best miss candidate
-        if {$best eq "" || $miss > 10.0} {
-            error "no tap puts $sram_pin_name in the clock windows through $gate_name"
+        if {$best eq ""} {
+            error "no feed tried for $sram_pin_name through $gate_name"
+        }
+        lassign $best miss candidate best_lead best_fast_lead
+        if {$miss > 10.0} {
+            error [format "no tap puts %s in the clock windows through %s, the nearest of %d tries misses by %.1f ps (%.1f ps ahead, fast %.1f ps)" \
+                       $sram_pin_name $gate_name $attempt $miss $best_lead $best_fast_lead]
         }
         if {$miss > 0.0} {
             lassign $candidate predicted net stages feed_size x y
