@@ -247,6 +247,13 @@ A dequeue of list X in its pointer read cycle t:
 * in cycle t+1 sets X's head to the pointer read, unless X's length is then 0,
   in which case a link in cycle t+1 sets the head and otherwise it is left.
 
+Column 0's outputs dequeue in their decision cycle and column 1's a cycle
+later, so the head of a column 1 list moves two cycles after its take. From
+B on, an output of column 1 therefore makes no decision in the cycle after
+its take. Only a realignment at phase 2 brings two decisions of one output
+that close (interface, Section 3.1.1), and A's output 4 then takes the same
+location twice.
+
 Each output's count is written in one place, as the count plus its link less
 its dequeue in that cycle. Parity of a next pointer is checked only when it
 becomes a head; a mismatch sets the ``PARITY`` error bit. An entry that is
@@ -257,7 +264,9 @@ never written is never checked.
 
 ``grant`` and ``mem_full`` are registered once a frame from the counts and
 free counts, and the adapters start cells on the registered values, both as
-the interface specifies in Section 3.5. The free count limit of that section
+the interface specifies in Section 3.5. From B on they are also registered in
+the cycle after a realignment, whose frame has no phase 7 of its own, so that
+the adapters' next choice counts that frame's allocations. The free count limit of that section
 follows from the adapters' rule. When a value is registered, one more cell can
 still arrive that was sent on the previous value, and the next one is sent on
 this value, so an adapter that keeps the rule always finds a location. Grants
@@ -343,9 +352,14 @@ below when the packet addresses it, and then sends the packet on.
 An access crosses into the clk domain as a four-phase request and acknowledge,
 each through a two-stage ``csw_sync``. Address, write flag and data are held
 while the request is high, and the read data and the not-done flag while the
-acknowledge is high. After its own reset the clk side answers not done to a
-request until it has seen the request low, so that an access issued before a
-reset is never made after it. The clk side's request synchronizer is not
+acknowledge is high. After its own reset the clk side takes no request until
+it has seen the request low, so that an access issued before a reset is never
+made after it. From B on, the acknowledge and the not-done flag are left out
+of the clk reset, as the read data always was. An acknowledge that the ring
+side may still be taking through its synchronizer then holds through a
+reset until the request falls, and no second access rewrites the answer
+meanwhile. A resets both, and its second answer after the reset can change
+the answer while the ring side takes the first. The clk side's request synchronizer is not
 reset with the clk domain, because a synchronizer cleared by the reset would
 read low and arm the clk side falsely. In the C stepping and the grade's C the
 clk side also needs the ``ring_rst_n`` port high to arm (Sections 17.1 and
@@ -609,7 +623,7 @@ queue manager holds ``rd_valid`` low in reset.
 ------------------
 
 ``csw_queue #(CLASSES)``: inputs ``clk``, ``rst_n``, ``phase``, ``run``,
-``start[7:0]``, ``dest[7:0][2:0]``, ``cls[7:0][2:0]``, ``take[7:0]`` and
+``realigned`` (B on, high in the cycle after a realignment), ``start[7:0]``, ``dest[7:0][2:0]``, ``cls[7:0][2:0]``, ``take[7:0]`` and
 ``take_onehot[7:0][CLASSES-1:0]`` from the arbiters, ``threshold[7:0][8:0]``
 (active) from the ring node; outputs ``visible[7:0][CLASSES-1:0]`` (the value
 that each list's visible flag will hold in the next cycle), ``wr_ok[7:0]`` and ``wr_slot[7:0][4:0]`` (set at
@@ -619,7 +633,9 @@ at the end of the decision cycle), ``eg_load[7:0]`` (the column read register
 holds output o's cell in this cycle), ``grant[7:0]``, ``mem_full[7:0]``,
 ``occupancy[7:0][8:0]``, and one-cycle events ``ev_link[7:0]`` (by input),
 ``ev_take[7:0]`` (by output), ``ev_drop[7:0]`` (by input), ``ev_parity``,
-registered, so each is high in the cycle after its event. ``test_enable`` is
+registered, so each is high in the cycle after its event, and from B on
+``take_late[7:0]`` (each output's take of the cycle before), which holds off
+a column 1 output's next decision. ``test_enable`` is
 ``scan_en`` at the top, the clock gates' test enable.
 
 13.6 Output arbiter
@@ -679,7 +695,8 @@ The B stepping is a metal-only change of A's routed database. It uses spare
 clusters alone, with at most 30 gates for each change, and nothing below M1
 changes. A ships unchanged, and both are delivered.
 
-The two changes and the provision that A makes for each are listed below.
+The first two changes and the provision that A makes for each are listed
+below. Three more changes mend faults that A ships with (Section 14.3).
 
 =================================== =================================================
 Change                              Provision in A
@@ -765,11 +782,44 @@ uses the nearest free spare of each kind, and breaks only the D pin of
 touched and route them again in the router's incremental mode. The spare map
 of B marks every spare that is used, with its change and function.
 
-The database after the stop change is proved equivalent to the RTL with the
-stop patch, and B's final netlist to the RTL with both patches. B's final
+The database after each change is proved equivalent to A's RTL with the
+patches up to that change, and B's final netlist to the RTL with all five. B's final
 netlist must differ from A's RTL. B is signed off as a level of its own with
 A's limits, and its frozen table holds placement, base layers, pins, pin
 order and outline to A's routed database.
+
+14.3 Realignment and Ring Answer Mends
+--------------------------------------
+
+Three faults of A are mended in B's RTL and made in B as metal-only
+changes after the first two, on A's routed database (*ALMACH-CSW Design
+Review*, Section 13). The grade, D and E take them in their RTL and new
+layouts, and C and the grade's C with B's function. The changes are listed
+below with the spares that each uses (``make b-spares``, R-030).
+
+=============================== ================================= ============================
+Change                          Logic                             Spares used
+=============================== ================================= ============================
+Column 1 take spacing           each of outputs 4 to 7 gates its  12: 7 AO22, 3 NAND2, 2 INV
+(Section 5.2)                   decision strobe with the inverse
+                                of ``take_late``, at the 10 nets
+                                that carry the strobe into its
+                                arbiter
+Registration after a            the load enable of ``grant`` and  1: an AO22 used as an AND
+realignment (Section 5.3)       ``mem_full`` also takes
+                                ``sync_error``
+Ring answer across a clk reset  the D logic of ``acknowledge``    2: an AO22 and an AOI22
+(Section 8.2)                   and of the not-done flag drops
+                                its reset term
+=============================== ================================= ============================
+
+Each change finds its nets by their logic function over named registers,
+as the flag change does, and the proof of each step is the check that the
+right net was taken. The old D logic of the two ring flops stays in place
+with no load, since a metal-only change removes no cell. The column change
+puts an AO22 in the path from ``frame_sync`` into the rotation enable of
+output 7's arbiter, which is A's worst path class, and B's setup at SS
+falls from A's figure to the one of the targets table (R-030).
 
 15 1 GHz Grade
 ==============
@@ -2139,7 +2189,12 @@ E's clock tree hooks take the gates' clock pins off the tree in the place of
 the macro pins. After the tree they feed each gate from a tap through a small
 buffer placed beside the tap, which keeps the gate's 5.6 fF off the tree.
 Tap levels lie about 35 ps apart. Where one buffer and its wire cannot bridge
-the step, a ``BUFx2`` is placed ahead of it at the tap. No buffer follows the
+the step, a ``BUFx2`` is placed ahead of it at the tap. A tap is the output
+of a tree buffer or, for a gate, also the input of a buffer of the next
+level, on the net above it. That point arrives between the two levels, and
+it serves where two levels lie further apart than a feed can bridge, as the
+root and the first level did for column 0 row 0 once the mends of Section
+14 had changed the tree (R-030). No buffer follows the
 gate. Feeds are tried in the order of their predicted arrival, with a wire
 delay per um for each buffer size fitted to measured tries, and each try is
 timed at the macro pin through the gate. A feed is kept only where the macro
