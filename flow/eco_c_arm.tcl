@@ -34,14 +34,17 @@ foreach iterm [$armed_gate getITerms] {
         lappend inverted_pins $iterm
     }
 }
-# The change needs the request in true polarity there, which it ORs with
-# ring_rst_n low.
-if {[llength $arm_pins] != 1 || [llength $inverted_pins] != 0} {
+# The change ORs the request in true polarity with ring_rst_n low, or ANDs
+# its complement with ring_rst_n high, whichever the gate takes. The 1 GHz
+# grade's synthesis of the mended ring node gives the complement.
+if {[llength $arm_pins] + [llength $inverted_pins] != 1} {
     error "[$armed_gate getName] takes the request on [llength $arm_pins] pins and its complement on\
-           [llength $inverted_pins], expected one pin in true polarity"
+           [llength $inverted_pins], expected one pin"
 }
-set arm_pin [lindex $arm_pins 0]
-puts "eco: arming term [$armed_gate getName] [[$arm_pin getMTerm] getName]=[[$arm_pin getNet] getName]"
+set arm_inverted [expr {[llength $inverted_pins] == 1}]
+set arm_pin [lindex [concat $arm_pins $inverted_pins] 0]
+puts "eco: arming term [$armed_gate getName] [[$arm_pin getMTerm] getName]=[[$arm_pin getNet] getName]\
+      ([expr {$arm_inverted ? {complement} : {true}}])"
 
 # ------------------------------------------------------------------------------
 # ring_rst_n after its port buffer
@@ -96,6 +99,12 @@ foreach inst [$block getInsts] {
         puts "eco: $cluster passed over, its flop0 ends a scan chain"
         continue
     }
+    # Both stages must hang on one clock leaf, because across two leaves the
+    # second stage's hold rests on their skew.
+    if {[[$inst findITerm CLK] getNet] ne [[$second_inst findITerm CLK] getNet]} {
+        puts "eco: $cluster passed over, its flops are on two clock leaves"
+        continue
+    }
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $armed_x) + abs(([$box yMin] + [$box yMax]) / 2 - $armed_y)}]
     if {$distance < $best_distance} {
@@ -129,8 +138,14 @@ dict lappend uses [$second getName] "ring_rst_n synchronizer second stage, QN on
 puts "eco: [$first getName] D=[$reset_net getName], [$second getName] D=[$first_net getName]"
 
 lassign [pin_xy $arm_pin] arm_x arm_y
-set gates {
-    "arming held while the request is high or ring_rst_n low" nand2 armed arm_held {A request_n B @ring_reset}
+if {$arm_inverted} {
+    set gates {
+        "arming only while the request is low and ring_rst_n high" ao22 armed arm_held {A1 request_n A2 @ring_reset}
+    }
+} else {
+    set gates {
+        "arming held while the request is high or ring_rst_n low" nand2 armed arm_held {A request_n B @ring_reset}
+    }
 }
 set made_nets [connect_gates $gates [dict create armed [list $arm_x $arm_y]] \
                    [dict create @ring_reset [[$second findITerm QN] getNet]]]

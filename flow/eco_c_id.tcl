@@ -63,8 +63,55 @@ foreach bit $id_bits {
         continue
     }
     set gate [[$d_net getFirstOutput] getInst]
-    if {![string match OAI22x* [[$gate getMaster] getName]]} {
-        error "answer_data\[$bit\]: D has [format %.1f $d_slack] ps and its gate [$gate getName] is no OAI22"
+    set master [[$gate getMaster] getName]
+
+    # An AND-OR gate whose product term is the hold term (the register's own
+    # value while no access is made) takes the ID term in that product: each
+    # of its pins moves to "made ? address : hold", an AOI22 of the address
+    # decode's and the register's complements, off the read data's path.
+    if {[string match AO*x* $master]} {
+        set hold_value [expr {[value "u_ring.answer_data\[$bit\]"] & ~$made_value & $mask}]
+        set products [dict create]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict lappend products [string index [[$iterm getMTerm] getName] 0] $iterm
+            }
+        }
+        set hold_pins {}
+        dict for {letter pins} $products {
+            set product $mask
+            foreach pin $pins {
+                set product [expr {$product & [net_value [$pin getNet]]}]
+            }
+            if {$product == $hold_value} {
+                set hold_pins $pins
+            }
+        }
+        set hold_net ""
+        foreach pin $hold_pins {
+            if {[net_value [$pin getNet]] == [value "u_ring.answer_data\[$bit\]"]} {
+                set hold_net [$pin getNet]
+            }
+        }
+        if {$hold_net eq ""} {
+            error "answer_data\[$bit\]: D has [format %.1f $d_slack] ps and [$gate getName] has no hold term"
+        }
+        set term [expr {($made_value & $address) | ($hold_value)}]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set in([[$iterm getMTerm] getName]) [expr {$iterm in $hold_pins ? $term : [net_value [$iterm getNet]]}]
+            }
+        }
+        if {[expr "([pin_function $master Y]) & \$::mask"] != ([net_value $d_net] | $id_term)} {
+            error "answer_data\[$bit\]: the hold term of [$gate getName] does not give the ID term on the vectors"
+        }
+        puts [format "eco: ID bit %d on the hold term of %s (%s), D pin %.1f ps" $bit [$gate getName] \
+                  [join [lmap pin $hold_pins {[$pin getMTerm] getName}] {, }] $d_slack]
+        dict set id_places $bit [list product [lindex $hold_pins 0] $hold_net $hold_pins]
+        continue
+    }
+    if {![string match OAI22x* $master]} {
+        error "answer_data\[$bit\]: D has [format %.1f $d_slack] ps and its gate [$gate getName] is no OAI22 or AND-OR"
     }
     set hold_side {}
     foreach factor {{A1 A2} {B1 B2}} {
@@ -111,20 +158,31 @@ start_route
 set id_nets {}
 foreach bit $id_bits {
     set id_net [expr {$bit == 1 ? "id_answer" : "id_answer_$bit"}]
-    lassign [dict get $id_places $bit] kind target hold_pin
+    lassign [dict get $id_places $bit] kind target hold_pin hold_pins
     lassign [pin_xy $target] answer_x answer_y
     if {$kind eq "series"} {
         set inputs {A1 address A2 made B1 @answer B2 @answer}
         set function "ID bit $bit into the answer at address 0x00"
+        set answer_net [$target getNet]
+    } elseif {$kind eq "product"} {
+        set inputs {A1 made A2 address_n B1 made_n B2 @answer}
+        set function "ID bit $bit into the hold term of the answer's D gate"
+        set answer_net [[[register "u_ring.answer_data\[$bit\]"] findITerm QN] getNet]
     } else {
         set inputs {A1 made A2 address_n B1 made_n B2 @answer}
         set function "ID bit $bit into the hold factor of the answer's D gate"
+        set answer_net [$hold_pin getNet]
     }
-    set answer_net [expr {$kind eq "series" ? [$target getNet] : [$hold_pin getNet]}]
-    set gates [list $function ao22 answer $id_net $inputs]
+    set gates [list $function [expr {$kind eq "product" ? "aoi22" : "ao22"}] answer $id_net $inputs]
     set made_nets [connect_gates $gates [dict create answer [list $answer_x $answer_y]] \
                        [dict create @answer $answer_net]]
-    reconnect $target [dict get $made_nets $id_net]
+    if {$kind eq "product"} {
+        foreach pin $hold_pins {
+            reconnect $pin [dict get $made_nets $id_net]
+        }
+    } else {
+        reconnect $target [dict get $made_nets $id_net]
+    }
     if {$kind eq "factor"} {
         reconnect $hold_pin [dict get $made_nets $id_net]
     }

@@ -161,15 +161,15 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # ahead of the reset entry, which would otherwise take every crossing from
 # the port.
 #
-# The MTBF is estimated as for C. The resolution time is the 823.0 ps of
+# The MTBF is estimated as for C. The resolution time is the 823.2 ps of
 # setup slack at SS from the first stage to the second on the final netlist
-# (make mtbf, R-022), tau 24 ps and T0 40 ps from the kit's SS Liberty, and
+# (make mtbf, R-030), tau 24 ps and T0 40 ps from the kit's SS Liberty, and
 # ring_rst_n is taken to change every 40 ns (25 MHz).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ring_rst_n"]
-to     = ["spare_036_flop0"]
-reason = "ring_rst_n sampled by two clk flops of spare cluster 036 before the ring node's clk side arms. Estimated MTBF at 1 GHz about 25 years, exp(823 ps / 24 ps) / (40 ps x 1 GHz x 25 MHz), with tau 24 ps and T0 40 ps taken from the kit's SS Liberty and 25 MHz of ring_rst_n edges assumed. An estimate, not a measurement"
+to     = ["spare_076_flop0"]
+reason = "ring_rst_n sampled by two clk flops of spare cluster 076 before the ring node's clk side arms. Estimated MTBF at 1 GHz about 25 years, exp(823 ps / 24 ps) / (40 ps x 1 GHz x 25 MHz), with tau 24 ps and T0 40 ps taken from the kit's SS Liberty and 25 MHz of ring_rst_n edges assumed. An estimate, not a measurement"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -237,29 +237,29 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Slack, power and drop are held to the grade's figures of R-021. The limits
-# bound slack at 0 and power at the grade's budget, so these are tighter.
-# Each bound is the grade's figure cut at the last digit that sign-off
-# prints, toward the grade's side.
+# Slack, power and drop are held to the grade's own sign-off figures. The
+# limits bound slack at 0 and power at the grade's budget, so these are
+# tighter. Each bound is the grade's figure cut at the last digit that
+# sign-off prints, toward the grade's side.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min    = 0.0758
+min    = 0.0703
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min    = 0.0158
+min    = 0.0220
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min    = 0.0054
+min    = 0.0068
 
 [[goal]]
 figure = "power_mw"
-max    = 74.86
+max    = 75.08
 
 [[goal]]
 figure = "ir_drop_pct"
-max    = 1.9248
+max    = 1.9318
 
 # Recorded only
 [[goal]]

@@ -237,13 +237,13 @@ figure = "cells_resized"
 max    = 0
 
 # Power and drop are held to B's figures, so that C is no worse than B where
-# A's limits leave room. Power is bounded at the 0.01 mW that R-020 gives it,
-# and the drop at B's 2.0806% from R-012 and R-020, rounded up at the last
+# A's limits leave room. Power is bounded at B's 60.1917 mW from R-030, and
+# the drop at B's 2.0806% from R-012 and R-020, each rounded up at the last
 # digit that sign-off prints. Sign-off gives the drop of the worse rail alone
 # as a figure, which is VDD's in B.
 [[goal]]
 figure = "power_mw"
-max    = 60.19
+max    = 60.192
 
 [[goal]]
 figure = "ir_drop_pct"

@@ -1,1 +1,1 @@
-/_nand2 /d
+/ arming /d
