@@ -14,7 +14,8 @@ B_FINAL_DIR := build/b_final
 B_RESULTS   := $(ORFS_DIR)/results/asap7/almach_csw/b
 
 # The patches apply in this order, each where it exists.
-B_PATCHES := $(wildcard eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/b_bench.patch)
+B_PATCHES := $(wildcard eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/b_column_take.patch \
+                          eco/b_realign_grant.patch eco/b_ring_answer.patch eco/b_bench.patch)
 B_COPIED  := $(shell find rtl tb tests/cases model -type f -not -path '*/__pycache__/*' | sort) design.json
 
 B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_DESIGN)"))["files"]))')
@@ -22,14 +23,18 @@ B_RTL = $(shell $(B_PYTHON) -c 'import json; print(" ".join(json.load(open("$(B_
 # B is a variant of the stock flow beside A's own results.
 ORFS_B = $(ORFS) FLOW_VARIANT=b
 
-.PHONY: b-source b-synth b-eco b-final b-equivalence b-equivalence-stop b-equivalence-a b-spares b-spares-selftest
+.PHONY: b-source b-synth b-eco b-final b-equivalence b-equivalence-a b-spares b-spares-selftest
+.PHONY: b-equivalence-stop b-equivalence-sticky b-equivalence-column b-equivalence-grant
 .PHONY: b-scan-flush b-xcheck b-bench-reset-edges b-bench-stack
 
 $(eval $(call stamp,b_source,$(B_COPIED) $(B_PATCHES) scripts/b_design.py,$(B_PATCHES)))
 $(eval $(call stamp,b_synth,$(STAMPS)/b_source.sha tools/synth.tcl $(FUNC_SDC)))
 $(eval $(call stamp,b_eco_stop,$(STAMPS)/6_final.sha flow/eco_b_common.tcl flow/eco_b_stop.tcl))
 $(eval $(call stamp,b_eco_sticky,$(STAMPS)/b_eco_stop.sha flow/eco_b_sticky.tcl))
-$(eval $(call stamp,b_final,$(STAMPS)/b_eco_sticky.sha flow/final_pre.tcl))
+$(eval $(call stamp,b_eco_column,$(STAMPS)/b_eco_sticky.sha flow/eco_c_common.tcl flow/eco_b_logic.tcl flow/eco_b_column.tcl))
+$(eval $(call stamp,b_eco_grant,$(STAMPS)/b_eco_column.sha flow/eco_b_grant.tcl))
+$(eval $(call stamp,b_eco_answer,$(STAMPS)/b_eco_grant.sha flow/eco_b_answer.tcl))
+$(eval $(call stamp,b_final,$(STAMPS)/b_eco_answer.sha flow/final_pre.tcl))
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -50,18 +55,25 @@ $(B_DESIGN): $(STAMPS)/b_source.sha
 
 b-source: $(B_DESIGN)
 
-# The RTL with the stop patch alone, against which the database after the
-# first change is proved
-B_STOP_SRC := $(B_DIR)/stop_src
+# The RTL with the patches up to each change but the last, against which
+# the database after that change is proved. The last change's netlist is
+# B's final one, proved against B's RTL.
+B_STEPS               := stop sticky column grant
+B_STEP_PATCHES_stop   := eco/b_stop_class0.patch
+B_STEP_PATCHES_sticky := $(B_STEP_PATCHES_stop) eco/b_sticky_flag.patch
+B_STEP_PATCHES_column := $(B_STEP_PATCHES_sticky) eco/b_column_take.patch
+B_STEP_PATCHES_grant  := $(B_STEP_PATCHES_column) eco/b_realign_grant.patch
 
-$(eval $(call stamp,b_stop_source,$(RTL_FILES) eco/b_stop_class0.patch))
+$(foreach step,$(B_STEPS),$(eval $(call stamp,b_$(step)_source,$(RTL_FILES) $(B_STEP_PATCHES_$(step)))))
 
-$(B_STOP_SRC)/files.f: $(STAMPS)/b_stop_source.sha
-	rm -rf $(B_STOP_SRC)
-	mkdir -p $(B_STOP_SRC)
-	cp --parents $(RTL_FILES) $(B_STOP_SRC)
-	patch --batch --forward --no-backup-if-mismatch -p1 -d $(B_STOP_SRC) < eco/b_stop_class0.patch
-	printf '%s\n' $(addprefix $(B_STOP_SRC)/,$(RTL_FILES)) > $@
+$(B_DIR)/%_src/files.f: $(STAMPS)/b_%_source.sha
+	rm -rf $(B_DIR)/$*_src
+	mkdir -p $(B_DIR)/$*_src
+	cp --parents $(RTL_FILES) $(B_DIR)/$*_src
+	@set -e; for patch in $(B_STEP_PATCHES_$*); do \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(B_DIR)/$*_src < $$patch; \
+	done
+	printf '%s\n' $(addprefix $(B_DIR)/$*_src/,$(RTL_FILES)) > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -98,8 +110,17 @@ endef
 $(B_RESULTS)/6_0_stop.odb: $(STAMPS)/b_eco_stop.sha $(RESULTS)/6_final.gds
 	$(call b_eco,stop,$(RESULTS)/6_final.odb,$@)
 
-$(B_RESULTS)/6_1_fill.odb: $(STAMPS)/b_eco_sticky.sha $(B_RESULTS)/6_0_stop.odb
+$(B_RESULTS)/6_0_sticky.odb: $(STAMPS)/b_eco_sticky.sha $(B_RESULTS)/6_0_stop.odb
 	$(call b_eco,sticky,$(B_RESULTS)/6_0_stop.odb,$@)
+
+$(B_RESULTS)/6_0_column.odb: $(STAMPS)/b_eco_column.sha $(B_RESULTS)/6_0_sticky.odb
+	$(call b_eco,column,$(B_RESULTS)/6_0_sticky.odb,$@)
+
+$(B_RESULTS)/6_0_grant.odb: $(STAMPS)/b_eco_grant.sha $(B_RESULTS)/6_0_column.odb
+	$(call b_eco,grant,$(B_RESULTS)/6_0_column.odb,$@)
+
+$(B_RESULTS)/6_1_fill.odb: $(STAMPS)/b_eco_answer.sha $(B_RESULTS)/6_0_grant.odb
+	$(call b_eco,answer,$(B_RESULTS)/6_0_grant.odb,$@)
 
 b-eco: $(B_RESULTS)/6_1_fill.odb
 
@@ -122,7 +143,11 @@ define b_stage_report
 	@grep -E '^6_final $(1):' $(3:.rpt=.log)
 endef
 
-B_SPARE_STEPS = a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v sticky=$(B_RESULTS)/6_final.v
+# Netlists of A and after each change, and the spares that each change
+# records
+B_SPARE_STEPS = a=$(RESULTS)/6_final.v $(foreach step,$(B_STEPS),$(step)=$(B_ECO_DIR)/$(step).v) \
+                answer=$(B_RESULTS)/6_final.v
+B_SPARE_USES  = $(foreach step,$(B_STEPS) answer,--uses $(step)=$(B_ECO_DIR)/$(step)_spares.txt)
 
 $(B_FINAL_DIR)/final.done: $(B_RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl scripts/b_spares.py
 	@mkdir -p $(B_FINAL_DIR)
@@ -138,8 +163,7 @@ $(B_FINAL_DIR)/final.done: $(B_RESULTS)/6_final.gds flow/stage_report.tcl script
 	    CLOCK_REPORT_SPEF_SLOW=$(CURDIR)/$(B_FINAL_DIR)/almach_csw_final_func.spef \
 	    CLOCK_REPORT_SPEF_FAST=$(CURDIR)/$(B_FINAL_DIR)/almach_csw_final_func.spef \
 	    > $(B_FINAL_DIR)/almach_csw_final_clock.log 2>&1 || { tail -20 $(B_FINAL_DIR)/almach_csw_final_clock.log; exit 1; }
-	$(B_PYTHON) scripts/b_spares.py map --spares $(RESULTS)/spares.txt $(B_SPARE_STEPS) \
-	    --uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt \
+	$(B_PYTHON) scripts/b_spares.py map --spares $(RESULTS)/spares.txt $(B_SPARE_STEPS) $(B_SPARE_USES) \
 	    --out $(B_FINAL_DIR)/almach_csw_spares.txt
 	touch $@
 
@@ -150,15 +174,16 @@ b-final: $(B_FINAL_DIR)/final.done
 # ------------------------------------------------------------------------------
 
 # B's final netlist against the RTL with the B patches must be equal, the
-# netlist after the stop change equal to the RTL with that patch alone, and
-# B's final netlist unequal to A's RTL. The run folders are B's own.
+# netlist after each earlier change equal to the RTL with the patches up to
+# that change, and B's final netlist unequal to A's RTL. The run folders are
+# B's own.
 b-equivalence: $(B_DESIGN)
 	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_FINAL_DIR)/almach_csw.v EQ_RTL="$(B_RTL)" \
 	    EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck
 
-b-equivalence-stop: $(B_STOP_SRC)/files.f
-	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_ECO_DIR)/stop.v \
-	    EQ_RTL="$(addprefix $(B_STOP_SRC)/,$(RTL_FILES))" EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_stop
+$(addprefix b-equivalence-,$(B_STEPS)): b-equivalence-%: $(B_DIR)/%_src/files.f
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B_ECO_DIR)/$*.v \
+	    EQ_RTL="$(addprefix $(B_DIR)/$*_src/,$(RTL_FILES))" EQ_STAGES=$(B_DIR)/no_stages EQ_RUN=$(B_CHECK_DIR)/eqcheck_$*
 
 # Only exit 1 with a differing point named passes. An undecided run (exit
 # 2) or a crash is no proof that B differs.
@@ -177,19 +202,20 @@ b-spares:
 B_SPARE_CASE := tests/cases/b_spares/extra_gates.py
 
 # A copy of the final netlist with 31 more spare inverters wired into the
-# second change must fail on that change alone, and a missing netlist must
+# last change must fail on that change alone, and a missing netlist must
 # fail.
 b-spares-selftest:
 	@mkdir -p $(B_CHECK_DIR)/spares
 	@$(B_PYTHON) $(B_SPARE_CASE) --netlist $(B_RESULTS)/6_final.v --count 31 --out $(B_CHECK_DIR)/spares/extra.v
-	@if $(B_PYTHON) scripts/b_spares.py count a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v \
-	    sticky=$(B_CHECK_DIR)/spares/extra.v > $(B_CHECK_DIR)/spares/extra.txt; then \
+	@if $(B_PYTHON) scripts/b_spares.py count $(filter-out answer=%,$(B_SPARE_STEPS)) \
+	    answer=$(B_CHECK_DIR)/spares/extra.v > $(B_CHECK_DIR)/spares/extra.txt; then \
 	    cat $(B_CHECK_DIR)/spares/extra.txt; echo "b-spares-selftest: 31 extra gates passed"; exit 1; fi
 	@cat $(B_CHECK_DIR)/spares/extra.txt
-	@grep -q '^FAIL sticky ' $(B_CHECK_DIR)/spares/extra.txt || { echo "b-spares-selftest: sticky not named"; exit 1; }
-	@! grep -q '^FAIL stop ' $(B_CHECK_DIR)/spares/extra.txt || { echo "b-spares-selftest: stop failed too"; exit 1; }
-	@if $(B_PYTHON) scripts/b_spares.py count a=$(RESULTS)/6_final.v stop=$(B_CHECK_DIR)/spares/missing.v \
-	    sticky=$(B_RESULTS)/6_final.v > $(B_CHECK_DIR)/spares/missing.txt; then \
+	@grep -q '^FAIL answer ' $(B_CHECK_DIR)/spares/extra.txt || { echo "b-spares-selftest: answer not named"; exit 1; }
+	@! grep -Eq '^FAIL (stop|sticky|column|grant) ' $(B_CHECK_DIR)/spares/extra.txt \
+	    || { echo "b-spares-selftest: an earlier change failed too"; exit 1; }
+	@if $(B_PYTHON) scripts/b_spares.py count $(subst stop=$(B_ECO_DIR)/stop.v,stop=$(B_CHECK_DIR)/spares/missing.v,$(B_SPARE_STEPS)) \
+	    > $(B_CHECK_DIR)/spares/missing.txt; then \
 	    echo "b-spares-selftest: a missing netlist passed"; exit 1; fi
 	@echo "b-spares-selftest: 31 extra gates found, missing input refused"
 

@@ -129,10 +129,9 @@ endef
 
 # Netlists of A, then after each change of B and C, as NAME=NETLIST, or of a
 # grade and after each change of its C
-C_SPARE_STEPS = $(if $(GRADE),$(GRADE)=$(RESULTS)/6_final.v,a=$(RESULTS)/6_final.v stop=$(B_ECO_DIR)/stop.v \
-                sticky=$(B_RESULTS)/6_final.v) arm=$(C_ECO_DIR)/arm.v id=$(C_RESULTS)/6_final.v
-C_SPARE_USES  = $(if $(GRADE),,--uses stop=$(B_ECO_DIR)/stop_spares.txt --uses sticky=$(B_ECO_DIR)/sticky_spares.txt) \
-                --uses arm=$(C_ECO_DIR)/arm_spares.txt --uses id=$(C_ECO_DIR)/id_spares.txt
+C_SPARE_STEPS = $(if $(GRADE),$(GRADE)=$(RESULTS)/6_final.v,$(B_SPARE_STEPS)) arm=$(C_ECO_DIR)/arm.v \
+                id=$(C_RESULTS)/6_final.v
+C_SPARE_USES  = $(if $(GRADE),,$(B_SPARE_USES)) --uses arm=$(C_ECO_DIR)/arm_spares.txt --uses id=$(C_ECO_DIR)/id_spares.txt
 
 $(C_FINAL_DIR)/final.done: $(C_RESULTS)/6_final.gds flow/stage_report.tcl scripts/clock_report.tcl scripts/b_spares.py
 	@mkdir -p $(C_FINAL_DIR)
@@ -158,10 +157,11 @@ c-final: $(C_FINAL_DIR)/final.done
 # Checks of C
 # ------------------------------------------------------------------------------
 
-# The RTL with B's two RTL patches and the arming patch alone, against which
+# The RTL with B's RTL patches and the arming patch alone, against which
 # the database after the first change is proved
 C_ARM_SRC     := $(C_DIR)/arm_src
-C_ARM_PATCHES := eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/c_ring_arm.patch
+C_ARM_PATCHES := eco/b_stop_class0.patch eco/b_sticky_flag.patch eco/b_column_take.patch eco/b_realign_grant.patch \
+                 eco/b_ring_answer.patch eco/c_ring_arm.patch
 
 # A's own sources, which a grade's RTL_FILES are not
 C_ARM_RTL := $(if $(GRADE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_FILES))
@@ -269,7 +269,7 @@ c-spares-selftest:
 	    --out $(C_CHECK_DIR)/spares/map.txt > $(C_CHECK_DIR)/spares/map.log; then \
 	    echo "c-spares-selftest: a record without the arming gate passed"; exit 1; fi
 	@cat $(C_CHECK_DIR)/spares/map.log
-	@grep -q '^map: arm: the netlists show spare_[0-9]*_nand2 beyond the record' $(C_CHECK_DIR)/spares/map.log \
+	@grep -Eq '^map: arm: the netlists show spare_[0-9]+_(nand2|ao22) beyond the record' $(C_CHECK_DIR)/spares/map.log \
 	    || { echo "c-spares-selftest: the unrecorded gate was not named"; exit 1; }
 	@echo "c-spares-selftest: 31 extra gates, a change without spares, a missing netlist and an unrecorded gate refused"
 

@@ -890,7 +890,7 @@ handoff-1g-c-pins-selftest: handoff-1g-c-pins
 	@echo "handoff-1g-c-pins-selftest: the moved pin, other obstructions and a moved pin of the reference were refused"
 
 # The spare check must refuse the grade's own map as the grade's C, a copy of
-# the grade's map that marks the arming NAND2 as used, so that the grade's C
+# the grade's map that marks the arming gate as used, so that the grade's C
 # would take a spare that the grade does not leave free, a copy of the grade's
 # C map with a spare inverter marked by a change that is not its own, a copy
 # with the two gates of the ID change free, and a copy with one spare inverter
@@ -899,13 +899,13 @@ handoff-1g-c-spares-selftest: handoff-1g-c-spares
 	@rm -rf $(HANDOFF_1G_C_CASE)/spares
 	@mkdir -p $(HANDOFF_1G_C_CASE)/spares
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_SPARES) $(HANDOFF_1G_C_CASE)/spares/grade_used.txt \
-	    mark spare_036_nand2 arm 'arming held while the request is high or ring_rst_n low'
+	    mark spare_036_ao22 arm 'arming only while the request is low and ring_rst_n high'
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
 	    $(HANDOFF_1G_C_CASE)/spares/other_change.txt mark spare_000_inv stop 'stop input tied low'
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
-	    $(HANDOFF_1G_C_CASE)/spares/id_half.txt free spare_116_ao22
+	    $(HANDOFF_1G_C_CASE)/spares/id_half.txt free spare_116_aoi22
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_CASE)/spares/id_half.txt \
-	    $(HANDOFF_1G_C_CASE)/spares/id_free.txt free spare_117_ao22
+	    $(HANDOFF_1G_C_CASE)/spares/id_free.txt free spare_117_aoi22
 	tclsh $(HANDOFF_C_CASES)/edit_spares.tcl $(HANDOFF_1G_C_DIR)/almach_csw_spares.txt \
 	    $(HANDOFF_1G_C_CASE)/spares/moved.txt move spare_000_inv 0.054
 	$(call handoff_spares_check,$(HANDOFF_1G_SPARES),$(HANDOFF_1G_SPARES),$(HANDOFF_1G_C_CASE)/spares/grade,$(HANDOFF_1G_C_SPARE_RULE))
@@ -935,13 +935,13 @@ handoff-1g-c-chains-selftest: handoff-1g-c-chains
 	@rm -rf $(HANDOFF_1G_C_CASE)/chains
 	@mkdir -p $(HANDOFF_1G_C_CASE)/chains
 	tclsh $(HANDOFF_1G_C_CASES)/swap_flops.tcl $(HANDOFF_1G_C_DIR)/almach_csw.v \
-	    $(HANDOFF_1G_C_CASE)/chains/swapped.v spare_036_flop0 spare_036_flop1
+	    $(HANDOFF_1G_C_CASE)/chains/swapped.v spare_076_flop0 spare_076_flop1
 	head -c $$(( $$(stat -c %s $(HANDOFF_1G_C_DIR)/almach_csw.v) / 2 )) $(HANDOFF_1G_C_DIR)/almach_csw.v \
 	    > $(HANDOFF_1G_C_CASE)/chains/truncated.v
 	$(call handoff_chain_order_check,$(HANDOFF_1G_NETLIST),$(HANDOFF_1G_C_CASE)/chains/swapped.v,$(HANDOFF_1G_C_CASE)/chains/swapped)
 	$(call handoff_chain_order_check,$(HANDOFF_1G_NETLIST),$(HANDOFF_1G_C_CASE)/chains/truncated.v,$(HANDOFF_1G_C_CASE)/chains/truncated)
 	@cat $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt $(HANDOFF_1G_C_CASE)/chains/truncated/chains.rpt
-	@grep -q '^FAIL chains: chain [0-9]* holds spare_036_flop[01] at place ' $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt \
+	@grep -q '^FAIL chains: chain [0-9]* holds spare_076_flop[01] at place ' $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt \
 	    && test $$(grep -c '^FAIL' $(HANDOFF_1G_C_CASE)/chains/swapped/chains.rpt) -eq 1 \
 	    || { echo "handoff-1g-c-chains-selftest: the swapped flops passed, or more than their chain was reported"; exit 1; }
 	@grep -q '^FAIL chains: ' $(HANDOFF_1G_C_CASE)/chains/truncated/chains.rpt \

@@ -658,6 +658,9 @@ signoff:
 	own b_xcheck $(MAKE) --no-print-directory b-xcheck; \
 	own b_equivalence $(MAKE) --no-print-directory b-equivalence; \
 	own b_equivalence_stop $(MAKE) --no-print-directory b-equivalence-stop; \
+	own b_equivalence_sticky $(MAKE) --no-print-directory b-equivalence-sticky; \
+	own b_equivalence_column $(MAKE) --no-print-directory b-equivalence-column; \
+	own b_equivalence_grant $(MAKE) --no-print-directory b-equivalence-grant; \
 	own b_equivalence_a $(MAKE) --no-print-directory b-equivalence-a; \
 	own b_spares $(MAKE) --no-print-directory b-spares; \
 	own grade_1g_floorplan $(MAKE) --no-print-directory grade-1g-check-floorplan; \
