@@ -314,12 +314,21 @@ B        Class 0 passes stop          8 tie cells: each arbiter's kept class 0 s
 B        ``DEPTH`` flag               9 gates and 2 flops in 4 clusters beside the
                                       link stage's count mux and the ring node's
                                       access registers
+B        Column 1 take spacing        7 AO22s, 3 NAND2s and 2 inverters, which gate
+                                      the decision strobes of outputs 4 to 7 with
+                                      the inverse of ``take_late``
+B        Registration after a         the AO22 of ``spare_031`` as an AND, which adds
+         realignment                  ``sync_error`` to the load enable of ``grant``
+                                      and ``mem_full``
+B        Ring answer across a clk     the AO22 of ``spare_029`` and the AOI22 of
+         reset                        ``spare_073``, the D logic of the acknowledge
+                                      and of the not-done flag without the reset
 C        Arming waits for             both flops of ``spare_073`` as the two-flop
          ``ring_rst_n``               synchronizer of ``ring_rst_n``, and the NAND2 of
                                       ``spare_117``, which holds the clk side unarmed
                                       while the request is high or the synchronized
                                       ``ring_rst_n`` is low
-C        ``ID`` stepping field        the AO22 of ``spare_076``, which drives ``ID``
+C        ``ID`` stepping field        the AO22 of ``spare_035``, which drives ``ID``
                                       bit 1 into the answer at address 0x00
 ======== ============================ ================================================
 
@@ -329,20 +338,20 @@ none. Its C stepping takes five of them (Section 12).
 C's two synchronizer flops keep their places on the scan chains, as B's two
 flops do, so the chains of A stand unchanged in B and C (Section 9). The
 spares that C leaves for a later metal change are counted below by master.
-Of the 118 clusters, 105 are still wholly free.
+Of the 118 clusters, 98 are still wholly free.
 
 ==================== ======== ======= ======= ======
 Master               In block B uses  C uses  Free
 ==================== ======== ======= ======= ======
 ``TIELOx1``          118      8       0       110
-``INVx1``            118      0       0       118
-``NAND2x1``          118      1       1       116
+``INVx1``            118      2       0       116
+``NAND2x1``          118      4       1       113
 ``NOR2x1``           118      3       0       115
-``AOI22x1``          118      2       0       116
+``AOI22x1``          118      3       0       115
 ``XOR2x1``           118      0       0       118
-``AO22x1``           118      3       1       114
+``AO22x1``           118      12      1       105
 ``SDFHx1``           236      2       2       232
-All                  1,062    19      4       1,039
+All                  1,062    34      4       1,024
 ==================== ======== ======= ======= ======
 
 ``make handoff`` holds C's spare map to B's and writes the result to
@@ -944,7 +953,7 @@ Clk side arms only while        The order of the two resets at power-up is
 =============================== ==============================================
 
 As in C, ``ring_rst_n`` also reaches two clk flops, a pair of the spare
-cluster ``spare_036``, so the timing views carry one more arc, a setup check
+cluster ``spare_076``, so the timing views carry one more arc, a setup check
 of ``ring_rst_n`` against ``clk`` bounded by one clk period (1.0 ns). The
 changes use five spares, listed below, and leave 1,057 of the grade's 1,062
 free.
@@ -952,30 +961,27 @@ free.
 ======== ============================ ================================================
 Change   Function                     Spares used
 ======== ============================ ================================================
-Arming   Synchronizer and arming term both flops and the NAND2 of ``spare_036``
-``ID``   Bits 1 and 2 of the stepping the AO22s of ``spare_116`` and ``spare_117``,
-         field                        each in the hold factor of its bit's D gate
+Arming   Synchronizer and arming term both flops of ``spare_076`` and the AO22 of
+                                      ``spare_036`` used as an AND
+``ID``   Bits 1 and 2 of the stepping the AOI22s of ``spare_116`` and
+         field                        ``spare_117``, each in the hold term of its
+                                      bit's D gate
 ======== ============================ ================================================
 
 The slack of the grade's C at sign-off is listed below against the grade's,
-from the sign-off runs of R-022 and R-021. Register paths keep the grade's
-slack in mode func. Setup at FF loses 0.38 ps on the port path to
-``grant[7]``, because the register nearest the mean clock arrival at FF,
-from which the port budgets count, moved from ``u_queue.length[524]`` to
-``u_column_1.rd_word[88]``, whose arrival is 0.3 ps earlier. Hold at FF gains
-0.4 ps in the same way. In mode shift the ring path from ``u_ring.packet[12]``
-to ``u_ring.access_addr[4]`` loses 0.6 ps, because a net beside it that the
-change routed again adds 0.02 fF to the inverter output on that path.
+from the sign-off runs of R-030. The arming flops hang on one clock leaf, so
+the synchronizer keeps 28.3 ps of hold at FF, and every figure below but
+setup at TT and FF equals the grade's to the digits given.
 
 ===================== ===================== =====================
 Figure                Grade                 Grade's C
 ===================== ===================== =====================
-Setup func SS/TT/FF   +75.8/+195.0/+231.2   +75.8/+195.0/+230.9
+Setup func SS/TT/FF   +70.4/+193.2/+222.1   +70.4/+191.7/+223.4
                       ps                    ps
-Setup shift SS        +710.7 ps             +710.0 ps
-Hold SS/TT/FF         +15.9/+11.8/+5.4 ps   +15.9/+11.8/+5.8 ps
-Power, workload, SS   74.85 mW              74.85 mW
-Static drop, worse    1.92%                 1.92%
+Setup shift SS        +722.4 ps             +722.4 ps
+Hold SS/TT/FF         +22.0/+16.1/+6.8 ps   +22.0/+16.1/+6.8 ps
+Power, workload, SS   75.07 mW              75.07 mW
+Static drop, worse    1.93%                 1.93%
 rail
 ===================== ===================== =====================
 
