@@ -1004,7 +1004,9 @@ grade's clusters and cells at their places with its five uses marked.
 Every stepping and grade with its reset rule and ``ID`` is listed below. A new
 chip at 800 MHz should take C, and one at 1 GHz the grade's C, because they
 need no order of the two resets at power-up. A chip that already orders its
-resets may keep B or the grade. A is superseded by B (Section 8). A new chip
+resets may keep B or the grade. A is superseded by B (Section 8), and it
+keeps the three faults that B and every later stepping mend (Section 3.1;
+*ALMACH-CSW Design Review*, Section 13). A new chip
 at 800 MHz whose floorplan is not yet fixed should take E, which has C's rule
 in D's smaller outline and draws less power than D (Sections 13.5 and
 14.5). The four slices of an element must be of one stepping and one grade
