@@ -86,6 +86,13 @@ R-029      make signoff --release, A, B, 71fdf22  +142.3,    0          +7.1,   
                                                   +75.8,                +5.8,                   44,021,      7,324,
                                                   +149.3,               +6.8,                   43,175,      7,254,
                                                   +169.8                +6.8                    43,377       7,282
+R-030      make signoff --release, A, B, d3e39ec  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           C, 1 GHz grade, grade's C, D,          +57.4,                +7.1,                   43,133,      7,260,
+           E, release 1.7 with the three          +43.9,                +7.1,                   43,133,      7,260,
+           mends                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +234.4,               +6.6,                   43,029,      7,233,
+                                                  +196.6                +0.1                    43,067       7,246
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -125,4 +132,5 @@ R-026       ``r026_e_gated_clock_trials.rst``
 R-027       ``r027_e_signoff.rst``
 R-028       ``r028_e_release_1_6.rst``
 R-029       ``r029_release_1_6_1.rst``
+R-030       ``r030_mends_release_1_7.rst``
 =========== ==========================================
