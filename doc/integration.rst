@@ -130,7 +130,8 @@ C, grade's C        ``ring_rst_n`` is low from power-up for at least four
                     ring_clk cycles (40 ns) with ring_clk running. ``rst_n``
                     is released in phase 2 as above, before or after
                     ``ring_rst_n``, and ring_clk may be stopped while
-                    ``rst_n`` is low
+                    ``rst_n`` is low and at any time before ``ring_rst_n``
+                    rises
 =================== ==========================================================
 
 In A, B and the grade, an ``rst_n`` released earlier lets the clk domain start

@@ -375,9 +375,12 @@ keeps its address and data bytes as received.
 
 The packet then leaves on ``ring_out``, ``ring_out_valid`` and
 ``ring_out_sop`` in six consecutive cycles. Between packets ``ring_out`` is
-zero. A node holds one packet at a time. Bytes that arrive while it holds one
-are discarded, and so is a packet whose bytes are not consecutive or that
-lacks its start. A start byte inside a packet begins a new packet. The ring
+zero. A node holds one packet at a time, from the ring_clk edge that samples
+its sixth byte to the edge that drives its last byte onto ``ring_out``, and a
+start byte sampled at any later edge, including the one that samples that
+last byte on the way out, begins a new packet. Bytes that arrive while it
+holds one are discarded, and so is a packet whose bytes are not consecutive
+or that lacks its start. A start byte inside a packet begins a new packet. The ring
 master sends the next packet only after the last one has come back.
 
 4.3 Access timing
@@ -417,11 +420,11 @@ Address    Name              Kind Content                                      R
 0x10+o     ``THRESHOLD``     RW   shadow threshold of output o, bits 8-0       32
 0x18+o     ``OCCUPANCY``     RO   count of output o, bits 8-0                  0
 0x20+8o+c  ``WEIGHT``        RW   shadow weight of output o, class c, bits 3-0 1
-0x60+i     ``IN_CELLS``      RO   cells linked from input i                    0
-0x68+o     ``OUT_CELLS``     RO   cells taken for output o                     0
+0x60+i     ``IN_CELLS``      RO   cells linked from input i, bits 31-0         0
+0x68+o     ``OUT_CELLS``     RO   cells taken for output o, bits 31-0          0
 0x70+i     ``FAULTS``        RO   frames with a framing fault on lane i,       0
                                   bits 15-0
-0x78       ``DROPS``         RO   cells dropped, all inputs                    0
+0x78       ``DROPS``         RO   cells dropped, all inputs, bits 31-0         0
 0x90+o     ``THRESHOLD_ACT`` RO   active threshold of output o, bits 8-0       32
 0xA0+8o+c  ``WEIGHT_ACT``    RO   active weight of output o, class c, bits 3-0 1
 ========== ================= ==== ============================================ ========
@@ -527,7 +530,8 @@ A, B, 1 GHz grade   ``rst_n`` must stay low until ``ring_rst_n`` has been low
 C, D, grade's C     ``ring_rst_n`` must be low from power-up for at least
                     four ring_clk cycles with ring_clk running. The two
                     resets may rise in either order, and ring_clk may be
-                    stopped while ``rst_n`` is low.
+                    stopped while ``rst_n`` is low and at any time before
+                    ``ring_rst_n`` rises.
 =================== ==========================================================
 
 In A, B and the grade the rule puts the ring interface in reset, with no
@@ -556,7 +560,7 @@ runs as before.
 
 Let E0 be the first clk edge that samples ``rst_n`` high. The logic leaves
 reset at the second edge after E0, and the block starts to run at the first
-edge from then on that samples ``frame_sync`` high. In C, if ``ring_rst_n`` is
+edge from then on, that edge included, that samples ``frame_sync`` high. In C, if ``ring_rst_n`` is
 low when the logic leaves reset, the clk side arms at the second clk edge
 after the first edge that samples ``ring_rst_n`` high, and takes no ring
 access before. Cells are started from the
@@ -681,8 +685,8 @@ Counter read while it counts   The value at the start of the access cycle,    Se
 Several drops in one cycle     ``DROPS`` counts each of them.                 Section 5
 Ring access while the clk      Not made, and answered not done after the      Sections 4.3,
 domain is in reset             time-out.                                      6.1
-Ring access before the block   Not made, and answered not done.               Section 4.2
-starts
+Ring access before the block   Not made, and answered not done without the    Section 4.2
+starts                         time-out.
 Ring access in flight when     Answered once, as before the reset if it was   Sections 4.3,
 ``rst_n`` falls                answered by then, otherwise not done after the 6.1
                                reset or at the time-out. A write made before
