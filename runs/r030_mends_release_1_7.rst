@@ -185,7 +185,10 @@ CI calls it, while the release run shared the machine, and took 10 min 43 s
 two new steps, the realignment runs of the six levels from B on and the three
 tests with their self-test and the ring answer at reset lengths 4 and 600,
 took 146 s and 138 s on two threads each. The longest chain was
-``prepare`` and ``e_bench``, 277 s. The later commits change documents,
+``prepare`` and ``e_bench``, 277 s. Alone on the machine, on a clean clone
+of 5696546 (this release's documents and E's self-test pattern on top of
+d3e39ec), ``.ci/run`` took 11 min 9 s (``make ci`` 665 s), 54 passed, with
+the same longest chain at 251 s. The later commits change documents,
 the tools README and E's self-test pattern, which CI does not run.
 
 6 Not Run
