@@ -188,9 +188,9 @@ The lists stay whole. Every linked location is taken once and freed once, no
 location is in two lists, ``PARITY`` is not set, and ``OCCUPANCY`` of each
 output stays the number of its cells linked and not yet taken, the cells
 with other beats included, so it returns to 0 when the output has sent its
-cells. For k of 2, outputs 0 and 4 take in cycles S and S+2. Output 4
-dequeues a cycle after its take and moves its list head a cycle after that,
-so it makes no decision in cycle S+2 and takes no cell in round N. Its
+cells. For k of 2, phase 2 falls in cycles S and S+2. Output 0 takes in
+both and output 4 in S alone, because it dequeues a cycle after its take and
+moves its list head a cycle after that, so it takes no cell in round N. Its
 cells stay linked for the rounds after.
 
 ``grant`` and ``mem_full`` keep the rule of Section 3.5. They are
@@ -566,7 +566,8 @@ after the first edge that samples ``ring_rst_n`` high, and takes no ring
 access before. Cells are started from the
 next frame, and the frame of that ``frame_sync`` is not checked for framing
 faults. ``grant`` and ``mem_full`` take computed values at the end of that
-``frame_sync``'s frame.
+``frame_sync``'s frame, or from B on at the end of the cycle after a
+realignment in that frame (Section 3.5).
 
 The chip releases ``rst_n`` in phase 2 at all four slices, so the synchronized
 release falls at phase 4 or 5 in each, and every slice starts at the next
