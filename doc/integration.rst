@@ -30,6 +30,12 @@ um, with pins at its own places (Section 13). The E stepping has D's
 function, outline, pins and straps, with the cell SRAMs' clocks gated by
 their accesses, and takes D's place on a chip built for D (Section 14).
 
+The figures of these notes that describe a layout, its sign-off or its
+views come from the release run R-031, in which ``make signoff`` built every
+level from a clean checkout and ``make handoff`` then built the views in the
+same checkout. Figures that touch the SRAMs rest on their typical-only views
+and are estimates.
+
 2 Placement and Pins
 ====================
 
@@ -168,10 +174,8 @@ is in Section 5. Each hop between slices is a chip path from one slice's
 10 ns period. At the slow corner a hop takes 373.5 ps from the ``ring_clk``
 pin to ``ring_out`` and needs 404.0 ps of setup at the next ``ring_in``, so
 the wire between them has most of the period. Both are the worst of their port
-group (``ring_out_sop`` and ``ring_in_sop``) in the views of A's final
-database of commit 11dfc42, which holds the layout that R-008 signed off, for
-a 4 fF load and zero input slew. The views of B, which R-012 signed off, give
-the same figures.
+group in A's views, for a 4 fF load and zero input slew. The views of B and C
+give up to 0.6 ps more for the hop and 1.8 ps more for the setup.
 
 5 Clocks
 ========
@@ -179,9 +183,7 @@ the same figures.
 ``clk`` reaches the four slices from one chip tree, balanced so that the
 registers of every slice see the same mean clock arrival. The views give the
 block's own insertion from its clock pins for a rising edge at zero input
-slew, as listed below. The figures come from the views of A's final database
-of commit 11dfc42, which holds the layout that R-008 signed off. The views of
-B, which R-012 signed off, differ from them by 0.1 ps at most.
+slew, as listed below for A.
 
 ========= ================= ================= ===============
 Corner    ``clk`` insertion ``ring_clk``      ``clk`` minimum
@@ -202,13 +204,32 @@ minimum period does not rest on the SRAMs' typical-only views. At the slow
 corner that path ends in ``u_arbiter_7`` with a slack of +137.3 ps in the
 block's final report.
 
+B and C have A's ``clk`` insertion, and their ``ring_clk`` insertion lies
+within 0.4 ps of A's. Their minimum period is longer at the slow and typical
+corners, because B's column change puts an AO22 on the paths into output 7's
+rotation enable (Section 8), and equals A's at the fast corner. In an
+OpenSTA query on B's and C's hand-off netlists and parasitics, the worst path
+between registers ends in an output arbiter at every corner and passes no
+SRAM.
+
+======== ================== ================== ==================
+Stepping Minimum period,    Minimum period,    Minimum period,
+         slow (ps)          typical (ps)       fast (ps)
+======== ================== ================== ==================
+A        1,112.7            767.5              592.4
+B        1,175.9            796.3              592.4
+C        1,196.5            808.4              592.4
+======== ================== ================== ==================
+
 The port budgets of the interface count from the mean clock arrival at the
 block's registers, not from the ``clk`` pin. In the block's final clock
 report, with each clock pin driven by the ``BUFx4_ASAP7_75t_R`` of the block's
 constraints, that mean lies 248.5 ps after the pin at the slow corner and
 149.2 ps at the fast corner, with a register spread of 29.2 ps and 21.8 ps.
-For ``ring_clk`` it lies 122.0 ps and 75.9 ps after the pin. B's final clock
-report gives the same to 0.1 ps. An adapter register is clocked at that mean
+For ``ring_clk`` it lies 122.0 ps and 75.9 ps after the pin. B's and C's
+final clock reports give the same to 0.1 ps, except C's ``ring_clk`` mean,
+which lies 0.5 ps later at the slow corner and 0.3 ps later at the fast
+corner. An adapter register is clocked at that mean
 arrival and then has the port's budget for its clock-to-output and wire. The
 views give the same timing against the pin, so a chip timed with the views and
 propagated clocks needs no further port budget. Any skew that the chip tree
@@ -240,11 +261,10 @@ the chip lays no M8 over a slice.
 
 Static drop inside the block and in the chip grid add, so the chip grid gets
 what the block leaves of the 3% limit per rail. The block's own drop from its
-M9 pins to its cells is listed below. It comes from the whole sign-off run
-R-008, with power at the slow corner over the full-load window of the workload
-test. R-008 ran on the build of commit 2ad1e05, whose layout is that of the
-current build of commit 11dfc42, and B's sign-off run R-012 gives the same
-drop on both rails. The worst point on VDD is at the pointer SRAM. The SRAMs'
+M9 pins to its cells is listed below, as the sign-off command gives it with
+power at the slow corner over the full-load window of the workload test. B
+and C give the same drop on both rails. The worst point of each rail is at
+the pointer SRAM. The SRAMs'
 power comes from their typical-only views, so these figures are estimates.
 
 ====== =================== =====================
@@ -275,8 +295,8 @@ Chains                  Clock        Flops
 ======================= ============ ======
 
 The chains hold 11,634 flops in all. These are the lengths that the scan
-stitching listed for A's database of commit 11dfc42 and that the hand-off
-traced on it, and B's final database holds the same chains (Section 9).
+stitching listed for A's database and that the hand-off traced on it, and
+B's and C's final databases hold the same chains (Section 9).
 
 The kit's scan flop has an inverting output only, so data inverts at every
 flop and at every inverter on a chain. A chain's output is the inverse of its
@@ -359,9 +379,8 @@ All                  1,062    34      4       1,024
 ``build/handoff/c/check/spares/spares.rpt``. Every cluster and spare cell
 must stand in C's map with B's master and place, every spare that B uses must
 be marked as B's map marks it, and C must use spares that B leaves free, by
-changes of its own. The figures above come from that check at commit 52b8fc6,
-on C's final database as built by the layout scripts of commit 877dd45, and
-they agree with the first line of C's map. ``make handoff-c-spares-selftest``
+changes of its own. The figures above come from that check, and they agree
+with the first line of C's map. ``make handoff-c-spares-selftest``
 shows the check refusing B's own map given as C's, a copy of C's map with the
 ``DEPTH`` flag's flop of B marked free, and a copy with one spare inverter one
 site (54 nm) east, the last two written by
@@ -440,11 +459,9 @@ same way as A's, into ``build/handoff/b/check/pins`` and
 ``build/handoff/c/check/pins``, and compares each with the delivered
 abstract. Every PIN section must match line for line, supply pins included,
 and so must the outline (``FOREIGN``, ``CLASS``, ``SIZE``) and the
-obstructions. The results go to ``pins.rpt`` in the same folders. At commit
-7b01659 B's abstract holds the 621 PIN sections, the outline of 189.108 x
-225.99 um and the obstructions of A's, and the two files are identical. C's
-abstract, at commit 52b8fc6 on C's final database of Section 8, holds them too
-and is identical to A's as well. Each netlist is also checked against the
+obstructions. The results go to ``pins.rpt`` in the same folders. B's and
+C's abstracts hold the 621 PIN sections, the outline of 189.108 x 225.99 um
+and the obstructions of A's, and each file is identical to A's. Each netlist is also checked against the
 delivered abstract below.
 
 ``make handoff-pins-selftest`` shows the comparison failing on a copy of B's
@@ -475,10 +492,18 @@ func, so the chip times mode shift flat, with the netlist and its parasitics.
 The worst arcs of A's views at the block's pins are listed below, for a 4 fF
 load and a clock with propagated insertion. Setup and hold are the worst over
 the group, and clock to output gives the latest and the earliest output.
-None of these paths passes through an SRAM. B's views differ from these by
-0.1 ps at most, and C's by 0.2 ps at most. The figures come from the view
-check of ``make handoff`` at commit 7b01659, and C's from the same check at
-commit 52b8fc6.
+None of these paths passes through an SRAM. The figures come from the view
+check of ``make handoff``. B's and C's views differ from these by 1.8 ps at
+most, except in the setup of ``frame_sync``, listed below, which passes
+B's column change (Section 8).
+
+=============== ============= ============= ============= =============
+Stepping        Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
+=============== ============= ============= ============= =============
+A               293.0         163.4         127.4         102.2
+B               375.0         163.4         160.8         102.2
+C               389.4         163.4         167.5         102.2
+=============== ============= ============= ============= =============
 
 =============== ================ ============= ============= ============= =============
 Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
@@ -555,8 +580,9 @@ Reset inputs     1,250 ps from ``rst_n`` and ``ring_rst_n``,      the reset widt
 
 The reference pins are listed below with their arrival in mode func, early and
 late with the derates, as OpenSTA gives it on A's hand-off netlist and
-parasitics in the check below. The final runs of B and C chose the same pins,
-and their arrival in B and C differs from A's by 0.04 ps at most. An adapter register that is
+parasitics in the check below. The final runs of B and C chose the same pins.
+Their ``clk`` arrival is A's, and their ``ring_clk`` arrival lies later by
+0.06 ps at most in B and 0.47 ps at most in C. An adapter register that is
 clocked at that arrival has the whole budget for its clock-to-output and wire
 (Section 5). The timing views are written without the port drivers, so a chip
 that times with the views sets its own drivers, and one that times the netlist
@@ -575,8 +601,8 @@ and at the fast corner (hold), a fresh OpenSTA session reads the kit's Liberty
 of that corner and the stepping's hand-off netlist, SPEF of the corner and
 constraints, and must give no unmatched object, warning or error. OpenSTA and
 the layout tool's timer give different delays for a few cells (the ``AO32x1``
-``_41288_``, whose B1 and B2 share one net, takes 47.5 ps in OpenSTA and 52.3
-ps in the layout tool), so each timer is compared with itself. OpenSTA on the
+``_41288_``, whose B1 and B2 share one net), so each timer is compared with
+itself. OpenSTA on the
 hand-off constraints must agree within 1 ps with OpenSTA on the constraints as
 the final run wrote them, and leave as many endpoints unconstrained. The
 layout tool on the hand-off constraints must agree within 1 ps with the final
@@ -587,10 +613,8 @@ the check failing on a copy of the func constraints with ``frame_sync``
 renamed, a copy with a late cell derate of 1.07, and a final run's report
 without its slow setup row.
 
-The worst slacks of that check are listed below, in ps. They come from ``make
-handoff`` at commit 7b01659, on A's final database, built from the sources of
-commit 11dfc42, and on B's, built from that database by the changes of commit
-c627228. Every check passes. OpenSTA on the constraints as the final run
+The worst slacks of that check are listed below, in ps, on A's and B's final
+databases. Every check passes. OpenSTA on the constraints as the final run
 wrote them gives the same slack as on the hand-off constraints, to 0.01 ps, in
 every row of both steppings.
 
@@ -599,28 +623,28 @@ Mode  Corner Check A       A       A final B       B       B final
                    OpenSTA layout  run's   OpenSTA layout  run's
                            tool    report          tool    report
 ===== ====== ===== ======= ======= ======= ======= ======= =======
-func  slow   setup +139.09 +137.29 +137.3  +138.45 +137.27 +137.3
+func  slow   setup +139.09 +137.29 +137.3  +60.92  +60.43  +60.4
 func  slow   hold  +24.30  +24.41  +24.4   +24.30  +24.41  +24.4
 func  fast   hold  +7.97   +8.00   +8.0    +7.97   +8.00   +8.0
-shift slow   setup +911.09 +905.50 +905.5  +911.11 +905.51 +905.5
+shift slow   setup +911.09 +905.50 +905.5  +893.18 +887.52 +887.5
 shift slow   hold  +36.50  +24.41  +24.4   +36.51  +24.41  +24.4
 shift fast   hold  +9.30   +8.00   +8.0    +9.31   +8.00   +8.0
 ===== ====== ===== ======= ======= ======= ======= ======= =======
 
 C's constraints are B's, and only their first comment names another
-database. Every check of C passes, at commit 52b8fc6 on C's final database
-of Section 8, with the worst slacks below, in ps. Each lies within 0.02 ps of
-B's.
+database. Every check of C passes, with the worst slacks below, in ps. The
+setup at the slow corner in mode func lies 14.4 ps below B's on the path of
+Section 11, and every other figure lies within 0.04 ps of B's.
 
 ===== ====== ===== ======= ======= =======
 Mode  Corner Check C       C       C final
                    OpenSTA layout  run's
                            tool    report
 ===== ====== ===== ======= ======= =======
-func  slow   setup +138.47 +137.29 +137.3
+func  slow   setup +46.91  +46.06  +46.1
 func  slow   hold  +24.30  +24.41  +24.4
 func  fast   hold  +7.97   +8.00   +8.0
-shift slow   setup +911.13 +905.53 +905.5
+shift slow   setup +893.21 +887.56 +887.6
 shift slow   hold  +36.51  +24.41  +24.4
 shift fast   hold  +9.31   +8.00   +8.0
 ===== ====== ===== ======= ======= =======
@@ -646,17 +670,9 @@ The 1 GHz grade is the B stepping's function laid out anew and closed with a
 ``clk`` period of 1.0 ns at the slow corner (specification, Section 15). It
 keeps A's outline, pins and supply pins and takes the place of an 800 MHz
 slice on the same chip floorplan and grid (Sections 2 and 6). Every input and
-output then moves one cell per frame of 8 ns, which is 125 M cells/s per port
-(R-018). The grade has a sign-off level of its own, ``almach_csw_1g``.
-
-The figures of this section come from the grade's final database in
-``build/1g``, built from commit 02464d1, and from ``make handoff`` on it at
-the same commit. That layout is the one of runs R-017 and R-018, whose final
-DEF, netlist and reports it repeats byte for byte. The whole sign-off run
-R-018 passed every check of its layout, timing, power and drop. With its
-bench running the ring vectors made for 1.0 ns, the grade was signed off in
-R-020 on the same layout. Figures that touch the SRAMs rest on their
-typical-only views and are estimates.
+output then moves one cell per frame of 8 ns, which is 125 M cells/s per port.
+The grade has a sign-off level of its own, ``almach_csw_1g``, whose bench
+runs the ring vectors made for 1.0 ns.
 
 10.1 Ports
 ----------
@@ -699,9 +715,9 @@ Corner    ``clk`` insertion ``ring_clk``      ``clk`` minimum
           early, late (ps)  insertion early,  period (ps)
                             late (ps)
 ========= ================= ================= ===============
-slow      157.5, 270.4      96.4, 103.3       923.5
-typical   118.2, 204.6      74.8, 80.2        649.5
-fast      96.4, 168.6       62.1, 66.9        509.5
+slow      123.3, 250.0      84.1, 92.3        932.6
+typical   93.6, 187.0       64.4, 71.3        648.2
+fast      77.1, 155.7       53.4, 59.6        526.0
 ========= ================= ================= ===============
 
 The arrivals at the registers in the grade's final clock report
@@ -712,19 +728,19 @@ early and late rising arrival, with the derates.
 ======================================== ================ ================
 Figure                                   A                1 GHz grade
 ======================================== ================ ================
-``clk`` arrival at SS, least, mean, most 232.9, 248.5,    225.4, 249.3,
-(ps)                                     262.1            268.7
-``clk`` arrival at FF, least, mean, most 138.5, 149.2,    137.5, 153.4,
-(ps)                                     160.4            168.0
-``clk`` register spread at SS, FF (ps)   29.2, 21.8       43.2, 30.5
-``ring_clk`` mean arrival at SS, FF (ps) 122.0, 75.9      112.9, 70.5
-SRAM clock pins ahead of the mean at SS  58 to 81         69.7 to 79.7
+``clk`` arrival at SS, least, mean, most 232.9, 248.5,    231.2, 249.1,
+(ps)                                     262.1            273.6
+``clk`` arrival at FF, least, mean, most 138.5, 149.2,    131.7, 144.1,
+(ps)                                     160.4            162.7
+``clk`` register spread at SS, FF (ps)   29.2, 21.8       42.4, 31.0
+``ring_clk`` mean arrival at SS, FF (ps) 122.0, 75.9      104.0, 63.7
+SRAM clock pins ahead of the mean at SS  58 to 81         49.5 to 90.5
 (ps)
 ======================================== ================ ================
 
 The mean ``clk`` arrival of the grade lies within 1 ps of A's at the slow
-corner and 4.2 ps later at the fast corner, and its register spread is 14 ps
-wider at the slow corner. The port budgets count from that mean, and a chip
+corner and 5.1 ps earlier at the fast corner, and its register spread is 13
+ps wider at the slow corner. The port budgets count from that mean, and a chip
 that times the grade must therefore use the grade's own views or its own
 netlist and parasitics (Section 10.5).
 
@@ -741,38 +757,39 @@ grade's port wire report (``make handoff-1g-ports``).
 Group      Edge   Ports                        Setup SS  Port               Hold FF Port
                                                (ps)                         (ps)
 ========== ====== ============================ ========= ================== ======= =================
-ingress    west   ``in_valid``, ``in_soc``,    +74.8     ``in_data[0]``     +8.7    ``in_data[3]``
+ingress    west   ``in_valid``, ``in_soc``,    +73.7     ``in_data[193]``   +9.5    ``in_data[80]``
                   ``in_data``
-flow       west   ``grant``, ``mem_full``      +138.7    ``grant[2]``       +40.9   ``grant[1]``
-egress     east   ``out_valid``, ``out_soc``,  +192.3    ``out_valid[3]``   +27.6   ``out_data[185]``
+flow       west   ``grant``, ``mem_full``      +99.0     ``grant[7]``       +37.1   ``grant[1]``
+egress     east   ``out_valid``, ``out_soc``,  +156.1    ``out_data[46]``   +41.1   ``out_soc[7]``
                   ``out_data``
-stop       east   ``stop``                     +146.0    ``stop[7]``        +9.9    ``stop[3]``
-frame      north  ``frame_sync``,              +78.7     ``frame_sync``     +26.6   ``cfg_apply``
+stop       east   ``stop``                     +174.6    ``stop[5]``        +10.3   ``stop[6]``
+frame      north  ``frame_sync``,              +78.4     ``frame_sync``     +17.6   ``frame_sync``
                   ``cfg_apply``
-ring_in    north  ``ring_in*``                 +5,121.7  ``ring_in_valid``  +44.3   ``ring_in[3]``
-scan_in    north  ``scan_in``                  +229.1    ``scan_in[0]``     +13.8   ``scan_in[7]``
-reset      north  ``rst_n``, ``ring_rst_n``    +957.9    ``ring_rst_n``     none
-ring_out   south  ``ring_out*``                +5,336.7  ``ring_out_sop``   +99.7   ``ring_out[3]``
-scan_out   south  ``scan_out``                 +243.5    ``scan_out[7]``    +23.9   ``scan_out[2]``
+ring_in    north  ``ring_in*``                 +5,185.9  ``ring_in_sop``    +36.0   ``ring_in[0]``
+scan_in    north  ``scan_in``                  +277.6    ``scan_in[0]``     +8.0    ``scan_in[5]``
+reset      north  ``rst_n``, ``ring_rst_n``    +955.0    ``ring_rst_n``     none
+ring_out   south  ``ring_out*``                +5,330.0  ``ring_out[6]``    +102.0  ``ring_out_valid``
+scan_out   south  ``scan_out``                 +250.5    ``scan_out[7]``    +32.7   ``scan_out[9]``
 ========== ====== ============================ ========= ================== ======= =================
 
-The ingress group holds the grade's worst setup slack, +74.8 ps, which is
-also the worst slack of the whole final report. The reset inputs are bounded
-by the 1,000 ps maximum delay and have no hold check.
+The ingress group holds the grade's worst port slack, +73.7 ps. The worst
+slack of the whole final report, +67.4 ps, lies on a path between registers.
+The reset inputs are bounded by the 1,000 ps maximum delay and have no hold
+check.
 
 10.4 Supply, Scan and Spares
 ----------------------------
 
 The grade gives the pointer SRAM M5 straps of its own at 1.08 um pitch, over
-the macro only, and keeps the supply pins of Section 6. Its static drop in
-R-017 and R-018, at 74.85 mW, is listed below. These figures are estimates,
-for the reason given in Section 6.
+the macro only, and keeps the supply pins of Section 6. Its static drop at
+75.07 mW is listed below. These figures are estimates, for the reason given
+in Section 6.
 
 ====== =================== =====================
 Rail   Block drop          Left to the chip grid
 ====== =================== =====================
 VDD    1.89% (11.9 mV)     1.11%
-VSS    1.92% (12.1 mV)     1.08%
+VSS    1.93% (12.2 mV)     1.07%
 ====== =================== =====================
 
 The chip grid carries 1.25 times the current of an 800 MHz element under a
@@ -816,9 +833,9 @@ The grade hands off its own abstract, since its cells and wires are its own.
 for line, supply pins included, and so must the outline. The obstructions
 close every layer that the layout uses, the threshold implant layers
 included, so they differ only where the grade uses another set of layers. The
-comparison notes such a difference and does not fail on it. At commit 02464d1
-the grade's abstract holds A's 621 PIN sections, outline of 189.108 x 225.99
-um and obstructions, and the two files are identical.
+comparison notes such a difference and does not fail on it. The grade's
+abstract holds A's 621 PIN sections, outline of 189.108 x 225.99 um and
+obstructions, and the two files are identical.
 
 ``make handoff-1g-pins-selftest`` shows this comparison on bad inputs made by
 ``tests/cases/handoff_1g``. A copy of the grade's abstract without the SLVT
@@ -829,21 +846,21 @@ refused on the outline.
 
 The view check of Section 9 passes on the grade's abstract, views, netlist
 and chains. The worst arcs of the grade's views at the block's pins are
-listed below, in the form of Section 9, from that check at commit 02464d1.
+listed below, in the form of Section 9, from that check.
 
 =============== ================ ============= ============= ============= =============
 Port group      Arc              Slow max (ps) Slow min (ps) Fast max (ps) Fast min (ps)
 =============== ================ ============= ============= ============= =============
-``in_data``     setup, hold      111.5         198.7         23.2          128.0
-``in_valid``    setup, hold      29.9          186.6         -10.2         125.5
-``stop``        setup, hold      -62.5         191.4         -61.2         129.7
-``frame_sync``  setup, hold      109.7         144.1         48.2          102.2
-``ring_in``     setup, hold      458.6         4.1           207.1         21.0
-``out_data``    clock to output  493.0         352.7         274.6         201.3
-``out_valid``   clock to output  531.0         425.1         305.0         240.4
-``grant``       clock to output  400.2         356.5         233.5         209.1
-``mem_full``    clock to output  394.6         358.4         229.9         210.1
-``ring_out``    clock to output  448.6         308.1         225.5         177.3
+``in_data``     setup, hold      147.8         164.3         47.4          107.3
+``in_valid``    setup, hold      84.4          142.4         17.6          105.7
+``stop``        setup, hold      -60.4         182.1         -53.1         111.5
+``frame_sync``  setup, hold      139.7         157.2         56.3          95.9
+``ring_in``     setup, hold      389.2         19.8          175.8         20.9
+``out_data``    clock to output  531.7         342.9         287.7         192.7
+``out_valid``   clock to output  516.8         422.5         279.6         236.7
+``grant``       clock to output  393.5         346.9         223.8         193.5
+``mem_full``    clock to output  387.6         345.7         218.6         196.8
+``ring_out``    clock to output  444.0         307.5         226.7         172.2
 =============== ================ ============= ============= ============= =============
 
 The constraints check of Section 9.1 runs on the grade against its own final
@@ -857,12 +874,12 @@ Mode  Corner Check OpenSTA Layout  Final
                            tool    run's
                                    report
 ===== ====== ===== ======= ======= =======
-func  slow   setup +74.86  +74.85  +74.8
-func  slow   hold  +16.13  +16.12  +16.1
-func  fast   hold  +7.72   +7.68   +7.7
-shift slow   setup +706.61 +706.60 +706.6
-shift slow   hold  +37.67  +16.12  +16.1
-shift fast   hold  +8.21   +7.68   +7.7
+func  slow   setup +68.58  +67.42  +67.4
+func  slow   hold  +22.28  +22.28  +22.3
+func  fast   hold  +7.99   +8.01   +8.0
+shift slow   setup +720.18 +716.59 +716.6
+shift slow   hold  +27.52  +22.28  +22.3
+shift fast   hold  +8.48   +8.01   +8.0
 ===== ====== ===== ======= ======= =======
 
 The reference pins that the grade's final run chose are listed below, with
@@ -872,8 +889,8 @@ parasitics, early and late.
 ============ ======================================================= ============== ==============
 Clock        Reference pin                                           Slow (ps)      Fast (ps)
 ============ ======================================================= ============== ==============
-``clk``      ``u_ingress_2.g_beat[0].beat_data[0]$_DFF_P_/CLK``      232.8, 277.0   141.9, 166.6
-``ring_clk`` ``u_ring.packet[0]$_DFFE_PP_/CLK``                      104.4, 122.0   65.5, 75.9
+``clk``      ``u_egress_7.hold_word[103]$_DFF_P_/CLK``               222.5, 267.8   129.8, 154.5
+``ring_clk`` ``u_ring.packet[0]$_DFFE_PP_/CLK``                      95.7, 112.9    59.0, 69.0
 ============ ======================================================= ============== ==============
 
 10.6 Slices of One Element
@@ -912,19 +929,19 @@ more arc, a setup check of ``ring_rst_n`` against ``clk``. It is bounded by
 the same one-clk-period maximum delay as the port's paths into the reset
 synchronizers, and it has no hold check (Section 9).
 
-C's slack at sign-off is listed below against B's, from the sign-off run of
-R-021. Register paths keep B's slack. The port paths lose 0.9 ps at SS,
-because the register nearest the mean clock arrival, from which the port
-budgets count, moved from an ingress register to an egress register as the
-mean moved by 0.009 ps. The layout of those paths is B's.
+C's slack at sign-off is listed below against B's. The worst setup path at
+SS is B's, from ``frame_sync`` into output 7's rotation enable through the
+AO22 of B's column change (Section 8). In C's routing the OR3 ahead of that
+AO22 drives 5.6 fF against 3.8 fF in B, and the path loses 13.5 ps. Hold at
+SS and FF is met as in B.
 
 ===================== ===================== =====================
 Figure                B                     C
 ===================== ===================== =====================
-Setup func SS/TT/FF   +142.0/+324.5/+424.0  +141.1/+326.3/+423.3
+Setup func SS/TT/FF   +57.4/+273.6/+389.6   +43.9/+261.6/+382.5
                       ps                    ps
-Setup shift SS        +914.1 ps             +914.1 ps
-Hold SS/TT/FF         +25.3/+15.3/+7.1 ps   +24.4/+16.4/+7.1 ps
+Setup shift SS        +896.5 ps             +896.6 ps
+Hold SS/TT/FF         +24.6/+16.4/+7.1 ps   +25.6/+15.2/+7.1 ps
 Power, workload, SS   60.19 mW              60.19 mW
 Static drop VDD/VSS   2.08%/1.98%           2.08%/1.98%
 ===================== ===================== =====================
@@ -969,10 +986,10 @@ Arming   Synchronizer and arming term both flops of ``spare_076`` and the AO22 o
                                       bit's D gate
 ======== ============================ ================================================
 
-The slack of the grade's C at sign-off is listed below against the grade's,
-from the sign-off runs of R-030. The arming flops hang on one clock leaf, so
-the synchronizer keeps 28.3 ps of hold at FF, and every figure below but
-setup at TT and FF equals the grade's to the digits given.
+The slack of the grade's C at sign-off is listed below against the grade's.
+The arming flops hang on one clock leaf, so the synchronizer keeps 28.3 ps of
+hold at FF in the change's own report, and every figure below but setup at
+TT and FF equals the grade's to the digits given.
 
 ===================== ===================== =====================
 Figure                Grade                 Grade's C
@@ -1037,10 +1054,6 @@ like A, keeps C's power-up rule and reads ``ID`` 0x4353_0183. Its cells, outline
 places, supply pins, chains and spares are its own, so it is delivered with
 an abstract of its own and needs a chip floorplan of its own. It has a
 sign-off level of its own, ``almach_csw_d``.
-
-The figures of this section come from D's final build, which the release
-run of R-025 rebuilt byte for byte from a clean checkout, and from ``make
-handoff-d`` on it.
 
 13.1 Outline and Stacking
 -------------------------
@@ -1137,9 +1150,9 @@ carries 1.25 times A's current density. A chip grid sized to the shares that
 A leaves it (Section 6) drops 1.25 times as much under D, 1.15% on VDD and
 1.275% on VSS. D's own drop is held to 1.72% on the worse rail by a sign-off
 goal, which keeps each rail under 3% with that chip grid (specification,
-Section 19.4). D's sign-off run measured 1.31% on VDD and 1.08% on VSS, both
-at the pointer SRAM (R-025), so with a chip grid sized to A's share the
-rails reach about 2.46% (VDD) and 2.36% (VSS) under D. These figures are
+Section 19.4). D's own drop is 1.31% on VDD and 1.09% on VSS, both at the
+pointer SRAM, so with a chip grid sized to A's share the rails reach about
+2.46% (VDD) and 2.36% (VSS) under D. These figures are
 estimates, for the reason given in Section 6.
 
 13.4 Scan, Spares and Hand-off Views
@@ -1156,7 +1169,7 @@ Chains                  Clock        Flops
 11                      ``ring_clk`` 69
 ======================= ============ ======
 
-D holds 90 spare clusters of 810 cells, 1.79% of the cell area, with the
+D holds 90 spare clusters of 810 cells, 1.80% of the cell area, with the
 farthest core point 18.9 um from one (``make d-check-targets``). None is
 used.
 
@@ -1166,7 +1179,7 @@ Section 9, from D's final files in ``build/d/final`` and its database
 build D's layout, and it stops when D's final run has not been made. It
 delivers every file of the table in Section 9, D's own abstract included.
 The view, chain and constraint checks of Section 9 pass on D's files, 25
-check lines in 264 s at 4 threads.
+check lines.
 
 D's abstract is checked against D's final DEF and A's abstract, and the
 result goes to ``build/handoff/d/check/pins/pins.rpt``. The outline must be
@@ -1194,12 +1207,12 @@ Mode  Corner Check OpenSTA Layout  Final
                            tool    run's
                                    report
 ===== ====== ===== ======= ======= =======
-func  slow   setup +146.21 +138.40 +138.4
-func  slow   hold  +22.36  +22.46  +22.5
-func  fast   hold  +8.00   +8.01   +8.0
-shift slow   setup +980.75 +977.59 +977.6
-shift slow   hold  +31.79  +22.46  +22.5
-shift fast   hold  +8.16   +8.01   +8.0
+func  slow   setup +230.66 +230.63 +230.6
+func  slow   hold  +13.22  +13.33  +13.3
+func  fast   hold  +7.83   +7.84   +7.8
+shift slow   setup +908.56 +902.98 +903.0
+shift slow   hold  +35.75  +13.33  +13.3
+shift fast   hold  +8.27   +7.84   +7.8
 ===== ====== ===== ======= ======= =======
 
 13.5 Choosing D
@@ -1225,9 +1238,6 @@ closed at the slow corner, keeps C's power-up rule and reads ``ID``
 ports behave as D's cycle for cycle, apart from ``ID``. It has a sign-off
 level of its own, ``almach_csw_e``.
 
-The figures of this section come from E's final build, which the release run
-of R-028 rebuilt from a clean checkout, and from ``make handoff-e`` on it.
-
 14.1 Outline, Pins and Supply
 -----------------------------
 
@@ -1243,21 +1253,21 @@ layer, edge and place of every pin (Section 14.4).
 
 E's power at SS on the workload window of the sign-off bench, in which every
 output sends a cell every frame, is listed below against D's by the sign-off
-command's groups, in mW (R-028). The macros' group holds the SRAMs' views
+command's groups, in mW. The macros' group holds the SRAMs' views
 and the power that the limits state for them.
 
 =============================== ======== ======== ========
 Part                            D        E        Change
 =============================== ======== ======== ========
-Macros                          47.99    35.08    -12.92
+Macros                          48.00    35.08    -12.92
 of it, the eight cell SRAMs'    18.55    5.63     -12.92
 views
-of it, the pointer SRAM's view  4.44     4.45     +0.00
-Clock network                   2.28     2.22     -0.06
+of it, the pointer SRAM's view  4.45     4.45     0.00
+Clock network                   2.24     2.20     -0.04
 Sequential                      5.97     5.97     0.00
-Combinational                   3.86     3.99     +0.14
-Total                           60.10    47.26    -12.84
-of it, leakage                  1.27     1.31     +0.03
+Combinational                   3.84     3.95     +0.11
+Total                           60.05    47.20    -12.85
+of it, leakage                  1.30     1.31     0.00
 =============================== ======== ======== ========
 
 The saving is in the eight cell SRAMs' clock pins, which D clocks in every
@@ -1269,13 +1279,13 @@ in both steppings. The saving rests on the SRAM views' charge of 1.345 pJ
 on each clock edge, so it is an estimate, as are all the power and drop
 figures of this section.
 
-E's own drop was measured at 1.30% on VDD and 1.08% on VSS, both at the
-pointer SRAM, against D's 1.31% and 1.08% (R-028). E draws 0.79 of D's
+E's own drop is 1.31% on VDD and 1.08% on VSS, both at the pointer SRAM,
+against D's 1.31% and 1.09%. E draws 0.79 of D's
 current in D's area, so the chip grid above an E slice carries 0.98 of A's
 current density. A chip grid sized to the shares that A leaves it (Section 6)
 drops about 0.90% on VDD and 1.00% on VSS under E, against 1.15% and
 1.275% under D (Section 13.3), so with E's own drop the rails reach about
-2.20% (VDD) and 2.08% (VSS), against 2.46% and 2.36% for D. A chip
+2.21% (VDD) and 2.08% (VSS), against 2.46% and 2.36% for D. A chip
 grid laid out for D holds E with a wider margin.
 
 14.3 Clocks and Timing
@@ -1284,8 +1294,8 @@ grid laid out for D holds E with a wider margin.
 E's clock ports and their constraints are D's. Inside the block each cell
 SRAM's clock pin is driven by a clock gate beside it, whose enable is
 registered a cycle ahead of the access, and the clock tree keeps each gated
-pin ahead of the registers that feed it, as D keeps its SRAM pins (60.0 to
-73.7 ps at SS and 37.7 to 47.4 ps at FF in E, R-026). None of this reaches the
+pin ahead of the registers that feed it, as D keeps its SRAM pins (61.1 to
+73.8 ps at SS and 34.4 to 47.9 ps at FF in E). None of this reaches the
 ports. Scan shift with ``scan_en`` high opens every gate, so each SRAM is
 clocked in every shift cycle as in D.
 
@@ -1296,17 +1306,16 @@ Mode  Corner Check OpenSTA Layout  Final
                            tool    run's
                                    report
 ===== ====== ===== ======= ======= =======
-func  slow   setup +167.70 +166.88 +166.9
-func  slow   hold  +24.55  +24.54  +24.5
-func  fast   hold  +7.96   +7.98   +8.0
-shift slow   setup +958.89 +955.61 +955.6
-shift slow   hold  +32.97  +24.54  +24.5
-shift fast   hold  +8.65   +7.98   +8.0
+func  slow   setup +190.27 +190.12 +190.1
+func  slow   hold  +18.35  +18.29  +18.3
+func  fast   hold  +7.98   +8.02   +8.0
+shift slow   setup +921.96 +917.42 +917.4
+shift slow   hold  +33.61  +18.29  +18.3
+shift fast   hold  +10.74  +8.02   +8.0
 ===== ====== ===== ======= ======= =======
 
 OpenSTA leaves 3 endpoints unconstrained in mode func and 11,414 in mode
-shift, as in D, on the hand-off constraints and the final run's alike. The
-sign-off command's own timing of the same layout is given in R-028.
+shift, as in D, on the hand-off constraints and the final run's alike.
 
 14.4 Scan, Spares and Hand-off Views
 ------------------------------------
@@ -1324,7 +1333,7 @@ Chains                  Clock        Flops
 11                      ``ring_clk`` 69
 ======================= ============ ======
 
-E holds 91 spare clusters of 819 cells, 1.80% of the cell area, with the
+E holds 91 spare clusters of 819 cells, 1.81% of the cell area, with the
 farthest core point 18.9 um from one (``make e-check-targets``). None is
 used. Its clusters are its own, so a metal change of E takes its spares from
 E's spare map, not D's.
