@@ -93,6 +93,13 @@ R-030      make signoff --release, A, B, d3e39ec  +142.3,    0          +7.1,   
                                                   +70.4,                +6.8,                   43,859,      7,330,
                                                   +234.4,               +6.6,                   43,029,      7,233,
                                                   +196.6                +0.1                    43,067       7,246
+R-031      make signoff --release and    33a88c7  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           make handoff, all seven                +57.4,                +7.1,                   43,133,      7,260,
+           levels, layouts of R-030               +43.9,                +7.1,                   43,133,      7,260,
+                                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +234.4,               +6.6,                   43,029,      7,233,
+                                                  +196.6                +0.1                    43,067       7,246
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -133,4 +140,5 @@ R-027       ``r027_e_signoff.rst``
 R-028       ``r028_e_release_1_6.rst``
 R-029       ``r029_release_1_6_1.rst``
 R-030       ``r030_mends_release_1_7.rst``
+R-031       ``r031_release_1_7_signoff.rst``
 =========== ==========================================
