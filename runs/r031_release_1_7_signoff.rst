@@ -93,7 +93,19 @@ C against 3.84 fF in B::
   B:  2   3.8376  0.0512  0.0702  0.9672 v _52816_/Y (OR3x1_ASAP7_75t_R)   slack 0.0574
   C:  2   5.5814  0.0696  0.0794  0.9755 v _52816_/Y (OR3x1_ASAP7_75t_R)   slack 0.0439
 
-4 Not Run
+4 Repeat on the Documents Commit
+================================
+
+The integration notes, the README and this record were then committed, and
+the same three commands ran again on a clean clone of 4c0dccb, which differs
+from 33a88c7 only in ``doc/integration.rst``, ``README.rst`` and ``runs/``.
+``make signoff`` took 80 min 47 s and ended with the same eight verdict
+lines and the same 107 own checks passed. Every final DEF and netlist had
+the sums above, and every check report and timing view of ``make handoff``
+(1206 s, 197 check lines passed) and the grade's port wire report were byte
+for byte those of the first clone.
+
+5 Not Run
 =========
 
 The example of an AO32 delay that differs between OpenSTA and the layout
