@@ -30,6 +30,7 @@ include tools/flow.mk
 -include tools/e_reset.mk
 -include tools/realign.mk
 -include tools/mend.mk
+-include tools/counters.mk
 
 # ------------------------------------------------------------------------------
 # Models
