@@ -750,6 +750,14 @@ signoff:
 	own mend_d $(MAKE) --no-print-directory mend-d; \
 	own mend_e $(MAKE) --no-print-directory mend-e; \
 	own mend_selftest $(MAKE) --no-print-directory mend-selftest; \
+	own counters_a $(MAKE) --no-print-directory counters-a; \
+	own counters_b $(MAKE) --no-print-directory counters-b; \
+	own counters_1g $(MAKE) --no-print-directory counters-1g; \
+	own counters_c $(MAKE) --no-print-directory counters-c; \
+	own counters_1g_c $(MAKE) --no-print-directory counters-1g-c; \
+	own counters_d $(MAKE) --no-print-directory counters-d; \
+	own counters_e $(MAKE) --no-print-directory counters-e; \
+	own counters_selftest $(MAKE) --no-print-directory counters-selftest; \
 	wait $$judging; \
 	for config in $(SIGNOFF_CONFIGS); do verdict $$config; done; \
 	for key in $$(grep -oE '^[A-Za-z_]+[[:space:]]' $(PENDING) 2>/dev/null); do \
