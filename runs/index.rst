@@ -100,6 +100,13 @@ R-031      make signoff --release and    33a88c7  +142.3,    0          +7.1,   
                                                   +70.4,                +6.8,                   43,859,      7,330,
                                                   +234.4,               +6.6,                   43,029,      7,233,
                                                   +196.6                +0.1                    43,067       7,246
+R-032      make signoff --release, the   2d143ce  +142.3,    0          +7.1,    --       0     43,133,      7,260,
+           counter carry runs as own              +57.4,                +7.1,                   43,133,      7,260,
+           checks, layouts of R-030               +43.9,                +7.1,                   43,133,      7,260,
+                                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +70.4,                +6.8,                   43,859,      7,330,
+                                                  +234.4,               +6.6,                   43,029,      7,233,
+                                                  +196.6                +0.1                    43,067       7,246
 ========== ============================= ======== ========== ========== ======== ======== ===== ============ ===========
 
 2 Records
@@ -141,4 +148,5 @@ R-028       ``r028_e_release_1_6.rst``
 R-029       ``r029_release_1_6_1.rst``
 R-030       ``r030_mends_release_1_7.rst``
 R-031       ``r031_release_1_7_signoff.rst``
+R-032       ``r032_counter_carry_signoff.rst``
 =========== ==========================================
